@@ -1,0 +1,471 @@
+Rognac-RTU specification
+========================
+
+The Rognac-RTU answers shadow-ray occlusion queries for one ray-tracing core.
+Rays arrive on the west edge and are installed into ray slots of sixteen
+identical traversal tiles (``rtu_tile``, instances ``u_tile_0`` to
+``u_tile_15``). Each tile walks a four-wide compressed bounding volume
+hierarchy (BVH) by fetching nodes through four node-cache ports on the east
+edge. Leaf hits become triangle candidates, which leave through two triangle
+ports on the west edge to the intersection partition. The first opaque hit of
+a ray stops its work in every tile, and its result (occluded or not) leaves
+through the result port. The unit runs at 900 MHz (1,111 ps) at the slow
+corner (SS, 0.63 V, 100 C) in ASAP7.
+
+This document fixes the data formats, the arithmetic of the box test, the
+traversal rules and the interface between the tiles and the top level.
+``interface.rst`` specifies the top-level ports and the AHB-Lite registers,
+and ``integration.rst`` covers resets and ray ID reuse at the chip level.
+
+Data formats
+------------
+
+Ray
+~~~
+
+A ray is 320 bits, on ``ray_in_data`` and in every ray slot.
+
+========= ===================================================================
+bits      field
+========= ===================================================================
+31:0      origin x (FP32)
+63:32     origin y (FP32)
+95:64     origin z (FP32)
+127:96    reciprocal direction x (FP32)
+159:128   reciprocal direction y (FP32)
+191:160   reciprocal direction z (FP32)
+223:192   t_min (FP32)
+255:224   t_max (FP32)
+263:256   ray ID
+295:264   node pointer: the BVH root on input, 64-byte aligned
+319:296   flags: zero on ``ray_in_data``; inside a tile they hold traversal
+          state (see `Ray slots`_)
+========= ===================================================================
+
+Node
+~~~~
+
+A node is 64 bytes, delivered as two 256-bit beats, beat 0 first. Node
+addresses are byte addresses and 64-byte aligned.
+
+Beat 0:
+
+========= ===================================================================
+bits      field
+========= ===================================================================
+31:0      node origin x (FP32)
+63:32     node origin y (FP32)
+95:64     node origin z (FP32)
+103:96    scale exponent x (8 bits, scale is 2^(e-127))
+111:104   scale exponent y
+119:112   scale exponent z
+151:120   child base pointer, 256-byte aligned
+183:152   triangle base pointer
+191:184   child 0 metadata
+199:192   child 1 metadata
+207:200   child 2 metadata
+215:208   child 3 metadata
+255:216   reserved, ignored
+========= ===================================================================
+
+Child metadata: bit 7 valid, bit 6 leaf, bits 5:3 reserved (ignored),
+bits 2:0 triangle count minus one (a leaf holds 1 to 8 triangles).
+
+Beat 1: child k (0 to 3) occupies bits 48k+47:48k, holding six unsigned
+8-bit quantized planes in this order from the low byte: lo_x, lo_y, lo_z,
+hi_x, hi_y, hi_z. Bits 255:192 are reserved and ignored.
+
+An internal child k has node address ``{child_base[31:8], k[1:0], 6'b0}``.
+Triangle i (0 to count-1) of leaf child k has the 40-bit triangle address
+``{tri_base[31:0], k[1:0], i[2:0], 3'b000}``, so triangle records are
+8-byte aligned.
+
+Triangle candidate, hit result and ray result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is ``{ray ID [47:40], triangle address [39:0]}``. A hit result
+is ``{ray ID [8:1], opaque hit [0]}``; a 0 in bit 0 is a miss (a non-opaque
+hit counts as a miss for a shadow ray). Results return in candidate order on
+each triangle port.
+
+A ray result ``res_data`` is ``{ray ID [15:8], reserved zero [7:1],
+occluded [0]}``.
+
+The 24-bit float
+----------------
+
+The box test computes in a 24-bit float (FP24): sign in bit 23, an 8-bit
+exponent with bias 127 in bits 22:15, and a 15-bit fraction in bits 14:0.
+
+* Exponent 0 is zero. Results never have a nonzero fraction with exponent 0,
+  and a zero result is always +0 (all bits zero).
+* Exponent 255 is infinity. A result infinity has a zero fraction. There is no
+  NaN.
+* Denormals are flushed. An FP32 input with exponent 0 reads as +0, and an
+  FP32 input with exponent 255 reads as infinity of its sign (NaN included).
+
+Every operation computes the exact real result of its operands and rounds it
+once, either down (RD, toward minus infinity) or up (RU, toward plus
+infinity):
+
+* Zero: an exact zero gives +0.
+* Normal range: the significand is rounded to 16 bits (implicit one and 15
+  fraction bits) in the given direction. A carry out of the significand
+  raises the exponent.
+* Overflow (the rounded magnitude is 2^128 or more): RU gives +inf for a
+  positive value and -MAX for a negative one; RD gives +MAX for a positive
+  value and -inf for a negative one. MAX has exponent 254 and fraction all
+  ones.
+* Underflow (a nonzero magnitude below 2^-126): a result rounded away from
+  zero (RU of a positive value, RD of a negative one) becomes the smallest
+  normal of that sign (exponent 1, fraction 0). A result rounded toward zero
+  becomes +0. This keeps the test conservative.
+* Undefined cases: an addition of infinities of opposite effective sign gives
+  -inf under RD and +inf under RU. A product of zero and infinity gives -inf
+  under RD and +inf under RU. So such an axis sets no limit on the interval.
+
+Conversions from FP32 are written RD32(x) and RU32(x). The product of two
+infinities, or of an infinity and a nonzero finite value, is an infinity
+with the product's sign.
+
+Box test
+--------
+
+The box test checks one child box against the ray per cycle. All child boxes
+are expanded conservatively, so that the test never misses a box that exact
+arithmetic would hit.
+
+For each axis a of x, y and z, with node origin ``n_a``, scale exponent
+``e_a``, ray origin ``o_a`` and reciprocal direction ``r_a`` (all FP32), and
+the child's quantized planes ``lo_a`` and ``hi_a``:
+
+1. The ray's sign decides which plane is near: if the sign bit of ``r_a`` is
+   0, the near plane is ``lo_a`` and the far plane ``hi_a``; otherwise the
+   near plane is ``hi_a`` and the far plane ``lo_a``.
+2. Plane expansion. A lower plane is ``RD(RD32(n_a) + lo_a * 2^(e_a-127))``,
+   and an upper plane is ``RU(RU32(n_a) + hi_a * 2^(e_a-127))``. The product
+   ``q * 2^(e-127)`` is exact.
+3. Distance to the plane. If ``r_a`` has sign 0, the near distance is
+   ``dn = RD(near - RU32(o_a))`` and the far distance
+   ``df = RU(far - RD32(o_a))``. If ``r_a`` has sign 1, the near distance is
+   ``dn = RU(near - RD32(o_a))`` and the far distance
+   ``df = RD(far - RU32(o_a))``.
+4. Plane crossing. ``tn_a = RD(dn * R)``, where R is ``RD32(r_a)`` if ``dn``
+   has sign 0 and ``RU32(r_a)`` otherwise. ``tf_a = RU(df * R)``, where R is
+   ``RU32(r_a)`` if ``df`` has sign 0 and ``RD32(r_a)`` otherwise.
+5. Interval. ``near = max(RD32(t_min), tn_x, tn_y, tn_z)`` and
+   ``far = min(RU32(t_max), tf_x, tf_y, tf_z)``. The child is hit when it is
+   valid and ``near <= far``.
+
+Comparisons are on values, so +0 equals the other zero of an input that was
+flushed (the arithmetic only ever produces +0). As an example, a ray with
+origin (1, 0.5, 0) and reciprocal direction (+inf, +inf, 1) against the box
+x 0..1, y 0..1, z 5..6 gives ``df = 0`` on x, so ``tf_x = +inf``; the x and y
+axes set no limit and the box is hit on [5, 6].
+
+Traversal
+---------
+
+Ray slots
+~~~~~~~~~
+
+Each tile holds ``RAY_SLOTS`` ray slots (3 to 6, planned 4). A slot is free or
+live. A live slot holds the ray (320 bits), its 2-bit epoch, its current node
+pointer and depth, its restart root, its short stack, its restart trail, the
+number of its outstanding candidates, and whether it has a node request
+outstanding. The epoch is given by the top at each install. Every entry of a
+tile pipeline (box test, leaf expansion, request and candidate queues)
+carries its slot's epoch, and an entry whose epoch no longer matches its
+slot's is dropped.
+
+Order of children
+~~~~~~~~~~~~~~~~~
+
+A node's four children are tested in index order, one per cycle. Every leaf
+child that is hit is expanded into triangle candidates at once, one
+candidate per cycle, in index order. Of the internal children that are hit,
+the first in index order is visited next, and the others are pushed onto the
+short stack so that the lowest index pops first. A node with no internal hit
+child pops the stack. Index order rather than distance order is used because
+a shadow ray needs any hit, not the nearest.
+
+Short stack
+~~~~~~~~~~~
+
+Each slot has eight stack entries of {node pointer [31:6], depth [3:0]}. A
+push onto a full stack drops the oldest entry and sets the slot's restart
+flag. Depth is counted from the restart root (depth 0), and a BVH is at most
+16 levels deep below any restart root.
+
+Restart trail
+~~~~~~~~~~~~~
+
+Each slot keeps the path to its current node: ``trail[d]`` (2 bits, d = 0 to
+15) is the index of the child taken at depth d, so the current node at depth
+D has the path ``trail[0..D-1]``. Descending into child k from depth d sets
+``trail[d] = k``. Popping an entry of depth d sets ``trail[d-1]`` to the
+entry's child index (node pointer bits 7:6) and the depth to d.
+
+When the stack is empty and the restart flag is set, the slot restarts. Let
+D be the depth of the node it has just finished. Every node before that node
+in depth-first index order is finished, and every node after it is not. The
+slot clears the restart flag, records D as its trail depth, and fetches the
+restart root again. While its depth d is below D, a node is visited in
+restart mode: no candidates are emitted (its leaves were expanded at the
+first visit), internal hit children with an index above ``trail[d]`` are
+pushed, children at or below it are not, and the slot descends into child
+``trail[d]`` if d < D-1. At d = D-1 the finished node is not fetched again:
+the slot pops its stack instead, and leaves restart mode. With D = 0 there is
+nothing left and the slot completes. Each restart begins from a later node in
+the fixed order, so a ray cannot loop. The stack can overflow again during
+or after a restart, which starts another.
+
+Completion
+~~~~~~~~~~
+
+A slot completes when its stack is empty, no restart is pending, no node
+request is outstanding, and every candidate that it sent has returned a miss.
+It then sends a completion to the top and becomes free.
+
+Donation
+~~~~~~~~
+
+On an export request from the top, a tile picks a live slot with two or more
+stack entries and no restart flag, removes that slot's oldest stack entry and
+sends it with the ray as an export: the ray's node pointer is the entry's
+node pointer, which becomes the restart root of the new slot at depth 0. If
+no slot qualifies, the tile declines. A donor that overflows its stack later
+may traverse the donated subtree again on its restart; this only repeats
+work.
+
+Tile interface
+--------------
+
+The tile's ports face the spine. Top-to-tile messages need no flow control:
+the top only sends what the tile can take. Tile-to-top channels use credits:
+the tile may send when its credit count for the channel is above zero; the
+count starts at 2 after reset, falls by one at each send and rises by one at
+each credit pulse from the top. A node response is credited the other way:
+the top starts with 2 credits for each tile and the tile pulses
+``nrsp_credit`` when one of its two node buffers is freed.
+
+============================ ===== ==========================================
+port                         dir   meaning
+============================ ===== ==========================================
+``clk``                      in    core clock
+``rst_n``                    in    core reset, synchronous, active low,
+                                   already synchronized by the top
+``scan_en``, ``test_mode``   in    scan shift enable, test mode
+``scan_in[3:0]``             in    scan chain inputs
+``scan_out[3:0]``            out   scan chain outputs
+``inst_valid``               in    install beat
+``inst_beat``                in    0: ray bits 319:160, 1: ray bits 159:0
+``inst_slot[2:0]``           in    slot
+``inst_epoch[1:0]``          in    the slot's new epoch
+``inst_data[159:0]``         in    ray beat
+``kill_valid``               in    kill a ray ID
+``kill_ray_id[7:0]``         in    ray ID to kill
+``nrsp_valid``               in    node response beat
+``nrsp_beat``                in    0 or 1
+``nrsp_slot[2:0]``           in    slot
+``nrsp_epoch[1:0]``          in    epoch of the request
+``nrsp_data[255:0]``         in    node beat
+``nrsp_credit``              out   a node buffer was freed
+``nreq_valid``               out   node request
+``nreq_slot[2:0]``           out   slot
+``nreq_epoch[1:0]``          out   slot's epoch
+``nreq_addr[25:0]``          out   node address bits 31:6
+``nreq_credit``              in    credit for ``nreq``
+``cand_valid``               out   triangle candidate
+``cand_slot[2:0]``           out   slot
+``cand_epoch[1:0]``          out   slot's epoch
+``cand_data[47:0]``          out   candidate
+``cand_credit``              in    credit for ``cand``
+``tret_valid[1:0]``          in    a candidate of triangle port j returned
+                                   a miss
+``tret_slot[5:0]``           in    slot, three bits for each port
+``tret_epoch[3:0]``          in    epoch, two bits for each port
+``xreq_valid``               in    export request
+``msg_valid``                out   completion or export message
+``msg_kind[1:0]``            out   0 completion, 1 export beat 0, 2 export
+                                   beat 1, 3 export declined
+``msg_slot[2:0]``            out   slot (the donor's for an export)
+``msg_epoch[1:0]``           out   slot's epoch
+``msg_data[159:0]``          out   export beat in install beat format, zero
+                                   otherwise
+``msg_credit``               in    credit for ``msg``
+============================ ===== ==========================================
+
+Install. The top installs a ray into a free slot with two beats in
+consecutive cycles, beat 0 first, so the ray ID arrives with beat 0. The slot
+becomes live after beat 1 and issues its first node request for the node
+pointer.
+
+Kill. ``kill_valid`` clears every slot whose ray ID equals ``kill_ray_id``
+within one cycle, with its stack, buffered node, queued candidates and
+outstanding count, and makes it free. An install whose beat 0 carries the
+killed ray ID and whose beat 1 has not yet arrived, or arrives in the same
+cycle as the kill, is completed but leaves the slot free. A kill never
+produces a completion message.
+
+Node requests and responses. A slot has at most one node request
+outstanding. A response beat whose slot is free or whose epoch differs from
+the slot's is dropped; a dropped node frees its buffer and is credited.
+
+Candidates. Each candidate raises the slot's outstanding count, and each
+``tret_valid`` bit with a matching slot and epoch lowers it. Opaque hits do
+not come back to the tile: the top kills the ray instead.
+
+Export. ``xreq_valid`` asks for one export. The tile answers with exactly one
+message sequence: either an export (kind 1 then kind 2, in consecutive
+messages) or a decline (kind 3). Completions and exports share the ``msg``
+channel in order, so a completion never overtakes an export of the same slot.
+
+Top level
+---------
+
+Tiles and groups
+~~~~~~~~~~~~~~~~
+
+Tiles 0 to 7 form the upper row from west to east, and tiles 8 to 15 the
+lower row, mirrored, so tile t+8 sits below tile t. Node-cache port g serves
+group g, the tiles of columns 2g and 2g+1 in both rows: tiles 2g, 2g+1, 2g+8
+and 2g+9. Slots are named by (tile, slot), and the top keeps a slot table
+with the state (free, reserved, live), ray ID and 2-bit epoch of each of the
+``16 x RAY_SLOTS`` slots.
+
+Dispatch
+~~~~~~~~
+
+``ray_in_ready`` is high when the unit is enabled (the ``CTRL.ENABLE``
+register bit as seen by the core), the core is out of reset, a slot is free,
+a result-queue entry is free to reserve, and the install bus is idle. A ray
+accepted at the port reserves a result entry, clears its ray ID's bit in the
+termination mask, and is installed into a free slot of the group with the
+most free slots (the lowest group number on a tie, then the lowest tile and
+slot). The slot's epoch is incremented at each install. The install bus
+carries one beat per cycle to every tile, with the tile number alongside, and
+each install takes two consecutive beats.
+
+Node-cache arbitration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has one arbiter in the spine. It takes node requests from the four
+tiles' request queues in round-robin order and holds the granted request in
+the port register until the port accepts it. Each grant reserves an entry in
+the group's return FIFO of ``2 x 4 x RAY_SLOTS`` entries of (tile, slot,
+epoch, cancelled); a grant is only made while an unreserved entry exists, so
+a request that is offered at the port always has its entry. Once
+``nc<k>_req_valid`` is high, the request is held unchanged until it is
+accepted, even if its slot is killed; its entry is then marked cancelled.
+Requests of a killed slot that are still in the tile queues at the top are
+cancelled there, and a request is checked against the slot table when it
+arrives at the arbiter. Response beats return in request order: the head
+entry of the FIFO names the tile and slot, a cancelled entry's two beats are
+taken and dropped, and the entry is freed after the second beat. The arbiter
+sends a node to a tile only while it holds a node-buffer credit for that
+tile; otherwise it holds ``nc<k>_rsp_ready`` low.
+
+Triangle arbitration
+~~~~~~~~~~~~~~~~~~~~
+
+The candidates of all sixteen tiles are arbitrated round-robin onto the two
+triangle ports, with the same rules as node requests: a return FIFO for each
+port with entries reserved at grant, cancellation by slot before the port
+register, stability once ``tri<j>_cand_valid`` is high, and a check against
+the slot table on arrival. A hit result pops its port's FIFO. A miss for a
+live entry is returned to its tile on ``tret``. An opaque hit for a live entry
+is a kill.
+
+Kill and reclaim
+~~~~~~~~~~~~~~~~
+
+A hit result that is accepted at a triangle port in cycle n is in the port
+register in cycle n+1. In cycle n+2 it pops its return FIFO entry and is
+checked: the entry must not be cancelled and its slot and epoch must still be
+live, and a kill of the same ray ID in the next stage in that cycle makes it
+stale too. In cycle n+3 the kill stage tests and sets the ray's bit in the
+256-bit termination mask in one step. If the bit was clear, the stage frees
+every slot of that ray ID in the slot table, cancels the queued requests and
+candidates of those slots and marks their return FIFO entries cancelled,
+pushes the occluded result into the result queue, and sends the kill to the
+tiles, which see it two cycles later through the same pipeline as the
+install bus. If the bit was set, the hit is dropped. From cycle n+3 the slots
+count as free at the dispatcher, six cycles within the bound of nine. Hits
+on both triangle ports in one cycle are taken by the kill stage one per
+cycle, ``tri0`` first.
+
+Completions go through the same stage, one per cycle. A completion with a
+live slot and epoch frees the slot; if no other slot of that ray ID is then
+live or reserved for its donation, the stage sets the ray's termination bit
+and pushes the not-occluded result. A stale completion is dropped.
+
+Donation
+~~~~~~~~
+
+While no ray is waiting at ``ray_in`` and ``CTRL.DONATE`` is set, the
+donation unit reserves a free slot and sends an export request to the next
+tile in round-robin order that holds a live slot, one request at a time. A
+decline frees the reservation. An export whose donor slot and epoch are
+still live and whose ray has no termination bit set is installed into the
+reserved slot with the donor's ray ID, ahead of any ray waiting at the
+input; the reserved slot becomes live for that ray when the export's beat 0
+is processed, before the donor's later completion. A stale export frees the
+reservation.
+
+Results
+~~~~~~~
+
+Each accepted ray has one reserved entry in the 64-entry result queue, and
+its result is pushed exactly once. Results leave in the order they are
+pushed.
+
+AHB-Lite registers
+~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite port runs on ``hclk`` and decodes ``haddr[11:0]``. Only 32-bit
+(``hsize`` = 2), word-aligned transfers are accepted; any other size, an
+unaligned address, an undefined address or a write to a read-only register
+gets the two-cycle ERROR response. ``hburst`` and ``hprot`` are ignored.
+Writes take effect at the end of their data phase. A transfer takes no wait
+state, except as stated under resets.
+
+======= ======== ==== ======= ===============================================
+offset  name     type reset   bits
+======= ======== ==== ======= ===============================================
+0x000   CTRL     RW   0x2     [0] ENABLE: the core accepts rays;
+                              [1] DONATE: idle tiles receive donated subtrees
+0x004   STATUS   RO   --      [0] CORE_RESET: the core is in reset;
+                              [1] SYNC_BUSY: a CTRL value is on its way to
+                              the core; [2] IDLE: no ray is in flight
+======= ======== ==== ======= ===============================================
+
+CTRL is sent to the core over a request and acknowledge handshake that holds
+the value until it is acknowledged. The core's copy of CTRL only changes
+through it. STATUS bits are synchronized into the fabric domain and may lag
+the core by up to four ``hclk`` cycles.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``hresetn`` are asynchronous, active low at the pin. Each is
+synchronized into its own domain by two flip-flops and used synchronously, and
+each is also synchronized into the other domain. In ``test_mode`` the
+synchronizers are bypassed, so the resets follow their pins.
+
+* A core reset alone clears every ray slot, the slot table, the termination
+  mask, the result queue and every FIFO, drops the transfers outstanding on
+  the node-cache and triangle ports (which share ``rst_n``), holds
+  ``ray_in_ready``, ``res_valid``, every ``*_req_valid``, ``*_cand_valid``,
+  ``*_rsp_ready`` and ``*_hit_ready`` low, and clears the core's copy of
+  CTRL. The fabric side sees STATUS.CORE_RESET. When the core reset ends, the
+  fabric side sends CTRL to the core again.
+* A fabric reset alone sets CTRL to its reset value and clears the core's
+  copy of CTRL, so the core stops accepting rays until ENABLE is written
+  again. Rays in flight finish normally.
+* A crossing transfer holds its request and data until acknowledged, and the
+  receiving side ignores a request while the sending domain is in reset.
+* An AHB-Lite address phase that arrives while the fabric side's synchronized
+  reset is still active (in the two ``hclk`` cycles after ``hresetn`` rises)
+  is captured by a register that only the pin reset clears; its data phase is
+  held with ``hreadyout`` low until the reset ends, and is then served.

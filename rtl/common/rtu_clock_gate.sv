@@ -1,0 +1,17 @@
+module rtu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!clk) enable_latched = enable | test_enable;
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule

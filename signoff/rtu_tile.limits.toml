@@ -1,0 +1,25 @@
+# Rognac-RTU traversal tile: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 60000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.033]
+
+# core clock, scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.033]
