@@ -195,7 +195,7 @@ Short stack
 Each slot has eight stack entries of {node pointer [31:6], depth [3:0]}. A
 push onto a full stack drops the oldest entry and sets the slot's restart
 flag. Depth is counted from the restart root (depth 0), and a BVH is at most
-16 levels deep below any restart root.
+16 levels deep below any restart root: nodes lie at depths 0 to 15.
 
 Restart trail
 ~~~~~~~~~~~~~
@@ -206,14 +206,18 @@ D has the path ``trail[0..D-1]``. Descending into child k from depth d sets
 ``trail[d] = k``. Popping an entry of depth d sets ``trail[d-1]`` to the
 entry's child index (node pointer bits 7:6) and the depth to d.
 
-When the stack is empty and the restart flag is set, the slot restarts. Let
-D be the depth of the node it has just finished. Every node before that node
+A restart is decided only when the slot must pop (after a node with no
+internal hit child, or at the end of restart mode) and finds its stack empty.
+Popping the last entry does not itself start one. If the restart flag is then
+set, the slot restarts; otherwise it completes. Let D be the depth of the
+node it has just visited. Every node before that node
 in depth-first index order is finished, and every node after it is not. The
 slot clears the restart flag, records D as its trail depth, and fetches the
 restart root again. While its depth d is below D, a node is visited in
 restart mode: no candidates are emitted (its leaves were expanded at the
 first visit), internal hit children with an index above ``trail[d]`` are
-pushed, children at or below it are not, and the slot descends into child
+pushed (highest index first, so the lowest pops first, as in normal mode),
+children at or below it are not, and the slot descends into child
 ``trail[d]`` if d < D-1. At d = D-1 the finished node is not fetched again:
 the slot pops its stack instead, and leaves restart mode. With D = 0 there is
 nothing left and the slot completes. Each restart begins from a later node in

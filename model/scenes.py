@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+"""Scene generator: BVH images, rays, opaque hits and expected results."""
+
+import argparse
+import math
+import pathlib
+import random
+
+from bvh import Image, Leaf, Node, Ray, Traverser, f32_bits, MAX_DEPTH
+
+NODE_BASE = 0x00100000
+POSITIVE_INFINITY = 0x7F800000
+NEGATIVE_INFINITY = 0xFF800000
+
+
+# geometry
+
+def random_triangle(rng, center, size):
+    return [[center[axis] + rng.uniform(-size, size) for axis in range(3)] for _ in range(3)]
+
+
+def triangle_leaf(triangles):
+    lo = [min(vertex[axis] for triangle in triangles for vertex in triangle) for axis in range(3)]
+    hi = [max(vertex[axis] for triangle in triangles for vertex in triangle) for axis in range(3)]
+    return Leaf(lo, hi, triangles)
+
+
+def build(triangles, leaf_size, depth=0):
+    """Median-split four-wide BVH over triangle centroids."""
+    def centroid(triangle, axis):
+        return sum(vertex[axis] for vertex in triangle)
+
+    def split(items):
+        lo = [min(centroid(t, axis) for t in items) for axis in range(3)]
+        hi = [max(centroid(t, axis) for t in items) for axis in range(3)]
+        axis = max(range(3), key=lambda a: hi[a] - lo[a])
+        items = sorted(items, key=lambda t: centroid(t, axis))
+        middle = len(items) // 2
+        return items[:middle], items[middle:]
+
+    halves = split(triangles)
+    groups = []
+    for half in halves:
+        groups.extend(split(half) if len(half) > leaf_size else [half])
+    groups = [group for group in groups if group]
+
+    children = []
+    for group in groups:
+        if len(group) <= leaf_size:
+            children.append(triangle_leaf(group))
+        else:
+            assert depth < MAX_DEPTH, "tree too deep"
+            children.append(build(group, leaf_size, depth + 1))
+    return Node(children)
+
+
+def point_on(triangle, rng):
+    a = rng.random()
+    b = rng.random() * (1 - a)
+    return [triangle[0][axis] + a * (triangle[1][axis] - triangle[0][axis])
+            + b * (triangle[2][axis] - triangle[0][axis]) for axis in range(3)]
+
+
+def segment_ray(start, end, root, t_min=0.0, t_max=1.0):
+    reciprocal = []
+    for axis in range(3):
+        direction = end[axis] - start[axis]
+        reciprocal.append(f32_bits(1.0 / direction) if direction else POSITIVE_INFINITY)
+    return Ray([f32_bits(value) for value in start], reciprocal, f32_bits(t_min), f32_bits(t_max), root)
+
+
+# scenes
+
+def soup_triangles(rng, count, extent, size):
+    return [random_triangle(rng, [rng.uniform(0, extent) for _ in range(3)], size) for _ in range(count)]
+
+
+def terrain_triangles(cells, extent, offset):
+    def height(x, y):
+        return 6.0 + 4.0 * math.sin(x * 0.21) * math.cos(y * 0.17) + 2.0 * math.sin(x * 0.05 + y * 0.11)
+
+    step = extent / cells
+    triangles = []
+    for i in range(cells):
+        for j in range(cells):
+            corners = [[offset[0] + (i + di) * step, offset[1] + (j + dj) * step, 0.0]
+                       for di, dj in ((0, 0), (1, 0), (1, 1), (0, 1))]
+            for corner in corners:
+                corner[2] = offset[2] + height(corner[0], corner[1])
+            triangles.append([corners[0], corners[1], corners[2]])
+            triangles.append([corners[0], corners[2], corners[3]])
+    return triangles
+
+
+def workload(rng):
+    image = Image(NODE_BASE)
+    soup = soup_triangles(rng, 8000, 64.0, 1.2)
+    soup_root = image.add_tree(build(soup, 3))
+    terrain = terrain_triangles(56, 96.0, [100.0, 0.0, 0.0])
+    terrain_root = image.add_tree(build(terrain, 4))
+
+    rays = []
+    for _ in range(2000):
+        choice = rng.random()
+        if choice < 0.1:
+            start = [rng.choice([-1.0, 65.0]), rng.uniform(0, 64), rng.uniform(0, 64)]
+            light = [64.0 - start[0], rng.uniform(0, 64), rng.uniform(0, 64)]
+        else:
+            start = point_on(rng.choice(soup), rng)
+            if choice < 0.75:
+                light = [rng.uniform(-40, 104), rng.uniform(-40, 104), 120.0]
+            else:
+                light = [start[axis] + rng.uniform(-16, 16) for axis in range(3)]
+        rays.append(segment_ray(start, light, soup_root, t_min=1e-4))
+    for _ in range(1000):
+        start = point_on(rng.choice(terrain), rng)
+        start[2] += 0.01
+        angle = rng.uniform(0, 2 * math.pi)
+        reach = rng.uniform(20, 90)
+        light = [start[0] + reach * math.cos(angle), start[1] + reach * math.sin(angle),
+                 start[2] + rng.uniform(0.5, 8.0)]
+        rays.append(segment_ray(start, light, terrain_root, t_min=1e-4))
+    return image, rays
+
+
+def bushy_tree(rng, lo, hi, depth, budget):
+    """Nested boxes that overlap heavily, so that rays hit most children.
+
+    The node budget is shared out unevenly among the internal children, which
+    gives some long chains beside the bushy upper levels.
+    """
+    boxes = []
+    for _ in range(4):
+        child_lo = []
+        child_hi = []
+        for axis in range(3):
+            extent = hi[axis] - lo[axis]
+            width = extent * rng.uniform(0.7, 0.95)
+            start = lo[axis] + rng.uniform(0, extent - width)
+            child_lo.append(start)
+            child_hi.append(start + width)
+        boxes.append((child_lo, child_hi))
+
+    weights = [rng.random() ** 2 if rng.random() < 0.9 else 0.0 for _ in range(4)]
+    total = sum(weights) or 1.0
+    children = []
+    for (child_lo, child_hi), weight in zip(boxes, weights):
+        share = int((budget - 1) * weight / total)
+        if share >= 1 and depth < MAX_DEPTH:
+            children.append(bushy_tree(rng, child_lo, child_hi, depth + 1, share))
+        else:
+            children.append(Leaf(child_lo, child_hi, [None] * rng.randint(1, 2)))
+    return Node(children)
+
+
+def overflow(rng):
+    image = Image(NODE_BASE)
+    roots = []
+    for tree in range(3):
+        roots.append(image.add_tree(bushy_tree(rng, [0.0] * 3, [64.0] * 3, 0, 600)))
+
+    rays = []
+    for index in range(400):
+        start = [rng.uniform(-10, 74), rng.uniform(-10, 74), -20.0]
+        end = [rng.uniform(10, 54), rng.uniform(10, 54), 84.0]
+        if index % 4 == 3:
+            end = [start[0] + rng.uniform(-3, 3), start[1] + rng.uniform(-3, 3), rng.uniform(10, 40)]
+        rays.append(segment_ray(start, end, roots[index % len(roots)]))
+    return image, rays
+
+
+def axis(rng):
+    cells = [(x, y, z) for x in range(16) for y in range(16) for z in range(16) if rng.random() < 0.25]
+    image = Image(NODE_BASE)
+
+    def cell_leaf(cell):
+        return Leaf([float(value) for value in cell], [float(value + 1) for value in cell], [None, None])
+
+    def build_cells(items, depth=0):
+        groups = [items]
+        for _ in range(2):
+            next_groups = []
+            for group in groups:
+                if len(group) <= 1:
+                    next_groups.append(group)
+                    continue
+                spans = [max(c[a] for c in group) - min(c[a] for c in group) for a in range(3)]
+                split_axis = max(range(3), key=lambda a: spans[a])
+                group = sorted(group, key=lambda c: c[split_axis])
+                middle = len(group) // 2
+                next_groups.extend([group[:middle], group[middle:]])
+            groups = next_groups
+        children = []
+        for group in groups:
+            if not group:
+                continue
+            children.append(cell_leaf(group[0]) if len(group) == 1 else build_cells(group, depth + 1))
+        return Node(children)
+
+    root = image.add_tree(build_cells(cells))
+
+    rays = []
+    for _ in range(600):
+        along = rng.randrange(3)
+        origin = []
+        for axis_index in range(3):
+            if axis_index == along:
+                origin.append(float(rng.choice([-1, 17, rng.randint(0, 16)])))
+            else:
+                origin.append(rng.choice([float(rng.randint(0, 16)), rng.randint(0, 15) + 0.5]))
+        forward = origin[along] < 8 if rng.random() < 0.8 else origin[along] >= 8
+        reciprocal = [rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY]) for _ in range(3)]
+        reciprocal[along] = f32_bits(1.0 if forward else -1.0)
+        t_max = float(rng.choice([3, 8, 20]))
+        rays.append(Ray([f32_bits(value) for value in origin], reciprocal, f32_bits(0.0), f32_bits(t_max), root))
+    return image, rays
+
+
+def small(rng):
+    image = Image(NODE_BASE)
+    triangles = soup_triangles(rng, 300, 16.0, 1.0)
+    root = image.add_tree(build(triangles, 3))
+    rays = []
+    for _ in range(300):
+        start = point_on(rng.choice(triangles), rng)
+        end = [start[axis] + rng.uniform(-4, 4) for axis in range(3)]
+        rays.append(segment_ray(start, end, root, t_min=1e-4))
+    return image, rays
+
+
+SCENES = {"workload": workload, "overflow": overflow, "axis": axis, "small": small}
+
+
+# hits and files
+
+def choose_hits(rng, candidates, occluded_share):
+    if not candidates or rng.random() >= occluded_share:
+        return []
+    mode = rng.random()
+    if mode < 0.2:
+        return [candidates[-1]]
+    if mode < 0.4 and len(candidates) > 1:
+        return [candidates[0], candidates[-1]]
+    count = min(len(candidates), rng.randint(1, 4))
+    return rng.sample(candidates, count)
+
+
+def generate(name, seed, out):
+    rng = random.Random(f"{name}:{seed}")
+    image, rays = SCENES[name](rng)
+    traverser = Traverser(image)
+
+    results = []
+    for ray in rays:
+        results.append(traverser.run(ray))
+
+    with_candidates = sum(1 for candidates, *_ in results if candidates)
+    occluded_share = min(1.0, 0.5 * len(rays) / max(with_candidates, 1))
+    hit_lines = []
+    expected_lines = []
+    occluded_count = 0
+    for candidates, visits, _, _ in results:
+        hits = choose_hits(rng, candidates, occluded_share)
+        occluded = bool(set(hits) & set(candidates))
+        occluded_count += occluded
+        word = 0
+        for slot, address in enumerate(hits):
+            word |= (1 << 41 | address) << (42 * slot)
+        hit_lines.append(f"{word:042x}\n")
+        assert visits < 1 << 16
+        expected_lines.append(f"{visits << 16 | min(len(candidates), 255) << 8 | occluded:08x}\n")
+
+    visit_counts = [visits for _, visits, _, _ in results]
+    average_x16 = sum(visit_counts) * 16 // len(rays)
+    meta = [image.word_count(), len(rays), NODE_BASE, average_x16, occluded_count]
+
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "meta.hex").write_text("".join(f"{word:08x}\n" for word in meta))
+    (out / "nodes.hex").write_text("".join(image.hex_lines()))
+    (out / "rays.hex").write_text("".join(f"{ray.bits(index):080x}\n" for index, ray in enumerate(rays)))
+    (out / "hits.hex").write_text("".join(hit_lines))
+    (out / "expected.hex").write_text("".join(expected_lines))
+    command = f"python3 model/scenes.py --scene {name} --seed {seed}"
+    if out != pathlib.Path("tests/cases") / name:
+        command += f" --out {out}"
+    (out / "README").write_text(f"Generated by: {command}\n")
+
+    restarts = [restart for *_, restart in results]
+    tile_visits = [visits for _, _, visits, _ in results]
+    nodes = len(image.words) // 2
+    print(f"{name}: {len(rays)} rays, {nodes} nodes ({image.word_count()} words), depth {image.depth}, "
+          f"visits average {sum(visit_counts) / len(rays):.1f} max {max(visit_counts)}, "
+          f"tile visits average {sum(tile_visits) / len(rays):.1f}, "
+          f"restarts {sum(restarts)} in {sum(1 for r in restarts if r)} rays, "
+          f"candidates average {sum(len(c) for c, *_ in results) / len(rays):.1f}, "
+          f"occluded {occluded_count} ({100 * occluded_count / len(rays):.0f}%)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--scene", choices=sorted(SCENES), action="append")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out")
+    arguments = parser.parse_args()
+
+    names = arguments.scene or list(SCENES)
+    for name in names:
+        out = pathlib.Path(arguments.out) if arguments.out and len(names) == 1 else pathlib.Path("tests/cases") / name
+        generate(name, arguments.seed, out)
+
+
+if __name__ == "__main__":
+    main()
