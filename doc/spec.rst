@@ -124,6 +124,10 @@ infinity):
   -inf under RD and +inf under RU. A product of zero and infinity gives -inf
   under RD and +inf under RU. So such an axis sets no limit on the interval.
 
+* Infinite operands: where the result is an infinity by the rules of real
+  arithmetic (an infinity plus a finite value, for example), it is exact in
+  either direction. The overflow rule applies only to finite results.
+
 Conversions from FP32 are written RD32(x) and RU32(x). The product of two
 infinities, or of an infinity and a nonzero finite value, is an infinity
 with the product's sign.
@@ -144,7 +148,8 @@ the child's quantized planes ``lo_a`` and ``hi_a``:
    near plane is ``hi_a`` and the far plane ``lo_a``.
 2. Plane expansion. A lower plane is ``RD(RD32(n_a) + lo_a * 2^(e_a-127))``,
    and an upper plane is ``RU(RU32(n_a) + hi_a * 2^(e_a-127))``. The product
-   ``q * 2^(e-127)`` is exact.
+   ``q * 2^(e-127)`` is exact, even outside the FP24 range (from 2^-127 up
+   to 255 x 2^127), and only the sum is rounded.
 3. Distance to the plane. If ``r_a`` has sign 0, the near distance is
    ``dn = RD(near - RU32(o_a))`` and the far distance
    ``df = RU(far - RD32(o_a))``. If ``r_a`` has sign 1, the near distance is
@@ -156,6 +161,11 @@ the child's quantized planes ``lo_a`` and ``hi_a``:
 5. Interval. ``near = max(RD32(t_min), tn_x, tn_y, tn_z)`` and
    ``far = min(RU32(t_max), tf_x, tf_y, tf_z)``. The child is hit when it is
    valid and ``near <= far``.
+
+The pipeline has seven stages, one child a cycle: each directed-rounding
+addition takes two (operand ordering, then alignment, sum and
+normalization), the plane sum and the distance take two each, and the
+product and the interval test take the last three.
 
 Comparisons are on values, so +0 equals the other zero of an input that was
 flushed (the arithmetic only ever produces +0). As an example, a ray with
