@@ -188,6 +188,11 @@ tile pipeline (box test, leaf expansion, request and candidate queues)
 carries its slot's epoch, and an entry whose epoch no longer matches its
 slot's is dropped.
 
+The register file keeps 296 of the ray's 320 bits in each slot: the flags
+are zero on input and are not stored, and an export sends them as zero. In a
+live slot the node pointer field holds the restart trail, and the restart
+root and current node are kept in the traversal control.
+
 Order of children
 ~~~~~~~~~~~~~~~~~
 
@@ -198,6 +203,13 @@ the first in index order is visited next, and the others are pushed onto the
 short stack so that the lowest index pops first. A node with no internal hit
 child pops the stack. Index order rather than distance order is used because
 a shadow ray needs any hit, not the nearest.
+
+Testing stops after the last valid child, and a node with no valid child
+tests child 0 once. A slot's next node enters the box test only when its
+previous node has left it. Leaf children reserve an entry of the tile's
+eight-entry leaf queue when they enter the box test, and a slot holds at
+most 63 candidates without a returned result; beyond that its candidates
+wait.
 
 Short stack
 ~~~~~~~~~~~
@@ -320,7 +332,10 @@ within one cycle, with its stack, buffered node, queued candidates and
 outstanding count, and makes it free. An install whose beat 0 carries the
 killed ray ID and whose beat 1 has not yet arrived, or arrives in the same
 cycle as the kill, is completed but leaves the slot free. A kill never
-produces a completion message.
+produces a completion message. A kill at the tile pins in cycle n frees the
+slots from cycle n+2, so a request, candidate or completion of the killed
+ray can still leave the tile in cycle n+1; the top drops it by its slot-table
+check.
 
 Node requests and responses. A slot has at most one node request
 outstanding. A response beat whose slot is free or whose epoch differs from
