@@ -75,4 +75,1044 @@ module rtu_top
   output logic         hresp
 );
 
+  // ---------------------------------------------------------------------
+  // resets
+
+  logic core_rst_n;
+  logic fabric_rst_n;
+  logic core_rst_n_fabric;
+  logic fabric_rst_n_core;
+  logic tile_rst_n;
+
+  rtu_reset_sync u_core_reset_sync (
+    .clk         (clk),
+    .reset_n_pin (rst_n),
+    .test_mode   (test_mode),
+    .reset_n     (core_rst_n)
+  );
+
+  rtu_reset_sync u_fabric_reset_sync (
+    .clk         (hclk),
+    .reset_n_pin (hresetn),
+    .test_mode   (test_mode),
+    .reset_n     (fabric_rst_n)
+  );
+
+  rtu_reset_sync u_core_reset_fabric_sync (
+    .clk         (hclk),
+    .reset_n_pin (rst_n),
+    .test_mode   (test_mode),
+    .reset_n     (core_rst_n_fabric)
+  );
+
+  rtu_reset_sync u_fabric_reset_core_sync (
+    .clk         (clk),
+    .reset_n_pin (hresetn),
+    .test_mode   (test_mode),
+    .reset_n     (fabric_rst_n_core)
+  );
+
+  // tile reset, re-registered in the spine
+  always_ff @(posedge clk) begin
+    tile_rst_n <= core_rst_n;
+  end
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite registers and the CTRL crossing
+
+  logic [1:0] fabric_ctrl;
+  logic       fabric_ctrl_written;
+  logic       status_sync_busy;
+  logic       status_idle;
+  logic [1:0] core_ctrl;
+  logic       core_idle;
+
+  rtu_ahb_slave u_ahb_slave (
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .fabric_rst_n      (fabric_rst_n),
+    .hsel              (hsel),
+    .haddr             (haddr),
+    .htrans            (htrans),
+    .hwrite            (hwrite),
+    .hsize             (hsize),
+    .hwdata            (hwdata),
+    .hready            (hready),
+    .hreadyout         (hreadyout),
+    .hrdata            (hrdata),
+    .hresp             (hresp),
+    .status_core_reset (!core_rst_n_fabric),
+    .status_sync_busy  (status_sync_busy),
+    .status_idle       (status_idle),
+    .ctrl              (fabric_ctrl),
+    .ctrl_written      (fabric_ctrl_written)
+  );
+
+  rtu_ctrl_crossing u_ctrl_crossing (
+    .hclk              (hclk),
+    .fabric_rst_n      (fabric_rst_n),
+    .core_rst_n_fabric (core_rst_n_fabric),
+    .ctrl              (fabric_ctrl),
+    .ctrl_written      (fabric_ctrl_written),
+    .status_sync_busy  (status_sync_busy),
+    .status_idle       (status_idle),
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .fabric_rst_n_core (fabric_rst_n_core),
+    .core_idle         (core_idle),
+    .core_ctrl         (core_ctrl)
+  );
+
+  // bus signals without a function in this slave
+  logic unused_ahb;
+  assign unused_ahb = ^{hburst, hprot, scan_in[65:64]};
+
+  // ---------------------------------------------------------------------
+  // tile signals
+
+  logic [TILES-1:0]                    tile_nrsp_valid;
+  logic [TILES-1:0]                    tile_nrsp_credit;
+  logic [TILES-1:0]                    tile_nreq_valid;
+  logic [TILES-1:0][SLOT_BITS-1:0]     tile_nreq_slot;
+  logic [TILES-1:0][EPOCH_BITS-1:0]    tile_nreq_epoch;
+  logic [TILES-1:0][25:0]              tile_nreq_addr;
+  logic [TILES-1:0]                    tile_nreq_credit;
+  logic [TILES-1:0]                    tile_cand_valid;
+  logic [TILES-1:0][SLOT_BITS-1:0]     tile_cand_slot;
+  logic [TILES-1:0][EPOCH_BITS-1:0]    tile_cand_epoch;
+  logic [TILES-1:0][47:0]              tile_cand_data;
+  logic [TILES-1:0]                    tile_cand_credit;
+  logic [TILES-1:0][TRI_PORTS-1:0]     tile_tret_valid;
+  logic [TRI_PORTS-1:0][SLOT_BITS-1:0] tret_slot;
+  logic [TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_epoch;
+  logic [TILES-1:0]                    tile_xreq_valid;
+  logic [TILES-1:0]                    tile_msg_valid;
+  logic [TILES-1:0][1:0]               tile_msg_kind;
+  logic [TILES-1:0][SLOT_BITS-1:0]     tile_msg_slot;
+  logic [TILES-1:0][EPOCH_BITS-1:0]    tile_msg_epoch;
+  logic [TILES-1:0][159:0]             tile_msg_data;
+  logic [TILES-1:0]                    tile_msg_credit;
+  logic [TILES-1:0]                    tile_inst_valid;
+  logic                                tile_inst_beat;
+  logic [SLOT_BITS-1:0]                tile_inst_slot;
+  logic [EPOCH_BITS-1:0]               tile_inst_epoch;
+  logic [159:0]                        tile_inst_data;
+  logic                                tile_kill_valid;
+  logic [7:0]                          tile_kill_ray_id;
+
+  // ---------------------------------------------------------------------
+  // dispatch, kill stage and donation
+
+  logic [TOTAL_SLOTS-1:0]                 slot_live;
+  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] slot_epoch;
+  logic [TOTAL_SLOTS-1:0]                 killed_slots;
+  logic                                   hit_valid;
+  logic [7:0]                             hit_ray_id;
+  logic                                   stage_hit_valid;
+  logic [7:0]                             stage_hit_ray_id;
+  logic                                   inst_valid;
+  logic                                   inst_beat;
+  logic [3:0]                             inst_tile;
+  logic [SLOT_BITS-1:0]                   inst_slot;
+  logic [EPOCH_BITS-1:0]                  inst_epoch;
+  logic [159:0]                           inst_data;
+  logic                                   kill_valid;
+  logic [7:0]                             kill_ray_id;
+  logic                                   result_push;
+  logic [7:0]                             result_ray_id;
+  logic                                   result_occluded;
+  logic                                   result_pop;
+
+  rtu_ray_control u_ray_control (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .core_ctrl        (core_ctrl),
+    .ray_in_valid     (ray_in_valid),
+    .ray_in_ready     (ray_in_ready),
+    .ray_in_data      (ray_in_data),
+    .hit_valid        (hit_valid),
+    .hit_ray_id       (hit_ray_id),
+    .stage_hit_valid  (stage_hit_valid),
+    .stage_hit_ray_id (stage_hit_ray_id),
+    .msg_valid        (tile_msg_valid),
+    .msg_kind         (tile_msg_kind),
+    .msg_slot         (tile_msg_slot),
+    .msg_epoch        (tile_msg_epoch),
+    .msg_data         (tile_msg_data),
+    .msg_credit       (tile_msg_credit),
+    .xreq_valid       (tile_xreq_valid),
+    .slot_live        (slot_live),
+    .slot_epoch       (slot_epoch),
+    .killed_slots     (killed_slots),
+    .inst_valid       (inst_valid),
+    .inst_beat        (inst_beat),
+    .inst_tile        (inst_tile),
+    .inst_slot        (inst_slot),
+    .inst_epoch       (inst_epoch),
+    .inst_data        (inst_data),
+    .kill_valid       (kill_valid),
+    .kill_ray_id      (kill_ray_id),
+    .result_push      (result_push),
+    .result_ray_id    (result_ray_id),
+    .result_occluded  (result_occluded),
+    .result_pop       (result_pop),
+    .core_idle        (core_idle)
+  );
+
+  rtu_result_queue u_result_queue (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .push          (result_push),
+    .push_ray_id   (result_ray_id),
+    .push_occluded (result_occluded),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .pop           (result_pop)
+  );
+
+  rtu_spine_pipe u_spine_pipe (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .inst_valid       (inst_valid),
+    .inst_beat        (inst_beat),
+    .inst_tile        (inst_tile),
+    .inst_slot        (inst_slot),
+    .inst_epoch       (inst_epoch),
+    .inst_data        (inst_data),
+    .kill_valid       (kill_valid),
+    .kill_ray_id      (kill_ray_id),
+    .tile_inst_valid  (tile_inst_valid),
+    .tile_inst_beat   (tile_inst_beat),
+    .tile_inst_slot   (tile_inst_slot),
+    .tile_inst_epoch  (tile_inst_epoch),
+    .tile_inst_data   (tile_inst_data),
+    .tile_kill_valid  (tile_kill_valid),
+    .tile_kill_ray_id (tile_kill_ray_id)
+  );
+
+  // ---------------------------------------------------------------------
+  // triangle ports
+
+  rtu_tri_arbiter u_tri_arbiter (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .cand_valid       (tile_cand_valid),
+    .cand_slot        (tile_cand_slot),
+    .cand_epoch       (tile_cand_epoch),
+    .cand_data        (tile_cand_data),
+    .cand_credit      (tile_cand_credit),
+    .slot_live        (slot_live),
+    .slot_epoch       (slot_epoch),
+    .killed_slots     (killed_slots),
+    .kill_valid       (kill_valid),
+    .kill_ray_id      (kill_ray_id),
+    .port_cand_valid  ({tri1_cand_valid, tri0_cand_valid}),
+    .port_cand_ready  ({tri1_cand_ready, tri0_cand_ready}),
+    .port_cand_data   ({tri1_cand_data, tri0_cand_data}),
+    .port_hit_valid   ({tri1_hit_valid, tri0_hit_valid}),
+    .port_hit_ready   ({tri1_hit_ready, tri0_hit_ready}),
+    .port_hit_data    ({tri1_hit_data, tri0_hit_data}),
+    .tret_valid       (tile_tret_valid),
+    .tret_slot        (tret_slot),
+    .tret_epoch       (tret_epoch),
+    .stage_hit_valid  (stage_hit_valid),
+    .stage_hit_ray_id (stage_hit_ray_id),
+    .hit_valid        (hit_valid),
+    .hit_ray_id       (hit_ray_id)
+  );
+
+  // ---------------------------------------------------------------------
+  // node-cache ports, group g serves tiles 2g, 2g+1, 2g+8 and 2g+9
+
+  logic [GROUPS-1:0]                  group_nrsp_beat;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   group_nrsp_slot;
+  logic [GROUPS-1:0][EPOCH_BITS-1:0]  group_nrsp_epoch;
+  logic [GROUPS-1:0][255:0]           group_nrsp_data;
+
+  rtu_node_arbiter u_node_arbiter_0 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .nreq_valid   ({tile_nreq_valid[9], tile_nreq_valid[8], tile_nreq_valid[1], tile_nreq_valid[0]}),
+    .nreq_slot    ({tile_nreq_slot[9], tile_nreq_slot[8], tile_nreq_slot[1], tile_nreq_slot[0]}),
+    .nreq_epoch   ({tile_nreq_epoch[9], tile_nreq_epoch[8], tile_nreq_epoch[1], tile_nreq_epoch[0]}),
+    .nreq_addr    ({tile_nreq_addr[9], tile_nreq_addr[8], tile_nreq_addr[1], tile_nreq_addr[0]}),
+    .nreq_credit  ({tile_nreq_credit[9], tile_nreq_credit[8], tile_nreq_credit[1], tile_nreq_credit[0]}),
+    .slot_live    ({slot_live[9*RAY_SLOTS +: RAY_SLOTS], slot_live[8*RAY_SLOTS +: RAY_SLOTS], slot_live[1*RAY_SLOTS +: RAY_SLOTS], slot_live[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({slot_epoch[9*RAY_SLOTS +: RAY_SLOTS], slot_epoch[8*RAY_SLOTS +: RAY_SLOTS], slot_epoch[1*RAY_SLOTS +: RAY_SLOTS], slot_epoch[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({killed_slots[9*RAY_SLOTS +: RAY_SLOTS], killed_slots[8*RAY_SLOTS +: RAY_SLOTS], killed_slots[1*RAY_SLOTS +: RAY_SLOTS], killed_slots[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .req_valid    (nc0_req_valid),
+    .req_ready    (nc0_req_ready),
+    .req_addr     (nc0_req_addr),
+    .rsp_valid    (nc0_rsp_valid),
+    .rsp_ready    (nc0_rsp_ready),
+    .rsp_data     (nc0_rsp_data),
+    .nrsp_valid   ({tile_nrsp_valid[9], tile_nrsp_valid[8], tile_nrsp_valid[1], tile_nrsp_valid[0]}),
+    .nrsp_beat    (group_nrsp_beat[0]),
+    .nrsp_slot    (group_nrsp_slot[0]),
+    .nrsp_epoch   (group_nrsp_epoch[0]),
+    .nrsp_data    (group_nrsp_data[0]),
+    .nrsp_credit  ({tile_nrsp_credit[9], tile_nrsp_credit[8], tile_nrsp_credit[1], tile_nrsp_credit[0]})
+  );
+
+  rtu_node_arbiter u_node_arbiter_1 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .nreq_valid   ({tile_nreq_valid[11], tile_nreq_valid[10], tile_nreq_valid[3], tile_nreq_valid[2]}),
+    .nreq_slot    ({tile_nreq_slot[11], tile_nreq_slot[10], tile_nreq_slot[3], tile_nreq_slot[2]}),
+    .nreq_epoch   ({tile_nreq_epoch[11], tile_nreq_epoch[10], tile_nreq_epoch[3], tile_nreq_epoch[2]}),
+    .nreq_addr    ({tile_nreq_addr[11], tile_nreq_addr[10], tile_nreq_addr[3], tile_nreq_addr[2]}),
+    .nreq_credit  ({tile_nreq_credit[11], tile_nreq_credit[10], tile_nreq_credit[3], tile_nreq_credit[2]}),
+    .slot_live    ({slot_live[11*RAY_SLOTS +: RAY_SLOTS], slot_live[10*RAY_SLOTS +: RAY_SLOTS], slot_live[3*RAY_SLOTS +: RAY_SLOTS], slot_live[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({slot_epoch[11*RAY_SLOTS +: RAY_SLOTS], slot_epoch[10*RAY_SLOTS +: RAY_SLOTS], slot_epoch[3*RAY_SLOTS +: RAY_SLOTS], slot_epoch[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({killed_slots[11*RAY_SLOTS +: RAY_SLOTS], killed_slots[10*RAY_SLOTS +: RAY_SLOTS], killed_slots[3*RAY_SLOTS +: RAY_SLOTS], killed_slots[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .req_valid    (nc1_req_valid),
+    .req_ready    (nc1_req_ready),
+    .req_addr     (nc1_req_addr),
+    .rsp_valid    (nc1_rsp_valid),
+    .rsp_ready    (nc1_rsp_ready),
+    .rsp_data     (nc1_rsp_data),
+    .nrsp_valid   ({tile_nrsp_valid[11], tile_nrsp_valid[10], tile_nrsp_valid[3], tile_nrsp_valid[2]}),
+    .nrsp_beat    (group_nrsp_beat[1]),
+    .nrsp_slot    (group_nrsp_slot[1]),
+    .nrsp_epoch   (group_nrsp_epoch[1]),
+    .nrsp_data    (group_nrsp_data[1]),
+    .nrsp_credit  ({tile_nrsp_credit[11], tile_nrsp_credit[10], tile_nrsp_credit[3], tile_nrsp_credit[2]})
+  );
+
+  rtu_node_arbiter u_node_arbiter_2 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .nreq_valid   ({tile_nreq_valid[13], tile_nreq_valid[12], tile_nreq_valid[5], tile_nreq_valid[4]}),
+    .nreq_slot    ({tile_nreq_slot[13], tile_nreq_slot[12], tile_nreq_slot[5], tile_nreq_slot[4]}),
+    .nreq_epoch   ({tile_nreq_epoch[13], tile_nreq_epoch[12], tile_nreq_epoch[5], tile_nreq_epoch[4]}),
+    .nreq_addr    ({tile_nreq_addr[13], tile_nreq_addr[12], tile_nreq_addr[5], tile_nreq_addr[4]}),
+    .nreq_credit  ({tile_nreq_credit[13], tile_nreq_credit[12], tile_nreq_credit[5], tile_nreq_credit[4]}),
+    .slot_live    ({slot_live[13*RAY_SLOTS +: RAY_SLOTS], slot_live[12*RAY_SLOTS +: RAY_SLOTS], slot_live[5*RAY_SLOTS +: RAY_SLOTS], slot_live[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({slot_epoch[13*RAY_SLOTS +: RAY_SLOTS], slot_epoch[12*RAY_SLOTS +: RAY_SLOTS], slot_epoch[5*RAY_SLOTS +: RAY_SLOTS], slot_epoch[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({killed_slots[13*RAY_SLOTS +: RAY_SLOTS], killed_slots[12*RAY_SLOTS +: RAY_SLOTS], killed_slots[5*RAY_SLOTS +: RAY_SLOTS], killed_slots[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .req_valid    (nc2_req_valid),
+    .req_ready    (nc2_req_ready),
+    .req_addr     (nc2_req_addr),
+    .rsp_valid    (nc2_rsp_valid),
+    .rsp_ready    (nc2_rsp_ready),
+    .rsp_data     (nc2_rsp_data),
+    .nrsp_valid   ({tile_nrsp_valid[13], tile_nrsp_valid[12], tile_nrsp_valid[5], tile_nrsp_valid[4]}),
+    .nrsp_beat    (group_nrsp_beat[2]),
+    .nrsp_slot    (group_nrsp_slot[2]),
+    .nrsp_epoch   (group_nrsp_epoch[2]),
+    .nrsp_data    (group_nrsp_data[2]),
+    .nrsp_credit  ({tile_nrsp_credit[13], tile_nrsp_credit[12], tile_nrsp_credit[5], tile_nrsp_credit[4]})
+  );
+
+  rtu_node_arbiter u_node_arbiter_3 (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .nreq_valid   ({tile_nreq_valid[15], tile_nreq_valid[14], tile_nreq_valid[7], tile_nreq_valid[6]}),
+    .nreq_slot    ({tile_nreq_slot[15], tile_nreq_slot[14], tile_nreq_slot[7], tile_nreq_slot[6]}),
+    .nreq_epoch   ({tile_nreq_epoch[15], tile_nreq_epoch[14], tile_nreq_epoch[7], tile_nreq_epoch[6]}),
+    .nreq_addr    ({tile_nreq_addr[15], tile_nreq_addr[14], tile_nreq_addr[7], tile_nreq_addr[6]}),
+    .nreq_credit  ({tile_nreq_credit[15], tile_nreq_credit[14], tile_nreq_credit[7], tile_nreq_credit[6]}),
+    .slot_live    ({slot_live[15*RAY_SLOTS +: RAY_SLOTS], slot_live[14*RAY_SLOTS +: RAY_SLOTS], slot_live[7*RAY_SLOTS +: RAY_SLOTS], slot_live[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({slot_epoch[15*RAY_SLOTS +: RAY_SLOTS], slot_epoch[14*RAY_SLOTS +: RAY_SLOTS], slot_epoch[7*RAY_SLOTS +: RAY_SLOTS], slot_epoch[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({killed_slots[15*RAY_SLOTS +: RAY_SLOTS], killed_slots[14*RAY_SLOTS +: RAY_SLOTS], killed_slots[7*RAY_SLOTS +: RAY_SLOTS], killed_slots[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .req_valid    (nc3_req_valid),
+    .req_ready    (nc3_req_ready),
+    .req_addr     (nc3_req_addr),
+    .rsp_valid    (nc3_rsp_valid),
+    .rsp_ready    (nc3_rsp_ready),
+    .rsp_data     (nc3_rsp_data),
+    .nrsp_valid   ({tile_nrsp_valid[15], tile_nrsp_valid[14], tile_nrsp_valid[7], tile_nrsp_valid[6]}),
+    .nrsp_beat    (group_nrsp_beat[3]),
+    .nrsp_slot    (group_nrsp_slot[3]),
+    .nrsp_epoch   (group_nrsp_epoch[3]),
+    .nrsp_data    (group_nrsp_data[3]),
+    .nrsp_credit  ({tile_nrsp_credit[15], tile_nrsp_credit[14], tile_nrsp_credit[7], tile_nrsp_credit[6]})
+  );
+
+  // ---------------------------------------------------------------------
+  // tiles
+
+  assign scan_out[65:64] = 2'b00;
+
+  rtu_tile u_tile_0 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (scan_out[3:0]),
+    .inst_valid  (tile_inst_valid[0]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[0]),
+    .nrsp_beat   (group_nrsp_beat[0]),
+    .nrsp_slot   (group_nrsp_slot[0]),
+    .nrsp_epoch  (group_nrsp_epoch[0]),
+    .nrsp_data   (group_nrsp_data[0]),
+    .nrsp_credit (tile_nrsp_credit[0]),
+    .nreq_valid  (tile_nreq_valid[0]),
+    .nreq_slot   (tile_nreq_slot[0]),
+    .nreq_epoch  (tile_nreq_epoch[0]),
+    .nreq_addr   (tile_nreq_addr[0]),
+    .nreq_credit (tile_nreq_credit[0]),
+    .cand_valid  (tile_cand_valid[0]),
+    .cand_slot   (tile_cand_slot[0]),
+    .cand_epoch  (tile_cand_epoch[0]),
+    .cand_data   (tile_cand_data[0]),
+    .cand_credit (tile_cand_credit[0]),
+    .tret_valid  (tile_tret_valid[0]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[0]),
+    .msg_valid   (tile_msg_valid[0]),
+    .msg_kind    (tile_msg_kind[0]),
+    .msg_slot    (tile_msg_slot[0]),
+    .msg_epoch   (tile_msg_epoch[0]),
+    .msg_data    (tile_msg_data[0]),
+    .msg_credit  (tile_msg_credit[0])
+  );
+
+  rtu_tile u_tile_1 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[7:4]),
+    .scan_out    (scan_out[7:4]),
+    .inst_valid  (tile_inst_valid[1]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[1]),
+    .nrsp_beat   (group_nrsp_beat[0]),
+    .nrsp_slot   (group_nrsp_slot[0]),
+    .nrsp_epoch  (group_nrsp_epoch[0]),
+    .nrsp_data   (group_nrsp_data[0]),
+    .nrsp_credit (tile_nrsp_credit[1]),
+    .nreq_valid  (tile_nreq_valid[1]),
+    .nreq_slot   (tile_nreq_slot[1]),
+    .nreq_epoch  (tile_nreq_epoch[1]),
+    .nreq_addr   (tile_nreq_addr[1]),
+    .nreq_credit (tile_nreq_credit[1]),
+    .cand_valid  (tile_cand_valid[1]),
+    .cand_slot   (tile_cand_slot[1]),
+    .cand_epoch  (tile_cand_epoch[1]),
+    .cand_data   (tile_cand_data[1]),
+    .cand_credit (tile_cand_credit[1]),
+    .tret_valid  (tile_tret_valid[1]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[1]),
+    .msg_valid   (tile_msg_valid[1]),
+    .msg_kind    (tile_msg_kind[1]),
+    .msg_slot    (tile_msg_slot[1]),
+    .msg_epoch   (tile_msg_epoch[1]),
+    .msg_data    (tile_msg_data[1]),
+    .msg_credit  (tile_msg_credit[1])
+  );
+
+  rtu_tile u_tile_2 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[11:8]),
+    .scan_out    (scan_out[11:8]),
+    .inst_valid  (tile_inst_valid[2]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[2]),
+    .nrsp_beat   (group_nrsp_beat[1]),
+    .nrsp_slot   (group_nrsp_slot[1]),
+    .nrsp_epoch  (group_nrsp_epoch[1]),
+    .nrsp_data   (group_nrsp_data[1]),
+    .nrsp_credit (tile_nrsp_credit[2]),
+    .nreq_valid  (tile_nreq_valid[2]),
+    .nreq_slot   (tile_nreq_slot[2]),
+    .nreq_epoch  (tile_nreq_epoch[2]),
+    .nreq_addr   (tile_nreq_addr[2]),
+    .nreq_credit (tile_nreq_credit[2]),
+    .cand_valid  (tile_cand_valid[2]),
+    .cand_slot   (tile_cand_slot[2]),
+    .cand_epoch  (tile_cand_epoch[2]),
+    .cand_data   (tile_cand_data[2]),
+    .cand_credit (tile_cand_credit[2]),
+    .tret_valid  (tile_tret_valid[2]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[2]),
+    .msg_valid   (tile_msg_valid[2]),
+    .msg_kind    (tile_msg_kind[2]),
+    .msg_slot    (tile_msg_slot[2]),
+    .msg_epoch   (tile_msg_epoch[2]),
+    .msg_data    (tile_msg_data[2]),
+    .msg_credit  (tile_msg_credit[2])
+  );
+
+  rtu_tile u_tile_3 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[15:12]),
+    .scan_out    (scan_out[15:12]),
+    .inst_valid  (tile_inst_valid[3]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[3]),
+    .nrsp_beat   (group_nrsp_beat[1]),
+    .nrsp_slot   (group_nrsp_slot[1]),
+    .nrsp_epoch  (group_nrsp_epoch[1]),
+    .nrsp_data   (group_nrsp_data[1]),
+    .nrsp_credit (tile_nrsp_credit[3]),
+    .nreq_valid  (tile_nreq_valid[3]),
+    .nreq_slot   (tile_nreq_slot[3]),
+    .nreq_epoch  (tile_nreq_epoch[3]),
+    .nreq_addr   (tile_nreq_addr[3]),
+    .nreq_credit (tile_nreq_credit[3]),
+    .cand_valid  (tile_cand_valid[3]),
+    .cand_slot   (tile_cand_slot[3]),
+    .cand_epoch  (tile_cand_epoch[3]),
+    .cand_data   (tile_cand_data[3]),
+    .cand_credit (tile_cand_credit[3]),
+    .tret_valid  (tile_tret_valid[3]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[3]),
+    .msg_valid   (tile_msg_valid[3]),
+    .msg_kind    (tile_msg_kind[3]),
+    .msg_slot    (tile_msg_slot[3]),
+    .msg_epoch   (tile_msg_epoch[3]),
+    .msg_data    (tile_msg_data[3]),
+    .msg_credit  (tile_msg_credit[3])
+  );
+
+  rtu_tile u_tile_4 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[19:16]),
+    .scan_out    (scan_out[19:16]),
+    .inst_valid  (tile_inst_valid[4]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[4]),
+    .nrsp_beat   (group_nrsp_beat[2]),
+    .nrsp_slot   (group_nrsp_slot[2]),
+    .nrsp_epoch  (group_nrsp_epoch[2]),
+    .nrsp_data   (group_nrsp_data[2]),
+    .nrsp_credit (tile_nrsp_credit[4]),
+    .nreq_valid  (tile_nreq_valid[4]),
+    .nreq_slot   (tile_nreq_slot[4]),
+    .nreq_epoch  (tile_nreq_epoch[4]),
+    .nreq_addr   (tile_nreq_addr[4]),
+    .nreq_credit (tile_nreq_credit[4]),
+    .cand_valid  (tile_cand_valid[4]),
+    .cand_slot   (tile_cand_slot[4]),
+    .cand_epoch  (tile_cand_epoch[4]),
+    .cand_data   (tile_cand_data[4]),
+    .cand_credit (tile_cand_credit[4]),
+    .tret_valid  (tile_tret_valid[4]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[4]),
+    .msg_valid   (tile_msg_valid[4]),
+    .msg_kind    (tile_msg_kind[4]),
+    .msg_slot    (tile_msg_slot[4]),
+    .msg_epoch   (tile_msg_epoch[4]),
+    .msg_data    (tile_msg_data[4]),
+    .msg_credit  (tile_msg_credit[4])
+  );
+
+  rtu_tile u_tile_5 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[23:20]),
+    .scan_out    (scan_out[23:20]),
+    .inst_valid  (tile_inst_valid[5]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[5]),
+    .nrsp_beat   (group_nrsp_beat[2]),
+    .nrsp_slot   (group_nrsp_slot[2]),
+    .nrsp_epoch  (group_nrsp_epoch[2]),
+    .nrsp_data   (group_nrsp_data[2]),
+    .nrsp_credit (tile_nrsp_credit[5]),
+    .nreq_valid  (tile_nreq_valid[5]),
+    .nreq_slot   (tile_nreq_slot[5]),
+    .nreq_epoch  (tile_nreq_epoch[5]),
+    .nreq_addr   (tile_nreq_addr[5]),
+    .nreq_credit (tile_nreq_credit[5]),
+    .cand_valid  (tile_cand_valid[5]),
+    .cand_slot   (tile_cand_slot[5]),
+    .cand_epoch  (tile_cand_epoch[5]),
+    .cand_data   (tile_cand_data[5]),
+    .cand_credit (tile_cand_credit[5]),
+    .tret_valid  (tile_tret_valid[5]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[5]),
+    .msg_valid   (tile_msg_valid[5]),
+    .msg_kind    (tile_msg_kind[5]),
+    .msg_slot    (tile_msg_slot[5]),
+    .msg_epoch   (tile_msg_epoch[5]),
+    .msg_data    (tile_msg_data[5]),
+    .msg_credit  (tile_msg_credit[5])
+  );
+
+  rtu_tile u_tile_6 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[27:24]),
+    .scan_out    (scan_out[27:24]),
+    .inst_valid  (tile_inst_valid[6]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[6]),
+    .nrsp_beat   (group_nrsp_beat[3]),
+    .nrsp_slot   (group_nrsp_slot[3]),
+    .nrsp_epoch  (group_nrsp_epoch[3]),
+    .nrsp_data   (group_nrsp_data[3]),
+    .nrsp_credit (tile_nrsp_credit[6]),
+    .nreq_valid  (tile_nreq_valid[6]),
+    .nreq_slot   (tile_nreq_slot[6]),
+    .nreq_epoch  (tile_nreq_epoch[6]),
+    .nreq_addr   (tile_nreq_addr[6]),
+    .nreq_credit (tile_nreq_credit[6]),
+    .cand_valid  (tile_cand_valid[6]),
+    .cand_slot   (tile_cand_slot[6]),
+    .cand_epoch  (tile_cand_epoch[6]),
+    .cand_data   (tile_cand_data[6]),
+    .cand_credit (tile_cand_credit[6]),
+    .tret_valid  (tile_tret_valid[6]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[6]),
+    .msg_valid   (tile_msg_valid[6]),
+    .msg_kind    (tile_msg_kind[6]),
+    .msg_slot    (tile_msg_slot[6]),
+    .msg_epoch   (tile_msg_epoch[6]),
+    .msg_data    (tile_msg_data[6]),
+    .msg_credit  (tile_msg_credit[6])
+  );
+
+  rtu_tile u_tile_7 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[31:28]),
+    .scan_out    (scan_out[31:28]),
+    .inst_valid  (tile_inst_valid[7]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[7]),
+    .nrsp_beat   (group_nrsp_beat[3]),
+    .nrsp_slot   (group_nrsp_slot[3]),
+    .nrsp_epoch  (group_nrsp_epoch[3]),
+    .nrsp_data   (group_nrsp_data[3]),
+    .nrsp_credit (tile_nrsp_credit[7]),
+    .nreq_valid  (tile_nreq_valid[7]),
+    .nreq_slot   (tile_nreq_slot[7]),
+    .nreq_epoch  (tile_nreq_epoch[7]),
+    .nreq_addr   (tile_nreq_addr[7]),
+    .nreq_credit (tile_nreq_credit[7]),
+    .cand_valid  (tile_cand_valid[7]),
+    .cand_slot   (tile_cand_slot[7]),
+    .cand_epoch  (tile_cand_epoch[7]),
+    .cand_data   (tile_cand_data[7]),
+    .cand_credit (tile_cand_credit[7]),
+    .tret_valid  (tile_tret_valid[7]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[7]),
+    .msg_valid   (tile_msg_valid[7]),
+    .msg_kind    (tile_msg_kind[7]),
+    .msg_slot    (tile_msg_slot[7]),
+    .msg_epoch   (tile_msg_epoch[7]),
+    .msg_data    (tile_msg_data[7]),
+    .msg_credit  (tile_msg_credit[7])
+  );
+
+  rtu_tile u_tile_8 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[35:32]),
+    .scan_out    (scan_out[35:32]),
+    .inst_valid  (tile_inst_valid[8]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[8]),
+    .nrsp_beat   (group_nrsp_beat[0]),
+    .nrsp_slot   (group_nrsp_slot[0]),
+    .nrsp_epoch  (group_nrsp_epoch[0]),
+    .nrsp_data   (group_nrsp_data[0]),
+    .nrsp_credit (tile_nrsp_credit[8]),
+    .nreq_valid  (tile_nreq_valid[8]),
+    .nreq_slot   (tile_nreq_slot[8]),
+    .nreq_epoch  (tile_nreq_epoch[8]),
+    .nreq_addr   (tile_nreq_addr[8]),
+    .nreq_credit (tile_nreq_credit[8]),
+    .cand_valid  (tile_cand_valid[8]),
+    .cand_slot   (tile_cand_slot[8]),
+    .cand_epoch  (tile_cand_epoch[8]),
+    .cand_data   (tile_cand_data[8]),
+    .cand_credit (tile_cand_credit[8]),
+    .tret_valid  (tile_tret_valid[8]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[8]),
+    .msg_valid   (tile_msg_valid[8]),
+    .msg_kind    (tile_msg_kind[8]),
+    .msg_slot    (tile_msg_slot[8]),
+    .msg_epoch   (tile_msg_epoch[8]),
+    .msg_data    (tile_msg_data[8]),
+    .msg_credit  (tile_msg_credit[8])
+  );
+
+  rtu_tile u_tile_9 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[39:36]),
+    .scan_out    (scan_out[39:36]),
+    .inst_valid  (tile_inst_valid[9]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[9]),
+    .nrsp_beat   (group_nrsp_beat[0]),
+    .nrsp_slot   (group_nrsp_slot[0]),
+    .nrsp_epoch  (group_nrsp_epoch[0]),
+    .nrsp_data   (group_nrsp_data[0]),
+    .nrsp_credit (tile_nrsp_credit[9]),
+    .nreq_valid  (tile_nreq_valid[9]),
+    .nreq_slot   (tile_nreq_slot[9]),
+    .nreq_epoch  (tile_nreq_epoch[9]),
+    .nreq_addr   (tile_nreq_addr[9]),
+    .nreq_credit (tile_nreq_credit[9]),
+    .cand_valid  (tile_cand_valid[9]),
+    .cand_slot   (tile_cand_slot[9]),
+    .cand_epoch  (tile_cand_epoch[9]),
+    .cand_data   (tile_cand_data[9]),
+    .cand_credit (tile_cand_credit[9]),
+    .tret_valid  (tile_tret_valid[9]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[9]),
+    .msg_valid   (tile_msg_valid[9]),
+    .msg_kind    (tile_msg_kind[9]),
+    .msg_slot    (tile_msg_slot[9]),
+    .msg_epoch   (tile_msg_epoch[9]),
+    .msg_data    (tile_msg_data[9]),
+    .msg_credit  (tile_msg_credit[9])
+  );
+
+  rtu_tile u_tile_10 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[43:40]),
+    .scan_out    (scan_out[43:40]),
+    .inst_valid  (tile_inst_valid[10]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[10]),
+    .nrsp_beat   (group_nrsp_beat[1]),
+    .nrsp_slot   (group_nrsp_slot[1]),
+    .nrsp_epoch  (group_nrsp_epoch[1]),
+    .nrsp_data   (group_nrsp_data[1]),
+    .nrsp_credit (tile_nrsp_credit[10]),
+    .nreq_valid  (tile_nreq_valid[10]),
+    .nreq_slot   (tile_nreq_slot[10]),
+    .nreq_epoch  (tile_nreq_epoch[10]),
+    .nreq_addr   (tile_nreq_addr[10]),
+    .nreq_credit (tile_nreq_credit[10]),
+    .cand_valid  (tile_cand_valid[10]),
+    .cand_slot   (tile_cand_slot[10]),
+    .cand_epoch  (tile_cand_epoch[10]),
+    .cand_data   (tile_cand_data[10]),
+    .cand_credit (tile_cand_credit[10]),
+    .tret_valid  (tile_tret_valid[10]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[10]),
+    .msg_valid   (tile_msg_valid[10]),
+    .msg_kind    (tile_msg_kind[10]),
+    .msg_slot    (tile_msg_slot[10]),
+    .msg_epoch   (tile_msg_epoch[10]),
+    .msg_data    (tile_msg_data[10]),
+    .msg_credit  (tile_msg_credit[10])
+  );
+
+  rtu_tile u_tile_11 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[47:44]),
+    .scan_out    (scan_out[47:44]),
+    .inst_valid  (tile_inst_valid[11]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[11]),
+    .nrsp_beat   (group_nrsp_beat[1]),
+    .nrsp_slot   (group_nrsp_slot[1]),
+    .nrsp_epoch  (group_nrsp_epoch[1]),
+    .nrsp_data   (group_nrsp_data[1]),
+    .nrsp_credit (tile_nrsp_credit[11]),
+    .nreq_valid  (tile_nreq_valid[11]),
+    .nreq_slot   (tile_nreq_slot[11]),
+    .nreq_epoch  (tile_nreq_epoch[11]),
+    .nreq_addr   (tile_nreq_addr[11]),
+    .nreq_credit (tile_nreq_credit[11]),
+    .cand_valid  (tile_cand_valid[11]),
+    .cand_slot   (tile_cand_slot[11]),
+    .cand_epoch  (tile_cand_epoch[11]),
+    .cand_data   (tile_cand_data[11]),
+    .cand_credit (tile_cand_credit[11]),
+    .tret_valid  (tile_tret_valid[11]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[11]),
+    .msg_valid   (tile_msg_valid[11]),
+    .msg_kind    (tile_msg_kind[11]),
+    .msg_slot    (tile_msg_slot[11]),
+    .msg_epoch   (tile_msg_epoch[11]),
+    .msg_data    (tile_msg_data[11]),
+    .msg_credit  (tile_msg_credit[11])
+  );
+
+  rtu_tile u_tile_12 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[51:48]),
+    .scan_out    (scan_out[51:48]),
+    .inst_valid  (tile_inst_valid[12]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[12]),
+    .nrsp_beat   (group_nrsp_beat[2]),
+    .nrsp_slot   (group_nrsp_slot[2]),
+    .nrsp_epoch  (group_nrsp_epoch[2]),
+    .nrsp_data   (group_nrsp_data[2]),
+    .nrsp_credit (tile_nrsp_credit[12]),
+    .nreq_valid  (tile_nreq_valid[12]),
+    .nreq_slot   (tile_nreq_slot[12]),
+    .nreq_epoch  (tile_nreq_epoch[12]),
+    .nreq_addr   (tile_nreq_addr[12]),
+    .nreq_credit (tile_nreq_credit[12]),
+    .cand_valid  (tile_cand_valid[12]),
+    .cand_slot   (tile_cand_slot[12]),
+    .cand_epoch  (tile_cand_epoch[12]),
+    .cand_data   (tile_cand_data[12]),
+    .cand_credit (tile_cand_credit[12]),
+    .tret_valid  (tile_tret_valid[12]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[12]),
+    .msg_valid   (tile_msg_valid[12]),
+    .msg_kind    (tile_msg_kind[12]),
+    .msg_slot    (tile_msg_slot[12]),
+    .msg_epoch   (tile_msg_epoch[12]),
+    .msg_data    (tile_msg_data[12]),
+    .msg_credit  (tile_msg_credit[12])
+  );
+
+  rtu_tile u_tile_13 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[55:52]),
+    .scan_out    (scan_out[55:52]),
+    .inst_valid  (tile_inst_valid[13]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[13]),
+    .nrsp_beat   (group_nrsp_beat[2]),
+    .nrsp_slot   (group_nrsp_slot[2]),
+    .nrsp_epoch  (group_nrsp_epoch[2]),
+    .nrsp_data   (group_nrsp_data[2]),
+    .nrsp_credit (tile_nrsp_credit[13]),
+    .nreq_valid  (tile_nreq_valid[13]),
+    .nreq_slot   (tile_nreq_slot[13]),
+    .nreq_epoch  (tile_nreq_epoch[13]),
+    .nreq_addr   (tile_nreq_addr[13]),
+    .nreq_credit (tile_nreq_credit[13]),
+    .cand_valid  (tile_cand_valid[13]),
+    .cand_slot   (tile_cand_slot[13]),
+    .cand_epoch  (tile_cand_epoch[13]),
+    .cand_data   (tile_cand_data[13]),
+    .cand_credit (tile_cand_credit[13]),
+    .tret_valid  (tile_tret_valid[13]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[13]),
+    .msg_valid   (tile_msg_valid[13]),
+    .msg_kind    (tile_msg_kind[13]),
+    .msg_slot    (tile_msg_slot[13]),
+    .msg_epoch   (tile_msg_epoch[13]),
+    .msg_data    (tile_msg_data[13]),
+    .msg_credit  (tile_msg_credit[13])
+  );
+
+  rtu_tile u_tile_14 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[59:56]),
+    .scan_out    (scan_out[59:56]),
+    .inst_valid  (tile_inst_valid[14]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[14]),
+    .nrsp_beat   (group_nrsp_beat[3]),
+    .nrsp_slot   (group_nrsp_slot[3]),
+    .nrsp_epoch  (group_nrsp_epoch[3]),
+    .nrsp_data   (group_nrsp_data[3]),
+    .nrsp_credit (tile_nrsp_credit[14]),
+    .nreq_valid  (tile_nreq_valid[14]),
+    .nreq_slot   (tile_nreq_slot[14]),
+    .nreq_epoch  (tile_nreq_epoch[14]),
+    .nreq_addr   (tile_nreq_addr[14]),
+    .nreq_credit (tile_nreq_credit[14]),
+    .cand_valid  (tile_cand_valid[14]),
+    .cand_slot   (tile_cand_slot[14]),
+    .cand_epoch  (tile_cand_epoch[14]),
+    .cand_data   (tile_cand_data[14]),
+    .cand_credit (tile_cand_credit[14]),
+    .tret_valid  (tile_tret_valid[14]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[14]),
+    .msg_valid   (tile_msg_valid[14]),
+    .msg_kind    (tile_msg_kind[14]),
+    .msg_slot    (tile_msg_slot[14]),
+    .msg_epoch   (tile_msg_epoch[14]),
+    .msg_data    (tile_msg_data[14]),
+    .msg_credit  (tile_msg_credit[14])
+  );
+
+  rtu_tile u_tile_15 (
+    .clk         (clk),
+    .rst_n       (tile_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in[63:60]),
+    .scan_out    (scan_out[63:60]),
+    .inst_valid  (tile_inst_valid[15]),
+    .inst_beat   (tile_inst_beat),
+    .inst_slot   (tile_inst_slot),
+    .inst_epoch  (tile_inst_epoch),
+    .inst_data   (tile_inst_data),
+    .kill_valid  (tile_kill_valid),
+    .kill_ray_id (tile_kill_ray_id),
+    .nrsp_valid  (tile_nrsp_valid[15]),
+    .nrsp_beat   (group_nrsp_beat[3]),
+    .nrsp_slot   (group_nrsp_slot[3]),
+    .nrsp_epoch  (group_nrsp_epoch[3]),
+    .nrsp_data   (group_nrsp_data[3]),
+    .nrsp_credit (tile_nrsp_credit[15]),
+    .nreq_valid  (tile_nreq_valid[15]),
+    .nreq_slot   (tile_nreq_slot[15]),
+    .nreq_epoch  (tile_nreq_epoch[15]),
+    .nreq_addr   (tile_nreq_addr[15]),
+    .nreq_credit (tile_nreq_credit[15]),
+    .cand_valid  (tile_cand_valid[15]),
+    .cand_slot   (tile_cand_slot[15]),
+    .cand_epoch  (tile_cand_epoch[15]),
+    .cand_data   (tile_cand_data[15]),
+    .cand_credit (tile_cand_credit[15]),
+    .tret_valid  (tile_tret_valid[15]),
+    .tret_slot   (tret_slot),
+    .tret_epoch  (tret_epoch),
+    .xreq_valid  (tile_xreq_valid[15]),
+    .msg_valid   (tile_msg_valid[15]),
+    .msg_kind    (tile_msg_kind[15]),
+    .msg_slot    (tile_msg_slot[15]),
+    .msg_epoch   (tile_msg_epoch[15]),
+    .msg_data    (tile_msg_data[15]),
+    .msg_credit  (tile_msg_credit[15])
+  );
+
 endmodule

@@ -1,0 +1,803 @@
+// Dispatch, slot table, kill stage and donation
+//
+// The slot table holds the state, ray ID and epoch of every ray slot. Rays
+// from ray_in are installed over the install bus into the group with the
+// most free slots. The kill stage takes one event per cycle (an opaque hit
+// first, else a tile message) and does the termination-mask test-and-set,
+// the slot frees, the result push and the kill message in one cycle. The
+// donation unit reserves a free slot, asks one tile at a time for an export
+// and installs the exported subtree ahead of new rays.
+module rtu_ray_control
+  import rtu_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic [1:0]                          core_ctrl,
+
+  input  logic                                ray_in_valid,
+  output logic                                ray_in_ready,
+  input  logic [RAY_BITS-1:0]                 ray_in_data,
+
+  input  logic                                hit_valid,
+  input  logic [7:0]                          hit_ray_id,
+  output logic                                stage_hit_valid,
+  output logic [7:0]                          stage_hit_ray_id,
+
+  input  logic [TILES-1:0]                    msg_valid,
+  input  logic [TILES-1:0][1:0]               msg_kind,
+  input  logic [TILES-1:0][SLOT_BITS-1:0]     msg_slot,
+  input  logic [TILES-1:0][EPOCH_BITS-1:0]    msg_epoch,
+  input  logic [TILES-1:0][159:0]             msg_data,
+  output logic [TILES-1:0]                    msg_credit,
+  output logic [TILES-1:0]                    xreq_valid,
+
+  output logic [TOTAL_SLOTS-1:0]              slot_live,
+  output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] slot_epoch,
+  output logic [TOTAL_SLOTS-1:0]              killed_slots,
+
+  output logic                                inst_valid,
+  output logic                                inst_beat,
+  output logic [3:0]                          inst_tile,
+  output logic [SLOT_BITS-1:0]                inst_slot,
+  output logic [EPOCH_BITS-1:0]               inst_epoch,
+  output logic [159:0]                        inst_data,
+  output logic                                kill_valid,
+  output logic [7:0]                          kill_ray_id,
+
+  output logic                                result_push,
+  output logic [7:0]                          result_ray_id,
+  output logic                                result_occluded,
+  input  logic                                result_pop,
+  output logic                                core_idle
+);
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_RESERVED,
+    SLOT_LIVE
+  } slot_state_t;
+
+  typedef enum logic [2:0] {
+    EVENT_HIT,
+    EVENT_COMPLETE,
+    EVENT_EXPORT_0,
+    EVENT_EXPORT_1,
+    EVENT_DECLINE
+  } event_t;
+
+  typedef enum logic [2:0] {
+    DONATE_IDLE,
+    DONATE_REQUESTED,
+    DONATE_BEAT_0,
+    DONATE_STALE,
+    DONATE_INSTALL
+  } donate_t;
+
+  typedef enum logic [1:0] {
+    BUS_IDLE,
+    BUS_RAY_BEAT_1,
+    BUS_EXPORT_BEAT_1
+  } bus_t;
+
+  localparam int TILE_BITS = 4;
+  localparam int COUNT_BITS = $clog2(GROUP_SLOTS + 1);
+  localparam int RESERVE_BITS = $clog2(RESULT_ENTRIES + 1);
+
+  function automatic logic [TABLE_BITS-1:0] table_index(input logic [TILE_BITS-1:0] tile, input logic [SLOT_BITS-1:0] slot);
+    table_index = TABLE_BITS'(tile * RAY_SLOTS + slot);
+  endfunction
+
+  function automatic logic slot_killed(input logic [TOTAL_SLOTS-1:0] killed, input int tile, input logic [SLOT_BITS-1:0] slot);
+    slot_killed = int'(slot) < RAY_SLOTS && killed[tile * RAY_SLOTS + int'(slot)];
+  endfunction
+
+  function automatic int group_tile(input int group, input int member);
+    group_tile = 2 * group + (member % 2) + 8 * (member / 2);
+  endfunction
+
+  slot_state_t [TOTAL_SLOTS-1:0]               table_state;
+  wire  [TOTAL_SLOTS-1:0][7:0]                 table_ray_id;
+  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0]      table_epoch;
+  logic [255:0]                                terminated;
+
+  logic [TOTAL_SLOTS-1:0]                      slot_free;
+  logic [TOTAL_SLOTS-1:0]                      slot_match;
+
+  // slot table view
+  always_comb begin
+    for (int i = 0; i < TOTAL_SLOTS; i++) begin
+      slot_free[i] = table_state[i] == SLOT_FREE;
+      slot_live[i] = table_state[i] == SLOT_LIVE;
+      slot_epoch[i] = table_epoch[i];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // dispatch choice
+
+  logic [GROUPS-1:0][COUNT_BITS-1:0]  group_free_count;
+  logic [GROUPS-1:0][COUNT_BITS-1:0]  group_free_count_q;
+  logic [1:0]                         group_choice;
+  logic [1:0]                         best_group;
+  logic [TABLE_BITS-1:0]              best_index;
+  logic                               best_found;
+  logic                               choice_valid;
+  logic [TABLE_BITS-1:0]              choice_index;
+  logic                               take_ray;
+  logic                               take_donation;
+  logic                               take_now;
+
+  logic [TILES-1:0][COUNT_BITS-1:0]  tile_free_count;
+
+  // per tile, then a tree of two adds per group
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_free_count[t] = '0;
+      for (int s = 0; s < RAY_SLOTS; s++) begin
+        tile_free_count[t] = tile_free_count[t] + COUNT_BITS'(slot_free[t * RAY_SLOTS + s]);
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free_count[g] = (tile_free_count[group_tile(g, 0)] + tile_free_count[group_tile(g, 1)]) + (tile_free_count[group_tile(g, 2)] + tile_free_count[group_tile(g, 3)]);
+    end
+  end
+
+  // The group is chosen from counts two cycles old, which only affects
+  // the balance. The slot itself is taken from the current free set.
+  always_ff @(posedge clk) begin
+    group_free_count_q <= group_free_count;
+    best_group <= group_choice;
+  end
+
+  // most free slots, lowest group on a tie
+  always_comb begin
+    group_choice = 2'd0;
+    for (int g = 1; g < GROUPS; g++) begin
+      if (group_free_count_q[g] > group_free_count_q[group_choice]) group_choice = 2'(g);
+    end
+  end
+
+  localparam int GROUP_BITS = $clog2(GROUP_SLOTS);
+
+  wire  [GROUPS-1:0][GROUP_SLOTS-1:0]  group_free;
+  logic [GROUP_BITS-1:0]               best_offset;
+  logic [TILE_BITS-1:0]                best_tile;
+
+  // free slots of each group in order of tile, then slot
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_free
+    for (genvar m = 0; m < TILES_PER_GROUP; m++) begin : g_member
+      assign group_free[g][m * RAY_SLOTS +: RAY_SLOTS] = slot_free[group_tile(g, m) * RAY_SLOTS +: RAY_SLOTS];
+    end
+  end
+
+  rtu_round_robin #(
+    .WIDTH (GROUP_SLOTS)
+  ) u_best_pick (
+    .request (group_free[best_group]),
+    .pointer ('0),
+    .found   (best_found),
+    .pick    (best_offset)
+  );
+
+  // member m of group g is tile 2g + (m mod 2) + 8 (m div 2)
+  assign best_tile = TILE_BITS'(2 * best_group) + TILE_BITS'((int'(best_offset) / RAY_SLOTS) % 2) + TILE_BITS'(8 * ((int'(best_offset) / RAY_SLOTS) / 2));
+  assign best_index = table_index(best_tile, SLOT_BITS'(int'(best_offset) % RAY_SLOTS));
+
+  assign take_now = take_ray || take_donation;
+
+  // A choice is never used in the cycle after a take, because it was made
+  // from the table before the taken slot left the free set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      choice_index <= '0;
+    end else begin
+      choice_valid <= best_found && !take_now;
+      choice_index <= best_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // ray input and result reservations
+
+  logic                     ray_valid;
+  logic [RAY_BITS-1:0]      ray_data;
+  logic                     ray_waiting;
+  logic                     ray_accept;
+  logic                     ray_valid_next;
+  logic [RESERVE_BITS-1:0]  reserved_results;
+  logic [RESERVE_BITS-1:0]  reserved_results_next;
+  logic [TOTAL_SLOTS-1:0]   free_after_take;
+  bus_t                     bus_state;
+
+  assign ray_accept = ray_in_valid && ray_in_ready;
+
+  always_comb begin
+    ray_valid_next = ray_valid;
+    if (bus_state == BUS_RAY_BEAT_1) ray_valid_next = 1'b0;
+    if (ray_accept) ray_valid_next = 1'b1;
+  end
+
+  always_comb begin
+    reserved_results_next = reserved_results;
+    if (ray_accept && !result_pop) reserved_results_next = reserved_results + 1'b1;
+    if (!ray_accept && result_pop) reserved_results_next = reserved_results - 1'b1;
+  end
+
+  logic                     export_busy_next;
+
+  always_comb begin
+    free_after_take = slot_free;
+    for (int i = 0; i < TOTAL_SLOTS; i++) begin
+      if (take_now && choice_index == TABLE_BITS'(i)) free_after_take[i] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ray_valid <= 1'b0;
+      ray_in_ready <= 1'b0;
+      ray_waiting <= 1'b0;
+      reserved_results <= '0;
+      core_idle <= 1'b1;
+    end else begin
+      ray_valid <= ray_valid_next;
+      ray_waiting <= ray_in_valid;
+      reserved_results <= reserved_results_next;
+      ray_in_ready <= core_ctrl[0] && !ray_valid_next && !export_busy_next && (|free_after_take) && reserved_results_next < RESERVE_BITS'(RESULT_ENTRIES);
+      core_idle <= reserved_results_next == '0;
+    end
+  end
+
+  logic ray_clk;
+
+  rtu_clock_gate u_ray_gate (
+    .clk         (clk),
+    .enable      (ray_accept),
+    .test_enable (scan_en),
+    .gated_clk   (ray_clk)
+  );
+
+  always_ff @(posedge ray_clk) begin
+    ray_data <= ray_in_data;
+  end
+
+  // ---------------------------------------------------------------------
+  // tile message queues
+
+  wire  [TILES-1:0][1:0]                       head_kind;
+  wire  [TILES-1:0][SLOT_BITS-1:0]             head_slot;
+  wire  [TILES-1:0][EPOCH_BITS-1:0]            head_epoch;
+  wire  [TILES-1:0][7:0]                       head_ray_id;
+  wire  [TILES-1:0]                            head_cancelled;
+  wire  [TILES-1:0]                            queue_ready;
+  logic [TILES-1:0]                            queue_pop;
+  logic [TILE_BITS-1:0]                        message_pointer;
+  logic                                        pick_found;
+  logic [TILE_BITS-1:0]                        pick_tile;
+  logic                                        message_found;
+  logic [TILE_BITS-1:0]                        message_tile;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_queue
+    logic [1:0]            count;
+    logic [1:0]            remaining;
+    logic [1:0]            kind_0;
+    logic [1:0]            kind_1;
+    logic [SLOT_BITS-1:0]  slot_0;
+    logic [SLOT_BITS-1:0]  slot_1;
+    logic [EPOCH_BITS-1:0] epoch_0;
+    logic [EPOCH_BITS-1:0] epoch_1;
+    logic                  cancelled_0;
+    logic                  cancelled_1;
+
+    assign remaining = count - 2'(queue_pop[t]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) count <= '0;
+      else count <= remaining + 2'(msg_valid[t]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (msg_valid[t] && remaining == 2'd0) begin
+        kind_0 <= msg_kind[t];
+        slot_0 <= msg_slot[t];
+        epoch_0 <= msg_epoch[t];
+      end else if (queue_pop[t]) begin
+        kind_0 <= kind_1;
+        slot_0 <= slot_1;
+        epoch_0 <= epoch_1;
+      end
+      if (msg_valid[t] && remaining == 2'd1) begin
+        kind_1 <= msg_kind[t];
+        slot_1 <= msg_slot[t];
+        epoch_1 <= msg_epoch[t];
+      end
+    end
+
+    // messages of killed slots are cancelled, including one that moves
+    always_ff @(posedge clk) begin
+      if (msg_valid[t] && remaining == 2'd0) cancelled_0 <= 1'b0;
+      else if (queue_pop[t]) cancelled_0 <= cancelled_1 || slot_killed(killed_slots, t, slot_1);
+      else if (slot_killed(killed_slots, t, slot_0)) cancelled_0 <= 1'b1;
+      if (msg_valid[t] && remaining == 2'd1) cancelled_1 <= 1'b0;
+      else if (slot_killed(killed_slots, t, slot_1)) cancelled_1 <= 1'b1;
+    end
+
+    assign head_cancelled[t] = cancelled_0 || slot_killed(killed_slots, t, slot_0);
+
+    // ray ID of the head's slot, read before the pick to keep it short
+    assign head_ray_id[t] = table_ray_id[table_index(TILE_BITS'(t), slot_0)];
+
+    assign queue_ready[t] = count != 2'd0;
+    assign head_kind[t] = kind_0;
+    assign head_slot[t] = slot_0;
+    assign head_epoch[t] = epoch_0;
+  end
+
+  rtu_round_robin #(
+    .WIDTH (TILES)
+  ) u_message_pick (
+    .request (queue_ready),
+    .pointer (message_pointer),
+    .found   (pick_found),
+    .pick    (pick_tile)
+  );
+
+  // The pick is registered. The held register takes at most one message
+  // every other cycle, so the pick is always made after the last pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) message_found <= 1'b0;
+    else message_found <= pick_found;
+    message_tile <= pick_tile;
+  end
+
+  logic message_load;
+  logic held_valid;
+
+  // A message waits in the held register until the kill stage has no hit.
+  // The register only loads while empty, so the hit does not reach the
+  // queues in the same cycle.
+  assign message_load = !held_valid && message_found;
+
+  always_comb begin
+    queue_pop = '0;
+    if (message_load) queue_pop[message_tile] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      msg_credit <= '0;
+      message_pointer <= '0;
+    end else begin
+      msg_credit <= queue_pop;
+      if (message_load) message_pointer <= message_tile + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // kill stage
+
+  logic                     stage_valid;
+  event_t                   stage_event;
+  logic [TILE_BITS-1:0]     stage_tile;
+  logic [SLOT_BITS-1:0]     stage_slot;
+  logic [EPOCH_BITS-1:0]    stage_epoch;
+  logic [7:0]               stage_ray_id;
+  logic [TABLE_BITS-1:0]    stage_index;
+  logic                     stage_in_range;
+  logic                     stage_self_live;
+  logic                     stage_terminated;
+  logic                     stage_others_live;
+  logic                     do_kill;
+  logic                     do_complete;
+  logic                     do_last_complete;
+  logic                     do_export_live;
+  logic                     do_export_stale;
+  logic                     do_export_install;
+  logic                     do_decline;
+
+  event_t                   message_event;
+  logic [1:0]               message_kind;
+  logic [SLOT_BITS-1:0]     message_slot;
+  logic [EPOCH_BITS-1:0]    message_epoch;
+  logic [7:0]               message_ray_id;
+  logic                     message_cancelled;
+  event_t                   held_event;
+  logic [TILE_BITS-1:0]     held_tile;
+  logic [SLOT_BITS-1:0]     held_slot;
+  logic [EPOCH_BITS-1:0]    held_epoch;
+  logic [7:0]               held_ray_id;
+  logic                     held_cancelled;
+  logic                     stage_cancelled;
+
+  assign message_kind = head_kind[message_tile];
+  assign message_slot = head_slot[message_tile];
+  assign message_epoch = head_epoch[message_tile];
+  assign message_ray_id = head_ray_id[message_tile];
+  assign message_cancelled = head_cancelled[message_tile];
+
+  always_comb begin
+    case (message_kind)
+      MSG_COMPLETE: message_event = EVENT_COMPLETE;
+      MSG_EXPORT_0: message_event = EVENT_EXPORT_0;
+      MSG_EXPORT_1: message_event = EVENT_EXPORT_1;
+      default:      message_event = EVENT_DECLINE;
+    endcase
+  end
+
+  // The message's ray ID is read when it is held. It cannot change while
+  // the slot stays live, and a kill of the slot cancels the message.
+  always_ff @(posedge clk) begin
+    if (!rst_n) held_valid <= 1'b0;
+    else if (message_load) held_valid <= 1'b1;
+    else if (!hit_valid) held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (message_load) begin
+      held_event <= message_event;
+      held_tile <= message_tile;
+      held_slot <= message_slot;
+      held_epoch <= message_epoch;
+      held_ray_id <= message_ray_id;
+      held_cancelled <= message_cancelled;
+    end else if (slot_killed(killed_slots, int'(held_tile), held_slot)) begin
+      held_cancelled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) stage_valid <= 1'b0;
+    else stage_valid <= hit_valid || held_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_valid) begin
+      stage_event <= EVENT_HIT;
+      stage_ray_id <= hit_ray_id;
+      stage_tile <= '0;
+      stage_slot <= '0;
+      stage_epoch <= '0;
+      stage_cancelled <= 1'b0;
+    end else begin
+      stage_event <= held_event;
+      stage_ray_id <= held_ray_id;
+      stage_tile <= held_tile;
+      stage_slot <= held_slot;
+      stage_epoch <= held_epoch;
+      stage_cancelled <= held_cancelled || slot_killed(killed_slots, int'(held_tile), held_slot);
+    end
+  end
+
+  // A separate copy of the hit for the check stage's compare keeps the
+  // stage's own ray ID off that path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) stage_hit_valid <= 1'b0;
+    else stage_hit_valid <= hit_valid;
+    if (hit_valid) stage_hit_ray_id <= hit_ray_id;
+  end
+
+  assign stage_index = table_index(stage_tile, stage_slot);
+  assign stage_in_range = int'(stage_slot) < RAY_SLOTS;
+  assign stage_self_live = stage_in_range && !stage_cancelled && table_state[stage_index] == SLOT_LIVE && table_epoch[stage_index] == stage_epoch;
+  // A set is written one cycle late and bypassed here.
+  logic       set_valid;
+  logic [7:0] set_ray_id;
+
+  assign stage_terminated = terminated[stage_ray_id] || (set_valid && set_ray_id == stage_ray_id);
+
+  always_comb begin
+    for (int i = 0; i < TOTAL_SLOTS; i++) begin
+      slot_match[i] = table_state[i] == SLOT_LIVE && table_ray_id[i] == stage_ray_id;
+    end
+  end
+
+  assign stage_others_live = |(slot_match & ~(TOTAL_SLOTS'(1) << stage_index));
+
+  donate_t                  donate_state;
+  logic [TILE_BITS-1:0]     donate_tile;
+  logic [TABLE_BITS-1:0]    donate_index;
+  logic [EPOCH_BITS-1:0]    donate_epoch;
+
+  // A ray whose termination bit is set has no live slot, so a hit frees
+  // slot_match without waiting for the test. Only the result and the kill
+  // message depend on the test-and-set.
+  assign do_kill = stage_hit_valid && !stage_terminated;
+  assign do_complete = stage_valid && stage_event == EVENT_COMPLETE && stage_self_live;
+  assign do_last_complete = do_complete && !stage_others_live;
+  assign do_export_live = stage_valid && stage_event == EVENT_EXPORT_0 && donate_state == DONATE_REQUESTED && stage_self_live && !stage_terminated;
+  assign do_export_stale = stage_valid && stage_event == EVENT_EXPORT_0 && donate_state == DONATE_REQUESTED && !(stage_self_live && !stage_terminated);
+  assign do_export_install = stage_valid && stage_event == EVENT_EXPORT_1 && donate_state == DONATE_BEAT_0;
+  assign do_decline = stage_valid && stage_event == EVENT_DECLINE && donate_state == DONATE_REQUESTED;
+
+  assign result_push = do_kill || do_last_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) set_valid <= 1'b0;
+    else set_valid <= result_push;
+    set_ray_id <= stage_ray_id;
+  end
+  assign result_ray_id = stage_ray_id;
+  assign result_occluded = do_kill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kill_valid <= 1'b0;
+      kill_ray_id <= '0;
+      killed_slots <= '0;
+    end else begin
+      kill_valid <= do_kill;
+      kill_ray_id <= stage_ray_id;
+      killed_slots <= stage_hit_valid ? slot_match : '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // donation
+
+  logic [TILES-1:0]         tile_live;
+  logic [TILE_BITS-1:0]     donor_pointer;
+  logic                     donor_found;
+  logic [TILE_BITS-1:0]     donor_tile;
+  logic [159:0]             export_beat_0;
+  logic [159:0]             export_beat_1;
+  logic                     export_start;
+  logic                     export_drop;
+  logic                     export_slot_live;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_live[t] = 1'b0;
+      for (int s = 0; s < RAY_SLOTS; s++) begin
+        if (slot_live[t * RAY_SLOTS + s]) tile_live[t] = 1'b1;
+      end
+    end
+  end
+
+  rtu_round_robin #(
+    .WIDTH (TILES)
+  ) u_donor_pick (
+    .request (tile_live),
+    .pointer (donor_pointer),
+    .found   (donor_found),
+    .pick    (donor_tile)
+  );
+
+  assign take_donation = donate_state == DONATE_IDLE && core_ctrl[1] && !ray_waiting && !ray_valid && choice_valid && donor_found;
+
+  logic [EPOCH_BITS-1:0]    donate_slot_epoch;
+  logic [EPOCH_BITS-1:0]    choice_epoch;
+  logic [EPOCH_BITS-1:0]    ray_epoch;
+
+  assign donate_slot_epoch = table_epoch[donate_index];
+  assign choice_epoch = table_epoch[choice_index];
+  assign export_slot_live = table_state[donate_index] == SLOT_LIVE && donate_slot_epoch == donate_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      donate_state <= DONATE_IDLE;
+      donor_pointer <= '0;
+      xreq_valid <= '0;
+    end else begin
+      xreq_valid <= '0;
+      case (donate_state)
+        DONATE_IDLE: begin
+          if (take_donation) begin
+            donate_state <= DONATE_REQUESTED;
+            donor_pointer <= donor_tile + 1'b1;
+            xreq_valid[donor_tile] <= 1'b1;
+          end
+        end
+        DONATE_REQUESTED: begin
+          if (do_export_live) donate_state <= DONATE_BEAT_0;
+          if (do_export_stale) donate_state <= DONATE_STALE;
+          if (do_decline) donate_state <= DONATE_IDLE;
+        end
+        DONATE_BEAT_0: begin
+          if (do_export_install) donate_state <= DONATE_INSTALL;
+        end
+        DONATE_STALE: begin
+          if (stage_valid && stage_event == EVENT_EXPORT_1) donate_state <= DONATE_IDLE;
+        end
+        default: begin
+          if (export_start || export_drop) donate_state <= DONATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_donation) begin
+      donate_tile <= donor_tile;
+      donate_index <= choice_index;
+    end
+  end
+
+  // The reserved slot takes its new epoch when it is reserved, so the
+  // export only has to make it live.
+  always_ff @(posedge clk) begin
+    if (take_donation) donate_epoch <= ray_epoch;
+  end
+
+  logic                     donor_msg_valid;
+  logic [1:0]               donor_msg_kind;
+  logic [159:0]             donor_msg_data;
+
+  assign donor_msg_valid = msg_valid[donate_tile];
+  assign donor_msg_kind = msg_kind[donate_tile];
+
+  // Tiles drive msg_data to zero except on an export beat, and only the
+  // donor exports, so the beats are collected with an OR instead of a mux.
+  always_comb begin
+    donor_msg_data = '0;
+    for (int t = 0; t < TILES; t++) donor_msg_data = donor_msg_data | msg_data[t];
+  end
+
+  // exactly one export is outstanding, so its beats are kept as they arrive
+  logic export_clk_0;
+  logic export_clk_1;
+
+  rtu_clock_gate u_export_gate_0 (
+    .clk         (clk),
+    .enable      (donor_msg_valid && donor_msg_kind == MSG_EXPORT_0),
+    .test_enable (scan_en),
+    .gated_clk   (export_clk_0)
+  );
+
+  rtu_clock_gate u_export_gate_1 (
+    .clk         (clk),
+    .enable      (donor_msg_valid && donor_msg_kind == MSG_EXPORT_1),
+    .test_enable (scan_en),
+    .gated_clk   (export_clk_1)
+  );
+
+  always_ff @(posedge export_clk_0) begin
+    export_beat_0 <= donor_msg_data;
+  end
+
+  always_ff @(posedge export_clk_1) begin
+    export_beat_1 <= donor_msg_data;
+  end
+
+  // ---------------------------------------------------------------------
+  // install bus
+
+  // An export is not started beside a kill, so a tile never sees beat 0
+  // and the kill of its ray in the same cycle.
+  assign export_start = bus_state == BUS_IDLE && donate_state == DONATE_INSTALL && !stage_hit_valid && export_slot_live;
+  assign export_drop = bus_state == BUS_IDLE && donate_state == DONATE_INSTALL && !export_slot_live;
+  assign take_ray = bus_state == BUS_IDLE && donate_state != DONATE_INSTALL && ray_valid && choice_valid;
+
+  logic [TILE_BITS-1:0]  bus_tile;
+  logic [SLOT_BITS-1:0]  bus_slot;
+  logic [EPOCH_BITS-1:0] bus_epoch;
+
+  assign ray_epoch = choice_epoch + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_state <= BUS_IDLE;
+      inst_valid <= 1'b0;
+      inst_beat <= 1'b0;
+    end else begin
+      inst_valid <= 1'b0;
+      inst_beat <= 1'b0;
+      case (bus_state)
+        BUS_IDLE: begin
+          if (export_start) begin
+            bus_state <= BUS_EXPORT_BEAT_1;
+            inst_valid <= 1'b1;
+          end else if (take_ray) begin
+            bus_state <= BUS_RAY_BEAT_1;
+            inst_valid <= 1'b1;
+          end
+        end
+        default: begin
+          bus_state <= BUS_IDLE;
+          inst_valid <= 1'b1;
+          inst_beat <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  logic bus_clk;
+
+  rtu_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_state != BUS_IDLE || export_start || take_ray),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    case (bus_state)
+      BUS_IDLE: begin
+        if (export_start) begin
+          bus_tile <= TILE_BITS'(donate_index / RAY_SLOTS);
+          bus_slot <= SLOT_BITS'(donate_index % RAY_SLOTS);
+          bus_epoch <= donate_epoch;
+          inst_data <= export_beat_0;
+        end else begin
+          bus_tile <= TILE_BITS'(choice_index / RAY_SLOTS);
+          bus_slot <= SLOT_BITS'(choice_index % RAY_SLOTS);
+          bus_epoch <= ray_epoch;
+          inst_data <= ray_data[319:160];
+        end
+      end
+      BUS_RAY_BEAT_1: inst_data <= ray_data[159:0];
+      default: inst_data <= export_beat_1;
+    endcase
+  end
+
+  // an export waiting for the install bus or on it keeps ray_in closed
+  assign export_busy_next = do_export_install || (donate_state == DONATE_INSTALL && !export_start && !export_drop) || export_start;
+
+  assign inst_tile = bus_tile;
+  assign inst_slot = bus_slot;
+  assign inst_epoch = bus_epoch;
+
+  // ---------------------------------------------------------------------
+  // slot table and termination mask
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < TOTAL_SLOTS; i++) begin
+        table_state[i] <= SLOT_FREE;
+        table_epoch[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < TOTAL_SLOTS; i++) begin
+        if (stage_hit_valid && slot_match[i]) table_state[i] <= SLOT_FREE;
+        if (do_complete && stage_index == TABLE_BITS'(i)) table_state[i] <= SLOT_FREE;
+        if (choice_index == TABLE_BITS'(i)) begin
+          if (take_ray) begin
+            table_state[i] <= SLOT_LIVE;
+            table_epoch[i] <= ray_epoch;
+          end
+          if (take_donation) begin
+            table_state[i] <= SLOT_RESERVED;
+            table_epoch[i] <= ray_epoch;
+          end
+        end
+        if (donate_index == TABLE_BITS'(i)) begin
+          if (do_export_live) table_state[i] <= SLOT_LIVE;
+          if (do_export_stale || do_decline) table_state[i] <= SLOT_FREE;
+        end
+      end
+    end
+  end
+
+  // the two writers use the choice and the reservation, never one slot
+  for (genvar i = 0; i < TOTAL_SLOTS; i++) begin : g_ray_id
+    logic       take;
+    logic       entry_clk;
+    logic [7:0] ray_id_q;
+
+    assign take = take_ray && choice_index == TABLE_BITS'(i);
+
+    rtu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take || (do_export_live && donate_index == TABLE_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ray_id_q <= take ? ray_data[RAY_ID_LSB +: 8] : stage_ray_id;
+    end
+
+    assign table_ray_id[i] = ray_id_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      terminated <= '0;
+    end else begin
+      if (take_ray) terminated[ray_data[RAY_ID_LSB +: 8]] <= 1'b0;
+      if (set_valid) terminated[set_ray_id] <= 1'b1;
+    end
+  end
+
+endmodule
