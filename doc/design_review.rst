@@ -1,0 +1,239 @@
+Rognac-RTU design review
+========================
+
+The plan was reviewed before any RTL was written, by working concrete cases
+through it: pin and area counts against the floorplan, timing budgets, clock
+and power plans, and the hazards of the ray-slot lifecycle. Each row below
+gives a case that fails under the first plan, its severity, the fix now in
+the specification and the floorplan, and the testbench run, model or flow
+run that covers it. Rows D12 to D17 come from a second reading of the fixed
+plan, and D18 and D19 from the Murphi models of the ray-slot lifecycle. The
+table was
+written before the RTL, so the runs it names are planned and the
+verification plan says which of them exist.
+
+A serious finding gives a wrong result, a hang or a missed target. A minor
+one is a wrong estimate that the first synthesis or run would have shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Two opaque hits of one ray, on ``tri0`` and ``tri1`` in one cycle or
+       in adjacent cycles on one port. The second hit reads the slot table
+       before the first hit's free is written, passes the live check and
+       pushes a second result and kill. The result queue overruns its
+       reservations, and a reused ray ID can get the old ray's result.
+     - serious
+     - The kill stage tests and sets the ray's termination bit in one
+       step. Same-cycle hits are taken ``tri0`` first, and the check stage
+       compares its ray with the kill stage. Completions of one ray pass
+       the same stage one per cycle.
+     - ``double_hit`` (same cycle, adjacent cycles, two triangles of one
+       leaf); Murphi model (two hits and two completions of one ray).
+   * - D2
+     - A kill frees a slot while box tests of the old ray's node are in
+       the pipeline. The new ray is installed, and the old tests retire
+       into it, push the old children onto its stack and issue a second
+       node request for the slot.
+     - serious
+     - Every tile pipeline entry carries the slot's 2-bit epoch. The kill
+       squashes the slot's entries, and a write-back, push, request or
+       candidate with a stale epoch is dropped.
+     - ``kill_reinstall`` (kills while the node is in the box test, all
+       slots busy, rays waiting); Murphi model (stale node responses and
+       candidates).
+   * - D3
+     - A candidate of a killed ray waits at a stalled ``tri0``. The slot
+       runs three short rays and its epoch wraps to the old value, so the
+       old candidate is accepted and its opaque hit kills the fourth ray.
+     - serious
+     - Queued requests and candidates of a killed slot are cancelled by
+       slot at the arbiters, and a return entry whose slot and epoch are
+       stale is marked cancelled.
+     - ``backpressure`` (``tri0_cand_ready`` low for 200 cycles across
+       kills and short rays); Murphi model (stalled triangle port).
+   * - D4
+     - ``rst_n`` pulses while the node cache holds a request. After reset
+       the cache returns the old response first, and every later response
+       on that port belongs to the previous request. The triangle ports
+       shift the same way.
+     - serious
+     - The node cache and the intersection partition share ``rst_n``, so
+       a core reset drops every outstanding transfer on both sides. Rays
+       in flight get no result and their IDs are free again. Stated in the
+       interface and integration documents.
+     - ``core_reset`` (``rst_n`` alone in mid-traffic, with the bench's
+       cache and partition reset too, and a ray and a register access in
+       the first cycle after).
+   * - D5
+     - ``hresetn`` alone in mid-traffic leaves the core's copy of ENABLE
+       at 1 while the register reads 0. A fabric reset during a crossing
+       changes the data that the core may be capturing. After a core reset
+       the core's copies are 0 while the registers read enabled.
+     - serious
+     - Each reset is also synchronized into the other domain. A fabric
+       reset clears the core's copies, the fabric side resends CTRL after
+       a core reset, data is held until acknowledged, and a transfer from
+       a domain in reset is ignored.
+     - ``fabric_reset`` (``hresetn`` alone in mid-traffic and during a
+       CTRL write); ``core_reset``; ``registers``.
+   * - D6
+     - The top asks for an export while the input is briefly empty. By
+       the time the export arrives a ray is waiting, so under sustained
+       input the donation never starts and the donor ray's result waits
+       until the input runs dry.
+     - serious
+     - A free slot is reserved when the export is asked for, and an
+       arrived export takes the install bus ahead of the input.
+     - ``donation`` (input briefly empty, then sustained, with every
+       result inside the stated bound); Murphi model (donation
+       configuration).
+   * - D7
+     - All 16 slots of a group have a request outstanding. A kill cancels
+       one entry in place, the slot is reinstalled and its root request
+       becomes the 17th entry of a 16-entry return FIFO, so a tag is
+       overwritten and a ray is lost. At six slots a group has 24 slots.
+     - serious
+     - Return FIFOs of twice the group's slots, cancelled entries count
+       toward full, and no grant while full. The same for the triangle
+       return FIFOs.
+     - ``slow_cache`` (every slot outstanding behind miss latency, with
+       kills and reinstalls, where an overwritten tag shows as a wrong
+       result or a hang); Murphi model (FIFO bound invariant).
+   * - D8
+     - Along the easternmost column about 2,000 wires (four node-cache
+       buses, the install, export, triangle and kill paths and the last
+       arbiter's links) share a 68 um spine that offers 1,487 usable M4
+       and M6 tracks, before the supply via stacks take more.
+     - serious
+     - A 75 um spine with a 55 um routing band free of cell rows (M2, M4
+       and M6 usable, supply on M7 and above) between two 10 um cell
+       strips. The die is re-solved to about 830 x 237 um at 3.5:1.
+     - First top-level global route: overflow and congestion map of the
+       spine, in the run record.
+   * - D9
+     - In ``func`` the test ports got 50% of the core period, so
+       ``scan_en`` and ``test_mode`` had to reach about 6,000 scan-enable
+       pins in each tile up to 770 um away in about 1,003 ps. They arrive
+       at 1,059 to 1,252 ps.
+     - serious
+     - ``scan_en`` and ``test_mode`` are constants by case analysis in each
+       mode, and each chain ends in a register placed next to its
+       ``scan_out`` pin. No limit is changed.
+     - Sign-off timing of the top in ``func`` and ``shift``; the scan
+       shift simulation and the floorplan check of chain ends.
+   * - D10
+     - The tile's own flops come to about 5,500 scan flops (about 2,000
+       um2), so 30,000 cells need about 4,700 um2 and not 4,100. The
+       planned outline would start at 69% to 76% utilization.
+     - minor
+     - Cell area planned at 4,700 um2 and the outline re-solved at 62%
+       to about 96 x 79 um.
+     - First tile synthesis: cell count and area, and the outline derived
+       from them.
+   * - D11
+     - The round-trip terms add to 26 cycles plus up to 3 for a later
+       first hit child, so 29 and not 28. A pop costs one more. The box
+       tester's sharing and the slot turnover (about 30 cycles a ray) were
+       left out, and with them two visits per cycle needs about ten visits
+       a ray.
+     - minor
+     - Round trip stated as 29 cycles with three cycles of margin, and
+       the workload's scenes average at least twenty visits a ray.
+     - ``workload`` (``FIGURE node_visits_per_cycle`` over a steady
+       window); the round-trip derivation in the floorplan document,
+       including the three-slot case.
+   * - D12
+     - An axis-parallel ray has an infinite reciprocal direction on the
+       other axes. A plane at zero distance gives zero times infinity in
+       the box test, which is undefined, and a box that the ray touches
+       could be missed.
+     - serious
+     - Zero times infinity gives minus infinity under RD and plus infinity
+       under RU, so such an axis sets no limit on the interval.
+     - ``axis`` (axis-parallel rays that touch box faces); the box-test
+       vectors of the reference model.
+   * - D13
+     - A kill arrives while a donated ray is half installed (beat 0 sent,
+       beat 1 not yet). The top frees the slot, but the tile completes the
+       install and leaves a live slot that the top believes free.
+     - serious
+     - An install whose beat 0 carries the killed ray ID is completed but
+       leaves the slot free. A donated install that has not sent beat 0
+       is dropped by the kill.
+     - ``donation`` (kills timed against the donated install); Murphi
+       model (donation configuration).
+   * - D14
+     - A stale candidate waits at the triangle arbiter while its slot is
+       reinstalled four times, so the 2-bit epoch matches again when it is
+       granted.
+     - serious
+     - A request or candidate is checked against the slot table when it
+       arrives at the arbiter, and every kill cancels the waiting work of
+       its slots by slot, whatever the epoch.
+     - ``backpressure``; Murphi model (kill configuration, epoch checked
+       with a 3-bit install count).
+   * - D15
+     - Cancelling a request that is already in a port register would drop
+       ``nc<k>_req_valid`` or ``tri<j>_cand_valid`` before ready, which the
+       valid/ready rules forbid.
+     - serious
+     - A request in the port register is held unchanged until accepted,
+       and only its return entry is marked cancelled. Its response is
+       taken and dropped.
+     - ``backpressure`` and ``slow_cache``, with the bench's check that
+       valid and data are held until ready; Murphi model (cancelled entry
+       in the triangle port register).
+   * - D16
+     - A return FIFO checks for space at grant but pushes the entry when
+       the port accepts the request. Grants made while earlier requests
+       wait in the port register overrun the FIFO.
+     - serious
+     - The entry is reserved at grant, so a request offered at the port
+       always has its entry.
+     - ``backpressure`` (``nc<k>_req_ready`` and ``tri<j>_cand_ready``
+       stalled, so grants meet a held port register) and ``slow_cache``;
+       Murphi model (FIFO bound invariant).
+   * - D17
+     - ``hresetn`` rises and the master starts an access in the next
+       cycle, while the fabric side's synchronized reset is still active.
+       The access is lost.
+     - serious
+     - The address phase is captured by a register that only the pin reset
+       clears, and its data phase is held with ``hreadyout`` low until the
+       reset ends.
+     - ``fabric_reset`` (register access in the first cycle after
+       ``hresetn`` rises).
+   * - D18
+     - A donor slot completes, and its completion waits at the top behind
+       the kill stage. A hit on the donated slot kills the ray, which frees
+       the donor slot in the table, and the slot is reinstalled four times
+       while the completion still waits. The completion then matches the
+       wrapped epoch and frees a live slot of a newer ray.
+     - serious
+     - The kill stage also cancels the completions and exports of the
+       killed slots that wait at the top. A cancelled export frees its
+       reserved slot.
+     - Murphi model (donation configuration, which fails without the
+       fix); ``donation`` case with the kill stage kept busy by hits.
+   * - D19
+     - A tile sends a candidate in the cycle in which the kill stage frees
+       its slot. The arrival check reads the slot table before the free is
+       written, and the cancel by slot has already passed, so the candidate
+       waits uncancelled. Its slot completes three short rays, the epoch
+       wraps, and the old candidate's opaque hit kills the fourth ray.
+     - serious
+     - The arrival check at the arbiters also compares the slot with the
+       slots that the kill stage frees in the same cycle, as the check
+       stage compares with the kill stage. The same holds for node
+       requests.
+     - Murphi kill-stage model (fails without the rule, trace of 29
+       cycles); ``backpressure`` case with a candidate sent in the cycle of
+       its ray's kill.

@@ -1,0 +1,127 @@
+Rognac-RTU integration notes
+============================
+
+The RTU is one hardened block, ``rtu_top``, that holds sixteen instances of
+the hardened tile ``rtu_tile``. The GPU carries one RTU for each ray-tracing
+core. It connects to the core's ray dispatch and result logic on the west
+edge, to the intersection partition on the west edge, to four node-cache
+ports on the east edge and to the fabric's AHB-Lite bus. The ports and
+registers are specified in the interface document, and this document lists
+what the chip must provide around them.
+
+Clocks
+------
+
+``clk`` is the core clock at 900 MHz. The node cache, the intersection
+partition and the core's ray dispatch run on the same clock, and the RTU
+expects their ports to be synchronous to it with the budgets of the
+interface document (node cache 445 ps, triangle 500 ps, ray and result 555
+ps, each counted from the mean clock arrival at the RTU's registers). The
+RTU's clock tree is balanced to its own pin, so the chip's tree must bring
+``clk`` to the RTU with the latency that the chip assumes for its
+neighbours. The hand-off timing model gives the insertion delay.
+
+``hclk`` is the fabric clock at 400 MHz and is asynchronous to ``clk``. It
+reaches only the AHB-Lite block in the west column. Every crossing is made
+inside the RTU through synchronizer cells, so the chip needs no timing
+relation between the two clocks.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each is
+synchronized inside the RTU, so the pins need no synchronizer, but each must
+be held low for at least three cycles of its own clock.
+
+``rst_n`` must be shared with the node cache and the intersection
+partition. A core reset drops every transfer outstanding on both sides of
+the node-cache and triangle ports. If the cache kept a request across a
+reset of the RTU alone, it would return the old response first and every
+later response on that port would be applied to the wrong request. The same
+holds for the triangle ports. Rays in flight at a core reset get no result,
+and the core's ray dispatch must treat their IDs as free again once the
+reset ends.
+
+``hresetn`` may be asserted without ``rst_n``. A fabric reset alone clears
+the AHB-Lite registers and the core's copy of them, so the RTU stops
+accepting rays until software writes CTRL.ENABLE again. Rays in flight
+finish normally.
+
+Software must write CTRL.ENABLE after every fabric reset. After a core reset
+alone the RTU resends CTRL to the core by itself.
+
+Ray IDs
+-------
+
+The ray ID is 8 bits and names a ray while it is in flight. The core's ray
+dispatch must not offer a ray ID again until it has taken that ID's result
+from ``res_data``. The termination mask, the kill and the slot table all
+work by ray ID, so two rays with one ID in flight at once would kill each
+other's work. Up to 64 rays can be in flight, one for each result-queue
+entry, so a dispatch that keeps more than 64 of the 256 IDs in rotation
+never waits for an ID.
+
+Scan
+----
+
+Full scan uses ``SDFHx*`` flops, whose only output is inverted, so each
+chain inverts its data an odd or even number of times depending on its
+length. The chain lengths and inversions are written by the scan insertion
+into the hand-off files. There are 66 chains: four in each tile (chains
+4t to 4t+3 for tile t) and two in the top level (chain 64 on ``clk`` and
+chain 65 on ``hclk``). Chains are kept within one clock domain. In the
+``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+high. In the ``func`` mode ``scan_en`` and ``test_mode`` must be tied low
+(they are constants for timing). ``test_mode`` bypasses the reset
+synchronizers, so the resets follow their pins during test.
+
+Port budgets
+------------
+
+============================= ========== ============================
+interface                     clock      input and output delay
+============================= ========== ============================
+ray in, result                ``clk``    555 ps (50% of the period)
+triangle ports                ``clk``    500 ps (45%)
+node-cache ports              ``clk``    445 ps (40%)
+AHB-Lite                      ``hclk``   1,000 ps (40%)
+test ports in ``func``        ``clk``    50% of the period
+every port in ``shift``       10 ns      50% of the period
+============================= ========== ============================
+
+The budget is the part of the period left to the logic outside the RTU, on
+both edges of the data. The RTU registers every port within the budget that
+it keeps. Each port is timed with a ``BUFx2_ASAP7_75t_L`` driver and a 5 fF
+load, so a longer route or a higher load outside must be buffered by the
+chip.
+
+Placement
+---------
+
+Ray, result, triangle and AHB-Lite pins are on the west edge and the
+node-cache pins on the east edge. The block routes up to M7 and carries its
+power on M7 to M9. M8 and M9 are fed by the chip's bump grid, so the chip's
+grid must line up with the block's M9 straps (the hand-off LEF gives their
+positions). The static IR drop allowed inside the block is 3% of the supply
+per rail, of which 1% is spent in the tiles and 2% in the top level. The
+chip's own drop down to the block's M9 straps comes on top of that.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for the tile and the top level from one
+clean build.
+
+============== ==================================================
+view           contents
+============== ==================================================
+GDS            layout, with the tile as a cell of the top
+LEF            abstract with pins, blockages and power straps
+Liberty        timing model at the slow and fast corners
+netlist        Verilog, with scan inserted
+SPEF           extracted parasitics
+SDC            constraints by mode (``func``, ``shift``)
+============== ==================================================
+
+The run record under ``runs/`` says which checks passed on the handed-off
+build, and the README says whether the block is signed off.

@@ -1,0 +1,236 @@
+Rognac-RTU verification plan
+============================
+
+The RTU is verified from its ports. A reference model written from the
+specification generates scenes and their expected results, a self-checking
+testbench drives ``rtu_top`` with them and models the node cache and the
+intersection partition, and two Murphi models check the ray-slot lifecycle
+that the RTL of the kill, donation and dispatch logic implements. The tile
+is verified where it stands, inside the top, except for the box test, which
+also has a unit bench of its own. ``make test`` runs the reference model's
+tests, the box-test unit bench and every testbench run. ``make model`` runs
+the Murphi models outside CI.
+
+Reference model
+---------------
+
+The reference model (``model/``, Python) holds the 24-bit float with its
+directed rounding, the box test, the BVH image in the node format and a
+traversal that follows the specification's rules (index order, the short
+stack, restarts). It writes each scene to ``tests/cases/<scene>/`` as hex
+files: the node image, the rays, the opaque triangles and the expected
+result of every ray. The testbench reads these files and never calls the
+model. The model's own tests (``tests/model/``) check the float and the box
+test against exact rational arithmetic, including the rounding direction of
+every operation, check that quantized boxes are conservative, and check the
+traversal with restarts and donated subtrees.
+
+The box-test vectors (``tests/cases/box_vectors/``) hold inputs and the
+bit-exact hit decision, with the special cases of the specification:
+infinities, flushed denormals, zero times infinity, overflow to MAX and
+underflow to the smallest normal. ``make check-box`` runs them against the
+``box_test`` RTL.
+
+Scenes
+------
+
+============ =================================================================
+scene        purpose
+============ =================================================================
+workload     sustained traffic, rays averaging at least twenty node visits
+small        short rays and frequent kills, for the protocol runs
+overflow     deep trees whose rays overflow the eight-entry stack and restart
+axis         axis-parallel rays that touch box faces, with infinite
+             reciprocal directions
+============ =================================================================
+
+Testbench
+---------
+
+The bench (``tb/``) instantiates ``rtu_top`` and models its neighbours: a
+node cache with a 12-cycle hit latency, two beats per node, in-order
+responses and optional misses with a longer latency, and an intersection
+partition that answers each candidate in order after a random latency from
+the scene's list of opaque triangles. Both models reset with ``rst_n``. The
+bench checks every transfer against the specification as it happens:
+
+* valid and data are held until ready on every output, and no request,
+  candidate or result leaves while the core is in reset or the unit is not
+  enabled;
+* every accepted ray gets exactly one result, with the expected occluded
+  flag, only after an opaque hit if occluded, and no result comes for a ray
+  ID that is not in flight;
+* the candidates of each ray are counted against the reference traversal,
+  and a result never leaves with a candidate unanswered;
+* each result arrives within a latency bound derived from the round trip
+  and the sharing of the ports;
+* for each opaque hit, the cycles from the hit result entering the block
+  to the slots of its ray being free again (``kill_reclaim_cycles``);
+* AHB-Lite responses, read data and the effect of CTRL on ``ray_in_ready``.
+
+A run passes when it prints ``BENCH PASS`` and no line reports a failure.
+Each run is one ``+test=`` value of the same bench.
+
+================ ==============================================================
+run              what it adds
+================ ==============================================================
+workload         320 rays of the workload scene under sustained input; prints
+                 ``FIGURE node_visits_per_cycle`` over a steady window and
+                 ``FIGURE kill_reclaim_cycles_max`` over every opaque hit, and
+                 gives the activity for power
+backpressure     random stalls on every port, ray IDs reused at once, and
+                 ``tri0_cand_ready`` held low for 200 cycles across kills and
+                 short rays (D3, D14, D15, D16)
+double_hit       rays with two opaque triangles: hits of one leaf in adjacent
+                 cycles on one port, and hits of one ray in the same cycle on
+                 both ports (D1)
+kill_reinstall   kills while a node is in the box test, with every slot busy
+                 and rays waiting, so the freed slot is reinstalled at once (D2)
+overflow         rays that overflow the stack; the nodes fetched must exceed
+                 the reference traversal, and the results must still match
+donation         input briefly empty and then sustained, so that donations
+                 start under load; every result within the stated latency
+                 bound (D6, D13)
+slow_cache       a quarter of the node requests miss with 150 cycles of
+                 latency, every slot outstanding, kills and reinstalls (D7,
+                 D16)
+core_reset       ``rst_n`` alone in mid-traffic, then a ray and an AHB-Lite
+                 read in the first cycle after the reset ends (D4, D5)
+fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
+                 CTRL write, and a register access in the first cycle after
+                 each (D5, D17)
+registers        reset values, ERROR responses, reserved bits, write then
+                 read, ENABLE cleared with rays in flight, and ray ID reuse
+axis             the axis scene, with every expected result (D12)
+================ ==============================================================
+
+The requirements' figures are taken from the workload run: two node visits
+per cycle (sign-off goal 1.95 or more) and the kill and reclaim bound of
+nine cycles on every opaque hit.
+
+Murphi models
+-------------
+
+The ray-slot lifecycle is model-checked with Rumur in two models under
+``model/murphi/``. ``make model`` installs Rumur if it is missing, compiles
+each verifier with ``-O2 -mcx16`` and runs it with three threads and a limit
+of five minutes. A run fails on an error, a time-out or an empty state
+space. Three further runs each remove one rule of the design and must
+fail, which shows that the checks can fail.
+
+``slot_lifecycle.m`` models the messages between the top and the tiles: the
+two-beat install and the kill on one pipeline to each tile, node requests
+checked on arrival and granted into an in-order return FIFO with the entry
+reserved at grant, a triangle port that can stall with its port register
+held, cancellation by slot, candidates and misses, kills, completions and
+exports on one in-order channel, donation with a reserved slot, the 2-bit
+epochs, and the outside, which offers a ray ID again only after taking its
+result. A message that a state does not expect is an error. It checks:
+
+* ownership: a live tile slot is live in the slot table for the same ray
+  and epoch unless its kill is on the way, and a live table entry has its
+  tile slot, its install or its completion on the way;
+* data: no node, miss, hit, completion or export is applied to a slot
+  whose install count differs from its own (the model counts installs to
+  eight, so a 2-bit epoch that has wrapped is caught);
+* order and results: each ray gets one result, occluded exactly when an
+  opaque hit of it was returned before its last completion, and no return
+  FIFO overflows;
+* deadlock: no reachable state without a move, and in the kill
+  configuration, a state with no ray in flight is reachable from every
+  state.
+
+``kill_stage.m`` models the kill path cycle by cycle, one rule for each
+clock edge: the two triangle port registers, the check stage, which reads
+the slot table and the return FIFOs as they stood at the start of the cycle
+and compares with the kill stage, the kill stage with its test and set of
+the termination bit, ``tri0`` ahead of ``tri1`` (a ``tri1`` hit that lost
+goes first in the next cycle), completions through the same stage one per
+cycle, candidates checked on arrival, and the install and kill pipeline of
+two cycles to the tiles. Results are taken at once and the lowest free ray
+ID is offered again at once, so slots and IDs are reused as early as the
+design allows. It checks one result per ray, the occluded flag against the
+opaque hits, and the agreement of the tiles with the slot table.
+
+The full model does not finish within five minutes, so ``make model`` runs
+cut-down configurations:
+
+============== ============================================ =============================
+run            size                                         leaves out
+============== ============================================ =============================
+kill           2 tiles of 1 slot, 2 ray IDs, no donation,   donation, stack entries
+               no stack, install counted to 8
+donation       2 tiles of 1 slot, 1 ray ID reused, one      a second ray ID, the data
+               export a ray, stack of 1, 2-entry return     check at eight installs (the
+               FIFOs, triangle FIFO of 1                    epochs wrap, and the
+                                                            ownership invariants catch
+                                                            a stale message), the drain
+                                                            check
+kill_stage     2 slots, 2 ray IDs, 2 triangle ports with    node requests, donation,
+               return FIFOs of 2 (``tri0``) and 1           outside waits on results
+               (``tri1``), 2 candidates a slot              and rays, the drain check
+============== ============================================ =============================
+
+Every run also leaves out: two slots in one tile (so a donor and its
+recipient are always in different tiles, and a ray waiting at the input
+never competes with an export for the install bus in the message model),
+the two beats of a node response (one message), the node buffer credits,
+the restart flag and trail (exports are allowed from any slot with enough
+stack entries), the AHB-Lite registers and resets. The message model lets
+any component wait for any time, which covers every latency of the RTL but
+not the bounds on them, and it takes each check and its action in one step,
+so the same-cycle cases are left to the kill-stage model. ``make model``
+prints the states, rules fired and time of each run.
+
+===================== ============ ============= ======
+run                   result       states        time
+===================== ============ ============= ======
+lifecycle_kill        no error     3,265,088     83 s
+lifecycle_donation    no error     18,725,760    231 s
+kill_stage            no error     3,543,986     95 s
+lifecycle_no_cancel   error        168,434       2 s
+kill_stage_no_test    error        945           0 s
+kill_stage_no_arrival error        1,711,004     40 s
+===================== ============ ============= ======
+
+The times were taken with three threads on a machine shared with other
+jobs and vary with its load. The donation run is the closest to the
+five-minute limit (between 202 s and 231 s so far).
+
+The models found two faults in the specification, now rows D18 and D19 of
+the design review. A completion that waits at the top while its slot is
+killed and reinstalled four times frees a live slot of a newer ray once the
+2-bit epoch matches again, so a kill now also cancels the waiting
+completions and exports of its slots. A candidate that arrives at the
+arbiter in the cycle of its slot's kill escapes both the arrival check and
+the cancel by slot, so the arrival check now also compares with the kill
+stage. Three runs remove one rule each and must fail:
+``lifecycle_no_cancel`` (the cancel of waiting completions),
+``kill_stage_no_arrival`` (the arrival compare) and ``kill_stage_no_test``
+(the test and set and the compare with the kill stage, which gives two
+results for one ray).
+
+Mutants and coverage
+--------------------
+
+Sign-off runs the testbench against mutants of the RTL, so every run must
+fail on some mutant that changes its part of the design, and surviving
+mutants call for new bench checks. Line and toggle coverage are collected
+from RTL freeze on.
+
+Not yet verified
+----------------
+
+* Gate-level runs of the bench on the synthesized and routed netlists come
+  with the sign-off runs.
+* The scan shift simulation through every chain, and the four-state
+  simulation in which no control output is unknown after reset, are the
+  project's own scripts and run with ``make signoff``.
+* The cases of rows D18 (a donor's completion held at the top while the
+  kill stage is kept busy by hits) and D19 (a candidate sent in the cycle
+  of its ray's kill, then held at a stalled port while its slot runs short
+  rays) have no directed bench run yet. The donation and backpressure runs
+  reach them only by chance.
+* The models do not cover two slots in one tile, a second ray ID in the
+  donation configuration, or the same-cycle cases of node requests, which
+  follow the rules checked for candidates.
