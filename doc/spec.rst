@@ -389,7 +389,9 @@ a request that is offered at the port always has its entry. Once
 accepted, even if its slot is killed; its entry is then marked cancelled.
 Requests of a killed slot that are still in the tile queues at the top are
 cancelled there, and a request is checked against the slot table when it
-arrives at the arbiter. Response beats return in request order: the head
+arrives at the arbiter. The arrival check also drops a request whose slot
+the kill stage frees in the same cycle, because the tile can send one more
+request of the killed ray before it sees the kill. Response beats return in request order: the head
 entry of the FIFO names the tile and slot, a cancelled entry's two beats are
 taken and dropped, and the entry is freed after the second beat. The arbiter
 sends a node to a tile only while it holds a node-buffer credit for that
@@ -398,11 +400,12 @@ tile; otherwise it holds ``nc<k>_rsp_ready`` low.
 Triangle arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
-The candidates of all sixteen tiles are arbitrated round-robin onto the two
-triangle ports, with the same rules as node requests: a return FIFO for each
+The candidates of the upper row (tiles 0 to 7) are arbitrated round-robin
+onto ``tri0`` and those of the lower row (tiles 8 to 15) onto ``tri1``, with the same rules as node requests: a return FIFO for each
 port with entries reserved at grant, cancellation by slot before the port
 register, stability once ``tri<j>_cand_valid`` is high, and a check against
-the slot table on arrival. A hit result pops its port's FIFO. A miss for a
+the slot table on arrival. Each return FIFO has 32 entries, which carry the candidate's tile, slot,
+epoch and ray ID. A hit result pops its port's FIFO. A miss for a
 live entry is returned to its tile on ``tret``. An opaque hit for a live entry
 is a kill.
 
@@ -422,12 +425,20 @@ tiles, which see it two cycles later through the same pipeline as the
 install bus. If the bit was set, the hit is dropped. From cycle n+3 the slots
 count as free at the dispatcher, six cycles within the bound of nine. Hits
 on both triangle ports in one cycle are taken by the kill stage one per
-cycle, ``tri0`` first.
+cycle, ``tri0`` first, and a ``tri1`` hit that lost to ``tri0`` goes first
+in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
+Hits go ahead of completions, and completions are taken lowest slot first.
+The kill also cancels completions and exports of the killed slots that still
+wait at the top; a cancelled export frees its reservation like a decline.
+Without this, a completion that waits while its slot is reinstalled four
+times would match the wrapped epoch and free a live slot of a new ray.
 
 Completions go through the same stage, one per cycle. A completion with a
 live slot and epoch frees the slot; if no other slot of that ray ID is then
-live or reserved for its donation, the stage sets the ray's termination bit
-and pushes the not-occluded result. A stale completion is dropped.
+live, the stage sets the ray's termination bit and pushes the not-occluded
+result. A donation in flight needs no reservation here: the export travels
+ahead of the donor's completion on the donor's ``msg`` channel, so the
+donated slot is live before the donor's slot is freed. A stale completion is dropped.
 
 Donation
 ~~~~~~~~
