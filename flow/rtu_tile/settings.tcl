@@ -1,0 +1,22 @@
+# rtu_tile: settings by stage
+
+# synthesis
+set design rtu_tile
+set hard_blocks {}
+set abc_delay_ps 900
+
+# floorplan
+set start_utilization 0.62
+set aspect_width 96.0
+set aspect_height 79.0
+set pin_layers {M3 M5}
+
+# routing layers
+set min_layer M2
+set max_layer M6
+
+# placement
+# Held by case analysis in every mode; their buffer trees are built with the scan chains.
+set static_nets {scan_en test_mode}
+set place_density 0.70
+set routability_driven 1

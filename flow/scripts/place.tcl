@@ -1,0 +1,72 @@
+# Placement at the slow corner: global (timing driven), repair, detailed
+
+source [file join [file dirname [info script]] load.tcl]
+load_design $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+load_constraints $::env(SDC_FILE)
+set_wire_parasitics
+
+# OCV, in case the constraints leave it out
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+source $scripts/check_timing_setup.tcl
+
+# Repair would spend most of the stage on these nets' thousands of scan-enable loads.
+foreach name $static_nets {
+  set_dont_touch [get_nets $name]
+}
+
+set placement_options {}
+if {!$routability_driven} {
+  lappend placement_options -disable_routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+source $scripts/check_supply.tcl
+if {[llength $hard_blocks] > 0} {
+  source $::env(LEVEL_DIR)/check_blocks.tcl
+}
+
+# reports
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} \
+  -format full_clock_expanded -digits 1 > $reports/4_place_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} \
+  -digits 1 > $reports/4_place_hold.txt
+set summary [open $reports/4_place_summary.txt w]
+puts $summary [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] * 1e-6}]
+}
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+close $summary
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+puts [exec cat $reports/4_place_summary.txt]
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

@@ -1,0 +1,1115 @@
+// Self-checking testbench of rtu_top
+module rtu_tb;
+  import rtu_pkg::*;
+  import rtu_tb_pkg::*;
+
+  localparam int SLOTS = TILES * RAY_SLOTS;
+
+  // Bounds in core cycles
+  localparam int KILL_RECLAIM_LIMIT = 9;
+  localparam int RESET_SETTLE = 4;
+  localparam int ENABLE_SETTLE = 30;
+  localparam int HANG_LIMIT = 4000;
+
+  // AHB-Lite
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+
+  // unit ports
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [65:0]  scan_in = '0;
+  logic [65:0]  scan_out;
+  logic         ray_in_valid = 0;
+  logic         ray_in_ready;
+  logic [319:0] ray_in_data = '0;
+  logic         res_valid;
+  logic         res_ready = 0;
+  logic [15:0]  res_data;
+  logic         nc_req_valid [4];
+  logic         nc_req_ready [4];
+  logic [31:0]  nc_req_addr [4];
+  logic         nc_rsp_valid [4];
+  logic         nc_rsp_ready [4];
+  logic [255:0] nc_rsp_data [4];
+  logic         tri_cand_valid [2];
+  logic         tri_cand_ready [2];
+  logic [47:0]  tri_cand_data [2];
+  logic         tri_hit_valid [2];
+  logic         tri_hit_ready [2];
+  logic [8:0]   tri_hit_data [2];
+  logic         hsel = 0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = IDLE;
+  logic         hwrite = 0;
+  logic [2:0]   hsize = 3'd2;
+  logic [2:0]   hburst = '0;
+  logic [3:0]   hprot = 4'b0011;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+
+  assign hready = hreadyout;
+
+  rtu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .ray_in_valid    (ray_in_valid),
+    .ray_in_ready    (ray_in_ready),
+    .ray_in_data     (ray_in_data),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_data        (res_data),
+    .nc0_req_valid   (nc_req_valid[0]),
+    .nc0_req_ready   (nc_req_ready[0]),
+    .nc0_req_addr    (nc_req_addr[0]),
+    .nc0_rsp_valid   (nc_rsp_valid[0]),
+    .nc0_rsp_ready   (nc_rsp_ready[0]),
+    .nc0_rsp_data    (nc_rsp_data[0]),
+    .nc1_req_valid   (nc_req_valid[1]),
+    .nc1_req_ready   (nc_req_ready[1]),
+    .nc1_req_addr    (nc_req_addr[1]),
+    .nc1_rsp_valid   (nc_rsp_valid[1]),
+    .nc1_rsp_ready   (nc_rsp_ready[1]),
+    .nc1_rsp_data    (nc_rsp_data[1]),
+    .nc2_req_valid   (nc_req_valid[2]),
+    .nc2_req_ready   (nc_req_ready[2]),
+    .nc2_req_addr    (nc_req_addr[2]),
+    .nc2_rsp_valid   (nc_rsp_valid[2]),
+    .nc2_rsp_ready   (nc_rsp_ready[2]),
+    .nc2_rsp_data    (nc_rsp_data[2]),
+    .nc3_req_valid   (nc_req_valid[3]),
+    .nc3_req_ready   (nc_req_ready[3]),
+    .nc3_req_addr    (nc_req_addr[3]),
+    .nc3_rsp_valid   (nc_rsp_valid[3]),
+    .nc3_rsp_ready   (nc_rsp_ready[3]),
+    .nc3_rsp_data    (nc_rsp_data[3]),
+    .tri0_cand_valid (tri_cand_valid[0]),
+    .tri0_cand_ready (tri_cand_ready[0]),
+    .tri0_cand_data  (tri_cand_data[0]),
+    .tri0_hit_valid  (tri_hit_valid[0]),
+    .tri0_hit_ready  (tri_hit_ready[0]),
+    .tri0_hit_data   (tri_hit_data[0]),
+    .tri1_cand_valid (tri_cand_valid[1]),
+    .tri1_cand_ready (tri_cand_ready[1]),
+    .tri1_cand_data  (tri_cand_data[1]),
+    .tri1_hit_valid  (tri_hit_valid[1]),
+    .tri1_hit_ready  (tri_hit_ready[1]),
+    .tri1_hit_data   (tri_hit_data[1]),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hrdata          (hrdata),
+    .hresp           (hresp)
+  );
+
+  // node caches and intersection partition
+  for (genvar k = 0; k < 4; k++) begin : g_cache
+    rtu_tb_node_cache u_cache (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .port      (k),
+      .req_valid (nc_req_valid[k]),
+      .req_ready (nc_req_ready[k]),
+      .req_addr  (nc_req_addr[k]),
+      .rsp_valid (nc_rsp_valid[k]),
+      .rsp_ready (nc_rsp_ready[k]),
+      .rsp_data  (nc_rsp_data[k])
+    );
+
+    rtu_tb_hold_check u_req_hold (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .name  ($sformatf("nc%0d_req", k)),
+      .valid (nc_req_valid[k]),
+      .ready (nc_req_ready[k]),
+      .data  ({288'd0, nc_req_addr[k]})
+    );
+  end
+
+  rtu_tb_intersect u_intersect (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .tri0_cand_valid (tri_cand_valid[0]),
+    .tri0_cand_ready (tri_cand_ready[0]),
+    .tri0_cand_data  (tri_cand_data[0]),
+    .tri0_hit_valid  (tri_hit_valid[0]),
+    .tri0_hit_ready  (tri_hit_ready[0]),
+    .tri0_hit_data   (tri_hit_data[0]),
+    .tri1_cand_valid (tri_cand_valid[1]),
+    .tri1_cand_ready (tri_cand_ready[1]),
+    .tri1_cand_data  (tri_cand_data[1]),
+    .tri1_hit_valid  (tri_hit_valid[1]),
+    .tri1_hit_ready  (tri_hit_ready[1]),
+    .tri1_hit_data   (tri_hit_data[1])
+  );
+
+  for (genvar j = 0; j < 2; j++) begin : g_triangle
+    rtu_tb_hold_check u_cand_hold (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .name  ($sformatf("tri%0d_cand", j)),
+      .valid (tri_cand_valid[j]),
+      .ready (tri_cand_ready[j]),
+      .data  ({272'd0, tri_cand_data[j]})
+    );
+  end
+
+  rtu_tb_hold_check u_res_hold (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .name  ("res"),
+    .valid (res_valid),
+    .ready (res_ready),
+    .data  ({304'd0, res_data})
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  // The fabric clock starts off the core clock's grid and stays asynchronous to it.
+  initial begin
+    #0.37;
+    forever #1.25 hclk = !hclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ray source
+
+  int send_list [$];
+  int next_ray = 0;
+  bit source_on = 0;
+  int max_in_flight = 256;
+  bit reuse_freed = 0;
+  int in_flight = 0;
+  int accepted = 0;
+  int results = 0;
+  int last_freed_id = -1;
+  longint last_accept_cycle = 0;
+  longint last_result_cycle = 0;
+
+  function automatic int pick_id();
+    int free_ids [$];
+    if (reuse_freed && last_freed_id >= 0 && !id_busy[last_freed_id])
+      return last_freed_id;
+    for (int id = 0; id < 256; id++)
+      if (!id_busy[id])
+        free_ids.push_back(id);
+    if (free_ids.size() == 0)
+      return -1;
+    return free_ids[$urandom_range(free_ids.size() - 1)];
+  endfunction
+
+  task automatic ray_taken();
+    int id = int'(ray_in_data[263:256]);
+    int send = sends;
+    if (id_busy[id])
+      fail($sformatf("bench sent ray ID %0d twice", id));
+    sends++;
+    id_busy[id] = 1;
+    id_used[id] = 1;
+    id_send[id] = send;
+    send_ray[send] = send_list[next_ray];
+    send_cycle[send] = cycle;
+    cand_count[send] = 0;
+    cand_open[send] = 0;
+    opaque_seen[send] = 0;
+    first_hit_cycle[send] = -1;
+    result_seen[send] = 0;
+    next_ray++;
+    in_flight++;
+    accepted++;
+    last_accept_cycle = cycle;
+    if (next_ray == send_list.size())
+      $display("last ray of the run accepted in cycle %0d", cycle);
+  endtask
+
+  // The source keeps its offer through a core reset, like a requester outside the unit.
+  always @(posedge clk) begin
+    if (ray_in_valid && ray_in_ready)
+      ray_taken();
+
+    if (!(ray_in_valid && !ray_in_ready)) begin
+      int id;
+      id = -1;
+      if (source_on && next_ray < send_list.size() && in_flight < max_in_flight
+          && $urandom_range(99) >= ray_gap_percent)
+        id = pick_id();
+      if (id >= 0) begin
+        logic [319:0] ray;
+        ray = rays[send_list[next_ray]];
+        ray[263:256] = 8'(id);
+        ray_in_valid <= 1;
+        ray_in_data <= ray;
+      end
+      else begin
+        ray_in_valid <= 0;
+      end
+    end
+  end
+
+  // result checker
+
+  bit latency_check = 0;
+  bit reclaim_check = 0;
+  int kill_reclaim_max = -1;
+  int occluded_results = 0;
+  longint longest_latency = 0;
+  int kill_reclaim_count = 0;
+  int kill_delays [16] = '{default: 0};
+  longint res_ready_low_cycle = -1;
+
+  function automatic int latency_bound(int ray);
+    return 72 * expected_visits(ray) + 32 * expected_candidates(ray) + 200;
+  endfunction
+
+  task automatic check_result();
+    int id = int'(res_data[15:8]);
+    bit occluded = res_data[0];
+    int send;
+    int ray;
+
+    if (res_data[7:1] != 0)
+      fail($sformatf("res_data %04x has reserved bits set", res_data));
+    if (!id_busy[id]) begin
+      fail($sformatf("result %04x for ray ID %0d, which is not in flight", res_data, id));
+      return;
+    end
+
+    send = id_send[id];
+    ray = send_ray[send];
+    result_seen[send] = 1;
+    result_occluded[send] = occluded;
+    result_cycle[send] = cycle;
+
+    if (occluded != expected_occluded(ray))
+      fail($sformatf("ray %0d (ID %0d): occluded %0d, expected %0d", ray, id, occluded, expected_occluded(ray)));
+    if (occluded && !opaque_seen[send])
+      fail($sformatf("ray %0d (ID %0d): occluded result without an opaque hit", ray, id));
+    if (!occluded && opaque_seen[send])
+      fail($sformatf("ray %0d (ID %0d): not-occluded result after an opaque hit", ray, id));
+    if (!occluded && cand_open[send] != 0)
+      fail($sformatf("ray %0d (ID %0d): result with %0d candidates unanswered", ray, id, cand_open[send]));
+
+    // Without donation the candidates are exactly the reference traversal's.
+    if (!occluded && expected_candidates(ray) < 255) begin
+      if (exact_candidates && cand_count[send] != expected_candidates(ray))
+        fail($sformatf("ray %0d (ID %0d): %0d candidates, reference %0d", ray, id, cand_count[send], expected_candidates(ray)));
+      if (cand_count[send] < expected_candidates(ray))
+        fail($sformatf("ray %0d (ID %0d): %0d candidates, fewer than the reference %0d", ray, id, cand_count[send], expected_candidates(ray)));
+    end
+
+    // measured only where res_ready stays high, so that no result waits in the queue
+    if (occluded && first_hit_cycle[send] >= 0 && res_stall_percent == 0 && res_ready_low_cycle < first_hit_cycle[send]) begin
+      int delay = int'(cycle - first_hit_cycle[send]);
+      kill_reclaim_count++;
+      kill_delays[delay > 15 ? 15 : delay]++;
+      if (delay > kill_reclaim_max)
+        kill_reclaim_max = delay;
+      if (delay > KILL_RECLAIM_LIMIT)
+        fail($sformatf("ray %0d (ID %0d): result %0d cycles after its first opaque hit", ray, id, delay));
+    end
+
+    if (latency_check && cycle - send_cycle[send] > latency_bound(ray))
+      fail($sformatf("ray %0d (ID %0d): result %0d cycles after it was accepted, bound %0d",
+                     ray, id, cycle - send_cycle[send], latency_bound(ray)));
+
+    if (occluded)
+      occluded_results++;
+    if (cycle - send_cycle[send] > longest_latency)
+      longest_latency = cycle - send_cycle[send];
+    id_busy[id] = 0;
+    last_freed_id = id;
+    in_flight--;
+    results++;
+    last_result_cycle = cycle;
+  endtask
+
+  always @(posedge clk) begin
+    if (res_valid && res_ready)
+      check_result();
+    if (!res_ready)
+      res_ready_low_cycle = cycle;
+    res_ready <= $urandom_range(99) >= res_stall_percent;
+  end
+
+  // reclaim at the dispatcher: a first opaque hit with a ray waiting frees a slot for it
+
+  longint reclaim_due [$];
+  int reclaim_checks = 0;
+
+  always @(posedge clk) begin
+    if (reclaim_check && rst_n) begin
+      for (int j = 0; j < 2; j++)
+        if (tri_hit_valid[j] && tri_hit_ready[j] && tri_hit_data[j][0] && ray_in_valid && !ray_in_ready
+            && id_busy[tri_hit_data[j][8:1]] && first_hit_cycle[id_send[tri_hit_data[j][8:1]]] inside {-1, cycle})
+          reclaim_due.push_back(cycle + KILL_RECLAIM_LIMIT);
+      if (ray_in_valid && ray_in_ready) begin
+        reclaim_checks += reclaim_due.size();
+        reclaim_due.delete();
+      end
+      else if (reclaim_due.size() > 0 && reclaim_due[0] <= cycle) begin
+        fail($sformatf("no ray accepted within %0d cycles of an opaque hit while a ray waited", KILL_RECLAIM_LIMIT));
+        reclaim_due.delete();
+      end
+    end
+    else begin
+      reclaim_due.delete();
+    end
+  end
+
+  // enable and reset checks on the core side
+
+  bit bench_enable = 0;
+  longint enable_off_cycle = 0;
+  longint core_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!bench_enable && cycle > enable_off_cycle + ENABLE_SETTLE && ray_in_ready)
+      fail("ray_in_ready is high while CTRL.ENABLE is 0");
+
+    core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > RESET_SETTLE) begin
+      if (ray_in_ready || res_valid)
+        fail("ray_in_ready or res_valid is high in core reset");
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] || nc_rsp_ready[k])
+          fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high in core reset", k, k));
+      for (int j = 0; j < 2; j++)
+        if (tri_cand_valid[j] || tri_hit_ready[j])
+          fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high in core reset", j, j));
+    end
+  end
+
+  // node visit window
+
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_nodes_start = 0;
+  longint window_nodes_end = 0;
+
+  function automatic longint all_node_responses();
+    return node_responses[0] + node_responses[1] + node_responses[2] + node_responses[3];
+  endfunction
+
+  // The window opens once every slot has been filled and the round trips have settled, and closes with the last ray.
+  always @(posedge clk) begin
+    if (window_start < 0 && accepted >= SLOTS && send_list.size() > 0) begin
+      window_start = cycle + 100;
+      window_nodes_start = -1;
+    end
+    if (window_start >= 0 && cycle == window_start)
+      window_nodes_start = all_node_responses();
+    if (window_end < 0 && window_start >= 0 && next_ray >= send_list.size() && send_list.size() > 0) begin
+      window_end = cycle;
+      window_nodes_end = all_node_responses();
+    end
+  end
+
+  // AHB-Lite manager
+  //
+  // The manager drives and samples on the falling edge of hclk, where the unit's outputs are settled for the
+  // next rising edge. A task called with now = 1 drives at once, for an access in the first cycle after a reset.
+
+  bit ahb_wait_allowed = 0;
+  bit trace_ahb = $test$plusargs("trace_ahb");
+
+  task automatic ahb_note_ctrl(input logic [31:0] data);
+    if (bench_enable && !data[0])
+      enable_off_cycle = cycle;
+    bench_enable = data[0];
+  endtask
+
+  // Returns in the data phase, at the falling edge after the rising edge that took the address.
+  task automatic ahb_address_phase(input bit write, input logic [11:0] address, input logic [2:0] size, input bit now);
+    bit taken;
+    if (!now)
+      @(negedge hclk);
+    hsel = 1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize = size;
+    do begin
+      taken = hreadyout;
+      @(posedge hclk);
+      @(negedge hclk);
+    end while (!taken);
+    hsel = 0;
+    htrans = IDLE;
+  endtask
+
+  // Data phase from a falling edge: aborted is set when a fabric reset cut it short.
+  task automatic ahb_data_phase(input string what, input bit write, input logic [31:0] write_data,
+                                input bit expect_error, output logic [31:0] read_data, output bit aborted);
+    int waits = 0;
+    bit error_first = 0;
+    aborted = 0;
+    read_data = '0;
+    if (write)
+      hwdata = write_data;
+    forever begin
+      if (!hresetn) begin
+        aborted = 1;
+        return;
+      end
+      if (hreadyout)
+        break;
+      waits++;
+      if (hresp)
+        error_first = 1;
+      else if (error_first)
+        fail($sformatf("%s: hresp fell inside the ERROR response", what));
+      if (waits > 8) begin
+        fail($sformatf("%s: no response after %0d wait states", what, waits));
+        return;
+      end
+      @(negedge hclk);
+    end
+    read_data = hrdata;
+    if (trace_ahb)
+      $display("ahb %s: waits %0d, hresp %0d, hrdata %08x, cycle %0d", what, waits, hresp, hrdata, cycle);
+
+    if (expect_error) begin
+      if (!hresp || !error_first)
+        fail($sformatf("%s: expected the two-cycle ERROR response, got hresp %0d after %0d wait states", what, hresp, waits));
+    end
+    else begin
+      if (hresp)
+        fail($sformatf("%s: unexpected ERROR response", what));
+      if (waits > 0 && !ahb_wait_allowed)
+        fail($sformatf("%s: %0d wait states", what, waits));
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0,
+                           input logic [2:0] size = 3'd2, input bit now = 0);
+    logic [31:0] unused;
+    bit aborted;
+    ahb_address_phase(1, address, size, now);
+    ahb_data_phase($sformatf("write %03x", address), 1, data, expect_error, unused, aborted);
+    if (!aborted && !expect_error && address == CTRL)
+      ahb_note_ctrl(data);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0,
+                          input logic [2:0] size = 3'd2, input bit now = 0);
+    bit aborted;
+    ahb_address_phase(0, address, size, now);
+    ahb_data_phase($sformatf("read %03x", address), 0, '0, expect_error, data, aborted);
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected_value, input logic [31:0] mask = '1,
+                            input bit now = 0);
+    logic [31:0] data;
+    ahb_read(address, data, 0, 3'd2, now);
+    if ((data & mask) != (expected_value & mask))
+      fail($sformatf("read %03x returned %08x, expected %08x under mask %08x", address, data, expected_value, mask));
+  endtask
+
+  // read in the data phase of a write
+  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    bit aborted;
+    logic [31:0] unused;
+    ahb_address_phase(1, address, 3'd2, 0);
+    hsel = 1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = 0;
+    hsize = 3'd2;
+    ahb_data_phase("write before a read", 1, data, 0, unused, aborted);
+    if (address == CTRL)
+      ahb_note_ctrl(data);
+    @(negedge hclk);
+    hsel = 0;
+    htrans = IDLE;
+    ahb_data_phase("read after a write", 0, '0, 0, read_data, aborted);
+  endtask
+
+  // STATUS lags the core, so a bit is polled for a bounded time.
+  task automatic ahb_wait_status(input int bit_index, input bit value, input int limit = 40);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(STATUS, data);
+      if (data[bit_index] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d did not read %0d within %0d reads (last %08x)", bit_index, value, limit, data));
+  endtask
+
+  // Fabric-side protocol: an idle data phase is ready and OKAY, and ERROR takes two cycles.
+  bit ahb_data_active = 0;
+  bit ahb_error_pending = 0;
+  int fabric_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    fabric_reset_edges = hresetn ? fabric_reset_edges + 1 : 0;
+    if (hresetn && fabric_reset_edges > 3) begin
+      if (ahb_error_pending && !(hresp && hreadyout))
+        fail("ERROR response did not end with hresp and hreadyout high");
+      if (!ahb_data_active && (!hreadyout || hresp))
+        fail("hreadyout low or hresp high in an idle data phase");
+    end
+    ahb_error_pending = hresetn && hresp && !hreadyout;
+    if (!hresetn)
+      ahb_data_active = 0;
+    else if (hreadyout)
+      ahb_data_active = hsel && htrans[1];
+  end
+
+  // scene
+
+  string scene_dir;
+
+  task automatic load_scene(input string scene);
+    int file;
+    string path;
+    scene_dir = {"tests/cases/", scene};
+    void'($value$plusargs("scene_dir=%s", scene_dir));
+    path = {scene_dir, "/meta.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("scene file %s is missing", path));
+      finish_run();
+    end
+    $fclose(file);
+    for (int i = 0; i < 8; i++)
+      meta[i] = '0;
+    $readmemh(path, meta);
+    node_words = int'(meta[0]);
+    ray_count = int'(meta[1]);
+    node_base = meta[2];
+    if (node_words < 2 || node_words > MAX_NODE_WORDS || ray_count < 1 || ray_count > MAX_RAYS) begin
+      fail($sformatf("scene %s has %0d node words and %0d rays, outside the bench's tables", scene_dir, node_words, ray_count));
+      finish_run();
+    end
+    $readmemh({scene_dir, "/nodes.hex"}, nodes, 0, node_words - 1);
+    $readmemh({scene_dir, "/rays.hex"}, rays, 0, ray_count - 1);
+    $readmemh({scene_dir, "/hits.hex"}, hits, 0, ray_count - 1);
+    $readmemh({scene_dir, "/expected.hex"}, expected, 0, ray_count - 1);
+    for (int i = 0; i < ray_count; i++)
+      if (rays[i][319:296] != 0) begin
+        fail($sformatf("scene %s ray %0d has flags set", scene_dir, i));
+        break;
+      end
+    $display("scene %s: %0d node words, %0d rays, %0d occluded, %0d.%02d visits a ray", scene_dir, node_words,
+             ray_count, meta[4], meta[3] / 16, (meta[3] % 16) * 100 / 16);
+  endtask
+
+  // rays 0 to count-1 of the scene, or fewer with +rays=
+  task automatic queue_rays(input int count);
+    void'($value$plusargs("rays=%d", count));
+    if (count > ray_count)
+      count = ray_count;
+    for (int i = 0; i < count; i++)
+      send_list.push_back(i);
+  endtask
+
+  // sequences
+
+  task automatic reset_pins();
+    rst_n = 0;
+    hresetn = 0;
+    #20.3;
+    hresetn = 1;
+    #1.4;
+    rst_n = 1;
+  endtask
+
+  task automatic check_idle_outputs();
+    repeat (6) @(posedge clk);
+    if (ray_in_ready || res_valid)
+      fail("ray_in_ready or res_valid is high before CTRL.ENABLE is written");
+    for (int k = 0; k < 4; k++)
+      if (nc_req_valid[k])
+        fail($sformatf("nc%0d_req_valid is high with no ray", k));
+    for (int j = 0; j < 2; j++)
+      if (tri_cand_valid[j])
+        fail($sformatf("tri%0d_cand_valid is high with no ray", j));
+  endtask
+
+  // model settings from plusargs, over the run's own
+  task automatic apply_overrides();
+    void'($value$plusargs("cache_latency=%d", cache_latency));
+    void'($value$plusargs("cache_miss_percent=%d", cache_miss_percent));
+    void'($value$plusargs("cache_miss_latency=%d", cache_miss_latency));
+    void'($value$plusargs("tri_latency_min=%d", tri_latency_min));
+    void'($value$plusargs("tri_latency_max=%d", tri_latency_max));
+  endtask
+
+  task automatic enable_unit(input logic [31:0] value);
+    apply_overrides();
+    void'($value$plusargs("ctrl=%h", value));
+    @(posedge hclk);
+    ahb_write(CTRL, value);
+    ahb_expect(CTRL, value);
+  endtask
+
+  task automatic send_all();
+    source_on = 1;
+    wait (next_ray >= send_list.size());
+  endtask
+
+  task automatic drain();
+    while (in_flight > 0) begin
+      @(posedge clk);
+      if (cycle - last_result_cycle > HANG_LIMIT && cycle - last_accept_cycle > HANG_LIMIT) begin
+        fail($sformatf("%0d rays in flight and no result for %0d cycles", in_flight, HANG_LIMIT));
+        finish_run();
+      end
+    end
+
+    // a late second result would show here as a result for a ray not in flight
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic finish_run();
+    if (window_start >= 0 && window_end > window_start && window_nodes_start >= 0) begin
+      real visits = real'(window_nodes_end - window_nodes_start) / real'(window_end - window_start);
+      $display("window cycles %0d to %0d, %0d node responses", window_start, window_end, window_nodes_end - window_nodes_start);
+      if (print_figures) begin
+        $display("FIGURE node_visits_per_cycle %.3f", visits);
+        for (int k = 0; k < 4; k++)
+          $display("nc%0d: %0d nodes, %0d cycles with a beat held by rsp_ready low", k, node_responses[k], rsp_stall_cycles[k]);
+      end
+    end
+    else if (print_figures) begin
+      fail("no steady window for node_visits_per_cycle: too few rays for the unit");
+    end
+    if (print_figures) begin
+      if (kill_reclaim_count == 0)
+        fail("no opaque hit measured for kill_reclaim_cycles_max");
+      else
+        $display("FIGURE kill_reclaim_cycles_max %0d", kill_reclaim_max);
+      for (int delay = 0; delay < 16; delay++)
+        if (kill_delays[delay] > 0)
+          $display("%0d opaque hits with their result %0d cycles later", kill_delays[delay], delay);
+    end
+    $display("rays sent %0d, results %0d, kills measured %0d (max %0d cycles), same-cycle pairs %0d, adjacent pairs %0d, same-leaf pairs %0d",
+             accepted, results, kill_reclaim_count, kill_reclaim_max, pairs_same_cycle, pairs_adjacent, pairs_same_leaf);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  bit print_figures = 0;
+  string test;
+  longint max_cycles = 20000;
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    wait (cycle >= max_cycles);
+    fail($sformatf("watchdog: run not finished after %0d cycles", max_cycles));
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s, core clock %.3f ns", test, period_ns);
+
+    reset_pins();
+    check_idle_outputs();
+
+    case (test)
+      "workload": run_workload();
+      "backpressure": run_backpressure();
+      "double_hit": run_double_hit();
+      "kill_reinstall": run_kill_reinstall();
+      "overflow": run_overflow();
+      "donation": run_donation();
+      "slow_cache": run_slow_cache();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers": run_registers();
+      "axis": run_axis();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+      end
+    endcase
+    finish_run();
+  end
+
+  // Rays in flight at a core reset get no result, and their IDs are free again.
+  int lost_rays = 0;
+
+  task automatic drop_rays_in_flight();
+    for (int id = 0; id < 256; id++)
+      if (id_busy[id]) begin
+        id_busy[id] = 0;
+        in_flight--;
+        lost_rays++;
+      end
+    last_result_cycle = cycle;
+  endtask
+
+  longint outstanding_max = 0;
+
+  always @(posedge clk)
+    if (outstanding_total() > outstanding_max)
+      outstanding_max = outstanding_total();
+
+  // runs
+
+  task automatic run_workload();
+    load_scene("workload");
+    queue_rays(320);
+    print_figures = 1;
+    latency_check = 1;
+    enable_unit(32'h3);
+    source_on = 1;
+    wait ((accepted >= SLOTS && in_flight >= SLOTS / 2) || next_ray >= send_list.size());
+    if (in_flight >= 8)
+      ahb_expect(STATUS, 32'h0, 32'h4);
+    send_all();
+    drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+  task automatic run_backpressure();
+    int occluded_before;
+    load_scene("small");
+    queue_rays(160);
+    cache_req_stall_percent = 30;
+    cache_rsp_gap_percent = 30;
+    tri_cand_stall_percent = 30;
+    tri_hit_gap_percent = 30;
+    tri_latency_min = 1;
+    tri_latency_max = 6;
+    res_stall_percent = 30;
+    ray_gap_percent = 20;
+
+    // A freed ray ID goes out again at once, so that a stale candidate meets a new ray of its ID.
+    reuse_freed = 1;
+    enable_unit(32'h3);
+    source_on = 1;
+
+    // tri0 stalled across kills and short rays
+    wait (accepted >= 40);
+    occluded_before = occluded_results;
+    tri0_cand_block = 1;
+    repeat (200) @(posedge clk);
+    tri0_cand_block = 0;
+    if (occluded_results == occluded_before)
+      fail("no ray was killed while tri0_cand_ready was held low");
+
+    send_all();
+    drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+  task automatic run_double_hit();
+    int half;
+    load_scene("small");
+    for (int i = 0; i < ray_count && send_list.size() < 24; i++)
+      if (hit_slots(i) >= 2)
+        send_list.push_back(i);
+    if (send_list.size() < 4) begin
+      fail($sformatf("scene %s has %0d rays with two opaque triangles", scene_dir, send_list.size()));
+      return;
+    end
+    half = send_list.size() / 2;
+
+    // Every candidate waits long enough for the leaf's later candidates to be emitted before the kill.
+    tri_latency_min = 8;
+    tri_latency_max = 8;
+    enable_unit(32'h1);
+
+    // one ray at a time on tri0 alone: hits of one leaf in adjacent cycles
+    tri1_cand_block = 1;
+    max_in_flight = 1;
+    source_on = 1;
+    wait (next_ray >= half);
+    drain();
+
+    // both ports, opaque hits of one ray released together, and donation to spread a ray over tiles
+    ahb_write(CTRL, 32'h3);
+    tri1_cand_block = 0;
+    tri_pair_hits = 1;
+    tri_cand_alternate = 1;
+    max_in_flight = 4;
+    send_all();
+    drain();
+
+    if (pairs_adjacent == 0)
+      fail("no two opaque hits of one ray in adjacent cycles on one port");
+    if (pairs_same_cycle == 0)
+      fail("no two opaque hits of one ray in the same cycle on both ports");
+    if (pairs_same_leaf == 0)
+      fail("no two opaque hits of one ray on triangles of one leaf");
+  endtask
+
+  task automatic run_kill_reinstall();
+    load_scene("workload");
+    queue_rays(180);
+    tri_latency_min = 1;
+    tri_latency_max = 6;
+    reclaim_check = 1;
+    latency_check = 1;
+    enable_unit(32'h1);
+    send_all();
+    drain();
+    $display("reinstalls checked after a kill with a ray waiting: %0d", reclaim_checks);
+    if (reclaim_checks == 0)
+      fail("no opaque hit arrived while a ray waited for a slot");
+  endtask
+
+  // Rays that are not occluded fetch every node of the reference traversal, and a restart fetches more.
+  task automatic run_overflow();
+    longint reference_visits = 0;
+    longint fetched;
+    load_scene("overflow");
+    for (int i = 0; i < ray_count && send_list.size() < 32; i++)
+      if (!expected_occluded(i) && expected_visits(i) inside {[16:130]}) begin
+        send_list.push_back(i);
+        reference_visits += expected_visits(i);
+      end
+    exact_candidates = 1;
+    enable_unit(32'h1);
+    send_all();
+    drain();
+    fetched = all_node_responses();
+    $display("nodes fetched %0d, reference traversal %0d", fetched, reference_visits);
+    if (fetched < reference_visits)
+      fail($sformatf("%0d nodes fetched, fewer than the reference traversal's %0d", fetched, reference_visits));
+    if (fetched == reference_visits)
+      fail("no node was fetched again, so no stack overflow led to a restart");
+  endtask
+
+  // The latency bound in latency_bound() allows 72 cycles a node visit: 29 for the round trip, 30 behind the
+  // other 15 slots of the group at one node per two cycles, and 12 behind the other slots at the box test.
+  // Each candidate adds 32 cycles behind 64 slots on two triangle ports, and 200 cycles cover dispatch and result.
+  task automatic run_donation();
+    load_scene("workload");
+    queue_rays(320);
+    latency_check = 1;
+    enable_unit(32'h3);
+    source_on = 1;
+
+    // input empty for a few cycles at a time, then sustained
+    for (int gap = 0; gap < 3; gap++) begin
+      wait (accepted >= SLOTS + 40 * gap || next_ray >= send_list.size());
+      repeat (100) @(posedge clk);
+      source_on = 0;
+      repeat (4 + 8 * gap) @(posedge clk);
+      source_on = 1;
+    end
+
+    send_all();
+    drain();
+    $display("longest ray latency %0d cycles", longest_latency);
+  endtask
+
+  task automatic run_slow_cache();
+    load_scene("workload");
+    queue_rays(80);
+    cache_miss_percent = 25;
+    cache_miss_latency = 150;
+    tri_latency_min = 1;
+    tri_latency_max = 4;
+    enable_unit(32'h3);
+    send_all();
+    drain();
+    $display("most node requests outstanding at once: %0d", outstanding_max);
+    if (outstanding_max < SLOTS)
+      fail($sformatf("at most %0d node requests were outstanding, fewer than the %0d slots", outstanding_max, SLOTS));
+    if (occluded_results == 0)
+      fail("no ray was killed behind the slow cache");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    load_scene("small");
+    queue_rays(120);
+    enable_unit(32'h3);
+    source_on = 1;
+
+    // core reset alone in mid-traffic
+    wait (results >= 20 && in_flight >= 8);
+    source_on = 0;
+    wait (!ray_in_valid);
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    ahb_wait_status(0, 1);
+    repeat (20) @(posedge clk);
+
+    // a ray and an AHB-Lite read in the first cycle after the reset ends
+    @(negedge clk);
+    source_on = 1;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    drop_rays_in_flight();
+    ahb_expect(CTRL, 32'h3, '1, 1);
+    ahb_wait_status(0, 0);
+
+    send_all();
+    drain();
+    $display("rays lost at the core reset: %0d", lost_rays);
+    if (lost_rays == 0)
+      fail("no ray was in flight at the core reset");
+    ahb_wait_status(2, 1);
+  endtask
+
+  task automatic run_fabric_reset();
+    int accepted_before;
+    load_scene("small");
+    queue_rays(120);
+    enable_unit(32'h3);
+    source_on = 1;
+
+    // fabric reset alone in mid-traffic
+    wait (results >= 20 && in_flight >= 8);
+    @(posedge hclk);
+    #0.6;
+    hresetn = 0;
+    bench_enable = 0;
+    enable_off_cycle = cycle;
+    repeat (4) @(posedge hclk);
+    #0.6;
+    hresetn = 1;
+    ahb_wait_allowed = 1;
+    ahb_expect(CTRL, 32'h2, '1, 1);
+    ahb_wait_allowed = 0;
+
+    // rays in flight finish, and no new ray is taken
+    drain();
+    accepted_before = accepted;
+    repeat (100) @(posedge clk);
+    if (accepted != accepted_before)
+      fail("a ray was accepted after the fabric reset before CTRL.ENABLE was written");
+
+    // fabric reset in the data phase of a write
+    @(negedge hclk);
+    fork
+      ahb_write(CTRL, 32'h3, 0, 3'd2, 1);
+      begin
+        @(posedge hclk);
+        #0.3;
+        hresetn = 0;
+      end
+    join
+    repeat (3) @(posedge hclk);
+    #0.6;
+    hresetn = 1;
+    ahb_wait_allowed = 1;
+    ahb_write(CTRL, 32'h0, 0, 3'd2, 1);
+    ahb_wait_allowed = 0;
+    ahb_expect(CTRL, 32'h0);
+    repeat (100) @(posedge clk);
+    if (accepted != accepted_before)
+      fail("a ray was accepted after a fabric reset cut a write of CTRL.ENABLE short");
+
+    enable_unit(32'h3);
+    send_all();
+    drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    load_scene("small");
+    queue_rays(40);
+
+    // rays offered before the unit is enabled wait
+    source_on = 1;
+    repeat (20) @(posedge hclk);
+    ahb_expect(CTRL, 32'h2);
+    ahb_expect(STATUS, 32'h4);
+    if (accepted != 0)
+      fail("a ray was accepted before CTRL.ENABLE was written");
+
+    // error responses, with no effect on CTRL
+    ahb_read(CTRL, data, 1, 3'd0);
+    ahb_read(CTRL, data, 1, 3'd1);
+    ahb_read(CTRL, data, 1, 3'd3);
+    ahb_read(12'h002, data, 1);
+    ahb_read(12'h001, data, 1);
+    ahb_read(12'h008, data, 1);
+    ahb_read(12'hffc, data, 1);
+    ahb_write(STATUS, 32'h0, 1);
+    ahb_write(CTRL, 32'h1, 1, 3'd0);
+    ahb_write(CTRL, 32'h1, 1, 3'd1);
+    ahb_write(12'h00c, 32'h1, 1);
+    ahb_expect(CTRL, 32'h2);
+    repeat (20) @(posedge clk);
+    if (accepted != 0)
+      fail("a ray was accepted after writes to CTRL that got ERROR");
+
+    // burst and protection attributes are ignored, and reserved bits read zero
+    hburst = 3'b011;
+    hprot = 4'hf;
+    ahb_expect(CTRL, 32'h2);
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    ahb_write(CTRL, 32'hfffffffc);
+    ahb_expect(CTRL, 32'h0);
+
+    // a write takes effect at the end of its data phase
+    ahb_write_then_read(CTRL, 32'h1, data);
+    if (data != 32'h1)
+      fail($sformatf("read right after a write of CTRL returned %08x, expected 00000001", data));
+    ahb_wait_status(1, 0);
+
+    // ray IDs reused right after their results
+    reuse_freed = 1;
+    max_in_flight = 2;
+    wait (results >= 20);
+
+    // ENABLE cleared with rays in flight and waiting
+    ahb_write(CTRL, 32'h0);
+    repeat (ENABLE_SETTLE) @(posedge clk);
+    drain();
+    ahb_wait_status(2, 1);
+    ahb_write(CTRL, 32'h1);
+
+    send_all();
+    drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+  task automatic run_axis();
+    load_scene("axis");
+    queue_rays(200);
+    latency_check = 1;
+    enable_unit(32'h3);
+    send_all();
+    drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+endmodule
