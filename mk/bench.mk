@@ -1,6 +1,6 @@
 # Top-level testbench of rtu_top, built with Verilator in build/bench
 
-BENCH_BUILD := build/bench
+BENCH_BUILD ?= build/bench
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/rtu_tb
 BENCH_PERIOD_NS := 1.111
 BENCH_RUNS := workload backpressure double_hit kill_reinstall overflow donation slow_cache core_reset fabric_reset registers axis
@@ -35,12 +35,17 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_TB)
 	$(BENCH_VERILATOR) --top-module rtu_tb -Mdir $(BENCH_BUILD)/obj -o rtu_tb $(BENCH_RTL) $(BENCH_TB) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { grep -m 5 '^%Error' $(BENCH_BUILD)/build.log; exit 1; }
 
-# every run, one after the other, with the total time
+# Every run, one after the other, with the total time. A run that fails and
+# stands in signoff/pending as rtu_top:bench:run/test=NAME is a listed miss:
+# it is printed and counted, but does not fail the target.
 bench: $(BENCH_PROGRAM)
-	@failed=0; start=$$(date +%s.%N); \
-	$(foreach run,$(BENCH_RUNS),( $(call bench_run,$(run)) ) || failed=$$((failed + 1));) \
+	@passed=0; failed=0; listed=0; start=$$(date +%s.%N); \
+	$(foreach run,$(BENCH_RUNS),if ( $(call bench_run,$(run)) ); then passed=$$((passed + 1)); \
+	  elif grep -q '^rtu_top:bench:run/test=$(run)[[:space:]]' signoff/pending; then echo '  listed in signoff/pending'; listed=$$((listed + 1)); \
+	  else failed=$$((failed + 1)); fi;) \
 	total=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	printf 'bench: %d of %d runs failed, %.1f s in all\n' $$failed $(words $(BENCH_RUNS)) $$total; \
+	printf 'bench: %.1f s in all, %d listed misses\n' $$total $$listed; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM)

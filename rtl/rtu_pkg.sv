@@ -1,3 +1,5 @@
+// Each level uses only some of these, so unused ones are not reported.
+/* verilator lint_off UNUSEDPARAM */
 package rtu_pkg;
 
   // slots per tile, chosen at the first synthesis (3 to 6)
@@ -50,3 +52,4 @@ package rtu_pkg;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -15,6 +15,7 @@ module rtu_tb;
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
 
   // clocks and resets
@@ -214,6 +215,7 @@ module rtu_tb;
   int accepted = 0;
   int results = 0;
   int last_freed_id = -1;
+  int last_taken_id = -1;
   longint last_accept_cycle = 0;
   longint last_result_cycle = 0;
 
@@ -249,6 +251,7 @@ module rtu_tb;
     in_flight++;
     accepted++;
     last_accept_cycle = cycle;
+    last_taken_id = id;
     if (next_ray == send_list.size())
       $display("last ray of the run accepted in cycle %0d", cycle);
   endtask
@@ -281,6 +284,9 @@ module rtu_tb;
 
   bit latency_check = 0;
   bit reclaim_check = 0;
+  bit reclaim_measure = 1;
+  longint last_kill_cycle = -1;
+  int last_kill_port = 0;
   int kill_reclaim_max = -1;
   int occluded_results = 0;
   longint longest_latency = 0;
@@ -328,8 +334,18 @@ module rtu_tb;
         fail($sformatf("ray %0d (ID %0d): %0d candidates, fewer than the reference %0d", ray, id, cand_count[send], expected_candidates(ray)));
     end
 
+    // Kills are pushed in the order of their hits, tri0 first in one cycle, and results leave in push order.
+    if (occluded && first_hit_cycle[send] >= 0) begin
+      if (first_hit_cycle[send] < last_kill_cycle
+          || (first_hit_cycle[send] == last_kill_cycle && first_hit_port[send] < last_kill_port))
+        fail($sformatf("ray %0d (ID %0d): occluded result out of order, its first opaque hit was taken on tri%0d in cycle %0d, after one taken on tri%0d in cycle %0d",
+                       ray, id, first_hit_port[send], first_hit_cycle[send], last_kill_port, last_kill_cycle));
+      last_kill_cycle = first_hit_cycle[send];
+      last_kill_port = first_hit_port[send];
+    end
+
     // measured only where res_ready stays high, so that no result waits in the queue
-    if (occluded && first_hit_cycle[send] >= 0 && res_stall_percent == 0 && res_ready_low_cycle < first_hit_cycle[send]) begin
+    if (reclaim_measure && occluded && first_hit_cycle[send] >= 0 && res_stall_percent == 0 && res_ready_low_cycle < first_hit_cycle[send]) begin
       int delay = int'(cycle - first_hit_cycle[send]);
       kill_reclaim_count++;
       kill_delays[delay > 15 ? 15 : delay]++;
@@ -392,10 +408,24 @@ module rtu_tb;
   bit bench_enable = 0;
   longint enable_off_cycle = 0;
   longint core_reset_cycles = 0;
+  longint release_cycles = 0;
 
   always @(posedge clk) begin
     if (!bench_enable && cycle > enable_off_cycle + ENABLE_SETTLE && ray_in_ready)
       fail("ray_in_ready is high while CTRL.ENABLE is 0");
+
+    // The core ports stay quiet for two cycles after rst_n rises, while the reset synchronizer releases.
+    release_cycles = rst_n ? release_cycles + 1 : 0;
+    if (rst_n && release_cycles <= 2 && cycle > 2) begin
+      if (ray_in_ready || res_valid)
+        fail($sformatf("ray_in_ready or res_valid is high %0d cycles after rst_n rose", release_cycles));
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] || nc_rsp_ready[k])
+          fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high %0d cycles after rst_n rose", k, k, release_cycles));
+      for (int j = 0; j < 2; j++)
+        if (tri_cand_valid[j] || tri_hit_ready[j])
+          fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high %0d cycles after rst_n rose", j, j, release_cycles));
+    end
 
     core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > RESET_SETTLE) begin
@@ -526,6 +556,10 @@ module rtu_tb;
     bit aborted;
     ahb_address_phase(0, address, size, now);
     ahb_data_phase($sformatf("read %03x", address), 0, '0, expect_error, data, aborted);
+    if (!aborted && !expect_error && address == CTRL && data[31:2] != 0)
+      fail($sformatf("CTRL read %08x, with reserved bits set", data));
+    if (!aborted && !expect_error && address == STATUS && data[31:3] != 0)
+      fail($sformatf("STATUS read %08x, with reserved bits set", data));
   endtask
 
   task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected_value, input logic [31:0] mask = '1,
@@ -624,6 +658,113 @@ module rtu_tb;
     $display("scene %s: %0d node words, %0d rays, %0d occluded, %0d.%02d visits a ray", scene_dir, node_words,
              ray_count, meta[4], meta[3] / 16, (meta[3] % 16) * 100 / 16);
   endtask
+
+  // bench-built nodes and rays
+  //
+  // Every child box of a built node is the cube 0 to 255 (scale 1), and every built ray starts at (1, 1, 1) with
+  // reciprocal direction (1, 1, 1), so a valid child is always hit. Built nodes follow the scene's own.
+
+  localparam logic [31:0] FP_ONE = 32'h3f800000;
+  localparam logic [31:0] FP_FAR = 32'h447a0000;
+  localparam logic [7:0] INNER = 8'h80;
+  localparam logic [7:0] NO_CHILD = 8'h00;
+
+  logic [31:0] built_next = '0;
+  logic [31:0] built_triangles = 32'h00f00000;
+
+  function automatic logic [7:0] leaf(input int triangles);
+    return 8'hc0 | 8'(triangles - 1);
+  endfunction
+
+  // four nodes in a row, the children of one node
+  function automatic logic [31:0] new_group();
+    logic [31:0] group;
+    if (built_next == 0)
+      built_next = (node_base + 32'(32 * node_words) + 32'hff) & ~32'hff;
+    group = built_next;
+    built_next += 256;
+    if ((group - node_base) / 32 + 8 > MAX_NODE_WORDS)
+      fail("bench-built nodes overrun the node table");
+    return group;
+  endfunction
+
+  function automatic logic [31:0] new_triangles();
+    built_triangles += 1;
+    return built_triangles;
+  endfunction
+
+  function automatic void put_node(input logic [31:0] address, input logic [31:0] child_base, input logic [31:0] triangle_base,
+                          input logic [31:0] children);
+    logic [255:0] beat0 = '0;
+    logic [255:0] beat1 = '0;
+    int word = int'((address - node_base) / 32);
+    beat0[119:96] = 24'h7f7f7f;
+    beat0[151:120] = child_base;
+    beat0[183:152] = triangle_base;
+    beat0[215:184] = children;
+    for (int k = 0; k < 4; k++)
+      beat1[48 * k +: 48] = 48'hffffff_000000;
+    nodes[word] = beat0;
+    nodes[word + 1] = beat1;
+    if (word + 2 > node_words)
+      node_words = word + 2;
+  endfunction
+
+  // A chain descends through child 0 and can carry a one-triangle leaf as child 1 at every level.
+  function automatic void put_chain(input logic [31:0] address, input int length, input logic [7:0] last_child,
+                           input logic [7:0] side_child, input logic [31:0] triangle_base);
+    for (int level = 0; level < length; level++) begin
+      logic [31:0] group = new_group();
+      put_node(address, group, triangle_base, {NO_CHILD, NO_CHILD, side_child, level == length - 1 ? last_child : INNER});
+      address = group;
+    end
+  endfunction
+
+  function automatic logic [31:0] new_chain(input int length, input logic [7:0] last_child = NO_CHILD,
+                                            input logic [7:0] side_child = NO_CHILD, input logic [31:0] triangle_base = '0);
+    logic [31:0] root = new_group();
+    put_chain(root, length, last_child, side_child, triangle_base);
+    return root;
+  endfunction
+
+  // Visits and candidates are the reference traversal's, and opaque_base names the triangles that are opaque for the ray.
+  function automatic int add_ray(input logic [31:0] root, input int visits, input int candidates, input bit occluded,
+                                 input logic [31:0] opaque_base = '0);
+    logic [319:0] ray = '0;
+    int index = ray_count;
+    if (index >= MAX_RAYS) begin
+      fail("bench-built rays overrun the ray table");
+      return 0;
+    end
+    for (int axis = 0; axis < 6; axis++)
+      ray[32 * axis +: 32] = FP_ONE;
+    ray[255:224] = FP_FAR;
+    ray[295:264] = root;
+    rays[index] = ray;
+    hits[index] = '0;
+    expected[index] = {16'(visits), 8'(candidates), 7'd0, occluded};
+    opaque_block[index] = {opaque_base != 0, opaque_base};
+    ray_count++;
+    return index;
+  endfunction
+
+  // node fetches seen at the ports, for the cases that need to know which part of a ray ran where
+  longint fetch_cycle [logic [31:0]];
+
+  always @(posedge clk)
+    for (int k = 0; k < 4; k++)
+      if (nc_req_valid[k] && nc_req_ready[k] && !fetch_cycle.exists(nc_req_addr[k]))
+        fetch_cycle[nc_req_addr[k]] = cycle;
+
+  // first opaque hit of a watched ray ID
+  int watch_id = -1;
+  longint watch_hit_cycle = -1;
+
+  always @(posedge clk)
+    for (int j = 0; j < 2; j++)
+      if (watch_id >= 0 && watch_hit_cycle < 0 && tri_hit_valid[j] && tri_hit_ready[j] && tri_hit_data[j][0]
+          && int'(tri_hit_data[j][8:1]) == watch_id)
+        watch_hit_cycle = cycle;
 
   // rays 0 to count-1 of the scene, or fewer with +rays=
   task automatic queue_rays(input int count);
@@ -774,6 +915,7 @@ module rtu_tb;
         lost_rays++;
       end
     last_result_cycle = cycle;
+    last_kill_cycle = -1;
   endtask
 
   longint outstanding_max = 0;
@@ -799,10 +941,80 @@ module rtu_tb;
     ahb_wait_status(2, 1);
   endtask
 
+  // A candidate that a tile sends in the cycle of its ray's kill must not outlive the kill. Every slot but one
+  // holds a long ray, and the last one takes a ray whose leaves give 32 candidates in a row, all opaque, so that
+  // some candidate is on its way to the arbiter when the first hit kills the ray. Both triangle ports then stall
+  // for 200 cycles while the freed slot runs four rays with the same ray ID and no candidate, the last one long
+  // enough to be live when the ports reopen, with its slot's epoch back at the killed ray's. A candidate that
+  // escaped would now be taken, and its opaque hit would kill that ray or count against a ray with no candidate.
+  task automatic stale_candidate_case(input int block_delay);
+    logic [31:0] root;
+    logic [31:0] triangles = new_triangles();
+    int long_ray;
+    int kill_ray;
+    int short_ray;
+    int last_ray;
+    int killed_id;
+    int accepted_at_kill;
+
+    long_ray = add_ray(new_chain(16, leaf(1), NO_CHILD, new_triangles()), 16, 1, 0);
+    root = new_group();
+    put_node(root, '0, triangles, {leaf(8), leaf(8), leaf(8), leaf(8)});
+    kill_ray = add_ray(root, 1, 1, 1, triangles);
+    root = new_group();
+    put_node(root, '0, '0, '0);
+    short_ray = add_ray(root, 1, 0, 0, triangles);
+    last_ray = add_ray(new_chain(12), 12, 0, 0, triangles);
+
+    repeat (SLOTS - 1)
+      send_list.push_back(long_ray);
+    send_list.push_back(kill_ray);
+    repeat (3)
+      send_list.push_back(short_ray);
+    send_list.push_back(last_ray);
+
+    tri_latency_min = 1;
+    tri_latency_max = 1;
+    max_in_flight = SLOTS;
+    reuse_freed = 1;
+    watch_id = -1;
+    watch_hit_cycle = -1;
+    source_on = 1;
+
+    wait (next_ray == send_list.size() - 4);
+    watch_id = last_taken_id;
+    killed_id = last_taken_id;
+    wait (watch_hit_cycle >= 0);
+    accepted_at_kill = accepted;
+    repeat (block_delay) @(posedge clk);
+    tri0_cand_block = 1;
+    tri1_cand_block = 1;
+    repeat (200) @(posedge clk);
+    tri0_cand_block = 0;
+    tri1_cand_block = 0;
+    $display("stale candidate case, ports stalled %0d cycles after the kill hit: %0d rays accepted while stalled, ID %0d, %0d in flight at reopening",
+             block_delay, accepted - accepted_at_kill, killed_id, in_flight);
+    if (accepted - accepted_at_kill < 4 || in_flight != SLOTS || id_send[killed_id] != sends - 1)
+      fail($sformatf("stale candidate case not reached: %0d rays took the freed slot during the stall, %0d rays in flight at reopening, ray ID %0d last sent as send %0d of %0d",
+                     accepted - accepted_at_kill, in_flight, killed_id, id_send[killed_id], sends));
+    wait (next_ray >= send_list.size());
+    drain();
+    watch_id = -1;
+  endtask
+
   task automatic run_backpressure();
     int occluded_before;
+    int accepted_before;
     load_scene("small");
-    queue_rays(160);
+
+    // Donation stays off here, so that no reservation takes the freed slot.
+    enable_unit(32'h1);
+    for (int delay = 0; delay <= 4; delay += 2)
+      stale_candidate_case(delay);
+
+    // random stalls on every port
+    max_in_flight = 256;
+    accepted_before = accepted;
     cache_req_stall_percent = 30;
     cache_rsp_gap_percent = 30;
     tri_cand_stall_percent = 30;
@@ -814,11 +1026,11 @@ module rtu_tb;
 
     // A freed ray ID goes out again at once, so that a stale candidate meets a new ray of its ID.
     reuse_freed = 1;
-    enable_unit(32'h3);
-    source_on = 1;
+    ahb_write(CTRL, 32'h3);
+    queue_rays(160);
 
     // tri0 stalled across kills and short rays
-    wait (accepted >= 40);
+    wait (accepted >= accepted_before + 40);
     occluded_before = occluded_results;
     tri0_cand_block = 1;
     repeat (200) @(posedge clk);
@@ -829,6 +1041,40 @@ module rtu_tb;
     send_all();
     drain();
     ahb_wait_status(2, 1);
+  endtask
+
+  // Two tiles' candidates meet on both ports only when one ray runs in both rows, which takes a donation. A wide
+  // ray goes first into an empty unit, and fillers without candidates take the rest of the upper row, so that the
+  // slots reserved for its exports lie in the lower row. Every level of the ray's four chains has an opaque leaf,
+  // and its first opaque hit is held until the other port has one too.
+  task automatic wide_ray_case(input int rounds);
+    int filler = add_ray(new_chain(16), 16, 0, 0);
+    int pairs_before = pairs_same_cycle;
+
+    max_in_flight = 256;
+    tri_pair_hits = 1;
+    tri_pair_wait = 400;
+    for (int round = 0; round < rounds; round++) begin
+      logic [31:0] root = new_group();
+      logic [31:0] group = new_group();
+      logic [31:0] triangles = new_triangles();
+
+      put_node(root, group, '0, {INNER, INNER, INNER, INNER});
+      put_chain(group, 8, leaf(1), leaf(1), triangles);
+      for (int child = 1; child < 4; child++)
+        put_chain(group + 32'(64 * child), 6, leaf(1), leaf(1), triangles);
+
+      wait (in_flight == 0);
+      send_list.push_back(add_ray(root, 27, 1, 1, triangles));
+      repeat (SLOTS / 2 - 1)
+        send_list.push_back(filler);
+      wait (next_ray >= send_list.size());
+    end
+    drain();
+    tri_pair_wait = 64;
+    $display("wide ray case: %0d same-cycle pairs in %0d rounds", pairs_same_cycle - pairs_before, rounds);
+    if (pairs_same_cycle == pairs_before)
+      fail("wide ray case: no two opaque hits of the ray in the same cycle on both ports");
   endtask
 
   task automatic run_double_hit();
@@ -863,6 +1109,8 @@ module rtu_tb;
     max_in_flight = 4;
     send_all();
     drain();
+
+    wide_ray_case(2);
 
     if (pairs_adjacent == 0)
       fail("no two opaque hits of one ray in adjacent cycles on one port");
@@ -912,16 +1160,101 @@ module rtu_tb;
   // The latency bound in latency_bound() allows 72 cycles a node visit: 29 for the round trip, 30 behind the
   // other 15 slots of the group at one node per two cycles, and 12 behind the other slots at the box test.
   // Each candidate adds 32 cycles behind 64 slots on two triangle ports, and 200 cycles cover dispatch and result.
+  // A donor's completion that waits at the top while the kill stage is busy must not free its slot once the slot
+  // has been reinstalled. Each round starts from an empty unit, so the donor takes the dispatcher's first slot. Its
+  // root pushes three children, the oldest of which is donated while the input is empty, and that subtree ends in
+  // the opaque hit that kills the donor's ray, about when the donor's own part completes. Rays with two opaque
+  // triangles keep both triangle ports busy, their hits batched so that the kill stage takes them back to back,
+  // and short rays sent one at a time then take the donor's slot again.
+  task automatic donor_completion_case(input int rounds);
+    int donations = 0;
+    int hit_ray;
+    int short_ray;
+    logic [31:0] root;
+    logic [31:0] triangles = new_triangles();
+
+    root = new_group();
+    put_node(root, '0, triangles, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(2)});
+    hit_ray = add_ray(root, 1, 1, 1, triangles);
+    root = new_group();
+    put_node(root, '0, '0, '0);
+    short_ray = add_ray(root, 1, 0, 0);
+
+    reclaim_measure = 0;
+    tri_latency_min = 2;
+    tri_latency_max = 4;
+    tri_hit_batch = 8;
+    tri_hit_batch_wait = 24;
+    tri_cand_alternate = 1;
+
+    for (int round = 0; round < rounds; round++) begin
+      logic [31:0] donor_root = new_group();
+      logic [31:0] donor_triangles = new_triangles();
+      logic [31:0] group = new_group();
+      int donor_ray;
+
+      // children 0 to 3: a chain of six, two empty nodes, and a chain of eight that ends in an opaque leaf
+      put_node(donor_root, group, '0, {INNER, INNER, INNER, INNER});
+      put_chain(group, 6, NO_CHILD, NO_CHILD, '0);
+      put_node(group + 64, '0, '0, '0);
+      put_node(group + 128, '0, '0, '0);
+      put_chain(group + 192, 8, leaf(1), NO_CHILD, donor_triangles);
+      donor_ray = add_ray(donor_root, 17, 1, 1, donor_triangles);
+
+      wait (in_flight == 0);
+      max_in_flight = 256;
+      send_list.push_back(donor_ray);
+      repeat (40)
+        send_list.push_back(hit_ray);
+      source_on = 1;
+
+      // input empty in short gaps, so that exports are asked for while hits stream in
+      while (next_ray < send_list.size()) begin
+        repeat (8) @(posedge clk);
+        source_on = 0;
+        repeat (8) @(posedge clk);
+        source_on = 1;
+      end
+
+      // short rays one at a time, which the dispatcher puts into the donor's slot once the unit is empty
+      max_in_flight = 1;
+      repeat (6)
+        send_list.push_back(short_ray);
+      wait (next_ray >= send_list.size());
+      wait (in_flight == 0);
+
+      if (fetch_cycle.exists(group + 192) && fetch_cycle.exists(group + 64) && fetch_cycle[group + 192] < fetch_cycle[group + 64])
+        donations++;
+    end
+
+    $display("donor completion case: %0d rounds, %0d with the donor's last child donated", rounds, donations);
+    if (donations == 0)
+      fail("donor completion case not reached: no donor's last child was fetched before its second child");
+
+    tri_hit_batch = 0;
+    tri_cand_alternate = 0;
+    reclaim_measure = 1;
+    max_in_flight = 256;
+  endtask
+
   task automatic run_donation();
+    int accepted_before;
     load_scene("workload");
-    queue_rays(320);
     latency_check = 1;
     enable_unit(32'h3);
+    donor_completion_case(4);
+    drain();
+    ahb_wait_status(2, 1);
+
+    accepted_before = accepted;
+    tri_latency_min = 2;
+    tri_latency_max = 2;
+    queue_rays(320);
     source_on = 1;
 
     // input empty for a few cycles at a time, then sustained
     for (int gap = 0; gap < 3; gap++) begin
-      wait (accepted >= SLOTS + 40 * gap || next_ray >= send_list.size());
+      wait (accepted >= accepted_before + SLOTS + 40 * gap || next_ray >= send_list.size());
       repeat (100) @(posedge clk);
       source_on = 0;
       repeat (4 + 8 * gap) @(posedge clk);
@@ -1065,6 +1398,22 @@ module rtu_tb;
     ahb_write(CTRL, 32'h1, 1, 3'd0);
     ahb_write(CTRL, 32'h1, 1, 3'd1);
     ahb_write(12'h00c, 32'h1, 1);
+    ahb_expect(CTRL, 32'h2);
+
+    // IDLE and BUSY transfers get OKAY with no wait state, and write nothing
+    @(negedge hclk);
+    hsel = 1;
+    haddr = CTRL;
+    hwrite = 1;
+    hwdata = 32'h1;
+    htrans = IDLE;
+    @(negedge hclk);
+    htrans = BUSY;
+    @(negedge hclk);
+    htrans = IDLE;
+    @(negedge hclk);
+    hsel = 0;
+    hwrite = 0;
     ahb_expect(CTRL, 32'h2);
     repeat (20) @(posedge clk);
     if (accepted != 0)

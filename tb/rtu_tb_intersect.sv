@@ -28,13 +28,11 @@ module rtu_tb_intersect
     longint due;
   } candidate_t;
 
-  // Hits of one ray are held at most this long to meet a hit of the same ray on the other port.
-  localparam int PAIR_WAIT = 64;
-
   bit trace = $test$plusargs("trace_triangles");
 
   candidate_t pending [2][$];
   bit offered [2];
+  bit releasing [2];
   int offer_send [2];
   longint last_opaque_cycle [2];
   int last_opaque_send [2];
@@ -90,6 +88,9 @@ module rtu_tb_intersect
           fail($sformatf("tri%0d candidate %012x offered %0d cycles after the occluded result of ray ID %0d (ray %0d, first opaque hit taken in cycle %0d, result in cycle %0d)",
                          j, cand_data[j], cycle - result_cycle[send], id, send_ray[send], first_hit_cycle[send], result_cycle[send]));
       end
+      if (offer_send[j] >= 0 && expected_candidates(send_ray[offer_send[j]]) == 0)
+        fail($sformatf("tri%0d candidate %012x offered for ray ID %0d (ray %0d), whose traversal has no candidate",
+                       j, cand_data[j], id, send_ray[offer_send[j]]));
       if (triangle[2:0] != 0)
         fail($sformatf("tri%0d candidate %012x has an unaligned triangle address", j, cand_data[j]));
     end
@@ -129,8 +130,10 @@ module rtu_tb_intersect
 
     if (!result_seen[send]) begin
       opaque_seen[send] = 1;
-      if (first_hit_cycle[send] < 0)
+      if (first_hit_cycle[send] < 0) begin
         first_hit_cycle[send] = cycle;
+        first_hit_port[send] = j;
+      end
     end
 
     if (last_opaque_cycle[j] == cycle - 1 && last_opaque_send[j] == send)
@@ -152,6 +155,7 @@ module rtu_tb_intersect
       for (int j = 0; j < 2; j++) begin
         pending[j].delete();
         offered[j] = 0;
+        releasing[j] = 0;
         last_opaque_cycle[j] = -10;
         last_opaque_send[j] = -1;
         cand_ready[j] <= 0;
@@ -185,18 +189,35 @@ module rtu_tb_intersect
           int other;
           bit partner;
           other = 1 - j;
-          if (!head_due(j) || !pending[j][0].opaque)
+          if (!head_due(j) || !pending[j][0].opaque || result_seen[pending[j][0].send])
             continue;
           partner = head_due(other) && pending[other][0].opaque && pending[j][0].send == pending[other][0].send;
           if (partner) begin
             present[j] = 1;
             present[other] = 1;
           end
-          else if (cycle + 1 < pending[j][0].due + PAIR_WAIT) begin
+          else if (cycle + 1 < pending[j][0].due + tri_pair_wait) begin
             present[j] = 0;
           end
         end
       end
+
+      // Batched hits are held until enough are due, then go back to back, so that the kill stage meets bursts.
+      if (tri_hit_batch > 0) begin
+        for (int j = 0; j < 2; j++) begin
+          int due_count = 0;
+          foreach (pending[j][i])
+            if (pending[j][i].due <= cycle + 1)
+              due_count++;
+          if (due_count == 0)
+            releasing[j] = 0;
+          else if (due_count >= tri_hit_batch || cycle + 1 >= pending[j][0].due + tri_hit_batch_wait)
+            releasing[j] = 1;
+          if (!releasing[j])
+            present[j] = 0;
+        end
+      end
+
       for (int j = 0; j < 2; j++) begin
         if (!(hit_valid[j] && !hit_ready[j])) begin
           hit_valid[j] <= present[j];

@@ -12,6 +12,7 @@ package rtu_tb_pkg;
   logic [319:0] rays [MAX_RAYS];
   logic [167:0] hits [MAX_RAYS];
   logic [31:0] expected [MAX_RAYS];
+  logic [32:0] opaque_block [MAX_RAYS] = '{default: '0};
   int node_words = 0;
   int ray_count = 0;
   logic [31:0] node_base;
@@ -27,6 +28,9 @@ package rtu_tb_pkg;
   int tri_cand_stall_percent = 0;
   int tri_hit_gap_percent = 0;
   bit tri_pair_hits = 0;
+  int tri_pair_wait = 64;
+  int tri_hit_batch = 0;
+  int tri_hit_batch_wait = 0;
   bit tri_cand_alternate = 0;
   bit tri0_cand_block = 0;
   bit tri1_cand_block = 0;
@@ -47,6 +51,7 @@ package rtu_tb_pkg;
   int cand_open [MAX_SENDS] = '{default: 0};
   bit opaque_seen [MAX_SENDS] = '{default: 0};
   longint first_hit_cycle [MAX_SENDS] = '{default: 0};
+  int first_hit_port [MAX_SENDS] = '{default: 0};
   bit result_seen [MAX_SENDS] = '{default: 0};
   bit result_occluded [MAX_SENDS] = '{default: 0};
   longint result_cycle [MAX_SENDS] = '{default: 0};
@@ -84,7 +89,10 @@ package rtu_tb_pkg;
     return nodes[(address - node_base) / 32 + int'(beat)];
   endfunction
 
+  // A ray's opaque block makes every triangle of one triangle base opaque for it.
   function automatic bit triangle_opaque(int ray, logic [39:0] triangle);
+    if (opaque_block[ray][32] && triangle[39:8] == opaque_block[ray][31:0])
+      return 1;
     for (int s = 0; s < 4; s++) begin
       logic [41:0] entry = hits[ray][42 * s +: 42];
       if (entry[41] && entry[39:0] == triangle)

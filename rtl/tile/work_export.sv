@@ -106,7 +106,9 @@ module work_export
 
   // register file export port
   assign export_load = send_second || send_export;
-  assign export_clear = send_complete || send_decline;
+  // The top ORs the message data of all tiles, so the data register is
+  // cleared after every message and in reset.
+  assign export_clear = rst || msg_valid;
   assign export_slot = second_pending ? donor_slot : donor_pick;
   assign export_beat = second_pending;
   assign export_pointer = oldest_entry[slot_index(donor_pick)][STACK_ENTRY_BITS-1:4];
