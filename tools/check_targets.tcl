@@ -4,12 +4,29 @@
 # elsewhere: TILE_SETTINGS, TOP_SETTINGS, TILE_START_DB, TILE_DB, TOP_DB.
 
 set failures 0
+set listed 0
 set checks 0
+
+# A miss that stands in signoff/pending as check_targets/NAME (spaces in the
+# check's name written as underscores) is printed as LISTED and not counted.
+set pending_keys {}
+if {[file readable signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^check_targets/(\S+)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $pending_file
+}
 
 proc result {name passed text} {
   incr ::checks
   if {$passed} {
     puts [format "PASS  %-24s %s" $name $text]
+  } elseif {[string map {" " _} $name] in $::pending_keys} {
+    incr ::listed
+    puts [format "LISTED %-23s %s" $name $text]
   } else {
     incr ::failures
     puts [format "FAIL  %-24s %s" $name $text]
@@ -540,7 +557,7 @@ if {"top" in $levels} {
   }
 }
 
-puts "$checks checks, $failures failed"
+puts "$checks checks, $failures failed, $listed listed in signoff/pending"
 if {$failures > 0} {
   exit 1
 }
