@@ -142,6 +142,11 @@ until it is accepted even after its ray was killed, and its hit result is
 then taken and ignored. ``tri<j>_hit_ready`` can be low, for example while
 the kill stage is taking the other port's hit.
 
+Any tile's candidate can be given to either port, and once offered it waits
+on that port. Both ports must therefore accept every candidate in bounded
+time: a port whose ready is held low forever can hold back a ray that has a
+candidate waiting on it.
+
 AHB-Lite port
 -------------
 

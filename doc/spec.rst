@@ -400,14 +400,25 @@ tile; otherwise it holds ``nc<k>_rsp_ready`` low.
 Triangle arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
-The candidates of the upper row (tiles 0 to 7) are arbitrated round-robin
-onto ``tri0`` and those of the lower row (tiles 8 to 15) onto ``tri1``, with the same rules as node requests: a return FIFO for each
-port with entries reserved at grant, cancellation by slot before the port
-register, stability once ``tri<j>_cand_valid`` is high, and a check against
-the slot table on arrival. Each return FIFO has 32 entries, which carry the candidate's tile, slot,
-epoch and ray ID. A hit result pops its port's FIFO. A miss for a
-live entry is returned to its tile on ``tret``. An opaque hit for a live entry
-is a kill.
+Every tile can reach both triangle ports. Each row of tiles (tiles 0 to 7
+and tiles 8 to 15) picks one candidate a cycle from its tiles' queues in
+round-robin order into a two-entry staging buffer, and the oldest staged
+candidate of each row is then given to an open port. With candidates in
+both rows, ``tri0`` takes the row whose turn it is and ``tri1`` the other
+row, and the turn passes to the other row whenever only one of the two
+goes. A candidate in one row alone takes ``tri0`` if it is open and
+``tri1`` otherwise. A port is open when its port register is empty or being
+accepted and its return FIFO has an unreserved entry. The staging buffer
+adds one cycle, so a candidate that meets no wait is offered on its port
+three cycles after the tile sends it, and each row offers at most one
+candidate a cycle. The rules of node requests apply: a return FIFO for each
+port with entries reserved at the port grant, cancellation by slot in the
+tile queues and the staging buffers, stability once ``tri<j>_cand_valid``
+is high, and a check against the slot table on arrival, which also drops a
+candidate whose slot the kill stage frees in the same cycle. Each return
+FIFO has 32 entries, which carry the candidate's tile, slot, epoch and ray
+ID. A hit result pops its port's FIFO. A miss for a live entry is returned
+to its tile on ``tret``. An opaque hit for a live entry is a kill.
 
 Kill and reclaim
 ~~~~~~~~~~~~~~~~
@@ -429,7 +440,9 @@ cycle, ``tri0`` first, and a ``tri1`` hit that lost to ``tri0`` goes first
 in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
 Hits go ahead of completions, and completions are taken lowest slot first.
 The kill also cancels completions and exports of the killed slots that still
-wait at the top; a cancelled export frees its reservation like a decline.
+wait at the top, and a message is checked against the slot table when it
+arrives at the top, so one sent in or after the kill cycle is cancelled
+too; a cancelled export frees its reservation like a decline.
 Without this, a completion that waits while its slot is reinstalled four
 times would match the wrapped epoch and free a live slot of a new ray.
 

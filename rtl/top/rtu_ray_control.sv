@@ -92,6 +92,13 @@ module rtu_ray_control
     slot_killed = int'(slot) < RAY_SLOTS && killed[tile * RAY_SLOTS + int'(slot)];
   endfunction
 
+  function automatic logic slot_current(input logic [TOTAL_SLOTS-1:0] live, input logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] epoch, input int tile, input logic [SLOT_BITS-1:0] slot, input logic [EPOCH_BITS-1:0] slot_epoch_in);
+    slot_current = 1'b0;
+    if (int'(slot) < RAY_SLOTS) begin
+      slot_current = live[tile * RAY_SLOTS + int'(slot)] && epoch[tile * RAY_SLOTS + int'(slot)] == slot_epoch_in;
+    end
+  endfunction
+
   function automatic int group_tile(input int group, input int member);
     group_tile = 2 * group + (member % 2) + 8 * (member / 2);
   endfunction
@@ -290,8 +297,10 @@ module rtu_ray_control
     logic [EPOCH_BITS-1:0] epoch_1;
     logic                  cancelled_0;
     logic                  cancelled_1;
+    logic                  arrival_cancelled;
 
     assign remaining = count - 2'(queue_pop[t]);
+    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, t, msg_slot[t], msg_epoch[t]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) count <= '0;
@@ -315,12 +324,15 @@ module rtu_ray_control
       end
     end
 
-    // messages of killed slots are cancelled, including one that moves
+    // A message whose slot is no longer current on arrival is cancelled at
+    // once. Otherwise a completion sent just after a kill could wait out
+    // four reinstalls of its slot and match the wrapped epoch. Declines
+    // carry no slot, so the stage ignores their flag.
     always_ff @(posedge clk) begin
-      if (msg_valid[t] && remaining == 2'd0) cancelled_0 <= 1'b0;
+      if (msg_valid[t] && remaining == 2'd0) cancelled_0 <= arrival_cancelled;
       else if (queue_pop[t]) cancelled_0 <= cancelled_1 || slot_killed(killed_slots, t, slot_1);
       else if (slot_killed(killed_slots, t, slot_0)) cancelled_0 <= 1'b1;
-      if (msg_valid[t] && remaining == 2'd1) cancelled_1 <= 1'b0;
+      if (msg_valid[t] && remaining == 2'd1) cancelled_1 <= arrival_cancelled;
       else if (slot_killed(killed_slots, t, slot_1)) cancelled_1 <= 1'b1;
     end
 

@@ -1,11 +1,14 @@
 // Triangle arbitration and hit checking
 //
 // Candidates wait in two-entry queues per tile, checked against the slot
-// table on arrival, and each triangle port serves one row of tiles round
-// robin (tri0 the upper row, tri1 the lower). Every grant reserves an entry
-// in the port's return FIFO. A hit result pops its entry in the check
-// stage, a miss goes back to its tile, and an opaque hit goes on to the
-// kill stage through a small queue, one per cycle and tri0 first.
+// table on arrival. Each row of tiles picks one candidate a cycle round
+// robin into a small staging buffer, and the two rows' staged candidates
+// then go to whichever triangle ports are open, so every tile can use both
+// ports.
+// Every port grant reserves an entry in that port's return FIFO. A hit
+// result pops its entry in the check stage, a miss goes back to its tile,
+// and an opaque hit goes on to the kill stage through a small queue, one
+// per cycle and tri0 first.
 module rtu_tri_arbiter
   import rtu_pkg::*;
 (
@@ -43,7 +46,8 @@ module rtu_tri_arbiter
 );
 
   localparam int TILE_BITS = 4;
-  localparam int ROW_TILES = TILES / TRI_PORTS;
+  localparam int ROWS = 2;
+  localparam int ROW_TILES = TILES / ROWS;
   localparam int ROW_BITS = $clog2(ROW_TILES);
   localparam int FIFO_BITS = $clog2(TRI_RETURN_ENTRIES);
   localparam int KILL_BITS = $clog2(KILL_QUEUE_ENTRIES);
@@ -73,130 +77,298 @@ module rtu_tri_arbiter
   logic [TILES-1:0]                  head_eligible;
   logic [TILES-1:0]                  queue_pop;
 
-  // Entry 1 moves to entry 0 on a pop. Queued candidates of killed slots
-  // are cancelled in place, including the one that moves in that cycle.
+  // Each queue is two entries with read and write pointers, so a pop only
+  // moves the read pointer and the row pick stays off the data enables.
+  // Queued candidates of killed slots are cancelled in place. A tile sends
+  // only against a credit, so a write never meets a full queue.
   for (genvar t = 0; t < TILES; t++) begin : g_queue
-    logic [1:0]            count;
-    logic [1:0]            remaining;
-    logic                  arrival_cancelled;
-    logic                  write_0;
-    logic                  write_1;
-    logic                  load_0;
-    logic                  clk_0;
-    logic                  clk_1;
-    logic [SLOT_BITS-1:0]  slot_0;
-    logic [SLOT_BITS-1:0]  slot_1;
-    logic [EPOCH_BITS-1:0] epoch_0;
-    logic [EPOCH_BITS-1:0] epoch_1;
-    logic [47:0]           data_0;
-    logic [47:0]           data_1;
-    logic                  cancelled_0;
-    logic                  cancelled_1;
+    logic [1:0]                 count;
+    logic                       read_index;
+    logic                       write_index;
+    logic                       arrival_cancelled;
+    logic [1:0]                 cancelled;
+    logic [1:0][SLOT_BITS-1:0]  entry_slot;
+    logic [1:0][EPOCH_BITS-1:0] entry_epoch;
+    logic [1:0][47:0]           entry_data;
 
     assign arrival_cancelled = !slot_current(slot_live, slot_epoch, t, cand_slot[t], cand_epoch[t]);
-    assign remaining = count - 2'(queue_pop[t]);
-    assign write_0 = cand_valid[t] && remaining == 2'd0;
-    assign write_1 = cand_valid[t] && remaining == 2'd1;
-    assign load_0 = write_0 || queue_pop[t];
 
-    rtu_clock_gate u_gate_0 (
-      .clk         (clk),
-      .enable      (load_0),
-      .test_enable (scan_en),
-      .gated_clk   (clk_0)
-    );
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic                  write;
+      logic                  entry_clk;
+      logic [SLOT_BITS-1:0]  slot_q;
+      logic [EPOCH_BITS-1:0] epoch_q;
+      logic [47:0]           data_q;
+      logic                  cancelled_q;
 
-    rtu_clock_gate u_gate_1 (
-      .clk         (clk),
-      .enable      (write_1),
-      .test_enable (scan_en),
-      .gated_clk   (clk_1)
-    );
+      assign write = cand_valid[t] && write_index == 1'(e);
 
-    always_ff @(posedge clk_0) begin
-      slot_0 <= write_0 ? cand_slot[t] : slot_1;
-      epoch_0 <= write_0 ? cand_epoch[t] : epoch_1;
-      data_0 <= write_0 ? cand_data[t] : data_1;
-    end
+      rtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge clk_1) begin
-      slot_1 <= cand_slot[t];
-      epoch_1 <= cand_epoch[t];
-      data_1 <= cand_data[t];
+      always_ff @(posedge entry_clk) begin
+        slot_q <= cand_slot[t];
+        epoch_q <= cand_epoch[t];
+        data_q <= cand_data[t];
+      end
+
+      always_ff @(posedge clk) begin
+        if (write) cancelled_q <= arrival_cancelled;
+        else if (slot_killed(killed_slots, t, slot_q)) cancelled_q <= 1'b1;
+      end
+
+      assign entry_slot[e] = slot_q;
+      assign entry_epoch[e] = epoch_q;
+      assign entry_data[e] = data_q;
+      assign cancelled[e] = cancelled_q;
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) count <= '0;
-      else count <= remaining + 2'(cand_valid[t]);
-    end
-
-    always_ff @(posedge clk) begin
-      if (write_0) cancelled_0 <= arrival_cancelled;
-      else if (queue_pop[t]) cancelled_0 <= cancelled_1 || slot_killed(killed_slots, t, slot_1);
-      else if (slot_killed(killed_slots, t, slot_0)) cancelled_0 <= 1'b1;
-      if (write_1) cancelled_1 <= arrival_cancelled;
-      else if (slot_killed(killed_slots, t, slot_1)) cancelled_1 <= 1'b1;
+      if (!rst_n) begin
+        count <= '0;
+        read_index <= 1'b0;
+        write_index <= 1'b0;
+      end else begin
+        count <= count + 2'(cand_valid[t]) - 2'(queue_pop[t]);
+        if (queue_pop[t]) read_index <= !read_index;
+        if (cand_valid[t]) write_index <= !write_index;
+      end
     end
 
     assign head_valid[t] = count != 2'd0;
-    // A kill in this cycle does not stop a grant. The FIFO entry of such a
-    // grant is pushed already cancelled instead.
-    assign head_discard[t] = count != 2'd0 && cancelled_0;
-    assign head_killed[t] = slot_killed(killed_slots, t, slot_0);
-    assign head_slot[t] = slot_0;
-    assign head_epoch[t] = epoch_0;
-    assign head_data[t] = data_0;
+    // A kill in this cycle does not stop a row pick. The staged copy is
+    // marked cancelled instead.
+    assign head_discard[t] = count != 2'd0 && cancelled[read_index];
+    assign head_killed[t] = slot_killed(killed_slots, t, entry_slot[read_index]);
+    assign head_slot[t] = entry_slot[read_index];
+    assign head_epoch[t] = entry_epoch[read_index];
+    assign head_data[t] = entry_data[read_index];
   end
 
   assign head_eligible = head_valid & ~head_discard;
 
   // ---------------------------------------------------------------------
-  // grants, one row of tiles per port
+  // row picks into the staging buffers
 
   wire  [TRI_PORTS-1:0][FIFO_BITS:0]    fifo_count;
-  logic [TRI_PORTS-1:0]                 port_open;
-  logic [TRI_PORTS-1:0]                 grant;
-  logic [TRI_PORTS-1:0][TILE_BITS-1:0]  grant_tile;
-  logic [TRI_PORTS-1:0][ROW_BITS-1:0]   grant_pointer;
-  wire  [TRI_PORTS-1:0]                 found;
-  wire  [TRI_PORTS-1:0][ROW_BITS-1:0]   pick;
+  logic [ROWS-1:0][ROW_BITS-1:0]        row_pointer;
+  wire  [ROWS-1:0]                      row_found;
+  wire  [ROWS-1:0][ROW_BITS-1:0]        row_pick;
+  wire  [ROWS-1:0][ROW_TILES-1:0]       row_first;
+  wire  [ROWS-1:0]                      row_load;
+  logic [ROWS-1:0]                      row_granted;
+  wire  [ROWS-1:0]                      staged_ready;
+  wire  [ROWS-1:0]                      staged_killed;
+  wire  [ROWS-1:0][TILE_BITS-1:0]       staged_tile;
+  wire  [ROWS-1:0][SLOT_BITS-1:0]       staged_slot;
+  wire  [ROWS-1:0][EPOCH_BITS-1:0]      staged_epoch;
+  wire  [ROWS-1:0][47:0]                staged_data;
 
-  for (genvar j = 0; j < TRI_PORTS; j++) begin : g_pick
-    rtu_round_robin #(
-      .WIDTH (ROW_TILES)
-    ) u_pick (
-      .request (head_eligible[j * ROW_TILES +: ROW_TILES]),
-      .pointer (grant_pointer[j]),
-      .found   (found[j]),
-      .pick    (pick[j])
-    );
+  // Each row has a two-entry buffer with its own read and write pointers.
+  // The row picks whenever the buffer is not full, so the tile queues never
+  // wait on the port handshake, which arrives late in the cycle.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    logic [TILE_BITS-1:0]  pick_tile;
+    logic [1:0]            count;
+    logic                  read_index;
+    logic                  write_index;
+    logic                  occupied;
+    logic                  head_cancelled;
+    logic                  leave;
+    logic [1:0]            cancelled;
+    logic [1:0][TILE_BITS-1:0]  entry_tile;
+    logic [1:0][SLOT_BITS-1:0]  entry_slot;
+    logic [1:0][EPOCH_BITS-1:0] entry_epoch;
+    logic [1:0][47:0]           entry_data;
+    logic [ROW_TILES-1:0]  request;
+    logic [ROW_TILES-1:0]  upper;
+    logic [ROW_TILES-1:0]  candidates;
+    logic [ROW_TILES-1:0]  below;
+    logic [ROW_TILES-1:0]  first;
+    logic [ROW_BITS-1:0]   pick;
+    logic [SLOT_BITS-1:0]  pick_slot;
+    logic [EPOCH_BITS-1:0] pick_epoch;
+    logic [47:0]           pick_data;
+    logic                  pick_killed;
+
+    // Round robin as in rtu_round_robin, kept one-hot here so that the
+    // picked head is selected by an AND-OR mux without a decode.
+    assign request = head_eligible[r * ROW_TILES +: ROW_TILES];
+    assign upper = request & ({ROW_TILES{1'b1}} << row_pointer[r]);
+    assign candidates = |upper ? upper : request;
+
+    always_comb begin
+      below = candidates << 1;
+      for (int level = 0; level < ROW_BITS; level++) below = below | (below << (1 << level));
+    end
+
+    assign first = candidates & ~below;
+    assign row_found[r] = |request;
+    assign row_first[r] = first;
+    assign row_pick[r] = pick;
+
+    always_comb begin
+      pick = '0;
+      pick_slot = '0;
+      pick_epoch = '0;
+      pick_data = '0;
+      pick_killed = 1'b0;
+      for (int k = 0; k < ROW_TILES; k++) begin
+        pick = pick | (first[k] ? ROW_BITS'(k) : '0);
+        pick_slot = pick_slot | (first[k] ? head_slot[r * ROW_TILES + k] : '0);
+        pick_epoch = pick_epoch | (first[k] ? head_epoch[r * ROW_TILES + k] : '0);
+        pick_data = pick_data | (first[k] ? head_data[r * ROW_TILES + k] : '0);
+        pick_killed = pick_killed | (first[k] && head_killed[r * ROW_TILES + k]);
+      end
+    end
+
+    assign pick_tile = TILE_BITS'(r * ROW_TILES) + TILE_BITS'(pick);
+    assign row_load[r] = row_found[r] && count != 2'd2;
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic write;
+      logic entry_clk;
+      logic [TILE_BITS-1:0]  tile_q;
+      logic [SLOT_BITS-1:0]  slot_q;
+      logic [EPOCH_BITS-1:0] epoch_q;
+      logic [47:0]           data_q;
+      logic                  cancelled_q;
+
+      assign write = row_load[r] && write_index == 1'(e);
+
+      rtu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        tile_q <= pick_tile;
+        slot_q <= pick_slot;
+        epoch_q <= pick_epoch;
+        data_q <= pick_data;
+      end
+
+      // a kill in the pick cycle is caught from the queue head
+      always_ff @(posedge clk) begin
+        if (write) cancelled_q <= pick_killed;
+        else if (slot_killed(killed_slots, int'(tile_q), slot_q)) cancelled_q <= 1'b1;
+      end
+
+      assign entry_tile[e] = tile_q;
+      assign entry_slot[e] = slot_q;
+      assign entry_epoch[e] = epoch_q;
+      assign entry_data[e] = data_q;
+      assign cancelled[e] = cancelled_q;
+    end
+
+    assign occupied = count != 2'd0;
+    assign head_cancelled = cancelled[read_index];
+
+    // A cancelled head is dropped at once. A kill in this cycle does not
+    // stop a port grant, and the FIFO entry of such a grant is pushed
+    // already cancelled.
+    assign staged_ready[r] = occupied && !head_cancelled;
+    assign leave = (occupied && head_cancelled) || row_granted[r];
+    assign staged_tile[r] = entry_tile[read_index];
+    assign staged_slot[r] = entry_slot[read_index];
+    assign staged_epoch[r] = entry_epoch[read_index];
+    assign staged_data[r] = entry_data[read_index];
+    assign staged_killed[r] = slot_killed(killed_slots, int'(staged_tile[r]), staged_slot[r]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        read_index <= 1'b0;
+        write_index <= 1'b0;
+      end else begin
+        count <= count + 2'(row_load[r]) - 2'(leave);
+        if (leave) read_index <= !read_index;
+        if (row_load[r]) write_index <= !write_index;
+      end
+    end
   end
 
-  always_comb begin
-    for (int j = 0; j < TRI_PORTS; j++) begin
-      port_open[j] = (!port_cand_valid[j] || port_cand_ready[j]) && fifo_count[j] < (FIFO_BITS + 1)'(TRI_RETURN_ENTRIES);
-      grant[j] = found[j] && port_open[j];
-      grant_tile[j] = TILE_BITS'(j * ROW_TILES) + TILE_BITS'(pick[j]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_pointer <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (row_load[r]) row_pointer[r] <= row_pick[r] + 1'b1;
+      end
     end
   end
 
   always_comb begin
     queue_pop = head_discard;
     for (int t = 0; t < TILES; t++) begin
-      if (grant[t / ROW_TILES] && pick[t / ROW_TILES] == ROW_BITS'(t % ROW_TILES)) queue_pop[t] = 1'b1;
+      if (row_load[t / ROW_TILES] && row_first[t / ROW_TILES][t % ROW_TILES]) queue_pop[t] = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // staged candidates onto the ports
+
+  logic [TRI_PORTS-1:0]                 port_open;
+  logic [TRI_PORTS-1:0]                 grant;
+  logic [TRI_PORTS-1:0]                 grant_row;
+  logic [TRI_PORTS-1:0][TILE_BITS-1:0]  grant_tile;
+  logic                                 both_ready;
+  logic                                 row_turn;
+
+  // With two rows ready, tri0 takes row_turn and tri1 the other row, and
+  // the turn passes whenever only one of them goes, so a stalled port
+  // cannot starve either row. A single row takes tri0 if it is open and
+  // tri1 otherwise. The row for each port comes from registers only, so
+  // the port handshake just enables the grants.
+  always_comb begin
+    for (int j = 0; j < TRI_PORTS; j++) begin
+      port_open[j] = (!port_cand_valid[j] || port_cand_ready[j]) && fifo_count[j] < (FIFO_BITS + 1)'(TRI_RETURN_ENTRIES);
+    end
+  end
+
+  assign both_ready = staged_ready[0] && staged_ready[1];
+
+  always_comb begin
+    if (both_ready) begin
+      grant_row[0] = row_turn;
+      grant_row[1] = !row_turn;
+    end else begin
+      grant_row[0] = staged_ready[1];
+      grant_row[1] = staged_ready[1];
+    end
+  end
+
+  always_comb begin
+    grant[0] = (staged_ready[0] || staged_ready[1]) && port_open[0];
+    grant[1] = (both_ready || (staged_ready[0] || staged_ready[1]) && !port_open[0]) && port_open[1];
+    row_granted = '0;
+    for (int j = 0; j < TRI_PORTS; j++) begin
+      if (grant[j]) row_granted[grant_row[j]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < TRI_PORTS; j++) begin
+      grant_tile[j] = staged_tile[grant_row[j]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_credit <= '0;
-      grant_pointer <= '0;
+      row_turn <= 1'b0;
       port_cand_valid <= '0;
     end else begin
       cand_credit <= queue_pop;
+      if (both_ready && grant[0] != grant[1]) row_turn <= !row_turn;
       for (int j = 0; j < TRI_PORTS; j++) begin
         if (grant[j]) begin
-          grant_pointer[j] <= pick[j] + 1'b1;
           port_cand_valid[j] <= 1'b1;
         end else if (port_cand_ready[j]) begin
           port_cand_valid[j] <= 1'b0;
@@ -261,10 +433,10 @@ module rtu_tri_arbiter
     logic [8:0]                                    hit_q;
     logic [8:0]                                    check_q;
 
-    assign request_slot = head_slot[grant_tile[j]];
-    assign request_epoch = head_epoch[grant_tile[j]];
-    assign request_data = head_data[grant_tile[j]];
-    assign request_killed = head_killed[grant_tile[j]];
+    assign request_slot = staged_slot[grant_row[j]];
+    assign request_epoch = staged_epoch[grant_row[j]];
+    assign request_data = staged_data[grant_row[j]];
+    assign request_killed = staged_killed[grant_row[j]];
 
     // held unchanged until accepted
     rtu_clock_gate u_port_gate (
