@@ -272,8 +272,10 @@ the top only sends what the tile can take. Tile-to-top channels use credits:
 the tile may send when its credit count for the channel is above zero; the
 count starts at 2 after reset, falls by one at each send and rises by one at
 each credit pulse from the top. A node response is credited the other way:
-the top starts with 2 credits for each tile and the tile pulses
-``nrsp_credit`` when one of its two node buffers is freed.
+the top starts with 3 credits for each tile (``NODE_BUFFERS``), one for
+each of the tile's node buffers, and the tile pulses ``nrsp_credit`` in the
+cycle a node's last child enters the box test, one cycle before its buffer
+is free, or when a dropped node leaves.
 
 ============================ ===== ==========================================
 port                         dir   meaning

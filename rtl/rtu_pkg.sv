@@ -12,7 +12,7 @@ package rtu_pkg;
   localparam int EPOCH_BITS = 2;
   localparam int TILE_CHAINS = 4;
   localparam int CREDITS = 2;
-  localparam int NODE_BUFFERS = 2;
+  localparam int NODE_BUFFERS = 3;
 
   // ray fields
   localparam int RAY_BITS = 320;

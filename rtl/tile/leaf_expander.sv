@@ -14,6 +14,7 @@ module leaf_expander
   input  logic [RAY_SLOTS-1:0]   clear,
 
   input  logic                   reserve_take,
+  input  logic                   reserve_late,
   input  logic                   reserve_return,
   output logic                   leaf_space,
 
@@ -114,6 +115,19 @@ module leaf_expander
     .send_next_allowed (send_allowed)
   );
 
+  // A reservation made by a node that moves in with its second beat depends
+  // on the response port, so it is registered on its own first and joins
+  // the count a cycle later.
+  logic late_reserved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_reserved <= 1'b0;
+    end else begin
+      late_reserved <= reserve_late;
+    end
+  end
+
   // queue pointers and reservations
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,12 +151,12 @@ module leaf_expander
       end else if (send) begin
         triangle <= triangle + 3'd1;
       end
-      reserved <= reserved + (INDEX_BITS+1)'(reserve_take) - (INDEX_BITS+1)'(reserve_return);
+      reserved <= reserved + (INDEX_BITS+1)'(reserve_take) + (INDEX_BITS+1)'(late_reserved) - (INDEX_BITS+1)'(reserve_return);
     end
   end
 
   always_comb begin
-    used = reserved;
+    used = reserved + (INDEX_BITS+1)'(late_reserved);
     for (int e = 0; e < ENTRIES; e++) begin
       used = used + (INDEX_BITS+1)'(entry_valid[e]);
     end

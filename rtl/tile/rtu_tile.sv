@@ -1,5 +1,5 @@
 // Traversal tile: ray slots with their register file, short stacks and
-// control, two node buffers feeding one shared box test, and the leaf queue
+// control, three node buffers feeding one shared box test, and the leaf queue
 // that sends triangle candidates. Every output comes from a flip-flop and
 // every input goes into one, because the spine wires are long.
 module rtu_tile 
@@ -227,6 +227,7 @@ module rtu_tile
   logic                    child_valid;
   logic [47:0]             child_planes;
   logic                    reserve_take;
+  logic                    reserve_late;
   logic                    node_start;
   logic [2:0]              node_start_slot;
   logic [23:0]             node_child_base;
@@ -258,6 +259,7 @@ module rtu_tile
     .child_planes     (child_planes),
     .box_slot         (box_slot),
     .reserve_take     (reserve_take),
+    .reserve_late     (reserve_late),
     .node_start       (node_start),
     .node_start_slot  (node_start_slot),
     .node_child_base  (node_child_base),
@@ -354,6 +356,7 @@ module rtu_tile
     .epoch          (epoch),
     .clear          (kill_hit | start),
     .reserve_take   (reserve_take),
+    .reserve_late   (reserve_late),
     .reserve_return (reserve_return),
     .leaf_space     (leaf_space),
     .push           (leaf_push),
