@@ -226,11 +226,14 @@ Not yet verified
 * The scan shift simulation through every chain, and the four-state
   simulation in which no control output is unknown after reset, are the
   project's own scripts and run with ``make signoff``.
-* The cases of rows D18 (a donor's completion held at the top while the
-  kill stage is kept busy by hits) and D19 (a candidate sent in the cycle
-  of its ray's kill, then held at a stalled port while its slot runs short
-  rays) have no directed bench run yet. The donation and backpressure runs
-  reach them only by chance.
+* The cases of rows D18 and D19 have directed phases (at the start of the
+  ``donation`` and ``backpressure`` runs), but the ports cannot show that a
+  completion really waited through four reinstalls, or that a candidate was
+  really sent in its ray's kill cycle; the phases check the outcome and that
+  the case was reached. The node-request form of D19 has no directed phase.
+* The triangle staging rules (one candidate a row a cycle, a lone row taking
+  ``tri0`` first) and the resend of the newest CTRL value after a write
+  during SYNC_BUSY are not checked by the bench.
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.

@@ -604,9 +604,16 @@ module rtu_tb;
   bit ahb_data_active = 0;
   bit ahb_error_pending = 0;
   int fabric_reset_edges = 0;
+  int fabric_reset_low_edges = 0;
 
   always @(posedge hclk) begin
     fabric_reset_edges = hresetn ? fabric_reset_edges + 1 : 0;
+
+    // In reset the port takes no transfer and shows ready and OKAY, once the reset has passed its synchronizer.
+    fabric_reset_low_edges = hresetn ? 0 : fabric_reset_low_edges + 1;
+    if (fabric_reset_low_edges > 3 && (!hreadyout || hresp))
+      fail($sformatf("hreadyout %0d and hresp %0d during the fabric reset", hreadyout, hresp));
+
     if (hresetn && fabric_reset_edges > 3) begin
       if (ahb_error_pending && !(hresp && hreadyout))
         fail("ERROR response did not end with hresp and hreadyout high");
@@ -693,8 +700,8 @@ module rtu_tb;
     return built_triangles;
   endfunction
 
-  function automatic void put_node(input logic [31:0] address, input logic [31:0] child_base, input logic [31:0] triangle_base,
-                          input logic [31:0] children);
+  function automatic void put_node(input logic [31:0] address, input logic [31:0] child_base,
+                                   input logic [31:0] triangle_base, input logic [31:0] children);
     logic [255:0] beat0 = '0;
     logic [255:0] beat1 = '0;
     int word = int'((address - node_base) / 32);
@@ -712,7 +719,7 @@ module rtu_tb;
 
   // A chain descends through child 0 and can carry a one-triangle leaf as child 1 at every level.
   function automatic void put_chain(input logic [31:0] address, input int length, input logic [7:0] last_child,
-                           input logic [7:0] side_child, input logic [31:0] triangle_base);
+                                    input logic [7:0] side_child, input logic [31:0] triangle_base);
     for (int level = 0; level < length; level++) begin
       logic [31:0] group = new_group();
       put_node(address, group, triangle_base, {NO_CHILD, NO_CHILD, side_child, level == length - 1 ? last_child : INNER});
@@ -1053,19 +1060,19 @@ module rtu_tb;
 
     max_in_flight = 256;
     tri_pair_hits = 1;
-    tri_pair_wait = 400;
+    tri_pair_wait = 600;
     for (int round = 0; round < rounds; round++) begin
       logic [31:0] root = new_group();
       logic [31:0] group = new_group();
       logic [31:0] triangles = new_triangles();
 
       put_node(root, group, '0, {INNER, INNER, INNER, INNER});
-      put_chain(group, 8, leaf(1), leaf(1), triangles);
+      put_chain(group, 12, leaf(1), leaf(1), triangles);
       for (int child = 1; child < 4; child++)
         put_chain(group + 32'(64 * child), 6, leaf(1), leaf(1), triangles);
 
       wait (in_flight == 0);
-      send_list.push_back(add_ray(root, 27, 1, 1, triangles));
+      send_list.push_back(add_ray(root, 31, 1, 1, triangles));
       repeat (SLOTS / 2 - 1)
         send_list.push_back(filler);
       wait (next_ray >= send_list.size());
@@ -1110,7 +1117,7 @@ module rtu_tb;
     send_all();
     drain();
 
-    wide_ray_case(2);
+    wide_ray_case(3);
 
     if (pairs_adjacent == 0)
       fail("no two opaque hits of one ray in adjacent cycles on one port");
@@ -1166,6 +1173,26 @@ module rtu_tb;
   // the opaque hit that kills the donor's ray, about when the donor's own part completes. Rays with two opaque
   // triangles keep both triangle ports busy, their hits batched so that the kill stage takes them back to back,
   // and short rays sent one at a time then take the donor's slot again.
+  // opaque hits taken at the ports, a bound on how busy the kill stage is kept
+  bit hit_count_on = 0;
+  int stream_cycles = 0;
+  int stream_hits = 0;
+  int hit_run = 0;
+  int hit_run_longest = 0;
+
+  always @(posedge clk)
+    if (hit_count_on) begin
+      int taken;
+      taken = 0;
+      for (int j = 0; j < 2; j++)
+        taken += int'(tri_hit_valid[j] && tri_hit_ready[j] && tri_hit_data[j][0]);
+      stream_cycles++;
+      stream_hits += taken;
+      hit_run = taken > 0 ? hit_run + 1 : 0;
+      if (hit_run > hit_run_longest)
+        hit_run_longest = hit_run;
+    end
+
   task automatic donor_completion_case(input int rounds);
     int donations = 0;
     int hit_ray;
@@ -1183,8 +1210,8 @@ module rtu_tb;
     reclaim_measure = 0;
     tri_latency_min = 2;
     tri_latency_max = 4;
-    tri_hit_batch = 8;
-    tri_hit_batch_wait = 24;
+    tri_hit_batch = 16;
+    tri_hit_batch_wait = 48;
     tri_cand_alternate = 1;
 
     for (int round = 0; round < rounds; round++) begin
@@ -1207,6 +1234,7 @@ module rtu_tb;
       repeat (40)
         send_list.push_back(hit_ray);
       source_on = 1;
+      hit_count_on = 1;
 
       // input empty in short gaps, so that exports are asked for while hits stream in
       while (next_ray < send_list.size()) begin
@@ -1215,6 +1243,8 @@ module rtu_tb;
         repeat (8) @(posedge clk);
         source_on = 1;
       end
+      wait (in_flight <= 1);
+      hit_count_on = 0;
 
       // short rays one at a time, which the dispatcher puts into the donor's slot once the unit is empty
       max_in_flight = 1;
@@ -1228,6 +1258,8 @@ module rtu_tb;
     end
 
     $display("donor completion case: %0d rounds, %0d with the donor's last child donated", rounds, donations);
+    $display("donor completion case: %0d opaque hits taken in %0d cycles of hit streams, at least one in each of up to %0d cycles in a row",
+             stream_hits, stream_cycles, hit_run_longest);
     if (donations == 0)
       fail("donor completion case not reached: no donor's last child was fetched before its second child");
 
@@ -1298,6 +1330,10 @@ module rtu_tb;
     #(period_ns * 0.4);
     rst_n = 0;
     ahb_wait_status(0, 1);
+
+    // A CTRL write in the core reset is stored and waits for the core.
+    ahb_write(CTRL, 32'h3);
+    ahb_expect(STATUS, 32'h3, 32'h3);
     repeat (20) @(posedge clk);
 
     // a ray and an AHB-Lite read in the first cycle after the reset ends
@@ -1309,6 +1345,7 @@ module rtu_tb;
     drop_rays_in_flight();
     ahb_expect(CTRL, 32'h3, '1, 1);
     ahb_wait_status(0, 0);
+    ahb_wait_status(1, 0);
 
     send_all();
     drain();

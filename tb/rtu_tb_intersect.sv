@@ -205,7 +205,8 @@ module rtu_tb_intersect
       // Batched hits are held until enough are due, then go back to back, so that the kill stage meets bursts.
       if (tri_hit_batch > 0) begin
         for (int j = 0; j < 2; j++) begin
-          int due_count = 0;
+          int due_count;
+          due_count = 0;
           foreach (pending[j][i])
             if (pending[j][i].due <= cycle + 1)
               due_count++;
