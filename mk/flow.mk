@@ -20,7 +20,8 @@ VIEWS_rtu_top := $(TILE_VIEWS)/rtu_tile.lef
 # the top's floorplan waits for the tile's views
 build/rtu_top/2_floorplan.stamp: $(TILE_VIEWS)/rtu_tile.lef
 
-SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/scripts/platform.tcl flow/scripts/clock_gate_map.v
+SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/scripts/platform.tcl flow/scripts/clock_gate_map.v \
+	flow/scripts/abc_delay.script
 SESSION_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
 
 flow_env = LEVEL_DIR=flow/$(1) BUILD_DIR=build/$(1) LIB_DIR=build/$(1)/lib THREADS=$(FLOW_THREADS) \
@@ -33,7 +34,7 @@ flow_env = LEVEL_DIR=flow/$(1) BUILD_DIR=build/$(1) LIB_DIR=build/$(1)/lib THREA
 .PHONY: FORCE
 FORCE:
 
-# Liberty unpacked once a level, because ABC reads no gzip
+# Liberty unpacked once a level for Yosys and ABC
 build/%/lib/.unpacked:
 	@mkdir -p $(@D)
 	@for vt in LVT RVT SLVT; do for corner in SS FF; do \

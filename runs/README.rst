@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow, newest last. All runs so far were made on
-commit ``fa95c21`` with the RTL, constraints and flow of the working tree at
-the time, before any of them was committed, so the commit column only names
-the base. No run has reached clock tree synthesis or routing yet, so hold is
+Each row is one run of the flow, newest last. Every run used the working
+tree of its time, with RTL, constraints and flow not yet committed, so the
+commit column names the commit checked out then, and ``+`` marks the
+uncommitted changes. No run has reached clock tree synthesis or routing yet, so hold is
 the ideal-clock figure at SS (the 10 ps hold uncertainty), and routing
 overflow and DRC counts do not exist. WNS and TNS are setup at SS after
 placement, in ps. Area is the placed cell area without taps, in um2.
@@ -13,18 +13,23 @@ placement, in ps. Area is the placed cell area without taps, in um2.
 run level   design and settings                          stage reached                     WNS     TNS      hold   overflow DRC   area    commit
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 1   tile    stand-in RTL for bring-up, own constraints   place                             -111.9  -5,302   -10.1  --       --    5,055.0 fa95c21+
-2   top     RTL draft, stand-in tile views               place, stopped in global place    --      --       --     --       --    --      fa95c21+
-3   tile    RTL draft, 4 slots, ``repair_timing``        place, stopped in repair          --      --       --     --       --    --      fa95c21+
-4   tile    RTL draft, 4 slots, default ABC script       place                             -263.4  -21,370  -10.1  --       --    6,692.8 fa95c21+
-5   tile    RTL draft, 4 slots, ABC delay script         place                             -87.6   -275.7   -10.1  --       --    6,930.9 fa95c21+
-6   top     RTL draft, tile views of run 5               place, stopped at ``check_setup`` --      --       --     --       --    --      fa95c21+
+2   top     RTL draft, stand-in tile views               place, stopped in global place    --      --       --     --       --    --      6cd3a92+
+3   tile    RTL draft, 4 slots, ``repair_timing``        place, stopped in repair          --      --       --     --       --    --      ecfa06c+
+4   tile    RTL draft, 4 slots, default ABC script       place                             -263.4  -21,370  -10.1  --       --    6,692.8 ecfa06c+
+5   tile    RTL draft, 4 slots, ABC delay script         place                             -87.6   -275.7   -10.1  --       --    6,930.9 44e233f+
+6   top     RTL draft, tile views of run 5               place, stopped at ``check_setup`` --      --       --     --       --    --      c61bb5b+
+7   tile    later RTL draft, 4 slots                     place                             -145.8  -618.1   -10.1  --       --    6,948.9 7d0391f+
+8   tile    later RTL draft, 4 slots                     place                             +20.2   0.0      -10.1  --       --    6,933.1 a3abde3+
+9   top     RTL draft, tile views of run 8               place, stopped at ``check_setup`` --      --       --     --       --    --      a3abde3+
+10  top     as run 9, ``check_setup`` only reported      place (scratch copy of the stage) -1953.6 -1.83e6  -9.8   --       --    13518.4 a3abde3+
+11  tile    later RTL draft, static nets held off        place                             -12.8   -17.0    -10.1  --       --    7,174.1 a3abde3+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
-* ``tile_place_rtl.rst``: runs 3 to 5, the ABC script and the tile's long paths.
+* ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2 and 6, and the top's global placement.
+* ``top_place.rst``: runs 2, 6, 9 and 10, and the top's global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
 
 Pictures: ``rtu_tile_placed.png`` (run 5) and ``rtu_top_placed.png``.

@@ -3,7 +3,6 @@
 # synthesis
 set design rtu_tile
 set hard_blocks {}
-set abc_delay_ps 900
 
 # floorplan
 set start_utilization 0.62
@@ -19,4 +18,6 @@ set max_layer M6
 # Held by case analysis in every mode; their buffer trees are built with the scan chains.
 set static_nets {scan_en test_mode}
 set place_density 0.70
-set routability_driven 1
+set placement_overflow 0.1
+set timing_driven 1
+set max_wire_length 0

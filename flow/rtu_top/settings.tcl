@@ -3,7 +3,6 @@
 # synthesis
 set design rtu_top
 set hard_blocks {rtu_tile}
-set abc_delay_ps 900
 
 # floorplan
 set channel 4.0
@@ -22,5 +21,9 @@ set max_layer M7
 # Held by case analysis in every mode; their buffer trees are built with the scan chains.
 set static_nets {scan_en test_mode}
 set place_density 0.60
-# Routability mode made the placer diverge in the narrow cell strips (overflow 0.32 back up to 0.87).
-set routability_driven 0
+# Global placement stops at an overflow of 0.35 and is not timing driven. Below 0.3 the placer
+# diverged (0.24 back up to 0.87), and its timing-driven pass stalled in repair_design while
+# scan_en was still on its net; that pass has not been tried again since.
+set placement_overflow 0.35
+set timing_driven 0
+set max_wire_length 150

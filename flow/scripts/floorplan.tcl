@@ -46,12 +46,12 @@ load_constraints $::env(SDC_FILE)
 # outline, tracks, hard blocks and keep-outs
 source $::env(LEVEL_DIR)/floorplan.tcl
 
-suppress_message PPL 70
-
 # taps; rows are cut around hard blocks
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo end]
 
+# pins, snapped onto their tracks without a message each
+suppress_message PPL 70
 source $::env(LEVEL_DIR)/pins.tcl
 if {[llength $hard_blocks] > 0} {
   source $::env(LEVEL_DIR)/check_blocks.tcl

@@ -1,4 +1,4 @@
-# Session set-up shared by every OpenROAD stage
+# Session set-up common to every OpenROAD stage
 
 set scripts [file dirname [file normalize [info script]]]
 source $scripts/platform.tcl

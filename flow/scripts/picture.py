@@ -1,4 +1,4 @@
-"""Picture of a placed level: cell outlines, supply straps and pins, from the DEF and the LEFs."""
+"""Picture of a placed level: cell outlines, placement blockages, M5 and M6 straps and pins, from the DEF and the LEFs."""
 import glob
 import sys
 
@@ -30,6 +30,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("bitmap-oversampling", "2")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 layout = view.active_cellview().layout()
 
 # layers drawn, bottom to top: (layer name in the DEF reader, colour, fill pattern)
@@ -38,9 +39,6 @@ styles = [
     ("BLOCKAGE", 0xe8c0c0, 0),
     ("M5", 0xb0b0b0, 1),
     ("M6", 0xc09060, 1),
-    ("M7", 0x7fbf7f, 1),
-    ("M8", 0xbf7fbf, 1),
-    ("M9", 0xbfbf3f, 1),
     ("M3.PIN", 0xd02020, 0),
     ("M4.PIN", 0xd02020, 0),
     ("M5.PIN", 0xd02020, 0),
@@ -55,7 +53,7 @@ for info_index in layout.layer_indexes():
             props.fill_color = colour
             props.frame_color = colour
             props.dither_pattern = pattern
-            props.transparent = name in ("M7", "M8", "M9", "M6", "M5")
+            props.transparent = name in ("M5", "M6")
             view.insert_layer(view.end_layers(), props)
 
 view.max_hier()

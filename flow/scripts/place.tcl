@@ -1,4 +1,4 @@
-# Placement at the slow corner: global (timing driven), repair, detailed
+# Placement at the slow corner: global, repair, detailed
 
 source [file join [file dirname [info script]] load.tcl]
 load_design $::env(STAGE_INPUT)
@@ -16,19 +16,35 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 source $scripts/check_timing_setup.tcl
 
-# Repair would spend most of the stage on these nets' thousands of scan-enable loads.
+# static test nets, buffered with the scan chains
+# Their pins leave the nets during placement and repair, and are put back before detailed
+# placement. With set_dont_touch alone, the parasitics of the 11,000-pin scan_en net were
+# estimated again after each change nearby, which stalled repair_design at the top.
+# Pins are kept by name, because resizing replaces an instance's pin objects.
+set held_pins {}
 foreach name $static_nets {
-  set_dont_touch [get_nets $name]
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    lappend held_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name
+    $iterm disconnect
+  }
 }
 
-set placement_options {}
-if {!$routability_driven} {
-  lappend placement_options -disable_routability_driven
+set placement_options [list -density $place_density -overflow $placement_overflow]
+if {$timing_driven} {
+  lappend placement_options -timing_driven
 }
-global_placement -timing_driven {*}$placement_options -density $place_density -pad_left 1 -pad_right 1
+global_placement {*}$placement_options -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
-repair_design
+if {$max_wire_length > 0} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
+foreach {inst pin net} $held_pins {
+  [[$block findInst $inst] findITerm $pin] connect [$block findNet $net]
+}
 
 detailed_placement
 optimize_mirroring

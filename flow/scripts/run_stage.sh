@@ -8,8 +8,12 @@ shift 2
 mkdir -p "$(dirname "$log")"
 export TMPDIR=/tmp
 start=$(date +%s)
-"$@" > "$log" 2>&1
+# a stalled tool fails the stage instead of holding the build
+timeout "${STAGE_TIMEOUT:-3600}" "$@" > "$log" 2>&1
 status=$?
+if [[ $status -eq 124 ]]; then
+  echo "stopped after ${STAGE_TIMEOUT:-3600} s" >> "$log"
+fi
 if [[ $status -eq 0 ]]; then
   # an error message that the tool survived fails the stage all the same
   if grep -E -n '^\[ERROR|^Error:|^ERROR:' "$log" > /dev/null; then

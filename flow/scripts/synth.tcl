@@ -53,7 +53,7 @@ foreach cell $dont_use_cells {
   lappend abc_args -dont_use $cell
 }
 # SOP balancing (&if -g) breaks up the carry chains that the default script leaves
-abc -script $scripts/abc_delay.script -D $abc_delay_ps {*}$abc_args
+abc -script $scripts/abc_delay.script {*}$abc_args
 
 # clock gates
 techmap -map $scripts/clock_gate_map.v

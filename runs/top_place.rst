@@ -1,0 +1,143 @@
+Top placement
+=============
+
+The top (``rtu_top``, RTL draft, about 49,500 cells and sixteen tiles) was
+taken through floorplan, power grid and placement. The first floorplan used
+the views of a stand-in tile of 96 x 80 um; the later ones use the views of
+the placed tile of ``tile_place_rtl.rst`` (run B), 118.4 x 98.8 um.
+
+Floorplan
+---------
+
+The spine is derived from the port and pin widths at each run (see
+``flow/README.rst``): 2,412 wires along the easternmost column need a 64.5 um
+routing band at 60% of the M2, M4 and M6 tracks, so the spine is 84.5 um,
+against 75 um in the Rognac-RTU architecture plan (Floorplan). With the placed tile the die is 1,009.2 x 284.6 um
+(3.55:1), and the floorplan stage's own checks passed: 16 tiles by name,
+upper row R0 and lower row MX, origins on the 0.144 um grid of M3 and M5,
+no overlap. The power grid stage passed ``check_power_grid`` on VDD and VSS,
+with 2,100 V6 arrays a net joining the tiles' M6 pins to the M7 straps.
+
+Global placement diverged
+-------------------------
+
+The placer reached an overflow between 0.21 and 0.26 near iteration 300 and
+then diverged, in every setting tried:
+
+.. code-block:: text
+
+      320 |   0.2644 |  2.287049e+06 |   +4.56% |  2.17e-06 |
+      330 |   0.2389 |  2.216475e+06 |   -3.09% |  3.17e-06 |
+      340 |   0.5280 |  2.392942e+06 |   +7.96% |  4.60e-06 |
+      350 |   0.6594 |  3.563492e+06 |  +48.92% |  6.15e-06 |
+      ...
+      420 |   0.8728 |  1.873909e+07 |  +11.62% |  2.21e-05 |
+
+=============================================== ======================================
+setting                                          outcome
+=============================================== ======================================
+density 0.6 (the first floorplan)               0.24 at 330, then 0.87
+density 0.8                                     0.21 at 330, then 0.87
+density 0.6, 256 x 256 bins                     0.26 at 290, then 0.84
+density 0.6, ``scan_en`` and ``test_mode`` open 0.26 at 320, then 0.84
+density 0.6, ``-max_phi_coef 1.02``             still 0.92 at 280 (too slow, stopped)
+density 0.6, ``-overflow 0.35``                 stops at 0.35, legalizes
+=============================================== ======================================
+
+The last one is now the top's setting. Legalization from there moved cells
+by 1.5 um on average and 92.7 um at most. The cause of the divergence is not
+known yet. Cells sit only in two 10 um strips and two end columns, about
+45% of the free area, and we suspect the narrow strips.
+
+Repair stalled
+--------------
+
+With timing-driven placement, the placer's first timing pass (at an overflow
+of 0.635) ran ``repair_design`` and showed no progress after ten minutes:
+
+.. code-block:: text
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO GPL-0101]    Iter: 245, overflow: 0.635, keep resizer changes at: 1, HPWL: 2169952581
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+           0 |     +0.0% |       0 |       0 |             0 |     49022
+
+A stack of the running tool showed ``RepairDesign::repairNet`` in the
+parasitic estimate (``EstimateParasitics::updateParasitics``,
+``ReduceToPi::reducePiDfs``, deeply recursive) and in
+``GraphDelayCalc::findDelays``. ``scan_en`` (11,199 loads) was the first
+suspect, but ``set_dont_touch`` on it changed nothing, and a plain
+``repair_design`` after global placement stalled the same way. With the
+pins of ``scan_en`` and ``test_mode`` taken off their nets and
+``-max_wire_length 150``, ``repair_design`` repaired 53,000 of 55,154 nets in
+about six minutes (stopped there by us). With the limit alone it stalled
+again in the parasitic estimate, so the held net is the cause: a net that is
+only marked ``dont_touch`` still has its Steiner tree and parasitics rebuilt
+after each change to one of its cells. The placement stage now takes both
+nets' pins off for placement and repair at both levels, and the top keeps
+the wire-length limit and leaves out the timing-driven pass, which has not
+been tried again.
+
+Unconstrained endpoints
+-----------------------
+
+With the placed tile's views, ``check_setup`` stops the placement stage:
+
+.. code-block:: text
+
+   Warning: There are 112 unconstrained endpoints.
+     scan_out[0]
+     ...
+     u_tri_arbiter.g_queue[0].data_1[0]_reg/D
+
+The 64 ``scan_out`` ports come from tile pins that the tile RTL ties to 0
+(its chains are not stitched yet), so the tile's Liberty view has no arc to
+them. The 48 registers ``u_tri_arbiter.g_queue[*].data_1[2:0]`` take
+``cand_data[2:0]`` of each tile, which are the low bits of an 8-byte aligned
+triangle address and constant in the tile, so again the view has no arc. The
+stage stops as it must. We suggest that the top does not store the three
+constant candidate bits, and the scan stage will give ``scan_out`` its arcs.
+
+Placed top
+----------
+
+To see the rest of the stage, the committed ``place.tcl`` was run once more
+from a scratch copy in which ``check_setup`` only reports (run 10). It is not
+the committed stage, which stops as above. With the static nets off their
+pins, ``repair_design`` finished in a few minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 5816 slew violations.
+   [INFO RSZ-0036] Found 705 capacitance violations.
+   [INFO RSZ-0037] Found 4427 long wires.
+   [INFO RSZ-0038] Inserted 27342 buffers in 5922 nets.
+   tiles: 16 placed legally
+   Design area 200891 um^2 71% utilization.
+
+================================= ===============
+figure                            run 10
+================================= ===============
+cells (without tiles and taps)    78,482
+cell area (um2)                   13,518.4
+utilization, tiles included       71%
+WNS at SS (ps)                    -1,953.6
+TNS (ps)                          -1,832,792
+================================= ===============
+
+The worst paths start at ``u_tri_arbiter.g_row[0].u_pick.pointer[0]_reg`` and
+end at ``u_tri_arbiter.g_row[0].data_q[46:40]_reg``: the round-robin pick of
+one candidate among the sixteen tiles and its data multiplexer, in one cycle,
+over wires that cross the die. The path holds about 50 cells, most of them
+repeaters of the long wires, and arrives at 2,993 ps against 1,078 ps. We
+suggest registering each tile's candidate in the spine strip next to the
+tile, arbitrating within each group of four tiles there, and making only the
+choice among the four groups in the west column, each step in its own cycle.
+The other paths of the top were not examined yet.
+
+Not done: timing-driven global placement at the top since the static nets
+were taken off, placement of the top with the unconstrained endpoints
+resolved, and any check of the spine's congestion (no global route yet). The
+picture ``rtu_top_placed.png`` comes from this run. At its scale the tiles
+and the cell strips next to them are drawn alike; the routing band (the
+placement blockage) and the two end columns can be seen.
