@@ -1,0 +1,83 @@
+# Rognac-RTU
+
+Rognac-RTU is the shadow-ray traversal unit of a GPU ray-tracing core. Rays
+come in on the west edge and are installed into the ray slots of sixteen
+hardened traversal tiles (`rtu_tile`), which walk a four-wide compressed BVH
+through four node-cache ports on the east edge and send leaf triangles to the
+intersection partition through two triangle ports. The first opaque hit of a
+ray stops its work in every tile. The top level (`rtu_top`) holds dispatch,
+arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
+the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
+0.63 V, 100 C).
+
+**Status: not signed off.** The design is at the trial-netlist stage: RTL,
+testbench, constraints and both levels placed at the slow corner. Clock
+trees, routing and a whole sign-off run are not done yet.
+
+![Placed top level](runs/rtu_top_placed.png)
+
+## Targets and measured results
+
+Figures are from the runs listed in `runs/README.rst` (run numbers there)
+and from the testbench on the RTL of the commit that carries this README.
+Nothing has been through clock tree synthesis or routing, so every timing
+figure is setup at SS with ideal clocks after placement.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -12.8 ps, TNS -17.0 ps | run 11 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,953.6 ps (cross-die paths of the triangle arbitration) | run 10, scratch copy of the stage |
+| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.987 | bench, `workload` |
+| kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
+| testbench | every run passes | 11 of 11 | `make bench` |
+| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 11 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 51,156 cells, 6,925.6 um2 after synthesis | run 11 |
+| ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
+| starting utilization in tiles | 62% | 61.98% | `make check-targets` |
+| tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 11 |
+| die outline | about 3.5:1 | 1,009.6 x 284.6 um (3.55:1), spine 84.5 um | run 9 |
+| channels between tiles | 10 um at most | 4.07 um | `make check-targets` |
+| SLVT share | 35% of cells at most | tile 15.9%, top 10.7% (synthesis) | run 11 |
+| hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
+| static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; chains not stitched | `make check-targets` |
+| sign-off | SIGNOFF PASS at tile and top | lock, design and bench pass; no whole run yet | `signoff run --only lock,design,bench` |
+
+## Building and testing
+
+The test command is
+
+    make test
+
+It runs the reference model's tests (`check-model`), the box-test pipeline
+against 20,001 model vectors (`check-box`) and every testbench run (`bench`).
+A run that fails and stands in `signoff/pending` is printed as a listed miss.
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates the scenes in `tests/cases/` from the reference model |
+| `make model` | runs the Murphi models of the slot lifecycle and the kill stage (needs `rumur`; several minutes, outside CI) |
+| `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level in `build/` |
+| `make check-targets` | holds the placed databases and the flow settings to the floorplan and scan targets |
+| `signoff run signoff/rtu_top.toml --only lock,design,bench` | sign-off's testbench checks |
+
+The project needs these tools on the path: `signoff` (the project's sign-off
+command; only its SIGNOFF PASS signs a level off), Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, Python 3.11 with pytest,
+and `rumur` for the protocol models. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`. `.ci/run` installs what is missing and runs the
+landing checks.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `rtl/tile/` (tile), `rtl/top/` (top), `rtl/common/` (clock gate and synchronizer wrappers) |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the Python reference model and scene generator, and the Murphi models |
+| `tests/` | generated scenes and vectors (`tests/cases/`), the model's tests, the box-test check |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | the Yosys and OpenROAD flow, one script per stage |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, physical plan, design review, verification plan |
+| `runs/` | the runs table, run records and layout pictures |
