@@ -29,9 +29,28 @@ Node-cache port k serves the group of tiles in columns 2k and 2k+1 (tiles
 columns, and its bus runs east along the band to the port register in the
 east column.
 
-Every figure below is an estimate from the plan. It is replaced by the
-figures of the first synthesis and the first global route when they exist,
-and the run record says which figures have been measured.
+Every figure below is an estimate from the plan. The first synthesis and
+placement (runs 9 to 11 of ``runs/README.rst``) measured these instead:
+
+=============================== ===================== =====================
+quantity                        plan                  measured
+=============================== ===================== =====================
+tile cells after synthesis      30,000                51,347 (box test about
+                                                      28,000 of them)
+tile flops                      5,500                 7,418
+tile cell area                  4,700 um2             6,622.7 um2
+tile outline at 62%             96 x 79 um            120.4 x 99.9 um
+top cells after synthesis       12,000                51,156
+spine height                    75 um                 84.5 um (2,412 wires)
+die                             830 x 237 um          1,009.6 x 284.6 um
+=============================== ===================== =====================
+
+The tile grew because the box test, one child a cycle with twelve
+directed-rounding additions and six 16 x 16 multipliers in seven stages, is
+close to the whole planned tile, and the third node buffer added 400 flops.
+The top grew with the queues, return FIFOs and staging registers that its
+rules need. The floorplan scripts derive every outline from the measured
+cell area, so the die follows without an edit.
 
 Tile
 ----
