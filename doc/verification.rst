@@ -42,7 +42,25 @@ small        short rays and frequent kills, for the protocol runs
 overflow     deep trees whose rays overflow the eight-entry stack and restart
 axis         axis-parallel rays that touch box faces, with infinite
              reciprocal directions
+boxes        one root node a ray, whose four leaf children sit at the edges of
+             the box test
 ============ =================================================================
+
+In the boxes scene each ray and its root node come from one case of the
+box-test vector groups (grazing rays, origins on faces, infinite reciprocal
+directions, extreme exponents, special fields, touching t ranges), or from a
+group of its own whose node origin almost cancels a plane and whose ray
+starts almost on a face, so that the plane sums and distances lose many
+leading bits. Child 0
+keeps the case's planes, and in most rays ``t_max`` or ``t_min`` is moved
+onto child 0's entry or exit, to the last FP32 value that still hits or the
+first that misses. Children 1 to 3 each have one face moved to where their
+hit bit flips, on one side or the other. A one-step error in a plane sum,
+a distance, a product or the interval test then flips a hit bit, which
+adds or removes candidates. No triangle is opaque, so every candidate
+leaves the unit. Besides the usual files the scene has ``candidates.hex``,
+one line a ray with the triangle addresses of its candidates in traversal
+order, 40 bits each from the low end and zero where unused.
 
 Testbench
 ---------
@@ -90,7 +108,9 @@ overflow         rays that overflow the stack; the nodes fetched must exceed
                  the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
                  start under load; every result within the stated latency
-                 bound (D6, D13)
+                 bound (D6, D13); then ``DONATE`` cleared and a burst of 64
+                 long rays, which must all be accepted before the first
+                 result, so that no export request leaves a slot reserved
 slow_cache       a quarter of the node requests miss with 150 cycles of
                  latency, every slot outstanding, kills and reinstalls (D7,
                  D16)
@@ -102,7 +122,19 @@ fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
 registers        reset values, ERROR responses, reserved bits, write then
                  read, ENABLE cleared with rays in flight, and ray ID reuse
 axis             the axis scene, with every expected result (D12)
+boxes            the boxes scene, each ray's candidates checked against its
+                 list, first in bursts from an empty unit with ``DONATE`` set
+                 (every export request is declined), then sustained without
+                 donation; then three bursts of 64 long rays, which must all
+                 be accepted before the first result, so that every slot takes
+                 one, with node fetches counted exactly (16, 28 with one
+                 restart, and 16 a ray), the second with node requests
+                 stalled in 60% of cycles; ``STATUS.SYNC_BUSY`` must stay low
+                 after each CTRL write has crossed
 ================ ==============================================================
+
+Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
+within 40 reads, so a slot that never completes shows there.
 
 The requirements' figures are taken from the workload run: two node visits
 per cycle (sign-off goal 1.95 or more) and the kill and reclaim bound of

@@ -6,6 +6,7 @@ import math
 import pathlib
 import random
 
+import box_vectors
 from bvh import Image, Leaf, Node, Ray, Traverser, f32_bits, MAX_DEPTH
 
 NODE_BASE = 0x00100000
@@ -231,6 +232,128 @@ def small(rng):
 SCENES = {"workload": workload, "overflow": overflow, "axis": axis, "small": small}
 
 
+# box-test edge cases, one root node a ray
+
+def cancelling_cases(rng, count):
+    """Node origins and ray origins that almost cancel a plane, so that sums lose many leading bits."""
+    f32 = box_vectors.f32
+    for _ in range(count):
+        exponents = [rng.randint(118, 128) for _ in range(3)]
+        lo = [rng.randint(1, 200) for _ in range(3)]
+        hi = [value + rng.randint(0, 55) for value in lo]
+        origin = []
+        for axis in range(3):
+            scale = 2.0 ** (exponents[axis] - 127)
+            plane = rng.choice([lo[axis], hi[axis]])
+            origin.append(-plane * scale * (1 + rng.choice([-1, 1]) * 2.0 ** -rng.randint(1, 22)))
+        box = {"node_origin": [f32(value) for value in origin], "exponents": exponents, "planes": lo + hi}
+        low, high = box_vectors.box_bounds(box)
+        face = [rng.choice([low[axis], high[axis]]) for axis in range(3)]
+        start = [value * (1 + rng.choice([-1, 0, 1]) * 2.0 ** -rng.randint(8, 22)) + rng.uniform(-1, 1) * 2.0 ** -rng.randint(0, 12)
+                 for value in face]
+        target = box_vectors.point_in(rng, low, high, snap=0.5)
+        ray = box_vectors.ray_through(rng, start, target, t_max=rng.choice([1.0, 4.0, 1e30]))
+        yield {**box, **ray, "valid": 1}
+
+
+BOX_GROUPS = [box_vectors.grazing_cases, box_vectors.touching_cases, box_vectors.axis_cases,
+              box_vectors.extreme_cases, box_vectors.special_cases, box_vectors.random_cases,
+              cancelling_cases, cancelling_cases]
+FP32_INFINITY_KEY = 0x7F800000
+
+
+def last_true(low, high, test):
+    """Largest value in [low, high] for which test holds, given that it holds at low and not at high."""
+    while high - low > 1:
+        middle = (low + high) // 2
+        if test(middle):
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def boundary_planes(rng, hit, planes):
+    """Planes with one face moved to where the child's hit bit flips, on the hit side or the miss side."""
+    sides = [(axis, upper) for axis in range(3) for upper in (False, True)]
+    rng.shuffle(sides)
+    for axis, upper in sides:
+        def moved(value):
+            result = list(planes)
+            result[axis + 3 if upper else axis] = value
+            return result
+        if upper:
+            low, high = planes[axis], 255
+            if hit(moved(low)) or not hit(moved(high)):
+                continue
+            value = last_true(low, high, lambda v: not hit(moved(v))) + rng.randint(0, 1)
+        else:
+            low, high = 0, planes[axis + 3]
+            if not hit(moved(low)) or hit(moved(high)):
+                continue
+            value = last_true(low, high, lambda v: hit(moved(v))) + rng.randint(0, 1)
+        return moved(value)
+    result = list(planes)
+    index = rng.randrange(6)
+    result[index] = min(255, max(0, result[index] + rng.choice([-2, -1, 1, 2])))
+    return result
+
+
+def tight_range(rng, hit, case):
+    """Move t_max or t_min onto the child's entry or exit, within one step of FP32 either way."""
+    mode = rng.random()
+    if mode < 0.4:
+        test = lambda bits: hit({**case, "t_max": bits})
+        if test(0) or not test(FP32_INFINITY_KEY):
+            return case
+        edge = last_true(0, FP32_INFINITY_KEY, lambda bits: not test(bits)) + 1
+        return {**case, "t_max": edge - rng.randint(0, 1)}
+    if mode < 0.8:
+        test = lambda bits: hit({**case, "t_min": bits})
+        if not test(0) or test(FP32_INFINITY_KEY):
+            return case
+        edge = last_true(0, FP32_INFINITY_KEY, test)
+        return {**case, "t_min": edge + rng.randint(0, 1)}
+    return case
+
+
+def boxes(rng, count=2000):
+    image = Image(NODE_BASE)
+    sources = [group(rng, 1 << 20) for group in BOX_GROUPS]
+    rays = []
+    for index in range(count):
+        case = next(sources[index % len(sources)])
+        case = tight_range(rng, box_vectors.evaluate, case)
+
+        def hit(planes):
+            return box_vectors.evaluate({**case, "planes": planes, "valid": 1})
+
+        child_planes = [case["planes"]] + [boundary_planes(rng, hit, case["planes"]) for _ in range(3)]
+        root = image.allocate_block()
+        beat0 = 0
+        for axis in range(3):
+            beat0 |= case["node_origin"][axis] << (32 * axis)
+            beat0 |= case["exponents"][axis] << (96 + 8 * axis)
+        beat0 |= (root >> 6) << 152
+        beat1 = 0
+        for child, planes in enumerate(child_planes):
+            valid = 0x80 if rng.random() < 0.95 else 0
+            beat0 |= (valid | 0x40 | rng.randint(0, 1)) << (184 + 8 * child)
+            for plane, value in enumerate(planes):
+                beat1 |= value << (48 * child + 8 * plane)
+        word = (root - NODE_BASE) // 32
+        image.words[word] = beat0
+        image.words[word + 1] = beat1
+        rays.append(Ray(case["origin"], case["reciprocal"], case["t_min"], case["t_max"], root))
+    return image, rays
+
+
+# Scenes whose rays have their own root node and few candidates: every candidate is emitted, none is
+# opaque, and candidates.hex lists each ray's candidates.
+LISTED_SCENES = {"boxes": boxes}
+LISTED_CANDIDATES = 8
+
+
 # hits and files
 
 def choose_hits(rng, candidates, occluded_share):
@@ -247,7 +370,8 @@ def choose_hits(rng, candidates, occluded_share):
 
 def generate(name, seed, out):
     rng = random.Random(f"{name}:{seed}")
-    image, rays = SCENES[name](rng)
+    listed = name in LISTED_SCENES
+    image, rays = (LISTED_SCENES if listed else SCENES)[name](rng)
     traverser = Traverser(image)
 
     results = []
@@ -255,7 +379,7 @@ def generate(name, seed, out):
         results.append(traverser.run(ray))
 
     with_candidates = sum(1 for candidates, *_ in results if candidates)
-    occluded_share = min(1.0, 0.5 * len(rays) / max(with_candidates, 1))
+    occluded_share = 0.0 if listed else min(1.0, 0.5 * len(rays) / max(with_candidates, 1))
     hit_lines = []
     expected_lines = []
     occluded_count = 0
@@ -283,7 +407,16 @@ def generate(name, seed, out):
     command = f"python3 model/scenes.py --scene {name} --seed {seed}"
     if out != pathlib.Path("tests/cases") / name:
         command += f" --out {out}"
-    (out / "README").write_text(f"Generated by: {command}\n")
+    readme = f"Generated by: {command}\n"
+    if listed:
+        lines = []
+        for candidates, *_ in results:
+            assert len(candidates) <= LISTED_CANDIDATES
+            lines.append(f"{sum(address << (40 * slot) for slot, address in enumerate(candidates)):080x}\n")
+        (out / "candidates.hex").write_text("".join(lines))
+        readme += ("candidates.hex: one line a ray, its candidates' triangle addresses in traversal order, "
+                   "40 bits each from the low end, zero where unused\n")
+    (out / "README").write_text(readme)
 
     restarts = [restart for *_, restart in results]
     tile_visits = [visits for _, _, visits, _ in results]
@@ -298,12 +431,12 @@ def generate(name, seed, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--scene", choices=sorted(SCENES), action="append")
+    parser.add_argument("--scene", choices=sorted(SCENES) + sorted(LISTED_SCENES), action="append")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out")
     arguments = parser.parse_args()
 
-    names = arguments.scene or list(SCENES)
+    names = arguments.scene or list(SCENES) + list(LISTED_SCENES)
     for name in names:
         out = pathlib.Path(arguments.out) if arguments.out and len(names) == 1 else pathlib.Path("tests/cases") / name
         generate(name, arguments.seed, out)

@@ -244,6 +244,7 @@ module rtu_tb;
     send_cycle[send] = cycle;
     cand_count[send] = 0;
     cand_open[send] = 0;
+    cand_listed[send] = '0;
     opaque_seen[send] = 0;
     first_hit_cycle[send] = -1;
     result_seen[send] = 0;
@@ -333,6 +334,10 @@ module rtu_tb;
       if (cand_count[send] < expected_candidates(ray))
         fail($sformatf("ray %0d (ID %0d): %0d candidates, fewer than the reference %0d", ray, id, cand_count[send], expected_candidates(ray)));
     end
+
+    if (listed_rays[ray] && !occluded && cand_listed[send] != listed_mask(ray))
+      fail($sformatf("ray %0d (ID %0d): candidates %08b of the reference list taken, expected %08b",
+                     ray, id, cand_listed[send], listed_mask(ray)));
 
     // Kills are pushed in the order of their hits, tri0 first in one cycle, and results leave in push order.
     if (occluded && first_hit_cycle[send] >= 0) begin
@@ -666,6 +671,29 @@ module rtu_tb;
              ray_count, meta[4], meta[3] / 16, (meta[3] % 16) * 100 / 16);
   endtask
 
+  // The candidate list of a listed scene names every candidate of each ray.
+  task automatic load_listed();
+    int file;
+    string path = {scene_dir, "/candidates.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("scene file %s is missing", path));
+      finish_run();
+    end
+    $fclose(file);
+    $readmemh(path, listed, 0, ray_count - 1);
+    for (int i = 0; i < ray_count; i++) begin
+      int count = 0;
+      for (int s = 0; s < 8; s++)
+        count += int'(listed[i][40 * s +: 40] != 0);
+      if (count != expected_candidates(i)) begin
+        fail($sformatf("scene %s ray %0d lists %0d candidates, expected.hex %0d", scene_dir, i, count, expected_candidates(i)));
+        finish_run();
+      end
+      listed_rays[i] = 1;
+    end
+  endtask
+
   // bench-built nodes and rays
   //
   // Every child box of a built node is the cube 0 to 255 (scale 1), and every built ray starts at (1, 1, 1) with
@@ -731,6 +759,21 @@ module rtu_tb;
                                             input logic [7:0] side_child = NO_CHILD, input logic [31:0] triangle_base = '0);
     logic [31:0] root = new_group();
     put_chain(root, length, last_child, side_child, triangle_base);
+    return root;
+  endfunction
+
+  // A comb descends through child 0 for `length` levels, and child 1 of every level is a node holding a
+  // one-triangle leaf, so the stack takes one entry a level. The last level ends in a one-triangle leaf.
+  // The reference traversal visits 2 x length nodes and gives length + 1 candidates.
+  function automatic logic [31:0] new_comb(input int length, input logic [31:0] triangle_base);
+    logic [31:0] root = new_group();
+    logic [31:0] address = root;
+    for (int level = 0; level < length; level++) begin
+      logic [31:0] group = new_group();
+      put_node(address, group, triangle_base, {NO_CHILD, NO_CHILD, INNER, level == length - 1 ? leaf(1) : INNER});
+      put_node(group + 64, '0, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+      address = group;
+    end
     return root;
   endfunction
 
@@ -904,6 +947,7 @@ module rtu_tb;
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
       "axis": run_axis();
+      "boxes": run_boxes();
       default: begin
         fail($sformatf("unknown test %s", test));
       end
@@ -1125,6 +1169,7 @@ module rtu_tb;
       fail("no two opaque hits of one ray in the same cycle on both ports");
     if (pairs_same_leaf == 0)
       fail("no two opaque hits of one ray on triangles of one leaf");
+    ahb_wait_status(2, 1);
   endtask
 
   task automatic run_kill_reinstall();
@@ -1140,6 +1185,7 @@ module rtu_tb;
     $display("reinstalls checked after a kill with a ray waiting: %0d", reclaim_checks);
     if (reclaim_checks == 0)
       fail("no opaque hit arrived while a ray waited for a slot");
+    ahb_wait_status(2, 1);
   endtask
 
   // Rays that are not occluded fetch every node of the reference traversal, and a restart fetches more.
@@ -1162,6 +1208,7 @@ module rtu_tb;
       fail($sformatf("%0d nodes fetched, fewer than the reference traversal's %0d", fetched, reference_visits));
     if (fetched == reference_visits)
       fail("no node was fetched again, so no stack overflow led to a restart");
+    ahb_wait_status(2, 1);
   endtask
 
   // The latency bound in latency_bound() allows 72 cycles a node visit: 29 for the round trip, 30 behind the
@@ -1296,6 +1343,13 @@ module rtu_tb;
     send_all();
     drain();
     $display("longest ray latency %0d cycles", longest_latency);
+    ahb_wait_status(2, 1);
+
+    // Every export request has been answered, so no slot stays reserved once DONATE is cleared.
+    ahb_write(CTRL, 32'h1);
+    repeat (8) @(posedge hclk);
+    ahb_wait_status(1, 0);
+    slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
   endtask
 
   task automatic run_slow_cache();
@@ -1313,6 +1367,7 @@ module rtu_tb;
       fail($sformatf("at most %0d node requests were outstanding, fewer than the %0d slots", outstanding_max, SLOTS));
     if (occluded_results == 0)
       fail("no ray was killed behind the slow cache");
+    ahb_wait_status(2, 1);
   endtask
 
   task automatic run_core_reset();
@@ -1495,6 +1550,93 @@ module rtu_tb;
     enable_unit(32'h3);
     send_all();
     drain();
+    ahb_wait_status(2, 1);
+  endtask
+
+  // A burst of long rays into an empty unit takes every slot, one ray each, so the whole burst is accepted
+  // before any of its rays has a result. Node fetches are counted against the tile traversal.
+  task automatic slot_burst(input int ray, input int count, input int tile_visits);
+    int results_before;
+    int sends_before;
+    longint fetched_before;
+    longint fetched;
+
+    wait (in_flight == 0);
+    repeat (40) @(posedge clk);
+    results_before = results;
+    sends_before = sends;
+    fetched_before = all_node_responses();
+    repeat (count)
+      send_list.push_back(ray);
+    source_on = 1;
+    wait (next_ray >= send_list.size());
+    if (results != results_before)
+      fail($sformatf("burst of %0d rays into an empty unit: %0d results before the last ray was accepted",
+                     count, results - results_before));
+    $display("burst of %0d rays accepted in %0d cycles", count, send_cycle[sends - 1] - send_cycle[sends_before]);
+    drain();
+    fetched = all_node_responses() - fetched_before;
+    if (fetched != longint'(count * tile_visits))
+      fail($sformatf("burst of %0d rays fetched %0d nodes, tile traversal %0d", count, fetched, count * tile_visits));
+  endtask
+
+  // A CTRL value crosses once: SYNC_BUSY falls after the write and stays low. STATUS can lag by four hclk
+  // cycles, so the first read waits past that.
+  task automatic check_ctrl_settled();
+    logic [31:0] data;
+    repeat (8) @(posedge hclk);
+    ahb_wait_status(1, 0);
+    repeat (8) begin
+      repeat (6) @(posedge hclk);
+      ahb_read(STATUS, data);
+      if (data[1])
+        fail($sformatf("STATUS.SYNC_BUSY set again with no CTRL write (STATUS %08x)", data));
+    end
+  endtask
+
+  // Rays of the boxes scene each test four leaf children whose hit bits sit at the edges of the box test, and
+  // every candidate is checked against the reference list. Bursts from an empty unit place rays in every slot.
+  task automatic run_boxes();
+    int half;
+    load_scene("boxes");
+    load_listed();
+    exact_candidates = 1;
+    latency_check = 1;
+
+    // first half in bursts of one unit's worth, DONATE set so that export requests meet tiles with nothing to give
+    enable_unit(32'h3);
+    check_ctrl_settled();
+    queue_rays(ray_count);
+    half = send_list.size() / 2;
+    while (next_ray < half) begin
+      int burst_end = next_ray + SLOTS > half ? half : next_ray + SLOTS;
+      wait (in_flight == 0);
+      source_on = 1;
+      wait (next_ray >= burst_end);
+      source_on = 0;
+    end
+    drain();
+
+    // second half sustained, donation off
+    ahb_write(CTRL, 32'h1);
+    check_ctrl_settled();
+    send_all();
+    drain();
+    source_on = 0;
+    ahb_wait_status(2, 1);
+
+    // Every slot holds a comb ray, first with open node-request ports, then with requests stalled so that the
+    // tiles' request credits run out. The longer comb overflows the eight-entry stack once and restarts, which
+    // the tile traversal of the reference model counts as 28 node visits. The combs lie near the top of the
+    // node table, where stack entries have high pointer bits set.
+    built_next = node_base + 32'h001e0000;
+    slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
+    cache_req_stall_percent = 60;
+    latency_check = 0;
+    slot_burst(add_ray(new_comb(12, new_triangles()), 24, 13, 0), SLOTS, 28);
+    cache_req_stall_percent = 0;
+    latency_check = 1;
+    slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
     ahb_wait_status(2, 1);
   endtask
 

@@ -113,6 +113,15 @@ module rtu_tb_intersect
           $display("tri%0d cycle %0d: candidate %012x of send %0d, opaque %0d, due %0d", j, cycle, cand_data[j], send, candidate.opaque, candidate.due);
         cand_count[send]++;
         cand_open[send]++;
+        if (listed_rays[send_ray[send]]) begin
+          int slot = listed_slot(send_ray[send], triangle);
+          if (slot < 0)
+            fail($sformatf("tri%0d candidate %012x of ray %0d is not among the reference traversal's", j, cand_data[j], send_ray[send]));
+          else if (cand_listed[send][slot])
+            fail($sformatf("tri%0d candidate %012x of ray %0d taken twice", j, cand_data[j], send_ray[send]));
+          else
+            cand_listed[send][slot] = 1;
+        end
       end
     end
   endtask

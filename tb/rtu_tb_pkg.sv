@@ -13,6 +13,8 @@ package rtu_tb_pkg;
   logic [167:0] hits [MAX_RAYS];
   logic [31:0] expected [MAX_RAYS];
   logic [32:0] opaque_block [MAX_RAYS] = '{default: '0};
+  logic [319:0] listed [MAX_RAYS];
+  bit listed_rays [MAX_RAYS] = '{default: 0};
   int node_words = 0;
   int ray_count = 0;
   logic [31:0] node_base;
@@ -49,6 +51,7 @@ package rtu_tb_pkg;
   longint send_cycle [MAX_SENDS] = '{default: 0};
   int cand_count [MAX_SENDS] = '{default: 0};
   int cand_open [MAX_SENDS] = '{default: 0};
+  logic [7:0] cand_listed [MAX_SENDS] = '{default: '0};
   bit opaque_seen [MAX_SENDS] = '{default: 0};
   longint first_hit_cycle [MAX_SENDS] = '{default: 0};
   int first_hit_port [MAX_SENDS] = '{default: 0};
@@ -99,6 +102,21 @@ package rtu_tb_pkg;
         return 1;
     end
     return 0;
+  endfunction
+
+  // Slot of a triangle in the ray's candidate list, or -1. Listed addresses are never zero.
+  function automatic int listed_slot(int ray, logic [39:0] triangle);
+    for (int s = 0; s < 8; s++)
+      if (listed[ray][40 * s +: 40] == triangle && triangle != 0)
+        return s;
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] listed_mask(int ray);
+    logic [7:0] mask = '0;
+    for (int s = 0; s < 8; s++)
+      mask[s] = listed[ray][40 * s +: 40] != 0;
+    return mask;
   endfunction
 
   function automatic int hit_slots(int ray);
