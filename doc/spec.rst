@@ -381,46 +381,83 @@ each install takes two consecutive beats.
 Node-cache arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each group has one arbiter in the spine. It takes node requests from the four
-tiles' request queues in round-robin order and holds the granted request in
-the port register until the port accepts it. Each grant reserves an entry in
-the group's return FIFO of ``2 x 4 x RAY_SLOTS`` entries of (tile, slot,
-epoch, cancelled); a grant is only made while an unreserved entry exists, so
-a request that is offered at the port always has its entry. Once
-``nc<k>_req_valid`` is high, the request is held unchanged until it is
-accepted, even if its slot is killed; its entry is then marked cancelled.
-Requests of a killed slot that are still in the tile queues at the top are
-cancelled there, and a request is checked against the slot table when it
-arrives at the arbiter. The arrival check also drops a request whose slot
-the kill stage frees in the same cycle, because the tile can send one more
-request of the killed ray before it sees the kill. Response beats return in request order: the head
-entry of the FIFO names the tile and slot, a cancelled entry's two beats are
-taken and dropped, and the entry is freed after the second beat. The arbiter
-sends a node to a tile only while it holds a node-buffer credit for that
-tile; otherwise it holds ``nc<k>_rsp_ready`` low.
+Each group has one arbiter, placed in the east column beside its port. It
+takes node requests from the four tiles' request queues in round-robin order
+and holds the granted request in the port register until the port accepts
+it. Each grant reserves an entry in the group's return FIFO of
+``2 x 4 x RAY_SLOTS`` entries of (tile, slot, epoch, cancelled); a grant is
+only made while an unreserved entry exists, so a request that is offered at
+the port always has its entry. Once ``nc<k>_req_valid`` is high, the request
+is held unchanged until it is accepted, even if its slot is killed; its
+entry is then marked cancelled. Response beats return in request order: the
+head entry of the FIFO names the tile and slot, a cancelled entry's two
+beats are taken and dropped, and the entry is freed after the second beat.
+The arbiter sends a node to a tile only while it holds a node-buffer credit
+for that tile; otherwise it holds ``nc<k>_rsp_ready`` low.
+
+The groups lie at different distances from the east column, so the
+requests and the credits of each group cross the spine between the tile
+and the arbiter through their own number of registers. No logic sits
+between these registers, no stretch of wire is longer than about 500 um,
+and no wire longer than about 300 um ends in logic:
+
+===== ======================= ====================
+group distance to the port    spine registers
+===== ======================= ====================
+0     about 850 um            1
+1     about 610 um            1
+2     about 370 um            1
+3     about 130 um            0
+===== ======================= ====================
+
+Each register adds one cycle to the round trip of a node visit. Responses
+keep their single spine register, which sits midway between the port and
+the group, with the tile decoded at the port, so they add no cycle.
+
+The slot table is a die width away, so the arbiter works from the spine's
+view of the table: its live flags, epochs and kill pulses, delayed by
+``SPINE_STAGES`` (2) registers, and then by the same registers as the
+requests, so that a request is checked against the view as it stood when
+the request left its group. Requests of a killed slot that are still in the
+request queues are cancelled when the delayed kill pulse arrives, and a
+request is checked against the view when it enters its queue. A request of
+the killed ray that is granted before the delayed pulse arrives has its
+return FIFO entry marked cancelled by that pulse, and a tile drops any
+response for a slot that is free or has a new epoch.
 
 Triangle arbitration
 ~~~~~~~~~~~~~~~~~~~~
 
-Every tile can reach both triangle ports. Each row of tiles (tiles 0 to 7
-and tiles 8 to 15) picks one candidate a cycle from its tiles' queues in
-round-robin order into a two-entry staging buffer, and the oldest staged
-candidate of each row is then given to an open port. With candidates in
-both rows, ``tri0`` takes the row whose turn it is and ``tri1`` the other
-row, and the turn passes to the other row whenever only one of the two
-goes. A candidate in one row alone takes ``tri0`` if it is open and
-``tri1`` otherwise. A port is open when its port register is empty or being
-accepted and its return FIFO has an unreserved entry. The staging buffer
-adds one cycle, so a candidate that meets no wait is offered on its port
-three cycles after the tile sends it, and each row offers at most one
-candidate a cycle. The rules of node requests apply: a return FIFO for each
-port with entries reserved at the port grant, cancellation by slot in the
-tile queues and the staging buffers, stability once ``tri<j>_cand_valid``
-is high, and a check against the slot table on arrival, which also drops a
-candidate whose slot the kill stage frees in the same cycle. Each return
+Every tile can reach both triangle ports. Candidates wait in a two-entry
+queue per tile, placed in the spine beside the tile. Each group of four tiles
+picks one candidate a cycle from its tiles' queues in round-robin order into
+a group register, and the candidate then crosses the spine to the west
+column through ``SPINE_STAGES`` (2) pipeline registers into a four-entry
+queue for the group. These registers never stall: a group picks only while
+it holds a credit for its west queue, and each credit returns through the
+same number of registers. In the west column the first ready group from the
+round-robin pointer takes ``tri0`` if it is open and ``tri1`` otherwise, and
+the second ready group takes ``tri1`` when ``tri0`` took the first. The
+pointer then moves past the last group served. A port is open when its port
+register is empty or being accepted and its return FIFO has an unreserved
+entry. A candidate that meets no wait is offered on its port six cycles
+after the tile sends it, and each group offers at most one candidate a
+cycle.
+
+The tile queues check arrivals and kills against the spine's view of the
+slot table (see Node-cache arbitration). A candidate is checked again
+against the slot table itself when it enters its west queue, and the kill
+stage cancels queued candidates there by slot, so a candidate of a killed
+slot reaches a port only when its grant falls in the kill cycle. Its return
+FIFO entry is then pushed already cancelled. The other rules of node
+requests apply: a return FIFO for each port with entries reserved at the
+port grant, and stability once ``tri<j>_cand_valid`` is high. Each return
 FIFO has 32 entries, which carry the candidate's tile, slot, epoch and ray
 ID. A hit result pops its port's FIFO. A miss for a live entry is returned
-to its tile on ``tret``. An opaque hit for a live entry is a kill.
+to its tile on ``tret`` through three registers, the last of them beside
+the tile's group. An opaque hit for a live entry is a kill. Triangle
+addresses are 8-byte aligned, so bits 2:0 of ``tri<j>_cand_data`` are
+driven as zero and the top does not store them.
 
 Kill and reclaim
 ~~~~~~~~~~~~~~~~
@@ -440,11 +477,21 @@ count as free at the dispatcher, six cycles within the bound of nine. Hits
 on both triangle ports in one cycle are taken by the kill stage one per
 cycle, ``tri0`` first, and a ``tri1`` hit that lost to ``tri0`` goes first
 in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
-Hits go ahead of completions, and completions are taken lowest slot first.
-The kill also cancels completions and exports of the killed slots that still
-wait at the top, and a message is checked against the slot table when it
-arrives at the top, so one sent in or after the kill cycle is cancelled
-too; a cancelled export frees its reservation like a decline.
+Hits go ahead of messages.
+
+Messages cross the spine like candidates: a two-entry queue per tile beside
+the tile, a group pick into a group register, two pipeline registers and a
+four-entry queue for each group in the west column, from which the kill
+stage takes one message at a time, round robin over the groups. A tile's
+messages stay in order on this path. The kill cancels completions and
+exports of the killed slots wherever they wait, in the tile queues through
+the delayed kill pulse and in the west queues at once. A message is checked
+against the spine's view when it enters its tile queue and against the slot
+table itself when it enters its west queue, so one sent in or after the
+kill cycle is cancelled too. A cancelled export frees its reservation like
+a decline. Export beats travel west on a chain of one register per group,
+which brings them to the west column before their messages reach the kill
+stage, and export requests reach the tiles through two spine registers.
 Without this, a completion that waits while its slot is reinstalled four
 times would match the wrapped epoch and free a live slot of a new ray.
 

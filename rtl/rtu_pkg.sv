@@ -51,5 +51,10 @@ package rtu_pkg;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // spine pipelines of the top, one register per half die width
+  localparam int SPINE_STAGES = 2;
+  localparam int TRI_GROUP_ENTRIES = 4;
+  localparam int MESSAGE_GROUP_ENTRIES = 4;
+
 endpackage
 /* verilator lint_on UNUSEDPARAM */

@@ -1,13 +1,19 @@
 // Node-cache arbiter of one tile group
 //
-// Each of the four tiles has a two-entry request queue, checked against the
-// slot table on arrival. Heads are granted round robin into the port
-// register, and every grant reserves an entry in the return FIFO, so the
-// responses always have a place to go. Response beats are routed to their
-// tile through one spine register, and a node is only accepted at the port
-// while its tile holds a node-buffer credit.
+// The arbiter sits in the east column beside its port. Requests and credits
+// cross the spine to and from the group's tiles through REQUEST_STAGES
+// registers, so that no cycle carries both the wire and the arbitration.
+// Each of the four tiles has a two-entry request queue, checked on arrival
+// against the spine's late view of the slot table. Heads are granted round
+// robin into the port register, and every grant reserves an entry in the
+// return FIFO, so the responses always have a place to go. Response beats
+// are routed to their tile through one spine register, and a node is only
+// accepted at the port while its tile holds a node-buffer credit.
 module rtu_node_arbiter
   import rtu_pkg::*;
+#(
+  parameter int REQUEST_STAGES = 0
+)
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
@@ -54,6 +60,93 @@ module rtu_node_arbiter
   endfunction
 
   // ---------------------------------------------------------------------
+  // spine registers from and to the tiles
+
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0]                  request_valid;
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0][SLOT_BITS-1:0]   request_slot;
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0][EPOCH_BITS-1:0]  request_epoch;
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0][25:0]            request_addr;
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0]                  request_credit;
+  logic [REQUEST_STAGES:0][TILES_PER_GROUP-1:0]                  buffer_credit;
+  wire  [TILES_PER_GROUP-1:0]                                    queue_valid;
+  wire  [TILES_PER_GROUP-1:0][SLOT_BITS-1:0]                     queue_slot;
+  wire  [TILES_PER_GROUP-1:0][EPOCH_BITS-1:0]                    queue_epoch;
+  wire  [TILES_PER_GROUP-1:0][25:0]                              queue_addr;
+  wire  [TILES_PER_GROUP-1:0]                                    node_credit_return;
+
+  assign request_valid[0] = nreq_valid;
+  assign request_slot[0] = nreq_slot;
+  assign request_epoch[0] = nreq_epoch;
+  assign request_addr[0] = nreq_addr;
+  assign buffer_credit[0] = nrsp_credit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= REQUEST_STAGES; k++) begin
+        request_valid[k] <= '0;
+        request_credit[k] <= '0;
+        buffer_credit[k] <= '0;
+      end
+    end else begin
+      for (int k = 1; k <= REQUEST_STAGES; k++) begin
+        request_valid[k] <= request_valid[k - 1];
+        request_credit[k] <= request_credit[k - 1];
+        buffer_credit[k] <= buffer_credit[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= REQUEST_STAGES; k++) begin
+      request_slot[k] <= request_slot[k - 1];
+      request_epoch[k] <= request_epoch[k - 1];
+      request_addr[k] <= request_addr[k - 1];
+    end
+  end
+
+  // The slot table view travels with the requests, so a request is checked
+  // against the view as it stood when the request left the group.
+  logic [REQUEST_STAGES:0][GROUP_SLOTS-1:0]                  view_live;
+  logic [REQUEST_STAGES:0][GROUP_SLOTS-1:0][EPOCH_BITS-1:0]  view_epoch;
+  logic [REQUEST_STAGES:0][GROUP_SLOTS-1:0]                  view_killed;
+  wire  [GROUP_SLOTS-1:0]                                    group_live;
+  wire  [GROUP_SLOTS-1:0][EPOCH_BITS-1:0]                    group_epoch;
+  wire  [GROUP_SLOTS-1:0]                                    group_killed;
+
+  assign view_live[0] = slot_live;
+  assign view_epoch[0] = slot_epoch;
+  assign view_killed[0] = killed_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= REQUEST_STAGES; k++) begin
+        view_live[k] <= '0;
+        view_killed[k] <= '0;
+      end
+    end else begin
+      for (int k = 1; k <= REQUEST_STAGES; k++) begin
+        view_live[k] <= view_live[k - 1];
+        view_killed[k] <= view_killed[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= REQUEST_STAGES; k++) view_epoch[k] <= view_epoch[k - 1];
+  end
+
+  assign group_live = view_live[REQUEST_STAGES];
+  assign group_epoch = view_epoch[REQUEST_STAGES];
+  assign group_killed = view_killed[REQUEST_STAGES];
+
+  assign queue_valid = request_valid[REQUEST_STAGES];
+  assign queue_slot = request_slot[REQUEST_STAGES];
+  assign queue_epoch = request_epoch[REQUEST_STAGES];
+  assign queue_addr = request_addr[REQUEST_STAGES];
+  assign node_credit_return = buffer_credit[REQUEST_STAGES];
+  assign nreq_credit = request_credit[REQUEST_STAGES];
+
+  // ---------------------------------------------------------------------
   // request queues
 
   wire  [TILES_PER_GROUP-1:0]                  head_valid;
@@ -84,10 +177,10 @@ module rtu_node_arbiter
     logic                  cancelled_0;
     logic                  cancelled_1;
 
-    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, m, nreq_slot[m], nreq_epoch[m]);
+    assign arrival_cancelled = !slot_current(group_live, group_epoch, m, queue_slot[m], queue_epoch[m]);
     assign remaining = count - 2'(queue_pop[m]);
-    assign write_0 = nreq_valid[m] && remaining == 2'd0;
-    assign write_1 = nreq_valid[m] && remaining == 2'd1;
+    assign write_0 = queue_valid[m] && remaining == 2'd0;
+    assign write_1 = queue_valid[m] && remaining == 2'd1;
     assign load_0 = write_0 || queue_pop[m];
 
     rtu_clock_gate u_gate_0 (
@@ -105,32 +198,32 @@ module rtu_node_arbiter
     );
 
     always_ff @(posedge clk_0) begin
-      slot_0 <= write_0 ? nreq_slot[m] : slot_1;
-      epoch_0 <= write_0 ? nreq_epoch[m] : epoch_1;
-      addr_0 <= write_0 ? nreq_addr[m] : addr_1;
+      slot_0 <= write_0 ? queue_slot[m] : slot_1;
+      epoch_0 <= write_0 ? queue_epoch[m] : epoch_1;
+      addr_0 <= write_0 ? queue_addr[m] : addr_1;
     end
 
     always_ff @(posedge clk_1) begin
-      slot_1 <= nreq_slot[m];
-      epoch_1 <= nreq_epoch[m];
-      addr_1 <= nreq_addr[m];
+      slot_1 <= queue_slot[m];
+      epoch_1 <= queue_epoch[m];
+      addr_1 <= queue_addr[m];
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) count <= '0;
-      else count <= remaining + 2'(nreq_valid[m]);
+      else count <= remaining + 2'(queue_valid[m]);
     end
 
     always_ff @(posedge clk) begin
       if (write_0) cancelled_0 <= arrival_cancelled;
-      else if (queue_pop[m]) cancelled_0 <= cancelled_1 || slot_killed(killed_slots, m, slot_1);
-      else if (slot_killed(killed_slots, m, slot_0)) cancelled_0 <= 1'b1;
+      else if (queue_pop[m]) cancelled_0 <= cancelled_1 || slot_killed(group_killed, m, slot_1);
+      else if (slot_killed(group_killed, m, slot_0)) cancelled_0 <= 1'b1;
       if (write_1) cancelled_1 <= arrival_cancelled;
-      else if (slot_killed(killed_slots, m, slot_1)) cancelled_1 <= 1'b1;
+      else if (slot_killed(group_killed, m, slot_1)) cancelled_1 <= 1'b1;
     end
 
     assign head_valid[m] = count != 2'd0;
-    assign head_discard[m] = count != 2'd0 && (cancelled_0 || slot_killed(killed_slots, m, slot_0));
+    assign head_discard[m] = count != 2'd0 && (cancelled_0 || slot_killed(group_killed, m, slot_0));
     assign head_slot[m] = slot_0;
     assign head_epoch[m] = epoch_0;
     assign head_addr[m] = addr_0;
@@ -173,11 +266,11 @@ module rtu_node_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nreq_credit <= '0;
+      request_credit[0] <= '0;
       grant_pointer <= '0;
       req_valid <= 1'b0;
     end else begin
-      nreq_credit <= queue_pop;
+      request_credit[0] <= queue_pop;
       if (grant) begin
         grant_pointer <= grant_member + 1'b1;
         req_valid <= 1'b1;
@@ -263,8 +356,8 @@ module rtu_node_arbiter
     end
 
     always_ff @(posedge clk) begin
-      if (push) cancelled_q <= slot_killed(killed_slots, int'(push_member), push_slot);
-      else if (slot_killed(killed_slots, int'(member_q), slot_q)) cancelled_q <= 1'b1;
+      if (push) cancelled_q <= slot_killed(group_killed, int'(push_member), push_slot);
+      else if (slot_killed(group_killed, int'(member_q), slot_q)) cancelled_q <= 1'b1;
     end
 
     assign entry_member[e] = member_q;
@@ -310,11 +403,11 @@ module rtu_node_arbiter
 
   // A cancelled node is taken and dropped without a credit. Once beat 0 has
   // gone to a tile, beat 1 follows it even if the slot is killed meanwhile.
-  assign node_send = !head_cancelled && !slot_killed(killed_slots, int'(head_member), head_entry_slot);
+  assign node_send = !head_cancelled && !slot_killed(group_killed, int'(head_member), head_entry_slot);
 
   always_comb begin
     for (int m = 0; m < TILES_PER_GROUP; m++) begin
-      node_credit_next[m] = node_credit[m] + CREDIT_BITS'(nrsp_credit[m]);
+      node_credit_next[m] = node_credit[m] + CREDIT_BITS'(node_credit_return[m]);
       if (rsp_accept && !accept_beat && node_send && head_member == MEMBER_BITS'(m)) node_credit_next[m] = node_credit_next[m] - 1'b1;
     end
   end
@@ -323,7 +416,7 @@ module rtu_node_arbiter
   // rsp_valid only selects between them
   always_comb begin
     for (int m = 0; m < TILES_PER_GROUP; m++) begin
-      returned_credit[m] = node_credit[m] + CREDIT_BITS'(nrsp_credit[m]);
+      returned_credit[m] = node_credit[m] + CREDIT_BITS'(node_credit_return[m]);
     end
   end
 
@@ -382,17 +475,20 @@ module rtu_node_arbiter
     port_data <= rsp_data;
   end
 
-  // spine register to the tiles
-  logic spine_clk;
+  // The spine register to the tiles sits midway between the port and the
+  // group. The tile is decoded at the port, so that its input is only wire.
+  logic [TILES_PER_GROUP-1:0] port_select;
+  logic                       spine_clk;
+
+  always_comb begin
+    for (int m = 0; m < TILES_PER_GROUP; m++) begin
+      port_select[m] = port_valid && port_send && port_member == MEMBER_BITS'(m);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      nrsp_valid <= '0;
-    end else begin
-      for (int m = 0; m < TILES_PER_GROUP; m++) begin
-        nrsp_valid[m] <= port_valid && port_send && port_member == MEMBER_BITS'(m);
-      end
-    end
+    if (!rst_n) nrsp_valid <= '0;
+    else nrsp_valid <= port_select;
   end
 
   rtu_clock_gate u_spine_gate (

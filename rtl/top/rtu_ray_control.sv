@@ -35,10 +35,13 @@ module rtu_ray_control
   output logic [TOTAL_SLOTS-1:0]              slot_live,
   output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] slot_epoch,
   output logic [TOTAL_SLOTS-1:0]              killed_slots,
+  input  logic [TOTAL_SLOTS-1:0]              view_live,
+  input  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
+  input  logic [TOTAL_SLOTS-1:0]              view_killed,
 
   output logic                                inst_valid,
   output logic                                inst_beat,
-  output logic [3:0]                          inst_tile,
+  output logic [TILES-1:0]                    inst_tiles,
   output logic [SLOT_BITS-1:0]                inst_slot,
   output logic [EPOCH_BITS-1:0]               inst_epoch,
   output logic [159:0]                        inst_data,
@@ -81,6 +84,10 @@ module rtu_ray_control
   } bus_t;
 
   localparam int TILE_BITS = 4;
+  localparam int MEMBERS = TILES_PER_GROUP;
+  localparam int MEMBER_BITS = $clog2(MEMBERS);
+  localparam int MESSAGE_INDEX_BITS = $clog2(MESSAGE_GROUP_ENTRIES);
+  localparam int GROUP_CREDIT_BITS = $clog2(MESSAGE_GROUP_ENTRIES + 1);
   localparam int COUNT_BITS = $clog2(GROUP_SLOTS + 1);
   localparam int RESERVE_BITS = $clog2(RESULT_ENTRIES + 1);
 
@@ -131,6 +138,7 @@ module rtu_ray_control
   logic                               best_found;
   logic                               choice_valid;
   logic [TABLE_BITS-1:0]              choice_index;
+  logic [TILES-1:0]                   choice_tiles;
   logic                               take_ray;
   logic                               take_donation;
   logic                               take_now;
@@ -199,9 +207,11 @@ module rtu_ray_control
     if (!rst_n) begin
       choice_valid <= 1'b0;
       choice_index <= '0;
+      choice_tiles <= '0;
     end else begin
       choice_valid <= best_found && !take_now;
       choice_index <= best_index;
+      choice_tiles <= TILES'(1) << TILE_BITS'(best_index / TABLE_BITS'(RAY_SLOTS));
     end
   end
 
@@ -271,21 +281,18 @@ module rtu_ray_control
   end
 
   // ---------------------------------------------------------------------
-  // tile message queues
+  // tile message queues in the spine
 
-  wire  [TILES-1:0][1:0]                       head_kind;
-  wire  [TILES-1:0][SLOT_BITS-1:0]             head_slot;
-  wire  [TILES-1:0][EPOCH_BITS-1:0]            head_epoch;
-  wire  [TILES-1:0][7:0]                       head_ray_id;
-  wire  [TILES-1:0]                            head_cancelled;
-  wire  [TILES-1:0]                            queue_ready;
-  logic [TILES-1:0]                            queue_pop;
-  logic [TILE_BITS-1:0]                        message_pointer;
-  logic                                        pick_found;
-  logic [TILE_BITS-1:0]                        pick_tile;
-  logic                                        message_found;
-  logic [TILE_BITS-1:0]                        message_tile;
+  wire  [TILES-1:0]                            tile_ready;
+  wire  [TILES-1:0][1:0]                       tile_kind;
+  wire  [TILES-1:0][SLOT_BITS-1:0]             tile_slot;
+  wire  [TILES-1:0][EPOCH_BITS-1:0]            tile_epoch;
+  wire  [TILES-1:0]                            tile_cancelled;
+  logic [TILES-1:0]                            tile_pop;
 
+  // Two entries per tile beside the tile, checked against the spine's late
+  // view of the slot table. Messages of a tile stay in order all the way to
+  // the kill stage, so a completion never overtakes an export.
   for (genvar t = 0; t < TILES; t++) begin : g_queue
     logic [1:0]            count;
     logic [1:0]            remaining;
@@ -299,8 +306,8 @@ module rtu_ray_control
     logic                  cancelled_1;
     logic                  arrival_cancelled;
 
-    assign remaining = count - 2'(queue_pop[t]);
-    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, t, msg_slot[t], msg_epoch[t]);
+    assign remaining = count - 2'(tile_pop[t]);
+    assign arrival_cancelled = !slot_current(view_live, view_epoch, t, msg_slot[t], msg_epoch[t]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) count <= '0;
@@ -312,7 +319,7 @@ module rtu_ray_control
         kind_0 <= msg_kind[t];
         slot_0 <= msg_slot[t];
         epoch_0 <= msg_epoch[t];
-      end else if (queue_pop[t]) begin
+      end else if (tile_pop[t]) begin
         kind_0 <= kind_1;
         slot_0 <= slot_1;
         epoch_0 <= epoch_1;
@@ -330,30 +337,262 @@ module rtu_ray_control
     // carry no slot, so the stage ignores their flag.
     always_ff @(posedge clk) begin
       if (msg_valid[t] && remaining == 2'd0) cancelled_0 <= arrival_cancelled;
-      else if (queue_pop[t]) cancelled_0 <= cancelled_1 || slot_killed(killed_slots, t, slot_1);
-      else if (slot_killed(killed_slots, t, slot_0)) cancelled_0 <= 1'b1;
+      else if (tile_pop[t]) cancelled_0 <= cancelled_1 || slot_killed(view_killed, t, slot_1);
+      else if (slot_killed(view_killed, t, slot_0)) cancelled_0 <= 1'b1;
       if (msg_valid[t] && remaining == 2'd1) cancelled_1 <= arrival_cancelled;
-      else if (slot_killed(killed_slots, t, slot_1)) cancelled_1 <= 1'b1;
+      else if (slot_killed(view_killed, t, slot_1)) cancelled_1 <= 1'b1;
     end
 
-    assign head_cancelled[t] = cancelled_0 || slot_killed(killed_slots, t, slot_0);
+    assign tile_ready[t] = count != 2'd0;
+    assign tile_kind[t] = kind_0;
+    assign tile_slot[t] = slot_0;
+    assign tile_epoch[t] = epoch_0;
+    assign tile_cancelled[t] = cancelled_0 || slot_killed(view_killed, t, slot_0);
+  end
+
+  // ---------------------------------------------------------------------
+  // group picks and the spine pipeline to the west column
+
+  logic [GROUPS-1:0]                                  group_load;
+  logic [GROUPS-1:0][MEMBERS-1:0]                     group_first;
+  logic [GROUPS-1:0]                                  credit_return;
+  logic [SPINE_STAGES:0][GROUPS-1:0]                  flight_valid;
+  logic [SPINE_STAGES:0][GROUPS-1:0][TILE_BITS-1:0]   flight_tile;
+  logic [SPINE_STAGES:0][GROUPS-1:0][1:0]             flight_kind;
+  logic [SPINE_STAGES:0][GROUPS-1:0][SLOT_BITS-1:0]   flight_slot;
+  logic [SPINE_STAGES:0][GROUPS-1:0][EPOCH_BITS-1:0]  flight_epoch;
+  logic [SPINE_STAGES:0][GROUPS-1:0]                  flight_cancelled;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0]                credit_flight;
+
+  // Each group moves one message a cycle, round robin, into its group
+  // register, against a credit for its queue in the west column.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [MEMBER_BITS-1:0]        pointer;
+    logic [GROUP_CREDIT_BITS-1:0]  credits;
+    logic [MEMBERS-1:0]            request;
+    logic [MEMBERS-1:0]            upper;
+    logic [MEMBERS-1:0]            candidates;
+    logic [MEMBERS-1:0]            below;
+    logic [MEMBERS-1:0]            first;
+    logic [MEMBER_BITS-1:0]        pick;
+    logic [TILE_BITS-1:0]          pick_tile;
+    logic [1:0]                    pick_kind;
+    logic [SLOT_BITS-1:0]          pick_slot;
+    logic [EPOCH_BITS-1:0]         pick_epoch;
+    logic                          pick_cancelled;
+
+    for (genvar m = 0; m < MEMBERS; m++) begin : g_member
+      assign request[m] = tile_ready[group_tile(g, m)];
+    end
+
+    assign upper = request & ({MEMBERS{1'b1}} << pointer);
+    assign candidates = |upper ? upper : request;
+
+    always_comb begin
+      below = candidates << 1;
+      for (int level = 0; level < MEMBER_BITS; level++) below = below | (below << (1 << level));
+    end
+
+    assign first = candidates & ~below;
+    assign group_first[g] = first;
+
+    always_comb begin
+      pick = '0;
+      pick_tile = '0;
+      pick_kind = '0;
+      pick_slot = '0;
+      pick_epoch = '0;
+      pick_cancelled = 1'b0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        pick = pick | (first[m] ? MEMBER_BITS'(m) : '0);
+        pick_tile = pick_tile | (first[m] ? TILE_BITS'(group_tile(g, m)) : '0);
+        pick_kind = pick_kind | (first[m] ? tile_kind[group_tile(g, m)] : '0);
+        pick_slot = pick_slot | (first[m] ? tile_slot[group_tile(g, m)] : '0);
+        pick_epoch = pick_epoch | (first[m] ? tile_epoch[group_tile(g, m)] : '0);
+        pick_cancelled = pick_cancelled | (first[m] && tile_cancelled[group_tile(g, m)]);
+      end
+    end
+
+    assign group_load[g] = |request && credits != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= '0;
+        credits <= GROUP_CREDIT_BITS'(MESSAGE_GROUP_ENTRIES);
+        flight_valid[0][g] <= 1'b0;
+      end else begin
+        if (group_load[g]) pointer <= pick + 1'b1;
+        credits <= credits - GROUP_CREDIT_BITS'(group_load[g]) + GROUP_CREDIT_BITS'(credit_flight[SPINE_STAGES-1][g]);
+        flight_valid[0][g] <= group_load[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_load[g]) begin
+        flight_tile[0][g] <= pick_tile;
+        flight_kind[0][g] <= pick_kind;
+        flight_slot[0][g] <= pick_slot;
+        flight_epoch[0][g] <= pick_epoch;
+        flight_cancelled[0][g] <= pick_cancelled;
+      end
+    end
+  end
+
+  always_comb begin
+    tile_pop = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (group_load[g] && group_first[g][m]) tile_pop[group_tile(g, m)] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) msg_credit <= '0;
+    else msg_credit <= tile_pop;
+  end
+
+  // Only wire lies between these stages, so a message in flight is never
+  // stalled and its slot is checked again when it reaches the west column.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= '0;
+      credit_flight <= '0;
+    end else begin
+      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= flight_valid[k - 1];
+      credit_flight[0] <= credit_return;
+      for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k] <= credit_flight[k - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= SPINE_STAGES; k++) begin
+      flight_tile[k] <= flight_tile[k - 1];
+      flight_kind[k] <= flight_kind[k - 1];
+      flight_slot[k] <= flight_slot[k - 1];
+      flight_epoch[k] <= flight_epoch[k - 1];
+      flight_cancelled[k] <= flight_cancelled[k - 1];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // group message queues in the west column
+
+  wire  [GROUPS-1:0][1:0]                      head_kind;
+  wire  [GROUPS-1:0][TILE_BITS-1:0]            head_tile;
+  wire  [GROUPS-1:0][SLOT_BITS-1:0]            head_slot;
+  wire  [GROUPS-1:0][EPOCH_BITS-1:0]           head_epoch;
+  wire  [GROUPS-1:0][7:0]                      head_ray_id;
+  wire  [GROUPS-1:0]                           head_cancelled;
+  wire  [GROUPS-1:0]                           queue_ready;
+  logic [GROUPS-1:0]                           queue_pop;
+  logic [1:0]                                  message_pointer;
+  logic                                        pick_found;
+  logic [1:0]                                  pick_group;
+  logic                                        message_found;
+  logic [1:0]                                  message_group;
+
+  // Arrivals are checked against the slot table and queued messages are
+  // cancelled by slot. Cancelled messages still go through the held
+  // register, which returns their credit.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_west
+    logic [MESSAGE_GROUP_ENTRIES-1:0]                    read_select;
+    logic                                                front_cancelled;
+    logic [1:0]                                          front_kind;
+    logic [TILE_BITS-1:0]                                front_tile;
+    logic [SLOT_BITS-1:0]                                front_slot;
+    logic [EPOCH_BITS-1:0]                               front_epoch;
+    logic [MESSAGE_INDEX_BITS-1:0]                       write_index;
+    logic [MESSAGE_INDEX_BITS:0]                         count;
+    logic                                                arrive;
+    logic                                                arrival_cancelled;
+    logic [MESSAGE_GROUP_ENTRIES-1:0]                    cancelled;
+    logic [MESSAGE_GROUP_ENTRIES-1:0][1:0]               entry_kind;
+    logic [MESSAGE_GROUP_ENTRIES-1:0][TILE_BITS-1:0]     entry_tile;
+    logic [MESSAGE_GROUP_ENTRIES-1:0][SLOT_BITS-1:0]     entry_slot;
+    logic [MESSAGE_GROUP_ENTRIES-1:0][EPOCH_BITS-1:0]    entry_epoch;
+
+    assign arrive = flight_valid[SPINE_STAGES][g];
+    assign arrival_cancelled = flight_cancelled[SPINE_STAGES][g] || !slot_current(slot_live, slot_epoch, int'(flight_tile[SPINE_STAGES][g]), flight_slot[SPINE_STAGES][g], flight_epoch[SPINE_STAGES][g]);
+
+    for (genvar e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin : g_entry
+      logic                  write;
+      logic [1:0]            kind_q;
+      logic [TILE_BITS-1:0]  tile_q;
+      logic [SLOT_BITS-1:0]  slot_q;
+      logic [EPOCH_BITS-1:0] epoch_q;
+      logic                  cancelled_q;
+
+      assign write = arrive && write_index == MESSAGE_INDEX_BITS'(e);
+
+      always_ff @(posedge clk) begin
+        if (write) begin
+          kind_q <= flight_kind[SPINE_STAGES][g];
+          tile_q <= flight_tile[SPINE_STAGES][g];
+          slot_q <= flight_slot[SPINE_STAGES][g];
+          epoch_q <= flight_epoch[SPINE_STAGES][g];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (write) cancelled_q <= arrival_cancelled;
+        else if (slot_killed(killed_slots, int'(tile_q), slot_q)) cancelled_q <= 1'b1;
+      end
+
+      assign entry_kind[e] = kind_q;
+      assign entry_tile[e] = tile_q;
+      assign entry_slot[e] = slot_q;
+      assign entry_epoch[e] = epoch_q;
+      assign cancelled[e] = cancelled_q;
+    end
+
+    assign queue_ready[g] = count != '0;
+    assign credit_return[g] = queue_pop[g];
+    // one-hot read pointer, so the head is an AND-OR of the entries
+    always_comb begin
+      front_cancelled = 1'b0;
+      front_kind = '0;
+      front_tile = '0;
+      front_slot = '0;
+      front_epoch = '0;
+      for (int e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin
+        front_cancelled = front_cancelled | (read_select[e] && cancelled[e]);
+        front_kind = front_kind | (read_select[e] ? entry_kind[e] : '0);
+        front_tile = front_tile | (read_select[e] ? entry_tile[e] : '0);
+        front_slot = front_slot | (read_select[e] ? entry_slot[e] : '0);
+        front_epoch = front_epoch | (read_select[e] ? entry_epoch[e] : '0);
+      end
+    end
+
+    assign head_kind[g] = front_kind;
+    assign head_tile[g] = front_tile;
+    assign head_slot[g] = front_slot;
+    assign head_epoch[g] = front_epoch;
+    assign head_cancelled[g] = front_cancelled || slot_killed(killed_slots, int'(front_tile), front_slot);
 
     // ray ID of the head's slot, read before the pick to keep it short
-    assign head_ray_id[t] = table_ray_id[table_index(TILE_BITS'(t), slot_0)];
+    assign head_ray_id[g] = table_ray_id[table_index(front_tile, front_slot)];
 
-    assign queue_ready[t] = count != 2'd0;
-    assign head_kind[t] = kind_0;
-    assign head_slot[t] = slot_0;
-    assign head_epoch[t] = epoch_0;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        read_select <= MESSAGE_GROUP_ENTRIES'(1);
+        write_index <= '0;
+      end else begin
+        count <= count + (MESSAGE_INDEX_BITS + 1)'(arrive) - (MESSAGE_INDEX_BITS + 1)'(queue_pop[g]);
+        if (queue_pop[g]) read_select <= {read_select[MESSAGE_GROUP_ENTRIES-2:0], read_select[MESSAGE_GROUP_ENTRIES-1]};
+        if (arrive) write_index <= write_index + 1'b1;
+      end
+    end
   end
 
   rtu_round_robin #(
-    .WIDTH (TILES)
+    .WIDTH (GROUPS)
   ) u_message_pick (
     .request (queue_ready),
     .pointer (message_pointer),
     .found   (pick_found),
-    .pick    (pick_tile)
+    .pick    (pick_group)
   );
 
   // The pick is registered. The held register takes at most one message
@@ -361,7 +600,7 @@ module rtu_ray_control
   always_ff @(posedge clk) begin
     if (!rst_n) message_found <= 1'b0;
     else message_found <= pick_found;
-    message_tile <= pick_tile;
+    message_group <= pick_group;
   end
 
   logic message_load;
@@ -374,16 +613,14 @@ module rtu_ray_control
 
   always_comb begin
     queue_pop = '0;
-    if (message_load) queue_pop[message_tile] = 1'b1;
+    if (message_load) queue_pop[message_group] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      msg_credit <= '0;
       message_pointer <= '0;
     end else begin
-      msg_credit <= queue_pop;
-      if (message_load) message_pointer <= message_tile + 1'b1;
+      if (message_load) message_pointer <= message_group + 1'b1;
     end
   end
 
@@ -410,6 +647,7 @@ module rtu_ray_control
   logic                     do_decline;
 
   event_t                   message_event;
+  logic [TILE_BITS-1:0]     message_tile;
   logic [1:0]               message_kind;
   logic [SLOT_BITS-1:0]     message_slot;
   logic [EPOCH_BITS-1:0]    message_epoch;
@@ -423,11 +661,12 @@ module rtu_ray_control
   logic                     held_cancelled;
   logic                     stage_cancelled;
 
-  assign message_kind = head_kind[message_tile];
-  assign message_slot = head_slot[message_tile];
-  assign message_epoch = head_epoch[message_tile];
-  assign message_ray_id = head_ray_id[message_tile];
-  assign message_cancelled = head_cancelled[message_tile];
+  assign message_tile = head_tile[message_group];
+  assign message_kind = head_kind[message_group];
+  assign message_slot = head_slot[message_group];
+  assign message_epoch = head_epoch[message_group];
+  assign message_ray_id = head_ray_id[message_group];
+  assign message_cancelled = head_cancelled[message_group];
 
   always_comb begin
     case (message_kind)
@@ -508,7 +747,6 @@ module rtu_ray_control
   assign stage_others_live = |(slot_match & ~(TOTAL_SLOTS'(1) << stage_index));
 
   donate_t                  donate_state;
-  logic [TILE_BITS-1:0]     donate_tile;
   logic [TABLE_BITS-1:0]    donate_index;
   logic [EPOCH_BITS-1:0]    donate_epoch;
 
@@ -586,19 +824,21 @@ module rtu_ray_control
   assign choice_epoch = table_epoch[choice_index];
   assign export_slot_live = table_state[donate_index] == SLOT_LIVE && donate_slot_epoch == donate_epoch;
 
+  logic [SPINE_STAGES:0][TILES-1:0] export_request;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       donate_state <= DONATE_IDLE;
       donor_pointer <= '0;
-      xreq_valid <= '0;
+      export_request[0] <= '0;
     end else begin
-      xreq_valid <= '0;
+      export_request[0] <= '0;
       case (donate_state)
         DONATE_IDLE: begin
           if (take_donation) begin
             donate_state <= DONATE_REQUESTED;
             donor_pointer <= donor_tile + 1'b1;
-            xreq_valid[donor_tile] <= 1'b1;
+            export_request[0][donor_tile] <= 1'b1;
           end
         end
         DONATE_REQUESTED: begin
@@ -619,10 +859,24 @@ module rtu_ray_control
     end
   end
 
+  // export requests reach the far tiles through the spine registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= SPINE_STAGES; k++) export_request[k] <= '0;
+    end else begin
+      for (int k = 1; k <= SPINE_STAGES; k++) export_request[k] <= export_request[k - 1];
+    end
+  end
+
+  assign xreq_valid = export_request[SPINE_STAGES];
+
+  // the install bus takes its tile select decoded
+  logic [TILES-1:0] donate_tiles;
+
   always_ff @(posedge clk) begin
     if (take_donation) begin
-      donate_tile <= donor_tile;
       donate_index <= choice_index;
+      donate_tiles <= choice_tiles;
     end
   end
 
@@ -632,44 +886,83 @@ module rtu_ray_control
     if (take_donation) donate_epoch <= ray_epoch;
   end
 
-  logic                     donor_msg_valid;
-  logic [1:0]               donor_msg_kind;
-  logic [159:0]             donor_msg_data;
+  // Export beats travel west on a chain of spine registers, one per group,
+  // each adding the beats of its own four tiles. Tiles drive msg_data to
+  // zero except on an export beat, and only the donor exports, so the
+  // beats are merged with an OR. A beat always arrives before its message
+  // reaches the kill stage, and exactly one export is outstanding, so the
+  // beats are kept as they arrive.
+  logic [GROUPS-1:0]           chain_beat_0;
+  logic [GROUPS-1:0]           chain_beat_1;
+  logic [GROUPS-1:0][159:0]    chain_data;
 
-  assign donor_msg_valid = msg_valid[donate_tile];
-  assign donor_msg_kind = msg_kind[donate_tile];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_chain
+    logic         local_beat_0;
+    logic         local_beat_1;
+    logic [159:0] local_data;
+    logic         upstream_beat_0;
+    logic         upstream_beat_1;
+    logic [159:0] upstream_data;
 
-  // Tiles drive msg_data to zero except on an export beat, and only the
-  // donor exports, so the beats are collected with an OR instead of a mux.
-  always_comb begin
-    donor_msg_data = '0;
-    for (int t = 0; t < TILES; t++) donor_msg_data = donor_msg_data | msg_data[t];
+    always_comb begin
+      local_beat_0 = 1'b0;
+      local_beat_1 = 1'b0;
+      local_data = '0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        local_beat_0 = local_beat_0 | (msg_valid[group_tile(g, m)] && msg_kind[group_tile(g, m)] == MSG_EXPORT_0);
+        local_beat_1 = local_beat_1 | (msg_valid[group_tile(g, m)] && msg_kind[group_tile(g, m)] == MSG_EXPORT_1);
+        local_data = local_data | msg_data[group_tile(g, m)];
+      end
+    end
+
+    if (g == GROUPS - 1) begin : g_end
+      assign upstream_beat_0 = 1'b0;
+      assign upstream_beat_1 = 1'b0;
+      assign upstream_data = '0;
+    end else begin : g_link
+      assign upstream_beat_0 = chain_beat_0[g + 1];
+      assign upstream_beat_1 = chain_beat_1[g + 1];
+      assign upstream_data = chain_data[g + 1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        chain_beat_0[g] <= 1'b0;
+        chain_beat_1[g] <= 1'b0;
+      end else begin
+        chain_beat_0[g] <= local_beat_0 || upstream_beat_0;
+        chain_beat_1[g] <= local_beat_1 || upstream_beat_1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      chain_data[g] <= local_data | upstream_data;
+    end
   end
 
-  // exactly one export is outstanding, so its beats are kept as they arrive
   logic export_clk_0;
   logic export_clk_1;
 
   rtu_clock_gate u_export_gate_0 (
     .clk         (clk),
-    .enable      (donor_msg_valid && donor_msg_kind == MSG_EXPORT_0),
+    .enable      (chain_beat_0[0]),
     .test_enable (scan_en),
     .gated_clk   (export_clk_0)
   );
 
   rtu_clock_gate u_export_gate_1 (
     .clk         (clk),
-    .enable      (donor_msg_valid && donor_msg_kind == MSG_EXPORT_1),
+    .enable      (chain_beat_1[0]),
     .test_enable (scan_en),
     .gated_clk   (export_clk_1)
   );
 
   always_ff @(posedge export_clk_0) begin
-    export_beat_0 <= donor_msg_data;
+    export_beat_0 <= chain_data[0];
   end
 
   always_ff @(posedge export_clk_1) begin
-    export_beat_1 <= donor_msg_data;
+    export_beat_1 <= chain_data[0];
   end
 
   // ---------------------------------------------------------------------
@@ -691,23 +984,28 @@ module rtu_ray_control
     if (!rst_n) begin
       bus_state <= BUS_IDLE;
       inst_valid <= 1'b0;
+      inst_tiles <= '0;
       inst_beat <= 1'b0;
     end else begin
       inst_valid <= 1'b0;
+      inst_tiles <= '0;
       inst_beat <= 1'b0;
       case (bus_state)
         BUS_IDLE: begin
           if (export_start) begin
             bus_state <= BUS_EXPORT_BEAT_1;
             inst_valid <= 1'b1;
+            inst_tiles <= donate_tiles;
           end else if (take_ray) begin
             bus_state <= BUS_RAY_BEAT_1;
             inst_valid <= 1'b1;
+            inst_tiles <= choice_tiles;
           end
         end
         default: begin
           bus_state <= BUS_IDLE;
           inst_valid <= 1'b1;
+          inst_tiles <= TILES'(1) << bus_tile;
           inst_beat <= 1'b1;
         end
       endcase
@@ -746,7 +1044,6 @@ module rtu_ray_control
   // an export waiting for the install bus or on it keeps ray_in closed
   assign export_busy_next = do_export_install || (donate_state == DONATE_INSTALL && !export_start && !export_drop) || export_start;
 
-  assign inst_tile = bus_tile;
   assign inst_slot = bus_slot;
   assign inst_epoch = bus_epoch;
 

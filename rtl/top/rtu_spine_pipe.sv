@@ -1,4 +1,4 @@
-// Spine register for the install bus and kill messages
+// Spine registers for the install bus, kill messages and the slot table view
 module rtu_spine_pipe
   import rtu_pkg::*;
 (
@@ -8,12 +8,15 @@ module rtu_spine_pipe
 
   input  logic                   inst_valid,
   input  logic                   inst_beat,
-  input  logic [3:0]             inst_tile,
+  input  logic [TILES-1:0]       inst_tiles,
   input  logic [SLOT_BITS-1:0]   inst_slot,
   input  logic [EPOCH_BITS-1:0]  inst_epoch,
   input  logic [159:0]           inst_data,
   input  logic                   kill_valid,
   input  logic [7:0]             kill_ray_id,
+  input  logic [TOTAL_SLOTS-1:0]  slot_live,
+  input  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] slot_epoch,
+  input  logic [TOTAL_SLOTS-1:0]  killed_slots,
 
   output logic [TILES-1:0]       tile_inst_valid,
   output logic                   tile_inst_beat,
@@ -21,16 +24,20 @@ module rtu_spine_pipe
   output logic [EPOCH_BITS-1:0]  tile_inst_epoch,
   output logic [159:0]           tile_inst_data,
   output logic                   tile_kill_valid,
-  output logic [7:0]             tile_kill_ray_id
+  output logic [7:0]             tile_kill_ray_id,
+  output logic [TOTAL_SLOTS-1:0]  view_live,
+  output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
+  output logic [TOTAL_SLOTS-1:0]  view_killed
 );
 
-  // installs and kills keep the same delay, so their order is kept
+  // Installs and kills keep the same delay, so their order is kept. The
+  // tile select comes decoded, so this stage is only wire.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_inst_valid <= '0;
       tile_kill_valid <= 1'b0;
     end else begin
-      for (int t = 0; t < TILES; t++) tile_inst_valid[t] <= inst_valid && inst_tile == 4'(t);
+      tile_inst_valid <= inst_tiles;
       tile_kill_valid <= kill_valid;
     end
   end
@@ -54,5 +61,37 @@ module rtu_spine_pipe
   always_ff @(posedge clk) begin
     if (kill_valid) tile_kill_ray_id <= kill_ray_id;
   end
+
+  // The tile queues in the spine and the node arbiters sit up to a die
+  // width from the slot table, so they check arrivals and kills against
+  // this copy, SPINE_STAGES cycles late. Whatever passes the late copy is
+  // caught where it is checked against the table itself, or dropped by its
+  // tile on the epoch.
+  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0]                 view_live_q;
+  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch_q;
+  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0]                 view_killed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_live_q <= '0;
+      view_killed_q <= '0;
+    end else begin
+      view_live_q[0] <= slot_live;
+      view_killed_q[0] <= killed_slots;
+      for (int k = 1; k < SPINE_STAGES; k++) begin
+        view_live_q[k] <= view_live_q[k - 1];
+        view_killed_q[k] <= view_killed_q[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    view_epoch_q[0] <= slot_epoch;
+    for (int k = 1; k < SPINE_STAGES; k++) view_epoch_q[k] <= view_epoch_q[k - 1];
+  end
+
+  assign view_live = view_live_q[SPINE_STAGES-1];
+  assign view_epoch = view_epoch_q[SPINE_STAGES-1];
+  assign view_killed = view_killed_q[SPINE_STAGES-1];
 
 endmodule

@@ -183,8 +183,8 @@ module rtu_top
   logic [TILES-1:0][47:0]              tile_cand_data;
   logic [TILES-1:0]                    tile_cand_credit;
   logic [TILES-1:0][TRI_PORTS-1:0]     tile_tret_valid;
-  logic [TRI_PORTS-1:0][SLOT_BITS-1:0] tret_slot;
-  logic [TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_epoch;
+  logic [GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_slot;
+  logic [GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_epoch;
   logic [TILES-1:0]                    tile_xreq_valid;
   logic [TILES-1:0]                    tile_msg_valid;
   logic [TILES-1:0][1:0]               tile_msg_kind;
@@ -199,6 +199,9 @@ module rtu_top
   logic [159:0]                        tile_inst_data;
   logic                                tile_kill_valid;
   logic [7:0]                          tile_kill_ray_id;
+  logic [TOTAL_SLOTS-1:0]              view_live;
+  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch;
+  logic [TOTAL_SLOTS-1:0]              view_killed;
 
   // ---------------------------------------------------------------------
   // dispatch, kill stage and donation
@@ -212,7 +215,7 @@ module rtu_top
   logic [7:0]                             stage_hit_ray_id;
   logic                                   inst_valid;
   logic                                   inst_beat;
-  logic [3:0]                             inst_tile;
+  logic [TILES-1:0]                       inst_tiles;
   logic [SLOT_BITS-1:0]                   inst_slot;
   logic [EPOCH_BITS-1:0]                  inst_epoch;
   logic [159:0]                           inst_data;
@@ -245,9 +248,12 @@ module rtu_top
     .slot_live        (slot_live),
     .slot_epoch       (slot_epoch),
     .killed_slots     (killed_slots),
+    .view_live        (view_live),
+    .view_epoch       (view_epoch),
+    .view_killed      (view_killed),
     .inst_valid       (inst_valid),
     .inst_beat        (inst_beat),
-    .inst_tile        (inst_tile),
+    .inst_tiles       (inst_tiles),
     .inst_slot        (inst_slot),
     .inst_epoch       (inst_epoch),
     .inst_data        (inst_data),
@@ -279,19 +285,25 @@ module rtu_top
     .scan_en          (scan_en),
     .inst_valid       (inst_valid),
     .inst_beat        (inst_beat),
-    .inst_tile        (inst_tile),
+    .inst_tiles       (inst_tiles),
     .inst_slot        (inst_slot),
     .inst_epoch       (inst_epoch),
     .inst_data        (inst_data),
     .kill_valid       (kill_valid),
     .kill_ray_id      (kill_ray_id),
+    .slot_live        (slot_live),
+    .slot_epoch       (slot_epoch),
+    .killed_slots     (killed_slots),
     .tile_inst_valid  (tile_inst_valid),
     .tile_inst_beat   (tile_inst_beat),
     .tile_inst_slot   (tile_inst_slot),
     .tile_inst_epoch  (tile_inst_epoch),
     .tile_inst_data   (tile_inst_data),
     .tile_kill_valid  (tile_kill_valid),
-    .tile_kill_ray_id (tile_kill_ray_id)
+    .tile_kill_ray_id (tile_kill_ray_id),
+    .view_live        (view_live),
+    .view_epoch       (view_epoch),
+    .view_killed      (view_killed)
   );
 
   // ---------------------------------------------------------------------
@@ -311,6 +323,9 @@ module rtu_top
     .killed_slots     (killed_slots),
     .kill_valid       (kill_valid),
     .kill_ray_id      (kill_ray_id),
+    .view_live        (view_live),
+    .view_epoch       (view_epoch),
+    .view_killed      (view_killed),
     .port_cand_valid  ({tri1_cand_valid, tri0_cand_valid}),
     .port_cand_ready  ({tri1_cand_ready, tri0_cand_ready}),
     .port_cand_data   ({tri1_cand_data, tri0_cand_data}),
@@ -334,7 +349,9 @@ module rtu_top
   logic [GROUPS-1:0][EPOCH_BITS-1:0]  group_nrsp_epoch;
   logic [GROUPS-1:0][255:0]           group_nrsp_data;
 
-  rtu_node_arbiter u_node_arbiter_0 (
+  rtu_node_arbiter #(
+    .REQUEST_STAGES (1)
+  ) u_node_arbiter_0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -343,9 +360,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[9], tile_nreq_epoch[8], tile_nreq_epoch[1], tile_nreq_epoch[0]}),
     .nreq_addr    ({tile_nreq_addr[9], tile_nreq_addr[8], tile_nreq_addr[1], tile_nreq_addr[0]}),
     .nreq_credit  ({tile_nreq_credit[9], tile_nreq_credit[8], tile_nreq_credit[1], tile_nreq_credit[0]}),
-    .slot_live    ({slot_live[9*RAY_SLOTS +: RAY_SLOTS], slot_live[8*RAY_SLOTS +: RAY_SLOTS], slot_live[1*RAY_SLOTS +: RAY_SLOTS], slot_live[0*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({slot_epoch[9*RAY_SLOTS +: RAY_SLOTS], slot_epoch[8*RAY_SLOTS +: RAY_SLOTS], slot_epoch[1*RAY_SLOTS +: RAY_SLOTS], slot_epoch[0*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({killed_slots[9*RAY_SLOTS +: RAY_SLOTS], killed_slots[8*RAY_SLOTS +: RAY_SLOTS], killed_slots[1*RAY_SLOTS +: RAY_SLOTS], killed_slots[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({view_live[9*RAY_SLOTS +: RAY_SLOTS], view_live[8*RAY_SLOTS +: RAY_SLOTS], view_live[1*RAY_SLOTS +: RAY_SLOTS], view_live[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({view_epoch[9*RAY_SLOTS +: RAY_SLOTS], view_epoch[8*RAY_SLOTS +: RAY_SLOTS], view_epoch[1*RAY_SLOTS +: RAY_SLOTS], view_epoch[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({view_killed[9*RAY_SLOTS +: RAY_SLOTS], view_killed[8*RAY_SLOTS +: RAY_SLOTS], view_killed[1*RAY_SLOTS +: RAY_SLOTS], view_killed[0*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc0_req_valid),
     .req_ready    (nc0_req_ready),
     .req_addr     (nc0_req_addr),
@@ -360,7 +377,9 @@ module rtu_top
     .nrsp_credit  ({tile_nrsp_credit[9], tile_nrsp_credit[8], tile_nrsp_credit[1], tile_nrsp_credit[0]})
   );
 
-  rtu_node_arbiter u_node_arbiter_1 (
+  rtu_node_arbiter #(
+    .REQUEST_STAGES (1)
+  ) u_node_arbiter_1 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -369,9 +388,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[11], tile_nreq_epoch[10], tile_nreq_epoch[3], tile_nreq_epoch[2]}),
     .nreq_addr    ({tile_nreq_addr[11], tile_nreq_addr[10], tile_nreq_addr[3], tile_nreq_addr[2]}),
     .nreq_credit  ({tile_nreq_credit[11], tile_nreq_credit[10], tile_nreq_credit[3], tile_nreq_credit[2]}),
-    .slot_live    ({slot_live[11*RAY_SLOTS +: RAY_SLOTS], slot_live[10*RAY_SLOTS +: RAY_SLOTS], slot_live[3*RAY_SLOTS +: RAY_SLOTS], slot_live[2*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({slot_epoch[11*RAY_SLOTS +: RAY_SLOTS], slot_epoch[10*RAY_SLOTS +: RAY_SLOTS], slot_epoch[3*RAY_SLOTS +: RAY_SLOTS], slot_epoch[2*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({killed_slots[11*RAY_SLOTS +: RAY_SLOTS], killed_slots[10*RAY_SLOTS +: RAY_SLOTS], killed_slots[3*RAY_SLOTS +: RAY_SLOTS], killed_slots[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({view_live[11*RAY_SLOTS +: RAY_SLOTS], view_live[10*RAY_SLOTS +: RAY_SLOTS], view_live[3*RAY_SLOTS +: RAY_SLOTS], view_live[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({view_epoch[11*RAY_SLOTS +: RAY_SLOTS], view_epoch[10*RAY_SLOTS +: RAY_SLOTS], view_epoch[3*RAY_SLOTS +: RAY_SLOTS], view_epoch[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({view_killed[11*RAY_SLOTS +: RAY_SLOTS], view_killed[10*RAY_SLOTS +: RAY_SLOTS], view_killed[3*RAY_SLOTS +: RAY_SLOTS], view_killed[2*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc1_req_valid),
     .req_ready    (nc1_req_ready),
     .req_addr     (nc1_req_addr),
@@ -386,7 +405,9 @@ module rtu_top
     .nrsp_credit  ({tile_nrsp_credit[11], tile_nrsp_credit[10], tile_nrsp_credit[3], tile_nrsp_credit[2]})
   );
 
-  rtu_node_arbiter u_node_arbiter_2 (
+  rtu_node_arbiter #(
+    .REQUEST_STAGES (1)
+  ) u_node_arbiter_2 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -395,9 +416,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[13], tile_nreq_epoch[12], tile_nreq_epoch[5], tile_nreq_epoch[4]}),
     .nreq_addr    ({tile_nreq_addr[13], tile_nreq_addr[12], tile_nreq_addr[5], tile_nreq_addr[4]}),
     .nreq_credit  ({tile_nreq_credit[13], tile_nreq_credit[12], tile_nreq_credit[5], tile_nreq_credit[4]}),
-    .slot_live    ({slot_live[13*RAY_SLOTS +: RAY_SLOTS], slot_live[12*RAY_SLOTS +: RAY_SLOTS], slot_live[5*RAY_SLOTS +: RAY_SLOTS], slot_live[4*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({slot_epoch[13*RAY_SLOTS +: RAY_SLOTS], slot_epoch[12*RAY_SLOTS +: RAY_SLOTS], slot_epoch[5*RAY_SLOTS +: RAY_SLOTS], slot_epoch[4*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({killed_slots[13*RAY_SLOTS +: RAY_SLOTS], killed_slots[12*RAY_SLOTS +: RAY_SLOTS], killed_slots[5*RAY_SLOTS +: RAY_SLOTS], killed_slots[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({view_live[13*RAY_SLOTS +: RAY_SLOTS], view_live[12*RAY_SLOTS +: RAY_SLOTS], view_live[5*RAY_SLOTS +: RAY_SLOTS], view_live[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({view_epoch[13*RAY_SLOTS +: RAY_SLOTS], view_epoch[12*RAY_SLOTS +: RAY_SLOTS], view_epoch[5*RAY_SLOTS +: RAY_SLOTS], view_epoch[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({view_killed[13*RAY_SLOTS +: RAY_SLOTS], view_killed[12*RAY_SLOTS +: RAY_SLOTS], view_killed[5*RAY_SLOTS +: RAY_SLOTS], view_killed[4*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc2_req_valid),
     .req_ready    (nc2_req_ready),
     .req_addr     (nc2_req_addr),
@@ -412,7 +433,9 @@ module rtu_top
     .nrsp_credit  ({tile_nrsp_credit[13], tile_nrsp_credit[12], tile_nrsp_credit[5], tile_nrsp_credit[4]})
   );
 
-  rtu_node_arbiter u_node_arbiter_3 (
+  rtu_node_arbiter #(
+    .REQUEST_STAGES (0)
+  ) u_node_arbiter_3 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -421,9 +444,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[15], tile_nreq_epoch[14], tile_nreq_epoch[7], tile_nreq_epoch[6]}),
     .nreq_addr    ({tile_nreq_addr[15], tile_nreq_addr[14], tile_nreq_addr[7], tile_nreq_addr[6]}),
     .nreq_credit  ({tile_nreq_credit[15], tile_nreq_credit[14], tile_nreq_credit[7], tile_nreq_credit[6]}),
-    .slot_live    ({slot_live[15*RAY_SLOTS +: RAY_SLOTS], slot_live[14*RAY_SLOTS +: RAY_SLOTS], slot_live[7*RAY_SLOTS +: RAY_SLOTS], slot_live[6*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({slot_epoch[15*RAY_SLOTS +: RAY_SLOTS], slot_epoch[14*RAY_SLOTS +: RAY_SLOTS], slot_epoch[7*RAY_SLOTS +: RAY_SLOTS], slot_epoch[6*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({killed_slots[15*RAY_SLOTS +: RAY_SLOTS], killed_slots[14*RAY_SLOTS +: RAY_SLOTS], killed_slots[7*RAY_SLOTS +: RAY_SLOTS], killed_slots[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({view_live[15*RAY_SLOTS +: RAY_SLOTS], view_live[14*RAY_SLOTS +: RAY_SLOTS], view_live[7*RAY_SLOTS +: RAY_SLOTS], view_live[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({view_epoch[15*RAY_SLOTS +: RAY_SLOTS], view_epoch[14*RAY_SLOTS +: RAY_SLOTS], view_epoch[7*RAY_SLOTS +: RAY_SLOTS], view_epoch[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({view_killed[15*RAY_SLOTS +: RAY_SLOTS], view_killed[14*RAY_SLOTS +: RAY_SLOTS], view_killed[7*RAY_SLOTS +: RAY_SLOTS], view_killed[6*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc3_req_valid),
     .req_ready    (nc3_req_ready),
     .req_addr     (nc3_req_addr),
@@ -474,8 +497,8 @@ module rtu_top
     .cand_data   (tile_cand_data[0]),
     .cand_credit (tile_cand_credit[0]),
     .tret_valid  (tile_tret_valid[0]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[0]),
+    .tret_epoch  (tret_epoch[0]),
     .xreq_valid  (tile_xreq_valid[0]),
     .msg_valid   (tile_msg_valid[0]),
     .msg_kind    (tile_msg_kind[0]),
@@ -516,8 +539,8 @@ module rtu_top
     .cand_data   (tile_cand_data[1]),
     .cand_credit (tile_cand_credit[1]),
     .tret_valid  (tile_tret_valid[1]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[0]),
+    .tret_epoch  (tret_epoch[0]),
     .xreq_valid  (tile_xreq_valid[1]),
     .msg_valid   (tile_msg_valid[1]),
     .msg_kind    (tile_msg_kind[1]),
@@ -558,8 +581,8 @@ module rtu_top
     .cand_data   (tile_cand_data[2]),
     .cand_credit (tile_cand_credit[2]),
     .tret_valid  (tile_tret_valid[2]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[1]),
+    .tret_epoch  (tret_epoch[1]),
     .xreq_valid  (tile_xreq_valid[2]),
     .msg_valid   (tile_msg_valid[2]),
     .msg_kind    (tile_msg_kind[2]),
@@ -600,8 +623,8 @@ module rtu_top
     .cand_data   (tile_cand_data[3]),
     .cand_credit (tile_cand_credit[3]),
     .tret_valid  (tile_tret_valid[3]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[1]),
+    .tret_epoch  (tret_epoch[1]),
     .xreq_valid  (tile_xreq_valid[3]),
     .msg_valid   (tile_msg_valid[3]),
     .msg_kind    (tile_msg_kind[3]),
@@ -642,8 +665,8 @@ module rtu_top
     .cand_data   (tile_cand_data[4]),
     .cand_credit (tile_cand_credit[4]),
     .tret_valid  (tile_tret_valid[4]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[2]),
+    .tret_epoch  (tret_epoch[2]),
     .xreq_valid  (tile_xreq_valid[4]),
     .msg_valid   (tile_msg_valid[4]),
     .msg_kind    (tile_msg_kind[4]),
@@ -684,8 +707,8 @@ module rtu_top
     .cand_data   (tile_cand_data[5]),
     .cand_credit (tile_cand_credit[5]),
     .tret_valid  (tile_tret_valid[5]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[2]),
+    .tret_epoch  (tret_epoch[2]),
     .xreq_valid  (tile_xreq_valid[5]),
     .msg_valid   (tile_msg_valid[5]),
     .msg_kind    (tile_msg_kind[5]),
@@ -726,8 +749,8 @@ module rtu_top
     .cand_data   (tile_cand_data[6]),
     .cand_credit (tile_cand_credit[6]),
     .tret_valid  (tile_tret_valid[6]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[3]),
+    .tret_epoch  (tret_epoch[3]),
     .xreq_valid  (tile_xreq_valid[6]),
     .msg_valid   (tile_msg_valid[6]),
     .msg_kind    (tile_msg_kind[6]),
@@ -768,8 +791,8 @@ module rtu_top
     .cand_data   (tile_cand_data[7]),
     .cand_credit (tile_cand_credit[7]),
     .tret_valid  (tile_tret_valid[7]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[3]),
+    .tret_epoch  (tret_epoch[3]),
     .xreq_valid  (tile_xreq_valid[7]),
     .msg_valid   (tile_msg_valid[7]),
     .msg_kind    (tile_msg_kind[7]),
@@ -810,8 +833,8 @@ module rtu_top
     .cand_data   (tile_cand_data[8]),
     .cand_credit (tile_cand_credit[8]),
     .tret_valid  (tile_tret_valid[8]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[0]),
+    .tret_epoch  (tret_epoch[0]),
     .xreq_valid  (tile_xreq_valid[8]),
     .msg_valid   (tile_msg_valid[8]),
     .msg_kind    (tile_msg_kind[8]),
@@ -852,8 +875,8 @@ module rtu_top
     .cand_data   (tile_cand_data[9]),
     .cand_credit (tile_cand_credit[9]),
     .tret_valid  (tile_tret_valid[9]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[0]),
+    .tret_epoch  (tret_epoch[0]),
     .xreq_valid  (tile_xreq_valid[9]),
     .msg_valid   (tile_msg_valid[9]),
     .msg_kind    (tile_msg_kind[9]),
@@ -894,8 +917,8 @@ module rtu_top
     .cand_data   (tile_cand_data[10]),
     .cand_credit (tile_cand_credit[10]),
     .tret_valid  (tile_tret_valid[10]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[1]),
+    .tret_epoch  (tret_epoch[1]),
     .xreq_valid  (tile_xreq_valid[10]),
     .msg_valid   (tile_msg_valid[10]),
     .msg_kind    (tile_msg_kind[10]),
@@ -936,8 +959,8 @@ module rtu_top
     .cand_data   (tile_cand_data[11]),
     .cand_credit (tile_cand_credit[11]),
     .tret_valid  (tile_tret_valid[11]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[1]),
+    .tret_epoch  (tret_epoch[1]),
     .xreq_valid  (tile_xreq_valid[11]),
     .msg_valid   (tile_msg_valid[11]),
     .msg_kind    (tile_msg_kind[11]),
@@ -978,8 +1001,8 @@ module rtu_top
     .cand_data   (tile_cand_data[12]),
     .cand_credit (tile_cand_credit[12]),
     .tret_valid  (tile_tret_valid[12]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[2]),
+    .tret_epoch  (tret_epoch[2]),
     .xreq_valid  (tile_xreq_valid[12]),
     .msg_valid   (tile_msg_valid[12]),
     .msg_kind    (tile_msg_kind[12]),
@@ -1020,8 +1043,8 @@ module rtu_top
     .cand_data   (tile_cand_data[13]),
     .cand_credit (tile_cand_credit[13]),
     .tret_valid  (tile_tret_valid[13]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[2]),
+    .tret_epoch  (tret_epoch[2]),
     .xreq_valid  (tile_xreq_valid[13]),
     .msg_valid   (tile_msg_valid[13]),
     .msg_kind    (tile_msg_kind[13]),
@@ -1062,8 +1085,8 @@ module rtu_top
     .cand_data   (tile_cand_data[14]),
     .cand_credit (tile_cand_credit[14]),
     .tret_valid  (tile_tret_valid[14]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[3]),
+    .tret_epoch  (tret_epoch[3]),
     .xreq_valid  (tile_xreq_valid[14]),
     .msg_valid   (tile_msg_valid[14]),
     .msg_kind    (tile_msg_kind[14]),
@@ -1104,8 +1127,8 @@ module rtu_top
     .cand_data   (tile_cand_data[15]),
     .cand_credit (tile_cand_credit[15]),
     .tret_valid  (tile_tret_valid[15]),
-    .tret_slot   (tret_slot),
-    .tret_epoch  (tret_epoch),
+    .tret_slot   (tret_slot[3]),
+    .tret_epoch  (tret_epoch[3]),
     .xreq_valid  (tile_xreq_valid[15]),
     .msg_valid   (tile_msg_valid[15]),
     .msg_kind    (tile_msg_kind[15]),

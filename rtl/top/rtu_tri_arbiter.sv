@@ -1,14 +1,15 @@
 // Triangle arbitration and hit checking
 //
-// Candidates wait in two-entry queues per tile, checked against the slot
-// table on arrival. Each row of tiles picks one candidate a cycle round
-// robin into a small staging buffer, and the two rows' staged candidates
-// then go to whichever triangle ports are open, so every tile can use both
-// ports.
-// Every port grant reserves an entry in that port's return FIFO. A hit
-// result pops its entry in the check stage, a miss goes back to its tile,
-// and an opaque hit goes on to the kill stage through a small queue, one
-// per cycle and tri0 first.
+// Candidates wait in two-entry queues beside their tiles. Each group of four
+// tiles picks one candidate a cycle into a group register in the spine, and
+// the candidate travels to the west column through pipeline registers into
+// a queue per group, where it is checked against the slot table again. The
+// west column gives the heads of the first two ready groups, in round-robin
+// order, to the open triangle ports, and every port grant reserves an entry
+// in that port's return FIFO. A hit result pops its entry in the check
+// stage, a miss goes back to its tile through the spine pipeline, and an
+// opaque hit goes on to the kill stage through a small queue, one per cycle
+// and tri0 first.
 module rtu_tri_arbiter
   import rtu_pkg::*;
 (
@@ -27,6 +28,9 @@ module rtu_tri_arbiter
   input  logic [TOTAL_SLOTS-1:0]                killed_slots,
   input  logic                                  kill_valid,
   input  logic [7:0]                            kill_ray_id,
+  input  logic [TOTAL_SLOTS-1:0]                view_live,
+  input  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
+  input  logic [TOTAL_SLOTS-1:0]                view_killed,
 
   output logic [TRI_PORTS-1:0]                  port_cand_valid,
   input  logic [TRI_PORTS-1:0]                  port_cand_ready,
@@ -36,8 +40,8 @@ module rtu_tri_arbiter
   input  logic [TRI_PORTS-1:0][8:0]             port_hit_data,
 
   output logic [TILES-1:0][TRI_PORTS-1:0]       tret_valid,
-  output logic [TRI_PORTS-1:0][SLOT_BITS-1:0]   tret_slot,
-  output logic [TRI_PORTS-1:0][EPOCH_BITS-1:0]  tret_epoch,
+  output logic [GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_slot,
+  output logic [GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_epoch,
 
   input  logic                                  stage_hit_valid,
   input  logic [7:0]                            stage_hit_ray_id,
@@ -46,13 +50,19 @@ module rtu_tri_arbiter
 );
 
   localparam int TILE_BITS = 4;
-  localparam int ROWS = 2;
-  localparam int ROW_TILES = TILES / ROWS;
-  localparam int ROW_BITS = $clog2(ROW_TILES);
+  localparam int MEMBERS = TILES_PER_GROUP;
+  localparam int MEMBER_BITS = $clog2(MEMBERS);
+  localparam int CAND_BITS = 45;
+  localparam int GROUP_INDEX_BITS = $clog2(TRI_GROUP_ENTRIES);
+  localparam int GROUP_CREDIT_BITS = $clog2(TRI_GROUP_ENTRIES + 1);
   localparam int FIFO_BITS = $clog2(TRI_RETURN_ENTRIES);
   localparam int KILL_BITS = $clog2(KILL_QUEUE_ENTRIES);
   localparam int KILL_SLOTS = 2 * KILL_QUEUE_ENTRIES;
   localparam int KILL_INDEX_BITS = $clog2(KILL_SLOTS);
+
+  function automatic int group_tile(input int group, input int member);
+    group_tile = 2 * group + (member % 2) + 8 * (member / 2);
+  endfunction
 
   function automatic logic slot_killed(input logic [TOTAL_SLOTS-1:0] killed, input int tile, input logic [SLOT_BITS-1:0] slot);
     slot_killed = int'(slot) < RAY_SLOTS && killed[tile * RAY_SLOTS + int'(slot)];
@@ -66,21 +76,20 @@ module rtu_tri_arbiter
   endfunction
 
   // ---------------------------------------------------------------------
-  // candidate queues
+  // tile queues
 
   wire  [TILES-1:0]                  head_valid;
   wire  [TILES-1:0]                  head_discard;
-  wire  [TILES-1:0]                  head_killed;
   wire  [TILES-1:0][SLOT_BITS-1:0]   head_slot;
   wire  [TILES-1:0][EPOCH_BITS-1:0]  head_epoch;
-  wire  [TILES-1:0][47:0]            head_data;
+  wire  [TILES-1:0][CAND_BITS-1:0]   head_data;
   logic [TILES-1:0]                  head_eligible;
   logic [TILES-1:0]                  queue_pop;
 
   // Each queue is two entries with read and write pointers, so a pop only
-  // moves the read pointer and the row pick stays off the data enables.
-  // Queued candidates of killed slots are cancelled in place. A tile sends
-  // only against a credit, so a write never meets a full queue.
+  // moves the read pointer and the group pick stays off the data enables.
+  // The queues check against the late view of the slot table.
+  // A tile sends only against a credit, so a write never meets a full queue.
   for (genvar t = 0; t < TILES; t++) begin : g_queue
     logic [1:0]                 count;
     logic                       read_index;
@@ -89,16 +98,16 @@ module rtu_tri_arbiter
     logic [1:0]                 cancelled;
     logic [1:0][SLOT_BITS-1:0]  entry_slot;
     logic [1:0][EPOCH_BITS-1:0] entry_epoch;
-    logic [1:0][47:0]           entry_data;
+    logic [1:0][CAND_BITS-1:0]  entry_data;
 
-    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, t, cand_slot[t], cand_epoch[t]);
+    assign arrival_cancelled = !slot_current(view_live, view_epoch, t, cand_slot[t], cand_epoch[t]);
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic                  write;
       logic                  entry_clk;
       logic [SLOT_BITS-1:0]  slot_q;
       logic [EPOCH_BITS-1:0] epoch_q;
-      logic [47:0]           data_q;
+      logic [CAND_BITS-1:0]  data_q;
       logic                  cancelled_q;
 
       assign write = cand_valid[t] && write_index == 1'(e);
@@ -113,12 +122,12 @@ module rtu_tri_arbiter
       always_ff @(posedge entry_clk) begin
         slot_q <= cand_slot[t];
         epoch_q <= cand_epoch[t];
-        data_q <= cand_data[t];
+        data_q <= cand_data[t][47:48-CAND_BITS];
       end
 
       always_ff @(posedge clk) begin
         if (write) cancelled_q <= arrival_cancelled;
-        else if (slot_killed(killed_slots, t, slot_q)) cancelled_q <= 1'b1;
+        else if (slot_killed(view_killed, t, slot_q)) cancelled_q <= 1'b1;
       end
 
       assign entry_slot[e] = slot_q;
@@ -140,10 +149,7 @@ module rtu_tri_arbiter
     end
 
     assign head_valid[t] = count != 2'd0;
-    // A kill in this cycle does not stop a row pick. The staged copy is
-    // marked cancelled instead.
     assign head_discard[t] = count != 2'd0 && cancelled[read_index];
-    assign head_killed[t] = slot_killed(killed_slots, t, entry_slot[read_index]);
     assign head_slot[t] = entry_slot[read_index];
     assign head_epoch[t] = entry_epoch[read_index];
     assign head_data[t] = entry_data[read_index];
@@ -152,93 +158,177 @@ module rtu_tri_arbiter
   assign head_eligible = head_valid & ~head_discard;
 
   // ---------------------------------------------------------------------
-  // row picks into the staging buffers
+  // group picks and the spine pipeline to the west column
 
-  wire  [TRI_PORTS-1:0][FIFO_BITS:0]    fifo_count;
-  logic [ROWS-1:0][ROW_BITS-1:0]        row_pointer;
-  wire  [ROWS-1:0]                      row_found;
-  wire  [ROWS-1:0][ROW_BITS-1:0]        row_pick;
-  wire  [ROWS-1:0][ROW_TILES-1:0]       row_first;
-  wire  [ROWS-1:0]                      row_load;
-  logic [ROWS-1:0]                      row_granted;
-  wire  [ROWS-1:0]                      staged_ready;
-  wire  [ROWS-1:0]                      staged_killed;
-  wire  [ROWS-1:0][TILE_BITS-1:0]       staged_tile;
-  wire  [ROWS-1:0][SLOT_BITS-1:0]       staged_slot;
-  wire  [ROWS-1:0][EPOCH_BITS-1:0]      staged_epoch;
-  wire  [ROWS-1:0][47:0]                staged_data;
+  logic [GROUPS-1:0]                                    group_load;
+  logic [GROUPS-1:0][MEMBERS-1:0]                       group_first;
+  logic [GROUPS-1:0]                                    credit_return;
+  logic [SPINE_STAGES:0][GROUPS-1:0]                    flight_valid;
+  logic [SPINE_STAGES:0][GROUPS-1:0][TILE_BITS-1:0]     flight_tile;
+  logic [SPINE_STAGES:0][GROUPS-1:0][SLOT_BITS-1:0]     flight_slot;
+  logic [SPINE_STAGES:0][GROUPS-1:0][EPOCH_BITS-1:0]    flight_epoch;
+  logic [SPINE_STAGES:0][GROUPS-1:0][CAND_BITS-1:0]     flight_data;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0]                  credit_flight;
 
-  // Each row has a two-entry buffer with its own read and write pointers.
-  // The row picks whenever the buffer is not full, so the tile queues never
-  // wait on the port handshake, which arrives late in the cycle.
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [TILE_BITS-1:0]  pick_tile;
-    logic [1:0]            count;
-    logic                  read_index;
-    logic                  write_index;
-    logic                  occupied;
-    logic                  head_cancelled;
-    logic                  leave;
-    logic [1:0]            cancelled;
-    logic [1:0][TILE_BITS-1:0]  entry_tile;
-    logic [1:0][SLOT_BITS-1:0]  entry_slot;
-    logic [1:0][EPOCH_BITS-1:0] entry_epoch;
-    logic [1:0][47:0]           entry_data;
-    logic [ROW_TILES-1:0]  request;
-    logic [ROW_TILES-1:0]  upper;
-    logic [ROW_TILES-1:0]  candidates;
-    logic [ROW_TILES-1:0]  below;
-    logic [ROW_TILES-1:0]  first;
-    logic [ROW_BITS-1:0]   pick;
-    logic [SLOT_BITS-1:0]  pick_slot;
-    logic [EPOCH_BITS-1:0] pick_epoch;
-    logic [47:0]           pick_data;
-    logic                  pick_killed;
+  // Each group picks one head a cycle, round robin, into its group
+  // register, but only against a credit for its queue in the west column.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [MEMBER_BITS-1:0]      pointer;
+    logic [GROUP_CREDIT_BITS-1:0] credits;
+    logic [MEMBERS-1:0]          request;
+    logic [MEMBERS-1:0]          upper;
+    logic [MEMBERS-1:0]          candidates;
+    logic [MEMBERS-1:0]          below;
+    logic [MEMBERS-1:0]          first;
+    logic [MEMBER_BITS-1:0]      pick;
+    logic [TILE_BITS-1:0]        pick_tile;
+    logic [SLOT_BITS-1:0]        pick_slot;
+    logic [EPOCH_BITS-1:0]       pick_epoch;
+    logic [CAND_BITS-1:0]        pick_data;
+    logic                        credit_in;
 
-    // Round robin as in rtu_round_robin, kept one-hot here so that the
-    // picked head is selected by an AND-OR mux without a decode.
-    assign request = head_eligible[r * ROW_TILES +: ROW_TILES];
-    assign upper = request & ({ROW_TILES{1'b1}} << row_pointer[r]);
+    for (genvar m = 0; m < MEMBERS; m++) begin : g_member
+      assign request[m] = head_eligible[group_tile(g, m)];
+    end
+
+    assign upper = request & ({MEMBERS{1'b1}} << pointer);
     assign candidates = |upper ? upper : request;
 
     always_comb begin
       below = candidates << 1;
-      for (int level = 0; level < ROW_BITS; level++) below = below | (below << (1 << level));
+      for (int level = 0; level < MEMBER_BITS; level++) below = below | (below << (1 << level));
     end
 
     assign first = candidates & ~below;
-    assign row_found[r] = |request;
-    assign row_first[r] = first;
-    assign row_pick[r] = pick;
+    assign group_first[g] = first;
 
     always_comb begin
       pick = '0;
+      pick_tile = '0;
       pick_slot = '0;
       pick_epoch = '0;
       pick_data = '0;
-      pick_killed = 1'b0;
-      for (int k = 0; k < ROW_TILES; k++) begin
-        pick = pick | (first[k] ? ROW_BITS'(k) : '0);
-        pick_slot = pick_slot | (first[k] ? head_slot[r * ROW_TILES + k] : '0);
-        pick_epoch = pick_epoch | (first[k] ? head_epoch[r * ROW_TILES + k] : '0);
-        pick_data = pick_data | (first[k] ? head_data[r * ROW_TILES + k] : '0);
-        pick_killed = pick_killed | (first[k] && head_killed[r * ROW_TILES + k]);
+      for (int m = 0; m < MEMBERS; m++) begin
+        pick = pick | (first[m] ? MEMBER_BITS'(m) : '0);
+        pick_tile = pick_tile | (first[m] ? TILE_BITS'(group_tile(g, m)) : '0);
+        pick_slot = pick_slot | (first[m] ? head_slot[group_tile(g, m)] : '0);
+        pick_epoch = pick_epoch | (first[m] ? head_epoch[group_tile(g, m)] : '0);
+        pick_data = pick_data | (first[m] ? head_data[group_tile(g, m)] : '0);
       end
     end
 
-    assign pick_tile = TILE_BITS'(r * ROW_TILES) + TILE_BITS'(pick);
-    assign row_load[r] = row_found[r] && count != 2'd2;
+    assign credit_in = credit_flight[SPINE_STAGES-1][g];
+    assign group_load[g] = |request && credits != '0;
 
-    for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic write;
-      logic entry_clk;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= '0;
+        credits <= GROUP_CREDIT_BITS'(TRI_GROUP_ENTRIES);
+        flight_valid[0][g] <= 1'b0;
+      end else begin
+        if (group_load[g]) pointer <= pick + 1'b1;
+        credits <= credits - GROUP_CREDIT_BITS'(group_load[g]) + GROUP_CREDIT_BITS'(credit_in);
+        flight_valid[0][g] <= group_load[g];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_load[g]) begin
+        flight_tile[0][g] <= pick_tile;
+        flight_slot[0][g] <= pick_slot;
+        flight_epoch[0][g] <= pick_epoch;
+        flight_data[0][g] <= pick_data;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_pop = head_discard;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (group_load[g] && group_first[g][m]) queue_pop[group_tile(g, m)] = 1'b1;
+      end
+    end
+  end
+
+  // Only wire lies between these stages, so a candidate in flight is never
+  // stalled and its slot is checked again when it reaches the west column.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= '0;
+      credit_flight <= '0;
+    end else begin
+      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= flight_valid[k - 1];
+      credit_flight[0] <= credit_return;
+      for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k] <= credit_flight[k - 1];
+    end
+  end
+
+  // The group register holds its last candidate, so these stages settle
+  // without an enable.
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= SPINE_STAGES; k++) begin
+      flight_tile[k] <= flight_tile[k - 1];
+      flight_slot[k] <= flight_slot[k - 1];
+      flight_epoch[k] <= flight_epoch[k - 1];
+      flight_data[k] <= flight_data[k - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) cand_credit <= '0;
+    else cand_credit <= queue_pop;
+  end
+
+  // ---------------------------------------------------------------------
+  // group queues in the west column
+
+  wire  [TRI_PORTS-1:0][FIFO_BITS:0]     fifo_count;
+  wire  [GROUPS-1:0]                     staged_ready;
+  wire  [GROUPS-1:0][TILE_BITS-1:0]      staged_tile;
+  wire  [GROUPS-1:0][SLOT_BITS-1:0]      staged_slot;
+  wire  [GROUPS-1:0][EPOCH_BITS-1:0]     staged_epoch;
+  wire  [GROUPS-1:0][CAND_BITS-1:0]      staged_data;
+  wire  [GROUPS-1:0]                     staged_killed;
+  logic [GROUPS-1:0]                     group_granted;
+
+  // Arrivals are checked against the slot table and queued entries are
+  // cancelled by slot. A cancelled head is dropped at once and returns its
+  // credit like a granted one.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_west
+    logic [TRI_GROUP_ENTRIES-1:0]                    read_select;
+    logic [GROUP_INDEX_BITS-1:0]                     write_index;
+    logic [GROUP_INDEX_BITS:0]                       count;
+    logic [GROUP_INDEX_BITS:0]                       count_after_arrival;
+    logic [GROUP_INDEX_BITS:0]                       count_after_leave;
+    logic                                            occupied;
+    logic                                            head_cancelled;
+    logic [TILE_BITS-1:0]                            front_tile;
+    logic [SLOT_BITS-1:0]                            front_slot;
+    logic [EPOCH_BITS-1:0]                           front_epoch;
+    logic [CAND_BITS-1:0]                            front_data;
+    logic                                            leave;
+    logic                                            arrive;
+    logic                                            arrival_cancelled;
+    logic [TRI_GROUP_ENTRIES-1:0]                    cancelled;
+    logic [TRI_GROUP_ENTRIES-1:0][TILE_BITS-1:0]     entry_tile;
+    logic [TRI_GROUP_ENTRIES-1:0][SLOT_BITS-1:0]     entry_slot;
+    logic [TRI_GROUP_ENTRIES-1:0][EPOCH_BITS-1:0]    entry_epoch;
+    logic [TRI_GROUP_ENTRIES-1:0][CAND_BITS-1:0]     entry_data;
+
+    assign arrive = flight_valid[SPINE_STAGES][g];
+    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, int'(flight_tile[SPINE_STAGES][g]), flight_slot[SPINE_STAGES][g], flight_epoch[SPINE_STAGES][g]);
+
+    for (genvar e = 0; e < TRI_GROUP_ENTRIES; e++) begin : g_entry
+      logic                  write;
+      logic                  entry_clk;
       logic [TILE_BITS-1:0]  tile_q;
       logic [SLOT_BITS-1:0]  slot_q;
       logic [EPOCH_BITS-1:0] epoch_q;
-      logic [47:0]           data_q;
+      logic [CAND_BITS-1:0]  data_q;
       logic                  cancelled_q;
 
-      assign write = row_load[r] && write_index == 1'(e);
+      assign write = arrive && write_index == GROUP_INDEX_BITS'(e);
 
       rtu_clock_gate u_gate (
         .clk         (clk),
@@ -248,15 +338,14 @@ module rtu_tri_arbiter
       );
 
       always_ff @(posedge entry_clk) begin
-        tile_q <= pick_tile;
-        slot_q <= pick_slot;
-        epoch_q <= pick_epoch;
-        data_q <= pick_data;
+        tile_q <= flight_tile[SPINE_STAGES][g];
+        slot_q <= flight_slot[SPINE_STAGES][g];
+        epoch_q <= flight_epoch[SPINE_STAGES][g];
+        data_q <= flight_data[SPINE_STAGES][g];
       end
 
-      // a kill in the pick cycle is caught from the queue head
       always_ff @(posedge clk) begin
-        if (write) cancelled_q <= pick_killed;
+        if (write) cancelled_q <= arrival_cancelled;
         else if (slot_killed(killed_slots, int'(tile_q), slot_q)) cancelled_q <= 1'b1;
       end
 
@@ -267,106 +356,126 @@ module rtu_tri_arbiter
       assign cancelled[e] = cancelled_q;
     end
 
-    assign occupied = count != 2'd0;
-    assign head_cancelled = cancelled[read_index];
+    // both outcomes from registers, so the late grant only selects
+    assign count_after_arrival = count + (GROUP_INDEX_BITS + 1)'(arrive);
+    assign count_after_leave = count_after_arrival - 1'b1;
 
-    // A cancelled head is dropped at once. A kill in this cycle does not
-    // stop a port grant, and the FIFO entry of such a grant is pushed
-    // already cancelled.
-    assign staged_ready[r] = occupied && !head_cancelled;
-    assign leave = (occupied && head_cancelled) || row_granted[r];
-    assign staged_tile[r] = entry_tile[read_index];
-    assign staged_slot[r] = entry_slot[read_index];
-    assign staged_epoch[r] = entry_epoch[read_index];
-    assign staged_data[r] = entry_data[read_index];
-    assign staged_killed[r] = slot_killed(killed_slots, int'(staged_tile[r]), staged_slot[r]);
+    assign occupied = count != '0;
+    // The read pointer is one-hot, so the head is an AND-OR of the entries
+    // and each pointer bit drives one entry only.
+    always_comb begin
+      head_cancelled = 1'b0;
+      front_tile = '0;
+      front_slot = '0;
+      front_epoch = '0;
+      front_data = '0;
+      for (int e = 0; e < TRI_GROUP_ENTRIES; e++) begin
+        head_cancelled = head_cancelled | (read_select[e] && cancelled[e]);
+        front_tile = front_tile | (read_select[e] ? entry_tile[e] : '0);
+        front_slot = front_slot | (read_select[e] ? entry_slot[e] : '0);
+        front_epoch = front_epoch | (read_select[e] ? entry_epoch[e] : '0);
+        front_data = front_data | (read_select[e] ? entry_data[e] : '0);
+      end
+    end
+
+
+    // A kill in this cycle does not stop a port grant. The return FIFO
+    // entry of such a grant is pushed already cancelled.
+    assign staged_ready[g] = occupied && !head_cancelled;
+    assign leave = (occupied && head_cancelled) || group_granted[g];
+    assign credit_return[g] = leave;
+    assign staged_tile[g] = front_tile;
+    assign staged_slot[g] = front_slot;
+    assign staged_epoch[g] = front_epoch;
+    assign staged_data[g] = front_data;
+    assign staged_killed[g] = slot_killed(killed_slots, int'(staged_tile[g]), staged_slot[g]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
-        read_index <= 1'b0;
-        write_index <= 1'b0;
+        read_select <= TRI_GROUP_ENTRIES'(1);
+        write_index <= '0;
       end else begin
-        count <= count + 2'(row_load[r]) - 2'(leave);
-        if (leave) read_index <= !read_index;
-        if (row_load[r]) write_index <= !write_index;
+        count <= leave ? count_after_leave : count_after_arrival;
+        if (leave) read_select <= {read_select[TRI_GROUP_ENTRIES-2:0], read_select[TRI_GROUP_ENTRIES-1]};
+        if (arrive) write_index <= write_index + 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_pointer <= '0;
-    end else begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (row_load[r]) row_pointer[r] <= row_pick[r] + 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    queue_pop = head_discard;
-    for (int t = 0; t < TILES; t++) begin
-      if (row_load[t / ROW_TILES] && row_first[t / ROW_TILES][t % ROW_TILES]) queue_pop[t] = 1'b1;
     end
   end
 
   // ---------------------------------------------------------------------
-  // staged candidates onto the ports
+  // group queues onto the ports
 
   logic [TRI_PORTS-1:0]                 port_open;
   logic [TRI_PORTS-1:0]                 grant;
-  logic [TRI_PORTS-1:0]                 grant_row;
+  logic [TRI_PORTS-1:0][1:0]            grant_group;
   logic [TRI_PORTS-1:0][TILE_BITS-1:0]  grant_tile;
-  logic                                 both_ready;
-  logic                                 row_turn;
+  logic [1:0]                           group_pointer;
+  logic [1:0]                           first_group;
+  logic [1:0]                           second_group;
+  logic                                 first_found;
+  logic                                 second_found;
+  logic [GROUPS-1:0]                    first_select;
+  logic [GROUPS-1:0]                    second_select;
 
-  // With two rows ready, tri0 takes row_turn and tri1 the other row, and
-  // the turn passes whenever only one of them goes, so a stalled port
-  // cannot starve either row. A single row takes tri0 if it is open and
-  // tri1 otherwise. The row for each port comes from registers only, so
-  // the port handshake just enables the grants.
+  // The first and second ready groups from the round-robin pointer come
+  // from registers only. The port handshake, which arrives late in the
+  // cycle, then just chooses which port takes the first one.
   always_comb begin
     for (int j = 0; j < TRI_PORTS; j++) begin
       port_open[j] = (!port_cand_valid[j] || port_cand_ready[j]) && fifo_count[j] < (FIFO_BITS + 1)'(TRI_RETURN_ENTRIES);
     end
   end
 
-  assign both_ready = staged_ready[0] && staged_ready[1];
-
   always_comb begin
-    if (both_ready) begin
-      grant_row[0] = row_turn;
-      grant_row[1] = !row_turn;
-    end else begin
-      grant_row[0] = staged_ready[1];
-      grant_row[1] = staged_ready[1];
+    first_found = 1'b0;
+    second_found = 1'b0;
+    first_group = '0;
+    second_group = '0;
+    for (int k = 0; k < GROUPS; k++) begin
+      if (staged_ready[2'(group_pointer + 2'(k))]) begin
+        if (!first_found) begin
+          first_found = 1'b1;
+          first_group = 2'(group_pointer + 2'(k));
+        end else if (!second_found) begin
+          second_found = 1'b1;
+          second_group = 2'(group_pointer + 2'(k));
+        end
+      end
     end
   end
 
   always_comb begin
-    grant[0] = (staged_ready[0] || staged_ready[1]) && port_open[0];
-    grant[1] = (both_ready || (staged_ready[0] || staged_ready[1]) && !port_open[0]) && port_open[1];
-    row_granted = '0;
-    for (int j = 0; j < TRI_PORTS; j++) begin
-      if (grant[j]) row_granted[grant_row[j]] = 1'b1;
+    grant[0] = first_found && port_open[0];
+    grant[1] = (port_open[0] ? second_found : first_found) && port_open[1];
+    grant_group[0] = first_group;
+    grant_group[1] = port_open[0] ? second_group : first_group;
+  end
+
+  // The groups that leave are decoded from registers first, so the port
+  // handshake only passes an AND-OR on its way to the queue counts.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      first_select[g] = first_found && first_group == 2'(g);
+      second_select[g] = second_found && second_group == 2'(g);
+      group_granted[g] = (port_open[0] && first_select[g])
+                         || (port_open[1] && (port_open[0] ? second_select[g] : first_select[g]));
     end
   end
 
   always_comb begin
     for (int j = 0; j < TRI_PORTS; j++) begin
-      grant_tile[j] = staged_tile[grant_row[j]];
+      grant_tile[j] = staged_tile[grant_group[j]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_credit <= '0;
-      row_turn <= 1'b0;
+      group_pointer <= '0;
       port_cand_valid <= '0;
     end else begin
-      cand_credit <= queue_pop;
-      if (both_ready && grant[0] != grant[1]) row_turn <= !row_turn;
+      if (grant[0] && grant[1]) group_pointer <= second_group + 1'b1;
+      else if (grant[0] || grant[1]) group_pointer <= first_group + 1'b1;
       for (int j = 0; j < TRI_PORTS; j++) begin
         if (grant[j]) begin
           port_cand_valid[j] <= 1'b1;
@@ -409,9 +518,9 @@ module rtu_tri_arbiter
     logic                                          push_killed;
     logic [SLOT_BITS-1:0]                          request_slot;
     logic [EPOCH_BITS-1:0]                         request_epoch;
-    logic [47:0]                                   request_data;
+    logic [CAND_BITS-1:0]                          request_data;
     logic                                          request_killed;
-    logic [47:0]                                   data_q;
+    logic [CAND_BITS-1:0]                          data_q;
     wire  [TRI_RETURN_ENTRIES-1:0][7:0]            entry_ray_id;
     wire  [TRI_RETURN_ENTRIES-1:0][TILE_BITS-1:0]  entry_tile;
     wire  [TRI_RETURN_ENTRIES-1:0][SLOT_BITS-1:0]  entry_slot;
@@ -433,10 +542,10 @@ module rtu_tri_arbiter
     logic [8:0]                                    hit_q;
     logic [8:0]                                    check_q;
 
-    assign request_slot = staged_slot[grant_row[j]];
-    assign request_epoch = staged_epoch[grant_row[j]];
-    assign request_data = staged_data[grant_row[j]];
-    assign request_killed = staged_killed[grant_row[j]];
+    assign request_slot = staged_slot[grant_group[j]];
+    assign request_epoch = staged_epoch[grant_group[j]];
+    assign request_data = staged_data[grant_group[j]];
+    assign request_killed = staged_killed[grant_group[j]];
 
     // held unchanged until accepted
     rtu_clock_gate u_port_gate (
@@ -455,7 +564,8 @@ module rtu_tri_arbiter
       push_killed <= request_killed;
     end
 
-    assign port_cand_data[j] = data_q;
+    // triangle addresses are 8-byte aligned
+    assign port_cand_data[j] = {data_q, 3'b000};
 
     // The entry is reserved at the grant and written one cycle later from
     // the port register, which keeps the grant off the FIFO's fan-out. A
@@ -485,14 +595,14 @@ module rtu_tri_arbiter
       );
 
       always_ff @(posedge entry_clk) begin
-        ray_id_q <= data_q[47:40];
+        ray_id_q <= data_q[CAND_BITS-1 -: 8];
         tile_q <= push_tile;
         slot_q <= push_slot;
         epoch_q <= push_epoch;
       end
 
       always_ff @(posedge clk) begin
-        if (push) cancelled_q <= push_killed || (kill_valid && data_q[47:40] == kill_ray_id);
+        if (push) cancelled_q <= push_killed || (kill_valid && data_q[CAND_BITS-1 -: 8] == kill_ray_id);
         else if (kill_valid && ray_id_q == kill_ray_id) cancelled_q <= 1'b1;
       end
 
@@ -555,8 +665,11 @@ module rtu_tri_arbiter
     assign check_epoch[j] = head_epoch_q;
   end
 
-  // misses back to the tiles
-  logic [TILES-1:0][TRI_PORTS-1:0] tret_next;
+  // misses back to the tiles, through the spine pipeline
+  logic [TILES-1:0][TRI_PORTS-1:0]                                tret_next;
+  logic [SPINE_STAGES:0][TILES-1:0][TRI_PORTS-1:0]                tret_flight;
+  logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_flight_slot;
+  logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_flight_epoch;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
@@ -565,20 +678,32 @@ module rtu_tri_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) tret_valid <= '0;
-    else tret_valid <= tret_next;
+    if (!rst_n) begin
+      tret_flight <= '0;
+    end else begin
+      tret_flight[0] <= tret_next;
+      for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k] <= tret_flight[k - 1];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (check_valid[0]) begin
-      tret_slot[0] <= check_slot[0];
-      tret_epoch[0] <= check_epoch[0];
+    for (int j = 0; j < TRI_PORTS; j++) begin
+      if (check_valid[j]) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          tret_flight_slot[0][g][j] <= check_slot[j];
+          tret_flight_epoch[0][g][j] <= check_epoch[j];
+        end
+      end
     end
-    if (check_valid[1]) begin
-      tret_slot[1] <= check_slot[1];
-      tret_epoch[1] <= check_epoch[1];
+    for (int k = 1; k <= SPINE_STAGES; k++) begin
+      tret_flight_slot[k] <= tret_flight_slot[k - 1];
+      tret_flight_epoch[k] <= tret_flight_epoch[k - 1];
     end
   end
+
+  assign tret_valid = tret_flight[SPINE_STAGES];
+  assign tret_slot = tret_flight_slot[SPINE_STAGES];
+  assign tret_epoch = tret_flight_epoch[SPINE_STAGES];
 
   // ---------------------------------------------------------------------
   // kill queue
