@@ -190,9 +190,8 @@ later first hit child (child 1 to 3)        up to 3
 total                                       29
 =========================================== ======
 
-The table is the plan's. As built, the box test takes seven stages (the
-table's seven include the cycle that feeds it, so the built pipeline adds
-one), and the spine crossing from a tile to its arbiter in the east column
+The table is the plan's. As built, the box test has seven stages where the
+plan counted six, which adds a cycle, and the spine crossing from a tile to its arbiter in the east column
 takes two registers for groups 0 to 2 and one for group 3, so the round
 trip is 30 cycles for group 3 and 31 for the others. That leaves one to
 two cycles of margin against the 32 cycles of demand, and the workload run
