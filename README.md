@@ -27,9 +27,10 @@ figure is setup at SS with ideal clocks after placement.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -12.8 ps, TNS -17.0 ps | run 11 |
 | core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,953.6 ps (cross-die paths of the triangle arbitration) | run 10, scratch copy of the stage |
-| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.987 | bench, `workload` |
+| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
-| testbench | every run passes | 11 of 11 | `make bench` |
+| testbench | every run passes | 12 of 12 | `make bench` |
+| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (listed), 16 of 20 | `signoff run --only mutants` |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 11 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 51,156 cells, 6,925.6 um2 after synthesis | run 11 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
