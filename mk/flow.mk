@@ -75,7 +75,7 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 # placement
 build/%/4_place.stamp: build/%/3_pdn.odb FORCE
 	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/3_pdn.stamp $(SESSION_SCRIPTS) \
-	  flow/scripts/place.tcl flow/scripts/check_supply.tcl flow/scripts/check_timing_setup.tcl \
+	  flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_supply.tcl flow/scripts/check_timing_setup.tcl \
 	  flow/$*/settings.tcl $(SDC_$*) $(wildcard flow/$*/check_blocks.tcl)
 
 build/%/4_place.odb: build/%/4_place.stamp

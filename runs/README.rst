@@ -23,13 +23,18 @@ run level   design and settings                          stage reached          
 9   top     RTL draft, tile views of run 8               place, stopped at ``check_setup`` --      --       --     --       --    --      a3abde3+
 10  top     as run 9, ``check_setup`` only reported      place (scratch copy of the stage) -1953.6 -1.83e6  -9.8   --       --    13518.4 a3abde3+
 11  tile    later RTL draft, static nets held off        place                             -12.8   -17.0    -10.1  --       --    7,174.1 a3abde3+
+12  tile    clean build, scan chains stitched            place, stopped at ``check_setup`` --      --       --     --       --    --      4b39da8+
+13  tile    as run 12, ``check_setup`` moved later       place, crashed in stitching       --      --       --     --       --    --      --
+14  tile    as run 13, ``scan_out`` buffer rewired       place                             -24.2   -32.2    -10.1  --       --    7,174.1 8be8619+
+15  top     global placement only, six settings          global place, diverged            --      --       --     0.23     --    --      --
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9 and 10, and the top's global placement.
+* ``top_place.rst``: runs 2, 6, 9, 10 and 15, and the top's global placement.
+* ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
 
-Pictures: ``rtu_tile_placed.png`` (run 5) and ``rtu_top_placed.png``.
+Pictures: ``rtu_tile_placed.png`` (run 14) and ``rtu_top_placed.png``.

@@ -98,6 +98,50 @@ triangle address and constant in the tile, so again the view has no arc. The
 stage stops as it must. We suggest that the top does not store the three
 constant candidate bits, and the scan stage will give ``scan_out`` its arcs.
 
+Divergence, second look
+-----------------------
+
+We ran global placement alone on the top's ``3_pdn.odb`` of run 9 in scratch
+sessions (one or two threads, ``scan_en`` and ``test_mode`` held off, not
+timing driven), with a density map of the cell centres beside the placer's
+own lines. The placer counts 51,140 movable cells of 10,068 um2 (with the
+padding) against 24,477 um2 of free area, and 260,040 um2 of fixed area
+(tiles, and dummy cells over the band, channels and halos). Every run reached
+its lowest overflow near iteration 320 and a penalty of about 2e-6, and then
+diverged:
+
+.. code-block:: text
+
+      320 |   0.2596 |  2.425765e+06 |   -0.66% |  1.64e-06 |
+      330 |   0.2374 |  2.474654e+06 |   +2.02% |  2.39e-06 |
+      340 |   0.3676 |  2.672693e+06 |   +8.00% |  3.41e-06 |
+      350 |   0.7481 |  3.908264e+06 |  +46.23% |  4.61e-06 |
+
+======================================================== ================== ==============
+setting                                                  lowest overflow    then
+======================================================== ================== ==============
+as committed (density 0.6, padding 1)                    0.237 at 330       0.84 at 400
+band blockage removed (the band still has no rows)       0.237 at 330       0.84 at 400
+``-disable_pin_density_adjust``                          0.234 at 320       0.88 at 500
+no padding                                               0.232 at 320       0.85 at 470
+density 0.45 (fewer filler cells)                        0.265 at 340       0.65 at 360
+density 0.50                                             0.265 at 330       0.85 at 380
+======================================================== ================== ==============
+
+The blockage changes nothing, because the placer already fills the row-less
+band with dummy cells (the fixed area is the same with and without it). At
+an overflow of 0.265 the density map shows the cells in the two strips, a few
+hundred um2 left in the band, and the end columns almost empty. Averaged along
+x the strips hold only 0.40 of their area in cells (0.46 with padding), below
+the target, so the overflow lies in clumps at the scale of the bins (0.98 x
+0.55 um), which the strips cannot spread along their length. Lines of cells
+also sit on the tiles' edges under their pins, inside the halo. Neither the
+pin density, the padding nor the filler area moves the point of divergence,
+which follows the penalty (about 2e-6 to 3e-6) in every run. The cause is
+not found yet. The next tries are a finer bin grid in y aligned to the rows,
+the tiles' y halo, and placing the spine cells by region (upper and lower
+strip) before global placement.
+
 Placed top
 ----------
 

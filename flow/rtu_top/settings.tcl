@@ -18,6 +18,9 @@ set min_layer M2
 set max_layer M7
 
 # placement
+# scan chains: scan_in and scan_out index, clock port of the flops
+set scan_chains {64 clk 65 hclk}
+
 # Held by case analysis in every mode; their buffer trees are built with the scan chains.
 set static_nets {scan_en test_mode}
 set place_density 0.60

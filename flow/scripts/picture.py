@@ -33,10 +33,21 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 layout = view.active_cellview().layout()
 
+# Hard blocks are drawn on a layer of their own. The reader puts their outlines on the same
+# layer as the cells', and a tile then looks like a strip packed with cells.
+top = layout.top_cell()
+block_names = {layout.cell(index).name for index in top.each_child_cell()
+               if layout.cell(index).name in {lef.rsplit("/", 1)[-1][:-4] for lef in block_lefs}}
+block_layer = layout.layer(db.LayerInfo(3, 0, "BLOCK"))
+for instance in top.each_inst():
+    if instance.cell.name in block_names:
+        top.shapes(block_layer).insert(instance.bbox())
+
 # layers drawn, bottom to top: (layer name in the DEF reader, colour, fill pattern)
 styles = [
+    ("BLOCK", 0xd8d8d8, 0),
     ("OUTLINE", 0x9ab8d8, 0),
-    ("BLOCKAGE", 0xe8c0c0, 0),
+    ("BLOCKAGE", 0xf0d060, 0),
     ("M5", 0xb0b0b0, 1),
     ("M6", 0xc09060, 1),
     ("M3.PIN", 0xd02020, 0),
@@ -54,6 +65,9 @@ for info_index in layout.layer_indexes():
             props.frame_color = colour
             props.dither_pattern = pattern
             props.transparent = name in ("M5", "M6")
+            if name == "BLOCK":
+                props.frame_color = 0x202020
+                props.width = 2
             view.insert_layer(view.end_layers(), props)
 
 view.max_hier()

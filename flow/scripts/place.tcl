@@ -36,6 +36,8 @@ if {$timing_driven} {
 }
 global_placement {*}$placement_options -pad_left 1 -pad_right 1
 
+source $scripts/scan_chains.tcl
+
 estimate_parasitics -placement
 if {$max_wire_length > 0} {
   repair_design -max_wire_length $max_wire_length
@@ -45,6 +47,7 @@ if {$max_wire_length > 0} {
 foreach {inst pin net} $held_pins {
   [[$block findInst $inst] findITerm $pin] connect [$block findNet $net]
 }
+source $scripts/check_timing_setup.tcl
 
 detailed_placement
 optimize_mirroring
