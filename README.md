@@ -11,10 +11,11 @@ the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
 **Status: not signed off.** The design is at the trial-netlist stage: RTL,
-testbench, constraints and both levels placed at the slow corner. Clock
-trees, routing and a whole sign-off run are not done yet.
+testbench, constraints, and the tile placed at the slow corner with its scan
+chains. The top's placement does not converge yet, and clock trees, routing
+and a whole sign-off run are not done.
 
-![Placed top level](runs/rtu_top_placed.png)
+![Placed tile at SS, run 14: rows of cells at 62%, the M5 and M6 straps, and the pins on the spine edge at the bottom](runs/rtu_tile_placed.png)
 
 ## Targets and measured results
 
@@ -25,23 +26,23 @@ figure is setup at SS with ideal clocks after placement.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -12.8 ps, TNS -17.0 ps | run 11 |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,953.6 ps (cross-die paths of the triangle arbitration) | run 10, scratch copy of the stage |
+| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -24.2 ps, TNS -32.2 ps | run 14 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | not placed on the current RTL: global placement diverges; the RTL before its pipelining missed by 1,953.6 ps | runs 10 and 15 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
 | testbench | every run passes | 12 of 12 | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (listed), 16 of 20 | `signoff run --only mutants` |
-| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 11 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 51,156 cells, 6,925.6 um2 after synthesis | run 11 |
+| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 14 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed) | `make top-synth` on the pipelined RTL |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.98% | `make check-targets` |
-| tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 11 |
+| tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 14 |
 | die outline | about 3.5:1 | 1,009.6 x 284.6 um (3.55:1), spine 84.5 um | run 9 |
 | channels between tiles | 10 um at most | 4.07 um | `make check-targets` |
-| SLVT share | 35% of cells at most | tile 15.9%, top 10.7% (synthesis) | run 11 |
+| SLVT share | 35% of cells at most | tile 15.9%, top 12.3% (synthesis) | runs 14 and `make top-synth` |
 | hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
 | static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; chains not stitched | `make check-targets` |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains are stitched (1,854 or 1,855 flops, ends within 3.3 um of their pins); the top's are not | `make check-targets`, run 14 |
 | sign-off | SIGNOFF PASS at tile and top | lock, design and bench pass; no whole run yet | `signoff run --only lock,design,bench` |
 
 ## Building and testing
