@@ -31,7 +31,7 @@ figure is setup at SS with ideal clocks after placement.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (listed), 16 of 20 | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (listed), 17 of 20 | `signoff run --only lock,design,bench,mutants` on this commit's RTL |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 14 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed) | `make top-synth` on the pipelined RTL |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
