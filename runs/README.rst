@@ -27,6 +27,8 @@ run level   design and settings                          stage reached          
 13  tile    as run 12, ``check_setup`` moved later       place, crashed in stitching       --      --       --     --       --    --      --
 14  tile    as run 13, ``scan_out`` buffer rewired       place                             -24.2   -32.2    -10.1  --       --    7,174.1 8be8619+
 15  top     global placement only, six settings          global place, diverged            --      --       --     0.23     --    --      --
+16  top     pipelined RTL, synthesis only                synth (63,269 cells)              --      --       --     --       --    8,706.0 7db4ee9
+17  tile    fresh clone, ``make tile-place``, 12 threads place                             -24.2   -32.2    -10.1  --       --    7,174.1 ab9b8f9
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
