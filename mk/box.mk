@@ -10,5 +10,6 @@ check-box: $(BOX_BENCH) $(BOX_CASES)/inputs.hex $(BOX_CASES)/expected.hex
 	$(BOX_BENCH) +inputs=$(BOX_CASES)/inputs.hex +expected=$(BOX_CASES)/expected.hex
 
 $(BOX_BENCH): $(BOX_SOURCES)
+	mkdir -p $(BOX_BUILD)/bench
 	verilator --binary --timing -Wall -Wno-DECLFILENAME -j 2 \
 	  --top-module box_test_tb -Mdir $(BOX_BUILD)/bench -o Vbox_test_tb $(BOX_SOURCES)
