@@ -2,6 +2,10 @@
 # A stage reruns when the content of its inputs changes (see flow/scripts/stamp.sh).
 
 FLOW_THREADS ?= 6
+# the installed OpenROAD flow scripts and the Python that has the klayout module
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME
 FLOW_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_STAGE := flow/scripts/run_stage.sh
 FLOW_STAMP := flow/scripts/stamp.sh
