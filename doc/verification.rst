@@ -62,6 +62,16 @@ leaves the unit. Besides the usual files the scene has ``candidates.hex``,
 one line a ray with the triangle addresses of its candidates in traversal
 order, 40 bits each from the low end and zero where unused.
 
+Every tile has its own box test, but a ray is tested in one tile only, so a
+fault in one tile's adder sees few of the scene's cases. ``every_tile.hex``
+lists four rays whose hit bits turn on steps that other cases seldom reach:
+a carry in the far-path adder of a distance, the leading-zero count of a
+plane sum that cancels four to seven bits, and the sticky bit of an exit
+product that is exact. Two of them are rays of the scene, and two are
+box-test vectors appended to it as rays 2000 and 2001. They were picked by
+simulating the box-test pipeline with each of these steps altered, and the
+testbench sends each of them to every slot of the unit.
+
 Testbench
 ---------
 
@@ -89,6 +99,15 @@ bench checks every transfer against the specification as it happens:
 A run passes when it prints ``BENCH PASS`` and no line reports a failure.
 Each run is one ``+test=`` value of the same bench.
 
+The bench judges no core output before the core reset has acted. Sign-off
+also runs the bench on netlists that start from random state or all ones,
+so results are only taken from the third core edge after ``rst_n`` rises,
+once the reset synchronizer has let the core go. In between, the ports
+must stay low. The AHB-Lite checks likewise start at the fourth ``hclk``
+edge after ``hresetn`` rises, and the in-reset checks (outputs low while
+``rst_n`` is low, ``hreadyout`` high while ``hresetn`` is low) wait a few
+edges for the reset to pass its synchronizer first.
+
 ================ ==============================================================
 run              what it adds
 ================ ==============================================================
@@ -103,7 +122,11 @@ double_hit       rays with two opaque triangles: hits of one leaf in adjacent
                  cycles on one port, and hits of one ray in the same cycle on
                  both ports (D1)
 kill_reinstall   kills while a node is in the box test, with every slot busy
-                 and rays waiting, so the freed slot is reinstalled at once (D2)
+                 and rays waiting, so the freed slot is reinstalled at once
+                 (D2); then two bursts that put a flood ray (80 candidates,
+                 the first opaque, 160-cycle triangle latency) into every
+                 slot in turn beside chain rays, so that each kill lands on a
+                 slot at its limit of 63 candidates out with leaves queued
 overflow         rays that overflow the stack; the nodes fetched must exceed
                  the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
@@ -118,7 +141,9 @@ core_reset       ``rst_n`` alone in mid-traffic, then a ray and an AHB-Lite
                  read in the first cycle after the reset ends (D4, D5)
 fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
                  CTRL write, and a register access in the first cycle after
-                 each (D5, D17)
+                 each (D5, D17); then ``hresetn`` on an idle, enabled unit,
+                 where ``ray_in_ready`` must stay high for the two core edges
+                 of the synchronizer
 registers        reset values, ERROR responses, reserved bits, write then
                  read, ENABLE cleared with rays in flight, and ray ID reuse
 axis             the axis scene, with every expected result (D12)
@@ -129,8 +154,11 @@ boxes            the boxes scene, each ray's candidates checked against its
                  be accepted before the first result, so that every slot takes
                  one, with node fetches counted exactly (16, 28 with one
                  restart, and 16 a ray), the second with node requests
-                 stalled in 60% of cycles; ``STATUS.SYNC_BUSY`` must stay low
-                 after each CTRL write has crossed
+                 stalled in 60% of cycles; a burst of fan rays, whose roots
+                 push three children, so that every slot inserts below two
+                 entries of its stack; one burst for each ray of
+                 ``every_tile.hex``; ``STATUS.SYNC_BUSY`` must stay low after
+                 each CTRL write has crossed
 ================ ==============================================================
 
 Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
@@ -247,14 +275,57 @@ Mutants and coverage
 
 Sign-off runs the testbench against mutants of the RTL, so every run must
 fail on some mutant that changes its part of the design, and surviving
-mutants call for new bench checks. Line and toggle coverage are collected
-from RTL freeze on.
+mutants call for new bench checks. The figures below come from
+``signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants``
+on the RTL and bench of this document's commit.
+
+============================== ===================== =====================
+measure                        required              measured
+============================== ===================== =====================
+lines, all runs together       90%                   99.87% (1,528 of 1,530)
+branches, all runs together    90%                   99.69% (650 of 652)
+mutants over all modules       26 of 30 (85%)        27 of 30
+mutants in control logic       14 of 20 (70%)        17 of 20
+simulation time of all runs    under 40 s            23.0 s
+============================== ===================== =====================
+
+The uncovered lines and branches are the ``test_mode`` bypass of the reset
+synchronizers, which no run selects, and the sum of two infinities of
+opposite sign in the box test, which the box-test vectors reach but no
+bench run does. Four pieces of code that no input reaches are left out with
+their reasons in ``signoff/rtu_top.toml``: the bottom entry of the short
+stack, which is only filled by shifting, and the range guards on slot
+numbers from the tiles in the two arbiters and the kill stage.
+
+Several mutants sit in one instance only, such as one adder of one tile's
+box test or one slot of one tile, so the bench reaches every instance on
+purpose. The ``every_tile.hex`` rays and the fan and flood bursts put the
+same case into every slot, and the fabric reset case of ``fabric_reset``
+times ``ray_in_ready`` against the synchronizer. The surviving mutants are:
+
+* the sticky bit of one distance sum in tile 6 with a shift bit stuck, which
+  changes a result only when an exact sum lands on a rounding edge, and no
+  case found so far does that;
+* the restart trail entry of depth 3 of slot 2 in tile 13 never written,
+  which shows only when the stale entry differs from the one a restart
+  needs, so a run from all ones misses it with the combs of ``boxes``;
+* the node record of slot 2 in tile 7 reloaded while the node buffer's front
+  names that slot, which needs a restart after a node that pushes its third
+  or fourth child;
+* in control logic, a node-buffer entry state in tile 1, a dropped export in
+  the kill stage and a decline in tile 9.
+
+The bench was also run from all-ones and random initial state
+(``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``
+with seeds 7, 11 and 23), where every run passes. No run was made on a
+netlist.
 
 Not yet verified
 ----------------
 
 * Gate-level runs of the bench on the synthesized and routed netlists come
-  with the sign-off runs.
+  with the sign-off runs. The bench has only been run on the RTL, from zero,
+  all-ones and random initial state.
 * The scan shift simulation through every chain, and the four-state
   simulation in which no control output is unknown after reset, are the
   project's own scripts and run with ``make signoff``.

@@ -317,6 +317,40 @@ def tight_range(rng, hit, case):
     return case
 
 
+# Cases whose hit bits turn on seldom used steps inside the box test: a carry in the far-path adder of a
+# distance (box-test vectors 16181 and 3082), the leading-zero count of a plane sum that cancels four to seven
+# leading bits (scene ray 766), and the sticky bit of an exit product that is exact (scene ray 674). They were
+# picked by simulating the box-test pipeline on the scene's cases and on the box-test vectors with each of
+# these steps altered, which changes the hit bits of every listed ray. Every tile has its own box test, so the
+# testbench sends each of these rays to every tile (every_tile.hex).
+BOX_VECTOR_CASES = [16181, 3082]
+EVERY_TILE_RAYS = [766, 674]
+
+
+def box_ray(rng, image, case, valid_share):
+    """A root node whose child 0 holds the case's planes and children 1 to 3 its boundary planes."""
+    def hit(planes):
+        return box_vectors.evaluate({**case, "planes": planes, "valid": 1})
+
+    child_planes = [case["planes"]] + [boundary_planes(rng, hit, case["planes"]) for _ in range(3)]
+    root = image.allocate_block()
+    beat0 = 0
+    for axis in range(3):
+        beat0 |= case["node_origin"][axis] << (32 * axis)
+        beat0 |= case["exponents"][axis] << (96 + 8 * axis)
+    beat0 |= (root >> 6) << 152
+    beat1 = 0
+    for child, planes in enumerate(child_planes):
+        valid = 0x80 if rng.random() < valid_share else 0
+        beat0 |= (valid | 0x40 | rng.randint(0, 1)) << (184 + 8 * child)
+        for plane, value in enumerate(planes):
+            beat1 |= value << (48 * child + 8 * plane)
+    word = (root - NODE_BASE) // 32
+    image.words[word] = beat0
+    image.words[word + 1] = beat1
+    return Ray(case["origin"], case["reciprocal"], case["t_min"], case["t_max"], root)
+
+
 def boxes(rng, count=2000):
     image = Image(NODE_BASE)
     sources = [group(rng, 1 << 20) for group in BOX_GROUPS]
@@ -324,28 +358,16 @@ def boxes(rng, count=2000):
     for index in range(count):
         case = next(sources[index % len(sources)])
         case = tight_range(rng, box_vectors.evaluate, case)
+        rays.append(box_ray(rng, image, case, 0.95))
 
-        def hit(planes):
-            return box_vectors.evaluate({**case, "planes": planes, "valid": 1})
-
-        child_planes = [case["planes"]] + [boundary_planes(rng, hit, case["planes"]) for _ in range(3)]
-        root = image.allocate_block()
-        beat0 = 0
-        for axis in range(3):
-            beat0 |= case["node_origin"][axis] << (32 * axis)
-            beat0 |= case["exponents"][axis] << (96 + 8 * axis)
-        beat0 |= (root >> 6) << 152
-        beat1 = 0
-        for child, planes in enumerate(child_planes):
-            valid = 0x80 if rng.random() < 0.95 else 0
-            beat0 |= (valid | 0x40 | rng.randint(0, 1)) << (184 + 8 * child)
-            for plane, value in enumerate(planes):
-                beat1 |= value << (48 * child + 8 * plane)
-        word = (root - NODE_BASE) // 32
-        image.words[word] = beat0
-        image.words[word + 1] = beat1
-        rays.append(Ray(case["origin"], case["reciprocal"], case["t_min"], case["t_max"], root))
-    return image, rays
+    # box-test vectors, after the scene's own rays so that those stay as they were
+    vectors = (pathlib.Path("tests/cases/box_vectors") / "inputs.hex").read_text().split()
+    every_tile = list(EVERY_TILE_RAYS)
+    for index in BOX_VECTOR_CASES:
+        case = box_vectors.unpack_vector(int(vectors[index], 16))
+        every_tile.append(len(rays))
+        rays.append(box_ray(rng, image, case, 1.0))
+    return image, rays, every_tile
 
 
 # Scenes whose rays have their own root node and few candidates: every candidate is emitted, none is
@@ -371,7 +393,11 @@ def choose_hits(rng, candidates, occluded_share):
 def generate(name, seed, out):
     rng = random.Random(f"{name}:{seed}")
     listed = name in LISTED_SCENES
-    image, rays = (LISTED_SCENES if listed else SCENES)[name](rng)
+    every_tile = []
+    if listed:
+        image, rays, every_tile = LISTED_SCENES[name](rng)
+    else:
+        image, rays = SCENES[name](rng)
     traverser = Traverser(image)
 
     results = []
@@ -416,6 +442,9 @@ def generate(name, seed, out):
         (out / "candidates.hex").write_text("".join(lines))
         readme += ("candidates.hex: one line a ray, its candidates' triangle addresses in traversal order, "
                    "40 bits each from the low end, zero where unused\n")
+    if every_tile:
+        (out / "every_tile.hex").write_text("".join(f"{index:08x}\n" for index in every_tile))
+        readme += "every_tile.hex: rays that the testbench sends to every tile, one ray index a line\n"
     (out / "README").write_text(readme)
 
     restarts = [restart for *_, restart in results]

@@ -109,3 +109,24 @@ names = [
   "hrdata[7]", "hrdata[6]", "hrdata[5]", "hrdata[4]", "hrdata[3]",
 ]
 reason = "CTRL and STATUS are three bits wide at most, and the other read data bits are zero"
+
+# coverage
+[[coverage.exclude]]
+module = "short_stack"
+text = ["(4'(i) == position) ? insert_entry : entry[i-1]"]
+reason = "an insert goes at most three entries below the top, because insert_below is two bits wide, so the bottom entry of eight is only ever filled by shifting"
+
+[[coverage.exclude]]
+module = "rtu_node_arbiter"
+text = ["if (int'(slot) < RAY_SLOTS) begin"]
+reason = "the slot numbers checked here come from the tiles' request ports, and a tile only names its own slots 0 to RAY_SLOTS-1 (0 to 3 in the three-bit field), so no input makes the guard false"
+
+[[coverage.exclude]]
+module = "rtu_ray_control"
+text = ["if (int'(slot) < RAY_SLOTS) begin"]
+reason = "the slot numbers checked here come from the tiles' message ports, and a tile only names its own slots 0 to RAY_SLOTS-1 (0 to 3 in the three-bit field), so no input makes the guard false"
+
+[[coverage.exclude]]
+module = "rtu_tri_arbiter"
+text = ["if (int'(slot) < RAY_SLOTS) begin"]
+reason = "the slot numbers checked here come from the tiles' candidate ports, and a tile only names its own slots 0 to RAY_SLOTS-1 (0 to 3 in the three-bit field), so no input makes the guard false"

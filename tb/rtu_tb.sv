@@ -375,8 +375,18 @@ module rtu_tb;
     last_result_cycle = cycle;
   endtask
 
+  // Results are taken only once the core reset has acted and its synchronizer has let the core go, so that a
+  // netlist that starts from an arbitrary state is not judged before its reset. The release check below holds
+  // the ports low in between.
+  localparam int RELEASE_EDGES = 2;
+  int release_edges = 0;
+  wire core_judged = rst_n && release_edges >= RELEASE_EDGES;
+
+  always @(posedge clk)
+    release_edges <= !rst_n ? 0 : release_edges < RELEASE_EDGES ? release_edges + 1 : release_edges;
+
   always @(posedge clk) begin
-    if (res_valid && res_ready)
+    if (res_valid && res_ready && core_judged)
       check_result();
     if (!res_ready)
       res_ready_low_cycle = cycle;
@@ -421,7 +431,7 @@ module rtu_tb;
 
     // The core ports stay quiet for two cycles after rst_n rises, while the reset synchronizer releases.
     release_cycles = rst_n ? release_cycles + 1 : 0;
-    if (rst_n && release_cycles <= 2 && cycle > 2) begin
+    if (rst_n && release_cycles <= RELEASE_EDGES && cycle > 2) begin
       if (ray_in_ready || res_valid)
         fail($sformatf("ray_in_ready or res_valid is high %0d cycles after rst_n rose", release_cycles));
       for (int k = 0; k < 4; k++)
@@ -1185,7 +1195,47 @@ module rtu_tb;
     $display("reinstalls checked after a kill with a ray waiting: %0d", reclaim_checks);
     if (reclaim_checks == 0)
       fail("no opaque hit arrived while a ray waited for a slot");
+    leaf_flood_case();
     ahb_wait_status(2, 1);
+  endtask
+
+  // A kill also clears the slot's count of candidates out and drops its queued leaves. Two bursts fill the unit
+  // with flood rays and chain rays in turn. The dispatcher puts rays of both kinds into every tile, so every
+  // slot holds a flood ray once, beside chain rays. A flood ray's leaves give 80 candidates, the first of them
+  // opaque, and triangle results take 160 cycles, so it reaches its allowance of 63 candidates out with leaves
+  // still queued before its kill lands. The chain rays reach their one leaf later. A slot that the kill left
+  // live would hold the head of its tile's leaf queue for good, since nothing reinstalls it after the burst,
+  // and the chain rays there would never finish.
+  task automatic leaf_flood_case();
+    logic [31:0] opaque_triangles = new_triangles();
+    logic [31:0] triangles = new_triangles();
+    logic [31:0] root = new_group();
+    logic [31:0] middle = new_group();
+    logic [31:0] bottom = new_group();
+    int flood_ray;
+    int chain_ray;
+    int burst_rays [$];
+    int latency_min = tri_latency_min;
+    int latency_max = tri_latency_max;
+
+    put_node(root, middle, opaque_triangles, {leaf(8), leaf(8), leaf(8), INNER});
+    put_node(middle, bottom, triangles, {leaf(8), leaf(8), leaf(8), INNER});
+    put_node(bottom, '0, triangles, {leaf(8), leaf(8), leaf(8), leaf(8)});
+    flood_ray = add_ray(root, 3, 80, 1, opaque_triangles);
+    chain_ray = add_ray(new_chain(12, leaf(1), NO_CHILD, new_triangles()), 12, 1, 0);
+    // Results wait behind the flood rays' candidates here, well past the latency bound of a normal load.
+    latency_check = 0;
+    tri_latency_min = 160;
+    tri_latency_max = 160;
+    for (int parity = 0; parity < 2; parity++) begin
+      burst_rays.delete();
+      for (int k = 0; k < SLOTS; k++)
+        burst_rays.push_back(k % 2 == parity ? flood_ray : chain_ray);
+      burst(burst_rays, -1);
+    end
+    tri_latency_min = latency_min;
+    tri_latency_max = latency_max;
+    latency_check = 1;
   endtask
 
   // Rays that are not occluded fetch every node of the reference traversal, and a restart fetches more.
@@ -1463,6 +1513,39 @@ module rtu_tb;
     send_all();
     drain();
     ahb_wait_status(2, 1);
+
+    // fabric reset of an idle, enabled unit
+    fabric_reset_edge_case();
+    ahb_wait_allowed = 1;
+    ahb_expect(CTRL, 32'h2, '1, 1);
+    ahb_wait_allowed = 0;
+  endtask
+
+  // The core takes the fabric reset through its own two-flop synchronizer, so its copy of CTRL is cleared at the
+  // third core edge after hresetn falls at the earliest. Until then an idle, enabled unit keeps ray_in_ready high.
+  task automatic fabric_reset_edge_case();
+    int edges = 0;
+    @(negedge clk);
+    if (!ray_in_ready) begin
+      fail("fabric reset edge case not reached: ray_in_ready is low in an idle, enabled unit");
+      return;
+    end
+    hresetn = 0;
+    bench_enable = 0;
+    enable_off_cycle = cycle;
+    while (ray_in_ready && edges < 8) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      edges++;
+    end
+    $display("fabric reset edge case: ray_in_ready low after %0d core edges", edges);
+    if (edges <= RELEASE_EDGES)
+      fail($sformatf("ray_in_ready fell %0d core edges after hresetn, before the reset had crossed its synchronizer", edges));
+    if (ray_in_ready)
+      fail("ray_in_ready still high 8 core edges after hresetn fell");
+    repeat (4) @(posedge hclk);
+    #0.6;
+    hresetn = 1;
   endtask
 
   task automatic run_registers();
@@ -1553,9 +1636,10 @@ module rtu_tb;
     ahb_wait_status(2, 1);
   endtask
 
-  // A burst of long rays into an empty unit takes every slot, one ray each, so the whole burst is accepted
-  // before any of its rays has a result. Node fetches are counted against the tile traversal.
-  task automatic slot_burst(input int ray, input int count, input int tile_visits);
+  // A burst of rays that outlast it takes one slot a ray in an empty unit, so the whole burst is accepted before
+  // any of its rays has a result. Node fetches are counted against the tile traversal unless expected_fetches is
+  // negative.
+  task automatic burst(input int burst_rays [$], input longint expected_fetches);
     int results_before;
     int sends_before;
     longint fetched_before;
@@ -1566,18 +1650,25 @@ module rtu_tb;
     results_before = results;
     sends_before = sends;
     fetched_before = all_node_responses();
-    repeat (count)
-      send_list.push_back(ray);
+    foreach (burst_rays[k])
+      send_list.push_back(burst_rays[k]);
     source_on = 1;
     wait (next_ray >= send_list.size());
     if (results != results_before)
       fail($sformatf("burst of %0d rays into an empty unit: %0d results before the last ray was accepted",
-                     count, results - results_before));
-    $display("burst of %0d rays accepted in %0d cycles", count, send_cycle[sends - 1] - send_cycle[sends_before]);
+                     burst_rays.size(), results - results_before));
+    $display("burst of %0d rays accepted in %0d cycles", burst_rays.size(), send_cycle[sends - 1] - send_cycle[sends_before]);
     drain();
     fetched = all_node_responses() - fetched_before;
-    if (fetched != longint'(count * tile_visits))
-      fail($sformatf("burst of %0d rays fetched %0d nodes, tile traversal %0d", count, fetched, count * tile_visits));
+    if (expected_fetches >= 0 && fetched != expected_fetches)
+      fail($sformatf("burst of %0d rays fetched %0d nodes, tile traversal %0d", burst_rays.size(), fetched, expected_fetches));
+  endtask
+
+  task automatic slot_burst(input int ray, input int count, input int tile_visits);
+    int burst_rays [$];
+    repeat (count)
+      burst_rays.push_back(ray);
+    burst(burst_rays, longint'(count * tile_visits));
   endtask
 
   // A CTRL value crosses once: SYNC_BUSY falls after the write and stays low. STATUS can lag by four hclk
@@ -1600,6 +1691,7 @@ module rtu_tb;
     int half;
     load_scene("boxes");
     load_listed();
+    load_every_tile();
     exact_candidates = 1;
     latency_check = 1;
 
@@ -1637,7 +1729,67 @@ module rtu_tb;
     cache_req_stall_percent = 0;
     latency_check = 1;
     slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
+    fan_burst();
+    every_tile_bursts();
     ahb_wait_status(2, 1);
+  endtask
+
+  // A fan root has four inner children, so it pushes three, and the last of them goes in third from the top,
+  // below the two pushed before it. Each child holds a one-triangle leaf. The fans lie in the high region of
+  // the combs.
+  task automatic fan_burst();
+    logic [31:0] root = new_group();
+    logic [31:0] group = new_group();
+    int latency_min = tri_latency_min;
+    int latency_max = tri_latency_max;
+    put_node(root, group, '0, {INNER, INNER, INNER, INNER});
+    for (int child = 0; child < 4; child++)
+      put_node(group + 32'(64 * child), '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    tri_latency_min = 150;
+    tri_latency_max = 150;
+    slot_burst(add_ray(root, 5, 4, 0), SLOTS, 5);
+    tri_latency_min = latency_min;
+    tri_latency_max = latency_max;
+  endtask
+
+  // Every tile has its own box test, so the scene's rays whose hit bits turn on seldom used steps of it go
+  // into every slot, one burst a ray. Node responses take 180 cycles here, so that each ray outlasts its burst.
+  int every_tile [$];
+
+  task automatic load_every_tile();
+    logic [31:0] words [64];
+    int file;
+    string path = {scene_dir, "/every_tile.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("scene file %s is missing", path));
+      finish_run();
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 64; i++)
+      words[i] = '1;
+    $readmemh(path, words);
+    for (int i = 0; i < 64 && words[i] != '1; i++) begin
+      if (words[i] >= 32'(ray_count)) begin
+        fail($sformatf("%s names ray %0d of a scene of %0d rays", path, words[i], ray_count));
+        finish_run();
+        return;
+      end
+      every_tile.push_back(int'(words[i]));
+    end
+    if (every_tile.size() == 0) begin
+      fail($sformatf("%s lists no ray", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic every_tile_bursts();
+    int latency = cache_latency;
+    cache_latency = 180;
+    foreach (every_tile[i])
+      slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]));
+    cache_latency = latency;
   endtask
 
 endmodule
