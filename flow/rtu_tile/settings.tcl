@@ -24,3 +24,5 @@ set place_density 0.70
 set placement_overflow 0.1
 set timing_driven 1
 set max_wire_length 0
+# detailed placement window (um)
+set detail_displacement {27 27}

@@ -24,9 +24,11 @@ set scan_chains {64 clk 65 hclk}
 # Held by case analysis in every mode; their buffer trees are built with the scan chains.
 set static_nets {scan_en test_mode}
 set place_density 0.60
-# Global placement stops at an overflow of 0.35 and is not timing driven. Below 0.3 the placer
-# diverged (0.24 back up to 0.87), and its timing-driven pass stalled in repair_design while
-# scan_en was still on its net; that pass has not been tried again since.
+# Global placement stops at an overflow of 0.35: below 0.3 the placer diverged (0.24 back up
+# to 0.87) in every setting tried.
 set placement_overflow 0.35
-set timing_driven 0
+set timing_driven 1
 set max_wire_length 150
+# detailed placement window (um): repair buffers on wires across the routing band sit up to 32 um
+# from the nearest row
+set detail_displacement {40 40}

@@ -29,6 +29,11 @@ foreach name $static_nets {
     $iterm disconnect
   }
 }
+# The pins keep their ports' case analysis, or the timing-driven passes chase paths through
+# the reset synchronizers' test bypass.
+foreach {inst pin net} $held_pins {
+  set_case_analysis 0 [get_pins $inst/$pin]
+}
 
 set placement_options [list -density $place_density -overflow $placement_overflow]
 if {$timing_driven} {
@@ -49,7 +54,7 @@ foreach {inst pin net} $held_pins {
 }
 source $scripts/check_timing_setup.tcl
 
-detailed_placement
+detailed_placement -max_displacement $detail_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
