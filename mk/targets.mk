@@ -1,10 +1,79 @@
-# Floorplan and scan targets of the placed levels and the flow's settings
+# Floorplan and scan targets of the placed levels and the flow's settings, and the
+# project's own checks of the finished levels: scan shift, four-state reset, flat timing
+# and the targets that sign-off does not judge
 
 CHECK_LEVELS ?= tile top
+CHECK_BUILD := build/checks
+CHECK_THREADS ?= 2
 
-.PHONY: check-targets check-targets-tile
+.PHONY: check-targets check-targets-tile check-targets-final
 check-targets:
 	CHECK_LEVELS="$(CHECK_LEVELS)" openroad -no_init -no_splash -exit tools/check_targets.tcl
 
 check-targets-tile:
 	CHECK_LEVELS=tile openroad -no_init -no_splash -exit tools/check_targets.tcl
+
+# the placed targets again, with Vt and hold-buffer shares, clock trees and the IR-drop split
+check-targets-final:
+	CHECK_FINAL=1 CHECK_LEVELS="tile top" openroad -no_init -no_splash -exit tools/check_targets.tcl
+
+# A check that fails and stands in signoff/pending under KEY is printed as listed
+# and does not fail the target. $(call own_check,KEY,COMMAND)
+define own_check
+if $(2); then echo "PASS   $(1)"; \
+elif grep -q '^$(1)[[:space:]]' signoff/pending; then echo "LISTED $(1)"; listed=$$((listed + 1)); \
+else echo "FAIL   $(1)"; failed=$$((failed + 1)); fi;
+endef
+
+# scan shift through every chain
+SCAN_LEVELS ?= rtu_tile rtu_top
+SCAN_NETLIST_rtu_tile ?= build/rtu_tile/6_final.v
+SCAN_NETLIST_rtu_top ?= build/rtu_top/6_final.v
+SCAN_BLOCKS_rtu_top = $(SCAN_NETLIST_rtu_tile)
+
+.PHONY: check-scan check-scan-placed
+check-scan:
+	@failed=0; listed=0; \
+	$(foreach level,$(SCAN_LEVELS),$(call own_check,scan_shift/$(level),SCAN_THREADS=$(CHECK_THREADS) \
+	  tools/scan_shift/run.sh $(level) $(CHECK_BUILD)/scan_$(level) $(SCAN_NETLIST_$(level)) $(SCAN_BLOCKS_$(level)))) \
+	echo "check-scan: $$failed failed, $$listed listed"; [ $$failed -eq 0 ]
+
+# the same on the placed tile, whose chains are stitched in placement
+$(CHECK_BUILD)/rtu_tile_placed.v: FORCE
+	@mkdir -p $(@D)
+	@test -s build/rtu_tile/4_place.odb || { echo "no placed tile: build/rtu_tile/4_place.odb"; exit 1; }
+	@printf 'read_db build/rtu_tile/4_place.odb\nwrite_verilog %s\n' $@ > $(@D)/rtu_tile_placed.tcl
+	@openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(@D)/rtu_tile_placed.tcl > $(@D)/rtu_tile_placed.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(@D)/rtu_tile_placed.log; rm -f $@; exit 1; }
+
+check-scan-placed: $(CHECK_BUILD)/rtu_tile_placed.v
+	@$(MAKE) --no-print-directory check-scan SCAN_LEVELS=rtu_tile SCAN_NETLIST_rtu_tile=$<
+
+# four-state reset of each level's RTL in Icarus
+FOUR_STATE_LEVELS ?= rtu_tile rtu_top
+
+.PHONY: check-four-state
+check-four-state:
+	@failed=0; listed=0; \
+	$(foreach level,$(FOUR_STATE_LEVELS),$(call own_check,four_state/$(level),\
+	  tools/four_state/run.sh $(level) $(CHECK_BUILD)/four_state_$(level) $(RTL_$(level)))) \
+	echo "check-four-state: $$failed failed, $$listed listed"; [ $$failed -eq 0 ]
+
+# flat timing of the top with its sixteen tiles: setup at SS and hold at FF in each mode
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_RESULT=$(CHECK_BUILD)/flat/$(1)_$(2).txt \
+  timeout 7200 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit tools/flat_timing.tcl \
+  > $(CHECK_BUILD)/flat/$(1)_$(2).log 2>&1; \
+  status=$$?; grep -E '^(flat |FLAT TIMING|Error)' $(CHECK_BUILD)/flat/$(1)_$(2).log; \
+  [ $$status -eq 0 ] && grep -q '^flat ' $(CHECK_BUILD)/flat/$(1)_$(2).log
+endef
+
+.PHONY: check-flat-timing
+check-flat-timing: build/rtu_top/lib/.unpacked
+	@rm -rf $(CHECK_BUILD)/flat; mkdir -p $(CHECK_BUILD)/flat; failed=0; listed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call own_check,flat_timing/$(mode)_$(corner),( $(call flat_session,$(mode),$(corner)) )))) \
+	echo "check-flat-timing: $$failed failed, $$listed listed"; [ $$failed -eq 0 ]

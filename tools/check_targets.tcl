@@ -1,7 +1,9 @@
-# Floorplan and scan targets of the tile and the top, held against the placed databases and the flow's settings.
+# Floorplan and scan targets of the tile and the top, held against the placed databases and the flow's settings,
+# and with CHECK_FINAL=1 the targets of the finished levels that sign-off does not judge.
 # Run from the repository root: openroad -no_init -no_splash -exit tools/check_targets.tcl
 # The environment may name the levels (CHECK_LEVELS, default "tile top") and point any input
-# elsewhere: TILE_SETTINGS, TOP_SETTINGS, TILE_START_DB, TILE_DB, TOP_DB.
+# elsewhere: TILE_SETTINGS, TOP_SETTINGS, TILE_START_DB, TILE_DB, TOP_DB, TILE_FINAL_DB, TOP_FINAL_DB,
+# TILE_CLOCK_REPORT, TOP_CLOCK_REPORT, TILE_SIGNOFF_REPORT, TOP_SIGNOFF_REPORT.
 
 set failures 0
 set listed 0
@@ -554,6 +556,150 @@ if {"top" in $levels} {
     result "top tile chains" [expr {[llength $unwired] == 0}] "[llength $unwired] tile chain ends not on their ports [lrange $unwired 0 3]"
 
     check_scan top $top
+  }
+}
+
+# finished levels
+# With CHECK_FINAL set, the routed databases, the back end's clock reports and sign-off's
+# own IR-drop figures are held to the targets that sign-off does not judge.
+
+# Cells of a level without taps, fill, decap and blocks: {cells slvt_cells cell_area hold_buffers hold_area}.
+# Hold buffers are the ones repair_timing -hold inserts, which it names hold<N>.
+proc cell_shares {block} {
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set hold 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical $master]} continue
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+      incr hold
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  return [list $cells $slvt $area $hold $hold_area]
+}
+
+# Insertion delay and skew of each clock from the back end's report: {clock {flops late_mean late_spread early_mean early_spread}}
+proc clock_figures {path} {
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set figures {}
+  set clock ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^clock (\S+): (\d+) flip-flops} $line -> clock flops]} {
+      dict set figures $clock [list $flops {} {} {} {}]
+    } elseif {$clock ne "" && [regexp {^late, slow corner\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> low mean high spread]} {
+      dict set figures $clock [lreplace [dict get $figures $clock] 1 2 $mean $spread]
+    } elseif {$clock ne "" && [regexp {^early, fast corner\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> low mean high spread]} {
+      dict set figures $clock [lreplace [dict get $figures $clock] 3 4 $mean $spread]
+    }
+  }
+  return $figures
+}
+
+# sign-off's drop figure of one level, the worst of its supply nets
+proc signoff_drop {path} {
+  package require json
+  set file [open $path]
+  set report [json::json2dict [read $file]]
+  close $file
+  foreach place [list [list checks ir figures ir_drop_pct] [list figures ir_drop_pct]] {
+    if {[dict exists $report {*}$place]} {
+      set value [dict get $report {*}$place]
+      if {[string is double -strict $value]} {
+        return $value
+      }
+    }
+  }
+  set status [expr {[dict exists $report checks ir status] ? [dict get $report checks ir status] : "not run"}]
+  error "no ir_drop_pct in $path (ir: $status)"
+}
+
+if {[input_path CHECK_FINAL 0]} {
+  foreach level $levels {
+    set design rtu_$level
+    set path [input_path [string toupper $level]_FINAL_DB build/$design/6_final.odb]
+    if {[catch {open_block $path} block]} {
+      result "$level final database" 0 "cannot read $path"
+      result "$level SLVT share" 0 "no final database"
+      if {$level eq "tile"} {
+        result "tile hold buffers" 0 "no final database"
+      }
+    } else {
+      lassign [cell_shares $block] cells slvt area hold hold_area
+      set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
+      result "$level SLVT share" [expr {$cells > 0 && $share <= 35.0}] \
+        [format "%.1f%% of %d cells are SLVT in %s, limit 35%%" $share $cells [file tail $path]]
+      if {$level eq "tile"} {
+        set share [expr {$area > 0 ? 100.0 * $hold_area / $area : 100.0}]
+        set units [$block getDbUnitsPerMicron]
+        result "tile hold buffers" [expr {$area > 0 && $share < 8.0}] \
+          [format "%d hold buffers take %.1f of %.1f um2, %.2f%% of the cell area, limit under 8%%" \
+            $hold [expr {$hold_area / $units / $units}] [expr {$area / $units / $units}] $share]
+      }
+    }
+
+    set path [input_path [string toupper $level]_CLOCK_REPORT build/$design/reports/6_final_clock.txt]
+    if {![file readable $path]} {
+      result "$level clock tree" 0 "cannot read $path"
+      continue
+    }
+    set figures [clock_figures $path]
+    set broken {}
+    set text {}
+    dict for {clock values} $figures {
+      lassign $values flops late_mean late_spread early_mean early_spread
+      if {$flops == 0 || ![string is double -strict $late_mean] || ![string is double -strict $late_spread]
+          || ![string is double -strict $early_mean] || ![string is double -strict $early_spread]} {
+        lappend broken $clock
+        continue
+      }
+      lappend text [format "%s insertion %.1f ps at SS, %.1f at FF, skew %.1f and %.1f ps over %d flops" \
+        $clock $late_mean $early_mean $late_spread $early_spread $flops]
+    }
+    if {![dict exists $figures core_clk]} {
+      lappend broken core_clk
+    }
+    if {[llength $broken] > 0} {
+      result "$level clock tree" 0 "no figures for $broken in $path"
+    } else {
+      result "$level clock tree" 1 [join $text "; "]
+    }
+  }
+
+  # The 3% per rail is shared: 1% inside the tile, 2% in the top. Sign-off holds each
+  # level to its share, so only the sum is checked here.
+  if {"tile" in $levels && "top" in $levels} {
+    set drops {}
+    set problems {}
+    foreach level {tile top} {
+      set path [input_path [string toupper $level]_SIGNOFF_REPORT build/signoff/rtu_$level/report.json]
+      if {![file readable $path]} {
+        lappend problems "cannot read $path"
+      } elseif {[catch {signoff_drop $path} drop]} {
+        lappend problems $drop
+      } else {
+        lappend drops $drop
+      }
+    }
+    if {[llength $problems] == 0} {
+      lassign $drops tile_drop top_drop
+      set sum [expr {$tile_drop + $top_drop}]
+      result "IR drop split" [expr {$sum <= 3.0}] \
+        [format "tile %.2f%% and top %.2f%% add to %.2f%% of the supply, limit 3%%" $tile_drop $top_drop $sum]
+    } else {
+      result "IR drop split" 0 [join $problems "; "]
+    }
   }
 }
 
