@@ -1,15 +1,16 @@
 # rtu_top pins: ray, result, triangle, AHB-Lite, clock, reset and scan on the west edge,
 # node-cache ports on the east edge, each edge in groups from north to south
 
-# The top's own chains end next to their scan_out pins: the fabric chain by the AHB-Lite
-# registers and the core chain by the result queue, both in the west column.
+# The top's own chains end next to their scan_out pins, in the west column: the fabric chain
+# by the AHB-Lite registers at the north end, the core chain by the result and triangle queues.
 set west_groups {
+  {scan_out?65?}
   {hclk hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hrdata* hresp}
-  {scan_out\[65\] scan_in\[65\]}
+  {scan_in?65?}
   {ray_in_*}
   {clk rst_n scan_en test_mode}
   {res_*}
-  {scan_out\[64\] scan_in\[64\]}
+  {scan_out?64? scan_in?64?}
   {tri0_*}
   {tri1_*}
   {scan_in* scan_out*}
