@@ -12,6 +12,14 @@ table was
 written before the RTL, so the runs it names are planned and the
 verification plan says which of them exist.
 
+Rows D20 to D27 come from a review of the changes made after the RTL was
+written: the seven-stage box test, the third node buffer, the staging of
+triangle candidates through the spine, and the top's pipelining, which
+put every cross-die path between registers and added a cycle to the round
+trip of groups 0 to 2. The review worked its cases on the built RTL and
+bench, with the latency sweep and the five-slot run made on copies. Rows
+marked open are the next work; the RTL has not changed for them yet.
+
 A serious finding gives a wrong result, a hang or a missed target. A minor
 one is a wrong estimate that the first synthesis or run would have shown.
 
@@ -237,3 +245,83 @@ one is a wrong estimate that the first synthesis or run would have shown.
      - Murphi kill-stage model (fails without the rule, trace of 29
        cycles); ``backpressure`` case with a candidate sent in the cycle of
        its ray's kill.
+   * - D20
+     - The round trip is now 31 cycles for groups 0 to 2 and 30 for group
+       3, against 32 cycles of port demand with four slots, so the slots and
+       not the ports set the rate. With the node-cache latency of the bench
+       moved from 12 cycles to 10, 11, 13 and 14, the workload gives 1.991,
+       1.985, 1.940 and 1.901 node visits a cycle: one more cycle of round
+       trip anywhere falls below 1.95.
+     - serious
+     - Open. Five ray slots, which the specification allows, with the
+       result queue at 128 entries (80 rays in flight): a copy with D21
+       fixed gave 1.999, 1.998 and 2.000 at latencies of 12, 13 and 14
+       cycles, kill and reclaim at most 6. About 510 um2 more a tile.
+     - ``workload`` with the latency sweep; a bench run at five slots.
+   * - D21
+     - The node return FIFO's pointers wrap at a power of two, not at
+       ``NODE_RETURN_ENTRIES``, which is a power of two only at four slots.
+       At five slots (40 entries) the workload takes 80 rays and returns no
+       result in 20,000 cycles.
+     - serious
+     - Open. Wrap the pointers at the entry count or round the count up to
+       a power of two, and simulate a slot count other than four.
+     - A bench run at five slots.
+   * - D22
+     - The core reset leaves its synchronizer in the west column and
+       reaches about 2,100 flops with a synchronous reset, as far as the
+       node arbiters in the east column 990 um away, in one cycle. The
+       tiles' reset is one register for all sixteen.
+     - serious
+     - Open. Pipeline the reset along the spine, one register a group and
+       one for the east column, keep ``ray_in_ready`` low until the farthest
+       copy has left reset, and state each region's reset timing in the
+       specification.
+     - First top placement with the reset paths reported; ``core_reset``.
+   * - D23
+     - The routing band takes rows across the whole width, so the west
+       column holds about 4,400 um2 of rows. Its flops (about 5,450) and
+       their logic need about 4,000 um2, 91% of it. The east column's four
+       node arbiters need 86% of its 2,640 um2. The top's 15,099 flops
+       alone exceed the 12,000 cells planned for it.
+     - serious
+     - Open. Derive both column widths in the floorplan from the measured
+       area, as the tile's outline is (about 30 um west and 17 um east).
+       The top's size stays a listed miss.
+     - Top floorplan and placement (``runs/top_place.rst``).
+   * - D24
+     - Group 0's single spine register leaves 872 um between the east
+       column and the tiles of column 0, past the specification's own rule
+       of 500 um between registers and 300 um into logic.
+     - minor
+     - Open. Time group 0 at the top's placement, and add a second register
+       (two cycles for group 0) or state the exception with its budget.
+     - Top placement timing of the group 0 links.
+   * - D25
+     - Each group's triangle path takes at most 0.57 candidates a cycle: its
+       credit loop (group register, two spine registers, west queue, grant,
+       two registers back) is 7 cycles long against 4 credits. The workload
+       needs 0.38 a group.
+     - minor
+     - Open. Eight credits (880 more flops in the west column, against D23)
+       or the cap stated in the specification.
+     - ``workload`` (candidate rate per group).
+   * - D26
+     - Under opaque hits on both triangle ports in every cycle, the kill
+       queue between the check and kill stages holds up to four hits, so a
+       kill reaches the kill stage as late as seven cycles after its hit and
+       the slots are free after eight. The bound of nine holds with one
+       cycle of margin, not the six that the workload shows, and the
+       documents describe the path without the queue.
+     - minor
+     - Open. Correct the kill path in the specification and the physical
+       plan, and add a bench case with opaque hits on both ports every
+       cycle.
+     - A ``double_hit`` phase with hits on both ports every cycle.
+   * - D27
+     - The physical plan still gives the kill path's length and margin and
+       the round-trip margin from before the pipelining.
+     - minor
+     - Open. Rewrite the round trip and kill path derivations with the
+       built stages.
+     - Review of ``doc/physical.rst``.

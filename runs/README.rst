@@ -29,6 +29,14 @@ run level   design and settings                          stage reached          
 15  top     global placement only, six settings          global place, diverged            --      --       --     0.23     --    --      --
 16  top     pipelined RTL, synthesis only                synth (63,269 cells)              --      --       --     --       --    8,706.0 7db4ee9
 17  tile    fresh clone, ``make tile-place``, 12 threads place                             -24.2   -32.2    -10.1  --       --    7,174.1 ab9b8f9
+18  top     pipelined RTL, global placement to 0.35      place, stopped in detailed place  --      --       --     --       --    --      24a513c+
+19  top     as 18, band cells moved onto rows (scratch)  place                             -1610.3 --       --     --       --    --      24a513c+
+20  top     as 18, timing driven, held pins in case      place (scratch copy of the stage) -846.5  -775,253 -9.9   --       --    13875.5 24a513c+
+21  top     as 20, dispatcher registers in a region      global place, region ignored      --      --       --     --       --    --      24a513c+
+22  top     as 20, dispatcher fenced in a 19 um column   global place, diverged            --      --       --     1.06     --    --      24a513c+
+23  top     as 22, west column of 36 um                  global place, diverged            --      --       --     1.13     --    --      24a513c+
+24  top     committed stage of run 20, ``make``          place                             -846.5  -775,253 -9.9   --       --    13875.5 faf845d+
+25  top     as 24, top scan pins by their chain ends     place                             -1112.7 -850,516 -9.9   --       --    13843.8 faf845d+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:

@@ -185,3 +185,99 @@ resolved, and any check of the spine's congestion (no global route yet). The
 picture ``rtu_top_placed.png`` comes from this run. At its scale the tiles
 and the cell strips next to them are drawn alike; the routing band (the
 placement blockage) and the two end columns can be seen.
+
+Pipelined RTL, placed
+---------------------
+
+The pipelined RTL (63,269 cells after synthesis) was placed against views of
+the placed tile with its chains (runs 18 to 24). ``check_setup`` is now clean:
+the tile's views have arcs to ``scan_out``, and the constant candidate bits are
+gone.
+
+Run 18, the committed stage with global placement stopped at an overflow of
+0.35, failed in detailed placement on a single inverter
+(``DPL-0036``, ``_060047_``), which sat 18 um inside a tile's outline. Run 19
+took its database after ``repair_design`` in a scratch session, moved the
+22,540 cells that lay off every row (most of them repeaters that
+``repair_design`` put on wires across the routing band) onto the nearest row,
+and legalized. WNS at SS was -1,610 ps in the core clock group. The worst
+path holds three long hops in one cycle:
+
+.. code-block:: text
+
+   stage_hit_valid_reg/QN        74.2
+   6 x BUFx12f/BUFx16f         ~565      wire12471 ... wire12466
+   OR3x1, OR4x1                ~200
+   6 x BUFx16f                 ~565      wire173 ... wire169
+   6 x BUFx16f                 ~610      wire92 ... wire87
+   AND4x1, 6 x BUFx6f           ~330
+   ray_in_ready_reg/D          2,665.6   required 1,055.4
+
+The registers and gates of the dispatcher (``rtu_ray_control``) were spread
+along the spine, pulled towards the tiles that their outputs feed, so paths
+that the RTL keeps inside the west column cross the die several times.
+
+Timing-driven global placement (run 20) had been left out since the static
+nets stalled ``repair_design``. Those nets are now off their pins during
+placement, and the pins carry their ports' case analysis
+(``set_case_analysis 0`` on each held pin), so that the timing-driven passes
+see the functional paths and not the reset synchronizers' test bypass. With
+that, WNS was -846.5 ps and TNS -775,253 ps, and detailed placement placed
+every cell (average displacement 3.0 um, largest 99.9 um). This is the
+committed setting.
+
+================================ ============ ============
+figure                           run 19       run 20
+================================ ============ ============
+placement                        wirelength   timing driven
+repair buffers                   21,610       17,506 + 8,292
+cells (without tiles and taps)   84,863       86,623
+WNS at SS, core clock (ps)       -1,610.3     -846.5
+================================ ============ ============
+
+The violations of run 20, counted by endpoint:
+
+=============================== ========= ==========
+endpoints                       violating worst (ps)
+=============================== ========= ==========
+``u_ray_control``               924       -846.5
+``u_tri_arbiter``               299       -716.9
+``u_node_arbiter_0``            445       -712.1
+tile input pins (``u_tile_*``)  649       -526.5
+install bus registers           189       -535.7
+=============================== ========= ==========
+
+The worst path is the kill stage's ray-ID compare against the slot table
+(XNOR, two AND4, two OR5) feeding the dispatcher's ``held_valid``, with
+repeaters between each step: the logic alone takes about 700 ps at SS.
+
+Run 24 was the committed stage through ``make``, with the same figures as
+run 20. Run 25 differs from it only in the top's own scan pins, which moved
+next to the registers where their chains end (chain 64 then ended 2.3 um
+from its pin, chain 65 20.1 um): WNS went to -1,112.7 ps and TNS to
+-850,516 ps. A change at a few pins moving the result by 266 ps shows that
+nothing holds the dispatcher's cells together; the placement of run 25 is
+the one the clock tree was tried on.
+
+West column fence
+-----------------
+
+Runs 21 to 23 tried to hold the dispatcher in the west column. A region with
+the dispatcher's, result queue's and AHB-Lite side's registers
+(``odb::dbRegion`` of type INCLUSIVE) was ignored by the global placer, which
+reads only groups of power-domain type. As an EXCLUSIVE region with a
+power-domain group that also held the registers' combinational fan-in (21,940
+instances, 2,973 um2), the placer diverged from the start, in the 19 um
+column (overflow of the region 1.06 at iteration 1,560) and in a 35 um one
+(1.13 at 1,150), while the same cells fill 30% of the wider region. The cause
+is not known; the fence is not in the flow.
+
+Next steps
+----------
+
+The top misses by far more than the 5% that placement may leave (-56 ps).
+What the paths call for is RTL work in the dispatcher: the kill stage's compare
+and the dispatch decision in separate cycles, and the tile-side inputs of the
+dispatcher registered next to the west column. A west column sized from the
+dispatcher's measured area (about 2,700 um2 with its fan-in) rather than the
+plan's 20 um, and a working fence, come with it.
