@@ -161,10 +161,16 @@ proc clock_source {iterm} {
   return ""
 }
 
-# The next scan flop after a net, through buffers and inverters, or the port or block pin that ends the chain.
+# The next scan flop after a net, through buffers and inverters, or the port or block pin that
+# ends the chain. Repair can split a QN net into several buffered branches, so every branch is searched.
 proc next_on_chain {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set follow "NULL"
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0 && [llength $seen] < 256} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} continue
+    lappend seen [$net getName]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -179,7 +185,7 @@ proc next_on_chain {net} {
       if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL"} {
-          set follow [$output getNet]
+          lappend nets [$output getNet]
         }
       }
     }
@@ -188,7 +194,6 @@ proc next_on_chain {net} {
         return [list port $bterm]
       }
     }
-    set net $follow
   }
   return [list none ""]
 }
