@@ -10,40 +10,43 @@ arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
 the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
-**Status: not signed off.** The design is at the trial-netlist stage: RTL,
-testbench, constraints, and the tile placed at the slow corner with its scan
-chains. The top's placement does not converge yet, and clock trees, routing
-and a whole sign-off run are not done.
+**Status: not signed off.** RTL, testbench, constraints and the flow through
+placement are in place for both levels, and the back end (clock tree, routing,
+finishing) is being brought up on the tile. The tile meets its placement
+target; the top places but misses the core clock by about a period, and the
+review of the post-RTL changes (D20 to D27 in `doc/design_review.rst`) left
+RTL work open. No whole sign-off run has been made.
 
 ![Placed tile at SS, run 14: rows of cells at 62%, the M5 and M6 straps, and the pins on the spine edge at the bottom](runs/rtu_tile_placed.png)
 
 ## Targets and measured results
 
 Figures are from the runs listed in `runs/README.rst` (run numbers there)
-and from the testbench on the RTL of the commit that carries this README.
-Nothing has been through clock tree synthesis or routing, so every timing
-figure is setup at SS with ideal clocks after placement.
+and from the testbench and sign-off's function checks on the RTL of the commit
+that carries this README. Timing figures are setup at SS with ideal clocks
+after placement unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -24.2 ps, TNS -32.2 ps | run 14 |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | not placed on the current RTL: global placement diverges; the RTL before its pipelining missed by 1,953.6 ps | runs 10 and 15 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,112.7 ps, TNS -850,516 ps (missed: the dispatcher's cells spread along the spine, and its kill-stage compare takes about 700 ps of logic) | run 25 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | 23 of 30 (listed), 17 of 20 | `signoff run --only lock,design,bench,mutants` on this commit's RTL |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on this commit's RTL and bench |
+| coverage | 90% of lines and branches | lines 99.87%, branches 99.69% (four exclusions, each with its reason) | the same run |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 14 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed) | `make top-synth` on the pipelined RTL |
+| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed); 86,486 cells, 13,843.8 um2 placed | `make top-synth`, run 25 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.98% | `make check-targets` |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 14 |
-| die outline | about 3.5:1 | 1,009.6 x 284.6 um (3.55:1), spine 84.5 um | run 9 |
-| channels between tiles | 10 um at most | 4.07 um | `make check-targets` |
+| die outline | about 3.5:1 | 1,025.6 x 286.7 um (3.58:1), spine 84.5 um | run 25, `make check-targets` |
+| channels between tiles | 10 um at most | 4.14 um | `make check-targets`, run 25 |
 | SLVT share | 35% of cells at most | tile 15.9%, top 12.3% (synthesis) | runs 14 and `make top-synth` |
 | hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
 | static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains are stitched (1,854 or 1,855 flops, ends within 3.3 um of their pins); the top's are not | `make check-targets`, run 14 |
-| sign-off | SIGNOFF PASS at tile and top | lock, design and bench pass; no whole run yet | `signoff run --only lock,design,bench` |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops, and chain 65 ends 20.1 um from its pin (listed) | `make check-targets`, runs 14 and 25 |
+| sign-off | SIGNOFF PASS at tile and top | lock, design, bench, coverage and mutants pass; no whole run yet | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## Building and testing
 
@@ -61,6 +64,9 @@ A run that fails and stands in `signoff/pending` is printed as a listed miss.
 | `make model` | runs the Murphi models of the slot lifecycle and the kill stage (needs `rumur`; several minutes, outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level in `build/` |
 | `make check-targets` | holds the placed databases and the flow settings to the floorplan and scan targets |
+| `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist (`make check-scan` does both levels' final netlists) |
+| `make check-four-state` | simulates each level's RTL in Icarus with unknown data inputs and fails on an unknown control output after reset |
+| `make check-flat-timing`, `make check-targets-final` | flat timing of the top with its sixteen tiles, and the Vt, hold-buffer, clock and IR-split targets, on the finished levels |
 | `signoff run signoff/rtu_top.toml --only lock,design,bench` | sign-off's testbench checks |
 
 The project needs these tools on the path: `signoff` (the project's sign-off
