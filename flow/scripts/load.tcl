@@ -18,11 +18,24 @@ foreach block $hard_blocks {
 
 suppress_message STA 1212
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib [corner_libs $lib_dir $corner] {
-  read_liberty $lib
+
+# The stages after placement time the slow and the fast corner together (CORNERS="SS FF").
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach block $hard_blocks {
-  read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+foreach name $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $name]
+  }
+  foreach lib [corner_libs $lib_dir $name] {
+    read_liberty {*}$corner_option $lib
+  }
+  foreach block $hard_blocks {
+    read_liberty {*}$corner_option $::env(BLOCK_VIEWS)/${block}_$name.lib
+  }
 }
 
 # Read the previous stage's database, or the netlist for the first one.

@@ -1,0 +1,58 @@
+# Clock tree, then setup repair at SS and hold repair at FF
+
+source [file join [file dirname [info script]] load.tcl]
+load_design $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+load_constraints $::env(SDC_FILE)
+set_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# port buffers and the scan_en tree
+# buffer_ports and repair_design leave a net under case analysis alone, so the case analysis is
+# lifted while both run. scan_en is never timed in any mode, so its tree only has to meet slew and
+# load limits.
+foreach name $static_nets {
+  unset_case_analysis [get_ports $name]
+}
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+load_constraints $::env(SDC_FILE)
+
+# clock tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# Port delays now count from the registers' mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+load_constraints $::env(SDC_FILE)
+source $scripts/check_timing_setup.tcl
+estimate_parasitics -placement
+set stage_name 5_cts_tree
+set reports $build/reports
+file mkdir $reports
+source $scripts/clock_report.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+source $scripts/check_supply.tcl
+
+# reports
+estimate_parasitics -placement
+set stage_name 5_cts
+source $scripts/clock_report.tcl
+source $scripts/timing_report.tcl
+
+write_db $build/5_cts.odb

@@ -1,0 +1,105 @@
+# Back end of the flow: clock tree, global and detailed route, fill and extraction, GDS, views.
+# Stages time the slow and the fast corner in one session; stamps work as in mk/flow.mk.
+
+BACKEND_CORNERS := SS FF
+ROUTED_VIEWS := build/rtu_tile/views_routed
+BACKEND_REPORTS := flow/scripts/clock_report.tcl flow/scripts/timing_report.tcl
+
+backend_env = $(call flow_env,$(1)) CORNERS="$(BACKEND_CORNERS)"
+
+.PRECIOUS: build/%/5_cts.stamp build/%/5_cts.odb build/%/6_global_route.stamp build/%/6_global_route.odb
+.PRECIOUS: build/%/6_route.stamp build/%/6_route.odb build/%/6_final.stamp build/%/6_final.odb
+.PRECIOUS: build/%/6_final.gds build/%/lib/.unpacked_TT
+
+# typical Liberty, for the views only
+build/%/lib/.unpacked_TT: build/%/lib/.unpacked
+	@for vt in LVT RVT SLVT; do \
+	  for file in $(FLOW_LIBS)/asap7sc7p5t_{AO,OA,SIMPLE}_$${vt}_TT_nldm_211120.lib.gz \
+	              $(FLOW_LIBS)/asap7sc7p5t_INVBUF_$${vt}_TT_nldm_220122.lib.gz; do \
+	    gunzip -c $$file > $(@D)/$$(basename $$file .gz) || exit 1; done; \
+	  cp $(FLOW_LIBS)/asap7sc7p5t_SEQ_$${vt}_TT_nldm_220123.lib $(@D)/ || exit 1; \
+	done
+	@touch $@
+
+# clock tree and timing repair
+build/%/5_cts.stamp: build/%/4_place.odb FORCE
+	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.stamp $(SESSION_SCRIPTS) \
+	  flow/scripts/cts.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
+	  flow/$*/settings.tcl $(SDC_$*)
+
+build/%/5_cts.odb: build/%/5_cts.stamp
+	@$(FLOW_STAGE) build/$*/logs/5_cts.log $@ \
+	  env $(call backend_env,$*) STAGE_INPUT=build/$*/4_place.odb openroad -no_init -exit flow/scripts/cts.tcl
+
+# global route
+build/%/6_global_route.stamp: build/%/5_cts.odb FORCE
+	@$(FLOW_STAMP) $@ build/$*/5_cts.stamp flow/scripts/global_route.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+
+build/%/6_global_route.odb: build/%/6_global_route.stamp
+	@$(FLOW_STAGE) build/$*/logs/6_global_route.log $@ \
+	  env $(call backend_env,$*) STAGE_INPUT=build/$*/5_cts.odb openroad -no_init -exit flow/scripts/global_route.tcl
+
+# detailed route
+# The tile's first detailed route was stopped at a two-hour limit with 12 markers left
+# (eight shared threads), so the stage gets five hours.
+build/%/6_route.stamp: build/%/6_global_route.odb FORCE
+	@$(FLOW_STAMP) $@ build/$*/6_global_route.stamp flow/scripts/route.tcl
+
+build/%/6_route.odb: build/%/6_route.stamp
+	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
+	  env $(call flow_env,$*) STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
+
+# fill, netlist, parasitics
+build/%/6_final.stamp: build/%/6_route.odb FORCE
+	@$(FLOW_STAMP) $@ build/$*/6_route.stamp flow/scripts/final.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+
+build/%/6_final.odb: build/%/6_final.stamp
+	@$(FLOW_STAGE) build/$*/logs/6_final.log $@ \
+	  env $(call backend_env,$*) STAGE_INPUT=build/$*/6_route.odb openroad -no_init -exit flow/scripts/final.tcl
+
+# GDS; the top merges the tile's
+GDS_BLOCKS_rtu_tile :=
+GDS_BLOCKS_rtu_top := $(TILE_VIEWS)/rtu_tile.lef build/rtu_tile/6_final.gds
+build/rtu_top/6_final.gds: $(GDS_BLOCKS_rtu_top)
+
+build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
+	@$(FLOW_STAGE) build/$*/logs/6_gds.log $@ \
+	  env PYTHON_EXE=$(PYTHON_EXE) flow/scripts/gds.sh build/$* $* $(GDS_BLOCKS_$*)
+
+# The tile's views from the routed tile, one corner a session. The top still reads
+# build/rtu_tile/views, made from the placed tile, until TILE_VIEWS names this folder.
+$(ROUTED_VIEWS)/views.stamp: build/rtu_tile/6_final.odb FORCE
+	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/6_final.stamp \
+	  $(SESSION_SCRIPTS) flow/scripts/views.tcl $(SDC_rtu_tile)
+
+$(ROUTED_VIEWS)/rtu_tile.lef: $(ROUTED_VIEWS)/views.stamp build/rtu_tile/lib/.unpacked_TT
+	@for corner in SS TT FF; do \
+	  $(FLOW_STAGE) build/rtu_tile/logs/7_views_$$corner.log $(ROUTED_VIEWS)/rtu_tile_$$corner.lib \
+	    env $(call flow_env,rtu_tile) CORNER=$$corner VIEWS_DIR=$(ROUTED_VIEWS) STAGE_INPUT=build/rtu_tile/6_final.odb \
+	    SPEF_FILE=build/rtu_tile/6_final.spef openroad -no_init -exit flow/scripts/views.tcl || exit 1; \
+	done
+	@cp build/rtu_tile/6_final.v $(ROUTED_VIEWS)/rtu_tile.v
+	@cp build/rtu_tile/6_final.spef $(ROUTED_VIEWS)/rtu_tile.spef
+	@test -s $@ || { echo "no abstract $@"; exit 1; }
+
+# picture of the routed tile
+runs/rtu_tile_routed.png: build/rtu_tile/6_final.odb flow/scripts/routed_picture.py
+	@$(FLOW_STAGE) build/rtu_tile/logs/routed_picture.log $@ \
+	  env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/routed_picture.py build/rtu_tile/6_final.def $@ \
+	  $(FLOW_HOME)/platforms/asap7
+
+# targets by level and stage
+.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-views-routed tile-routed-picture
+.PHONY: top-cts top-global-route top-route top-final top-gds
+tile-cts: build/rtu_tile/5_cts.odb
+tile-global-route: build/rtu_tile/6_global_route.odb
+tile-route: build/rtu_tile/6_route.odb
+tile-final: build/rtu_tile/6_final.odb
+tile-gds: build/rtu_tile/6_final.gds
+tile-views-routed: $(ROUTED_VIEWS)/rtu_tile.lef
+tile-routed-picture: runs/rtu_tile_routed.png
+top-cts: build/rtu_top/5_cts.odb
+top-global-route: build/rtu_top/6_global_route.odb
+top-route: build/rtu_top/6_route.odb
+top-final: build/rtu_top/6_final.odb
+top-gds: build/rtu_top/6_final.gds
