@@ -140,8 +140,9 @@ The stage then stopped at its time limit during pass 6:
    stopped after 7200 s
    FAILED: env LEVEL_DIR=flow/rtu_tile ... openroad -no_init -exit flow/scripts/route.tcl
 
-The route's limit is now five hours, and the stage was started again from
-the same global route.
+The route's limit is now five hours. The stage was started again from the
+same global route and stopped by hand a few minutes later, because it could
+not finish within the working session; the routed tile is the next run.
 
 Not done yet
 ------------

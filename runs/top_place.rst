@@ -281,3 +281,36 @@ and the dispatch decision in separate cycles, and the tile-side inputs of the
 dispatcher registered next to the west column. A west column sized from the
 dispatcher's measured area (about 2,700 um2 with its fan-in) rather than the
 plan's 20 um, and a working fence, come with it.
+
+Clock tree, first try
+---------------------
+
+Run 28 took the placement of run 25 through the clock-tree stage in a
+scratch copy, with the stage's timing repair left out (the top misses setup
+by about a period, so repair would not finish), and then into global route.
+The tree builder was given the whole core clock as the stock flow does. It
+put the sixteen tiles' clock pins and the 428 clock gates on one tree of
+444 sinks and the 4,958 ungated flops on another:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 444 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 4958 sinks.
+
+================================== =============== ===============
+core clock at the flops            slow corner     fast corner
+================================== =============== ===============
+insertion delay, min to max (ps)   3,756.7-5,427.3 2,018.9-3,642.9
+spread (ps)                        1,670.6         1,624.0
+worst clock slew at a flop (ps)    11,162.2
+================================== =============== ===============
+
+The fabric clock's 41 flops got 71.9 ps of insertion with 0.9 ps of spread.
+The core clock's tree is not usable: each clock gate starts a tree of its own
+below a tree that already crosses the die, and the worst slew points to a
+branch that was left unbuffered (not traced yet). The top needs the trunk
+that the plan describes, along the spine with a tap for each tile and each
+group of spine registers, built as its own stage, and the clock gates placed
+next to the registers they drive. Setup after this tree read -1,854.9 ps
+at SS and hold -1,650.9 ps at FF, figures that say more about the tree than
+about the logic.
