@@ -4,10 +4,11 @@ Runs
 Each row is one run of the flow, newest last. Every run used the working
 tree of its time, with RTL, constraints and flow not yet committed, so the
 commit column names the commit checked out then, and ``+`` marks the
-uncommitted changes. No run has reached clock tree synthesis or routing yet, so hold is
-the ideal-clock figure at SS (the 10 ps hold uncertainty), and routing
-overflow and DRC counts do not exist. WNS and TNS are setup at SS after
-placement, in ps. Area is the placed cell area without taps, in um2.
+uncommitted changes. Runs 1 to 25 stop at placement, so their hold is the
+ideal-clock figure at SS (the 10 ps hold uncertainty), and they have no
+routing overflow or DRC count. From run 26 on, the figures are those of the
+last stage reached, with the propagated clock, and hold is at FF. WNS and TNS
+are setup at SS, in ps. Area is the cell area without taps or fill, in um2.
 
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 run level   design and settings                          stage reached                     WNS     TNS      hold   overflow DRC   area    commit
@@ -37,14 +38,18 @@ run level   design and settings                          stage reached          
 23  top     as 22, west column of 36 um                  global place, diverged            --      --       --     1.13     --    --      24a513c+
 24  top     committed stage of run 20, ``make``          place                             -846.5  -775,253 -9.9   --       --    13875.5 faf845d+
 25  top     as 24, top scan pins by their chain ends     place                             -1112.7 -850,516 -9.9   --       --    13843.8 faf845d+
+26  tile    back-end trial on run 17, no port buffers    global route, script fault        -11.5   -193.5   -7.3   0        --    7,992.7 b6f1a49+
+27  tile    ``make tile-gds``, port buffers, two repairs detailed route, time limit (2 h) +0.1    0.0      +8.0   0        12    7,905.0 b6f1a49+
+28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1650.9 --       --    15641.3 31e20ca+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10 and 15, and the top's global placement.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25 and 28, the top's placement and its first clock tree.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
+* ``tile_route.rst``: runs 26 and 27, the tile's clock tree and routing.
 
 Pictures: ``rtu_tile_placed.png`` (run 14) and ``rtu_top_placed.png``.
