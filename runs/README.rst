@@ -40,7 +40,7 @@ run level   design and settings                          stage reached          
 25  top     as 24, top scan pins by their chain ends     place                             -1112.7 -850,516 -9.9   --       --    13843.8 faf845d+
 26  tile    back-end trial on run 17, no port buffers    global route, script fault        -11.5   -193.5   -7.3   0        --    7,992.7 b6f1a49+
 27  tile    ``make tile-gds``, port buffers, two repairs detailed route, time limit (2 h) +0.1    0.0      +8.0   0        12    7,905.0 b6f1a49+
-28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1650.9 --       --    15641.3 31e20ca+
+28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1651  --       --    15641.3 31e20ca+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
