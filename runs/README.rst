@@ -39,7 +39,7 @@ run level   design and settings                          stage reached          
 24  top     committed stage of run 20, ``make``          place                             -846.5  -775,253 -9.9   --       --    13875.5 faf845d+
 25  top     as 24, top scan pins by their chain ends     place                             -1112.7 -850,516 -9.9   --       --    13843.8 faf845d+
 26  tile    back-end trial on run 17, no port buffers    global route, script fault        -11.5   -193.5   -7.3   0        --    7,992.7 b6f1a49+
-27  tile    ``make tile-gds``, port buffers, two repairs detailed route, time limit (2 h) +0.1    0.0      +8.0   0        12    7,905.0 b6f1a49+
+27  tile    ``make tile-gds``, port buffers, two repairs detailed route, stopped at 2 h    +0.1    0.0      +8.0   0        12    7,905.0 b6f1a49+
 28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1651  --       --    15641.3 31e20ca+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
