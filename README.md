@@ -48,6 +48,23 @@ after placement unless a row says otherwise.
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops, and chain 65 ends 20.1 um from its pin (listed) | `make check-targets`, runs 14 and 25 |
 | sign-off | SIGNOFF PASS at tile and top | lock, design, bench, coverage and mutants pass; no whole run yet | `signoff run --only lock,design,bench,coverage,mutants` |
 
+## Open work
+
+- The top misses the core clock by about a period after placement (run 25).
+  Its dispatcher spreads along the spine, and the kill stage's ray-ID compare
+  and the dispatch decision share a cycle. Both call for RTL work, together
+  with the review's open rows D20 to D27 (slot count and margin, the node
+  return FIFO at other slot counts, the core reset's fan-out across the die,
+  the end columns' widths).
+- The top's clock needs its own trunk along the spine: the stock tree builder
+  gave 3.7 to 5.4 ns of insertion (run 28).
+- The tile's detailed route reached 12 markers after six passes and was
+  stopped by the stage's time limit (run 27), so neither level has a GDS, a
+  whole sign-off run or flat timing yet. `make signoff` is written but has
+  not run.
+- The top is over the size bar of sign-off (63,269 cells), listed in
+  `signoff/pending` with the top's scan chain end that is 20.1 um from its pin.
+
 ## Building and testing
 
 The test command is
