@@ -314,3 +314,41 @@ group of spine registers, built as its own stage, and the clock gates placed
 next to the registers they drive. Setup after this tree read -1,854.9 ps
 at SS and hold -1,650.9 ps at FF, figures that say more about the tree than
 about the logic.
+
+Global route, first try
+-----------------------
+
+Run 29 routed the clock tree of run 28 globally on M2 to M7, with a quarter
+of each layer's tracks held back, three congestion iterations and congestion
+allowed, to get the spine's congestion map. After two hours (00:33 to 02:40)
+the router was still in its overflow loop: it had started its extra
+iterations 44 times and taken the non-default rule off 136 clock nets one
+after another,
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_ray_control.bus_clk
+   [INFO GRT-0102] Start extra iteration 1/3
+   [INFO GRT-0102] Start extra iteration 2/3
+
+and it was stopped by hand. So the top has no congestion map and no overflow
+figure yet. The tree of run 28 has 5,956 clock nets (most of them below the
+428 clock gates), each with the tree's doubled-width rule, and the router
+spent its loop taking those rules off. The cause of the overflow itself was
+not found in this run.
+
+Scan shift
+----------
+
+The placed top of run 25 was written out with the placed tile's netlist and
+simulated by ``tools/scan_shift/run.sh``: 66 chains traced from their
+``scan_in`` ports, holding all 133,548 scan flops (sixteen tiles of 7,418 and
+the top's 14,860), and every chain shifted a random stream through with its
+traced length and polarity:
+
+.. code-block:: text
+
+   66 chains from scan_in ports, 133548 of 133548 scan flops on them
+   chain 64: 14819 flops, inverting
+   chain 65: 41 flops, inverting
+   SCAN SHIFT PASS (rtu_top): 66 chains
