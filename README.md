@@ -45,7 +45,7 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 12.3% (synthesis) | runs 14 and `make top-synth` |
 | hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
 | static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops, and chain 65 ends 20.1 um from its pin (listed) | `make check-targets`, runs 14 and 25 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops, and chain 65 ends 20.1 um from its pin (listed); the placed top with its sixteen tiles shifts through all 66 chains (133,548 flops) | `make check-targets`, `tools/scan_shift/run.sh`, runs 14 and 25 |
 | sign-off | SIGNOFF PASS at tile and top | lock, design, bench, coverage and mutants pass; no whole run yet | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## Open work
