@@ -42,13 +42,14 @@ run level   design and settings                          stage reached          
 27  tile    ``make tile-gds``, port buffers, two repairs detailed route, stopped at 2 h    +0.1    0.0      +8.0   0        12    7,905.0 b6f1a49+
 28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1651  --       --    15641.3 31e20ca+
 29  top     run 28, global route for the congestion map  global route, stopped by hand     --      --       --     --       --    --      31e20ca+
+30  top     ``make top-place``, scan_out[65] moved north place                             -1166.1 -669,228 -9.9   --       --    13692.5 8f5ba3b
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 and 29, the top's placement, its first clock tree and global route, and its scan shift.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25 and 28 to 30, the top's placement, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
 * ``tile_route.rst``: runs 26 and 27, the tile's clock tree and routing.

@@ -259,6 +259,11 @@ from its pin, chain 65 20.1 um): WNS went to -1,112.7 ps and TNS to
 nothing holds the dispatcher's cells together; the placement of run 25 is
 the one the clock tree was tried on.
 
+Run 30 is the committed stage again, with ``scan_out[65]`` alone at the
+north end of the west edge: WNS -1,166.1 ps, TNS -669,228 ps, 85,870 cells of
+13,692.5 um2. Chain 64 ends 5.3 um and chain 65 10.8 um from their pins, and
+``make check-targets`` passes all 32 of its checks on both levels.
+
 West column fence
 -----------------
 

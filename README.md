@@ -29,14 +29,14 @@ after placement unless a row says otherwise.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -24.2 ps, TNS -32.2 ps | run 14 |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,112.7 ps, TNS -850,516 ps (missed: the dispatcher's cells spread along the spine, and its kill-stage compare takes about 700 ps of logic) | run 25 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,166.1 ps, TNS -669,228 ps (missed: the dispatcher's cells spread along the spine, and its kill-stage compare takes about 700 ps of logic) | run 30 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
 | testbench | every run passes | 12 of 12 | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on this commit's RTL and bench |
 | coverage | 90% of lines and branches | lines 99.87%, branches 99.69% (four exclusions, each with its reason) | the same run |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 14 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed); 86,486 cells, 13,843.8 um2 placed | `make top-synth`, run 25 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed); 85,870 cells, 13,692.5 um2 placed | `make top-synth`, run 30 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.98% | `make check-targets` |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 14 |
@@ -45,12 +45,12 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 12.3% (synthesis) | runs 14 and `make top-synth` |
 | hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
 | static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops, and chain 65 ends 20.1 um from its pin (listed); the placed top with its sixteen tiles shifts through all 66 chains (133,548 flops) | `make check-targets`, `tools/scan_shift/run.sh`, runs 14 and 25 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops and end within 10.8 um of their pins (run 30); the placed top of run 25 with its sixteen tiles shifts through all 66 chains (133,548 flops) | `make check-targets`, `tools/scan_shift/run.sh`, runs 14, 25 and 30 |
 | sign-off | SIGNOFF PASS at tile and top | lock, design, bench, coverage and mutants pass; no whole run yet | `signoff run --only lock,design,bench,coverage,mutants` |
 
 ## Open work
 
-- The top misses the core clock by about a period after placement (run 25).
+- The top misses the core clock by about a period after placement (run 30).
   Its dispatcher spreads along the spine, and the kill stage's ray-ID compare
   and the dispatch decision share a cycle. Both call for RTL work, together
   with the review's open rows D20 to D27 (slot count and margin, the node
@@ -63,7 +63,7 @@ after placement unless a row says otherwise.
   whole sign-off run or flat timing yet. `make signoff` is written but has
   not run.
 - The top is over the size bar of sign-off (63,269 cells), listed in
-  `signoff/pending` with the top's scan chain end that is 20.1 um from its pin.
+  `signoff/pending`.
 
 ## Building and testing
 
