@@ -25,7 +25,7 @@ build/%/lib/.unpacked_TT: build/%/lib/.unpacked
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
 	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.stamp $(SESSION_SCRIPTS) \
 	  flow/scripts/cts.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
-	  flow/$*/settings.tcl $(SDC_$*)
+	  flow/$*/back_end.tcl $(wildcard flow/$*/clock_*.tcl) $(SDC_$*)
 
 build/%/5_cts.odb: build/%/5_cts.stamp
 	@$(FLOW_STAGE) build/$*/logs/5_cts.log $@ \

@@ -27,6 +27,8 @@ build/rtu_top/2_floorplan.stamp: $(TILE_VIEWS)/rtu_tile.lef
 SYNTH_SCRIPTS := flow/scripts/synth.tcl flow/scripts/platform.tcl flow/scripts/clock_gate_map.v \
 	flow/scripts/abc_delay.script
 SESSION_SCRIPTS := flow/scripts/load.tcl flow/scripts/platform.tcl
+# Back-end settings are read by every session but used only from the clock tree on, so only those
+# stages hash them.
 
 flow_env = LEVEL_DIR=flow/$(1) BUILD_DIR=build/$(1) LIB_DIR=build/$(1)/lib THREADS=$(FLOW_THREADS) \
 	SDC_FILE=$(SDC_$(1)) BLOCK_VIEWS=$(TILE_VIEWS) FLOW_HOME=$(FLOW_HOME)
@@ -80,7 +82,7 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 build/%/4_place.stamp: build/%/3_pdn.odb FORCE
 	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/3_pdn.stamp $(SESSION_SCRIPTS) \
 	  flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_supply.tcl flow/scripts/check_timing_setup.tcl \
-	  flow/$*/settings.tcl $(SDC_$*) $(wildcard flow/$*/check_blocks.tcl)
+	  flow/$*/settings.tcl $(wildcard flow/$*/place_*.tcl) $(SDC_$*) $(wildcard flow/$*/check_blocks.tcl)
 
 build/%/4_place.odb: build/%/4_place.stamp
 	@$(FLOW_STAGE) build/$*/logs/4_place.log $@ \

@@ -1,4 +1,4 @@
-# rtu_top: settings by stage
+# rtu_top: settings of synthesis, floorplan and placement
 
 # synthesis
 set design rtu_top
@@ -32,22 +32,3 @@ set max_wire_length 150
 # detailed placement window (um): repair buffers on wires across the routing band sit up to 32 um
 # from the nearest row
 set detail_displacement {40 40}
-
-# clock tree
-# The trunk runs along the spine on M4 to M7, so its wires are estimated as M5 (19 ohm/um)
-# rather than with the platform's clock value of 51 ohm/um.
-set clock_wire_layer M5
-set clock_min_layer M4
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-
-# timing repair after the tree, in ps
-set setup_margin 0
-set hold_margin 0
-
-# global route: share of each layer's tracks held back
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-
-# finishing
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -21,8 +21,13 @@ repair_design
 load_constraints $::env(SDC_FILE)
 
 # clock tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+# A level may build its own trunk first (clock_trunk_script), which then also runs the tree builder.
+if {[info exists clock_trunk_script]} {
+  source $::env(LEVEL_DIR)/$clock_trunk_script
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -repair_clock_nets
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -3,6 +3,7 @@
 set scripts [file dirname [file normalize [info script]]]
 source $scripts/platform.tcl
 source $::env(LEVEL_DIR)/settings.tcl
+source $::env(LEVEL_DIR)/back_end.tcl
 
 set build $::env(BUILD_DIR)
 set lib_dir $::env(LIB_DIR)

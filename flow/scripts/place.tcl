@@ -35,6 +35,11 @@ foreach {inst pin net} $held_pins {
   set_case_analysis 0 [get_pins $inst/$pin]
 }
 
+# regions or other placement set-up of the level's own
+if {[info exists place_setup_script]} {
+  source $::env(LEVEL_DIR)/$place_setup_script
+}
+
 set placement_options [list -density $place_density -overflow $placement_overflow]
 if {$timing_driven} {
   lappend placement_options -timing_driven
