@@ -24,6 +24,11 @@ read_slang {*}$slang_args --top $design {*}$::env(RTL_FILES)
 
 hierarchy -check -top $design
 
+# Registers of wires marked keep (the spine's group copies) hold equal data by design, and would
+# otherwise be merged into one.
+proc
+setattr -set keep 1 a:keep %ci1 {t:$dff} %i
+
 # generic synthesis, flat below the level
 synth -top $design -flatten -noabc
 opt -purge
