@@ -19,47 +19,101 @@ module rtu_spine_pipe
   input  logic [TOTAL_SLOTS-1:0]  killed_slots,
 
   output logic [TILES-1:0]       tile_inst_valid,
-  output logic                   tile_inst_beat,
-  output logic [SLOT_BITS-1:0]   tile_inst_slot,
-  output logic [EPOCH_BITS-1:0]  tile_inst_epoch,
-  output logic [159:0]           tile_inst_data,
-  output logic                   tile_kill_valid,
-  output logic [7:0]             tile_kill_ray_id,
+  output logic [GROUPS-1:0]                  group_inst_beat,
+  output logic [GROUPS-1:0][SLOT_BITS-1:0]   group_inst_slot,
+  output logic [GROUPS-1:0][EPOCH_BITS-1:0]  group_inst_epoch,
+  output logic [GROUPS-1:0][159:0]           group_inst_data,
+  output logic [GROUPS-1:0]                  group_kill_valid,
+  output logic [GROUPS-1:0][7:0]             group_kill_ray_id,
   output logic [TOTAL_SLOTS-1:0]  view_live,
   output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
   output logic [TOTAL_SLOTS-1:0]  view_killed
 );
 
-  // Installs and kills keep the same delay, so their order is kept. The
-  // tile select comes decoded, so this stage is only wire.
+  // Installs and kills take two registers to the tiles: one in the west
+  // column, then a copy for each group in the cell strip beside its four
+  // tiles, so no register drives the bus across the die. Both keep the same
+  // delay, so their order is kept. The tile select comes decoded.
+  logic [TILES-1:0]       west_inst_valid;
+  logic                   west_inst_beat;
+  logic [SLOT_BITS-1:0]   west_inst_slot;
+  logic [EPOCH_BITS-1:0]  west_inst_epoch;
+  logic [159:0]           west_inst_data;
+  logic                   west_kill_valid;
+  logic [7:0]             west_kill_ray_id;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      west_inst_valid <= '0;
+      west_kill_valid <= 1'b0;
       tile_inst_valid <= '0;
-      tile_kill_valid <= 1'b0;
     end else begin
-      tile_inst_valid <= inst_tiles;
-      tile_kill_valid <= kill_valid;
+      west_inst_valid <= inst_tiles;
+      west_kill_valid <= kill_valid;
+      tile_inst_valid <= west_inst_valid;
     end
   end
 
-  logic data_clk;
+  logic west_clk;
 
-  rtu_clock_gate u_data_gate (
+  rtu_clock_gate u_west_gate (
     .clk         (clk),
     .enable      (inst_valid),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (west_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    tile_inst_beat <= inst_beat;
-    tile_inst_slot <= inst_slot;
-    tile_inst_epoch <= inst_epoch;
-    tile_inst_data <= inst_data;
+  always_ff @(posedge west_clk) begin
+    west_inst_beat <= inst_beat;
+    west_inst_slot <= inst_slot;
+    west_inst_epoch <= inst_epoch;
+    west_inst_data <= inst_data;
   end
 
   always_ff @(posedge clk) begin
-    if (kill_valid) tile_kill_ray_id <= kill_ray_id;
+    if (kill_valid) west_kill_ray_id <= kill_ray_id;
+  end
+
+  // The group copies hold equal data, and are kept apart in synthesis.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                   group_select;
+    logic                   group_clk;
+    (* keep *) logic                   inst_beat_copy;
+    (* keep *) logic [SLOT_BITS-1:0]   inst_slot_copy;
+    (* keep *) logic [EPOCH_BITS-1:0]  inst_epoch_copy;
+    (* keep *) logic [159:0]           inst_data_copy;
+    (* keep *) logic                   kill_valid_copy;
+    (* keep *) logic [7:0]             kill_ray_id_copy;
+
+    // member m of group g is tile 2g + (m mod 2) + 8 (m div 2)
+    assign group_select = west_inst_valid[2 * g] || west_inst_valid[2 * g + 1] || west_inst_valid[2 * g + 8] || west_inst_valid[2 * g + 9];
+
+    rtu_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_select),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      inst_beat_copy <= west_inst_beat;
+      inst_slot_copy <= west_inst_slot;
+      inst_epoch_copy <= west_inst_epoch;
+      inst_data_copy <= west_inst_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) kill_valid_copy <= 1'b0;
+      else kill_valid_copy <= west_kill_valid;
+      if (west_kill_valid) kill_ray_id_copy <= west_kill_ray_id;
+    end
+
+    assign group_inst_beat[g] = inst_beat_copy;
+    assign group_inst_slot[g] = inst_slot_copy;
+    assign group_inst_epoch[g] = inst_epoch_copy;
+    assign group_inst_data[g] = inst_data_copy;
+    assign group_kill_valid[g] = kill_valid_copy;
+    assign group_kill_ray_id[g] = kill_ray_id_copy;
   end
 
   // The tile queues in the spine and the node arbiters sit up to a die
