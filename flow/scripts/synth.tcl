@@ -26,7 +26,7 @@ hierarchy -check -top $design
 
 # Registers of wires marked keep (the spine's group copies) hold equal data by design, and would
 # otherwise be merged into one.
-proc
+yosys proc
 setattr -set keep 1 a:keep %ci1 {t:$dff} %i
 
 # generic synthesis, flat below the level
