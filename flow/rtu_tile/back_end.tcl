@@ -16,8 +16,9 @@ set hold_margin 8
 # global route: share of each layer's tracks held back
 # With 0.25 on every layer the global route put 54% of M2's tracks to use and under 11% of M4 to
 # M6, and the detailed router spent its first three passes on about 21,000 markers, nearly all on
-# M2. More of M2 and M3 is held back, so that the guides move up.
-set layer_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.2 M6 0.2}
+# M2. More of M2 and M3 is held back, so that the guides move up. At 0.45 and 0.35 the global
+# route kept an overflow of 7 (run 31).
+set layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 
 # finishing
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
