@@ -120,7 +120,9 @@ backpressure     random stalls on every port, ray IDs reused at once, and
                  short rays (D3, D14, D15, D16)
 double_hit       rays with two opaque triangles: hits of one leaf in adjacent
                  cycles on one port, and hits of one ray in the same cycle on
-                 both ports (D1)
+                 both ports (D1); then the hit stream, opaque hits of distinct
+                 rays on both ports in every cycle (D26), which prints
+                 ``FIGURE kill_reclaim_cycles_max_hit_stream``
 kill_reinstall   kills while a node is in the box test, with every slot busy
                  and rays waiting, so the freed slot is reinstalled at once
                  (D2); then two bursts that put a flood ray (80 candidates,
@@ -167,6 +169,87 @@ within 40 reads, so a slot that never completes shows there.
 The requirements' figures are taken from the workload run: two node visits
 per cycle (sign-off goal 1.95 or more) and the kill and reclaim bound of
 nine cycles on every opaque hit.
+
+Hit stream
+~~~~~~~~~~
+
+The two triangle ports can deliver two hits a cycle, but the kill stage
+takes one. When both ports return opaque hits in every cycle, the hits wait
+in the kill queue between the check and kill stages, up to four of them
+before the ports are held off, so the last hit of such a burst reaches the
+kill stage late. The workload's worst result comes 6 cycles after its hit,
+so the phase at the end of ``double_hit`` builds the queue on purpose.
+
+Donation is off for the phase. Each of its three rounds starts from an
+empty unit and fills all 64 slots with rays whose only candidate is opaque.
+The intersection model holds every hit until all 64 candidates are out (32
+on each port, the depth of each return FIFO) and then offers them on both
+ports at once, in every cycle until they are taken. Another 32 rays of the
+same kind wait at the input and take the slots as they are freed, and their
+hits follow on behind the first ones. No two rays in flight share an ID,
+so every hit is the first opaque hit of a live ray, and each one is measured from
+the hit entering the block to its result at ``res_valid``. The result queue
+gives a result two cycles after the kill stage has freed the slots at the
+earliest, so this figure is an upper bound on the reclaim. While rays wait
+at the input, the reinstall check of ``kill_reinstall`` also requires a ray
+to be accepted within nine cycles of each opaque hit.
+
+The phase fails when a result comes more than nine cycles after its hit,
+when any of its 288 rays goes unmeasured, and when the case is not reached:
+fewer than 32 cycles in a row with opaque hits offered on both ports, no hit
+while a ray waits, or hits never taken three ahead of the kill stage's rate
+of one a cycle. With ``KILL_QUEUE_ENTRIES`` raised from 8 to 16 in a copy of
+the package, the phase fails with results 10 to 17 cycles after their hits,
+and the bench stops at its limit of 20 errors.
+
+These figures come from
+``signoff run signoff/rtu_top.toml --only lock,design,bench`` on the RTL
+and bench of this document's change (run ``test=double_hit``):
+
+=================================================== ==========
+measure                                             figure
+=================================================== ==========
+rays, each killed by its one hit                    288
+cycles with opaque hits offered on both ports       180
+longest run of such cycles                          60
+cycles in which both ports' hits were taken         96
+most hits taken ahead of one a cycle                4
+hits taken while a ray waited at the input          183
+``kill_reclaim_cycles_max_hit_stream``              9
+=================================================== ==========
+
+The 288 results came 5 cycles after their hits for 78 rays, 6 for 39, 7 for
+72, 8 for 72 and 9 for 27. The bound of nine is met with no margin left in
+this measure, where the workload shows 6. The same run gave 1.965 node
+visits a cycle and ``kill_reclaim_cycles_max`` of 6 in ``workload``, and
+23.7 s of simulation for the twelve runs together.
+
+Five-slot build
+~~~~~~~~~~~~~~~
+
+The specification allows three to six ray slots a tile, and the RTL and
+the bench take the slot count and the sizes derived from it from
+``RAY_SLOTS`` in ``rtl/rtu_pkg.sv``.
+``make test-slots5`` builds the RTL and the bench in ``build/bench_slots5``
+(``SLOTS5_BUILD``) from a copy of the package with ``RAY_SLOTS`` at 5 and
+``RESULT_ENTRIES`` at 128, since each ray in flight holds a result entry and
+five slots give 80 rays. The slot table then has 80 entries and each node
+return FIFO 40. The target runs ``workload`` and prints its verdict and
+figures like ``make bench``. It is not part of ``make test``, CI or the
+sign-off runs, which take the package as it stands.
+
+``make test-slots5`` on the RTL of this document's change fails (D21). The
+unit takes 80 rays and returns no result before the watchdog:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 20000: watchdog: run not finished after 20000 cycles
+   rays sent 80, results 0, kills measured 0 (max -1 cycles), ...
+   workload         FAIL  10.89 s
+
+Each node return FIFO indexes its 40 entries with pointers of six bits,
+which wrap at 64, so the head and tail run past the last entry. The miss is
+listed in ``tb/pending`` until the pointers wrap at the entry count.
 
 Murphi models
 -------------
@@ -337,6 +420,9 @@ Not yet verified
 * The triangle staging rules (one candidate a row a cycle, a lone row taking
   ``tri0`` first) and the resend of the newest CTRL value after a write
   during SYNC_BUSY are not checked by the bench.
+* The hit stream phase sees the kill stage only through the results and
+  the reinstall of waiting rays. It does not show when the slot table frees
+  each slot.
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.

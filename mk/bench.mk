@@ -50,3 +50,27 @@ bench: $(BENCH_PROGRAM)
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM)
 	@$(call bench_run,$*)
+
+# Bench at five ray slots, outside CI and sign-off. The build takes a copy of
+# the package with RAY_SLOTS at 5 and the result queue at 128 entries, one for
+# each of the 80 rays in flight. The sizes derived from RAY_SLOTS follow.
+SLOTS5_BUILD ?= build/bench_slots5
+SLOTS5_PROGRAM := $(SLOTS5_BUILD)/obj/rtu_tb
+SLOTS5_RTL := $(SLOTS5_BUILD)/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(BENCH_RTL))
+
+.PHONY: test-slots5
+
+$(SLOTS5_BUILD)/rtu_pkg.sv: rtl/rtu_pkg.sv
+	mkdir -p $(SLOTS5_BUILD)
+	sed -e 's/^\( *localparam int RAY_SLOTS =\) 4;/\1 5;/' -e 's/^\( *localparam int RESULT_ENTRIES =\) 64;/\1 128;/' $< > $@
+	grep -q '^ *localparam int RAY_SLOTS = 5;' $@ && grep -q '^ *localparam int RESULT_ENTRIES = 128;' $@ \
+	  || { echo "rtl/rtu_pkg.sv: RAY_SLOTS and RESULT_ENTRIES could not be set to 5 and 128"; rm -f $@; exit 1; }
+
+$(SLOTS5_PROGRAM): $(SLOTS5_RTL) $(BENCH_TB)
+	$(BENCH_VERILATOR) --top-module rtu_tb -Mdir $(SLOTS5_BUILD)/obj -o rtu_tb $(SLOTS5_RTL) $(BENCH_TB) > $(SLOTS5_BUILD)/build.log 2>&1 \
+	  || { grep -m 5 '^%Error' $(SLOTS5_BUILD)/build.log; exit 1; }
+
+test-slots5: BENCH_BUILD = $(SLOTS5_BUILD)
+test-slots5: BENCH_PROGRAM = $(SLOTS5_PROGRAM)
+test-slots5: $(SLOTS5_PROGRAM)
+	@$(call bench_run,workload)

@@ -294,6 +294,10 @@ module rtu_tb;
   int kill_reclaim_count = 0;
   int kill_delays [16] = '{default: 0};
   longint res_ready_low_cycle = -1;
+  int stream_first_send = MAX_SENDS;
+  int stream_kills = 0;
+  int stream_reclaim_max = -1;
+  int stream_delays [16] = '{default: 0};
 
   function automatic int latency_bound(int ray);
     return 72 * expected_visits(ray) + 32 * expected_candidates(ray) + 200;
@@ -358,6 +362,12 @@ module rtu_tb;
         kill_reclaim_max = delay;
       if (delay > KILL_RECLAIM_LIMIT)
         fail($sformatf("ray %0d (ID %0d): result %0d cycles after its first opaque hit", ray, id, delay));
+      if (send >= stream_first_send) begin
+        stream_kills++;
+        stream_delays[delay > 15 ? 15 : delay]++;
+        if (delay > stream_reclaim_max)
+          stream_reclaim_max = delay;
+      end
     end
 
     if (latency_check && cycle - send_cycle[send] > latency_bound(ray))
@@ -1172,6 +1182,7 @@ module rtu_tb;
     drain();
 
     wide_ray_case(3);
+    hit_stream_case(3);
 
     if (pairs_adjacent == 0)
       fail("no two opaque hits of one ray in adjacent cycles on one port");
@@ -1180,6 +1191,112 @@ module rtu_tb;
     if (pairs_same_leaf == 0)
       fail("no two opaque hits of one ray on triangles of one leaf");
     ahb_wait_status(2, 1);
+  endtask
+
+  // opaque hits offered on both triangle ports, and how far they run ahead of the kill stage
+  bit stream_watch = 0;
+  int stream_both_offered = 0;
+  int stream_run = 0;
+  int stream_run_longest = 0;
+  int stream_both_taken = 0;
+  int stream_ahead = 0;
+  int stream_ahead_max = 0;
+
+  always @(posedge clk)
+    if (stream_watch) begin
+      int taken;
+      bit both;
+      taken = 0;
+      for (int j = 0; j < 2; j++)
+        taken += int'(tri_hit_valid[j] && tri_hit_ready[j] && tri_hit_data[j][0]);
+      both = tri_hit_valid[0] && tri_hit_data[0][0] && tri_hit_valid[1] && tri_hit_data[1][0];
+      stream_both_offered += int'(both);
+      stream_run = both ? stream_run + 1 : 0;
+      if (stream_run > stream_run_longest)
+        stream_run_longest = stream_run;
+      stream_both_taken += int'(taken == 2);
+      stream_ahead = stream_ahead + taken > 0 ? stream_ahead + taken - 1 : 0;
+      if (stream_ahead > stream_ahead_max)
+        stream_ahead_max = stream_ahead;
+    end
+
+  function automatic int candidates_since(input int first_send);
+    int count = 0;
+    for (int send = first_send; send < sends; send++)
+      count += cand_count[send];
+    return count;
+  endfunction
+
+  // The kill stage takes one hit a cycle, so opaque hits on both triangle ports in every cycle queue up in front
+  // of it, and a late hit of the queue must still free its slots within the bound. Each round fills every slot
+  // with a ray of one opaque candidate and holds the hits until every slot's candidate is out, then offers them
+  // on both ports at once. Half as many rays again wait at the input, so that every kill also has a ray to
+  // reinstall, and their hits follow on while the first ones drain.
+  task automatic hit_stream_case(input int rounds);
+    logic [31:0] root = new_group();
+    logic [31:0] triangles = new_triangles();
+    int hit_ray;
+    int rays = 0;
+    int checks_before = reclaim_checks;
+
+    put_node(root, '0, triangles, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    hit_ray = add_ray(root, 1, 1, 1, triangles);
+
+    // Donation stays off, so that no reservation keeps a slot from the rays.
+    wait (in_flight == 0);
+    ahb_write(CTRL, 32'h1);
+    ahb_wait_status(1, 0);
+    tri_latency_min = 2;
+    tri_latency_max = 2;
+    tri_pair_hits = 0;
+    tri_cand_alternate = 1;
+    tri1_cand_block = 0;
+    max_in_flight = 256;
+    reclaim_check = 1;
+    stream_first_send = sends;
+
+    for (int round = 0; round < rounds; round++) begin
+      int first_send = sends;
+      int waited = 0;
+
+      tri_hit_hold = 1;
+      repeat (SLOTS + SLOTS / 2)
+        send_list.push_back(hit_ray);
+      rays += SLOTS + SLOTS / 2;
+      source_on = 1;
+      while (candidates_since(first_send) < SLOTS && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (candidates_since(first_send) < SLOTS)
+        fail($sformatf("hit stream case: %0d candidates out after %0d cycles, not one for each of the %0d slots",
+                       candidates_since(first_send), waited, SLOTS));
+      repeat (4) @(posedge clk);
+      stream_watch = 1;
+      tri_hit_hold = 0;
+      wait (next_ray >= send_list.size());
+      drain();
+      stream_watch = 0;
+    end
+    reclaim_check = 0;
+
+    $display("hit stream case: %0d rounds, %0d kills measured of %0d rays, opaque hits offered on both ports in %0d cycles, at most %0d in a row",
+             rounds, stream_kills, rays, stream_both_offered, stream_run_longest);
+    $display("hit stream case: both ports' hits taken in %0d cycles, at most %0d hits taken ahead of one a cycle",
+             stream_both_taken, stream_ahead_max);
+    $display("hit stream case: %0d reinstalls checked after a kill with a ray waiting", reclaim_checks - checks_before);
+    for (int delay = 0; delay < 16; delay++)
+      if (stream_delays[delay] > 0)
+        $display("hit stream case: %0d opaque hits with their result %0d cycles later", stream_delays[delay], delay);
+    $display("FIGURE kill_reclaim_cycles_max_hit_stream %0d", stream_reclaim_max);
+    if (stream_kills != rays)
+      fail($sformatf("hit stream case: %0d kill and reclaim times measured, expected one for each of %0d rays", stream_kills, rays));
+    if (stream_run_longest < SLOTS / 2)
+      fail($sformatf("hit stream case not reached: opaque hits on both ports in at most %0d cycles in a row", stream_run_longest));
+    if (reclaim_checks == checks_before)
+      fail("hit stream case not reached: no opaque hit arrived while a ray waited for a slot");
+    if (stream_ahead_max < 3)
+      fail($sformatf("hit stream case not reached: hits ran at most %0d ahead of the kill stage", stream_ahead_max));
   endtask
 
   task automatic run_kill_reinstall();

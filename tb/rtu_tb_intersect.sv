@@ -228,6 +228,11 @@ module rtu_tb_intersect
         end
       end
 
+      // held hits are released together by the bench
+      if (tri_hit_hold)
+        for (int j = 0; j < 2; j++)
+          present[j] = 0;
+
       for (int j = 0; j < 2; j++) begin
         if (!(hit_valid[j] && !hit_ready[j])) begin
           hit_valid[j] <= present[j];

@@ -34,6 +34,7 @@ package rtu_tb_pkg;
   int tri_hit_batch = 0;
   int tri_hit_batch_wait = 0;
   bit tri_cand_alternate = 0;
+  bit tri_hit_hold = 0;
   bit tri0_cand_block = 0;
   bit tri1_cand_block = 0;
   int res_stall_percent = 0;
