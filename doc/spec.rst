@@ -376,7 +376,10 @@ termination mask, and is installed into a free slot of the group with the
 most free slots (the lowest group number on a tie, then the lowest tile and
 slot). The slot's epoch is incremented at each install. The install bus
 carries one beat per cycle to every tile, with the tile number alongside, and
-each install takes two consecutive beats.
+each install takes two consecutive beats. It reaches the tiles through two
+registers, one in the west column and then a copy for each group in the cell
+strip beside the group's four tiles, so that no register drives the bus
+along the whole spine.
 
 Node-cache arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -471,7 +474,7 @@ stale too. In cycle n+3 the kill stage tests and sets the ray's bit in the
 every slot of that ray ID in the slot table, cancels the queued requests and
 candidates of those slots and marks their return FIFO entries cancelled,
 pushes the occluded result into the result queue, and sends the kill to the
-tiles, which see it two cycles later through the same pipeline as the
+tiles, which see it three cycles later through the same pipeline as the
 install bus. If the bit was set, the hit is dropped. From cycle n+3 the slots
 count as free at the dispatcher, six cycles within the bound of nine. Hits
 on both triangle ports in one cycle are taken by the kill stage one per

@@ -236,10 +236,14 @@ module rtu_ray_control
     if (ray_accept) ray_valid_next = 1'b1;
   end
 
+  // A pop comes late from the result port, so it frees its reservation a
+  // cycle later, from a register.
+  logic result_pop_q;
+
   always_comb begin
     reserved_results_next = reserved_results;
-    if (ray_accept && !result_pop) reserved_results_next = reserved_results + 1'b1;
-    if (!ray_accept && result_pop) reserved_results_next = reserved_results - 1'b1;
+    if (ray_accept && !result_pop_q) reserved_results_next = reserved_results + 1'b1;
+    if (!ray_accept && result_pop_q) reserved_results_next = reserved_results - 1'b1;
   end
 
   logic                     export_busy_next;
@@ -257,8 +261,10 @@ module rtu_ray_control
       ray_in_ready <= 1'b0;
       ray_waiting <= 1'b0;
       reserved_results <= '0;
+      result_pop_q <= 1'b0;
       core_idle <= 1'b1;
     end else begin
+      result_pop_q <= result_pop;
       ray_valid <= ray_valid_next;
       ray_waiting <= ray_in_valid;
       reserved_results <= reserved_results_next;
@@ -511,12 +517,22 @@ module rtu_ray_control
     logic [MESSAGE_GROUP_ENTRIES-1:0][TILE_BITS-1:0]     entry_tile;
     logic [MESSAGE_GROUP_ENTRIES-1:0][SLOT_BITS-1:0]     entry_slot;
     logic [MESSAGE_GROUP_ENTRIES-1:0][EPOCH_BITS-1:0]    entry_epoch;
+    logic [MESSAGE_GROUP_ENTRIES-1:0][7:0]               entry_ray_id;
+    logic [7:0]                                          arrival_ray_id;
+    logic [7:0]                                          front_ray_id;
 
     assign arrive = flight_valid[SPINE_STAGES][g];
     assign arrival_cancelled = flight_cancelled[SPINE_STAGES][g] || !slot_current(slot_live, slot_epoch, int'(flight_tile[SPINE_STAGES][g]), flight_slot[SPINE_STAGES][g], flight_epoch[SPINE_STAGES][g]);
 
+    // The ray ID of the message's slot is read from the table on arrival,
+    // while the slot is known to be live, so the kill stage's path from the
+    // queue head does not run through the 64-way read. It cannot change
+    // while the slot stays live, and a kill of the slot cancels the message.
+    assign arrival_ray_id = table_ray_id[table_index(flight_tile[SPINE_STAGES][g], flight_slot[SPINE_STAGES][g])];
+
     for (genvar e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin : g_entry
       logic                  write;
+      logic [7:0]            ray_id_q;
       logic [1:0]            kind_q;
       logic [TILE_BITS-1:0]  tile_q;
       logic [SLOT_BITS-1:0]  slot_q;
@@ -531,6 +547,7 @@ module rtu_ray_control
           tile_q <= flight_tile[SPINE_STAGES][g];
           slot_q <= flight_slot[SPINE_STAGES][g];
           epoch_q <= flight_epoch[SPINE_STAGES][g];
+          ray_id_q <= arrival_ray_id;
         end
       end
 
@@ -543,6 +560,7 @@ module rtu_ray_control
       assign entry_tile[e] = tile_q;
       assign entry_slot[e] = slot_q;
       assign entry_epoch[e] = epoch_q;
+      assign entry_ray_id[e] = ray_id_q;
       assign cancelled[e] = cancelled_q;
     end
 
@@ -555,12 +573,14 @@ module rtu_ray_control
       front_tile = '0;
       front_slot = '0;
       front_epoch = '0;
+      front_ray_id = '0;
       for (int e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin
         front_cancelled = front_cancelled | (read_select[e] && cancelled[e]);
         front_kind = front_kind | (read_select[e] ? entry_kind[e] : '0);
         front_tile = front_tile | (read_select[e] ? entry_tile[e] : '0);
         front_slot = front_slot | (read_select[e] ? entry_slot[e] : '0);
         front_epoch = front_epoch | (read_select[e] ? entry_epoch[e] : '0);
+        front_ray_id = front_ray_id | (read_select[e] ? entry_ray_id[e] : '0);
       end
     end
 
@@ -570,8 +590,7 @@ module rtu_ray_control
     assign head_epoch[g] = front_epoch;
     assign head_cancelled[g] = front_cancelled || slot_killed(killed_slots, int'(front_tile), front_slot);
 
-    // ray ID of the head's slot, read before the pick to keep it short
-    assign head_ray_id[g] = table_ray_id[table_index(front_tile, front_slot)];
+    assign head_ray_id[g] = front_ray_id;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -677,8 +696,6 @@ module rtu_ray_control
     endcase
   end
 
-  // The message's ray ID is read when it is held. It cannot change while
-  // the slot stays live, and a kill of the slot cancels the message.
   always_ff @(posedge clk) begin
     if (!rst_n) held_valid <= 1'b0;
     else if (message_load) held_valid <= 1'b1;
