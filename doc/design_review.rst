@@ -264,9 +264,19 @@ one is a wrong estimate that the first synthesis or run would have shown.
        At five slots (40 entries) the workload takes 80 rays and returns no
        result in 20,000 cycles.
      - serious
-     - Open. Wrap the pointers at the entry count or round the count up to
-       a power of two, and simulate a slot count other than four.
-     - A bench run at five slots.
+     - Fixed. The pointers wrap at ``NODE_RETURN_ENTRIES``, and the entry
+       after the head is kept in its own register. No other FIFO, queue or
+       counter of the top or the tile has a size that follows
+       ``RAY_SLOTS``: the triangle return FIFOs (32), result queue (64),
+       kill queue, group queues and leaf queue are fixed powers of two, and
+       the tile's slot pointers wrap at ``RAY_SLOTS``.
+     - ``workload`` on a copy with five slots: every result returns, 1.958
+       node visits a cycle (the result queue holds 64 rays in flight, see
+       D20), kill and reclaim at most 6. Every other run at five slots
+       returns every result, and fails only on checks written for four
+       slots (a ray or a node request in every slot, a latency bound). At
+       three slots every run but ``core_reset`` passes, with 1.565 node
+       visits a cycle.
    * - D22
      - The core reset leaves its synchronizer in the west column and
        reaches about 2,100 flops with a synchronous reset, as far as the

@@ -48,6 +48,12 @@ module rtu_node_arbiter
   localparam int FIFO_BITS = $clog2(NODE_RETURN_ENTRIES);
   localparam int CREDIT_BITS = $clog2(NODE_BUFFERS + 1);
 
+  // The FIFO holds 2 x 4 x RAY_SLOTS entries, a power of two only at four
+  // slots, so its pointers wrap at the entry count.
+  function automatic logic [FIFO_BITS-1:0] next_entry(input logic [FIFO_BITS-1:0] index);
+    next_entry = (int'(index) == NODE_RETURN_ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
+
   function automatic logic slot_killed(input logic [GROUP_SLOTS-1:0] killed, input int member, input logic [SLOT_BITS-1:0] slot);
     slot_killed = int'(slot) < RAY_SLOTS && killed[member * RAY_SLOTS + int'(slot)];
   endfunction
@@ -368,7 +374,6 @@ module rtu_node_arbiter
 
   logic [FIFO_BITS-1:0]                            after_head;
 
-  assign after_head = fifo_head + 1'b1;
   assign head_member = entry_member[fifo_head];
   assign head_entry_slot = entry_slot[fifo_head];
   assign head_entry_epoch = entry_epoch[fifo_head];
@@ -378,14 +383,19 @@ module rtu_node_arbiter
   assign rsp_accept = rsp_valid && rsp_ready;
   assign fifo_pop = rsp_accept && accept_beat;
 
+  // the entry after the head is kept in its own register, off the read path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_head <= '0;
+      after_head <= FIFO_BITS'(1);
       fifo_tail <= '0;
       fifo_count <= '0;
     end else begin
-      if (grant) fifo_tail <= fifo_tail + 1'b1;
-      if (fifo_pop) fifo_head <= fifo_head + 1'b1;
+      if (grant) fifo_tail <= next_entry(fifo_tail);
+      if (fifo_pop) begin
+        fifo_head <= after_head;
+        after_head <= next_entry(after_head);
+      end
       fifo_count <= fifo_count + (FIFO_BITS + 1)'(grant) - (FIFO_BITS + 1)'(fifo_pop);
     end
   end
