@@ -18,7 +18,7 @@ triangle candidates through the spine, and the top's pipelining, which
 put every cross-die path between registers and added a cycle to the round
 trip of groups 0 to 2. The review worked its cases on the built RTL and
 bench, with the latency sweep and the five-slot run made on copies. Rows
-marked open are the next work; the RTL has not changed for them yet.
+marked open are the next work, and the RTL has not changed for them yet.
 
 A serious finding gives a wrong result, a hang or a missed target. A minor
 one is a wrong estimate that the first synthesis or run would have shown.
@@ -283,11 +283,22 @@ one is a wrong estimate that the first synthesis or run would have shown.
        node arbiters in the east column 990 um away, in one cycle. The
        tiles' reset is one register for all sixteen.
      - serious
-     - Open. Pipeline the reset along the spine, one register a group and
-       one for the east column, keep ``ray_in_ready`` low until the farthest
-       copy has left reset, and state each region's reset timing in the
-       specification.
-     - First top placement with the reset paths reported; ``core_reset``.
+     - Fixed in part. The reset runs from a release delay of ten registers in
+       the west column through one register for each group, which resets
+       that group's tiles and spine registers, and one for the east
+       column's node arbiters. The chain starts four registers into the
+       delay, so even a one-cycle reset puts every region in reset at once.
+       The west column is released with the east column, at the 13th edge
+       after ``rst_n`` rises, so no port takes a transfer before every
+       region has left reset. The node-cache ports now go low at the ninth
+       edge after ``rst_n`` falls instead of the third. Still open: the
+       candidate and message queues in the spine take the west column's
+       reset, because their modules have a single reset input. Timing of
+       each region is in the specification.
+     - ``core_reset``, which fails while the bench's in-reset check gives
+       the node-cache ports four edges and passes on a copy that gives them
+       nine; ``make check-four-state``; first top placement with the reset
+       paths reported (not yet run).
    * - D23
      - The routing band takes rows across the whole width, so the west
        column holds about 4,400 um2 of rows. Its flops (about 5,450) and

@@ -282,9 +282,9 @@ either order.
        four ``hclk`` cycles. The fabric side sends CTRL to the core again,
        so SYNC_BUSY is set until the core has acknowledged it.
    * - Ray offered in the first cycle after the core reset ends
-     - Not accepted. ``ray_in_ready`` stays low while the reset
-       synchronizer releases the core (two ``clk`` cycles) and until the
-       core has received CTRL with ENABLE set. The ray waits on the port.
+     - Not accepted. ``ray_in_ready`` stays low until every part of the
+       core has left reset (see Resets) and the core has received CTRL with
+       ENABLE set. The ray waits on the port.
    * - AHB-Lite access while ``hresetn`` is low (fabric reset)
      - No transfer takes place. ``hreadyout`` is high and ``hresp`` OKAY,
        as AHB-Lite requires during reset, and the address phase is
@@ -304,13 +304,35 @@ Resets
 
 A core reset (``rst_n`` low) alone clears every ray slot, the slot table, the
 termination mask, the result queue and every FIFO, and clears the core's
-copy of CTRL. While it lasts, and for two ``clk`` cycles after ``rst_n``
-rises, ``ray_in_ready``, ``res_valid``, every ``nc<k>_req_valid``,
-``nc<k>_rsp_ready``, ``tri<j>_cand_valid`` and ``tri<j>_hit_ready`` are low.
-Rays in flight get no result, and their IDs are free again. The node cache
-and the intersection partition share ``rst_n`` and drop their outstanding
-transfers too, so no response or hit result of a request made before the
-reset may arrive after it.
+copy of CTRL. Rays in flight get no result, and their IDs are free again. The
+node cache and the intersection partition share ``rst_n`` and drop their
+outstanding transfers too, so no response or hit result of a request made
+before the reset may arrive after it.
+
+The reset reaches the core ports at different times, because it travels
+from the west column to the east column through the spine (see the
+specification's section on resets). The table counts rising edges of
+``clk``, where edge 1 is the first edge after ``rst_n`` changes. Each port is
+low from the edge in the first column on, and can first rise at the edge in
+the second column. The synchronizer may take ``rst_n`` one edge later, which
+moves both figures by one.
+
+============================================= ================ ==============
+ports                                         low from edge    can rise at
+                                              after ``rst_n``  edge after
+                                              falls            ``rst_n`` rises
+============================================= ================ ==============
+``ray_in_ready``, ``res_valid``               3                13
+``tri<j>_cand_valid``, ``tri<j>_hit_ready``   3                13
+``nc<k>_req_valid``, ``nc<k>_rsp_ready``      9                13
+============================================= ================ ==============
+
+So the RTU takes no ray, node-cache response or hit result before the 14th
+edge after ``rst_n`` rises, and ``ray_in_ready`` rises later still, once CTRL
+has been sent to the core again. Until the ninth edge after ``rst_n`` falls,
+the node-cache ports can still hold a request or take a response beat,
+although from the fifth edge on the tiles behind them are going into reset.
+The node cache shares ``rst_n`` and drops both.
 
 A fabric reset (``hresetn`` low) alone sets CTRL to 0x2 and clears the
 core's copy of CTRL. Traversal goes on, and no core port changes except

@@ -571,3 +571,61 @@ synchronizers are bypassed, so the resets follow their pins.
   reset is still active (in the two ``hclk`` cycles after ``hresetn`` rises)
   is captured by a register that only the pin reset clears; its data phase is
   held with ``hreadyout`` low until the reset ends, and is then served.
+
+The core reset leaves its synchronizer in the west column and is carried east
+along the spine by a chain of registers, one for each group and one for the
+east column, so that it crosses the die in steps of about a group's width
+(250 um) rather than in one cycle. Each group's register resets that group's
+four tiles and its spine registers: the install and kill valid registers of
+its tiles, their part of the slot table view, and the spine registers of its
+node requests, credits and responses. The east column's register resets the
+four node arbiters. The chain starts four cycles into a release delay in the
+west column, which stretches even a one-cycle reset so that every region is in
+reset at once for at least one cycle. The west column's own logic stays in
+reset until the end of the release delay, which is the cycle in which the east
+column leaves reset, so no port takes a transfer while any logic behind it is
+still in reset.
+
+The table gives, for each region, the core clock edge at which its registers
+first take their reset values, counted from the fall of ``rst_n``, and the
+first edge at which they leave them, counted from the rise of ``rst_n``. Edge
+1 is the first rising edge of ``clk`` after the pin changes, and the
+synchronizer can take the change one edge later, which moves every figure by
+one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - region
+     - reset from
+     - in reset at edge
+     - released at edge
+   * - CTRL crossing, core side
+     - synchronizer
+     - 3
+     - 3
+   * - west column: dispatch, slot table, kill stage, donation, result
+       queue, triangle arbitration, candidate and message queues
+     - synchronizer and release delay
+     - 3
+     - 13
+   * - spine registers of group g, and the valid input registers of its
+       tiles
+     - group register g
+     - 5 + g
+     - 9 + g
+   * - the rest of each tile of group g
+     - the tile's own register
+     - 6 + g
+     - 10 + g
+   * - east column: node arbiters
+     - east register
+     - 9
+     - 13
+
+The candidate and message queues of each tile, and the group picks behind
+them, sit in the spine beside their tiles but still take the west column's
+reset. STATUS.CORE_RESET follows ``rst_n`` through its own synchronizer into
+the fabric domain, so it can clear up to ten core cycles before the west and
+east columns leave reset.

@@ -8,7 +8,9 @@
 // robin into the port register, and every grant reserves an entry in the
 // return FIFO, so the responses always have a place to go. Response beats
 // are routed to their tile through one spine register, and a node is only
-// accepted at the port while its tile holds a node-buffer credit.
+// accepted at the port while its tile holds a node-buffer credit. The spine
+// registers take the group's copy of the core reset and the rest takes the
+// east column's.
 module rtu_node_arbiter
   import rtu_pkg::*;
 #(
@@ -17,6 +19,7 @@ module rtu_node_arbiter
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        spine_rst_n,
   input  logic                                        scan_en,
 
   input  logic [TILES_PER_GROUP-1:0]                  nreq_valid,
@@ -87,7 +90,7 @@ module rtu_node_arbiter
   assign buffer_credit[0] = nrsp_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       for (int k = 1; k <= REQUEST_STAGES; k++) begin
         request_valid[k] <= '0;
         request_credit[k] <= '0;
@@ -124,7 +127,7 @@ module rtu_node_arbiter
   assign view_killed[0] = killed_slots;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       for (int k = 1; k <= REQUEST_STAGES; k++) begin
         view_live[k] <= '0;
         view_killed[k] <= '0;
@@ -497,7 +500,7 @@ module rtu_node_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) nrsp_valid <= '0;
+    if (!spine_rst_n) nrsp_valid <= '0;
     else nrsp_valid <= port_select;
   end
 

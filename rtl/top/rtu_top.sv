@@ -82,7 +82,6 @@ module rtu_top
   logic fabric_rst_n;
   logic core_rst_n_fabric;
   logic fabric_rst_n_core;
-  logic tile_rst_n;
 
   rtu_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -112,10 +111,35 @@ module rtu_top
     .reset_n     (fabric_rst_n_core)
   );
 
-  // tile reset, re-registered in the spine
+  // The core reset leaves its synchronizer in the west column and travels
+  // east along the spine through one register for each group, which resets
+  // that group's tiles and spine registers, and one more for the east
+  // column's node arbiters. The west column's own logic is released in the
+  // same cycle as the east column, so that no port takes a transfer while
+  // any logic behind it is still in reset. The spine copies are fed from a
+  // point four cycles down the release delay, which stretches a one-cycle
+  // reset enough to reach the east column before group 0 is released.
+  localparam int SPINE_RESET_STAGES = GROUPS + 1;
+  localparam int RESET_STRETCH = SPINE_RESET_STAGES - 1;
+  localparam int RELEASE_STAGES = RESET_STRETCH + 1 + SPINE_RESET_STAGES;
+
+  logic [RELEASE_STAGES-1:0] reset_release;
+  logic [GROUPS-1:0]         group_reset_n;
+  logic                      east_reset_n;
+  logic                      west_reset_n;
+
   always_ff @(posedge clk) begin
-    tile_rst_n <= core_rst_n;
+    if (!core_rst_n) reset_release <= '0;
+    else reset_release <= {reset_release[RELEASE_STAGES-2:0], 1'b1};
   end
+
+  always_ff @(posedge clk) begin
+    group_reset_n[0] <= reset_release[RESET_STRETCH];
+    for (int g = 1; g < GROUPS; g++) group_reset_n[g] <= group_reset_n[g - 1];
+    east_reset_n <= group_reset_n[GROUPS-1];
+  end
+
+  assign west_reset_n = core_rst_n && reset_release[RELEASE_STAGES-1];
 
   // ---------------------------------------------------------------------
   // AHB-Lite registers and the CTRL crossing
@@ -197,7 +221,7 @@ module rtu_top
   logic [SLOT_BITS-1:0]                tile_inst_slot;
   logic [EPOCH_BITS-1:0]               tile_inst_epoch;
   logic [159:0]                        tile_inst_data;
-  logic                                tile_kill_valid;
+  logic [GROUPS-1:0]                   tile_kill_valid;
   logic [7:0]                          tile_kill_ray_id;
   logic [TOTAL_SLOTS-1:0]              view_live;
   logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch;
@@ -228,7 +252,7 @@ module rtu_top
 
   rtu_ray_control u_ray_control (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (west_reset_n),
     .scan_en          (scan_en),
     .core_ctrl        (core_ctrl),
     .ray_in_valid     (ray_in_valid),
@@ -268,7 +292,7 @@ module rtu_top
 
   rtu_result_queue u_result_queue (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_reset_n),
     .scan_en       (scan_en),
     .push          (result_push),
     .push_ray_id   (result_ray_id),
@@ -281,7 +305,7 @@ module rtu_top
 
   rtu_spine_pipe u_spine_pipe (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .group_rst_n      (group_reset_n),
     .scan_en          (scan_en),
     .inst_valid       (inst_valid),
     .inst_beat        (inst_beat),
@@ -311,7 +335,7 @@ module rtu_top
 
   rtu_tri_arbiter u_tri_arbiter (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (west_reset_n),
     .scan_en          (scan_en),
     .cand_valid       (tile_cand_valid),
     .cand_slot        (tile_cand_slot),
@@ -353,7 +377,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[0]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[9], tile_nreq_valid[8], tile_nreq_valid[1], tile_nreq_valid[0]}),
     .nreq_slot    ({tile_nreq_slot[9], tile_nreq_slot[8], tile_nreq_slot[1], tile_nreq_slot[0]}),
@@ -381,7 +406,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[1]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[11], tile_nreq_valid[10], tile_nreq_valid[3], tile_nreq_valid[2]}),
     .nreq_slot    ({tile_nreq_slot[11], tile_nreq_slot[10], tile_nreq_slot[3], tile_nreq_slot[2]}),
@@ -409,7 +435,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[2]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[13], tile_nreq_valid[12], tile_nreq_valid[5], tile_nreq_valid[4]}),
     .nreq_slot    ({tile_nreq_slot[13], tile_nreq_slot[12], tile_nreq_slot[5], tile_nreq_slot[4]}),
@@ -437,7 +464,8 @@ module rtu_top
     .REQUEST_STAGES (0)
   ) u_node_arbiter_3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[3]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[15], tile_nreq_valid[14], tile_nreq_valid[7], tile_nreq_valid[6]}),
     .nreq_slot    ({tile_nreq_slot[15], tile_nreq_slot[14], tile_nreq_slot[7], tile_nreq_slot[6]}),
@@ -468,7 +496,7 @@ module rtu_top
 
   rtu_tile u_tile_0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
@@ -478,7 +506,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[0]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[0]),
     .nrsp_beat   (group_nrsp_beat[0]),
@@ -510,7 +538,7 @@ module rtu_top
 
   rtu_tile u_tile_1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
@@ -520,7 +548,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[0]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[1]),
     .nrsp_beat   (group_nrsp_beat[0]),
@@ -552,7 +580,7 @@ module rtu_top
 
   rtu_tile u_tile_2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
@@ -562,7 +590,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[1]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[2]),
     .nrsp_beat   (group_nrsp_beat[1]),
@@ -594,7 +622,7 @@ module rtu_top
 
   rtu_tile u_tile_3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
@@ -604,7 +632,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[1]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[3]),
     .nrsp_beat   (group_nrsp_beat[1]),
@@ -636,7 +664,7 @@ module rtu_top
 
   rtu_tile u_tile_4 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[19:16]),
@@ -646,7 +674,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[2]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[4]),
     .nrsp_beat   (group_nrsp_beat[2]),
@@ -678,7 +706,7 @@ module rtu_top
 
   rtu_tile u_tile_5 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[23:20]),
@@ -688,7 +716,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[2]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[5]),
     .nrsp_beat   (group_nrsp_beat[2]),
@@ -720,7 +748,7 @@ module rtu_top
 
   rtu_tile u_tile_6 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[27:24]),
@@ -730,7 +758,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[3]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[6]),
     .nrsp_beat   (group_nrsp_beat[3]),
@@ -762,7 +790,7 @@ module rtu_top
 
   rtu_tile u_tile_7 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:28]),
@@ -772,7 +800,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[3]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[7]),
     .nrsp_beat   (group_nrsp_beat[3]),
@@ -804,7 +832,7 @@ module rtu_top
 
   rtu_tile u_tile_8 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[35:32]),
@@ -814,7 +842,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[0]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[8]),
     .nrsp_beat   (group_nrsp_beat[0]),
@@ -846,7 +874,7 @@ module rtu_top
 
   rtu_tile u_tile_9 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[39:36]),
@@ -856,7 +884,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[0]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[9]),
     .nrsp_beat   (group_nrsp_beat[0]),
@@ -888,7 +916,7 @@ module rtu_top
 
   rtu_tile u_tile_10 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[43:40]),
@@ -898,7 +926,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[1]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[10]),
     .nrsp_beat   (group_nrsp_beat[1]),
@@ -930,7 +958,7 @@ module rtu_top
 
   rtu_tile u_tile_11 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[47:44]),
@@ -940,7 +968,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[1]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[11]),
     .nrsp_beat   (group_nrsp_beat[1]),
@@ -972,7 +1000,7 @@ module rtu_top
 
   rtu_tile u_tile_12 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[51:48]),
@@ -982,7 +1010,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[2]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[12]),
     .nrsp_beat   (group_nrsp_beat[2]),
@@ -1014,7 +1042,7 @@ module rtu_top
 
   rtu_tile u_tile_13 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[55:52]),
@@ -1024,7 +1052,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[2]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[13]),
     .nrsp_beat   (group_nrsp_beat[2]),
@@ -1056,7 +1084,7 @@ module rtu_top
 
   rtu_tile u_tile_14 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[59:56]),
@@ -1066,7 +1094,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[3]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[14]),
     .nrsp_beat   (group_nrsp_beat[3]),
@@ -1098,7 +1126,7 @@ module rtu_top
 
   rtu_tile u_tile_15 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[63:60]),
@@ -1108,7 +1136,7 @@ module rtu_top
     .inst_slot   (tile_inst_slot),
     .inst_epoch  (tile_inst_epoch),
     .inst_data   (tile_inst_data),
-    .kill_valid  (tile_kill_valid),
+    .kill_valid  (tile_kill_valid[3]),
     .kill_ray_id (tile_kill_ray_id),
     .nrsp_valid  (tile_nrsp_valid[15]),
     .nrsp_beat   (group_nrsp_beat[3]),
