@@ -8,7 +8,9 @@
 // robin into the port register, and every grant reserves an entry in the
 // return FIFO, so the responses always have a place to go. Response beats
 // are routed to their tile through one spine register, and a node is only
-// accepted at the port while its tile holds a node-buffer credit.
+// accepted at the port while its tile holds a node-buffer credit. The spine
+// registers take the group's copy of the core reset and the rest takes the
+// east column's.
 module rtu_node_arbiter
   import rtu_pkg::*;
 #(
@@ -17,6 +19,7 @@ module rtu_node_arbiter
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        spine_rst_n,
   input  logic                                        scan_en,
 
   input  logic [TILES_PER_GROUP-1:0]                  nreq_valid,
@@ -47,6 +50,12 @@ module rtu_node_arbiter
   localparam int MEMBER_BITS = $clog2(TILES_PER_GROUP);
   localparam int FIFO_BITS = $clog2(NODE_RETURN_ENTRIES);
   localparam int CREDIT_BITS = $clog2(NODE_BUFFERS + 1);
+
+  // The FIFO holds 2 x 4 x RAY_SLOTS entries, a power of two only at four
+  // slots, so its pointers wrap at the entry count.
+  function automatic logic [FIFO_BITS-1:0] next_entry(input logic [FIFO_BITS-1:0] index);
+    next_entry = (int'(index) == NODE_RETURN_ENTRIES - 1) ? '0 : index + 1'b1;
+  endfunction
 
   function automatic logic slot_killed(input logic [GROUP_SLOTS-1:0] killed, input int member, input logic [SLOT_BITS-1:0] slot);
     slot_killed = int'(slot) < RAY_SLOTS && killed[member * RAY_SLOTS + int'(slot)];
@@ -81,7 +90,7 @@ module rtu_node_arbiter
   assign buffer_credit[0] = nrsp_credit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       for (int k = 1; k <= REQUEST_STAGES; k++) begin
         request_valid[k] <= '0;
         request_credit[k] <= '0;
@@ -118,7 +127,7 @@ module rtu_node_arbiter
   assign view_killed[0] = killed_slots;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!spine_rst_n) begin
       for (int k = 1; k <= REQUEST_STAGES; k++) begin
         view_live[k] <= '0;
         view_killed[k] <= '0;
@@ -368,7 +377,6 @@ module rtu_node_arbiter
 
   logic [FIFO_BITS-1:0]                            after_head;
 
-  assign after_head = fifo_head + 1'b1;
   assign head_member = entry_member[fifo_head];
   assign head_entry_slot = entry_slot[fifo_head];
   assign head_entry_epoch = entry_epoch[fifo_head];
@@ -378,14 +386,19 @@ module rtu_node_arbiter
   assign rsp_accept = rsp_valid && rsp_ready;
   assign fifo_pop = rsp_accept && accept_beat;
 
+  // the entry after the head is kept in its own register, off the read path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_head <= '0;
+      after_head <= FIFO_BITS'(1);
       fifo_tail <= '0;
       fifo_count <= '0;
     end else begin
-      if (grant) fifo_tail <= fifo_tail + 1'b1;
-      if (fifo_pop) fifo_head <= fifo_head + 1'b1;
+      if (grant) fifo_tail <= next_entry(fifo_tail);
+      if (fifo_pop) begin
+        fifo_head <= after_head;
+        after_head <= next_entry(after_head);
+      end
       fifo_count <= fifo_count + (FIFO_BITS + 1)'(grant) - (FIFO_BITS + 1)'(fifo_pop);
     end
   end
@@ -487,7 +500,7 @@ module rtu_node_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) nrsp_valid <= '0;
+    if (!spine_rst_n) nrsp_valid <= '0;
     else nrsp_valid <= port_select;
   end
 

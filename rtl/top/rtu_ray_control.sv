@@ -12,6 +12,7 @@ module rtu_ray_control
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic [GROUPS-1:0]                   group_rst_n,
   input  logic                                scan_en,
   input  logic [1:0]                          core_ctrl,
 
@@ -316,7 +317,7 @@ module rtu_ray_control
     assign arrival_cancelled = !slot_current(view_live, view_epoch, t, msg_slot[t], msg_epoch[t]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) count <= '0;
+      if (!group_rst_n[(t % 8) / 2]) count <= '0;
       else count <= remaining + 2'(msg_valid[t]);
     end
 
@@ -422,7 +423,7 @@ module rtu_ray_control
     assign group_load[g] = |request && credits != '0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!group_rst_n[g]) begin
         pointer <= '0;
         credits <= GROUP_CREDIT_BITS'(MESSAGE_GROUP_ENTRIES);
         flight_valid[0][g] <= 1'b0;
@@ -454,20 +455,26 @@ module rtu_ray_control
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) msg_credit <= '0;
-    else msg_credit <= tile_pop;
+    for (int t = 0; t < TILES; t++) begin
+      if (!group_rst_n[(t % 8) / 2]) msg_credit[t] <= 1'b0;
+      else msg_credit[t] <= tile_pop[t];
+    end
   end
 
   // Only wire lies between these stages, so a message in flight is never
   // stalled and its slot is checked again when it reaches the west column.
+  // Each group's stages take the group's reset, which flushes what is in
+  // flight while the group is held.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= '0;
-      credit_flight <= '0;
-    end else begin
-      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= flight_valid[k - 1];
-      credit_flight[0] <= credit_return;
-      for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k] <= credit_flight[k - 1];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!group_rst_n[g]) begin
+        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
+        for (int k = 0; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
+      end else begin
+        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
+        credit_flight[0][g] <= credit_return[g];
+        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
+      end
     end
   end
 
@@ -878,10 +885,12 @@ module rtu_ray_control
 
   // export requests reach the far tiles through the spine registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= SPINE_STAGES; k++) export_request[k] <= '0;
-    end else begin
-      for (int k = 1; k <= SPINE_STAGES; k++) export_request[k] <= export_request[k - 1];
+    for (int t = 0; t < TILES; t++) begin
+      if (!group_rst_n[(t % 8) / 2]) begin
+        for (int k = 1; k <= SPINE_STAGES; k++) export_request[k][t] <= 1'b0;
+      end else begin
+        for (int k = 1; k <= SPINE_STAGES; k++) export_request[k][t] <= export_request[k - 1][t];
+      end
     end
   end
 
@@ -943,7 +952,7 @@ module rtu_ray_control
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!group_rst_n[g]) begin
         chain_beat_0[g] <= 1'b0;
         chain_beat_1[g] <= 1'b0;
       end else begin

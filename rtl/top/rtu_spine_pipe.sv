@@ -4,6 +4,7 @@ module rtu_spine_pipe
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [GROUPS-1:0]      group_rst_n,
   input  logic                   scan_en,
 
   input  logic                   inst_valid,
@@ -46,11 +47,9 @@ module rtu_spine_pipe
     if (!rst_n) begin
       west_inst_valid <= '0;
       west_kill_valid <= 1'b0;
-      tile_inst_valid <= '0;
     end else begin
       west_inst_valid <= inst_tiles;
       west_kill_valid <= kill_valid;
-      tile_inst_valid <= west_inst_valid;
     end
   end
 
@@ -103,7 +102,7 @@ module rtu_spine_pipe
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) kill_valid_copy <= 1'b0;
+      if (!group_rst_n[g]) kill_valid_copy <= 1'b0;
       else kill_valid_copy <= west_kill_valid;
       if (west_kill_valid) kill_ray_id_copy <= west_kill_ray_id;
     end
@@ -121,22 +120,53 @@ module rtu_spine_pipe
   // this copy, SPINE_STAGES cycles late. Whatever passes the late copy is
   // caught where it is checked against the table itself, or dropped by its
   // tile on the epoch.
-  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0]                 view_live_q;
+  //
+  // The first view stage sits by the slot table and takes the west
+  // column's reset. The later ones sit with their tiles, as does each tile's
+  // install valid, and take the reset of the tile's group.
   logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch_q;
-  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0]                 view_killed_q;
+  logic [TOTAL_SLOTS-1:0]                                   west_live;
+  logic [TOTAL_SLOTS-1:0]                                   west_killed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      view_live_q <= '0;
-      view_killed_q <= '0;
+      west_live <= '0;
+      west_killed <= '0;
     end else begin
-      view_live_q[0] <= slot_live;
-      view_killed_q[0] <= killed_slots;
-      for (int k = 1; k < SPINE_STAGES; k++) begin
-        view_live_q[k] <= view_live_q[k - 1];
-        view_killed_q[k] <= view_killed_q[k - 1];
+      west_live <= slot_live;
+      west_killed <= killed_slots;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int GROUP = (t % 8) / 2;
+
+    logic                                   inst_valid_q;
+    logic [SPINE_STAGES-1:0][RAY_SLOTS-1:0] live_q;
+    logic [SPINE_STAGES-1:0][RAY_SLOTS-1:0] killed_q;
+
+    assign live_q[0] = west_live[t * RAY_SLOTS +: RAY_SLOTS];
+    assign killed_q[0] = west_killed[t * RAY_SLOTS +: RAY_SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (!group_rst_n[GROUP]) begin
+        inst_valid_q <= 1'b0;
+        for (int k = 1; k < SPINE_STAGES; k++) begin
+          live_q[k] <= '0;
+          killed_q[k] <= '0;
+        end
+      end else begin
+        inst_valid_q <= west_inst_valid[t];
+        for (int k = 1; k < SPINE_STAGES; k++) begin
+          live_q[k] <= live_q[k - 1];
+          killed_q[k] <= killed_q[k - 1];
+        end
       end
     end
+
+    assign tile_inst_valid[t] = inst_valid_q;
+    assign view_live[t * RAY_SLOTS +: RAY_SLOTS] = live_q[SPINE_STAGES-1];
+    assign view_killed[t * RAY_SLOTS +: RAY_SLOTS] = killed_q[SPINE_STAGES-1];
   end
 
   always_ff @(posedge clk) begin
@@ -144,8 +174,6 @@ module rtu_spine_pipe
     for (int k = 1; k < SPINE_STAGES; k++) view_epoch_q[k] <= view_epoch_q[k - 1];
   end
 
-  assign view_live = view_live_q[SPINE_STAGES-1];
   assign view_epoch = view_epoch_q[SPINE_STAGES-1];
-  assign view_killed = view_killed_q[SPINE_STAGES-1];
 
 endmodule

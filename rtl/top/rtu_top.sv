@@ -82,7 +82,6 @@ module rtu_top
   logic fabric_rst_n;
   logic core_rst_n_fabric;
   logic fabric_rst_n_core;
-  logic tile_rst_n;
 
   rtu_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -112,10 +111,35 @@ module rtu_top
     .reset_n     (fabric_rst_n_core)
   );
 
-  // tile reset, re-registered in the spine
+  // The core reset leaves its synchronizer in the west column and travels
+  // east along the spine through one register for each group, which resets
+  // that group's tiles and spine registers, and one more for the east
+  // column's node arbiters. The west column's own logic is released in the
+  // same cycle as the east column, so that no port takes a transfer while
+  // any logic behind it is still in reset. The spine copies are fed from a
+  // point four cycles down the release delay, which stretches a one-cycle
+  // reset enough to reach the east column before group 0 is released.
+  localparam int SPINE_RESET_STAGES = GROUPS + 1;
+  localparam int RESET_STRETCH = SPINE_RESET_STAGES - 1;
+  localparam int RELEASE_STAGES = RESET_STRETCH + 1 + SPINE_RESET_STAGES;
+
+  logic [RELEASE_STAGES-1:0] reset_release;
+  logic [GROUPS-1:0]         group_reset_n;
+  logic                      east_reset_n;
+  logic                      west_reset_n;
+
   always_ff @(posedge clk) begin
-    tile_rst_n <= core_rst_n;
+    if (!core_rst_n) reset_release <= '0;
+    else reset_release <= {reset_release[RELEASE_STAGES-2:0], 1'b1};
   end
+
+  always_ff @(posedge clk) begin
+    group_reset_n[0] <= reset_release[RESET_STRETCH];
+    for (int g = 1; g < GROUPS; g++) group_reset_n[g] <= group_reset_n[g - 1];
+    east_reset_n <= group_reset_n[GROUPS-1];
+  end
+
+  assign west_reset_n = core_rst_n && reset_release[RELEASE_STAGES-1];
 
   // ---------------------------------------------------------------------
   // AHB-Lite registers and the CTRL crossing
@@ -228,7 +252,8 @@ module rtu_top
 
   rtu_ray_control u_ray_control (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (west_reset_n),
+    .group_rst_n      (group_reset_n),
     .scan_en          (scan_en),
     .core_ctrl        (core_ctrl),
     .ray_in_valid     (ray_in_valid),
@@ -268,7 +293,7 @@ module rtu_top
 
   rtu_result_queue u_result_queue (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (west_reset_n),
     .scan_en       (scan_en),
     .push          (result_push),
     .push_ray_id   (result_ray_id),
@@ -281,7 +306,8 @@ module rtu_top
 
   rtu_spine_pipe u_spine_pipe (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (west_reset_n),
+    .group_rst_n       (group_reset_n),
     .scan_en           (scan_en),
     .inst_valid        (inst_valid),
     .inst_beat         (inst_beat),
@@ -311,7 +337,8 @@ module rtu_top
 
   rtu_tri_arbiter u_tri_arbiter (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (west_reset_n),
+    .group_rst_n      (group_reset_n),
     .scan_en          (scan_en),
     .cand_valid       (tile_cand_valid),
     .cand_slot        (tile_cand_slot),
@@ -353,7 +380,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[0]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[9], tile_nreq_valid[8], tile_nreq_valid[1], tile_nreq_valid[0]}),
     .nreq_slot    ({tile_nreq_slot[9], tile_nreq_slot[8], tile_nreq_slot[1], tile_nreq_slot[0]}),
@@ -381,7 +409,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[1]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[11], tile_nreq_valid[10], tile_nreq_valid[3], tile_nreq_valid[2]}),
     .nreq_slot    ({tile_nreq_slot[11], tile_nreq_slot[10], tile_nreq_slot[3], tile_nreq_slot[2]}),
@@ -409,7 +438,8 @@ module rtu_top
     .REQUEST_STAGES (1)
   ) u_node_arbiter_2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[2]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[13], tile_nreq_valid[12], tile_nreq_valid[5], tile_nreq_valid[4]}),
     .nreq_slot    ({tile_nreq_slot[13], tile_nreq_slot[12], tile_nreq_slot[5], tile_nreq_slot[4]}),
@@ -437,7 +467,8 @@ module rtu_top
     .REQUEST_STAGES (0)
   ) u_node_arbiter_3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_reset_n),
+    .spine_rst_n  (group_reset_n[3]),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[15], tile_nreq_valid[14], tile_nreq_valid[7], tile_nreq_valid[6]}),
     .nreq_slot    ({tile_nreq_slot[15], tile_nreq_slot[14], tile_nreq_slot[7], tile_nreq_slot[6]}),
@@ -468,7 +499,7 @@ module rtu_top
 
   rtu_tile u_tile_0 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[3:0]),
@@ -510,7 +541,7 @@ module rtu_top
 
   rtu_tile u_tile_1 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[7:4]),
@@ -552,7 +583,7 @@ module rtu_top
 
   rtu_tile u_tile_2 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[11:8]),
@@ -594,7 +625,7 @@ module rtu_top
 
   rtu_tile u_tile_3 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[15:12]),
@@ -636,7 +667,7 @@ module rtu_top
 
   rtu_tile u_tile_4 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[19:16]),
@@ -678,7 +709,7 @@ module rtu_top
 
   rtu_tile u_tile_5 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[23:20]),
@@ -720,7 +751,7 @@ module rtu_top
 
   rtu_tile u_tile_6 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[27:24]),
@@ -762,7 +793,7 @@ module rtu_top
 
   rtu_tile u_tile_7 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[31:28]),
@@ -804,7 +835,7 @@ module rtu_top
 
   rtu_tile u_tile_8 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[35:32]),
@@ -846,7 +877,7 @@ module rtu_top
 
   rtu_tile u_tile_9 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[39:36]),
@@ -888,7 +919,7 @@ module rtu_top
 
   rtu_tile u_tile_10 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[43:40]),
@@ -930,7 +961,7 @@ module rtu_top
 
   rtu_tile u_tile_11 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[47:44]),
@@ -972,7 +1003,7 @@ module rtu_top
 
   rtu_tile u_tile_12 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[51:48]),
@@ -1014,7 +1045,7 @@ module rtu_top
 
   rtu_tile u_tile_13 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[55:52]),
@@ -1056,7 +1087,7 @@ module rtu_top
 
   rtu_tile u_tile_14 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[59:56]),
@@ -1098,7 +1129,7 @@ module rtu_top
 
   rtu_tile u_tile_15 (
     .clk         (clk),
-    .rst_n       (tile_rst_n),
+    .rst_n       (group_reset_n[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[63:60]),

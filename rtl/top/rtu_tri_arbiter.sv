@@ -15,6 +15,7 @@ module rtu_tri_arbiter
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic [GROUPS-1:0]                     group_rst_n,
   input  logic                                  scan_en,
 
   input  logic [TILES-1:0]                      cand_valid,
@@ -137,7 +138,7 @@ module rtu_tri_arbiter
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!group_rst_n[(t % 8) / 2]) begin
         count <= '0;
         read_index <= 1'b0;
         write_index <= 1'b0;
@@ -221,7 +222,7 @@ module rtu_tri_arbiter
     assign group_load[g] = |request && credits != '0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!group_rst_n[g]) begin
         pointer <= '0;
         credits <= GROUP_CREDIT_BITS'(TRI_GROUP_ENTRIES);
         flight_valid[0][g] <= 1'b0;
@@ -253,14 +254,18 @@ module rtu_tri_arbiter
 
   // Only wire lies between these stages, so a candidate in flight is never
   // stalled and its slot is checked again when it reaches the west column.
+  // Each group's stages take the group's reset, which flushes what is in
+  // flight while the group is held.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= '0;
-      credit_flight <= '0;
-    end else begin
-      for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k] <= flight_valid[k - 1];
-      credit_flight[0] <= credit_return;
-      for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k] <= credit_flight[k - 1];
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!group_rst_n[g]) begin
+        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
+        for (int k = 0; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
+      end else begin
+        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
+        credit_flight[0][g] <= credit_return[g];
+        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
+      end
     end
   end
 
@@ -276,8 +281,10 @@ module rtu_tri_arbiter
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) cand_credit <= '0;
-    else cand_credit <= queue_pop;
+    for (int t = 0; t < TILES; t++) begin
+      if (!group_rst_n[(t % 8) / 2]) cand_credit[t] <= 1'b0;
+      else cand_credit[t] <= queue_pop[t];
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -677,12 +684,20 @@ module rtu_tri_arbiter
     end
   end
 
+  // The first stage sits by the check stage in the west column, the later
+  // ones take the reset of their tile's group.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tret_flight <= '0;
-    end else begin
-      tret_flight[0] <= tret_next;
-      for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k] <= tret_flight[k - 1];
+    if (!rst_n) tret_flight[0] <= '0;
+    else tret_flight[0] <= tret_next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (!group_rst_n[(t % 8) / 2]) begin
+        for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k][t] <= '0;
+      end else begin
+        for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k][t] <= tret_flight[k - 1][t];
+      end
     end
   end
 
