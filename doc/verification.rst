@@ -79,8 +79,18 @@ The bench (``tb/``) instantiates ``rtu_top`` and models its neighbours: a
 node cache with a 12-cycle hit latency, two beats per node, in-order
 responses and optional misses with a longer latency, and an intersection
 partition that answers each candidate in order after a random latency from
-the scene's list of opaque triangles. Both models reset with ``rst_n``. The
-bench checks every transfer against the specification as it happens:
+the scene's list of opaque triangles. Both models reset with ``rst_n``.
+
+In every run ``scan_en`` and ``test_mode`` are held low, and each
+``scan_in`` port takes a new random value on the falling edge of every core
+cycle. This is the testbench's side of the false setup path on the
+``scan_in`` ports in the functional constraints (``func.sdc``), because a
+flop that captured one would corrupt results that are checked against the
+reference model. Note that the RTL leaves ``scan_in`` unread, since the
+chains are stitched after placement, so the drive only matters on a
+netlist with its chains, which no bench run has used yet.
+
+The bench checks every transfer against the specification as it happens:
 
 * valid and data are held until ready on every output, and no request,
   candidate or result leaves while the core is in reset or the unit is not
@@ -249,7 +259,8 @@ unit takes 80 rays and returns no result before the watchdog:
 
 Each node return FIFO indexes its 40 entries with pointers of six bits,
 which wrap at 64, so the head and tail run past the last entry. The miss is
-listed in ``tb/pending`` until the pointers wrap at the entry count.
+listed in ``signoff/pending`` (key ``test-slots5``) until the pointers wrap
+at the entry count.
 
 Murphi models
 -------------

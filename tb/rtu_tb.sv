@@ -204,6 +204,14 @@ module rtu_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // scan inputs
+  //
+  // The functional constraints take the setup check off every scan_in port, since with scan_en low no flop
+  // captures one. Each port gets a new random value in every core cycle, on the falling edge, so that a flop
+  // that did capture it would corrupt the results checked below. scan_en and test_mode stay low.
+  always @(negedge clk)
+    scan_in <= {2'($urandom), $urandom, $urandom};
+
   // ray source
 
   int send_list [$];

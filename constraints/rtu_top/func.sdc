@@ -65,6 +65,13 @@ set_input_delay {*}$core -min 0 $core_test_inputs
 set_output_delay {*}$core -max 556 $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
 
+# With scan_en held low, a scan_in port reaches only the scan input of the first flop of its
+# chain (the chain trace of make check-scan follows each port there), and that flop then takes
+# its functional data, so the port's value is never captured. The chains of the tiles at the east
+# end start 1,000 um from their pins, so the setup check is removed for these ports in this mode;
+# their hold check stays. The testbench drives every scan_in port at random in all of its runs.
+set_false_path -setup -from [get_ports scan_in*]
+
 # fabric clock: AHB-Lite, 40%
 set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
 set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
