@@ -283,7 +283,7 @@ one is a wrong estimate that the first synthesis or run would have shown.
        node arbiters in the east column 990 um away, in one cycle. The
        tiles' reset is one register for all sixteen.
      - serious
-     - Fixed in part. The reset runs from a release delay of ten registers in
+     - Fixed. The reset runs from a release delay of ten registers in
        the west column through one register for each group, which resets
        that group's tiles and spine registers, and one for the east
        column's node arbiters. The chain starts four registers into the
@@ -291,10 +291,12 @@ one is a wrong estimate that the first synthesis or run would have shown.
        The west column is released with the east column, at the 13th edge
        after ``rst_n`` rises, so no port takes a transfer before every
        region has left reset. The node-cache ports now go low at the ninth
-       edge after ``rst_n`` falls instead of the third. Still open: the
-       candidate and message queues in the spine take the west column's
-       reset, because their modules have a single reset input. Timing of
-       each region is in the specification.
+       edge after ``rst_n`` falls instead of the third. The candidate and
+       message queues beside the tiles, the group registers, the spine
+       stages, their credits, the export requests and the export beat chain
+       take the reset of their group too; the first stage of each path sits
+       in the west column and takes the west column's reset. Timing of each
+       region is in the specification.
      - ``core_reset``, which fails while the bench's in-reset check gives
        the node-cache ports four edges and passes on a copy that gives them
        nine; ``make check-four-state``; first top placement with the reset
@@ -306,9 +308,12 @@ one is a wrong estimate that the first synthesis or run would have shown.
        node arbiters need 86% of its 2,640 um2. The top's 15,099 flops
        alone exceed the 12,000 cells planned for it.
      - serious
-     - Open. Derive both column widths in the floorplan from the measured
-       area, as the tile's outline is (about 30 um west and 17 um east).
-       The top's size stays a listed miss.
+     - Fixed. The columns are 30 um and 17 um wide, and they keep their
+       rows at the band's height, where the band's wires end, so the west
+       column has 8,580 um2 of rows and the east column 4,860 um2. The
+       registers of the column logic are fixed in them before global
+       placement (``flow/rtu_top/place_anchors.tcl``). The top's size stays
+       a listed miss.
      - Top floorplan and placement (``runs/top_place.rst``).
    * - D24
      - Group 0's single spine register leaves 872 um between the east
@@ -335,10 +340,12 @@ one is a wrong estimate that the first synthesis or run would have shown.
        cycle of margin, not the six that the workload shows, and the
        documents describe the path without the queue.
      - minor
-     - Open. Correct the kill path in the specification and the physical
-       plan, and add a bench case with opaque hits on both ports every
-       cycle.
-     - A ``double_hit`` phase with hits on both ports every cycle.
+     - Fixed in the specification and the bench. The bound holds with no
+       margin: the hit stream's worst figure is nine cycles. The physical
+       plan's kill path is D27.
+     - ``double_hit``, whose hit stream offers opaque hits on both ports in
+       every cycle for 288 rays (``kill_reclaim_cycles_max_hit_stream`` 9).
+       It fails with 10 to 17 cycles when the kill queue is made 16 deep.
    * - D27
      - The physical plan still gives the kill path's length and margin and
        the round-trip margin from before the pipelining.

@@ -480,6 +480,11 @@ count as free at the dispatcher, six cycles within the bound of nine. Hits
 on both triangle ports in one cycle are taken by the kill stage one per
 cycle, ``tri0`` first, and a ``tri1`` hit that lost to ``tri0`` goes first
 in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
+They wait in a kill queue between the check and kill stages. With opaque
+hits on both ports in every cycle the queue holds up to four of them, and
+a ray's slots then count as free up to nine cycles after its hit, exactly
+the bound; the port readies hold the hits off before the queue can grow past
+that.
 Hits go ahead of messages.
 
 Messages cross the spine like candidates: a two-entry queue per tile beside
