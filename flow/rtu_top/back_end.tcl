@@ -8,6 +8,12 @@ set clock_min_layer M4
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
+# The core clock's trunk is built by script (clock_trunk.tcl) and the tree builder
+# only builds below its taps. Trunk buffers stand at most clock_trunk_spacing um apart.
+set clock_trunk_script clock_trunk.tcl
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_spacing 125
+
 # timing repair after the tree, in ps
 set setup_margin 0
 set hold_margin 0

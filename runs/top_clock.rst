@@ -1,0 +1,208 @@
+Top clock trunk
+===============
+
+The top's core clock now has a trunk of its own, built by
+``flow/rtu_top/clock_trunk.tcl`` from the clock-tree stage
+(``clock_trunk_script`` in ``flow/rtu_top/back_end.tcl``). The tree builder
+only builds below the trunk's taps and below the clock gates. The fabric
+clock is left to the tree builder, which gives its 41 flops 72 ps of
+insertion at SS with 1 ps of spread.
+
+Run 31-T took the placement of run 30 through the clock-tree stage in a
+scratch folder (``build/toptrunk``), with the stage's setup and hold repair
+left out as in run 28, since the top still misses setup by more than a
+period.
+
+Trunk
+-----
+
+The trunk starts at a buffer next to the ``clk`` port on the west edge and
+runs along the lower cell strip to the middle of the four tile groups, with
+a ``BUFx16f`` at most every 125 um. It then splits twice, to the middle of
+each half and to the middle of each group (columns 2g and 2g+1), so that every
+group is reached over the same length of wire. At each group a buffer on
+each strip feeds one site node beside each tile's clock pin. The site node
+drives the tile's pin and two taps, one for the clock gates and one for the
+flops of that stretch of strip. The west and east columns have two sites
+each, fed from the outer groups. Every clock gate and flop goes to the
+nearest site, and every clock gate is first moved to the middle of the flops
+it drives (47 of the 419 gates sat more than 60 um from them).
+
+``clock_tree_synthesis -clk_nets`` then gets the 39 tap nets, the 419 gated
+nets and ``hclk``, with ``-apply_ndr none``. A tap must not be one of the
+tree builder's own buffers (``BUFx12``): in the first try of run 31-T the
+builder skipped every tap net with CTS-0105 (``Net ... already has clock
+buffer ... Skipping``), so the taps drove up to 479 flops unbuffered, with a
+clock slew of 675 ps. The taps are now ``BUFx16f``. In the second try the
+``SE`` pins of the moved gates saw up to 1,934 ps of slew, since the
+``scan_en`` tree had been built before they moved, so the script now repairs
+``scan_en`` and the enables once more after moving the gates.
+
+After the tree the script balances. The tile flops are clocked the tile's own
+insertion after the tile's pin, which the script reads from the tile's
+Liberty view (the middle of its min and max clock tree path). Every tile pin,
+flop tap and gate tap is then brought to the latest tile or flop tap by
+``BUFx12`` buffers ahead of it, in three rounds. Gated sites that stay later
+are left as they are.
+
+Tile views
+----------
+
+The placed tile's views cannot be clocked from the top. Their clock pin is
+the tile's unbuffered clock net of 7,418 flops:
+
+.. code-block:: text
+
+   pin("clk") { capacitance : 1678.4005;
+     timing_type : max_clock_tree_path; cell_rise(scalar) { values("510.30795"); }
+
+No cell can drive 1,678 fF within its limit (``BUFx24`` stops at 1,475 fF),
+and run 28's builder clustered up to four of these pins on one buffer. For run 31-T the views were written again in the scratch
+folder from the placed tile after its own clock tree (``clock_tree_synthesis``
+with the tile's settings, then ``write_timing_model`` with the propagated
+clock, one corner a session). There the clock pin is 9.4 fF and the clock
+tree path is 194 to 266 ps at SS and 117 to 151 ps at FF, so the trunk
+allows 219.2 ps at SS and 131.4 ps at FF. The tile's last clock-tree stage,
+on an earlier tile netlist and with its port buffers and repair, gave a mean
+of 279.9 ps at SS.
+
+Results
+-------
+
+Run 31-T is the stage with the trunk above. Its clock figures against run 28
+(stock tree builder), with timing before any repair:
+
+================================== =================== ==========================
+figure                             run 28              run 31-T
+================================== =================== ==========================
+placement, tile views              run 25, placed      run 30, tile's tree
+core clock buffers                 2,466, 3,006 delay  85 trunk, 177 delay, 2,299
+tile pins, SS (ps)                 --                  661.0-682.5
+top flops, SS (ps)                 3,756.7-5,427.3     779.1-1,038.9
+top flops, FF (ps)                 2,018.9-3,642.9     463.6-620.9
+worst clock slew at a flop (ps)    11,162.2            176.0
+setup WNS at SS (ps)               -1,854.9            -1,235.1
+hold WNS at FF (ps)                -1,650.9            -192.5
+================================== =================== ==========================
+
+``reports/5_cts_clock.txt`` counts the tile pins among the flip-flops, so its
+minimum (661.0 ps at SS) is a tile pin. The clock nets have no slew or
+capacitance violation. The stage took 1,240 s on one thread (777 s on three
+for the first try).
+
+The trunk report (``reports/5_cts_trunk.txt``) gives each element's mean
+arrival. Tile pins with the tile's latency come to 880.2 to 901.7 ps at SS and
+536.7 to 550.1 ps at FF, and the median top flop lies 3.2 ps (SS) and
+17.5 ps (FF) before the tiles' mean. The means of all 55 elements (16 tile
+pins, 20 flop taps and 19 gate taps) lie within 103.0 ps at SS and 70.9 ps at
+FF, and within 32.1 and 33.3 ps without the gates of the west column's upper
+site, which stay 71 ps later than the rest. Single flops spread
+further:
+
+========================================= ======== ========
+tile flops (pin + latency) and top flops  SS (ps)  FF (ps)
+========================================= ======== ========
+whole range                               259.8    157.3
+1% to 99%                                 211.2    132.5
+5% to 95%                                 125.7    80.5
+========================================= ======== ========
+
+Neither aim is met. The insertion is about 886 ps at SS against about 600.
+Every tile pin is about 1,000 um of trunk from the port, and with wires
+estimated as M5 a stage of about 130 um takes about 70 ps at SS (the trunk
+reaches the middle of the die at about 280 ps). So the tile pins come at 661
+to 683 ps, and the top flops follow them by the tile's 219 ps. The skew is mostly in the gated
+trees: 23 clock gates drive flops more than 150 um apart (the port gate of
+``u_node_arbiter_1`` spreads over 641 um), and the tree builder neither
+balances a gated tree against the others nor keeps such a tree shallow. The
+worst hold misses follow from it: ``ray_in_data[4]`` into
+``u_ray_control.ray_data[4]_reg`` misses hold by 250.0 ps at SS, because
+that flop, behind ``u_ray_gate``, is clocked at 1,037.5 ps, while the port's
+delay counts from 782.2 ps.
+
+Global route
+------------
+
+``flow/scripts/global_route.tcl`` ran on the first try's database with the
+stage limit of 45 minutes (2,701 s, two threads). It spent the time in the
+router's overflow loop, about 3.5 minutes an iteration, and was stopped
+during
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 8/50
+
+The router writes its table and congestion report only at the end, so the
+overflow figures come from a scratch session on the second try's database
+(the trunk of 31-T, before the enables were repaired again) with the same
+layers and adjustments, five iterations and congestion allowed (1,918 s on
+one thread, 25:50 in the router). That session read no constraints, so the
+clock nets were routed as signals on M2 to M7.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3380140       1318254           39.00%             7 /  2 / 4149
+   M3             3743106       1388564           37.10%             1 / 12 / 7928
+   M4             2877346       1399983           48.66%             6 /  1 / 2842
+   M5             2804368       1133460           40.42%             1 /  7 / 4049
+   M6             1947580        743901           38.20%             4 /  1 / 1290
+   M7             1740805        377742           21.70%             1 /  5 / 1772
+   Total         16493345       6361904           38.57%            20 / 28 / 22030
+
+The overflow sits in one place. Of the 21,981 in the congestion report,
+20,574 lie between x = 510 and 660 um, under ``u_tile_4``:
+
+================================= =========== ========== ===========
+region                            direction   overflow   gcells
+================================= =========== ========== ===========
+upper strip                       vertical    10,285     2,513
+band                              horizontal  3,257      903
+over a tile (no capacity)         horizontal  3,288      2,125
+band                              vertical    1,857      826
+upper strip                       horizontal  1,690      584
+over a tile (no capacity)         vertical    1,538      1,378
+lower strip                       both        66         52
+================================= =========== ========== ===========
+
+The nets that appear most often in those gcells are the tiles' candidate,
+node request and message buses (``tile_cand_data``, ``tile_nreq_addr``,
+``tile_msg_data``) and unnamed repeater nets. The upper strip there holds
+about 1,500 cells per 25 um against about 1,000 elsewhere in the placement
+of run 30, 191 of them from ``u_ray_control``. The placer pulled the logic
+that talks to all sixteen tiles to the middle of the die (as in run 19), and its wires cross the
+10 um strip upright on M3 and M5 to reach the band. The gcells over the tile
+have no capacity, because the tile's abstract blocks M1 to M6 and M7 runs
+upright only, so they count the router's detours around the hot spot. The
+band beside the east column, which sets its width, has almost no overflow
+(139 east of x = 750 um), so the band is wide enough.
+
+What would fix it is the dispatcher and the triangle arbitration kept in the
+west column (the fence of runs 21 to 23, which still diverges), or the RTL
+change proposed with run 10 (each tile's candidate registered next to the
+tile and arbitrated by group). Until then a density limit on the upper strip
+between x = 550 and 640 um (a partial placement blockage) would spread the
+hot spot's cells. ``build/toptrunk/congestion_31T.png`` draws the overflow of
+each gcell over the tile outlines.
+
+Not done
+--------
+
+- The stage's setup and hold repair was left out, so the committed
+  ``cts.tcl`` has not run as a whole with the trunk.
+- The views with the tile's tree exist only in the scratch folder. With the
+  committed views the script reads 255 ps (the middle of 0 and 510 ps) and
+  the tile pins load 1,678 fF each. The top's clock tree needs views written
+  after the tile's tree, and its final balance the routed tile's views
+  (``views_routed``), since a top balanced to an earlier abstract has missed
+  hold on the final views elsewhere.
+- Eight gates still see 626 to 714 ps of slew at their ``SE`` pins, four of
+  them clones that the tree builder made after the script's repair. The
+  stage's repair after the tree skips ``scan_en``, which is under case
+  analysis there. The enable paths of the moved gates were not examined.
+- The 176 ps clock slew at a flop was not traced, and sign-off's clock-pin
+  slew at the typical corner was not measured.
+- The trunk nets carry no non-default rule.
+- The congestion figures come from the second try's database without its
+  constraints, not from the stage, which stopped at its time limit.
