@@ -363,13 +363,20 @@ module rtu_ray_control
   logic [GROUPS-1:0]                                  group_load;
   logic [GROUPS-1:0][MEMBERS-1:0]                     group_first;
   logic [GROUPS-1:0]                                  credit_return;
-  logic [SPINE_STAGES:0][GROUPS-1:0]                  flight_valid;
-  logic [SPINE_STAGES:0][GROUPS-1:0][TILE_BITS-1:0]   flight_tile;
-  logic [SPINE_STAGES:0][GROUPS-1:0][1:0]             flight_kind;
-  logic [SPINE_STAGES:0][GROUPS-1:0][SLOT_BITS-1:0]   flight_slot;
-  logic [SPINE_STAGES:0][GROUPS-1:0][EPOCH_BITS-1:0]  flight_epoch;
-  logic [SPINE_STAGES:0][GROUPS-1:0]                  flight_cancelled;
-  logic [SPINE_STAGES-1:0][GROUPS-1:0]                credit_flight;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0]                  flight_valid;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][TILE_BITS-1:0]   flight_tile;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][1:0]             flight_kind;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][SLOT_BITS-1:0]   flight_slot;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][EPOCH_BITS-1:0]  flight_epoch;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0]                  flight_cancelled;
+  logic [GROUPS-1:0]                                    arrival_valid;
+  logic [GROUPS-1:0][TILE_BITS-1:0]                     arrival_tile;
+  logic [GROUPS-1:0][1:0]                               arrival_kind;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]                     arrival_slot;
+  logic [GROUPS-1:0][EPOCH_BITS-1:0]                    arrival_epoch;
+  logic [GROUPS-1:0]                                    arrival_cancelled_q;
+  logic [GROUPS-1:0]                                    credit_west;
+  logic [SPINE_STAGES-1:1][GROUPS-1:0]                  credit_flight;
 
   // Each group moves one message a cycle, round robin, into its group
   // register, against a credit for its queue in the west column.
@@ -463,29 +470,45 @@ module rtu_ray_control
 
   // Only wire lies between these stages, so a message in flight is never
   // stalled and its slot is checked again when it reaches the west column.
-  // Each group's stages take the group's reset, which flushes what is in
-  // flight while the group is held.
+  // The arrival register and the first credit register sit in the west
+  // column and take its reset. The stages between take their group's reset,
+  // which flushes what is in flight while the group is held.
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (!group_rst_n[g]) begin
-        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
-        for (int k = 0; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
+        for (int k = 1; k < SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
+        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
       end else begin
-        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
-        credit_flight[0][g] <= credit_return[g];
-        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
+        for (int k = 1; k < SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
+        credit_flight[1][g] <= credit_west[g];
+        for (int k = 2; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 1; k <= SPINE_STAGES; k++) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+      credit_west <= '0;
+    end else begin
+      arrival_valid <= flight_valid[SPINE_STAGES-1];
+      credit_west <= credit_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < SPINE_STAGES; k++) begin
       flight_tile[k] <= flight_tile[k - 1];
       flight_kind[k] <= flight_kind[k - 1];
       flight_slot[k] <= flight_slot[k - 1];
       flight_epoch[k] <= flight_epoch[k - 1];
       flight_cancelled[k] <= flight_cancelled[k - 1];
     end
+    arrival_tile <= flight_tile[SPINE_STAGES-1];
+    arrival_kind <= flight_kind[SPINE_STAGES-1];
+    arrival_slot <= flight_slot[SPINE_STAGES-1];
+    arrival_epoch <= flight_epoch[SPINE_STAGES-1];
+    arrival_cancelled_q <= flight_cancelled[SPINE_STAGES-1];
   end
 
   // ---------------------------------------------------------------------
@@ -528,14 +551,14 @@ module rtu_ray_control
     logic [7:0]                                          arrival_ray_id;
     logic [7:0]                                          front_ray_id;
 
-    assign arrive = flight_valid[SPINE_STAGES][g];
-    assign arrival_cancelled = flight_cancelled[SPINE_STAGES][g] || !slot_current(slot_live, slot_epoch, int'(flight_tile[SPINE_STAGES][g]), flight_slot[SPINE_STAGES][g], flight_epoch[SPINE_STAGES][g]);
+    assign arrive = arrival_valid[g];
+    assign arrival_cancelled = arrival_cancelled_q[g] || !slot_current(slot_live, slot_epoch, int'(arrival_tile[g]), arrival_slot[g], arrival_epoch[g]);
 
     // The ray ID of the message's slot is read from the table on arrival,
     // while the slot is known to be live, so the kill stage's path from the
     // queue head does not run through the 64-way read. It cannot change
     // while the slot stays live, and a kill of the slot cancels the message.
-    assign arrival_ray_id = table_ray_id[table_index(flight_tile[SPINE_STAGES][g], flight_slot[SPINE_STAGES][g])];
+    assign arrival_ray_id = table_ray_id[table_index(arrival_tile[g], arrival_slot[g])];
 
     for (genvar e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin : g_entry
       logic                  write;
@@ -550,10 +573,10 @@ module rtu_ray_control
 
       always_ff @(posedge clk) begin
         if (write) begin
-          kind_q <= flight_kind[SPINE_STAGES][g];
-          tile_q <= flight_tile[SPINE_STAGES][g];
-          slot_q <= flight_slot[SPINE_STAGES][g];
-          epoch_q <= flight_epoch[SPINE_STAGES][g];
+          kind_q <= arrival_kind[g];
+          tile_q <= arrival_tile[g];
+          slot_q <= arrival_slot[g];
+          epoch_q <= arrival_epoch[g];
           ray_id_q <= arrival_ray_id;
         end
       end
@@ -884,14 +907,11 @@ module rtu_ray_control
   end
 
   // export requests reach the far tiles through the spine registers
+  // The first register is cleared by the west column's reset, which lasts at
+  // least ten cycles, so the later ones are flushed to zero before any region
+  // leaves reset and need no reset of their own.
   always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      if (!group_rst_n[(t % 8) / 2]) begin
-        for (int k = 1; k <= SPINE_STAGES; k++) export_request[k][t] <= 1'b0;
-      end else begin
-        for (int k = 1; k <= SPINE_STAGES; k++) export_request[k][t] <= export_request[k - 1][t];
-      end
-    end
+    for (int k = 1; k <= SPINE_STAGES; k++) export_request[k] <= export_request[k - 1];
   end
 
   assign xreq_valid = export_request[SPINE_STAGES];

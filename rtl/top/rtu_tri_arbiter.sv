@@ -164,12 +164,18 @@ module rtu_tri_arbiter
   logic [GROUPS-1:0]                                    group_load;
   logic [GROUPS-1:0][MEMBERS-1:0]                       group_first;
   logic [GROUPS-1:0]                                    credit_return;
-  logic [SPINE_STAGES:0][GROUPS-1:0]                    flight_valid;
-  logic [SPINE_STAGES:0][GROUPS-1:0][TILE_BITS-1:0]     flight_tile;
-  logic [SPINE_STAGES:0][GROUPS-1:0][SLOT_BITS-1:0]     flight_slot;
-  logic [SPINE_STAGES:0][GROUPS-1:0][EPOCH_BITS-1:0]    flight_epoch;
-  logic [SPINE_STAGES:0][GROUPS-1:0][CAND_BITS-1:0]     flight_data;
-  logic [SPINE_STAGES-1:0][GROUPS-1:0]                  credit_flight;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0]                  flight_valid;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][TILE_BITS-1:0]   flight_tile;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][SLOT_BITS-1:0]   flight_slot;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][EPOCH_BITS-1:0]  flight_epoch;
+  logic [SPINE_STAGES-1:0][GROUPS-1:0][CAND_BITS-1:0]   flight_data;
+  logic [GROUPS-1:0]                                    arrival_valid;
+  logic [GROUPS-1:0][TILE_BITS-1:0]                     arrival_tile;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]                     arrival_slot;
+  logic [GROUPS-1:0][EPOCH_BITS-1:0]                    arrival_epoch;
+  logic [GROUPS-1:0][CAND_BITS-1:0]                     arrival_data;
+  logic [GROUPS-1:0]                                    credit_west;
+  logic [SPINE_STAGES-1:1][GROUPS-1:0]                  credit_flight;
 
   // Each group picks one head a cycle, round robin, into its group
   // register, but only against a credit for its queue in the west column.
@@ -254,30 +260,45 @@ module rtu_tri_arbiter
 
   // Only wire lies between these stages, so a candidate in flight is never
   // stalled and its slot is checked again when it reaches the west column.
-  // Each group's stages take the group's reset, which flushes what is in
-  // flight while the group is held.
+  // The arrival register and the first credit register sit in the west
+  // column and take its reset. The stages between take their group's reset,
+  // which flushes what is in flight while the group is held.
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (!group_rst_n[g]) begin
-        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
-        for (int k = 0; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
+        for (int k = 1; k < SPINE_STAGES; k++) flight_valid[k][g] <= 1'b0;
+        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= 1'b0;
       end else begin
-        for (int k = 1; k <= SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
-        credit_flight[0][g] <= credit_return[g];
-        for (int k = 1; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
+        for (int k = 1; k < SPINE_STAGES; k++) flight_valid[k][g] <= flight_valid[k - 1][g];
+        credit_flight[1][g] <= credit_west[g];
+        for (int k = 2; k < SPINE_STAGES; k++) credit_flight[k][g] <= credit_flight[k - 1][g];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= '0;
+      credit_west <= '0;
+    end else begin
+      arrival_valid <= flight_valid[SPINE_STAGES-1];
+      credit_west <= credit_return;
     end
   end
 
   // The group register holds its last candidate, so these stages settle
   // without an enable.
   always_ff @(posedge clk) begin
-    for (int k = 1; k <= SPINE_STAGES; k++) begin
+    for (int k = 1; k < SPINE_STAGES; k++) begin
       flight_tile[k] <= flight_tile[k - 1];
       flight_slot[k] <= flight_slot[k - 1];
       flight_epoch[k] <= flight_epoch[k - 1];
       flight_data[k] <= flight_data[k - 1];
     end
+    arrival_tile <= flight_tile[SPINE_STAGES-1];
+    arrival_slot <= flight_slot[SPINE_STAGES-1];
+    arrival_epoch <= flight_epoch[SPINE_STAGES-1];
+    arrival_data <= flight_data[SPINE_STAGES-1];
   end
 
   always_ff @(posedge clk) begin
@@ -323,8 +344,8 @@ module rtu_tri_arbiter
     logic [TRI_GROUP_ENTRIES-1:0][EPOCH_BITS-1:0]    entry_epoch;
     logic [TRI_GROUP_ENTRIES-1:0][CAND_BITS-1:0]     entry_data;
 
-    assign arrive = flight_valid[SPINE_STAGES][g];
-    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, int'(flight_tile[SPINE_STAGES][g]), flight_slot[SPINE_STAGES][g], flight_epoch[SPINE_STAGES][g]);
+    assign arrive = arrival_valid[g];
+    assign arrival_cancelled = !slot_current(slot_live, slot_epoch, int'(arrival_tile[g]), arrival_slot[g], arrival_epoch[g]);
 
     for (genvar e = 0; e < TRI_GROUP_ENTRIES; e++) begin : g_entry
       logic                  write;
@@ -345,10 +366,10 @@ module rtu_tri_arbiter
       );
 
       always_ff @(posedge entry_clk) begin
-        tile_q <= flight_tile[SPINE_STAGES][g];
-        slot_q <= flight_slot[SPINE_STAGES][g];
-        epoch_q <= flight_epoch[SPINE_STAGES][g];
-        data_q <= flight_data[SPINE_STAGES][g];
+        tile_q <= arrival_tile[g];
+        slot_q <= arrival_slot[g];
+        epoch_q <= arrival_epoch[g];
+        data_q <= arrival_data[g];
       end
 
       always_ff @(posedge clk) begin
@@ -674,7 +695,8 @@ module rtu_tri_arbiter
 
   // misses back to the tiles, through the spine pipeline
   logic [TILES-1:0][TRI_PORTS-1:0]                                tret_next;
-  logic [SPINE_STAGES:0][TILES-1:0][TRI_PORTS-1:0]                tret_flight;
+  logic [TILES-1:0][TRI_PORTS-1:0]                                tret_west;
+  logic [SPINE_STAGES:1][TILES-1:0][TRI_PORTS-1:0]                tret_flight;
   logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_flight_slot;
   logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_flight_epoch;
 
@@ -687,8 +709,8 @@ module rtu_tri_arbiter
   // The first stage sits by the check stage in the west column, the later
   // ones take the reset of their tile's group.
   always_ff @(posedge clk) begin
-    if (!rst_n) tret_flight[0] <= '0;
-    else tret_flight[0] <= tret_next;
+    if (!rst_n) tret_west <= '0;
+    else tret_west <= tret_next;
   end
 
   always_ff @(posedge clk) begin
@@ -696,7 +718,8 @@ module rtu_tri_arbiter
       if (!group_rst_n[(t % 8) / 2]) begin
         for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k][t] <= '0;
       end else begin
-        for (int k = 1; k <= SPINE_STAGES; k++) tret_flight[k][t] <= tret_flight[k - 1][t];
+        tret_flight[1][t] <= tret_west[t];
+        for (int k = 2; k <= SPINE_STAGES; k++) tret_flight[k][t] <= tret_flight[k - 1][t];
       end
     end
   end
