@@ -277,15 +277,81 @@ column (overflow of the region 1.06 at iteration 1,560) and in a 35 um one
 (1.13 at 1,150), while the same cells fill 30% of the wider region. The cause
 is not known; the fence is not in the flow.
 
-Next steps
-----------
+Registers fixed in the columns
+------------------------------
 
-The top misses by far more than the 5% that placement may leave (-56 ps).
-What the paths call for is RTL work in the dispatcher: the kill stage's compare
-and the dispatch decision in separate cycles, and the tile-side inputs of the
-dispatcher registered next to the west column. A west column sized from the
-dispatcher's measured area (about 2,700 um2 with its fan-in) rather than the
-plan's 20 um, and a working fence, come with it.
+Runs 33 to 36 and 38 are scratch runs of synthesis, floorplan, power grid and
+placement in ``build/topxN`` with the committed stage scripts and the working
+tree's settings and RTL. Their figures are those of the placement stage's own
+report; where a run was read again with constraints committed later, the
+table says so.
+
+Run 30 showed where the time went: the dispatcher's, kill stage's and
+triangle arbiter's registers and logic sat between x = 450 and 690 um, the
+node arbiters of groups 0 and 1 beside their tiles, and the install and kill
+bus left one register in the west column for all sixteen tiles. Its worst
+path ran from the triangle check stage at x = 13 um to an OR5 at x = 660 um,
+back to x = 67 um and on to ``held_valid`` at x = 546 um, 1,166 ps late.
+
+Run 33 took the group copies of the install and kill registers and fixed
+3,817 registers of the dispatcher, kill stage and triangle arbiter in the
+west column (``flow/rtu_top/place_anchors.tcl``) before global placement.
+WNS fell to -511.8 ps, set by the ``scan_in`` ports of the tiles at the east
+end (``scan_in[29]`` into tile 7, 1,000 um from its pin). In functional mode
+those ports reach only the first flop's scan input, so their setup check was
+taken off in ``func.sdc``, with the hold check kept. Run 34 gave the columns
+their rows at the band's height and fixed 3,420 registers of the node
+arbiters in the east column by their ports. Read with the ``scan_in``
+exception, its worst paths were the core reset (-446 ps, D22, merged for run
+36), then the kill stage's ray ID read through the 64-way table mux (-278 ps)
+and ``res_ready`` into the result queue and the reservation count (-223 ps),
+both changed in the RTL for run 35.
+
+Run 35 also fixed the result queue and the first view stage, and went back:
+-569.8 ps, because logic between the fixed registers had moved out of the
+column into the first 300 um of the strips. Cell area by region:
+
+=================================== ========== ==========
+region (run 35)                     flops um2  logic um2
+=================================== ========== ==========
+west column, x < 31 um              2,204.4    1,612.1
+strips, x 31 to 150 um              86.0       1,396.3
+strips, x 150 to 300 um             413.3      1,109.2
+=================================== ========== ==========
+
+The west column was at 44% of its rows against the placer's target density
+of 0.6, so run 36 raised the target to 0.7, with the merged reset along the
+spine. It gave -273.1 ps and -47,418 ps, with 304 endpoints below -56 ps:
+
+.. code-block:: text
+
+   -273 tri1_cand_ready -> u_tri_arbiter.credit_flight[3]_reg
+   -224 u_ray_control.flight_slot[33]_reg -> u_ray_control.g_west[3].entry_ray_id[19]_reg
+   -207 u_node_arbiter_3.spine_rst_n_reg -> u_ray_control.export_request[23]_reg
+   -176 slot_epoch[61]_reg -> inst_data[100]_reg
+
+The first two end on spine registers that the script leaves free because
+their names do not tell the stage: the first credit register, which takes the
+triangle grant from the west column, sat at x = 491 um, and the last message
+stage, whose slot selects the ray ID read, at x = 300 um. Run 38 gives both
+their own names (``credit_west``, ``arrival_*``) so that they are fixed in the
+west column, and lets the later export request stages be flushed by the
+first one's reset instead of taking a group's reset.
+
+=== =========================================== ========= ========== ======== ========
+run change                                      WNS (ps)  TNS (ps)   cells    area um2
+=== =========================================== ========= ========== ======== ========
+30  committed flow, nothing fixed               -1,166.1  -669,228   85,870   13,692.5
+33  group copies, west registers fixed          -511.8    -238,121   90,975   14,185.8
+34  column rows at band height, east fixed      -511.8    -129,596   88,349   13,638.6
+35  RTL of a5d88ba, more registers fixed        -569.8    -327,037   91,264   14,282.3
+36  density 0.7, reset along the spine          -273.1    -47,418    90,063   14,023.6
+=== =========================================== ========= ========== ======== ========
+
+Run 33's figures include the ``scan_in`` paths; from run 35 on the
+exception is in the constraints. Read again with it, run 34 gave -277.6 ps
+and -41,049 ps without the reset paths, and run 35 -393.4 ps and
+-167,957 ps.
 
 Clock tree, first try
 ---------------------
