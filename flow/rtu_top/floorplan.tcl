@@ -77,18 +77,36 @@ for {set column 0} {$column < 8} {incr column} {
   place_macro -macro_name u_tile_[expr {$column + 8}] -location [list $x $lower_y] -orientation MX
 }
 
-# routing band: no cell rows, so its tracks stay free of rail vias
+# routing band: no cell rows between the columns, so its tracks stay free of rail vias
+# The columns keep their rows at the band's height, where the band's wires end.
 set band_low [expr {$lower_y + $tile_height + $cell_strip}]
 set band_high [expr {$upper_y - $cell_strip}]
 set dbu [$block getDbUnitsPerMicron]
+set west_end [expr {round(($margin + $west_column) * $dbu)}]
+set east_start [expr {round(($margin + $core_width - $east_column) * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_low [expr {[$box yMin] / double($dbu)}]
   set row_high [expr {[$box yMax] / double($dbu)}]
   if {$row_high > $band_low + 1e-3 && $row_low < $band_high - 1e-3} {
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set x_low [$box xMin]
+    set x_high [$box xMax]
+    set y [$box yMin]
     odb::dbRow_destroy $row
+    set west_sites [expr {(min($x_high, $west_end) - $x_low) / $site_dbu}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x_low $y $orient HORIZONTAL $west_sites $site_dbu
+    }
+    set east_sites [expr {($x_high - max($x_low, $east_start)) / $site_dbu}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x_high - $east_sites * $site_dbu}] $y $orient \
+        HORIZONTAL $east_sites $site_dbu
+    }
   }
 }
-odb::dbBlockage_create $block [expr {round($margin * $dbu)}] [expr {round($band_low * $dbu)}] \
-  [expr {round(($margin + $core_width) * $dbu)}] [expr {round($band_high * $dbu)}]
+odb::dbBlockage_create $block $west_end [expr {round($band_low * $dbu)}] $east_start [expr {round($band_high * $dbu)}]
 puts [format "routing band: y %.2f to %.2f um" $band_low $band_high]

@@ -1,0 +1,162 @@
+# rtu_top: registers of the column logic fixed in the west and east columns
+#
+# Left to the placer, the dispatcher, kill stage and triangle arbiter settle halfway along the
+# spine, between the west ports and the sixteen tiles, and the check stage's path to the kill
+# stage crossed 650 um twice in one cycle (run 30). The node arbiters of groups 0 and 1 settled
+# beside their tiles, 800 um from their ports on the east edge. The registers of this logic are
+# therefore fixed in the columns before global placement. Their spine-side registers (tile queues,
+# group registers, spine stages, the slot-table views) stay free, so only the pipelined links
+# cross the die. The registers take every other flop-sized slot of the rows nearest their pins,
+# which leaves room for their logic beside them.
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# registers by name, less those that serve the spine or face a port in the west
+set west_patterns {
+  u_ray_control.* u_tri_arbiter.* u_result_queue.* u_spine_pipe.west_* u_spine_pipe.view_* slot_epoch* killed_slots*
+  inst_valid* inst_beat*
+  inst_slot* inst_epoch* inst_tiles* kill_valid* kill_ray_id* stage_hit_* result_* ray_in_ready*
+}
+set spine_patterns {
+  *.g_queue* *.g_group* *.flight_* *.credit_flight* *.tret_flight* u_ray_control.g_chain*
+  u_ray_control.chain_* u_ray_control.ray_data* u_ray_control.export_beat*
+  *.hit_q*
+}
+# the node arbiters less their spine stages (request_*, queue_*, the earlier views and credits);
+# the last view stage (group_*) is read in the grant's cycle
+set east_patterns {
+  .g_queue* .grant_pointer* .push_* .entry_* .g_fifo* .fifo_* .accept_* .node_credit* .port_* .group_*
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set west_lower {}
+set west_upper {}
+set east_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match SDFH* [$master getName]] && ![string match DFF* [$master getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_node_arbiter_(\d)(\..*)$} $name -> arbiter rest] && [matches_any $rest $east_patterns]} {
+    lappend east_flops [list $arbiter $name $inst]
+  } elseif {[regexp {^nc(\d)_(req|rsp)_} $name -> arbiter]} {
+    lappend east_flops [list $arbiter $name $inst]
+  } elseif {[matches_any $name $west_patterns] && ![matches_any $name $spine_patterns]} {
+    if {[string match u_tri_arbiter.* $name] || [string match stage_hit_* $name]} {
+      lappend west_lower [list 0 $name $inst]
+    } else {
+      lappend west_upper [list 0 $name $inst]
+    }
+  }
+}
+
+# cells already fixed (taps and end caps), by row
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# free stretches of a row between x low and high
+proc row_stretches {row low high} {
+  set box [$row getBBox]
+  set start [expr {max([$box xMin], $low)}]
+  set end [expr {min([$box xMax], $high)}]
+  set taken {}
+  if {[dict exists $::fixed_cells [$box yMin]]} {
+    set taken [dict get $::fixed_cells [$box yMin]]
+  }
+  set stretches {}
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval taken_low taken_high
+    if {$taken_high <= $start || $taken_low >= $end} continue
+    if {$taken_low > $start} {
+      lappend stretches [list $start $taken_low]
+    }
+    set start [expr {max($start, $taken_high)}]
+  }
+  if {$end > $start} {
+    lappend stretches [list $start $end]
+  }
+  return $stretches
+}
+
+# rows that reach into a column, nearest a height first, on one side of a limit or both
+proc column_rows {low high target {side both}} {
+  set rows {}
+  set middle [expr {([$::core yMin] + [$::core yMax]) / 2}]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $high || [$box xMax] <= $low} continue
+    if {$side eq "lower" && [$box yMax] > $middle} continue
+    if {$side eq "upper" && [$box yMin] < $middle} continue
+    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target)}] $row]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+# Place flops on alternate slots of the rows, in order; return those left over.
+proc anchor {flops rows low high} {
+  set index 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set y [[$row getBBox] yMin]
+    foreach stretch [row_stretches $row $low $high] {
+      lassign $stretch x end
+      set x [expr {(($x + $::site_width - 1) / $::site_width) * $::site_width}]
+      while {$index < [llength $flops]} {
+        set inst [lindex $flops $index 2]
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $end} break
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend ::fixed_cells $y [list $x [expr {$x + $width}]]
+        incr index
+        set x [expr {$x + 2 * $width}]
+      }
+    }
+    if {$index >= [llength $flops]} break
+  }
+  return [lrange $flops $index end]
+}
+
+# west column: triangle registers in the lower half by the tri0 and tri1 pins, the rest above
+set west_low [expr {round($margin * $dbu)}]
+set west_high [expr {round(($margin + $west_column) * $dbu)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set west_lower [lsort -dictionary -index 1 $west_lower]
+set west_upper [lsort -dictionary -index 1 $west_upper]
+set left [anchor $west_lower [column_rows $west_low $west_high $middle lower] $west_low $west_high]
+set left [concat $left [anchor $west_upper [column_rows $west_low $west_high $middle upper] $west_low $west_high]]
+set left [anchor $left [column_rows $west_low $west_high $middle] $west_low $west_high]
+if {[llength $left] > 0} {
+  error "column anchors: [llength $left] west registers do not fit"
+}
+
+# east column: each node arbiter by its port's pins, nc0 at the north end to nc3 at the south
+set east_high [expr {[$core xMax]}]
+set east_low [expr {$east_high - round($east_column * $dbu)}]
+set east_count 0
+for {set arbiter 0} {$arbiter < 4} {incr arbiter} {
+  set flops [lsort -dictionary -index 1 [lsearch -all -inline -index 0 $east_flops $arbiter]]
+  set target [expr {[$core yMax] - round(($arbiter + 0.5) * $core_height / 4.0)}]
+  set left [anchor $flops [column_rows $east_low $east_high $target] $east_low $east_high]
+  if {[llength $left] > 0} {
+    error "column anchors: [llength $left] registers of node arbiter $arbiter do not fit"
+  }
+  incr east_count [llength $flops]
+}
+puts [format "column anchors: west %d (%d by the triangle pins), east %d" \
+  [expr {[llength $west_lower] + [llength $west_upper]}] [llength $west_lower] $east_count]
