@@ -435,9 +435,12 @@ if {"top" in $levels} {
       }
       result "top channels" [expr {$widest <= 10.0}] [format "widest channel between tiles %.2f um, limit 10" $widest]
 
-      # spine: between the rows; the band is the spine less a cell strip along each row
+      # spine: between the rows; the band is the spine less a cell strip along each row,
+      # between the columns, which keep their rows at the band's height
       set spine_bottom [[[lindex $tiles 8] getBBox] yMax]
       set spine_top [[[lindex $tiles 0] getBBox] yMin]
+      set band_west [[[lindex $tiles 0] getBBox] xMin]
+      set band_east [[[lindex $tiles 7] getBBox] xMax]
       set strip [setting $top_settings cell_strip]
       if {![string is double -strict $strip]} {
         result "top routing band" 0 "cell_strip $strip in the top's settings"
@@ -448,7 +451,7 @@ if {"top" in $levels} {
         set rows_inside 0
         foreach row [$top getRows] {
           set box [$row getBBox]
-          if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+          if {[$box yMax] > $band_bottom && [$box yMin] < $band_top && [$box xMax] > $band_west && [$box xMin] < $band_east} {
             incr rows_inside
           }
         }
@@ -457,7 +460,8 @@ if {"top" in $levels} {
           if {[[$inst getMaster] isBlock]} continue
           set box [$inst getBBox]
           set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-          if {$middle > $band_bottom && $middle < $band_top} {
+          set center [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {$middle > $band_bottom && $middle < $band_top && $center > $band_west && $center < $band_east} {
             incr cells_inside
           }
         }
@@ -469,7 +473,8 @@ if {"top" in $levels} {
             foreach wire [$swire getWires] {
               if {[$wire isVia]} continue
               set overlap [expr {min([$wire yMax], $band_top) - max([$wire yMin], $band_bottom)}]
-              if {[microns $top $overlap] > 0.1 && [[$wire getTechLayer] getRoutingLevel] < 7} {
+              set across [expr {min([$wire xMax], $band_east) - max([$wire xMin], $band_west)}]
+              if {[microns $top $overlap] > 0.1 && $across > 0 && [[$wire getTechLayer] getRoutingLevel] < 7} {
                 incr low_supply
               }
             }

@@ -7,7 +7,7 @@ set hard_blocks {rtu_tile}
 # floorplan
 set channel 4.0
 # Column widths from the placed cell area of each column's logic (west: dispatcher, kill stage,
-# triangle arbiter, result queue, AHB-Lite; east: node-cache port registers), at about 65%.
+# triangle arbiter, result queue, AHB-Lite; east: node arbiters), at about half of their rows.
 set west_column 30.0
 set east_column 17.0
 set cell_strip 10.0
@@ -26,7 +26,7 @@ set scan_chains {64 clk 65 hclk}
 # Held by case analysis in every mode; their buffer trees are built in the clock-tree stage.
 set static_nets {scan_en test_mode}
 # The column logic spilled into the first 300 um of the strips at 0.6 while the west column stood
-# at 44% (scratch run topx8), so the target is raised.
+# at 44% (run 35), so the target is raised.
 set place_density 0.70
 # Global placement stops at an overflow of 0.35: below 0.3 the placer diverged (0.24 back up
 # to 0.87) in every setting tried.
