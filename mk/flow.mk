@@ -93,8 +93,9 @@ $(TILE_VIEWS)/views.stamp: build/rtu_tile/4_place.odb FORCE
 	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/4_place.stamp \
 	  $(SESSION_SCRIPTS) flow/scripts/views.tcl $(SDC_rtu_tile)
 
-$(TILE_VIEWS)/rtu_tile.lef: $(TILE_VIEWS)/views.stamp
-	@for corner in SS FF; do \
+# sign-off reads the typical view too, also in its early runs of the top
+$(TILE_VIEWS)/rtu_tile.lef: $(TILE_VIEWS)/views.stamp build/rtu_tile/lib/.unpacked_TT
+	@for corner in SS TT FF; do \
 	  $(FLOW_STAGE) build/rtu_tile/logs/5_views_$$corner.log $(TILE_VIEWS)/rtu_tile_$$corner.lib \
 	    env $(call flow_env,rtu_tile) CORNER=$$corner VIEWS_DIR=$(TILE_VIEWS) STAGE_INPUT=build/rtu_tile/4_place.odb \
 	    openroad -no_init -exit flow/scripts/views.tcl || exit 1; \
