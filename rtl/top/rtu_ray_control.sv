@@ -231,23 +231,33 @@ module rtu_ray_control
 
   assign ray_accept = ray_in_valid && ray_in_ready;
 
+  // ray_in_valid comes late from the port, so every register that an
+  // accepted ray changes is worked out for both outcomes, and the accept only
+  // selects. An accepted ray sets ray_valid, which holds ray_in_ready low.
+  // A pop comes late from the result port too, so it frees its reservation
+  // a cycle later, from a register.
+  logic                     result_pop_q;
+  logic                     ray_in_ready_idle;
+  logic                     core_idle_accept;
+  logic                     core_idle_idle;
+  logic [RESERVE_BITS-1:0]  reserved_results_accept;
+  logic [RESERVE_BITS-1:0]  reserved_results_idle;
+
   always_comb begin
     ray_valid_next = ray_valid;
     if (bus_state == BUS_RAY_BEAT_1) ray_valid_next = 1'b0;
     if (ray_accept) ray_valid_next = 1'b1;
   end
 
-  // A pop comes late from the result port, so it frees its reservation a
-  // cycle later, from a register.
-  logic result_pop_q;
-
-  always_comb begin
-    reserved_results_next = reserved_results;
-    if (ray_accept && !result_pop_q) reserved_results_next = reserved_results + 1'b1;
-    if (!ray_accept && result_pop_q) reserved_results_next = reserved_results - 1'b1;
-  end
+  assign reserved_results_accept = result_pop_q ? reserved_results : reserved_results + 1'b1;
+  assign reserved_results_idle = result_pop_q ? reserved_results - 1'b1 : reserved_results;
+  assign reserved_results_next = ray_accept ? reserved_results_accept : reserved_results_idle;
+  assign core_idle_accept = result_pop_q && reserved_results == '0;
+  assign core_idle_idle = reserved_results_idle == '0;
 
   logic                     export_busy_next;
+
+  assign ray_in_ready_idle = core_ctrl[0] && !(ray_valid && bus_state != BUS_RAY_BEAT_1) && !export_busy_next && (|free_after_take) && reserved_results_idle < RESERVE_BITS'(RESULT_ENTRIES);
 
   always_comb begin
     free_after_take = slot_free;
@@ -269,8 +279,8 @@ module rtu_ray_control
       ray_valid <= ray_valid_next;
       ray_waiting <= ray_in_valid;
       reserved_results <= reserved_results_next;
-      ray_in_ready <= core_ctrl[0] && !ray_valid_next && !export_busy_next && (|free_after_take) && reserved_results_next < RESERVE_BITS'(RESULT_ENTRIES);
-      core_idle <= reserved_results_next == '0;
+      ray_in_ready <= !ray_accept && ray_in_ready_idle;
+      core_idle <= ray_accept ? core_idle_accept : core_idle_idle;
     end
   end
 
@@ -548,7 +558,10 @@ module rtu_ray_control
     logic [MESSAGE_GROUP_ENTRIES-1:0][SLOT_BITS-1:0]     entry_slot;
     logic [MESSAGE_GROUP_ENTRIES-1:0][EPOCH_BITS-1:0]    entry_epoch;
     logic [MESSAGE_GROUP_ENTRIES-1:0][7:0]               entry_ray_id;
-    logic [7:0]                                          arrival_ray_id;
+    logic [RAY_SLOTS-1:0][7:0]                           tile_ray_ids;
+    logic [SLOT_BITS-1:0]                                late_slot;
+    logic [MESSAGE_GROUP_ENTRIES-1:0]                    late_write;
+    logic [7:0]                                          late_ray_id;
     logic [7:0]                                          front_ray_id;
 
     assign arrive = arrival_valid[g];
@@ -558,7 +571,21 @@ module rtu_ray_control
     // while the slot is known to be live, so the kill stage's path from the
     // queue head does not run through the 64-way read. It cannot change
     // while the slot stays live, and a kill of the slot cancels the message.
-    assign arrival_ray_id = table_ray_id[table_index(arrival_tile[g], arrival_slot[g])];
+    // The read takes two cycles, the tile's four IDs and then the slot's, and
+    // lands in the entry a cycle after the entry is written. The kill stage
+    // takes the entry no earlier than two cycles after it is written, since
+    // the pick is registered.
+    always_ff @(posedge clk) begin
+      tile_ray_ids <= table_ray_id[table_index(arrival_tile[g], '0) +: RAY_SLOTS];
+      late_slot <= arrival_slot[g];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) late_write <= '0;
+      else late_write <= arrive ? MESSAGE_GROUP_ENTRIES'(1) << write_index : '0;
+    end
+
+    assign late_ray_id = tile_ray_ids[late_slot];
 
     for (genvar e = 0; e < MESSAGE_GROUP_ENTRIES; e++) begin : g_entry
       logic                  write;
@@ -577,8 +604,11 @@ module rtu_ray_control
           tile_q <= arrival_tile[g];
           slot_q <= arrival_slot[g];
           epoch_q <= arrival_epoch[g];
-          ray_id_q <= arrival_ray_id;
         end
+      end
+
+      always_ff @(posedge clk) begin
+        if (late_write[e]) ray_id_q <= late_ray_id;
       end
 
       always_ff @(posedge clk) begin
