@@ -310,7 +310,7 @@ one is a wrong estimate that the first synthesis or run would have shown.
      - serious
      - Fixed. The columns are 30 um and 17 um wide, and they keep their
        rows at the band's height, where the band's wires end, so the west
-       column has 8,580 um2 of rows and the east column 4,860 um2. The
+       column has about 8,540 um2 of rows and the east column 4,840 um2. The
        registers of the column logic are fixed in them before global
        placement (``flow/rtu_top/place_anchors.tcl``). The top's size stays
        a listed miss.
@@ -340,9 +340,10 @@ one is a wrong estimate that the first synthesis or run would have shown.
        cycle of margin, not the six that the workload shows, and the
        documents describe the path without the queue.
      - minor
-     - Fixed in the specification and the bench. The bound holds with no
-       margin: the hit stream's worst figure is nine cycles. The physical
-       plan's kill path is D27.
+     - Fixed in the specification and the bench. The slots count as free
+       at n+7 in the worst case, two cycles inside the bound, and the result
+       and a waiting ray are taken at the ports at n+9, which is what the
+       bench measures: its hit stream's worst figure is nine cycles.
      - ``double_hit``, whose hit stream offers opaque hits on both ports in
        every cycle for 288 rays (``kill_reclaim_cycles_max_hit_stream`` 9).
        It fails with 10 to 17 cycles when the kill queue is made 16 deep.
@@ -350,6 +351,13 @@ one is a wrong estimate that the first synthesis or run would have shown.
      - The physical plan still gives the kill path's length and margin and
        the round-trip margin from before the pipelining.
      - minor
-     - Open. Rewrite the round trip and kill path derivations with the
-       built stages.
-     - Review of ``doc/physical.rst``.
+     - Fixed. The physical plan derives the round trip cycle by cycle with
+       the built stages (26 to 30 cycles for group 3, one more for groups 0
+       to 2) against the 32 cycles of port demand, and the kill path from
+       the hit to the tiles, kill queue included: slots free at n+3, or at
+       n+7 behind four queued hits, which puts the reinstall and the result
+       at n+9. It gives the built floorplan (30 um and 17 um columns, a die
+       of 1,040.5 x 286.7 um, the fixed column registers, the group copies
+       of the install and kill bus, the reset chain and the clock trunk),
+       with the run of each figure.
+     - Review of ``doc/physical.rst`` against the RTL and the run records.

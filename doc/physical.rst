@@ -5,64 +5,77 @@ The RTU is built as two levels. The tile, ``rtu_tile``, is hardened once and
 placed sixteen times. The top level, ``rtu_top``, places the tiles in two
 rows of eight that face a central spine, with the lower row mirrored about
 the x axis, so that every tile has its pins on the edge next to the spine.
-The spine holds the top's pipeline registers and node-cache arbiters in two
-cell strips along the tile rows, with a routing band between them. The west
+The spine is two cell strips along the tile rows with a routing band between
+them. The strips hold the registers that serve the tiles: the tiles'
+candidate and message queues, the group registers, the spine pipeline
+stages and the group copies of the install and kill bus. The west
 column holds the ray dispatch, the slot table, the termination mask, the
-result queue, the donation unit, the triangle arbitration and the AHB-Lite
-block. The east column holds the node-cache port registers.
+kill stage, the result queue, the donation unit, the triangle arbitration
+and the AHB-Lite block. The east column holds the four node-cache arbiters
+with their port registers and return FIFOs, ``nc0`` at the north end.
 
 .. code-block:: text
 
-   west                                                              east
-   +----+------+------+------+------+------+------+------+------+----+
-   |    |  t0  |  t1  |  t2  |  t3  |  t4  |  t5  |  t6  |  t7  |    |
-   |    +------+------+------+------+------+------+------+------+    |
-   |    |    arb 0         arb 1         arb 2         arb 3    |    |
-   | W  | routing band: node-cache buses, install, kill, export | E  |
-   |    | cell strip                                            |    |
-   |    +------+------+------+------+------+------+------+------+    |
-   |    |  t8  |  t9  |  t10 |  t11 |  t12 |  t13 |  t14 |  t15 |    |
-   +----+------+------+------+------+------+------+------+------+----+
+   west                                                                     east
+   +--------+------+------+------+------+------+------+------+------+--------+
+   |        |  t0  |  t1  |  t2  |  t3  |  t4  |  t5  |  t6  |  t7  |  nc0   |
+   |        +------+------+------+------+------+------+------+------+        |
+   |  west  | upper cell strip                                      |  nc1   |
+   | column | routing band: node-cache buses, install, kill, links  |        |
+   |        | lower cell strip                                      |  nc2   |
+   |        +------+------+------+------+------+------+------+------+        |
+   |        |  t8  |  t9  | t10  | t11  | t12  | t13  | t14  | t15  |  nc3   |
+   +--------+------+------+------+------+------+------+------+------+--------+
 
 Node-cache port k serves the group of tiles in columns 2k and 2k+1 (tiles
-2k, 2k+1, 2k+8 and 2k+9). Its arbiter sits in the spine between those two
-columns, and its bus runs east along the band to the port register in the
-east column.
+2k, 2k+1, 2k+8 and 2k+9). Its bus runs along the band from the group to its
+arbiter in the east column.
 
-Every figure below is an estimate from the plan. The first synthesis and
-placement (runs 9 to 11 of ``runs/README.rst``) measured these instead:
+Plan and build
+--------------
 
-=============================== ===================== =====================
-quantity                        plan                  measured
-=============================== ===================== =====================
-tile cells after synthesis      30,000                51,347 (box test about
-                                                      28,000 of them)
-tile flops                      5,500                 7,418
-tile cell area                  4,700 um2             6,622.7 um2
-tile outline at 62%             96 x 79 um            120.4 x 99.9 um
-top cells after synthesis       12,000                51,156
-spine height                    75 um                 84.5 um (2,412 wires)
-die                             830 x 237 um          1,009.6 x 284.6 um
-=============================== ===================== =====================
+The sizes below were first estimated in the plan. The build measured them
+instead, and the floorplan scripts derive every outline from the measured
+figures, so the die follows the RTL without an edit. Run numbers are those
+of ``runs/README.rst`` and its records.
+
+=============================== ================== =========================== ===============
+quantity                        plan               built                       run
+=============================== ================== =========================== ===============
+tile cells after synthesis      30,000             51,347                      11
+tile flops                      5,500              7,418                       11
+tile cell area, synthesis       4,700 um2          6,622.7 um2                 11
+tile cell area, routed          --                 7,905.0 um2                 27
+tile outline at 62%             96 x 79 um         120.4 x 99.9 um             11
+top cells after synthesis       12,000             63,269                      16
+top cells after placement       --                 90,063 (14,023.6 um2)       36
+spine height                    75 um              84.5 um (2,412 wires)       36
+west and east columns           20 um and 12 um    30 um and 17 um             36
+die                             830 x 237 um       1,040.5 x 286.7 um (3.63:1) 36
+node visits per cycle           2                  1.964                       ``workload``
+kill and reclaim (cycles)       at most 9          6, and 9 in the hit stream  ``workload``,
+                                                                               ``double_hit``
+=============================== ================== =========================== ===============
 
 The tile grew because the box test, one child a cycle with twelve
 directed-rounding additions and six 16 x 16 multipliers in seven stages, is
 close to the whole planned tile, and the third node buffer added 400 flops.
-The top grew with the queues, return FIFOs and staging registers that its
-rules need. The floorplan scripts derive every outline from the measured
-cell area, so the die follows without an edit.
+The top grew with the queues, return FIFOs and spine stages that its rules
+need, and its size is a listed miss. The bench figures come from its
+``workload`` and ``double_hit`` runs on the RTL of commit 9778338.
 
 Tile
 ----
 
-The tile holds about 30,000 cells, of which about 5,500 are scan flops (the
-register file of four slots by 320 bits, the short stacks and restart
-trails, the node buffers, the box-test stages and the port registers). At
-about 0.36 um2 for each scan flop, the flops alone take about 2,000 um2, and
-the remaining 24,500 cells at about 0.11 um2 each take another 2,700 um2.
+In the plan the tile held about 30,000 cells, of which about 5,500 were
+scan flops (the register file of four slots by 320 bits, the short stacks
+and restart trails, the node buffers, the box-test stages and the port
+registers). At about 0.36 um2 for each scan flop, the flops alone take about
+2,000 um2, and the remaining 24,500 cells at about 0.11 um2 each take
+another 2,700 um2.
 
 ============================== =============== ===========================
-quantity                       value           derivation
+quantity                       plan            derivation
 ============================== =============== ===========================
 cell area                      4,700 um2       2,000 + 2,700 (estimate)
 core area at 62%               7,580 um2       4,700 / 0.62
@@ -73,66 +86,102 @@ hold buffers, limit            376 um2         8% of the cell area
 ============================== =============== ===========================
 
 The floorplan script measures the cell area of the synthesized tile and
-derives the core from it at 62% with the 96:79 aspect ratio, so these
-figures follow the first synthesis without an edit.
+derives the core from it at 62% with the 96:79 aspect ratio. With the built
+tile's cell area, measured after the scan flops are swapped in, that gives a
+core of 118.3 x 97.7 um and the 120.4 x 99.9 um outline of the table above.
 
 The 722 signal pins are counted from the specification's tile ports: install
 167, kill 9, node response 264, node request 33, candidate 55, miss return
 12, export request 1, message channel 169, and clock, reset and test 12.
-They all sit on the 96 um spine edge, on the vertical layers M3 and M5,
-which leaves about 0.25 um of edge for each pin when each layer takes half.
-The register file is placed next to the box-test pipeline that it feeds,
-in the half of the tile nearest the spine. Its read muxes and bypass are the
-densest logic of the tile, so the placement keeps the box-test inputs and
-the install port close to them.
+They all sit on the spine edge, on the vertical layers M3 and M5. On the
+built tile's 120.4 um edge each layer takes 361 pins, about 0.33 um of edge
+for each. The register file is placed next to the box-test pipeline that it
+feeds, in the half of the tile nearest the spine. Its read muxes and bypass
+are the densest logic of the tile, so the placement keeps the box-test
+inputs and the install port close to them.
 
-Spine
------
+Spine and columns
+-----------------
 
-The spine height is set by its widest section, along the easternmost
-column, where every node-cache bus has joined. The wires that cross that
-section are:
-
-=================================== =========
-bus                                 wires
-=================================== =========
-node-cache buses, 4 x 292           1,168
-install, export, triangle and kill  about 500
-last arbiter's links to its tiles   about 330
-total                               about 2,000
-=================================== =========
-
-A node-cache bus is 292 wires: the 32-bit request address, the 256-bit
-response beat and the two valid/ready pairs. The band has no cell rows, so
-its horizontal layers M2, M4 and M6 are free of rail via stacks, and the
-supply crosses it on M7 and above only. M2 offers seven tracks in each
-0.27 um row height, and M4 and M6 have pitches of 48 and 64 nm, so the band
-gives 25.9 + 20.8 + 15.6 = 62.3 tracks per um of height. At 60% use, 2,000
-wires need 2,000 / (62.3 x 0.6) = 54 um, and we plan 55 um. The top's
-floorplan script counts the wires from the port lists of the top and the
-tile and sizes the band the same way. Two cell strips of about 10 um, one along each tile row, hold
-the arbiters and pipeline registers next to the tiles they serve.
+The spine height is set by its widest section, along the easternmost tile
+column, where every node-cache bus has joined. The floorplan script counts
+the wires that cross that section from the port lists of the top and the
+tile: the four node-cache buses (1,168 wires, each with its 32-bit request
+address, 256-bit response beat and two valid/ready pairs), the install and
+kill bus (176) and the links of the column's two tiles to the west column
+and to their arbiter (1,068), 2,412 wires in all. The band has no cell
+rows, so its horizontal layers M2, M4 and M6 are free of rail via stacks,
+and the supply crosses it on M7 and above only. M2 offers seven tracks in
+each 0.27 um row height, and M4 and M6 have pitches of 48 and 64 nm, so the
+band gives 25.9 + 20.8 + 15.6 = 62.4 tracks per um of height. At 60% use,
+2,412 wires need 2,412 / (62.4 x 0.6) = 64.4 um, which is rounded up to
+whole rows.
 
 =============================== =========================================
 item                            size
 =============================== =========================================
-routing band                    55 um
+routing band                    64.5 um
 cell strips                     2 x 10 um
-spine height                    75 um
-west column, east column        20 um, 12 um
+spine height                    84.5 um
+west column, east column        30 um, 17 um
 channels between tiles          4 um, plain (limit 10 um)
 =============================== =========================================
+
+The columns are sized from the placed area of their logic, about 4,000 um2
+in the west and 2,300 um2 in the east, at about half of their rows. Each
+column keeps its rows over the whole core height, the band's height
+included, because that is where the band's wires end: the node-cache buses
+at the arbiters and the install, kill and westward links at the dispatcher
+and the triangle arbiter. With rows 284.6 um tall, the west column has about
+8,500 um2 of rows and the east column about 4,800 um2. In run 35 the west
+column's cells took 3,817 um2, 44% of its rows.
+
+Left to the placer, the column logic drifted along the spine towards the
+tiles it serves. In run 30 the dispatcher, kill stage and triangle arbiter
+sat between x = 450 and 690 um, and the worst path ran from the triangle
+check stage at x = 13 um to x = 660 um, back to x = 67 um and on to the
+dispatcher at x = 546 um in one cycle (-1,166.1 ps). Placement regions were
+either ignored by the global placer or made it diverge (runs 21 to 23). So
+we fix the registers of the column logic in their column before global
+placement and leave the spine-side stages free. Only the pipelined links
+then cross the die, and the logic between the fixed registers follows them
+into the column. Run 36 fixed 4,924 registers in the west column and 3,676
+in the east, and gave -273.1 ps after placement. ``flow/README.rst``
+describes how ``flow/rtu_top/place_anchors.tcl`` finds and places them.
+
+Installs and kills leave the west column on one bus to all sixteen tiles.
+The bus takes one register in the west column and then a copy of that
+register for each group, in the strip beside the group's four tiles, so no
+register drives the bus along the whole spine. The copies are kept apart in
+synthesis, and each is clock gated by its own group's install select. The
+middles of the four groups lie about 150, 400, 650 and 900 um from the west
+edge, so the west register drives up to about 870 um of wire in one cycle,
+with no logic on the way, and each copy drives its four tiles' pins within
+about 250 um. Each tile's install valid has a register of its own beside
+the tile. The installs and kills take the same two registers, so their
+order is kept at every tile.
+
+The core reset also travels along the spine. Its synchronizer and a release
+delay of ten registers sit in the west column. Starting four registers into
+the delay, the reset steps east through one register for each group and
+one for the east column, about a group's width (250 um) apart, so no reset
+net crosses the die in one cycle. A group's register resets the group's
+spine registers and the valid inputs of its tiles, and each tile takes the
+reset through its own register. The specification's reset table gives the
+edge at which each region enters and leaves reset. Before the chain, the
+core reset was the worst path of run 34 (-446 ps).
 
 Die
 ---
 
-With the tile's core outline, the die width is 20 + 8 x 96 + 7 x 4 + 12 =
-828 um, about 830 um, and its height is 2 x 79 + 75 = 233 um, plus 2 um at
-the edges, about 237 um. The ratio is 830 / 237 = 3.5, the outline that the
-requirements ask for. The tile's 1.08 um margins add about 17 um to the
-width and 4 um to the height (about 847 x 240 um), which keeps the ratio at
-3.5:1. If the first synthesis changes the tile's cell area, both tile
-dimensions scale with its square root and the die follows.
+From west to east the core holds the 30 um column, eight tiles of 120.4 um
+with seven 4 um channels and the 17 um column, 30 + 8 x 120.4 + 7 x 4 + 17 =
+1,038.4 um. From south to north it holds two tile rows of 99.9 um and the
+84.5 um spine, 284.3 um, rounded up to 284.6 um of whole rows. With the
+1.08 um margins the die is 1,040.5 x 286.7 um (run 36), a ratio of 3.63:1
+against the 3.5:1 of the plan's 830 x 237 um. The tiles grew by about a
+quarter in each direction but the spine by only 13%, so the height grew a
+little less than the width.
 
 Layers and power
 ----------------
@@ -151,18 +200,49 @@ down to the cells) and 2% in the top (from the bumps down to the tiles' M6
 straps and the top's own cells). At the 0.63 V supply of the slow corner,
 1% is 6.3 mV. The tile's share is small because a tile's current is drawn
 through a short path, while the top's grid carries the current of all
-sixteen tiles along the 830 um length.
+sixteen tiles along the 1,040 um length.
 
 Clocks
 ------
 
 ``clk`` is built as two levels. Each tile has its own tree, balanced inside
-the tile, and the top builds a trunk along the spine to the sixteen tile
-clock pins and the spine registers, balanced to the tile's own insertion
-delay, so that a spine register and a tile register see the same clock
-arrival. ``hclk`` only reaches the AHB-Lite block in the west column and
-gets a small tree of its own. Clock gates are ``ICGx*`` cells behind a
-wrapper with their test enable on ``scan_en``.
+the tile. The top builds a trunk of its own along the spine
+(``flow/rtu_top/clock_trunk.tcl``) and leaves only the branches below the
+trunk's taps and below the clock gates to the tree builder. The trunk starts
+at a buffer next to the ``clk`` port on the west edge and runs along the
+lower strip, with a ``BUFx16f`` at most every 125 um, to the middle of the
+four groups. There it splits twice, to the middle of each half and then of
+each group, so that every group is reached over the same length of wire. At
+each group a buffer on each strip feeds a site beside each tile's clock
+pin, which drives the tile's pin and two taps, one for the clock gates and
+one for the flops of that stretch of strip. Each end column has two sites.
+The script then delays the early sites so that a top register and a tile
+register see the same clock arrival, with the tile's own insertion taken
+from its Liberty view.
+
+The trunk has been built in one scratch run, 31-T, on the placement of run
+30 and with the stage's setup and hold repair left out
+(``runs/top_clock.rst``):
+
+==================================== ===================
+figure at SS                         run 31-T
+==================================== ===================
+trunk and delay buffers              85 and 177
+tile clock pins                      661.0 to 682.5 ps
+top flops                            779.1 to 1,038.9 ps
+element means (tiles, taps)          within 103.0 ps
+worst clock slew at a flop           176.0 ps
+==================================== ===================
+
+With the tile's 219.2 ps of insertion the tile flops are clocked at about
+886 ps, against the 600 ps we aimed for, because every tile pin lies about
+1,000 um of trunk from the port. The trunk has not yet run on the column
+floorplan of runs 33 to 36, nor on routed tile views.
+
+``hclk`` only reaches the AHB-Lite block in the west column and gets a small
+tree of its own (41 flops, 72 ps of insertion at SS with 1 ps of spread in
+run 31-T). Clock gates are ``ICGx*`` cells behind a wrapper with their test
+enable on ``scan_en``.
 
 Timing of the main paths
 ------------------------
@@ -170,77 +250,105 @@ Timing of the main paths
 Node-visit round trip
 ~~~~~~~~~~~~~~~~~~~~~
 
-At zero contention, a node visit takes 29 cycles from the tile's request to
-the tile's next request.
+A slot sends its next node request as soon as the box test finds the first
+internal child that it hits. With no other traffic, a tile of groups 0 to 2
+goes through these cycles, counted from the cycle in which its request
+register holds a request:
 
-=========================================== ======
-step                                        cycles
-=========================================== ======
-tile request register                       1
-spine, tile to arbiter                      1
-arbiter and port register                   1
-node cache, hit latency                     12
-port input register                         1
-spine, arbiter to tile                      1
-second beat                                 1
-box test of the first hit child             7
-next request                                1
-subtotal                                    26
-later first hit child (child 1 to 3)        up to 3
-total                                       29
-=========================================== ======
+===== ============ ===========================================================
+cycle place        step
+===== ============ ===========================================================
+0     tile         request register (``nreq_valid``)
+1     spine        the group's spine register (none for group 3)
+2     east column  request queue head, granted into the port register
+3     port         ``nc<k>_req_valid``, accepted by the node cache
+15    port         beat 0 offered 12 cycles later and accepted
+16    east column  beat 0 in the port input register, beat 1 accepted
+17    spine        beat 0 through the response spine register, at the tile
+18    tile         beat 1 at the tile, the node moves to the front buffer
+19    tile         child 0 enters the box test
+26    tile         result of child 0 after seven stages
+27    tile         request register holds the request for child 0
+===== ============ ===========================================================
 
-The table is the plan's. As built, the box test has seven stages where the
-plan counted six, which adds a cycle, and the spine crossing from a tile to its arbiter in the east column
-takes two registers for groups 0 to 2 and one for group 3, so the round
-trip is 30 cycles for group 3 and 31 for the others. That leaves one to
-two cycles of margin against the 32 cycles of demand, and the workload run
-measures 1.966 visits per cycle.
+So a visit takes 27 cycles when child 0 is the first hit internal child,
+one more for each later child (up to 30), and one more again when no
+internal child is hit and the slot pops its stack (up to 31). Group 3 has
+no spine register on its requests and takes one cycle less, 26 to 30. The
+plan counted 26 to 30 for every group.
 
-A node with no hit child pops the stack, which costs one more cycle. Each
-node-cache port moves one node every two cycles (two beats), so each port
-can serve at most half a visit per cycle, and four ports give the two visits
-per cycle of the requirements. A port serves 16 slots (four tiles of four
-slots), and each slot needs the port for two cycles for each visit, so the
-slots ask for 32 cycles of port time in every 29-cycle round trip. The port
-stays busy with three cycles of margin. The box tester of a tile is shared
-by four slots and tests one child per cycle, so at full rate it is half
-busy (4 slots x 4 children in every 32 cycles), and arbitration must not
-use up those three cycles.
+Each node-cache port moves one node every two cycles (two beats), so it can
+serve at most half a visit per cycle, and four ports give the two visits per
+cycle of the specification. A port serves 16 slots (four tiles of four
+slots), and each visit of a slot holds the port for two cycles, so the slots
+ask for 32 cycles of port time in every round of visits. The port is the
+limit only while the slots come back faster than that, and at zero traffic
+they have one to six cycles in hand.
 
-With three slots per tile, a port has 12 slots that ask for 24 cycles in
-every 29, so the port carries 12 / 29 = 0.41 visits per cycle, and the four
-ports carry 1.66 visits per cycle, below the target, as the requirements
-expect. Slot turnover (last misses, completion, dispatch and install)
-costs about 30 cycles for each ray, which uses up the three-cycle margin
-for rays of about ten visits (30 / (10 x 29 + 30) = 9%, against
-3 / 32 = 9%). The workload's scenes average at least twenty visits a ray.
+Under load they use that margin up. The box tester of a tile is shared by
+its four slots and tests one child a cycle, so at full rate it is about half
+busy (four nodes of up to four children in every 32 cycles), and a node
+waits for it when another node of the tile is in the front buffer. Slots also
+wait for their port behind other slots' beats, and a slot sends no request
+between the end of one ray and the first node of the next. The bench's
+workload gives 1.964 node visits a cycle, so each of the 64 slots visits a
+node every 64 / 1.964 = 32.6 cycles on average, 0.6 cycles more than the
+port's 32. At four slots the slots, and not the ports, set the rate, and
+review row D20 stays open.
+
+With five slots a port serves 20 slots, which ask for 40 cycles of port time
+in every round, and the port is then the limit. ``make test-slots5``, with
+the result queue at 128 entries for the 80 rays in flight, gave 1.999 node
+visits a cycle on the RTL of commit 982f5b5. With three slots a port has 12
+slots that ask for 24 cycles in every round of about 31, and the copy at
+three slots of review row D21 gave 1.565, below the target, as the
+specification expects.
 
 Kill and reclaim
 ~~~~~~~~~~~~~~~~
 
-The requirements give nine cycles from the hit result entering the block to
-the slots of its ray being free at the dispatcher.
+The specification gives nine cycles from the hit result entering the block
+to the slots of its ray counting as free at the dispatcher. Everything up to
+that point happens in the west column, whose registers are fixed there
+before placement.
 
-===== ==============================================================
+===== ===========================================================================
 cycle step
-===== ==============================================================
+===== ===========================================================================
 n     the hit result is accepted at ``tri<j>_hit``
-n+1   the hit result is in the port register
-n+2   the return FIFO entry is popped and checked (not cancelled, slot
-      and epoch live, no kill of the same ray in the next stage)
-n+3   the kill stage tests and sets the termination bit, frees every
-      slot of the ray in the slot table, cancels its queued work and
-      pushes the result; the slots count as free at the dispatcher
-n+4   the kill message enters the spine pipeline
-n+5   the tiles clear the ray's slots
-===== ==============================================================
+n+1   the hit is in the port register, and its return FIFO entry is read ahead
+n+2   check stage: the entry is popped and checked (not cancelled, slot and
+      epoch live, no kill of the same ray in the kill stage or in the two
+      cycles before), and an opaque hit goes on past the empty kill queue
+n+3   kill stage: the termination bit is tested and set, every slot of the
+      ray is freed in the slot table and the result is pushed, so the slots
+      count as free from here
+n+4   the kill register and the slot pulses, which cancel the slots' queued
+      work in the west column, and the result queue's push register
+n+5   west register of the install and kill bus, ``ray_in_ready`` can rise for
+      a waiting ray, and the result at ``res_valid``
+n+6   the group copies, at the pins of all sixteen tiles
+n+8   the tiles' slots are free
+===== ===========================================================================
 
-The bound is met at n+3, six cycles inside the limit. A hit on ``tri1`` in
-the same cycle as a hit on ``tri0`` reaches the kill stage one cycle later,
-so its ray is reclaimed at n+4. A hit that lost in this way goes first in
-the next cycle, and the kill stage takes hits ahead of completions, so a hit
-never waits more than that one cycle. The path that
-limits the cycle time is the kill message across the spine to all sixteen
-tiles. It has two register stages (n+4 and n+5) over about 800 um, so each
-stage drives about half the spine length.
+The slots of a lone hit are free at n+3, six cycles inside the bound. The
+kill stage takes one hit a cycle, ``tri0`` first, while the two ports can
+bring two. The hits that the stage cannot take yet wait in the kill queue
+between the check and kill stages, and the port readies are lowered before
+more than four can wait. A hit with four ahead of it reaches the kill stage
+at n+7, so its slots are free then, a waiting ray can be taken at n+9 and
+its result leaves at n+9, exactly the bound. The bench's hit stream, with
+opaque hits on both ports in every cycle, measures those 9 cycles at the
+result port (``kill_reclaim_cycles_max_hit_stream`` in ``double_hit``),
+and its reinstall check requires a waiting ray to be taken within nine
+cycles of each hit. The workload's worst is 6, a ``tri1`` hit that waited
+one cycle behind ``tri0``.
+
+None of this depends on the spine. The kill reaches the tiles three cycles
+after the kill stage, through the kill register, the west register and the
+group copies of the install bus, and ahead of any install into a freed slot,
+which takes the same registers. The tiles clear the ray's slots two cycles
+after the kill reaches their pins, and any request, candidate or completion
+that the ray sends in between is dropped at the top by its slot-table
+check. The longest wire on the way is the west register's hop of about
+870 um to group 3's copy.

@@ -481,10 +481,11 @@ on both triangle ports in one cycle are taken by the kill stage one per
 cycle, ``tri0`` first, and a ``tri1`` hit that lost to ``tri0`` goes first
 in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
 They wait in a kill queue between the check and kill stages. With opaque
-hits on both ports in every cycle the queue holds up to four of them, and
-a ray's slots then count as free up to nine cycles after its hit, exactly
-the bound; the port readies hold the hits off before the queue can grow past
-that.
+hits on both ports in every cycle the queue holds up to four of them, so the
+kill stage takes the last one at cycle n+7, when its slots count as free, and
+its result reaches ``res_valid`` and a waiting ray is taken at n+9. The
+bench measures at those ports, so its hit stream gives nine, the bound. The
+port readies hold the hits off before the queue can grow past four.
 Hits go ahead of messages.
 
 Messages cross the spine like candidates: a two-entry queue per tile beside
