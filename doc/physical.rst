@@ -220,12 +220,12 @@ The script then delays the early sites so that a top register and a tile
 register see the same clock arrival, with the tile's own insertion taken
 from its Liberty view.
 
-The trunk has been built in one scratch run, 31-T, on the placement of run
+The trunk has been built in one scratch run, run 37, on the placement of run
 30 and with the stage's setup and hold repair left out
 (``runs/top_clock.rst``):
 
 ==================================== ===================
-figure at SS                         run 31-T
+figure at SS                         run 37
 ==================================== ===================
 trunk and delay buffers              85 and 177
 tile clock pins                      661.0 to 682.5 ps
@@ -241,7 +241,7 @@ floorplan of runs 33 to 36, nor on routed tile views.
 
 ``hclk`` only reaches the AHB-Lite block in the west column and gets a small
 tree of its own (41 flops, 72 ps of insertion at SS with 1 ps of spread in
-run 31-T). Clock gates are ``ICGx*`` cells behind a wrapper with their test
+run 37). Clock gates are ``ICGx*`` cells behind a wrapper with their test
 enable on ``scan_en``.
 
 Timing of the main paths

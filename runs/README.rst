@@ -43,15 +43,24 @@ run level   design and settings                          stage reached          
 28  top     run 25, clock tree, no repair (scratch)      clock tree (scratch copy)         -1854.9 -4.80e6  -1651  --       --    15641.3 31e20ca+
 29  top     run 28, global route for the congestion map  global route, stopped by hand     --      --       --     --       --    --      31e20ca+
 30  top     ``make top-place``, scan_out[65] moved north place                             -1166.1 -669,228 -9.9   --       --    13692.5 8f5ba3b
+31  tile    back end, 0.45 of M2 and 0.35 of M3 held     global route, overflow 7 (failed) +2.1    0.0      +6.3   7        --    7,877.2 e2d9d17
+32  tile    back end, 0.4 of M2 and 0.3 of M3 held       detailed route (running)          0.0     0.0      +7.9   0        --    7,908.9 366d483
+33  top     group copies, west registers fixed           place (scratch)                   -511.8  -238,121 -8.0   --       --    14185.8 0ee9ef2+
+34  top     column rows at band height, east fixed       place (scratch)                   -511.8  -129,596 -9.5   --       --    13638.6 0ee9ef2+
+35  top     RTL of a5d88ba, more registers fixed         place (scratch)                   -569.8  -327,037 -8.9   --       --    14282.3 a5d88ba+
+36  top     density 0.7, reset along the spine           place (scratch)                   -273.1  -47,418  -9.2   --       --    14023.6 982f5b5+
+37  top     run 30, own clock trunk, no repair           clock tree (scratch copy)         -1235.1 --       -192.5 --       --    --      16ea3cc+
+38  top     west ends of the spine links fixed           place (scratch)                   -188.9  -20,345  -9.3   --       --    14142.9 9778338+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25 and 28 to 30, the top's placement, its first clock tree and global route, and its scan shift.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36 and 38, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
-* ``tile_route.rst``: runs 26 and 27, the tile's clock tree and routing.
+* ``tile_route.rst``: runs 26, 27, 31 and 32, the tile's clock tree and routing.
+* ``top_clock.rst``: run 37, the top's own clock trunk, and a diagnostic global route.
 
 Pictures: ``rtu_tile_placed.png`` (run 14) and ``rtu_top_placed.png``.

@@ -8,7 +8,7 @@ only builds below the trunk's taps and below the clock gates. The fabric
 clock is left to the tree builder, which gives its 41 flops 72 ps of
 insertion at SS with 1 ps of spread.
 
-Run 31-T took the placement of run 30 through the clock-tree stage in a
+Run 37 took the placement of run 30 through the clock-tree stage in a
 scratch folder (``build/toptrunk``), with the stage's setup and hold repair
 left out as in run 28, since the top still misses setup by more than a
 period.
@@ -30,7 +30,7 @@ it drives (47 of the 419 gates sat more than 60 um from them).
 
 ``clock_tree_synthesis -clk_nets`` then gets the 39 tap nets, the 419 gated
 nets and ``hclk``, with ``-apply_ndr none``. A tap must not be one of the
-tree builder's own buffers (``BUFx12``): in the first try of run 31-T the
+tree builder's own buffers (``BUFx12``): in the first try of run 37 the
 builder skipped every tap net with CTS-0105 (``Net ... already has clock
 buffer ... Skipping``), so the taps drove up to 479 flops unbuffered, with a
 clock slew of 675 ps. The taps are now ``BUFx16f``. In the second try the
@@ -57,7 +57,7 @@ the tile's unbuffered clock net of 7,418 flops:
      timing_type : max_clock_tree_path; cell_rise(scalar) { values("510.30795"); }
 
 No cell can drive 1,678 fF within its limit (``BUFx24`` stops at 1,475 fF),
-and run 28's builder clustered up to four of these pins on one buffer. For run 31-T the views were written again in the scratch
+and run 28's builder clustered up to four of these pins on one buffer. For run 37 the views were written again in the scratch
 folder from the placed tile after its own clock tree (``clock_tree_synthesis``
 with the tile's settings, then ``write_timing_model`` with the propagated
 clock, one corner a session). There the clock pin is 9.4 fF and the clock
@@ -69,11 +69,11 @@ of 279.9 ps at SS.
 Results
 -------
 
-Run 31-T is the stage with the trunk above. Its clock figures against run 28
+Run 37 is the stage with the trunk above. Its clock figures against run 28
 (stock tree builder), with timing before any repair:
 
 ================================== =================== ==========================
-figure                             run 28              run 31-T
+figure                             run 28              run 37
 ================================== =================== ==========================
 placement, tile views              run 25, placed      run 30, tile's tree
 core clock buffers                 2,466, 3,006 delay  85 trunk, 177 delay, 2,299
@@ -135,7 +135,7 @@ during
 
 The router writes its table and congestion report only at the end, so the
 overflow figures come from a scratch session on the second try's database
-(the trunk of 31-T, before the enables were repaired again) with the same
+(the trunk of run 37, before the enables were repaired again) with the same
 layers and adjustments, five iterations and congestion allowed (1,918 s on
 one thread, 25:50 in the router). That session read no constraints, so the
 clock nets were routed as signals on M2 to M7.
