@@ -111,12 +111,10 @@ Each run is one ``+test=`` value of the same bench.
 
 The bench judges no core output before the core reset has acted. Sign-off
 also runs the bench on netlists that start from random state or all ones,
-so results are only taken from the third core edge after ``rst_n`` rises,
-once the reset synchronizer has let the core go. In between, the ports
-must stay low. The AHB-Lite checks likewise start at the fourth ``hclk``
-edge after ``hresetn`` rises, and the in-reset checks (outputs low while
-``rst_n`` is low, ``hreadyout`` high while ``hresetn`` is low) wait a few
-edges for the reset to pass its synchronizer first.
+so results are only taken from the 14th core edge after ``rst_n`` rises,
+once every region of the core has left reset. The AHB-Lite checks likewise
+start at the fourth ``hclk`` edge after ``hresetn`` rises, and
+``hreadyout`` must be high from the fourth ``hclk`` edge of a fabric reset.
 
 ================ ==============================================================
 run              what it adds
@@ -150,14 +148,18 @@ slow_cache       a quarter of the node requests miss with 150 cycles of
                  latency, every slot outstanding, kills and reinstalls (D7,
                  D16)
 core_reset       ``rst_n`` alone in mid-traffic, then a ray and an AHB-Lite
-                 read in the first cycle after the reset ends (D4, D5)
+                 read in the first cycle after the reset ends, with every
+                 port held to the edges of the reset table (D4, D5, D22)
 fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
                  CTRL write, and a register access in the first cycle after
                  each (D5, D17); then ``hresetn`` on an idle, enabled unit,
                  where ``ray_in_ready`` must stay high for the two core edges
                  of the synchronizer
 registers        reset values, ERROR responses, reserved bits, write then
-                 read, ENABLE cleared with rays in flight, and ray ID reuse
+                 read, ENABLE cleared with rays in flight, and ray ID reuse;
+                 then twice 64 rays with ``res_ready`` held low until they
+                 have all finished, so that the result queue fills, with
+                 ``STATUS.IDLE`` read as 0 while the results wait
 axis             the axis scene, with every expected result (D12)
 boxes            the boxes scene, each ray's candidates checked against its
                  list, first in bursts from an empty unit with ``DONATE`` set
@@ -179,6 +181,44 @@ within 40 reads, so a slot that never completes shows there.
 The requirements' figures are taken from the workload run: two node visits
 per cycle (sign-off goal 1.95 or more) and the kill and reclaim bound of
 nine cycles on every opaque hit.
+
+Core reset checks
+~~~~~~~~~~~~~~~~~
+
+The core reset reaches the ports in steps, as it travels east along the
+spine, and the bench holds each group of ports to the edges of the reset
+table in the interface document. Edges are rising edges of ``clk``, edge 1
+being the first after ``rst_n`` changes, and the bench judges the value
+that a port took at an edge. A port that is high at edge n can take a
+transfer at edge n+1.
+
+============================================= ================ ================
+ports                                         low from edge    low up to edge
+                                              after ``rst_n``  after ``rst_n``
+                                              falls            rises
+============================================= ================ ================
+``ray_in_ready``, ``res_valid``               4                12
+``tri<j>_cand_valid``, ``tri<j>_hit_ready``   4                12
+``nc<k>_req_valid``, ``nc<k>_rsp_ready``      10               12
+============================================= ================ ================
+
+The specification puts the ports low at edges 3 and 9, and lets the reset
+synchronizer take ``rst_n`` one edge late, so the bench allows one edge
+more on the way in. On the way out no allowance is needed, since a late
+synchronizer only holds the ports low longer, so no port may rise before
+edge 13 and the first transfer can come at edge 14. A reset shorter than
+the low edge is checked from the low edge on, because the ports stay free
+until the reset reaches them.
+
+The check was seen to fail on ``core_reset`` in a copy of the bench that
+read its bounds from plusargs, on the RTL of commit 9bfd4b2. Without the one-edge allowance the run
+still passes, so the RTL brings every port low at exactly edges 3 and 9.
+With the node-cache ports due low at edge 8 the run fails with
+``nc0_req_valid or nc0_rsp_ready is high in core reset (taken at edge 8
+after rst_n fell)`` for ports 0 to 3. With the other ports due low at edge
+2 it fails on ``ray_in_ready``, ``tri0`` and ``tri1``, and with the
+release moved to edge 14 it fails in the reset at the start of the run and
+in the one in mid-traffic (``... taken at edge 13 after rst_n rose``).
 
 Hit stream
 ~~~~~~~~~~
@@ -248,19 +288,20 @@ return FIFO 40. The target runs ``workload`` and prints its verdict and
 figures like ``make bench``. It is not part of ``make test``, CI or the
 sign-off runs, which take the package as it stands.
 
-``make test-slots5`` on the RTL of this document's change fails (D21). The
-unit takes 80 rays and returns no result before the watchdog:
+The node return FIFO pointers wrap at the 40 entries (D21), and ``make
+test-slots5`` passes its workload at five slots:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 20000: watchdog: run not finished after 20000 cycles
-   rays sent 80, results 0, kills measured 0 (max -1 cycles), ...
-   workload         FAIL  10.89 s
+   window cycles 389 to 2741, 4702 node responses
+   FIGURE node_visits_per_cycle 1.999
+   FIGURE kill_reclaim_cycles_max 6
+   rays sent 320, results 320, kills measured 156 (max 6 cycles), ...
+   workload         PASS   2.67 s
 
-Each node return FIFO indexes its 40 entries with pointers of six bits,
-which wrap at 64, so the head and tail run past the last entry. The miss is
-listed in ``signoff/pending`` (key ``test-slots5``) until the pointers wrap
-at the entry count.
+The same workload gives 1.964 node visits a cycle at four slots. Both
+figures come from the RTL of commit 9bfd4b2 and the bench of this
+document's change (``make test-slots5`` and ``make bench``).
 
 Murphi models
 -------------
@@ -371,48 +412,63 @@ Sign-off runs the testbench against mutants of the RTL, so every run must
 fail on some mutant that changes its part of the design, and surviving
 mutants call for new bench checks. The figures below come from
 ``signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants``
-on the RTL and bench of this document's commit.
+on the RTL of commit e6423e6 and the bench of this document's change.
 
 ============================== ===================== =====================
 measure                        required              measured
 ============================== ===================== =====================
-lines, all runs together       90%                   99.87% (1,528 of 1,530)
-branches, all runs together    90%                   99.69% (650 of 652)
+lines, all runs together       90%                   99.75% (1,589 of 1,593)
+branches, all runs together    90%                   99.41% (669 of 673)
 mutants over all modules       26 of 30 (85%)        27 of 30
-mutants in control logic       14 of 20 (70%)        17 of 20
-simulation time of all runs    under 40 s            23.0 s
+mutants in control logic       14 of 20 (70%)        16 of 20
+simulation time of all runs    under 40 s            28.5 s
 ============================== ===================== =====================
 
 The uncovered lines and branches are the ``test_mode`` bypass of the reset
-synchronizers, which no run selects, and the sum of two infinities of
-opposite sign in the box test, which the box-test vectors reach but no
-bench run does. Four pieces of code that no input reaches are left out with
-their reasons in ``signoff/rtu_top.toml``: the bottom entry of the short
-stack, which is only filled by shifting, and the range guards on slot
-numbers from the tiles in the two arbiters and the kill stage.
+synchronizers, which no run selects, the sum of two infinities of opposite
+sign in the box test, which the box-test vectors reach but no bench run
+does, and the result queue's load of its output register while
+``res_ready`` is low. That load needs a stored result behind an empty
+output register, and the queue never leaves one there, because a result is
+stored only while the output register is full, and the output register is
+refilled whenever it is emptied. Four pieces of code that no input reaches
+are left out with their reasons in ``signoff/rtu_top.toml``: the bottom
+entry of the short stack, which is only filled by shifting, and the range
+guards on slot numbers from the tiles in the two arbiters and the kill
+stage.
 
 Several mutants sit in one instance only, such as one adder of one tile's
 box test or one slot of one tile, so the bench reaches every instance on
 purpose. The ``every_tile.hex`` rays and the fan and flood bursts put the
-same case into every slot, and the fabric reset case of ``fabric_reset``
-times ``ray_in_ready`` against the synchronizer. The surviving mutants are:
+same case into every slot, the fabric reset case of ``fabric_reset``
+times ``ray_in_ready`` against the synchronizer, and the held results of
+``registers`` write every entry of the result queue. The last was added for
+a mutant that never writes entry 29, which the earlier runs did not reach,
+because a result is stored in the queue only while the output register is
+full. The surviving mutants are:
 
 * the sticky bit of one distance sum in tile 6 with a shift bit stuck, which
   changes a result only when an exact sum lands on a rounding edge, and no
   case found so far does that;
-* the restart trail entry of depth 3 of slot 2 in tile 13 never written,
-  which shows only when the stale entry differs from the one a restart
-  needs, so a run from all ones misses it with the combs of ``boxes``;
-* the node record of slot 2 in tile 7 reloaded while the node buffer's front
-  names that slot, which needs a restart after a node that pushes its third
-  or fourth child;
-* in control logic, a node-buffer entry state in tile 1, a dropped export in
-  the kill stage and a decline in tile 9.
+* a depth compare of the restart trail of one slot in tile 13 with a bit
+  stuck, which shows only when the stale entry differs from the one a
+  restart needs, so a run from all ones misses it with the combs of
+  ``boxes``;
+* the kill ray ID register in the west column loaded in every cycle rather
+  than only with a kill. The next register takes the ID only with the kill
+  valid, which was loaded in the same cycle, so no output changes;
+* in control logic, the result queue's load while ``res_ready`` is low
+  never taken, which is the unreachable case above;
+* in control logic, a dropped export that keeps ``ray_in_ready`` low for
+  one more cycle. The interface states when ``ray_in_ready`` may be high,
+  not that it must be, so the bench has no rule that this breaks;
+* in control logic, a node-buffer entry state in tile 1 and a decline in
+  tile 9.
 
 The bench was also run from all-ones and random initial state
 (``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``
-with seeds 7, 11 and 23), where every run passes. No run was made on a
-netlist.
+with seeds 7 and 11) on the RTL of commit 9bfd4b2, where every run passes.
+No run was made on a netlist.
 
 Not yet verified
 ----------------
@@ -420,6 +476,15 @@ Not yet verified
 * Gate-level runs of the bench on the synthesized and routed netlists come
   with the sign-off runs. The bench has only been run on the RTL, from zero,
   all-ones and random initial state.
+* Every core reset of the bench lasts 19 cycles or more. A shorter one, down
+  to the three cycles that the integration notes allow, is not part of any
+  run. In a copy of ``core_reset`` with a second reset of 3 or 6 cycles in
+  mid-traffic (RTL of commit 9bfd4b2), the node caches, which share ``rst_n``, left reset while the
+  node-cache ports still offered requests from before it, since the ports
+  only go low at edge 9. The caches took those requests, and rays sent after
+  the reset then gave wrong results (no candidates, or not occluded where
+  the reference is occluded), the failure of D4. Resets of 9, 10 and 12
+  cycles passed.
 * The scan shift simulation through every chain, and the four-state
   simulation in which no control output is unknown after reset, are the
   project's own scripts and run with ``make signoff``.

@@ -7,7 +7,6 @@ module rtu_tb;
 
   // Bounds in core cycles
   localparam int KILL_RECLAIM_LIMIT = 9;
-  localparam int RESET_SETTLE = 4;
   localparam int ENABLE_SETTLE = 30;
   localparam int HANG_LIMIT = 4000;
 
@@ -393,15 +392,21 @@ module rtu_tb;
     last_result_cycle = cycle;
   endtask
 
-  // Results are taken only once the core reset has acted and its synchronizer has let the core go, so that a
-  // netlist that starts from an arbitrary state is not judged before its reset. The release check below holds
-  // the ports low in between.
-  localparam int RELEASE_EDGES = 2;
+  // Core reset edges, counted from the change of rst_n with edge 1 the first clk edge after it. The ports
+  // fall at WEST_LOW_EDGE or EAST_LOW_EDGE and may rise again from CORE_RELEASE_EDGE. The synchronizer may take
+  // the change one edge later, which moves both by one, so the in-reset check allows SYNC_SLIP more.
+  localparam int WEST_LOW_EDGE = 3;
+  localparam int EAST_LOW_EDGE = 9;
+  localparam int CORE_RELEASE_EDGE = 13;
+  localparam int SYNC_SLIP = 1;
+
+  // Results are taken only once every region has left the core reset, so that a netlist that starts from an
+  // arbitrary state is not judged before its reset. The reset check below holds the ports low in between.
   int release_edges = 0;
-  wire core_judged = rst_n && release_edges >= RELEASE_EDGES;
+  wire core_judged = rst_n && release_edges >= CORE_RELEASE_EDGE;
 
   always @(posedge clk)
-    release_edges <= !rst_n ? 0 : release_edges < RELEASE_EDGES ? release_edges + 1 : release_edges;
+    release_edges <= !rst_n ? 0 : release_edges < CORE_RELEASE_EDGE ? release_edges + 1 : release_edges;
 
   always @(posedge clk) begin
     if (res_valid && res_ready && core_judged)
@@ -440,38 +445,43 @@ module rtu_tb;
 
   bit bench_enable = 0;
   longint enable_off_cycle = 0;
-  longint core_reset_cycles = 0;
-  longint release_cycles = 0;
+  logic rst_n_last = 1;
+  longint fall_edges = 0;
+  longint rise_edges = 0;
+
+  // A port group is checked from its low edge after rst_n falls until its release edge after rst_n rises. A
+  // reset shorter than the low edge leaves the port free until the low edge, and in reset from there.
+  function automatic bit port_in_reset(input int low_edge);
+    return fall_edges > low_edge + SYNC_SLIP && (!rst_n || rise_edges <= CORE_RELEASE_EDGE);
+  endfunction
 
   always @(posedge clk) begin
     if (!bench_enable && cycle > enable_off_cycle + ENABLE_SETTLE && ray_in_ready)
       fail("ray_in_ready is high while CTRL.ENABLE is 0");
 
-    // The core ports stay quiet for two cycles after rst_n rises, while the reset synchronizer releases.
-    release_cycles = rst_n ? release_cycles + 1 : 0;
-    if (rst_n && release_cycles <= RELEASE_EDGES && cycle > 2) begin
-      if (ray_in_ready || res_valid)
-        fail($sformatf("ray_in_ready or res_valid is high %0d cycles after rst_n rose", release_cycles));
-      for (int k = 0; k < 4; k++)
-        if (nc_req_valid[k] || nc_rsp_ready[k])
-          fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high %0d cycles after rst_n rose", k, k, release_cycles));
-      for (int j = 0; j < 2; j++)
-        if (tri_cand_valid[j] || tri_hit_ready[j])
-          fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high %0d cycles after rst_n rose", j, j, release_cycles));
-    end
+    fall_edges = !rst_n && rst_n_last ? 1 : fall_edges + 1;
+    rise_edges = rst_n ? rise_edges + 1 : 0;
+    rst_n_last = rst_n;
 
-    core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
-    if (core_reset_cycles > RESET_SETTLE) begin
+    if (port_in_reset(WEST_LOW_EDGE)) begin
       if (ray_in_ready || res_valid)
-        fail("ray_in_ready or res_valid is high in core reset");
-      for (int k = 0; k < 4; k++)
-        if (nc_req_valid[k] || nc_rsp_ready[k])
-          fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high in core reset", k, k));
+        fail($sformatf("ray_in_ready or res_valid is high in core reset (%s)", reset_edge_text()));
       for (int j = 0; j < 2; j++)
         if (tri_cand_valid[j] || tri_hit_ready[j])
-          fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high in core reset", j, j));
+          fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high in core reset (%s)", j, j, reset_edge_text()));
     end
+    if (port_in_reset(EAST_LOW_EDGE))
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] || nc_rsp_ready[k])
+          fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high in core reset (%s)", k, k, reset_edge_text()));
   end
+
+  // The value seen at edge n is the one the port took at edge n-1.
+  function automatic string reset_edge_text();
+    if (!rst_n)
+      return $sformatf("taken at edge %0d after rst_n fell", fall_edges - 1);
+    return $sformatf("taken at edge %0d after rst_n rose", rise_edges - 1);
+  endfunction
 
   // node visit window
 
@@ -1648,6 +1658,8 @@ module rtu_tb;
 
   // The core takes the fabric reset through its own two-flop synchronizer, so its copy of CTRL is cleared at the
   // third core edge after hresetn falls at the earliest. Until then an idle, enabled unit keeps ray_in_ready high.
+  localparam int FABRIC_SYNC_EDGES = 2;
+
   task automatic fabric_reset_edge_case();
     int edges = 0;
     @(negedge clk);
@@ -1664,7 +1676,7 @@ module rtu_tb;
       edges++;
     end
     $display("fabric reset edge case: ray_in_ready low after %0d core edges", edges);
-    if (edges <= RELEASE_EDGES)
+    if (edges <= FABRIC_SYNC_EDGES)
       fail($sformatf("ray_in_ready fell %0d core edges after hresetn, before the reset had crossed its synchronizer", edges));
     if (ray_in_ready)
       fail("ray_in_ready still high 8 core edges after hresetn fell");
@@ -1747,6 +1759,46 @@ module rtu_tb;
     ahb_write(CTRL, 32'h1);
 
     send_all();
+    drain();
+    ahb_wait_status(2, 1);
+
+    // Results held at the port keep STATUS.IDLE clear. A full queue stores 63 of them behind the output
+    // register, so two rounds write every entry whatever the pointers were.
+    reuse_freed = 0;
+    max_in_flight = 256;
+    for (int round = 0; round < 2; round++)
+      held_results_round(100 + 64 * round);
+  endtask
+
+  task automatic held_results_round(input int first_ray);
+    int quiet = 0;
+    int waited = 0;
+    res_stall_percent = 100;
+    for (int i = 0; i < 64; i++)
+      send_list.push_back(first_ray + i);
+    wait (next_ray >= send_list.size());
+
+    while (quiet < 300 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+      quiet++;
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] || cache_outstanding[k] > 0)
+          quiet = 0;
+      for (int j = 0; j < 2; j++)
+        if (tri_cand_valid[j] || tri_hit_valid[j])
+          quiet = 0;
+    end
+    if (quiet < 300)
+      fail("the unit did not go quiet with its results held");
+    if (in_flight != 64)
+      fail($sformatf("held results case not reached: %0d rays in flight, not 64", in_flight));
+    $display("held results: %0d finished rays waiting at the result port in cycle %0d", in_flight, cycle);
+    if (!res_valid)
+      fail("no result offered while 64 finished rays wait for the result port");
+    ahb_expect(STATUS, 32'h0, 32'h4);
+
+    res_stall_percent = 0;
     drain();
     ahb_wait_status(2, 1);
   endtask
