@@ -361,3 +361,19 @@ one is a wrong estimate that the first synthesis or run would have shown.
        of the install and kill bus, the reset chain and the clock trunk),
        with the run of each figure.
      - Review of ``doc/physical.rst`` against the RTL and the run records.
+   * - D28
+     - The core reset reaches the node-cache ports in the east column at the
+       ninth edge after ``rst_n`` falls (D22), while the group logic behind
+       them enters reset from the fifth. With a core reset of three to six
+       cycles, which the integration notes allowed, the bench's node caches
+       left reset while the ports still offered requests from before it and
+       took 8 to 12 of them, and later rays got wrong results (D4's
+       failure). Pulses of 9 cycles and more passed.
+     - serious
+     - The integration notes now require ``rst_n`` low for at least ten core
+       cycles. Still open in the RTL: taking the node-cache ports low from
+       the third edge, with a reset register of their own in the east
+       column.
+     - A scratch copy of ``core_reset`` with a second reset of 3, 6, 9, 10
+       and 12 cycles in mid-traffic; not in the bench, which has no
+       thirteenth run.

@@ -30,8 +30,12 @@ Resets
 ------
 
 Both resets are active low and may be asserted asynchronously. Each is
-synchronized inside the RTU, so the pins need no synchronizer, but each must
-be held low for at least three cycles of its own clock.
+synchronized inside the RTU, so the pins need no synchronizer. ``hresetn``
+must be held low for at least three fabric cycles and ``rst_n`` for at least
+ten core cycles. The core reset reaches the node-cache ports of the east
+column nine cycles after ``rst_n`` falls, and a shorter pulse would let the
+node cache, which shares ``rst_n``, leave reset while those ports still
+offer requests from before it.
 
 ``rst_n`` must be shared with the node cache and the intersection
 partition. A core reset drops every transfer outstanding on both sides of
