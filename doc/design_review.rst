@@ -18,7 +18,8 @@ triangle candidates through the spine, and the top's pipelining, which
 put every cross-die path between registers and added a cycle to the round
 trip of groups 0 to 2. The review worked its cases on the built RTL and
 bench, with the latency sweep and the five-slot run made on copies. Rows
-marked open are the next work, and the RTL has not changed for them yet.
+marked open are the next work. Row D28 comes from the bench's reset checks
+after the reset was pipelined along the spine.
 
 A serious finding gives a wrong result, a hang or a missed target. A minor
 one is a wrong estimate that the first synthesis or run would have shown.
