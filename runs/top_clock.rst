@@ -183,7 +183,7 @@ west column (the fence of runs 21 to 23, which still diverges), or the RTL
 change proposed with run 10 (each tile's candidate registered next to the
 tile and arbitrated by group). Until then a density limit on the upper strip
 between x = 550 and 640 um (a partial placement blockage) would spread the
-hot spot's cells. ``build/toptrunk/congestion_31T.png`` draws the overflow of
+hot spot's cells. ``runs/top_congestion_run37.png`` (drawn by ``tools/congestion_picture.py`` from the report) draws the overflow of
 each gcell over the tile outlines.
 
 Not done
