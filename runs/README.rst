@@ -51,13 +51,14 @@ run level   design and settings                          stage reached          
 36  top     density 0.7, reset along the spine           place (scratch)                   -273.1  -47,418  -9.2   --       --    14023.6 982f5b5+
 37  top     run 30, own clock trunk, no repair           clock tree (scratch copy)         -1235.1 --       -192.5 --       --    --      16ea3cc+
 38  top     west ends of the spine links fixed           place (scratch)                   -188.9  -20,345  -9.3   --       --    14142.9 9778338+
+39  top     ray input and ray ID read split              place (scratch)                   -268.1  -51,014  -9.1   --       --    14172.0 a1ccb6e
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36 and 38, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38 and 39, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
 * ``tile_route.rst``: runs 26, 27, 31 and 32, the tile's clock tree and routing.

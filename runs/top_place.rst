@@ -348,6 +348,37 @@ run change                                      WNS (ps)  TNS (ps)   cells    ar
 36  density 0.7, reset along the spine          -273.1    -47,418    90,063   14,023.6
 === =========================================== ========= ========== ======== ========
 
+Run 38 gave -188.9 ps and -20,345 ps, with 106 endpoints below -56 ps. Its
+worst paths were ``ray_in_valid``, with its 555 ps outside delay, through
+the reservation count into ``core_idle`` (-188.9 ps) and ``ray_in_ready``
+(-121.3 ps), and the arrival ray ID read (-173.5 ps). Run 39 takes the RTL
+that works out the ray input's registers for both outcomes and reads the ray
+ID in two cycles. Those paths left the list, but the placement moved the
+triangle check stage's slot-table read away from the kill queue, and the
+run gave -268.1 ps and -51,014 ps:
+
+.. code-block:: text
+
+   -268 u_tri_arbiter.check_tile[0]_reg -> u_tri_arbiter.kill_count[2]_reg
+   -229 u_tri_arbiter.check_tile[0]_reg -> result_ray_id[4]_reg
+   -194 (128 endpoints) -> u_tri_arbiter.kill_queue_reg
+   -123 (146 endpoints) -> inst_data_reg
+
+Both halves of the west column take part in that path: the check stage's
+registers sit in the lower half by the triangle pins and the slot table in
+the upper half. The check reads the table, compares and decides the kill
+queue's push in one cycle; reading the table a cycle ahead, with the kill
+stage's frees of that cycle applied, is the next RTL change. The spread
+between runs 38 and 39 on nearly the same RTL (80 ps) also shows how much of
+the remaining miss the global placer decides.
+
+=== =========================================== ========= ========== ======== ========
+run change                                      WNS (ps)  TNS (ps)   cells    area um2
+=== =========================================== ========= ========== ======== ========
+38  west ends of the spine links fixed          -188.9    -20,345    90,405   14,142.9
+39  ray input and ray ID read split (a1ccb6e)   -268.1    -51,014    90,090   14,172.0
+=== =========================================== ========= ========== ======== ========
+
 Run 33's figures include the ``scan_in`` paths; from run 35 on the
 exception is in the constraints. Read again with it, run 34 gave -277.6 ps
 and -41,049 ps without the reset paths, and run 35 -393.4 ps and
