@@ -75,5 +75,5 @@ reason = "triangle records are 8-byte aligned, so the low three bits of a triang
 
 [[allow]]
 what = "constant_output"
-names = ["nreq_slot[2]", "msg_slot[2]"]
-reason = "slot fields are three bits wide for up to six slots, and with four slots a tile's own slot numbers never set bit 2"
+names = ["msg_slot[2]"]
+reason = "slot fields are three bits wide for up to six slots, and with four slots a tile's own slot numbers never set bit 2; nreq_slot[2] comes from a register that is a scan flop on a chain, so it is not found constant"

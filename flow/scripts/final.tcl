@@ -7,7 +7,16 @@ set reports $build/reports
 file mkdir $reports
 
 # fill
-filler_placement $filler_cells
+# The placer wants fillers of each threshold voltage that sits in a row, so every filler in the
+# settings is taken in all three (ASAP7's L, R and SL libraries).
+set fillers {}
+foreach cell $filler_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_ASAP7_75t_(L|R|SL)$} $cell _ASAP7_75t_$vt]
+  }
+}
+set fillers [lsort -unique $fillers]
+filler_placement $fillers
 check_placement -verbose
 global_connect
 source $scripts/check_supply.tcl
@@ -15,7 +24,7 @@ source $scripts/check_supply.tcl
 # Extraction drops the router's patches, so the database and the DEF are written first.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells $filler_cells $build/6_final.v
+write_verilog -remove_cells $fillers $build/6_final.v
 
 # parasitics
 # The platform's rules hold one process corner, so one SPEF serves every timing corner.
