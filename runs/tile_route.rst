@@ -144,10 +144,102 @@ The route's limit is now five hours. The stage was started again from the
 same global route and stopped by hand a few minutes later, because it could
 not finish within the working session; the routed tile is the next run.
 
+Routed tile
+-----------
+
+Runs 31 and 32 took the placement of run 14 again (the same -24.2 ps and
+51,188 cells, rebuilt from the committed flow) through the back end with
+more of M2 and M3 held back in the global route, as run 27 suggested. Run 31
+held back 0.45 of M2 and 0.35 of M3 (0.2 above) and the global route ended
+with an overflow of 7, which the stage refuses:
+
+.. code-block:: text
+
+   M2              241276        135344           56.10%             1 /  0 /  1
+   M3              345919        179162           51.79%             0 /  1 /  3
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 32 held back 0.4 and 0.3 and routed globally with no overflow, before
+and after both repair rounds. After the global route, setup at SS was 0.0 ps
+and hold at FF +7.9 ps, with 58,303 cells of 7,908.9 um2 and hold buffers at
+4.31% of the cell area. M4 and M5 took more of the wiring than in run 27 (29%
+and 14% of their tracks at the first pass, against 19% and 9%).
+
+The detailed route converged to no marker in its seventh pass, after
+2 h 10 min on eight threads:
+
+============== ========== =====================
+pass           markers    time
+============== ========== =====================
+0              19,059     29 min
+1              2,627      37 min
+2              2,138      34 min
+3              138        21 min
+4              37         5 min
+5              10         3 min
+6              0          1 min
+============== ========== =====================
+
+So the larger share held back on M2 cut the first pass's markers by only 9%
+and did not shorten the stage; the later passes converged where run 27's
+were stopped. The route has 278,156 um of wire (M2 80,653, M3 111,424, M4
+57,752, M5 21,704, M6 6,621) and 622,487 vias, and ``check_antennas`` found
+no net. The finishing stage first stopped at the fill:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The filler placer wants fillers of each threshold voltage that stands in a
+row, and the settings named only the LVT ones, so ``final.tcl`` now takes
+every filler of the settings in all three libraries.
+
+After the fill, run 32's finished tile read +27.2 ps of setup at SS and
+-5.5 ps of hold at FF on its extracted parasitics (TNS -14.8 ps, five paths
+from ``nrsp_data`` ports into node-buffer entries), with 4.31% of the cell
+area in hold buffers. The clock reached the flops in 244.1 to 301.2 ps at SS
+(57.1 ps of spread) and 120.3 to 158.6 ps at FF, with a worst clock slew of
+36.6 ps. The GDS was streamed and the routed views written at SS, TT and FF.
+
+Hold repair on the routed database
+----------------------------------
+
+A scripted repair was tried in a scratch folder: extraction, ``repair_timing
+-hold`` with the 8 ps margin on the extracted parasitics, legalization,
+removal of the wires of every net whose pins changed or whose cells moved,
+an incremental global route and a detailed route. The repair found 166
+endpoints under the margin and put in 50 hold buffers; legalizing them moved
+1,424 cells, so 2,474 nets had to be routed again. The incremental global
+route then sat in its congestion iterations, taking non-default rules off
+clock nets one after another, for over 30 minutes, and was stopped. The
+script is not in the flow.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/rtu_tile.toml`` on run 32 passed lock, design,
+placement, size, grid, LVS, crossings, electrical, parasitics, corners,
+routing, equivalence, the constraint checks, clocks, bench, power, coverage,
+IR, RTL and gate-level simulation. It failed three items:
+
+- ``slack``: hold at FF, in both modes, -2.6 ps on one endpoint
+  (``nrsp_data[6]`` to ``u_node_buffer.entry_origin[102]_reg``), the worst
+  of the five that the flow's own extraction showed;
+- ``drc``: 50 of V1.S.3 (corner-to-corner spacing of two V1 cuts), which a
+  stock block has none of. They stand in columns 5.4 um apart, at the pitch of
+  the M5 and M6 straps, so they are the router's V1 cuts beside the power
+  grid's via stacks;
+- ``structure``: an allowed constant output, ``nreq_slot[2]``, that was no
+  longer found, since its register is a scan flop on a chain. The allowance
+  has been narrowed.
+
 Not done yet
 ------------
 
-Run 27 has no detailed route, so the DRC and antenna counts, the extracted
-timing, the GDS, the routed views and sign-off are not in this record. Hold
-in the scan shift mode is not timed by the flow, because a clock gate whose
-``SE`` is held at 1 passes no edge in OpenSTA. Sign-off times it.
+The hold miss and the V1 spacing are not repaired; both stand in
+``signoff/pending``. The routed views have not yet been read by the top,
+which still places against the placed tile's views. The project's own
+checks on the finished tile (scan shift of the final netlist, the final
+targets check, flat timing under the top) have not run. Hold in the scan
+shift mode is not timed by the flow, because a clock gate whose ``SE`` is
+held at 1 passes no edge in OpenSTA. Sign-off times it.

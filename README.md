@@ -10,14 +10,14 @@ arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
 the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
-**Status: not signed off.** RTL, testbench, constraints and the flow through
-placement are in place for both levels, and the back end (clock tree, routing,
-finishing) is being brought up on the tile. The tile meets its placement
-target; the top places but misses the core clock by about a period, and the
-review of the post-RTL changes (D20 to D27 in `doc/design_review.rst`) left
-RTL work open. No whole sign-off run has been made.
+**Status: not signed off.** RTL, testbench, constraints and the flow are in
+place for both levels. The tile has been taken through clock tree, routing,
+finishing and GDS, with no DRC marker or antenna violation from the router,
+and through its first whole sign-off run. The top places with its column
+registers fixed, but still misses the core clock after placement, and has
+not been routed. RTL freeze is not declared.
 
-![Placed tile at SS, run 14: rows of cells at 62%, the M5 and M6 straps, and the pins on the spine edge at the bottom](runs/rtu_tile_placed.png)
+![Routed tile, run 32: M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
 ## Targets and measured results
 
@@ -28,42 +28,52 @@ after placement unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | WNS -24.2 ps, TNS -32.2 ps | run 14 |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | WNS -1,166.1 ps, TNS -669,228 ps (missed: the dispatcher's cells spread along the spine, and its kill-stage compare takes about 700 ps of logic) | run 30 |
-| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.966 | bench, `workload` |
-| kill and reclaim | 9 cycles or fewer | 6 | bench, `workload` |
+| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed and extracted +27.2 ps | runs 14 and 32 |
+| hold at FF, tile | met | -5.5 ps after routing in the flow's own extraction (five input-port paths into the node buffer); sign-off read -2.6 ps on one endpoint | run 32, sign-off `slack` |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | missed: WNS -268.1 ps, TNS -51,014 ps on the committed RTL (run 39); -188.9 ps on the RTL before its last change (run 38); the check stage's slot-table read ahead of the kill queue is the worst path | runs 38 and 39 |
+| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.964 | bench, `workload` |
+| kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on this commit's RTL and bench |
-| coverage | 90% of lines and branches | lines 99.87%, branches 99.69% (four exclusions, each with its reason) | the same run |
-| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis | run 14 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 63,269 cells, 8,706.0 um2 after synthesis (listed); 85,870 cells, 13,692.5 um2 placed | `make top-synth`, run 30 |
-| ray slots per tile | 3 to 6, nearest 30,000 cells | 4 (3 slots would be nearest, but its 24 cycles of demand fall below the round trip) | `runs/tile_slots.rst` |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| coverage | 90% of lines and branches | lines 99.75%, branches 99.41% (four exclusions, each with its reason) | the same run |
+| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,303 cells, 7,908.9 um2 routed | runs 14 and 32 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 64,761 cells, 9,010.1 um2 after synthesis (listed); 90,090 cells, 14,172.0 um2 placed | run 39 |
+| ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.98% | `make check-targets` |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 14 |
-| die outline | about 3.5:1 | 1,025.6 x 286.7 um (3.58:1), spine 84.5 um | run 25, `make check-targets` |
-| channels between tiles | 10 um at most | 4.14 um | `make check-targets`, run 25 |
-| SLVT share | 35% of cells at most | tile 15.9%, top 12.3% (synthesis) | runs 14 and `make top-synth` |
-| hold buffers | under 8% of tile cell area | not measured: no clock tree yet | |
-| static IR drop | 1% tile, 2% top | not measured: no workload power yet | |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains (1,854 or 1,855 flops) end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all 14,860 top flops and end within 10.8 um of their pins (run 30); the placed top of run 25 with its sixteen tiles shifts through all 66 chains (133,548 flops) | `make check-targets`, `tools/scan_shift/run.sh`, runs 14, 25 and 30 |
-| sign-off | SIGNOFF PASS at tile and top | lock, design, bench, coverage and mutants pass; no whole run yet | `signoff run --only lock,design,bench,coverage,mutants` |
+| die outline | about 3.5:1 | 1,040.5 x 286.7 um (3.63:1), spine 84.5 um, columns 30 and 17 um | runs 36 to 39 |
+| channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 36 |
+| SLVT share | 35% of cells at most | tile 15.9%, top 10.9% (synthesis) | runs 14 and 39 |
+| hold buffers | under 8% of tile cell area | 4.31% | run 32 |
+| tile clock tree | balanced, own script | 244.1 to 301.2 ps at SS (57.1 ps spread), 120.3 to 158.6 ps at FF, worst clock slew 36.6 ps | run 32, `flow/scripts/clock_report.tcl` |
+| top clock trunk | to the tiles' insertion | 880 to 902 ps at the tiles' flops against 779 to 1,039 ps at the top's flops, at SS, on run 30's placement | run 37 |
+| static IR drop | 1% tile, 2% top | see the tile's sign-off run | |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
+| sign-off | SIGNOFF PASS at tile and top | tile: first whole run made, see below; top: lock, design, bench, coverage and mutants pass, no whole run | `signoff run` |
 
 ## Open work
 
-- The top misses the core clock by about a period after placement (run 30).
-  Its dispatcher spreads along the spine, and the kill stage's ray-ID compare
-  and the dispatch decision share a cycle. Both call for RTL work, together
-  with the review's open rows D20 to D27 (slot count and margin, the node
-  return FIFO at other slot counts, the core reset's fan-out across the die,
-  the end columns' widths).
-- The top's clock needs its own trunk along the spine: the stock tree builder
-  gave 3.7 to 5.4 ns of insertion (run 28).
-- The tile's detailed route reached 12 markers after six passes and was
-  stopped by the stage's time limit (run 27), so neither level has a GDS, a
-  whole sign-off run or flat timing yet. `make signoff` is written but has
-  not run.
-- The top is over the size bar of sign-off (63,269 cells), listed in
+- The top misses the core clock after placement: -268.1 ps on the committed
+  RTL (run 39), down from -1,166.1 ps (run 30). The registers of the column
+  logic are now fixed in the columns, and the worst path is the triangle
+  check stage's slot-table read ahead of the kill queue, which wants the
+  table read a cycle ahead. Runs 38 and 39 differ by 80 ps on nearly the same
+  RTL, so the global placer still decides much of the rest.
+- The top has no clock tree, route or GDS on the new floorplan. Its trunk
+  script has run once, on run 30's placement (run 37), and its first global
+  route showed the congestion of that placement (`runs/top_congestion_run37.png`).
+- The tile's hold at FF misses by 2.6 ps on one input-port path in sign-off
+  (five paths in the flow's own extraction). A scripted hold repair on the
+  routed database was tried and stopped: its incremental global route sat in
+  its congestion iterations for over 30 minutes. The miss stands in
   `signoff/pending`.
+- The node-cache ports go low nine edges into a core reset (D28); the
+  integration notes ask for a reset of ten cycles or more until the RTL takes
+  them low from the third edge. D20 (slot-bound throughput) stays open at four
+  slots.
+- The top is over the size bar of sign-off (64,761 cells), listed in
+  `signoff/pending`. `make signoff`, flat timing and `runs/signoff.csv` wait
+  for the routed top.
 
 ## Building and testing
 
