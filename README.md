@@ -29,12 +29,12 @@ after placement unless a row says otherwise.
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed and extracted +27.2 ps | runs 14 and 32 |
-| hold at FF, tile | met | -5.5 ps after routing in the flow's own extraction (five input-port paths into the node buffer); sign-off read -2.6 ps on one endpoint | run 32, sign-off `slack` |
+| hold at FF, tile | met | missed: -5.5 ps after routing in the flow's own extraction (five input-port paths into the node buffer); sign-off read -2.6 ps on one endpoint (listed) | run 32, sign-off `slack` |
 | core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | missed: WNS -268.1 ps, TNS -51,014 ps on the committed RTL (run 39); -188.9 ps on the RTL before its last change (run 38); the check stage's slot-table read ahead of the kill queue is the worst path | runs 38 and 39 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.964 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 27 of 30, 16 of 20; tile's own draw 18 of 30 (listed), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants`; the tile's whole run |
 | coverage | 90% of lines and branches | lines 99.75%, branches 99.41% (four exclusions, each with its reason) | the same run |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,303 cells, 7,908.9 um2 routed | runs 14 and 32 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 64,761 cells, 9,010.1 um2 after synthesis (listed); 90,090 cells, 14,172.0 um2 placed | run 39 |
@@ -47,9 +47,9 @@ after placement unless a row says otherwise.
 | hold buffers | under 8% of tile cell area | 4.31% | run 32 |
 | tile clock tree | balanced, own script | 244.1 to 301.2 ps at SS (57.1 ps spread), 120.3 to 158.6 ps at FF, worst clock slew 36.6 ps | run 32, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | 880 to 902 ps at the tiles' flops against 779 to 1,039 ps at the top's flops, at SS, on run 30's placement | run 37 |
-| static IR drop | 1% tile, 2% top | see the tile's sign-off run | |
+| static IR drop | 1% tile, 2% top | tile 0.81% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 32 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
-| sign-off | SIGNOFF PASS at tile and top | tile: first whole run made, see below; top: lock, design, bench, coverage and mutants pass, no whole run | `signoff run` |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); all are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
 
 ## Open work
 
