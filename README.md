@@ -71,6 +71,11 @@ after placement unless a row says otherwise.
   integration notes ask for a reset of ten cycles or more until the RTL takes
   them low from the third edge. D20 (slot-bound throughput) stays open at four
   slots.
+- The tile's own mutant draw catches 18 of 30: most survivors sit in the box
+  test's float units, where the top-level bench seldom sees an error in an
+  occlusion result. The bit-exact box-test check is the test to add to the
+  tile's bench runs. Its V1.S.3 spacings beside the grid's via stacks and the
+  missing `runs/signoff.csv` row are listed too.
 - The top is over the size bar of sign-off (64,761 cells), listed in
   `signoff/pending`. `make signoff`, flat timing and `runs/signoff.csv` wait
   for the routed top.
@@ -94,6 +99,7 @@ A run that fails and stands in `signoff/pending` is printed as a listed miss.
 | `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist (`make check-scan` does both levels' final netlists) |
 | `make check-four-state` | simulates each level's RTL in Icarus with unknown data inputs and fails on an unknown control output after reset |
 | `make check-flat-timing`, `make check-targets-final` | flat timing of the top with its sixteen tiles, and the Vt, hold-buffer, clock and IR-split targets, on the finished levels |
+| `make test-slots5` | the workload at five ray slots and 128 result entries (outside CI) |
 | `signoff run signoff/rtu_top.toml --only lock,design,bench` | sign-off's testbench checks |
 
 The project needs these tools on the path: `signoff` (the project's sign-off
