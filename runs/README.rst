@@ -44,7 +44,7 @@ run level   design and settings                          stage reached          
 29  top     run 28, global route for the congestion map  global route, stopped by hand     --      --       --     --       --    --      31e20ca+
 30  top     ``make top-place``, scan_out[65] moved north place                             -1166.1 -669,228 -9.9   --       --    13692.5 8f5ba3b
 31  tile    back end, 0.45 of M2 and 0.35 of M3 held     global route, overflow 7 (failed) +2.1    0.0      +6.3   7        --    7,877.2 e2d9d17
-32  tile    back end, 0.4 of M2 and 0.3 of M3 held       detailed route (running)          0.0     0.0      +7.9   0        --    7,908.9 366d483
+32  tile    back end, 0.4 of M2 and 0.3 of M3 held       GDS, first whole sign-off run     +27.2   0.0      -5.5   0        0     7,908.9 366d483+
 33  top     group copies, west registers fixed           place (scratch)                   -511.8  -238,121 -8.0   --       --    14185.8 0ee9ef2+
 34  top     column rows at band height, east fixed       place (scratch)                   -511.8  -129,596 -9.5   --       --    13638.6 0ee9ef2+
 35  top     RTL of a5d88ba, more registers fixed         place (scratch)                   -569.8  -327,037 -8.9   --       --    14282.3 a5d88ba+
@@ -64,4 +64,5 @@ Records:
 * ``tile_route.rst``: runs 26, 27, 31 and 32, the tile's clock tree and routing.
 * ``top_clock.rst``: run 37, the top's own clock trunk, and a diagnostic global route.
 
-Pictures: ``rtu_tile_placed.png`` (run 14) and ``rtu_top_placed.png``.
+Pictures: ``rtu_tile_placed.png`` (run 14), ``rtu_top_placed.png`` (run 30),
+``rtu_tile_routed.png`` (run 32) and ``top_congestion_run37.png`` (run 37).
