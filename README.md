@@ -49,7 +49,7 @@ after placement unless a row says otherwise.
 | top clock trunk | to the tiles' insertion | 880 to 902 ps at the tiles' flops against 779 to 1,039 ps at the top's flops, at SS, on run 30's placement | run 37 |
 | static IR drop | 1% tile, 2% top | tile 0.81% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 32 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); all are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); the first four are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
 
 ## Open work
 
