@@ -9,7 +9,64 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# V1 keep-outs beside the supply via stacks, for the detailed route only
+# pdngen ends each M1-to-M5 stack's V1 array with 2 nm of M2 beyond its outer cuts, so the deck
+# counts those cuts as without an M2 end-cap, and V1.S.3 asks 30 nm corner to corner from them.
+# The technology LEF gives the router only the 18 nm V1 spacing. In the tile's first routed run
+# (run 32), 50 signal V1 cuts on the M2 track beside a rail stood 27 nm from such a cut. Each supply
+# V1 array gets a V1 blockage 30 nm wider on every side while the router runs; the blockages are
+# removed before the database is written, so they reach neither the GDS nor the views.
+proc supply_v1_keepouts {block grow} {
+  set g [expr {round($grow * [$block getDbUnitsPerMicron])}]
+  set v1 [[[$block getDb] getTech] findLayer V1]
+  set made {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] vx vy
+        set box {}
+        foreach shape [$via getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "V1"} continue
+          set cut [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+          if {$box eq {}} {
+            set box $cut
+          } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [lindex $cut 0])}] [expr {min($y0, [lindex $cut 1])}] \
+              [expr {max($x1, [lindex $cut 2])}] [expr {max($y1, [lindex $cut 3])}]]
+          }
+        }
+        if {$box eq {}} continue
+        lassign $box x0 y0 x1 y1
+        lappend made [odb::dbObstruction_create $block $v1 [expr {$x0 - $g}] [expr {$y0 - $g}] \
+          [expr {$x1 + $g}] [expr {$y1 + $g}]]
+      }
+    }
+  }
+  return $made
+}
+
+set block [ord::get_db_block]
+set keepouts [supply_v1_keepouts $block 0.030]
+if {[llength $keepouts] == 0} {
+  error "detailed route: no supply V1 cut found for the keep-outs"
+}
+puts "detailed route: [llength $keepouts] V1 keep-outs beside the supply via stacks"
+
 detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Each marker in the router's report starts with a line naming its rule.
 set drc_report $reports/6_route_drc.rpt
