@@ -16,7 +16,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # registers by name, less those that serve the spine or face a port in the west
 set west_patterns {
-  u_ray_control.* u_tri_arbiter.* u_result_queue.* u_spine_pipe.west_* u_spine_pipe.view_* slot_epoch* killed_slots*
+  u_ray_control.* u_tri_arbiter.* u_result_queue.* u_spine_pipe.west_* slot_epoch* killed_slots*
   inst_valid* inst_beat*
   inst_slot* inst_epoch* inst_tiles* kill_valid* kill_ray_id* stage_hit_* result_* ray_in_ready*
 }

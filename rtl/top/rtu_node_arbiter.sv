@@ -20,6 +20,7 @@ module rtu_node_arbiter
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        spine_rst_n,
+  input  logic                                        port_rst_n,
   input  logic                                        scan_en,
 
   input  logic [TILES_PER_GROUP-1:0]                  nreq_valid,
@@ -277,16 +278,18 @@ module rtu_node_arbiter
     if (!rst_n) begin
       request_credit[0] <= '0;
       grant_pointer <= '0;
-      req_valid <= 1'b0;
     end else begin
       request_credit[0] <= queue_pop;
-      if (grant) begin
-        grant_pointer <= grant_member + 1'b1;
-        req_valid <= 1'b1;
-      end else if (req_ready) begin
-        req_valid <= 1'b0;
-      end
+      if (grant) grant_pointer <= grant_member + 1'b1;
     end
+  end
+
+  // The port's own reset falls a few cycles into a core reset, ahead of the
+  // rest of the column, because the node cache shares rst_n.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) req_valid <= 1'b0;
+    else if (grant) req_valid <= 1'b1;
+    else if (req_ready) req_valid <= 1'b0;
   end
 
   // held unchanged until accepted
@@ -448,13 +451,16 @@ module rtu_node_arbiter
       node_credit <= {TILES_PER_GROUP{CREDIT_BITS'(NODE_BUFFERS)}};
       accept_beat <= 1'b0;
       accept_send <= 1'b0;
-      rsp_ready <= 1'b0;
     end else begin
       node_credit <= node_credit_next;
       if (rsp_accept) accept_beat <= !accept_beat;
       if (rsp_accept && !accept_beat) accept_send <= node_send;
-      rsp_ready <= rsp_accept ? ready_if_accept : ready_if_idle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) rsp_ready <= 1'b0;
+    else rsp_ready <= rsp_accept ? ready_if_accept : ready_if_idle;
   end
 
   // port input register

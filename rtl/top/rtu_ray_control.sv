@@ -48,6 +48,8 @@ module rtu_ray_control
   output logic [159:0]                        inst_data,
   output logic                                kill_valid,
   output logic [7:0]                          kill_ray_id,
+  output logic                                complete_valid,
+  output logic [TABLE_BITS-1:0]               complete_index,
 
   output logic                                result_push,
   output logic [7:0]                          result_ray_id,
@@ -648,7 +650,9 @@ module rtu_ray_control
     assign head_tile[g] = front_tile;
     assign head_slot[g] = front_slot;
     assign head_epoch[g] = front_epoch;
-    assign head_cancelled[g] = front_cancelled || slot_killed(killed_slots, int'(front_tile), front_slot);
+    // A kill in the cycle that the message loads is applied in the held
+    // register a cycle later, from killed_slots_late.
+    assign head_cancelled[g] = front_cancelled;
 
     assign head_ray_id[g] = front_ray_id;
 
@@ -715,6 +719,7 @@ module rtu_ray_control
   logic [TABLE_BITS-1:0]    stage_index;
   logic                     stage_in_range;
   logic                     stage_self_live;
+  logic                     stage_current_q;
   logic                     stage_terminated;
   logic                     stage_others_live;
   logic                     do_kill;
@@ -756,6 +761,15 @@ module rtu_ray_control
     endcase
   end
 
+  // the kill stage's frees of the cycle before, for a message that the held
+  // register loaded in that cycle
+  logic [TOTAL_SLOTS-1:0] killed_slots_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) killed_slots_late <= '0;
+    else killed_slots_late <= killed_slots;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) held_valid <= 1'b0;
     else if (message_load) held_valid <= 1'b1;
@@ -770,7 +784,7 @@ module rtu_ray_control
       held_epoch <= message_epoch;
       held_ray_id <= message_ray_id;
       held_cancelled <= message_cancelled;
-    end else if (slot_killed(killed_slots, int'(held_tile), held_slot)) begin
+    end else if (slot_killed(killed_slots | killed_slots_late, int'(held_tile), held_slot)) begin
       held_cancelled <= 1'b1;
     end
   end
@@ -778,6 +792,16 @@ module rtu_ray_control
   always_ff @(posedge clk) begin
     if (!rst_n) stage_valid <= 1'b0;
     else stage_valid <= hit_valid || held_valid;
+  end
+
+  // The held message's slot is read from the table a cycle before the kill
+  // stage takes it. The frees at the edge between are a kill of the slot's
+  // ray, known by the ray ID that the message carries, and a completion of
+  // the same slot. Takes write only free slots.
+  always_ff @(posedge clk) begin
+    stage_current_q <= slot_current(slot_live, slot_epoch, int'(held_tile), held_slot, held_epoch)
+                       && !(stage_hit_valid && stage_hit_ray_id == held_ray_id)
+                       && !(do_complete && stage_index == table_index(held_tile, held_slot));
   end
 
   always_ff @(posedge clk) begin
@@ -794,7 +818,7 @@ module rtu_ray_control
       stage_tile <= held_tile;
       stage_slot <= held_slot;
       stage_epoch <= held_epoch;
-      stage_cancelled <= held_cancelled || slot_killed(killed_slots, int'(held_tile), held_slot);
+      stage_cancelled <= held_cancelled || slot_killed(killed_slots | killed_slots_late, int'(held_tile), held_slot);
     end
   end
 
@@ -808,7 +832,7 @@ module rtu_ray_control
 
   assign stage_index = table_index(stage_tile, stage_slot);
   assign stage_in_range = int'(stage_slot) < RAY_SLOTS;
-  assign stage_self_live = stage_in_range && !stage_cancelled && table_state[stage_index] == SLOT_LIVE && table_epoch[stage_index] == stage_epoch;
+  assign stage_self_live = stage_in_range && !stage_cancelled && stage_current_q;
   // A set is written one cycle late and bypassed here.
   logic       set_valid;
   logic [7:0] set_ray_id;
@@ -860,6 +884,14 @@ module rtu_ray_control
     end
   end
 
+  // the slot that a completion freed at the last edge, for the triangle
+  // check stage, which reads the table a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) complete_valid <= 1'b0;
+    else complete_valid <= do_complete;
+    complete_index <= stage_index;
+  end
+
   // ---------------------------------------------------------------------
   // donation
 
@@ -899,7 +931,20 @@ module rtu_ray_control
 
   assign donate_slot_epoch = table_epoch[donate_index];
   assign choice_epoch = table_epoch[choice_index];
-  assign export_slot_live = table_state[donate_index] == SLOT_LIVE && donate_slot_epoch == donate_epoch;
+  // The reserved slot is read from the table a cycle ahead, with the kill
+  // stage's free and a completion of that cycle applied. It became live at
+  // least two cycles before the install state, and takes and exports write
+  // only free or reserved slots.
+  logic export_slot_live_q;
+
+  always_ff @(posedge clk) begin
+    export_slot_live_q <= table_state[donate_index] == SLOT_LIVE
+                          && donate_slot_epoch == donate_epoch
+                          && !(stage_hit_valid && slot_match[donate_index])
+                          && !(do_complete && stage_index == donate_index);
+  end
+
+  assign export_slot_live = export_slot_live_q;
 
   logic [SPINE_STAGES:0][TILES-1:0] export_request;
 

@@ -124,9 +124,11 @@ module rtu_spine_pipe
   // The first view stage sits by the slot table and takes the west
   // column's reset. The later ones sit with their tiles, as does each tile's
   // install valid, and take the reset of the tile's group.
-  logic [SPINE_STAGES-1:0][TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch_q;
-  logic [TOTAL_SLOTS-1:0]                                   west_live;
-  logic [TOTAL_SLOTS-1:0]                                   west_killed;
+  // The first stage's registers and the later ones have names of their
+  // own, so that the flow can tell the column's copy from the tiles' stages.
+  logic [TOTAL_SLOTS-1:0]                 west_live;
+  logic [TOTAL_SLOTS-1:0]                 west_killed;
+  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] west_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,42 +140,43 @@ module rtu_spine_pipe
     end
   end
 
+  always_ff @(posedge clk) begin
+    west_epoch <= slot_epoch;
+  end
+
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     localparam int GROUP = (t % 8) / 2;
 
-    logic                                   inst_valid_q;
-    logic [SPINE_STAGES-1:0][RAY_SLOTS-1:0] live_q;
-    logic [SPINE_STAGES-1:0][RAY_SLOTS-1:0] killed_q;
-
-    assign live_q[0] = west_live[t * RAY_SLOTS +: RAY_SLOTS];
-    assign killed_q[0] = west_killed[t * RAY_SLOTS +: RAY_SLOTS];
+    logic                                                   inst_valid_q;
+    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 tile_live_q;
+    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 tile_killed_q;
+    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0][EPOCH_BITS-1:0] tile_epoch_q;
 
     always_ff @(posedge clk) begin
       if (!group_rst_n[GROUP]) begin
         inst_valid_q <= 1'b0;
-        for (int k = 1; k < SPINE_STAGES; k++) begin
-          live_q[k] <= '0;
-          killed_q[k] <= '0;
-        end
+        tile_live_q <= '0;
+        tile_killed_q <= '0;
       end else begin
         inst_valid_q <= west_inst_valid[t];
-        for (int k = 1; k < SPINE_STAGES; k++) begin
-          live_q[k] <= live_q[k - 1];
-          killed_q[k] <= killed_q[k - 1];
+        tile_live_q[1] <= west_live[t * RAY_SLOTS +: RAY_SLOTS];
+        tile_killed_q[1] <= west_killed[t * RAY_SLOTS +: RAY_SLOTS];
+        for (int k = 2; k < SPINE_STAGES; k++) begin
+          tile_live_q[k] <= tile_live_q[k - 1];
+          tile_killed_q[k] <= tile_killed_q[k - 1];
         end
       end
     end
 
+    always_ff @(posedge clk) begin
+      tile_epoch_q[1] <= west_epoch[t * RAY_SLOTS +: RAY_SLOTS];
+      for (int k = 2; k < SPINE_STAGES; k++) tile_epoch_q[k] <= tile_epoch_q[k - 1];
+    end
+
     assign tile_inst_valid[t] = inst_valid_q;
-    assign view_live[t * RAY_SLOTS +: RAY_SLOTS] = live_q[SPINE_STAGES-1];
-    assign view_killed[t * RAY_SLOTS +: RAY_SLOTS] = killed_q[SPINE_STAGES-1];
+    assign view_live[t * RAY_SLOTS +: RAY_SLOTS] = tile_live_q[SPINE_STAGES-1];
+    assign view_killed[t * RAY_SLOTS +: RAY_SLOTS] = tile_killed_q[SPINE_STAGES-1];
+    assign view_epoch[t * RAY_SLOTS +: RAY_SLOTS] = tile_epoch_q[SPINE_STAGES-1];
   end
-
-  always_ff @(posedge clk) begin
-    view_epoch_q[0] <= slot_epoch;
-    for (int k = 1; k < SPINE_STAGES; k++) view_epoch_q[k] <= view_epoch_q[k - 1];
-  end
-
-  assign view_epoch = view_epoch_q[SPINE_STAGES-1];
 
 endmodule

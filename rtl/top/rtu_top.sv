@@ -139,6 +139,15 @@ module rtu_top
     east_reset_n <= group_reset_n[GROUPS-1];
   end
 
+  // The node-cache ports' reset sits in the east column. It falls one cycle
+  // after the synchronized core reset and rises with east_reset_n, so that
+  // a short core reset clears the ports before the node cache leaves it.
+  logic port_reset_n;
+
+  always_ff @(posedge clk) begin
+    port_reset_n <= core_rst_n && group_reset_n[GROUPS-1];
+  end
+
   assign west_reset_n = core_rst_n && reset_release[RELEASE_STAGES-1];
 
   // ---------------------------------------------------------------------
@@ -245,6 +254,8 @@ module rtu_top
   logic [159:0]                           inst_data;
   logic                                   kill_valid;
   logic [7:0]                             kill_ray_id;
+  logic                                   complete_valid;
+  logic [TABLE_BITS-1:0]                  complete_index;
   logic                                   result_push;
   logic [7:0]                             result_ray_id;
   logic                                   result_occluded;
@@ -284,6 +295,8 @@ module rtu_top
     .inst_data        (inst_data),
     .kill_valid       (kill_valid),
     .kill_ray_id      (kill_ray_id),
+    .complete_valid   (complete_valid),
+    .complete_index   (complete_index),
     .result_push      (result_push),
     .result_ray_id    (result_ray_id),
     .result_occluded  (result_occluded),
@@ -350,6 +363,8 @@ module rtu_top
     .killed_slots     (killed_slots),
     .kill_valid       (kill_valid),
     .kill_ray_id      (kill_ray_id),
+    .complete_valid   (complete_valid),
+    .complete_index   (complete_index),
     .view_live        (view_live),
     .view_epoch       (view_epoch),
     .view_killed      (view_killed),
@@ -382,6 +397,7 @@ module rtu_top
     .clk          (clk),
     .rst_n        (east_reset_n),
     .spine_rst_n  (group_reset_n[0]),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[9], tile_nreq_valid[8], tile_nreq_valid[1], tile_nreq_valid[0]}),
     .nreq_slot    ({tile_nreq_slot[9], tile_nreq_slot[8], tile_nreq_slot[1], tile_nreq_slot[0]}),
@@ -411,6 +427,7 @@ module rtu_top
     .clk          (clk),
     .rst_n        (east_reset_n),
     .spine_rst_n  (group_reset_n[1]),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[11], tile_nreq_valid[10], tile_nreq_valid[3], tile_nreq_valid[2]}),
     .nreq_slot    ({tile_nreq_slot[11], tile_nreq_slot[10], tile_nreq_slot[3], tile_nreq_slot[2]}),
@@ -440,6 +457,7 @@ module rtu_top
     .clk          (clk),
     .rst_n        (east_reset_n),
     .spine_rst_n  (group_reset_n[2]),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[13], tile_nreq_valid[12], tile_nreq_valid[5], tile_nreq_valid[4]}),
     .nreq_slot    ({tile_nreq_slot[13], tile_nreq_slot[12], tile_nreq_slot[5], tile_nreq_slot[4]}),
@@ -464,11 +482,12 @@ module rtu_top
   );
 
   rtu_node_arbiter #(
-    .REQUEST_STAGES (0)
+    .REQUEST_STAGES (1)
   ) u_node_arbiter_3 (
     .clk          (clk),
     .rst_n        (east_reset_n),
     .spine_rst_n  (group_reset_n[3]),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .nreq_valid   ({tile_nreq_valid[15], tile_nreq_valid[14], tile_nreq_valid[7], tile_nreq_valid[6]}),
     .nreq_slot    ({tile_nreq_slot[15], tile_nreq_slot[14], tile_nreq_slot[7], tile_nreq_slot[6]}),

@@ -29,6 +29,8 @@ module rtu_tri_arbiter
   input  logic [TOTAL_SLOTS-1:0]                killed_slots,
   input  logic                                  kill_valid,
   input  logic [7:0]                            kill_ray_id,
+  input  logic                                  complete_valid,
+  input  logic [TABLE_BITS-1:0]                 complete_index,
   input  logic [TOTAL_SLOTS-1:0]                view_live,
   input  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
   input  logic [TOTAL_SLOTS-1:0]                view_killed,
@@ -554,11 +556,21 @@ module rtu_tri_arbiter
     wire  [TRI_RETURN_ENTRIES-1:0][SLOT_BITS-1:0]  entry_slot;
     wire  [TRI_RETURN_ENTRIES-1:0][EPOCH_BITS-1:0] entry_epoch;
     wire  [TRI_RETURN_ENTRIES-1:0]                 entry_cancelled;
-    logic [FIFO_BITS-1:0]                          head;
+    logic [TRI_RETURN_ENTRIES-1:0]                 head_select;
+    wire  [TRI_RETURN_ENTRIES-1:0]                 after_select;
     logic [FIFO_BITS-1:0]                          tail;
     logic [FIFO_BITS:0]                            count;
     logic                                          pop;
-    logic [FIFO_BITS-1:0]                          read_index;
+    logic [7:0]                                    at_head_ray_id;
+    logic [TILE_BITS-1:0]                          at_head_tile;
+    logic [SLOT_BITS-1:0]                          at_head_slot;
+    logic [EPOCH_BITS-1:0]                         at_head_epoch;
+    logic                                          at_head_cancelled;
+    logic [7:0]                                    after_head_ray_id;
+    logic [TILE_BITS-1:0]                          after_head_tile;
+    logic [SLOT_BITS-1:0]                          after_head_slot;
+    logic [EPOCH_BITS-1:0]                         after_head_epoch;
+    logic                                          after_head_cancelled;
     logic                                          late_kill_valid;
     logic [7:0]                                    late_kill_ray_id;
     logic [7:0]                                    head_ray_id;
@@ -566,6 +578,10 @@ module rtu_tri_arbiter
     logic [SLOT_BITS-1:0]                          head_slot_q;
     logic [EPOCH_BITS-1:0]                         head_epoch_q;
     logic                                          head_cancelled;
+    logic [TILE_BITS-1:0]                          next_tile;
+    logic [SLOT_BITS-1:0]                          next_slot;
+    logic [EPOCH_BITS-1:0]                         next_epoch;
+    logic                                          head_current_q;
     logic                                          live;
     logic [8:0]                                    hit_q;
     logic [8:0]                                    check_q;
@@ -641,15 +657,43 @@ module rtu_tri_arbiter
       assign entry_cancelled[e] = cancelled_q;
     end
 
+    // one-hot head, so that the two reads below are AND-OR trees
+    assign after_select = {head_select[TRI_RETURN_ENTRIES-2:0], head_select[TRI_RETURN_ENTRIES-1]};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head <= '0;
+        head_select <= TRI_RETURN_ENTRIES'(1);
         tail <= '0;
         count <= '0;
       end else begin
         if (grant[j]) tail <= tail + 1'b1;
-        if (pop) head <= head + 1'b1;
+        if (pop) head_select <= after_select;
         count <= count + (FIFO_BITS + 1)'(grant[j]) - (FIFO_BITS + 1)'(pop);
+      end
+    end
+
+    always_comb begin
+      at_head_ray_id = '0;
+      at_head_tile = '0;
+      at_head_slot = '0;
+      at_head_epoch = '0;
+      at_head_cancelled = 1'b0;
+      after_head_ray_id = '0;
+      after_head_tile = '0;
+      after_head_slot = '0;
+      after_head_epoch = '0;
+      after_head_cancelled = 1'b0;
+      for (int e = 0; e < TRI_RETURN_ENTRIES; e++) begin
+        at_head_ray_id = at_head_ray_id | (head_select[e] ? entry_ray_id[e] : '0);
+        at_head_tile = at_head_tile | (head_select[e] ? entry_tile[e] : '0);
+        at_head_slot = at_head_slot | (head_select[e] ? entry_slot[e] : '0);
+        at_head_epoch = at_head_epoch | (head_select[e] ? entry_epoch[e] : '0);
+        at_head_cancelled = at_head_cancelled | (head_select[e] && entry_cancelled[e]);
+        after_head_ray_id = after_head_ray_id | (after_select[e] ? entry_ray_id[e] : '0);
+        after_head_tile = after_head_tile | (after_select[e] ? entry_tile[e] : '0);
+        after_head_slot = after_head_slot | (after_select[e] ? entry_slot[e] : '0);
+        after_head_epoch = after_head_epoch | (after_select[e] ? entry_epoch[e] : '0);
+        after_head_cancelled = after_head_cancelled | (after_select[e] && entry_cancelled[e]);
       end
     end
 
@@ -664,14 +708,23 @@ module rtu_tri_arbiter
     // The entry for the hit in the port register is read one cycle ahead:
     // the head, or the one behind it when the check stage pops in this
     // cycle. A kill in that cycle is checked one cycle later.
-    assign read_index = head + 1'b1;
+    assign next_tile = pop ? after_head_tile : at_head_tile;
+    assign next_slot = pop ? after_head_slot : at_head_slot;
+    assign next_epoch = pop ? after_head_epoch : at_head_epoch;
 
+    // The slot table is read for the entry one cycle ahead as well. The
+    // table's writes at the edge between are applied in the check stage:
+    // the kill stage frees the slots of the ray that kill_valid names, and
+    // a completion frees the slot that complete_index names. Takes and
+    // exports write only slots that are free or reserved, which hold no
+    // current entry.
     always_ff @(posedge clk) begin
-      head_ray_id <= pop ? entry_ray_id[read_index] : entry_ray_id[head];
-      head_tile <= pop ? entry_tile[read_index] : entry_tile[head];
-      head_slot_q <= pop ? entry_slot[read_index] : entry_slot[head];
-      head_epoch_q <= pop ? entry_epoch[read_index] : entry_epoch[head];
-      head_cancelled <= pop ? entry_cancelled[read_index] : entry_cancelled[head];
+      head_ray_id <= pop ? after_head_ray_id : at_head_ray_id;
+      head_tile <= next_tile;
+      head_slot_q <= next_slot;
+      head_epoch_q <= next_epoch;
+      head_cancelled <= pop ? after_head_cancelled : at_head_cancelled;
+      head_current_q <= slot_current(slot_live, slot_epoch, int'(next_tile), next_slot, next_epoch);
       late_kill_valid <= kill_valid;
       late_kill_ray_id <= kill_ray_id;
     end
@@ -682,7 +735,8 @@ module rtu_tri_arbiter
                   && !head_cancelled
                   && !(kill_valid && head_ray_id == kill_ray_id)
                   && !(late_kill_valid && head_ray_id == late_kill_ray_id)
-                  && slot_current(slot_live, slot_epoch, int'(head_tile), head_slot_q, head_epoch_q)
+                  && head_current_q
+                  && !(complete_valid && complete_index == TABLE_BITS'(int'(head_tile) * RAY_SLOTS + int'(head_slot_q)))
                   && !(stage_hit_valid && stage_hit_ray_id == check_q[8:1]);
 
     assign check_data[j] = check_q;
