@@ -24,7 +24,7 @@ build/%/lib/.unpacked_TT: build/%/lib/.unpacked
 # clock tree and timing repair
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
 	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.stamp $(SESSION_SCRIPTS) \
-	  flow/scripts/cts.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
+	  flow/scripts/cts.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
 	  flow/$*/back_end.tcl $(wildcard flow/$*/clock_*.tcl) $(SDC_$*)
 
 build/%/5_cts.odb: build/%/5_cts.stamp
@@ -33,7 +33,7 @@ build/%/5_cts.odb: build/%/5_cts.stamp
 
 # global route
 build/%/6_global_route.stamp: build/%/5_cts.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/5_cts.stamp flow/scripts/global_route.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+	@$(FLOW_STAMP) $@ build/$*/5_cts.stamp flow/scripts/global_route.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
 
 build/%/6_global_route.odb: build/%/6_global_route.stamp
 	@$(FLOW_STAGE) build/$*/logs/6_global_route.log $@ \

@@ -9,12 +9,11 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
 # timing repair after the tree, in ps
-# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than here. With a margin
-# of 8 ps at global route, the routed tile (run 32) read -5.5 ps at FF on its own extraction and
-# -2.6 ps in sign-off, on nrsp_data inputs, and 150 endpoints were under 8 ps: routing took up to
-# 13 ps from the global route's estimate. The margin is 15 ps.
+# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top than here. Input ports get
+# a margin of their own (flow/scripts/repair_hold.tcl).
 set setup_margin 0
-set hold_margin 15
+set hold_margin 8
+set input_hold_margin 20
 
 # global route: share of each layer's tracks held back
 # With 0.25 on every layer the global route put 54% of M2's tracks to use and under 11% of M4 to

@@ -17,6 +17,7 @@ set clock_trunk_spacing 125
 # timing repair after the tree, in ps
 set setup_margin 0
 set hold_margin 0
+set input_hold_margin 0
 
 # global route: share of each layer's tracks held back
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -47,7 +47,8 @@ report_worst_slack -min -digits 1
 # timing repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+source $scripts/repair_hold.tcl
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

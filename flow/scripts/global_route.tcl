@@ -34,10 +34,11 @@ if {$overflow > 0} {
 # timing repair on the global route
 # Legalizing the new cells and rerouting their nets took setup from 0 to -11.5 ps and hold from
 # +8 to -7.3 ps in a first run, so repair runs twice.
+source $scripts/repair_hold.tcl
 proc repair_round {round} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
   global_route -start_incremental
   detailed_placement
   set text [captured [list global_route -end_incremental -verbose \
