@@ -371,10 +371,17 @@ one is a wrong estimate that the first synthesis or run would have shown.
        took 8 to 12 of them, and later rays got wrong results (D4's
        failure). Pulses of 9 cycles and more passed.
      - serious
-     - The integration notes now require ``rst_n`` low for at least ten core
-       cycles. Still open in the RTL: taking the node-cache ports low from
-       the third edge, with a reset register of their own in the east
-       column.
-     - A scratch copy of ``core_reset`` with a second reset of 3, 6, 9, 10
-       and 12 cycles in mid-traffic; not in the bench, which has no
-       thirteenth run.
+     - Fixed for resets of five cycles or more. The node-cache ports have a
+       reset register of their own in the east column, fed with the
+       synchronized core reset and the last group register, so they go low
+       at the fourth edge after ``rst_n`` falls. After a reset of four
+       cycles or less the register is free again for up to four edges
+       before the east column's reset arrives, and the node arbiters can
+       grant in them, so the integration notes now require ``rst_n`` low
+       for at least five core cycles instead of ten.
+     - ``core_reset``, with resets of 5 and 6 cycles in mid-traffic, each
+       followed by rays checked against the reference model, and the
+       node-cache ports held low from the fourth edge. It fails on a copy
+       of the RTL with the port register tied to the east column's reset.
+       In copies of the run (RTL of commit 55fa8bf), resets of 1 to 4
+       cycles fail and resets of 5 to 10 cycles pass.

@@ -32,10 +32,16 @@ Resets
 Both resets are active low and may be asserted asynchronously. Each is
 synchronized inside the RTU, so the pins need no synchronizer. ``hresetn``
 must be held low for at least three fabric cycles and ``rst_n`` for at least
-ten core cycles. The core reset reaches the node-cache ports of the east
-column nine cycles after ``rst_n`` falls, and a shorter pulse would let the
-node cache, which shares ``rst_n``, leave reset while those ports still
-offer requests from before it.
+five core cycles, that is across five rising edges of ``clk``.
+
+The core's minimum comes from the node-cache ports. They go low at the fourth
+edge after ``rst_n`` falls, and stay low to the release only when ``rst_n``
+is held long enough for the east column's own reset to take over at the
+ninth edge. After a shorter pulse the node cache, which shares ``rst_n``,
+leaves reset while a port still offers a request from before it, or after
+the port has been freed and granted a new one. In a copy of the testbench's
+``core_reset`` run, resets of one to four cycles all failed this way (see
+the verification plan), and resets of five to ten cycles passed.
 
 ``rst_n`` must be shared with the node cache and the intersection
 partition. A core reset drops every transfer outstanding on both sides of

@@ -315,7 +315,8 @@ specification's section on resets). The table counts rising edges of
 ``clk``, where edge 1 is the first edge after ``rst_n`` changes. Each port is
 low from the edge in the first column on, and can first rise at the edge in
 the second column. The synchronizer may take ``rst_n`` one edge later, which
-moves both figures by one.
+moves both figures by one. The table holds for a core reset of the minimum
+low time in the integration notes or longer.
 
 ============================================= ================ ==============
 ports                                         low from edge    can rise at
@@ -324,15 +325,15 @@ ports                                         low from edge    can rise at
 ============================================= ================ ==============
 ``ray_in_ready``, ``res_valid``               3                13
 ``tri<j>_cand_valid``, ``tri<j>_hit_ready``   3                13
-``nc<k>_req_valid``, ``nc<k>_rsp_ready``      9                13
+``nc<k>_req_valid``, ``nc<k>_rsp_ready``      4                13
 ============================================= ================ ==============
 
 So the RTU takes no ray, node-cache response or hit result before the 14th
 edge after ``rst_n`` rises, and ``ray_in_ready`` rises later still, once CTRL
-has been sent to the core again. Until the ninth edge after ``rst_n`` falls,
-the node-cache ports can still hold a request or take a response beat,
-although from the fifth edge on the tiles behind them are going into reset.
-The node cache shares ``rst_n`` and drops both.
+has been sent to the core again. A port can still take a transfer at any
+edge up to the one in the first column, and the reset then drops it. The
+node cache and the intersection partition share ``rst_n`` and drop their
+side of it too.
 
 A fabric reset (``hresetn`` low) alone sets CTRL to 0x2 and clears the
 core's copy of CTRL. Traversal goes on, and no core port changes except

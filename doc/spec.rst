@@ -595,6 +595,19 @@ reset until the end of the release delay, which is the cycle in which the east
 column leaves reset, so no port takes a transfer while any logic behind it is
 still in reset.
 
+The node cache shares ``rst_n``, so the node-cache ports must go low early in
+a core reset, well before the reset has travelled along the spine. Their
+valid and ready registers (``nc<k>_req_valid``, ``nc<k>_rsp_ready``) take a
+reset register of their own in the east column. It is fed with the
+synchronized core reset and the last group register together, so it falls
+one edge after the synchronizer and rises with the east column's register.
+Note that the port registers are only held from edge 4 to the release when
+the synchronized reset lasts until the group chain has reached the east
+column. After a core reset of one cycle they take their reset values at edge
+4, are free again at edges 5 to 8, while the node arbiters are not yet in
+reset and can still grant, and are held from edge 9. This is why ``rst_n``
+has a minimum low time (see the integration notes).
+
 The table gives, for each region, the core clock edge at which its registers
 first take their reset values, counted from the fall of ``rst_n``, and the
 first edge at which they leave them, counted from the rise of ``rst_n``. Edge
@@ -631,6 +644,10 @@ one.
    * - east column: node arbiters
      - east register
      - 9
+     - 13
+   * - east column: node-cache port registers
+     - port register
+     - 4
      - 13
 
 The candidate and message queues of each tile, and the group picks behind

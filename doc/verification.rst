@@ -148,8 +148,10 @@ slow_cache       a quarter of the node requests miss with 150 cycles of
                  latency, every slot outstanding, kills and reinstalls (D7,
                  D16)
 core_reset       ``rst_n`` alone in mid-traffic, then a ray and an AHB-Lite
-                 read in the first cycle after the reset ends, with every
-                 port held to the edges of the reset table (D4, D5, D22)
+                 read in the first cycle after the reset ends; then resets
+                 of 5 and 6 cycles in mid-traffic, each followed by rays
+                 checked against the reference; every port held to the
+                 edges of the reset table (D4, D5, D22, D28)
 fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
                  CTRL write, and a register access in the first cycle after
                  each (D5, D17); then ``hresetn`` on an idle, enabled unit,
@@ -199,26 +201,67 @@ ports                                         low from edge    low up to edge
 ============================================= ================ ================
 ``ray_in_ready``, ``res_valid``               4                12
 ``tri<j>_cand_valid``, ``tri<j>_hit_ready``   4                12
-``nc<k>_req_valid``, ``nc<k>_rsp_ready``      10               12
+``nc<k>_req_valid``, ``nc<k>_rsp_ready``      5                12
 ============================================= ================ ================
 
-The specification puts the ports low at edges 3 and 9, and lets the reset
-synchronizer take ``rst_n`` one edge late, so the bench allows one edge
-more on the way in. On the way out no allowance is needed, since a late
-synchronizer only holds the ports low longer, so no port may rise before
-edge 13 and the first transfer can come at edge 14. A reset shorter than
-the low edge is checked from the low edge on, because the ports stay free
-until the reset reaches them.
+The specification puts the west ports low at edge 3 and the node-cache
+ports at edge 4, and lets the reset synchronizer take ``rst_n`` one edge
+late, so the bench allows one edge more on the way in. On the way out no
+allowance is needed, since a late synchronizer only holds the ports low
+longer, so no port may rise before edge 13 and the first transfer can come
+at edge 14.
 
 The check was seen to fail on ``core_reset`` in a copy of the bench that
-read its bounds from plusargs, on the RTL of commit 9bfd4b2. Without the one-edge allowance the run
-still passes, so the RTL brings every port low at exactly edges 3 and 9.
-With the node-cache ports due low at edge 8 the run fails with
-``nc0_req_valid or nc0_rsp_ready is high in core reset (taken at edge 8
-after rst_n fell)`` for ports 0 to 3. With the other ports due low at edge
-2 it fails on ``ray_in_ready``, ``tri0`` and ``tri1``, and with the
-release moved to edge 14 it fails in the reset at the start of the run and
-in the one in mid-traffic (``... taken at edge 13 after rst_n rose``).
+read its bounds from plusargs, on the RTL of commit 9bfd4b2. With the
+west ports due low at edge 2 it fails on ``ray_in_ready``, ``tri0`` and
+``tri1``, and with the release moved to edge 14 it fails in the reset at
+the start of the run and in the one in mid-traffic (``... taken at edge 13
+after rst_n rose``). On the RTL of commit 55fa8bf the run still passes
+without the one-edge allowance, so the west ports go low at exactly edge 3
+and the node-cache ports at exactly edge 4. With the node-cache ports due
+low at edge 3 it fails with ``nc0_req_valid or nc0_rsp_ready is high in
+core reset (taken at edge 3 after rst_n fell)`` for ports 0 to 3. On a
+copy of that RTL whose port reset register is tied to the east column's
+reset, which brings back the ports of D28, the unchanged bench fails at
+edges 5 to 8 of the first reset with the same message for ports 0 to 3.
+
+Short core resets
+~~~~~~~~~~~~~~~~~
+
+After its first reset in mid-traffic, which lasts 38 cycles,
+``core_reset`` gives two more of 5 and 6 cycles, five being the minimum of
+the integration notes. They cover D28: the node caches leave reset with
+``rst_n``, long before the unit does, and a node-cache port still high at
+that point would hand them a request from before the reset. Each reset
+falls at an edge at which a node-cache request is offered and a hit result
+is taken, with at least eight rays in flight and node requests outstanding
+in the cache models. The rays in flight are dropped, and the run waits for
+16 results of rays sent after the reset, checked against the reference as
+everywhere else, before it goes on. On the copy of the RTL with the port
+reset register tied to the east column's reset, and with the node-cache
+ports allowed up to edge 9 as before D28, the 5-cycle reset fails on its
+results alone: rays sent after it return no candidates, or not occluded
+where the reference is occluded.
+
+Copies of the run with three resets of one length, on the RTL of commit
+55fa8bf, show why the minimum is five cycles. After a reset of N cycles
+below five, the node-cache port registers are free again at edges N+4 to 8,
+before the east column's reset arrives, and the node arbiters grant
+requests that the node caches, already out of reset, take. The in-reset
+check fails at those edges in every such copy.
+
+======== =====================================================================
+cycles   outcome
+======== =====================================================================
+1, 2     The caches then offer responses that the unit does not take, and
+         the unit accepts no further ray until the run's watchdog stops it.
+3        A request offered before the reset is withdrawn at edge 4, after the
+         caches have left reset (``nc0_req_valid fell before the
+         transfer``). Rays sent after the reset return wrong results (no
+         candidates, or not occluded where the reference is occluded).
+4        Wrong results as for 3.
+5 to 10  Pass.
+======== =====================================================================
 
 Hit stream
 ~~~~~~~~~~
@@ -476,15 +519,9 @@ Not yet verified
 * Gate-level runs of the bench on the synthesized and routed netlists come
   with the sign-off runs. The bench has only been run on the RTL, from zero,
   all-ones and random initial state.
-* Every core reset of the bench lasts 19 cycles or more. A shorter one, down
-  to the three cycles that the integration notes allow, is not part of any
-  run. In a copy of ``core_reset`` with a second reset of 3 or 6 cycles in
-  mid-traffic (RTL of commit 9bfd4b2), the node caches, which share ``rst_n``, left reset while the
-  node-cache ports still offered requests from before it, since the ports
-  only go low at edge 9. The caches took those requests, and rays sent after
-  the reset then gave wrong results (no candidates, or not occluded where
-  the reference is occluded), the failure of D4. Resets of 9, 10 and 12
-  cycles passed.
+* Core resets shorter than the five cycles of the integration notes are in
+  no run of the bench. Their failures in copies of ``core_reset`` are
+  listed above.
 * The scan shift simulation through every chain, and the four-state
   simulation in which no control output is unknown after reset, are the
   project's own scripts and run with ``make signoff``.

@@ -393,10 +393,10 @@ module rtu_tb;
   endtask
 
   // Core reset edges, counted from the change of rst_n with edge 1 the first clk edge after it. The ports
-  // fall at WEST_LOW_EDGE or EAST_LOW_EDGE and may rise again from CORE_RELEASE_EDGE. The synchronizer may take
+  // fall at WEST_LOW_EDGE or NODE_LOW_EDGE and may rise again from CORE_RELEASE_EDGE. The synchronizer may take
   // the change one edge later, which moves both by one, so the in-reset check allows SYNC_SLIP more.
   localparam int WEST_LOW_EDGE = 3;
-  localparam int EAST_LOW_EDGE = 9;
+  localparam int NODE_LOW_EDGE = 4;
   localparam int CORE_RELEASE_EDGE = 13;
   localparam int SYNC_SLIP = 1;
 
@@ -470,7 +470,7 @@ module rtu_tb;
         if (tri_cand_valid[j] || tri_hit_ready[j])
           fail($sformatf("tri%0d_cand_valid or tri%0d_hit_ready is high in core reset (%s)", j, j, reset_edge_text()));
     end
-    if (port_in_reset(EAST_LOW_EDGE))
+    if (port_in_reset(NODE_LOW_EDGE))
       for (int k = 0; k < 4; k++)
         if (nc_req_valid[k] || nc_rsp_ready[k])
           fail($sformatf("nc%0d_req_valid or nc%0d_rsp_ready is high in core reset (%s)", k, k, reset_edge_text()));
@@ -1555,6 +1555,46 @@ module rtu_tb;
     ahb_wait_status(2, 1);
   endtask
 
+  // Five cycles is the shortest core reset that the integration notes allow. The node caches leave reset with
+  // rst_n, well before the unit does, so a node-cache port still high at that point hands them a stale request.
+  localparam int SHORT_RESET_CYCLES [2] = '{5, 6};
+  localparam int RAYS_PER_SHORT_RESET = 100;
+  localparam int RESULTS_AFTER_RESET = 16;
+
+  function automatic bit mid_traffic();
+    bit requests = 0;
+    bit hits = 0;
+    for (int k = 0; k < 4; k++)
+      requests |= nc_req_valid[k];
+    for (int j = 0; j < 2; j++)
+      hits |= tri_hit_valid[j] && tri_hit_ready[j];
+    return in_flight >= 8 && outstanding_total() > 0 && requests && hits;
+  endfunction
+
+  task automatic short_core_reset(input int low_cycles);
+    int lost_before = lost_rays;
+    int results_before;
+
+    for (int i = 0; i < RAYS_PER_SHORT_RESET; i++)
+      send_list.push_back(send_list.size() % ray_count);
+
+    // a node request offered and a hit result taken at the last edge before rst_n falls
+    do @(negedge clk);
+    while (!mid_traffic());
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    drop_rays_in_flight();
+    $display("core reset of %0d cycles, ending in cycle %0d: %0d rays lost", low_cycles, cycle, lost_rays - lost_before);
+
+    results_before = results;
+    while (results < results_before + RESULTS_AFTER_RESET)
+      @(posedge clk);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     load_scene("small");
@@ -1587,9 +1627,13 @@ module rtu_tb;
     ahb_wait_status(0, 0);
     ahb_wait_status(1, 0);
 
+    // short resets in mid-traffic
+    for (int i = 0; i < $size(SHORT_RESET_CYCLES); i++)
+      short_core_reset(SHORT_RESET_CYCLES[i]);
+
     send_all();
     drain();
-    $display("rays lost at the core reset: %0d", lost_rays);
+    $display("rays lost at the core resets: %0d", lost_rays);
     if (lost_rays == 0)
       fail("no ray was in flight at the core reset");
     ahb_wait_status(2, 1);

@@ -67,10 +67,10 @@ after placement unless a row says otherwise.
   routed database was tried and stopped: its incremental global route sat in
   its congestion iterations for over 30 minutes. The miss stands in
   `signoff/pending`.
-- The node-cache ports go low nine edges into a core reset (D28); the
-  integration notes ask for a reset of ten cycles or more until the RTL takes
-  them low from the third edge. D20 (slot-bound throughput) stays open at four
-  slots.
+- The node-cache ports now go low four edges into a core reset (D28), but
+  their reset register is only held from there on when `rst_n` stays low for
+  five cycles or more, which the integration notes require. D20 (slot-bound
+  throughput) stays open at four slots.
 - The tile's own mutant draw catches 18 of 30: most survivors sit in the box
   test's float units, where the top-level bench seldom sees an error in an
   occlusion result. The bit-exact box-test check is the test to add to the
