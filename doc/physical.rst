@@ -259,7 +259,7 @@ register holds a request:
 cycle place        step
 ===== ============ ===========================================================
 0     tile         request register (``nreq_valid``)
-1     spine        the group's spine register (none for group 3)
+1     spine        the group's spine register
 2     east column  request queue head, granted into the port register
 3     port         ``nc<k>_req_valid``, accepted by the node cache
 15    port         beat 0 offered 12 cycles later and accepted
@@ -273,9 +273,12 @@ cycle place        step
 
 So a visit takes 27 cycles when child 0 is the first hit internal child,
 one more for each later child (up to 30), and one more again when no
-internal child is hit and the slot pops its stack (up to 31). Group 3 has
-no spine register on its requests and takes one cycle less, 26 to 30. The
-plan counted 26 to 30 for every group.
+internal child is hit and the slot pops its stack (up to 31). The plan
+counted 26 to 30. Group 3 had no spine register on its requests until
+run 44, so its view of the slot table was the tiles' spine stage itself,
+which the flow fixed in the east column beside the arbiter, and the view's
+hop from the west column crossed the die in one cycle (-224 ps in run 43).
+All four groups now have one register.
 
 Each node-cache port moves one node every two cycles (two beats), so it can
 serve at most half a visit per cycle, and four ports give the two visits per
@@ -316,7 +319,8 @@ before placement.
 cycle step
 ===== ===========================================================================
 n     the hit result is accepted at ``tri<j>_hit``
-n+1   the hit is in the port register, and its return FIFO entry is read ahead
+n+1   the hit is in the port register, and its return FIFO entry is read
+      ahead (the entry carries its own check against the slot table)
 n+2   check stage: the entry is popped and checked (not cancelled, slot and
       epoch live, no kill of the same ray in the kill stage or in the two
       cycles before), and an opaque hit goes on past the empty kill queue

@@ -398,20 +398,12 @@ beats are taken and dropped, and the entry is freed after the second beat.
 The arbiter sends a node to a tile only while it holds a node-buffer credit
 for that tile; otherwise it holds ``nc<k>_rsp_ready`` low.
 
-The groups lie at different distances from the east column, so the
-requests and the credits of each group cross the spine between the tile
-and the arbiter through their own number of registers. No logic sits
-between these registers, no stretch of wire is longer than about 500 um,
-and no wire longer than about 300 um ends in logic:
-
-===== ======================= ====================
-group distance to the port    spine registers
-===== ======================= ====================
-0     about 850 um            1
-1     about 610 um            1
-2     about 370 um            1
-3     about 130 um            0
-===== ======================= ====================
+The requests and the credits of each group cross the spine between the
+tile and the arbiter through one register. No logic sits between these
+registers. The groups lie from about 850 um (group 0) to about 130 um
+(group 3) from their port. Group 3 needs the register for the slot table
+view, which travels with the requests and comes from the west column, a
+die width away.
 
 Each register adds one cycle to the round trip of a node visit. Responses
 keep their single spine register, which sits midway between the port and
@@ -456,7 +448,9 @@ FIFO entry is then pushed already cancelled. The other rules of node
 requests apply: a return FIFO for each port with entries reserved at the
 port grant, and stability once ``tri<j>_cand_valid`` is high. Each return
 FIFO has 32 entries, which carry the candidate's tile, slot, epoch and ray
-ID. A hit result pops its port's FIFO. A miss for a live entry is returned
+ID. An entry is checked against the slot table when it is written and is
+cancelled in place when its ray is killed or its slot completes, so the
+check stage reads the entry alone. A hit result pops its port's FIFO. A miss for a live entry is returned
 to its tile on ``tret`` through three registers, the last of them beside
 the tile's group. An opaque hit for a live entry is a kill. Triangle
 addresses are 8-byte aligned, so bits 2:0 of ``tri<j>_cand_data`` are

@@ -132,12 +132,52 @@ proc anchor {flops rows low high} {
   return [lrange $flops $index end]
 }
 
+# Order of the column's registers away from the middle, group by group
+# Sorted by name alone, the slot table ended up at the top of the column, about 150 um from the
+# check stage and the queue arrivals that read it, and those reads missed by up to 118 ps (run 44).
+# The slot table and the kill stage now take the rows next to the middle, the triangle check stage
+# and arrival queues the rows just below, and the result queue and termination mask the far ends.
+set upper_order {
+  {slot_epoch* u_ray_control.table_state* killed_slots* u_ray_control.killed_slots_late* complete_*
+    kill_valid* kill_ray_id*}
+  {u_ray_control.stage_* u_ray_control.held_* u_ray_control.set_* u_ray_control.export_slot_live*
+    u_ray_control.donate_* u_ray_control.message_*}
+  {u_ray_control.g_ray_id*}
+  {u_ray_control.choice* u_ray_control.bus_* u_ray_control.ray_* u_ray_control.group_free* inst_*
+    ray_in_ready* u_spine_pipe.west_*}
+  {u_ray_control.g_west* u_ray_control.arrival_*}
+}
+set lower_order {
+  {stage_hit_* u_tri_arbiter.kill_* u_tri_arbiter.check_* u_tri_arbiter.g_port*.head*
+    u_tri_arbiter.g_port*.after_select* u_tri_arbiter.g_port*.late_* u_tri_arbiter.g_port*.count*
+    u_tri_arbiter.g_port*.hit_q* u_tri_arbiter.hit_port_valid* u_tri_arbiter.check_valid*}
+  {u_tri_arbiter.g_west* u_tri_arbiter.arrival_*}
+}
+proc in_order {flops order} {
+  set ranked {}
+  foreach entry $flops {
+    set rank [llength $order]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      if {[matches_any [lindex $entry 1] [lindex $order $index]]} {
+        set rank $index
+        break
+      }
+    }
+    lappend ranked [list $rank {*}$entry]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 [lsort -dictionary -index 2 $ranked]] {
+    lappend sorted [lrange $entry 1 end]
+  }
+  return $sorted
+}
+
 # west column: triangle registers in the lower half by the tri0 and tri1 pins, the rest above
 set west_low [expr {round($margin * $dbu)}]
 set west_high [expr {round(($margin + $west_column) * $dbu)}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set west_lower [lsort -dictionary -index 1 $west_lower]
-set west_upper [lsort -dictionary -index 1 $west_upper]
+set west_lower [in_order $west_lower $lower_order]
+set west_upper [in_order $west_upper $upper_order]
 set left [anchor $west_lower [column_rows $west_low $west_high $middle lower] $west_low $west_high]
 set left [concat $left [anchor $west_upper [column_rows $west_low $west_high $middle upper] $west_low $west_high]]
 set left [anchor $left [column_rows $west_low $west_high $middle] $west_low $west_high]

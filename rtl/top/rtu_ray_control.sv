@@ -651,7 +651,7 @@ module rtu_ray_control
     assign head_slot[g] = front_slot;
     assign head_epoch[g] = front_epoch;
     // A kill in the cycle that the message loads is applied in the held
-    // register a cycle later, from killed_slots_late.
+    // register, by the ray ID that the message carries.
     assign head_cancelled[g] = front_cancelled;
 
     assign head_ray_id[g] = front_ray_id;
@@ -761,14 +761,27 @@ module rtu_ray_control
     endcase
   end
 
-  // the kill stage's frees of the cycle before, for a message that the held
-  // register loaded in that cycle
-  logic [TOTAL_SLOTS-1:0] killed_slots_late;
+  // The held message is cancelled when the kill stage frees its ray's
+  // slots, found by the ray ID that it carries, which is the slot's own
+  // while the slot is live. The frees of this cycle and the one before are
+  // compared, the second for a message loaded in that cycle.
+  logic       freed_valid;
+  logic       freed_late_valid;
+  logic [7:0] freed_late_ray_id;
+  logic       held_freed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) killed_slots_late <= '0;
-    else killed_slots_late <= killed_slots;
+    if (!rst_n) begin
+      freed_valid <= 1'b0;
+      freed_late_valid <= 1'b0;
+    end else begin
+      freed_valid <= stage_hit_valid;
+      freed_late_valid <= freed_valid;
+    end
+    freed_late_ray_id <= kill_ray_id;
   end
+
+  assign held_freed = (freed_valid && kill_ray_id == held_ray_id) || (freed_late_valid && freed_late_ray_id == held_ray_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) held_valid <= 1'b0;
@@ -784,7 +797,7 @@ module rtu_ray_control
       held_epoch <= message_epoch;
       held_ray_id <= message_ray_id;
       held_cancelled <= message_cancelled;
-    end else if (slot_killed(killed_slots | killed_slots_late, int'(held_tile), held_slot)) begin
+    end else if (held_freed) begin
       held_cancelled <= 1'b1;
     end
   end
@@ -818,7 +831,7 @@ module rtu_ray_control
       stage_tile <= held_tile;
       stage_slot <= held_slot;
       stage_epoch <= held_epoch;
-      stage_cancelled <= held_cancelled || slot_killed(killed_slots | killed_slots_late, int'(held_tile), held_slot);
+      stage_cancelled <= held_cancelled || held_freed;
     end
   end
 

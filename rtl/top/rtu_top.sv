@@ -142,10 +142,12 @@ module rtu_top
   // The node-cache ports' reset sits in the east column. It falls one cycle
   // after the synchronized core reset and rises with east_reset_n, so that
   // a short core reset clears the ports before the node cache leaves it.
+  // The release delay's stretch point holds it low until the group resets
+  // have reached the east column.
   logic port_reset_n;
 
   always_ff @(posedge clk) begin
-    port_reset_n <= core_rst_n && group_reset_n[GROUPS-1];
+    port_reset_n <= core_rst_n && reset_release[RESET_STRETCH] && group_reset_n[GROUPS-1];
   end
 
   assign west_reset_n = core_rst_n && reset_release[RELEASE_STAGES-1];

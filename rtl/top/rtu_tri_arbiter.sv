@@ -578,10 +578,8 @@ module rtu_tri_arbiter
     logic [SLOT_BITS-1:0]                          head_slot_q;
     logic [EPOCH_BITS-1:0]                         head_epoch_q;
     logic                                          head_cancelled;
-    logic [TILE_BITS-1:0]                          next_tile;
-    logic [SLOT_BITS-1:0]                          next_slot;
-    logic [EPOCH_BITS-1:0]                         next_epoch;
-    logic                                          head_current_q;
+    logic                                          late_complete_valid;
+    logic [TABLE_BITS-1:0]                         late_complete_index;
     logic                                          live;
     logic [8:0]                                    hit_q;
     logic [8:0]                                    check_q;
@@ -619,6 +617,14 @@ module rtu_tri_arbiter
       else push_q <= grant[j];
     end
 
+    // An entry is checked against the slot table when it is written, and is
+    // cancelled in place when its ray is killed or its slot completes, so
+    // the check stage reads only the entry. A slot that leaves the table
+    // cannot hold the same epoch again while the entry waits.
+    logic push_stale;
+
+    assign push_stale = !slot_current(slot_live, slot_epoch, int'(push_tile), push_slot, push_epoch);
+
     // entries of a killed ray are cancelled in place
     for (genvar e = 0; e < TRI_RETURN_ENTRIES; e++) begin : g_entry
       logic                  push;
@@ -646,8 +652,9 @@ module rtu_tri_arbiter
       end
 
       always_ff @(posedge clk) begin
-        if (push) cancelled_q <= push_killed || (kill_valid && data_q[CAND_BITS-1 -: 8] == kill_ray_id);
+        if (push) cancelled_q <= push_killed || push_stale || (kill_valid && data_q[CAND_BITS-1 -: 8] == kill_ray_id);
         else if (kill_valid && ray_id_q == kill_ray_id) cancelled_q <= 1'b1;
+        else if (complete_valid && complete_index == TABLE_BITS'(int'(tile_q) * RAY_SLOTS + int'(slot_q))) cancelled_q <= 1'b1;
       end
 
       assign entry_ray_id[e] = ray_id_q;
@@ -708,35 +715,29 @@ module rtu_tri_arbiter
     // The entry for the hit in the port register is read one cycle ahead:
     // the head, or the one behind it when the check stage pops in this
     // cycle. A kill in that cycle is checked one cycle later.
-    assign next_tile = pop ? after_head_tile : at_head_tile;
-    assign next_slot = pop ? after_head_slot : at_head_slot;
-    assign next_epoch = pop ? after_head_epoch : at_head_epoch;
-
-    // The slot table is read for the entry one cycle ahead as well. The
-    // table's writes at the edge between are applied in the check stage:
-    // the kill stage frees the slots of the ray that kill_valid names, and
-    // a completion frees the slot that complete_index names. Takes and
-    // exports write only slots that are free or reserved, which hold no
-    // current entry.
     always_ff @(posedge clk) begin
       head_ray_id <= pop ? after_head_ray_id : at_head_ray_id;
-      head_tile <= next_tile;
-      head_slot_q <= next_slot;
-      head_epoch_q <= next_epoch;
+      head_tile <= pop ? after_head_tile : at_head_tile;
+      head_slot_q <= pop ? after_head_slot : at_head_slot;
+      head_epoch_q <= pop ? after_head_epoch : at_head_epoch;
       head_cancelled <= pop ? after_head_cancelled : at_head_cancelled;
-      head_current_q <= slot_current(slot_live, slot_epoch, int'(next_tile), next_slot, next_epoch);
       late_kill_valid <= kill_valid;
       late_kill_ray_id <= kill_ray_id;
+      late_complete_valid <= complete_valid;
+      late_complete_index <= complete_index;
     end
 
-    // a hit of the ray that the kill stage holds in this cycle is stale
+    // A hit of the ray that the kill stage holds in this cycle is stale. The
+    // kills and completions of this cycle and the one before reach the
+    // entry's own flag too late for the read ahead, so they are compared
+    // here.
     assign pop = check_valid[j] && count != '0;
     assign live = pop
                   && !head_cancelled
                   && !(kill_valid && head_ray_id == kill_ray_id)
                   && !(late_kill_valid && head_ray_id == late_kill_ray_id)
-                  && head_current_q
                   && !(complete_valid && complete_index == TABLE_BITS'(int'(head_tile) * RAY_SLOTS + int'(head_slot_q)))
+                  && !(late_complete_valid && late_complete_index == TABLE_BITS'(int'(head_tile) * RAY_SLOTS + int'(head_slot_q)))
                   && !(stage_hit_valid && stage_hit_ray_id == check_q[8:1]);
 
     assign check_data[j] = check_q;
@@ -751,8 +752,9 @@ module rtu_tri_arbiter
   logic [TILES-1:0][TRI_PORTS-1:0]                                tret_next;
   logic [TILES-1:0][TRI_PORTS-1:0]                                tret_west;
   logic [SPINE_STAGES:1][TILES-1:0][TRI_PORTS-1:0]                tret_flight;
-  logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_flight_slot;
-  logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_flight_epoch;
+  // one copy a group, kept apart in synthesis
+  (* keep *) logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][SLOT_BITS-1:0]  tret_flight_slot;
+  (* keep *) logic [SPINE_STAGES:0][GROUPS-1:0][TRI_PORTS-1:0][EPOCH_BITS-1:0] tret_flight_epoch;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
