@@ -23,7 +23,7 @@ set west_patterns {
 set spine_patterns {
   *.g_queue* *.g_group* *.flight_* *.credit_flight* *.tret_flight* u_ray_control.g_chain*
   u_ray_control.chain_* u_ray_control.ray_data* u_ray_control.export_beat*
-  *.hit_q*
+  *.hit_q* *.view_*
 }
 # the node arbiters less their spine stages (request_*, queue_*, the earlier views and credits);
 # the last view stage (group_*) is read in the grant's cycle

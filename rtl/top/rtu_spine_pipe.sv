@@ -28,7 +28,10 @@ module rtu_spine_pipe
   output logic [GROUPS-1:0][7:0]             group_kill_ray_id,
   output logic [TOTAL_SLOTS-1:0]  view_live,
   output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch,
-  output logic [TOTAL_SLOTS-1:0]  view_killed
+  output logic [TOTAL_SLOTS-1:0]  view_killed,
+  output logic [TOTAL_SLOTS-1:0]  arbiter_live,
+  output logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] arbiter_epoch,
+  output logic [TOTAL_SLOTS-1:0]  arbiter_killed
 );
 
   // Installs and kills take two registers to the tiles: one in the west
@@ -147,36 +150,50 @@ module rtu_spine_pipe
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     localparam int GROUP = (t % 8) / 2;
 
-    logic                                                   inst_valid_q;
-    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 tile_live_q;
-    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 tile_killed_q;
-    logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0][EPOCH_BITS-1:0] tile_epoch_q;
+    logic inst_valid_q;
 
     always_ff @(posedge clk) begin
-      if (!group_rst_n[GROUP]) begin
-        inst_valid_q <= 1'b0;
-        tile_live_q <= '0;
-        tile_killed_q <= '0;
-      end else begin
-        inst_valid_q <= west_inst_valid[t];
-        tile_live_q[1] <= west_live[t * RAY_SLOTS +: RAY_SLOTS];
-        tile_killed_q[1] <= west_killed[t * RAY_SLOTS +: RAY_SLOTS];
-        for (int k = 2; k < SPINE_STAGES; k++) begin
-          tile_live_q[k] <= tile_live_q[k - 1];
-          tile_killed_q[k] <= tile_killed_q[k - 1];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      tile_epoch_q[1] <= west_epoch[t * RAY_SLOTS +: RAY_SLOTS];
-      for (int k = 2; k < SPINE_STAGES; k++) tile_epoch_q[k] <= tile_epoch_q[k - 1];
+      if (!group_rst_n[GROUP]) inst_valid_q <= 1'b0;
+      else inst_valid_q <= west_inst_valid[t];
     end
 
     assign tile_inst_valid[t] = inst_valid_q;
-    assign view_live[t * RAY_SLOTS +: RAY_SLOTS] = tile_live_q[SPINE_STAGES-1];
-    assign view_killed[t * RAY_SLOTS +: RAY_SLOTS] = tile_killed_q[SPINE_STAGES-1];
-    assign view_epoch[t * RAY_SLOTS +: RAY_SLOTS] = tile_epoch_q[SPINE_STAGES-1];
+
+    // Two copies of the later stages: one for the tile's queues beside it,
+    // and one for its node arbiter, which the flow fixes in the east column.
+    // A single copy was pulled between the two, and the queue's check
+    // behind it missed by 162 ps (run 46).
+    for (genvar c = 0; c < 2; c++) begin : g_copy
+      (* keep *) logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 live_q;
+      (* keep *) logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0]                 killed_q;
+      (* keep *) logic [SPINE_STAGES-1:1][RAY_SLOTS-1:0][EPOCH_BITS-1:0] epoch_q;
+
+      always_ff @(posedge clk) begin
+        if (!group_rst_n[GROUP]) begin
+          live_q <= '0;
+          killed_q <= '0;
+        end else begin
+          live_q[1] <= west_live[t * RAY_SLOTS +: RAY_SLOTS];
+          killed_q[1] <= west_killed[t * RAY_SLOTS +: RAY_SLOTS];
+          for (int k = 2; k < SPINE_STAGES; k++) begin
+            live_q[k] <= live_q[k - 1];
+            killed_q[k] <= killed_q[k - 1];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        epoch_q[1] <= west_epoch[t * RAY_SLOTS +: RAY_SLOTS];
+        for (int k = 2; k < SPINE_STAGES; k++) epoch_q[k] <= epoch_q[k - 1];
+      end
+    end
+
+    assign view_live[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[0].live_q[SPINE_STAGES-1];
+    assign view_killed[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[0].killed_q[SPINE_STAGES-1];
+    assign view_epoch[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[0].epoch_q[SPINE_STAGES-1];
+    assign arbiter_live[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[1].live_q[SPINE_STAGES-1];
+    assign arbiter_killed[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[1].killed_q[SPINE_STAGES-1];
+    assign arbiter_epoch[t * RAY_SLOTS +: RAY_SLOTS] = g_copy[1].epoch_q[SPINE_STAGES-1];
   end
 
 endmodule

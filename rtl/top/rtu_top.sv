@@ -237,6 +237,9 @@ module rtu_top
   logic [TOTAL_SLOTS-1:0]              view_live;
   logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] view_epoch;
   logic [TOTAL_SLOTS-1:0]              view_killed;
+  logic [TOTAL_SLOTS-1:0]              arbiter_live;
+  logic [TOTAL_SLOTS-1:0][EPOCH_BITS-1:0] arbiter_epoch;
+  logic [TOTAL_SLOTS-1:0]              arbiter_killed;
 
   // ---------------------------------------------------------------------
   // dispatch, kill stage and donation
@@ -344,7 +347,10 @@ module rtu_top
     .group_kill_ray_id (group_kill_ray_id),
     .view_live         (view_live),
     .view_epoch        (view_epoch),
-    .view_killed       (view_killed)
+    .view_killed       (view_killed),
+    .arbiter_live      (arbiter_live),
+    .arbiter_epoch     (arbiter_epoch),
+    .arbiter_killed    (arbiter_killed)
   );
 
   // ---------------------------------------------------------------------
@@ -406,9 +412,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[9], tile_nreq_epoch[8], tile_nreq_epoch[1], tile_nreq_epoch[0]}),
     .nreq_addr    ({tile_nreq_addr[9], tile_nreq_addr[8], tile_nreq_addr[1], tile_nreq_addr[0]}),
     .nreq_credit  ({tile_nreq_credit[9], tile_nreq_credit[8], tile_nreq_credit[1], tile_nreq_credit[0]}),
-    .slot_live    ({view_live[9*RAY_SLOTS +: RAY_SLOTS], view_live[8*RAY_SLOTS +: RAY_SLOTS], view_live[1*RAY_SLOTS +: RAY_SLOTS], view_live[0*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({view_epoch[9*RAY_SLOTS +: RAY_SLOTS], view_epoch[8*RAY_SLOTS +: RAY_SLOTS], view_epoch[1*RAY_SLOTS +: RAY_SLOTS], view_epoch[0*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({view_killed[9*RAY_SLOTS +: RAY_SLOTS], view_killed[8*RAY_SLOTS +: RAY_SLOTS], view_killed[1*RAY_SLOTS +: RAY_SLOTS], view_killed[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({arbiter_live[9*RAY_SLOTS +: RAY_SLOTS], arbiter_live[8*RAY_SLOTS +: RAY_SLOTS], arbiter_live[1*RAY_SLOTS +: RAY_SLOTS], arbiter_live[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({arbiter_epoch[9*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[8*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[1*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[0*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({arbiter_killed[9*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[8*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[1*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[0*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc0_req_valid),
     .req_ready    (nc0_req_ready),
     .req_addr     (nc0_req_addr),
@@ -436,9 +442,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[11], tile_nreq_epoch[10], tile_nreq_epoch[3], tile_nreq_epoch[2]}),
     .nreq_addr    ({tile_nreq_addr[11], tile_nreq_addr[10], tile_nreq_addr[3], tile_nreq_addr[2]}),
     .nreq_credit  ({tile_nreq_credit[11], tile_nreq_credit[10], tile_nreq_credit[3], tile_nreq_credit[2]}),
-    .slot_live    ({view_live[11*RAY_SLOTS +: RAY_SLOTS], view_live[10*RAY_SLOTS +: RAY_SLOTS], view_live[3*RAY_SLOTS +: RAY_SLOTS], view_live[2*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({view_epoch[11*RAY_SLOTS +: RAY_SLOTS], view_epoch[10*RAY_SLOTS +: RAY_SLOTS], view_epoch[3*RAY_SLOTS +: RAY_SLOTS], view_epoch[2*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({view_killed[11*RAY_SLOTS +: RAY_SLOTS], view_killed[10*RAY_SLOTS +: RAY_SLOTS], view_killed[3*RAY_SLOTS +: RAY_SLOTS], view_killed[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({arbiter_live[11*RAY_SLOTS +: RAY_SLOTS], arbiter_live[10*RAY_SLOTS +: RAY_SLOTS], arbiter_live[3*RAY_SLOTS +: RAY_SLOTS], arbiter_live[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({arbiter_epoch[11*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[10*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[3*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[2*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({arbiter_killed[11*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[10*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[3*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[2*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc1_req_valid),
     .req_ready    (nc1_req_ready),
     .req_addr     (nc1_req_addr),
@@ -466,9 +472,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[13], tile_nreq_epoch[12], tile_nreq_epoch[5], tile_nreq_epoch[4]}),
     .nreq_addr    ({tile_nreq_addr[13], tile_nreq_addr[12], tile_nreq_addr[5], tile_nreq_addr[4]}),
     .nreq_credit  ({tile_nreq_credit[13], tile_nreq_credit[12], tile_nreq_credit[5], tile_nreq_credit[4]}),
-    .slot_live    ({view_live[13*RAY_SLOTS +: RAY_SLOTS], view_live[12*RAY_SLOTS +: RAY_SLOTS], view_live[5*RAY_SLOTS +: RAY_SLOTS], view_live[4*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({view_epoch[13*RAY_SLOTS +: RAY_SLOTS], view_epoch[12*RAY_SLOTS +: RAY_SLOTS], view_epoch[5*RAY_SLOTS +: RAY_SLOTS], view_epoch[4*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({view_killed[13*RAY_SLOTS +: RAY_SLOTS], view_killed[12*RAY_SLOTS +: RAY_SLOTS], view_killed[5*RAY_SLOTS +: RAY_SLOTS], view_killed[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({arbiter_live[13*RAY_SLOTS +: RAY_SLOTS], arbiter_live[12*RAY_SLOTS +: RAY_SLOTS], arbiter_live[5*RAY_SLOTS +: RAY_SLOTS], arbiter_live[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({arbiter_epoch[13*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[12*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[5*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[4*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({arbiter_killed[13*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[12*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[5*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[4*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc2_req_valid),
     .req_ready    (nc2_req_ready),
     .req_addr     (nc2_req_addr),
@@ -496,9 +502,9 @@ module rtu_top
     .nreq_epoch   ({tile_nreq_epoch[15], tile_nreq_epoch[14], tile_nreq_epoch[7], tile_nreq_epoch[6]}),
     .nreq_addr    ({tile_nreq_addr[15], tile_nreq_addr[14], tile_nreq_addr[7], tile_nreq_addr[6]}),
     .nreq_credit  ({tile_nreq_credit[15], tile_nreq_credit[14], tile_nreq_credit[7], tile_nreq_credit[6]}),
-    .slot_live    ({view_live[15*RAY_SLOTS +: RAY_SLOTS], view_live[14*RAY_SLOTS +: RAY_SLOTS], view_live[7*RAY_SLOTS +: RAY_SLOTS], view_live[6*RAY_SLOTS +: RAY_SLOTS]}),
-    .slot_epoch   ({view_epoch[15*RAY_SLOTS +: RAY_SLOTS], view_epoch[14*RAY_SLOTS +: RAY_SLOTS], view_epoch[7*RAY_SLOTS +: RAY_SLOTS], view_epoch[6*RAY_SLOTS +: RAY_SLOTS]}),
-    .killed_slots ({view_killed[15*RAY_SLOTS +: RAY_SLOTS], view_killed[14*RAY_SLOTS +: RAY_SLOTS], view_killed[7*RAY_SLOTS +: RAY_SLOTS], view_killed[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_live    ({arbiter_live[15*RAY_SLOTS +: RAY_SLOTS], arbiter_live[14*RAY_SLOTS +: RAY_SLOTS], arbiter_live[7*RAY_SLOTS +: RAY_SLOTS], arbiter_live[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .slot_epoch   ({arbiter_epoch[15*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[14*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[7*RAY_SLOTS +: RAY_SLOTS], arbiter_epoch[6*RAY_SLOTS +: RAY_SLOTS]}),
+    .killed_slots ({arbiter_killed[15*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[14*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[7*RAY_SLOTS +: RAY_SLOTS], arbiter_killed[6*RAY_SLOTS +: RAY_SLOTS]}),
     .req_valid    (nc3_req_valid),
     .req_ready    (nc3_req_ready),
     .req_addr     (nc3_req_addr),
