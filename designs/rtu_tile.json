@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=axis"
+      "+test=axis",
+      "+test=boxes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,6 +72,50 @@ box-test vectors appended to it as rays 2000 and 2001. They were picked by
 simulating the box-test pipeline with each of these steps altered, and the
 testbench sends each of them to every slot of the unit.
 
+The tile's own sign-off puts its mutants into one tile of the bench's unit,
+``u_tile_0``, so that tile's box test needs the seldom reached cases itself.
+After the two box-test vectors the generator appends 504 rays for tile 0
+(rays 2002 to 2505), which ``tile_zero.hex`` lists and the testbench sends
+to tile 0 alone. The first 480 are limit cases: one axis of each case holds
+a value at a limit of the 24-bit float, and the ray starts inside the slabs
+of the other two axes with an infinite reciprocal direction, so they set no
+limit. The three axes get the same number of cases of each kind:
+
+================ ==========================================================
+kind             value on the axis under test
+================ ==========================================================
+infinite node    node origin +inf, -inf or a NaN of either sign
+overflow         node origin and ray origin between 2^126.5 and 2^128 with
+                 opposite signs, so that the distances overflow
+scale            scale exponent 249 to 255, so that the plane offsets reach
+                 2^128 and the plane sums overflow, or 0 to 8
+origin           ray origin ±inf, near 2^127 or below 2^-100
+reciprocal       reciprocal direction ±0, a denormal, ±inf, a NaN, the
+                 largest FP32 value or the smallest normal, of either sign
+cancel           a node origin that cancels 1 to 22 leading bits of one
+                 plane, and a ray origin a few FP24 steps from that face
+rounding         node origin, ray origin and reciprocal direction whose low
+                 FP32 byte, which RD32 and RU32 drop, is 0x80, 0x01, 0x7f or
+                 0xff, with the node origin's sign making its conversion
+                 round away from zero on the face under test
+================ ==========================================================
+
+Where the limit value makes a distance infinite or overflow, the axis has a
+reciprocal direction r between 2^-40 and 1 in magnitude, and the t range is
+drawn around 2^128 r, the time that such a distance gives: ``t_min`` is
+zero, minus infinity or within a factor of eight of plus or minus 2^128 r,
+and ``t_max`` is infinite or within a factor of eight of 2^128 r. A time
+that comes out wrongly infinite or wrongly finite then moves the hit bit.
+The other cases get the tight t range of the scene's own rays, placed at the
+crossing of the face under test. The children 1 to 3 of every root have a
+face moved to where their hit bit flips, as in the rest of the scene. In the
+last 24 rays the node origin and the ray origin of one axis are infinities
+of the same sign, so that both distances are the undefined difference of two
+infinities and the axis sets no limit. The model's tests check that every
+ray of the list has at least two infinite reciprocal directions and that its
+committed candidates are the model's. In a scene copy with one candidate of
+ray 2200 changed, that test fails with ``AssertionError: ray 2200``.
+
 Testbench
 ---------
 
@@ -171,8 +215,9 @@ boxes            the boxes scene, each ray's candidates checked against its
                  stalled in 60% of cycles; a burst of fan rays, whose roots
                  push three children, so that every slot inserts below two
                  entries of its stack; one burst for each ray of
-                 ``every_tile.hex``; ``STATUS.SYNC_BUSY`` must stay low after
-                 each CTRL write has crossed
+                 ``every_tile.hex``; last, the rays of ``tile_zero.hex`` in
+                 tile 0 alone (see Tile 0 phase); ``STATUS.SYNC_BUSY`` must
+                 stay low after each CTRL write has crossed
 ================ ==============================================================
 
 Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
@@ -273,6 +318,69 @@ The 288 results came 5 cycles after their hits for 78 rays, 6 for 39, 7 for
 this measure, where the workload shows 6. The same run gave 1.965 node
 visits a cycle and ``kill_reclaim_cycles_max`` of 6 in ``workload``, and
 23.7 s of simulation for the twelve runs together.
+
+Tile 0 phase
+~~~~~~~~~~~~
+
+The dispatcher puts each ray into the group with the most free slots and,
+inside that group, into the lowest free tile and slot. The last phase of
+``boxes`` uses this to send every ray of ``tile_zero.hex`` to tile 0. While
+all four node-cache ports hold their requests, 64 parked rays, whose root
+has no valid child, fill the slots of the empty unit. Port 0 then lets the
+16 parked rays of group 0 finish, and the other 48 keep waiting for their
+root. The list follows with at most four of its rays in flight, so group 0
+is the only group with free slots and tile 0 always has one of them. The
+node cache and the intersection partition answer after one cycle in this
+phase, to keep each round trip short. Once the list is done, ports 1 to 3
+let the parked rays finish.
+
+The ports do not show which tile holds a ray, so the phase checks its
+setting through the parked rays: all 64 in flight while the ports hold,
+exactly 16 finished once port 0 is open, and still 16 finished and 48 in
+flight after the list. A ray of the list that went to another group would
+wait behind a held port, and the last check would fail. Every ray of the
+list has its candidates checked against ``candidates.hex`` like the rest of
+the scene. ``make bench`` on the bench of this document's change gives:
+
+.. code-block:: text
+
+   tile 0 phase: 504 rays of tile_zero.hex in 6462 cycles
+   boxes            PASS  11.62 s
+   bench: 38.6 s in all, 0 listed misses
+
+The list takes 6,462 of the run's 20,567 cycles. The machine ran other
+jobs at the time (a load average near 12 on 15 cores). Earlier the same
+day, with a load near 5, the twelve runs took 29.5 s before this change,
+``boxes`` 7.15 s of it. Sign-off's own measure of the twelve runs, against
+its limit of 40 s, was 32.4 s in the tile's run and 33.9 s in the top's
+(see Mutants and coverage).
+
+The checks were seen to fail in a copy of the bench, on the RTL of commit
+8c5bde4. With port 1 never held, the run fails with ``tile 0 phase: 39
+parked rays in flight with every node-cache port held, expected 64`` and
+both later checks. With port 0 never opened it fails with ``tile 0 phase: 0
+parked rays finished through port 0, expected the 16 of group 0`` and then
+the watchdog, and with port 1 opened as the list starts, with ``tile 0
+phase: 48 rays in flight after the list and 32 parked rays finished,
+expected 48 and 16``. Scene copies with one candidate of ray 2200 changed
+in ``candidates.hex``, without ``tile_zero.hex`` and with a list that names
+ray 8192 fail with ``tri0 candidate e60000626000 of ray 2200 is not among
+the reference traversal's``, ``scene file ... is missing`` and ``...
+names ray 8192 of a scene of 2506 rays``.
+
+We also put hand-made faults into tile 0's box test, in a copy of the RTL
+that switches them on by plusarg in that tile only, one for each box-test
+mutant that survived the tile's first whole run. ``boxes`` fails on all
+eight. The infinity test of the lower plane in the distance's operand
+order, the overflow value of a distance rounded up, the infinity test of
+the exit product's distance and the exponent of a plane offset of 2^129 or
+more fail only in this phase (first at rays 2121, 2014, 2146 and 2088).
+The rounding of a node origin, the operand order of a plane sum, the
+normalization of a cancelling plane sum and a stuck bit of the reciprocal
+direction already fail in the first half of the run, where tile 0 takes a
+share of the scene's own rays. In the box-test unit bench, with each fault
+moved to every axis in turn, each of the eight changes a hit bit in 1 to 18
+of the 504 rays for every axis.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -412,30 +520,30 @@ Sign-off runs the testbench against mutants of the RTL, so every run must
 fail on some mutant that changes its part of the design, and surviving
 mutants call for new bench checks. The figures below come from
 ``signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants``
-on the RTL of commit e6423e6 and the bench of this document's change.
+on the RTL of commit 8c5bde4 and the bench of this document's change.
 
 ============================== ===================== =====================
 measure                        required              measured
 ============================== ===================== =====================
-lines, all runs together       90%                   99.75% (1,589 of 1,593)
-branches, all runs together    90%                   99.41% (669 of 673)
+lines, all runs together       90%                   99.88% (1,597 of 1,599)
+branches, all runs together    90%                   99.56% (680 of 683)
 mutants over all modules       26 of 30 (85%)        27 of 30
 mutants in control logic       14 of 20 (70%)        16 of 20
-simulation time of all runs    under 40 s            28.5 s
+simulation time of all runs    under 40 s            33.9 s
 ============================== ===================== =====================
 
 The uncovered lines and branches are the ``test_mode`` bypass of the reset
-synchronizers, which no run selects, the sum of two infinities of opposite
-sign in the box test, which the box-test vectors reach but no bench run
-does, and the result queue's load of its output register while
-``res_ready`` is low. That load needs a stored result behind an empty
-output register, and the queue never leaves one there, because a result is
-stored only while the output register is full, and the output register is
-refilled whenever it is emptied. Four pieces of code that no input reaches
-are left out with their reasons in ``signoff/rtu_top.toml``: the bottom
-entry of the short stack, which is only filled by shifting, and the range
-guards on slot numbers from the tiles in the two arbiters and the kill
-stage.
+synchronizers, which no run selects, and the result queue's load of its
+output register while ``res_ready`` is low. That load needs a stored result
+behind an empty output register, and the queue never leaves one there,
+because a result is stored only while the output register is full, and the
+output register is refilled whenever it is emptied. The sum of two
+infinities of opposite sign in the box test, which no run reached before,
+now comes with the last rays of ``tile_zero.hex``. Four pieces of code that
+no input reaches are left out with their reasons in
+``signoff/rtu_top.toml``: the bottom entry of the short stack, which is only
+filled by shifting, and the range guards on slot numbers from the tiles in
+the two arbiters and the kill stage.
 
 Several mutants sit in one instance only, such as one adder of one tile's
 box test or one slot of one tile, so the bench reaches every instance on
@@ -464,6 +572,50 @@ full. The surviving mutants are:
   not that it must be, so the bench has no rule that this breaks;
 * in control logic, a node-buffer entry state in tile 1 and a decline in
   tile 9.
+
+The tile's own draw takes its 50 mutants from the tile's RTL and puts each
+into ``u_tile_0`` of the same bench (``instance`` in
+``designs/rtu_tile.json``). Its runs were the top's first eleven until
+``boxes`` joined them, so both levels now run the same twelve. The figures
+come from ``signoff run signoff/rtu_tile.toml --only
+lock,design,bench,mutants`` on the RTL of commit 8c5bde4 and the bench of
+this document's change, against the tile's first whole run (run 32):
+
+============================== =============== ============ ============
+measure                        required        run 32       now
+============================== =============== ============ ============
+mutants over all modules       26 of 30 (85%)  18 of 30     26 of 30
+mutants in control logic       14 of 20 (70%)  16 of 20     16 of 20
+simulation time of all runs    under 40 s      21.2 s       32.4 s
+============================== =============== ============ ============
+
+The eight mutants gained all sit in tile 0's box test, and ``boxes``
+catches each of them: the infinity test of the lower plane of the z axis
+and of the exit distance of the x axis, the overflow value of the x axis's
+upper distance, the rounding of the y node origin, the operand order and a
+reciprocal direction bit of the x axis, the exponent of a z plane offset
+and the normalization of a cancelling z plane sum. The surviving mutants
+of the tile's draw are, by our reading of the RTL:
+
+* bit 2 of the candidate's slot and bit 4 of its ray ID register, each
+  changed only in cycles without a candidate. The spine's tile queues take
+  slot and data only with ``cand_valid``, so no port shows them;
+* the message credit input register reset to 1. It is cleared by
+  ``rst_n``, but the credit counter resets from the tile's local copy of the
+  reset, which lasts one cycle longer, so the wrong value is never counted;
+* a slot started although a kill of its own ray ID arrives with the second
+  install beat, which only an export of a ray killed in that cycle can
+  meet, and the same case with ``kills_pending`` stuck at 0 (control). The
+  slot then runs for a ray that the top has freed, its node request is
+  cancelled as it enters the spine's queue, and the next install starts the
+  slot afresh, so no port shows it;
+* in control logic, the node buffer's epoch compare stuck true, which needs
+  a node response for a reinstalled slot, and the top cancels those before
+  they reach the tile;
+* in control logic, the restart trail written on a request at depth 0,
+  which writes trail entry 15, and a write enable of slot 0's trail
+  inverted in one entry. No node lies deeper than 15, so entry 15 is never
+  read, and the bench does not show the other.
 
 The bench was also run from all-ones and random initial state
 (``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``

@@ -2,6 +2,7 @@
 """Scene generator: BVH images, rays, opaque hits and expected results."""
 
 import argparse
+import itertools
 import math
 import pathlib
 import random
@@ -299,16 +300,19 @@ def boundary_planes(rng, hit, planes):
     return result
 
 
-def tight_range(rng, hit, case):
-    """Move t_max or t_min onto the child's entry or exit, within one step of FP32 either way."""
+def tight_range(rng, hit, case, crossing=None):
+    """Move t_max or t_min onto the child's entry or exit, within one step of FP32 either way.
+
+    The crossing is drawn unless it is given ("entry" or "exit").
+    """
     mode = rng.random()
-    if mode < 0.4:
+    if crossing == "entry" or (crossing is None and mode < 0.4):
         test = lambda bits: hit({**case, "t_max": bits})
         if test(0) or not test(FP32_INFINITY_KEY):
             return case
         edge = last_true(0, FP32_INFINITY_KEY, lambda bits: not test(bits)) + 1
         return {**case, "t_max": edge - rng.randint(0, 1)}
-    if mode < 0.8:
+    if crossing == "exit" or (crossing is None and mode < 0.8):
         test = lambda bits: hit({**case, "t_min": bits})
         if not test(0) or test(FP32_INFINITY_KEY):
             return case
@@ -351,6 +355,144 @@ def box_ray(rng, image, case, valid_share):
     return Ray(case["origin"], case["reciprocal"], case["t_min"], case["t_max"], root)
 
 
+# Limit cases for tile 0. One axis of each case holds a value at a limit of the box test's arithmetic, and the
+# other two set no limit, because the ray starts inside their slabs with an infinite reciprocal direction. Where
+# the limit value makes a distance infinite or overflow, the ray's reciprocal direction is below one and its t
+# range lies near the times that such a distance gives, so that a time that is wrongly infinite or wrongly
+# finite moves the hit bit. The other cases get the tight t range of the scene's own rays.
+FP32_MAX = 0x7F7FFFFF
+SIGN_BIT = 0x80000000
+LIMIT_KINDS = (["infinite_node"] * 4 + ["overflow"] * 3 + ["scale"] * 3 + ["origin", "reciprocal"]
+               + ["cancel"] * 4 + ["rounding"] * 3)
+LIMIT_RECIPROCALS = [0, box_vectors.NEGATIVE_ZERO, 1, 0x807FFFFF, POSITIVE_INFINITY, NEGATIVE_INFINITY,
+                     box_vectors.QUIET_NAN, FP32_MAX, 0xFF7FFFFF, 0x00800000, 0x80800000]
+
+
+def either_sign(rng, value):
+    return value if rng.random() < 0.5 else -value
+
+
+def rounding_byte(rng, bits):
+    """FP32 bits whose low byte, the part that RD32 and RU32 drop, is a single bit, one or all ones."""
+    return (bits & ~0xFF) | rng.choice([0x80, 0x80, 0x80, 0x01, 0x7F, 0xFF])
+
+
+def near_face(rng, box, axis, upper, reciprocal):
+    """A ray origin a few FP24 steps outside the face if the ray enters through it, else inside."""
+    low, high = box_vectors.box_bounds(box)
+    face = high[axis] if upper else low[axis]
+    entering = upper == bool(reciprocal >> 31)
+    outward = 1.0 if upper else -1.0
+    step = 2.0 ** (math.frexp(face)[1] - 16 + rng.uniform(0, 10)) if face else 2.0 ** -100
+    if not entering:
+        step = min(step, (high[axis] - low[axis]) / 2)
+    return face + (outward if entering else -outward) * step
+
+
+def top_time(rng, factor_log):
+    """A t bound near the time of a distance at the top of the range, for a reciprocal of 2^factor_log."""
+    exponent = 128 + factor_log + rng.uniform(-3, 3)
+    if exponent >= 127.99:
+        return rng.choice([FP32_MAX, POSITIVE_INFINITY])
+    return box_vectors.f32(2.0 ** exponent)
+
+
+def limit_cases(rng, count):
+    f32 = box_vectors.f32
+    for index in range(count):
+        axis = index % 3
+        kind = LIMIT_KINDS[(index // 3) % len(LIMIT_KINDS)]
+        exponents = [rng.randint(122, 128) for _ in range(3)]
+        lo = [rng.randint(0, 200) for _ in range(3)]
+        hi = [value + rng.randint(0, 55) for value in lo]
+        node = [f32(rng.uniform(-16, 16)) for _ in range(3)]
+        box = {"node_origin": node, "exponents": exponents, "planes": lo + hi}
+        low, high = box_vectors.box_bounds(box)
+        origin = [f32(rng.uniform(low[other], high[other])) for other in range(3)]
+        reciprocal = [rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY]) for _ in range(3)]
+
+        spread = high[axis] - low[axis] + 1.0
+        origin[axis] = f32(rng.uniform(low[axis] - 4 * spread, high[axis] + 4 * spread))
+        factor_log = rng.uniform(-40, 0)
+        reciprocal[axis] = f32(either_sign(rng, 2.0 ** factor_log))
+        upper = rng.random() < 0.5
+        at_top = True
+
+        if kind == "infinite_node":
+            node[axis] = rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY, box_vectors.QUIET_NAN, 0xFFC00001])
+        elif kind == "overflow":
+            sign = rng.choice([-1, 1])
+            node[axis] = f32(sign * 2.0 ** rng.uniform(126.5, 127.99))
+            exponents[axis] = rng.randint(100, 128)
+            origin[axis] = f32(-sign * 2.0 ** rng.uniform(126.5, 127.99))
+        elif kind == "scale":
+            exponents[axis] = rng.randint(249, 255) if rng.random() < 0.75 else rng.randint(0, 8)
+            box["planes"][axis] = rng.randint(0, 255)
+            box["planes"][axis + 3] = rng.randint(box["planes"][axis], 255)
+            at_top = exponents[axis] > 128
+        elif kind == "origin":
+            origin[axis] = rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY,
+                                       f32(either_sign(rng, 2.0 ** rng.uniform(120, 127.99))),
+                                       f32(either_sign(rng, 2.0 ** rng.uniform(-126, -100)))])
+        elif kind == "reciprocal":
+            reciprocal[axis] = rng.choice(LIMIT_RECIPROCALS)
+        elif kind == "cancel":
+            # The node origin almost cancels one plane, and the ray starts near that face.
+            at_top = False
+            plane = (hi[axis] if upper else lo[axis]) or 1
+            scale = 2.0 ** (exponents[axis] - 127)
+            bits_kept = rng.choice([1, 2, 3, 4, 5, 6, 7, 8, rng.randint(9, 22)])
+            node[axis] = f32(-plane * scale * (1 + rng.choice([-1, 1]) * 2.0 ** -bits_kept))
+            reciprocal[axis] = f32(either_sign(rng, 2.0 ** rng.uniform(-8, 8)))
+            origin[axis] = f32(near_face(rng, box, axis, upper, reciprocal[axis]))
+        else:
+            # FP32 fields that RD32 and RU32 round by their low byte alone, with small plane offsets so that the
+            # node origin's last place reaches the plane. The node origin's sign makes its conversion round away
+            # from zero on the chosen face.
+            at_top = False
+            exponents[axis] = rng.randint(105, 118)
+            node[axis] = rounding_byte(rng, f32((1 if upper else -1) * rng.uniform(16, 64)))
+            reciprocal[axis] = rounding_byte(rng, f32(either_sign(rng, 2.0 ** rng.uniform(-8, 8))))
+            origin[axis] = rounding_byte(rng, f32(near_face(rng, box, axis, upper, reciprocal[axis])))
+
+        case = {**box, "origin": origin, "reciprocal": reciprocal, "valid": 1}
+        entering = upper == bool(reciprocal[axis] >> 31)
+        if at_top:
+            times = [top_time(rng, factor_log) for _ in range(3)]
+            case["t_min"] = rng.choice([0, NEGATIVE_INFINITY, times[0], times[1] | SIGN_BIT, times[2] | SIGN_BIT])
+            times = [top_time(rng, factor_log) for _ in range(3)]
+            case["t_max"] = rng.choice([POSITIVE_INFINITY] + times)
+            yield case
+        else:
+            # the t range ends where the ray crosses the chosen face
+            case["t_min"] = f32(0.0)
+            case["t_max"] = f32(rng.choice([1.0, 4.0, 1e30]))
+            yield tight_range(rng, box_vectors.evaluate, case, "entry" if entering else "exit")
+
+
+# The node origin and the ray origin of one axis are infinities of the same sign, so that both distances are the
+# undefined difference of two infinities and the axis sets no limit.
+def opposite_infinity_cases(rng, count):
+    f32 = box_vectors.f32
+    for index in range(count):
+        axis = index % 3
+        box = box_vectors.random_box(rng, exponent_range=(122, 128), origin_range=16.0)
+        low, high = box_vectors.box_bounds(box)
+        origin = [f32(rng.uniform(low[other], high[other])) for other in range(3)]
+        reciprocal = [rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY]) for _ in range(3)]
+        infinity = rng.choice([POSITIVE_INFINITY, NEGATIVE_INFINITY])
+        box["node_origin"][axis] = infinity | rng.choice([0, 0x400000])
+        origin[axis] = infinity
+        reciprocal[axis] = rng.choice([f32(either_sign(rng, 2.0 ** rng.uniform(-40, 40))), 0,
+                                       POSITIVE_INFINITY, NEGATIVE_INFINITY])
+        yield {**box, "origin": origin, "reciprocal": reciprocal, "t_min": f32(rng.choice([0.0, 1.0])),
+               "t_max": f32(rng.choice([2.0, 1e30])), "valid": 1}
+
+
+LIMIT_RAYS = 480
+INFINITY_RAYS = 24
+
+
 def boxes(rng, count=2000):
     image = Image(NODE_BASE)
     sources = [group(rng, 1 << 20) for group in BOX_GROUPS]
@@ -367,8 +509,18 @@ def boxes(rng, count=2000):
         case = box_vectors.unpack_vector(int(vectors[index], 16))
         every_tile.append(len(rays))
         rays.append(box_ray(rng, image, case, 1.0))
-    return image, rays, every_tile
 
+    tile_zero = []
+    for case in itertools.chain(limit_cases(rng, LIMIT_RAYS), opposite_infinity_cases(rng, INFINITY_RAYS)):
+        tile_zero.append(len(rays))
+        rays.append(box_ray(rng, image, case, 1.0))
+    return image, rays, {"every_tile": every_tile, "tile_zero": tile_zero}
+
+
+RAY_LIST_USES = {
+    "every_tile": "rays that the testbench sends to every tile",
+    "tile_zero": "rays that the testbench sends to tile 0 alone",
+}
 
 # Scenes whose rays have their own root node and few candidates: every candidate is emitted, none is
 # opaque, and candidates.hex lists each ray's candidates.
@@ -393,9 +545,9 @@ def choose_hits(rng, candidates, occluded_share):
 def generate(name, seed, out):
     rng = random.Random(f"{name}:{seed}")
     listed = name in LISTED_SCENES
-    every_tile = []
+    ray_lists = {}
     if listed:
-        image, rays, every_tile = LISTED_SCENES[name](rng)
+        image, rays, ray_lists = LISTED_SCENES[name](rng)
     else:
         image, rays = SCENES[name](rng)
     traverser = Traverser(image)
@@ -442,9 +594,9 @@ def generate(name, seed, out):
         (out / "candidates.hex").write_text("".join(lines))
         readme += ("candidates.hex: one line a ray, its candidates' triangle addresses in traversal order, "
                    "40 bits each from the low end, zero where unused\n")
-    if every_tile:
-        (out / "every_tile.hex").write_text("".join(f"{index:08x}\n" for index in every_tile))
-        readme += "every_tile.hex: rays that the testbench sends to every tile, one ray index a line\n"
+    for list_name, indices in ray_lists.items():
+        (out / f"{list_name}.hex").write_text("".join(f"{index:08x}\n" for index in indices))
+        readme += f"{list_name}.hex: {RAY_LIST_USES[list_name]}, one ray index a line\n"
     (out / "README").write_text(readme)
 
     restarts = [restart for *_, restart in results]

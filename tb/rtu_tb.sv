@@ -1862,20 +1862,37 @@ module rtu_tb;
     end
   endtask
 
+  // Every tile has its own box test, so the scene's rays whose hit bits turn on seldom used steps of it go
+  // into every slot, one burst a ray (every_tile.hex), and its limit cases go to tile 0 alone (tile_zero.hex).
+  int every_tile [$];
+  int tile_zero [$];
+  bit tile_zero_ray [MAX_RAYS] = '{default: 0};
+
   // Rays of the boxes scene each test four leaf children whose hit bits sit at the edges of the box test, and
   // every candidate is checked against the reference list. Bursts from an empty unit place rays in every slot.
   task automatic run_boxes();
     int half;
+    int count;
     load_scene("boxes");
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 40000;
     load_listed();
-    load_every_tile();
+    load_ray_list("every_tile.hex", every_tile);
+    load_ray_list("tile_zero.hex", tile_zero);
     exact_candidates = 1;
     latency_check = 1;
 
     // first half in bursts of one unit's worth, DONATE set so that export requests meet tiles with nothing to give
     enable_unit(32'h3);
     check_ctrl_settled();
-    queue_rays(ray_count);
+    // the rays of tile_zero.hex wait for the tile 0 phase
+    foreach (tile_zero[i])
+      tile_zero_ray[tile_zero[i]] = 1;
+    count = ray_count;
+    void'($value$plusargs("rays=%d", count));
+    for (int i = 0; i < count && i < ray_count; i++)
+      if (!tile_zero_ray[i])
+        send_list.push_back(i);
     half = send_list.size() / 2;
     while (next_ray < half) begin
       int burst_end = next_ray + SLOTS > half ? half : next_ray + SLOTS;
@@ -1908,6 +1925,7 @@ module rtu_tb;
     slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
     fan_burst();
     every_tile_bursts();
+    tile_zero_phase();
     ahb_wait_status(2, 1);
   endtask
 
@@ -1929,14 +1947,11 @@ module rtu_tb;
     tri_latency_max = latency_max;
   endtask
 
-  // Every tile has its own box test, so the scene's rays whose hit bits turn on seldom used steps of it go
-  // into every slot, one burst a ray. Node responses take 180 cycles here, so that each ray outlasts its burst.
-  int every_tile [$];
-
-  task automatic load_every_tile();
-    logic [31:0] words [64];
+  // a list of the scene's rays, one index a line
+  task automatic load_ray_list(input string name, ref int list [$]);
+    logic [31:0] words [MAX_RAYS];
     int file;
-    string path = {scene_dir, "/every_tile.hex"};
+    string path = {scene_dir, "/", name};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("scene file %s is missing", path));
@@ -1944,23 +1959,24 @@ module rtu_tb;
       return;
     end
     $fclose(file);
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < MAX_RAYS; i++)
       words[i] = '1;
     $readmemh(path, words);
-    for (int i = 0; i < 64 && words[i] != '1; i++) begin
+    for (int i = 0; i < MAX_RAYS && words[i] != '1; i++) begin
       if (words[i] >= 32'(ray_count)) begin
         fail($sformatf("%s names ray %0d of a scene of %0d rays", path, words[i], ray_count));
         finish_run();
         return;
       end
-      every_tile.push_back(int'(words[i]));
+      list.push_back(int'(words[i]));
     end
-    if (every_tile.size() == 0) begin
+    if (list.size() == 0) begin
       fail($sformatf("%s lists no ray", path));
       finish_run();
     end
   endtask
 
+  // Node responses take 180 cycles here, so that each ray outlasts its burst.
   task automatic every_tile_bursts();
     int latency = cache_latency;
     cache_latency = 180;
@@ -1968,5 +1984,78 @@ module rtu_tb;
       slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]));
     cache_latency = latency;
   endtask
+
+  // The dispatcher puts a ray into the group with the most free slots and there into the lowest free tile and
+  // slot. So while groups 1 to 3 are full, every ray goes to group 0, and with no more than four rays of the list
+  // in flight, all of them go to tile 0. Parked rays, whose root has no valid child, first fill every slot while
+  // all node-cache ports hold their requests, and port 0 then lets the sixteen of group 0 finish. The others stay
+  // parked until the list is done, which the bench checks from their results.
+  task automatic tile_zero_phase();
+    localparam int PARKED = SLOTS - GROUP_SLOTS;
+    logic [31:0] root = new_group();
+    int parked_ray;
+    int first_send;
+    longint start;
+    int latency = cache_latency;
+    int triangle_latency_min = tri_latency_min;
+    int triangle_latency_max = tri_latency_max;
+
+    put_node(root, '0, '0, '0);
+    parked_ray = add_ray(root, 1, 0, 0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+    for (int k = 0; k < 4; k++)
+      cache_req_block[k] = 1;
+    first_send = sends;
+    repeat (SLOTS)
+      send_list.push_back(parked_ray);
+    source_on = 1;
+    wait (next_ray >= send_list.size());
+    repeat (20) @(posedge clk);
+    if (in_flight != SLOTS)
+      fail($sformatf("tile 0 phase: %0d parked rays in flight with every node-cache port held, expected %0d", in_flight, SLOTS));
+
+    cache_req_block[0] = 0;
+    start = cycle;
+    while (in_flight > PARKED && cycle - start < HANG_LIMIT)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (parked_results(first_send, parked_ray) != GROUP_SLOTS)
+      fail($sformatf("tile 0 phase: %0d parked rays finished through port 0, expected the %0d of group 0",
+                     parked_results(first_send, parked_ray), GROUP_SLOTS));
+
+    // short latencies, so that tile 0 takes the next ray soon
+    start = cycle;
+    cache_latency = 1;
+    tri_latency_min = 1;
+    tri_latency_max = 1;
+    max_in_flight = PARKED + RAY_SLOTS;
+    foreach (tile_zero[i])
+      send_list.push_back(tile_zero[i]);
+    wait (next_ray >= send_list.size());
+    while (in_flight > PARKED && cycle - start < 64 * tile_zero.size() + HANG_LIMIT)
+      @(posedge clk);
+    $display("tile 0 phase: %0d rays of tile_zero.hex in %0d cycles", tile_zero.size(), cycle - start);
+    if (in_flight != PARKED || parked_results(first_send, parked_ray) != GROUP_SLOTS)
+      fail($sformatf("tile 0 phase: %0d rays in flight after the list and %0d parked rays finished, expected %0d and %0d",
+                     in_flight, parked_results(first_send, parked_ray), PARKED, GROUP_SLOTS));
+
+    for (int k = 1; k < 4; k++)
+      cache_req_block[k] = 0;
+    max_in_flight = 256;
+    cache_latency = latency;
+    tri_latency_min = triangle_latency_min;
+    tri_latency_max = triangle_latency_max;
+    drain();
+    latency_check = 1;
+  endtask
+
+  function automatic int parked_results(input int first_send, input int parked_ray);
+    int count = 0;
+    for (int send = first_send; send < sends; send++)
+      count += int'(send_ray[send] == parked_ray && result_seen[send]);
+    return count;
+  endfunction
 
 endmodule

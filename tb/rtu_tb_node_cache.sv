@@ -75,7 +75,7 @@ module rtu_tb_node_cache
         end
       end
 
-      req_ready <= $urandom_range(99) >= cache_req_stall_percent;
+      req_ready <= !cache_req_block[port] && $urandom_range(99) >= cache_req_stall_percent;
       cache_outstanding[port] = pending.size();
     end
   end

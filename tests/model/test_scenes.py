@@ -82,3 +82,20 @@ def test_scene_regenerates(name, tmp_path):
     scenes.generate(name, 1, tmp_path)
     for file in ["meta.hex", "nodes.hex", "rays.hex", "hits.hex", "expected.hex"]:
         assert (tmp_path / file).read_text() == (CASES / name / file).read_text(), file
+
+
+def test_tile_zero_rays():
+    """The rays of tile_zero.hex are limit cases whose committed candidates agree with the model."""
+    meta, nodes, rays, _, expected = load("boxes")
+    listed = read_words(CASES / "boxes" / "candidates.hex", 80)
+    tile_zero = read_words(CASES / "boxes" / "tile_zero.hex", 8)
+    assert len(tile_zero) == scenes.LIMIT_RAYS + scenes.INFINITY_RAYS == len(set(tile_zero))
+    assert all(index < len(rays) for index in tile_zero)
+    traverser = Traverser(Image.from_hex(meta[2], nodes))
+    for index in tile_zero:
+        ray = Ray.from_bits(rays[index])
+        infinite = [axis for axis in range(3) if ray.reciprocal[axis] & 0x7FFFFFFF == 0x7F800000]
+        assert len(infinite) >= 2, f"ray {index}"
+        candidates, visits, _, _ = traverser.run(ray)
+        assert expected[index] == visits << 16 | len(candidates) << 8, f"ray {index}"
+        assert listed[index] == sum(address << (40 * slot) for slot, address in enumerate(candidates)), f"ray {index}"

@@ -34,8 +34,8 @@ after placement unless a row says otherwise.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.964 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 27 of 30, 16 of 20; tile's own draw 18 of 30 (listed), 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants`; the tile's whole run |
-| coverage | 90% of lines and branches | lines 99.75%, branches 99.41% (four exclusions, each with its reason) | the same run |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 27 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 (18 of 30 in its first whole run) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
+| coverage | 90% of lines and branches | lines 99.88%, branches 99.56% (four exclusions, each with its reason) | the top's run |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,303 cells, 7,908.9 um2 routed | runs 14 and 32 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 64,761 cells, 9,010.1 um2 after synthesis (listed); 90,090 cells, 14,172.0 um2 placed | run 39 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
@@ -49,7 +49,7 @@ after placement unless a row says otherwise.
 | top clock trunk | to the tiles' insertion | 880 to 902 ps at the tiles' flops against 779 to 1,039 ps at the top's flops, at SS, on run 30's placement | run 37 |
 | static IR drop | 1% tile, 2% top | tile 0.81% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 32 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); the first four are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30, since 26 of 30 with `boxes` among the tile's runs), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); hold, V1.S.3 and the record are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
 
 ## Open work
 
@@ -71,11 +71,8 @@ after placement unless a row says otherwise.
   integration notes ask for a reset of ten cycles or more until the RTL takes
   them low from the third edge. D20 (slot-bound throughput) stays open at four
   slots.
-- The tile's own mutant draw catches 18 of 30: most survivors sit in the box
-  test's float units, where the top-level bench seldom sees an error in an
-  occlusion result. The bit-exact box-test check is the test to add to the
-  tile's bench runs. Its V1.S.3 spacings beside the grid's via stacks and the
-  missing `runs/signoff.csv` row are listed too.
+- The tile's V1.S.3 spacings beside the grid's via stacks and its missing
+  `runs/signoff.csv` row are listed in `signoff/pending`.
 - The top is over the size bar of sign-off (64,761 cells), listed in
   `signoff/pending`. `make signoff`, flat timing and `runs/signoff.csv` wait
   for the routed top.
