@@ -563,16 +563,17 @@ Sign-off runs the testbench against mutants of the RTL, so every run must
 fail on some mutant that changes its part of the design, and surviving
 mutants call for new bench checks. The figures below come from
 ``signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants``
-on the RTL of commit 8c5bde4 and the bench of this document's change.
+on the RTL and bench of commit b8380da, with the short core resets of
+``core_reset`` and the tile 0 phase of ``boxes``.
 
 ============================== ===================== =====================
 measure                        required              measured
 ============================== ===================== =====================
 lines, all runs together       90%                   99.88% (1,597 of 1,599)
 branches, all runs together    90%                   99.56% (680 of 683)
-mutants over all modules       26 of 30 (85%)        27 of 30
+mutants over all modules       26 of 30 (85%)        28 of 30
 mutants in control logic       14 of 20 (70%)        16 of 20
-simulation time of all runs    under 40 s            33.9 s
+simulation time of all runs    under 40 s            32.2 s
 ============================== ===================== =====================
 
 The uncovered lines and branches are the ``test_mode`` bypass of the reset
@@ -605,9 +606,6 @@ full. The surviving mutants are:
   stuck, which shows only when the stale entry differs from the one a
   restart needs, so a run from all ones misses it with the combs of
   ``boxes``;
-* the kill ray ID register in the west column loaded in every cycle rather
-  than only with a kill. The next register takes the ID only with the kill
-  valid, which was loaded in the same cycle, so no output changes;
 * in control logic, the result queue's load while ``res_ready`` is low
   never taken, which is the unreachable case above;
 * in control logic, a dropped export that keeps ``ray_in_ready`` low for

@@ -52,16 +52,25 @@ run level   design and settings                          stage reached          
 37  top     run 30, own clock trunk, no repair           clock tree (scratch copy)         -1235.1 --       -192.5 --       --    --      16ea3cc+
 38  top     west ends of the spine links fixed           place (scratch)                   -188.9  -20,345  -9.3   --       --    14142.9 9778338+
 39  top     ray input and ray ID read split              place (scratch)                   -268.1  -51,014  -9.1   --       --    14172.0 a1ccb6e
+40  tile    hold margin 15 ps on every path              clock tree, legalizing failed     --      --       --     --       --    --      8c5bde4
+41  tile    input ports' own hold pass of 20 ps          global route, overflow 5 (failed) +0.8    0.0      +6.3   5        --    7,910.1 ef01553
+42  tile    less of M4 to M6 held back                   RUN42_STAGE                       RUN42
+43  top     check stage reads the slot table ahead       place (scratch)                   -308.1  -34,348  -9.0   --       --    14243.4 8c5bde4+
+44  top     export and kill stage read ahead             place (scratch)                   -122.7  -2,811   -9.0   --       --    14251.8 55fa8bf
+45  top     FIFO entries checked on write, column order  place (scratch)                   -654.6  -1,658   -9.4   --       --    14050.4 b7f8847+
+46  top     held message cancelled by ray ID             place (scratch)                   -161.5  -313     -9.5   --       --    14094.5 b7f8847+
+47  top     view stage copied for the arbiters           place (scratch)                   -131.1  -3,870   -9.4   --       --    14182.4 f24ad7b
+48  top     setup repair before legalization             place (scratch)                   RUN48
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38 and 39, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38, 39 and 43 to 48, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
-* ``tile_route.rst``: runs 26, 27, 31 and 32, the tile's clock tree and routing.
+* ``tile_route.rst``: runs 26, 27, 31, 32 and 40 to 42, the tile's clock tree and routing.
 * ``top_clock.rst``: run 37, the top's own clock trunk, and a diagnostic global route.
 
 Pictures: ``rtu_tile_placed.png`` (run 14), ``rtu_top_placed.png`` (run 30),

@@ -243,3 +243,43 @@ checks on the finished tile (scan shift of the final netlist, the final
 targets check, flat timing under the top) have not run. Hold in the scan
 shift mode is not timed by the flow, because a clock gate whose ``SE`` is
 held at 1 passes no edge in OpenSTA. Sign-off times it.
+
+Input hold and V1 spacing (runs 40 to 42)
+-----------------------------------------
+
+Run 32's hold miss sat on the ``nrsp_data`` inputs, whose hold has no
+launching clock to share the growth of the tree's insertion delay in
+routing. Read again on run 32's extraction at FF, 150 endpoints were below
+8 ps, 51 of them data inputs from ports and 99 scan inputs, and the worst
+was ``nrsp_data[6]`` at -4.0 ps. Run 40 raised the hold margin to 15 ps on
+every path. The repair then found 6,221 endpoints under the margin and put
+in 7,912 hold buffers, and detailed placement could not legalize them:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6221 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7912 hold buffers.
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run 41 keeps 8 ps on every path and runs a second hold pass on the input
+ports alone, with a margin of 20 ps, while paths from registers are set
+false for hold (``flow/scripts/repair_hold.tcl``). After the tree that pass
+found 762 endpoints and added 451 buffers; hold buffers came to 4.53% of
+the cell area. The first global route then kept an overflow of 5 in five
+gcells beside the ``nrsp_data`` pins, on M2, M5 and M6. Run 42 holds back
+less of M4 to M6 (0.15, 0.1 and 0.1 in place of 0.2), which carried 27%,
+13% and 5% of their tracks. Its global route had no overflow before or
+after repair, with setup at 0.0 ps at SS, hold at +5.8 ps at FF (the
+margin pass leaves a few endpoints short of it) and 4.74% of the cell area
+in hold buffers.
+
+The V1.S.3 spacings of run 32 were each a signal V1 on the M2 track next
+to a rail, 3 nm to the side of and 27 nm above the outer cut of a supply
+via stack. pdngen ends those V1 arrays with 2 nm of M2 past the outer cut,
+so the deck counts them as cuts without an end-cap and asks 30 nm corner
+to corner, while the technology LEF gives the router only its 18 nm V1
+spacing. The detailed route now puts a V1 blockage 30 nm wider on every
+side around each of the 7,986 supply V1 arrays of the tile while it runs,
+and removes them before the database is written.
+
+RUN42_TEXT

@@ -384,6 +384,80 @@ exception is in the constraints. Read again with it, run 34 gave -277.6 ps
 and -41,049 ps without the reset paths, and run 35 -393.4 ps and
 -167,957 ps.
 
+Slot-table reads a cycle ahead
+------------------------------
+
+Runs 43 to 48 are scratch runs of the committed scripts on the RTL of their
+branch, like runs 33 to 39. Each took the placed paths of the run before
+into the RTL or the column order:
+
+=== ====================================================== ========= ========== ======== ========
+run change                                                 WNS (ps)  TNS (ps)   cells    area um2
+=== ====================================================== ========= ========== ======== ========
+43  check stage reads the slot table a cycle ahead         -308.1    -34,348    90,737   14,243.4
+44  export and kill stage read ahead, group 3 spine stage  -122.7    -2,811     89,275   14,251.8
+45  return FIFO entries checked on write, column order      -654.6    -1,658     89,230   14,050.4
+46  held message cancelled by ray ID                       -161.5    -313       89,028   14,094.5
+47  view stage copied for the arbiters                     -131.1    -3,870     89,425   14,182.4
+48  RUN48_CHANGE                                           RUN48_WNS RUN48_TNS  RUN48_C  RUN48_A
+=== ====================================================== ========= ========== ======== ========
+
+Run 43 took the check stage's slot-table read out of the kill queue's cycle:
+the entry's slot is read with the return FIFO's read ahead and a free of the
+slot at the edge between is applied by its ray ID (kill) or its index
+(completion). The kill queue paths left the list, and the export's read of
+the reserved slot took the lead (-308 ps, ``donate_index`` through a 64-way
+read into ``ray_in_ready`` and 157 ``inst_data`` registers). Run 44 read
+that slot a cycle ahead too, and the kill stage's slot of a held message,
+made the return FIFO's heads one-hot, and gave group 3's arbiter a spine
+register. Without it the tiles' view stage of group 3 was the arbiter's own
+grant-cycle register, fixed in the east column, and the view crossed the die
+in one cycle (-224 ps on ``u_node_arbiter_3.group_killed``). The register
+names of the view's west copy were also made distinct, since Yosys had named
+them after the tiles' stage and the anchor script had missed them.
+
+Run 44 left 24 endpoints below -56 ps. The worst were the group copies of
+the triangle returns, which Yosys had merged into one chain for all sixteen
+tiles (-123 ps into ``u_tile_7``), and the read-ahead itself, a 32-way head
+read and a 64-way table read in one cycle (-119 ps). Run 45 marks each
+return FIFO entry stale when it is written for a slot that is no longer
+current, and cancels it in place on a completion of its slot as it already
+did on a kill, so the check stage reads the entry alone. The copies are
+kept apart in synthesis, and the anchor script now fills the west column
+from the middle by function (slot table and kill stage first, then the
+check stage and arrival queues, the result queue and termination mask at
+the ends) instead of by name. In run 44 the table had sat about 150 um from
+its readers. Run 45 then missed by -654.6 ps on one path: the held
+message's cancel read two 64-bit kill vectors through a mux that ABC had
+built as a chain of nine gates, laid out along the column. Run 46 cancels the
+held message by its ray ID instead, which left a single endpoint below
+-56 ps:
+
+.. code-block:: text
+
+   -162 u_node_arbiter_2.slot_epoch[11]_reg -> u_ray_control.g_queue[5].cancelled_1_reg
+    -31 tri0_cand_ready -> u_tri_arbiter.g_port[1].push_killed_reg
+    -22 u_ray_control.table_state[51]_reg -> ray_in_ready_reg
+
+The start register is a tile's view stage (named after the arbiter's input
+by Yosys). It serves both the tile's queues beside the tile and the node
+arbiter in the east column, and the placer had left it between the two.
+Run 47 gives the arbiters a copy of their own. That path left, and the run
+gave -131.1 ps with 20 endpoints below -56 ps. Its worst paths are weak
+drivers on long nets rather than logic depth:
+
+.. code-block:: text
+
+   -131 u_ray_control.choice_index[2]_reg -> u_ray_control.table_state[104]_reg
+         INVx1 with 10 loads (247 ps), BUFx2 with 25 loads (177 ps)
+    -79 tri0_cand_ready -> tri1_cand_data[44]_reg
+         BUFx2 with 18 loads (159 ps) after 500 ps outside the block
+
+The placement stage ran ``repair_design`` only, which fixes slew and
+capacitance but not timing. Run 48 adds ``repair_timing -setup`` before
+legalization, at the top only (``place_repair_setup`` in its settings).
+RUN48_TEXT
+
 Clock tree, first try
 ---------------------
 

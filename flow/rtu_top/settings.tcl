@@ -33,6 +33,7 @@ set place_density 0.70
 set placement_overflow 0.35
 set timing_driven 1
 set max_wire_length 150
+set place_repair_setup 1
 # the dispatcher's, kill stage's and triangle arbiter's registers fixed in the west column
 set place_setup_script place_anchors.tcl
 # detailed placement window (um): repair buffers on wires across the routing band sit up to 32 um

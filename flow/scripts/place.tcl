@@ -54,12 +54,24 @@ if {$max_wire_length > 0} {
 } else {
   repair_design
 }
+
 foreach {inst pin net} $held_pins {
   [[$block findInst $inst] findITerm $pin] connect [$block findNet $net]
 }
 source $scripts/check_timing_setup.tcl
 
 detailed_placement -max_displacement $detail_displacement
+
+# Setup repair on the legal placement, for a level that asks for it, and legalization again
+# At the top the paths left after the RTL changes of runs 43 to 47 were weak drivers on long nets,
+# which repair_design leaves alone (-131 ps in run 47: an INVx1 with ten loads and a BUFx2 with 25
+# on the slot table's write enables). A repair before legalization, while the static pins were
+# held, left that path as it was (run 48).
+if {[info exists place_repair_setup] && $place_repair_setup} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  detailed_placement -max_displacement $detail_displacement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
