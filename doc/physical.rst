@@ -52,7 +52,7 @@ top cells after placement       --                 90,063 (14,023.6 um2)       3
 spine height                    75 um              84.5 um (2,412 wires)       36
 west and east columns           20 um and 12 um    30 um and 17 um             36
 die                             830 x 237 um       1,040.5 x 286.7 um (3.63:1) 36
-node visits per cycle           2                  1.964                       ``workload``
+node visits per cycle           2                  1.961                       ``workload``
 kill and reclaim (cycles)       at most 9          6, and 9 in the hit stream  ``workload``,
                                                                                ``double_hit``
 =============================== ================== =========================== ===============
@@ -294,9 +294,10 @@ busy (four nodes of up to four children in every 32 cycles), and a node
 waits for it when another node of the tile is in the front buffer. Slots also
 wait for their port behind other slots' beats, and a slot sends no request
 between the end of one ray and the first node of the next. The bench's
-workload gives 1.964 node visits a cycle, so each of the 64 slots visits a
-node every 64 / 1.964 = 32.6 cycles on average, 0.6 cycles more than the
-port's 32. At four slots the slots, and not the ports, set the rate, and
+workload gives 1.961 node visits a cycle on the RTL of commit b8380da
+(1.964 before group 3 had its spine register), so each of the 64 slots
+visits a node every 64 / 1.961 = 32.6 cycles on average, 0.6 cycles more
+than the port's 32. At four slots the slots, and not the ports, set the rate, and
 review row D20 stays open.
 
 With five slots a port serves 20 slots, which ask for 40 cycles of port time

@@ -450,9 +450,10 @@ test-slots5`` passes its workload at five slots:
    rays sent 320, results 320, kills measured 156 (max 6 cycles), ...
    workload         PASS   2.67 s
 
-The same workload gives 1.964 node visits a cycle at four slots. Both
-figures come from the RTL of commit 9bfd4b2 and the bench of this
-document's change (``make test-slots5`` and ``make bench``).
+The same workload gave 1.964 node visits a cycle at four slots. Both
+figures come from the RTL of commit 9bfd4b2 (``make test-slots5`` and
+``make bench``). Since group 3's arbiter took its spine register (commit
+55fa8bf), the four-slot workload gives 1.961.
 
 Murphi models
 -------------
@@ -619,15 +620,17 @@ into ``u_tile_0`` of the same bench (``instance`` in
 ``designs/rtu_tile.json``). Its runs were the top's first eleven until
 ``boxes`` joined them, so both levels now run the same twelve. The figures
 come from ``signoff run signoff/rtu_tile.toml --only
-lock,design,bench,mutants`` on the RTL of commit 8c5bde4 and the bench of
-this document's change, against the tile's first whole run (run 32):
+lock,design,bench,mutants`` on the RTL and bench of commit b8380da, which
+adds the short core resets, against the tile's first whole run (run 32).
+The same draw on the bench before the short resets gave the same figures
+and survivors:
 
 ============================== =============== ============ ============
 measure                        required        run 32       now
 ============================== =============== ============ ============
 mutants over all modules       26 of 30 (85%)  18 of 30     26 of 30
 mutants in control logic       14 of 20 (70%)  16 of 20     16 of 20
-simulation time of all runs    under 40 s      21.2 s       32.4 s
+simulation time of all runs    under 40 s      21.2 s       26.8 s
 ============================== =============== ============ ============
 
 The eight mutants gained all sit in tile 0's box test, and ``boxes``
