@@ -54,24 +54,25 @@ run level   design and settings                          stage reached          
 39  top     ray input and ray ID read split              place (scratch)                   -268.1  -51,014  -9.1   --       --    14172.0 a1ccb6e
 40  tile    hold margin 15 ps on every path              clock tree, legalizing failed     --      --       --     --       --    --      8c5bde4
 41  tile    input ports' own hold pass of 20 ps          global route, overflow 5 (failed) +0.8    0.0      +6.3   5        --    7,910.1 ef01553
-42  tile    less of M4 to M6 held back                   RUN42_STAGE                       RUN42
+42  tile    less of M4 to M6 held back                   detailed route, machine restarted 0.0     0.0      +5.8   0        --    7,944.4 7015023
 43  top     check stage reads the slot table ahead       place (scratch)                   -308.1  -34,348  -9.0   --       --    14243.4 8c5bde4+
 44  top     export and kill stage read ahead             place (scratch)                   -122.7  -2,811   -9.0   --       --    14251.8 55fa8bf
 45  top     FIFO entries checked on write, column order  place (scratch)                   -654.6  -1,658   -9.4   --       --    14050.4 b7f8847+
 46  top     held message cancelled by ray ID             place (scratch)                   -161.5  -313     -9.5   --       --    14094.5 b7f8847+
 47  top     view stage copied for the arbiters           place (scratch)                   -131.1  -3,870   -9.4   --       --    14182.4 f24ad7b
-48  top     setup repair before legalization             place (scratch)                   RUN48
+48  top     setup repair before legalization             place (scratch)                   -131.1  -882.9   -9.4   --       --    14182.5 f24ad7b+
+49  top     repair after legalization, clean build       place                             -0.0    -0.0     -9.4   --       --    14183.0 b6fec30
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
 
 * ``tile_place_rtl.rst``: runs 3 to 5, 7, 8 and 11, the ABC script and the tile's long paths.
 * ``tile_slots.rst``: cell counts at 3 to 6 ray slots.
-* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38, 39 and 43 to 48, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
+* ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38, 39 and 43 to 49, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
 * ``tile_route.rst``: runs 26, 27, 31, 32 and 40 to 42, the tile's clock tree and routing.
 * ``top_clock.rst``: run 37, the top's own clock trunk, and a diagnostic global route.
 
-Pictures: ``rtu_tile_placed.png`` (run 14), ``rtu_top_placed.png`` (run 30),
+Pictures: ``rtu_tile_placed.png`` (run 50's placement, with run 14's figures), ``rtu_top_placed.png`` (run 49),
 ``rtu_tile_routed.png`` (run 32) and ``top_congestion_run37.png`` (run 37).

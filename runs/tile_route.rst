@@ -282,4 +282,7 @@ spacing. The detailed route now puts a V1 blockage 30 nm wider on every
 side around each of the 7,986 supply V1 arrays of the tile while it runs,
 and removes them before the database is written.
 
-RUN42_TEXT
+Run 42's detailed route was cut off in its third iteration, when the
+machine it ran on was restarted: 23,179 violations after the first
+iteration and 5,233 at the last count before the restart. Its database was lost with the build
+folder, and the back end was run again from synthesis as run 50.

@@ -182,9 +182,7 @@ The other paths of the top were not examined yet.
 Not done: timing-driven global placement at the top since the static nets
 were taken off, placement of the top with the unconstrained endpoints
 resolved, and any check of the spine's congestion (no global route yet). The
-picture ``rtu_top_placed.png`` comes from this run. At its scale the tiles
-and the cell strips next to them are drawn alike; the routing band (the
-placement blockage) and the two end columns can be seen.
+picture ``rtu_top_placed.png`` came from this run until run 49 (below).
 
 Pipelined RTL, placed
 ---------------------
@@ -399,7 +397,8 @@ run change                                                 WNS (ps)  TNS (ps)   
 45  return FIFO entries checked on write, column order      -654.6    -1,658     89,230   14,050.4
 46  held message cancelled by ray ID                       -161.5    -313       89,028   14,094.5
 47  view stage copied for the arbiters                     -131.1    -3,870     89,425   14,182.4
-48  RUN48_CHANGE                                           RUN48_WNS RUN48_TNS  RUN48_C  RUN48_A
+48  setup repair before legalization                       -131.1    -882.9     89,426   14,182.5
+49  repair after legalization, ``make top-place`` (below)  -0.0      -0.0       89,431   14,183.0
 === ====================================================== ========= ========== ======== ========
 
 Run 43 took the check stage's slot-table read out of the kill queue's cycle:
@@ -456,7 +455,40 @@ drivers on long nets rather than logic depth:
 The placement stage ran ``repair_design`` only, which fixes slew and
 capacitance but not timing. Run 48 adds ``repair_timing -setup`` before
 legalization, at the top only (``place_repair_setup`` in its settings).
-RUN48_TEXT
+It took the total from -3,870 to -883 ps but left the worst endpoint at
+-131.1 ps, on the same path. A repair on run 48's legalized database in a
+scratch session (``repair_timing -setup`` after ``estimate_parasitics
+-placement``, then ``detailed_placement``) gave -5.4 ps and -12.2 ps. The
+stage now runs its setup repair after the first legalization and legalizes
+again (commit 93ff5da); run 49 is that stage run by ``make top-place``.
+
+Run 49 rebuilt the top from a clean build folder with ``make top-place
+FLOW_THREADS=6`` on commit b6fec30, against the views of the tile placed in
+the same build (run 50's placement, with run 14's figures). Synthesis gave
+65,255 cells. The repair after legalization found 117 endpoints below zero,
+with the same worst endpoint as run 47, and met them by resizing 56 cells,
+43 of them to a faster Vt, and adding 8 buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 117 endpoints with setup violations.
+      Iter   | Removed | Resized | Inserted | ... |    WNS   |   StTNS    |   EnTNS    |  Viol
+          0* |       0 |       0 |        0 | ... | -133.005 |   -39606.2 |    -4076.3 |    117
+        205* |       2 |      53 |        8 | ... |  -19.753 |   -39113.7 |      -21.6 |    117
+       final |       2 |      56 |        8 | ... |    0.178 |   -39112.0 |        0.0 |      0
+   max displacement            3.6 u
+   worst slack max -0.0
+   worst slack min -9.4
+
+The second legalization moved cells by 3.6 um at most, and the placed top
+reads -0.0 ps of setup slack at SS (a few hundredths of a ps below zero),
+within the -56 ps that the placement allows. Hold reads -9.4 ps with ideal
+clocks, the 10 ps hold uncertainty, as in every placed run. The picture
+``rtu_top_placed.png`` is of this run: the tiles grey, the spine's routing
+band pale yellow, the cells blue-grey, and registers coloured by module
+(triangle arbiter red, ray control green, spine pipeline blue, node
+arbiters 0 to 3 orange, purple, teal and ochre, result queue pink), as
+printed by ``flow/scripts/picture.py``.
 
 Clock tree, first try
 ---------------------

@@ -1,5 +1,13 @@
-"""Picture of a placed level: cell outlines, placement blockages, M5 and M6 straps and pins, from the DEF and the LEFs."""
+"""Picture of a placed level, drawn from its DEF and the LEF sizes of its cells and blocks.
+
+usage: picture.py DEF PNG PLATFORM [BLOCK_LEF...]
+
+Hard blocks are grey with a dark frame, placement blockages pale yellow, and standard cells
+blue-grey. Cells whose names keep their module (registers, mostly, since the logic between
+them is renamed in synthesis) are coloured by the module under the level: the key is printed.
+"""
 import glob
+import re
 import sys
 
 import klayout.db as db
@@ -8,72 +16,120 @@ import klayout.lay as lay
 def_file, png_file, platform = sys.argv[1:4]
 block_lefs = sys.argv[4:]
 
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + \
-    sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + block_lefs
-lefdef.read_lef_with_def = False
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE : 1/0"
-lefdef.produce_placement_blockages = True
-lefdef.placement_blockage_layer = "BLOCKAGE : 2/0"
-lefdef.produce_obstructions = False
-lefdef.produce_labels = False
-lefdef.produce_via_geometry = False
-lefdef.produce_routing = True
-lefdef.produce_special_routing = True
-lefdef.produce_pins = True
+# cell and block sizes in um from the LEFs
+sizes = {}
+lef_files = sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + block_lefs
+if len(lef_files) < 1 + len(block_lefs):
+    sys.exit(f"picture: no cell LEF under {platform}/lef")
+for lef in lef_files:
+    macro = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+block_names = set()
+for lef in block_lefs:
+    with open(lef) as handle:
+        block_names |= set(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.M))
+
+# components and placement blockages from the DEF
+with open(def_file) as handle:
+    text = handle.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components)
+if not placed:
+    sys.exit(f"picture: no placed component in {def_file}")
+blockages = []
+if "\nBLOCKAGES" in text:
+    section = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+    blockages = re.findall(r"PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section)
+
+layout = db.Layout()
+layout.dbu = 1.0 / units
+top = layout.create_cell("PICTURE")
+palette = [0xd04040, 0x30a030, 0x3060d0, 0xe08020, 0x9040c0, 0x20a0a0, 0xc0a000, 0xd050a0,
+           0x806040, 0x4080a0, 0x60c060, 0xa03060]
+layers = {}
+
+
+def layer(name):
+    if name not in layers:
+        layers[name] = layout.layer(db.LayerInfo(len(layers) + 1, 0, name))
+    return layers[name]
+
+
+def module(instance):
+    name = instance.replace("\\", "")
+    if "." not in name and "/" not in name:
+        return None
+    return re.split(r"[./]", name)[0]
+
+
+counts = {}
+for instance, master, x, y, orient in placed:
+    if master not in sizes:
+        sys.exit(f"picture: no LEF size for {master}")
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+    if master in block_names:
+        top.shapes(layer("block")).insert(box)
+        continue
+    group = module(instance)
+    key = f"module {group}" if group else "cells"
+    counts[key] = counts.get(key, 0) + 1
+    top.shapes(layer(key)).insert(box)
+for x0, y0, x1, y1 in blockages:
+    top.shapes(layer("blockage")).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
+top.shapes(layer("die")).insert(db.Box(*die))
 
 view = lay.LayoutView()
-view.load_layout(def_file, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("bitmap-oversampling", "2")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-layout = view.active_cellview().layout()
+index = view.create_layout(False)
+view.cellview(index).layout().assign(layout)
+view.select_cell(view.cellview(index).layout().cell("PICTURE").cell_index(), index)
 
-# Hard blocks are drawn on a layer of their own. The reader puts their outlines on the same
-# layer as the cells', and a tile then looks like a strip packed with cells.
-top = layout.top_cell()
-block_names = {layout.cell(index).name for index in top.each_child_cell()
-               if layout.cell(index).name in {lef.rsplit("/", 1)[-1][:-4] for lef in block_lefs}}
-block_layer = layout.layer(db.LayerInfo(3, 0, "BLOCK"))
-for instance in top.each_inst():
-    if instance.cell.name in block_names:
-        top.shapes(block_layer).insert(instance.bbox())
 
-# layers drawn, bottom to top: (layer name in the DEF reader, colour, fill pattern)
-styles = [
-    ("BLOCK", 0xd8d8d8, 0),
-    ("OUTLINE", 0x9ab8d8, 0),
-    ("BLOCKAGE", 0xf0d060, 0),
-    ("M5", 0xb0b0b0, 1),
-    ("M6", 0xc09060, 1),
-    ("M3.PIN", 0xd02020, 0),
-    ("M4.PIN", 0xd02020, 0),
-    ("M5.PIN", 0xd02020, 0),
-]
+def show(name, colour, frame=None, pattern=0, width=1):
+    if name not in layers:
+        return
+    props = lay.LayerPropertiesNode()
+    props.source = f"{layout.get_info(layers[name]).layer}/0"
+    props.fill_color = colour
+    props.frame_color = colour if frame is None else frame
+    props.dither_pattern = pattern
+    props.width = width
+    view.insert_layer(view.end_layers(), props)
+
+
+# listed first is drawn on top
 view.clear_layers()
-for info_index in layout.layer_indexes():
-    info = layout.get_info(info_index)
-    for name, colour, pattern in styles:
-        if info.name == name:
-            props = lay.LayerPropertiesNode()
-            props.source = f"{info.layer}/{info.datatype}"
-            props.fill_color = colour
-            props.frame_color = colour
-            props.dither_pattern = pattern
-            props.transparent = name in ("M5", "M6")
-            if name == "BLOCK":
-                props.frame_color = 0x202020
-                props.width = 2
-            view.insert_layer(view.end_layers(), props)
-
+modules = sorted((key for key in counts if key.startswith("module ")), key=lambda key: -counts[key])
+for number, key in enumerate(modules):
+    show(key, palette[number % len(palette)])
+show("cells", 0x9ab8d8)
+show("block", 0xd8d8d8, frame=0x202020, width=2)
+show("blockage", 0xf6eab0, frame=0xc0a040)
+show("die", 0xffffff, frame=0x000000, pattern=1, width=1)
 view.max_hier()
 view.zoom_fit()
-box = layout.top_cell().dbbox()
-width = 800
-height = max(100, int(width * box.height() / box.width()))
+scale = (die[3] - die[1]) / (die[2] - die[0])
+width = 1600
+height = max(200, int(width * scale))
 view.save_image(png_file, width, height)
 print(f"{png_file}: {width} x {height} px")
+for number, key in enumerate(modules):
+    print(f"  #{palette[number % len(palette)]:06x} {key}: {counts[key]} cells")
+print(f"  #9ab8d8 other cells: {counts.get('cells', 0)}")
