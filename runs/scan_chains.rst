@@ -75,3 +75,28 @@ because the top's placement stage still stops at ``check_setup`` on
 ``u_tri_arbiter.g_queue[*].data_1[2:0]``. The scan shift simulation through
 the chains, hold in shift mode, and the stitching of the tiles' chains into
 the top's ports (done in the RTL) have not been checked against a placed top.
+
+Chain check after the top's setup repair (run 49)
+-------------------------------------------------
+
+On run 49's placed top, ``make check-targets`` first failed both top chain
+checks:
+
+.. code-block:: text
+
+   FAIL  top chains stitched      2 chains from scan_in ports hold 7063 of 16504 scan flops
+   FAIL  top chain ends           1 of 2 chains end more than 20 um from their scan_out pin {scan_in[64] ends at block}
+
+The chain was whole. The setup repair after legalization removes buffers,
+and one register's ``QN`` net then fed a tile's functional input as well as
+the next ``SI``. The check's trace returned at the first block pin it met
+on a net, before it reached the ``SI`` on the same net. It now ends a chain
+at a block only on a ``scan_in`` pin of the block, and all 32 checks pass
+on run 49. On a copy of run 49's database with the ``SI`` of
+``u_result_queue.count[0]_reg`` disconnected, both checks fail as they
+must:
+
+.. code-block:: text
+
+   FAIL  top chains stitched      2 chains from scan_in ports hold 11396 of 16504 scan flops
+   FAIL  top chain ends           1 of 2 chains end more than 20 um from their scan_out pin {scan_in[64] ends at none}

@@ -179,7 +179,9 @@ proc next_on_chain {net} {
       if {[is_flop $master] && $pin eq "SI"} {
         return [list flop $inst]
       }
-      if {[$master isBlock]} {
+      # A block's functional input on a scan net (the repair removes buffers, so a QN can
+      # drive a tile pin and the next SI together) ends no chain: only its scan_in pins do.
+      if {[$master isBlock] && [string match {scan_in*} $pin]} {
         return [list block $iterm]
       }
       if {[regexp {^(BUF|INV|HB)} [$master getName]]} {

@@ -11,11 +11,11 @@ the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
 **Status: not signed off.** RTL, testbench, constraints and the flow are in
-place for both levels. The tile has been taken through clock tree, routing,
-finishing and GDS, with no DRC marker or antenna violation from the router,
-and through its first whole sign-off run. The top places with its column
-registers fixed, but still misses the core clock after placement, and has
-not been routed. RTL freeze is not declared.
+place for both levels. Both levels place within 5% of the period at SS: the
+tile at -24.2 ps and the top at -0.0 ps (run 49). The tile has been taken
+through clock tree, routing, finishing and GDS, and through its first whole
+sign-off run (run 32). The top has not been routed. RTL freeze is not
+declared.
 
 ![Routed tile, run 32: M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -30,20 +30,20 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed and extracted +27.2 ps | runs 14 and 32 |
 | hold at FF, tile | met | missed: -5.5 ps after routing in the flow's own extraction (five input-port paths into the node buffer); sign-off read -2.6 ps on one endpoint (listed) | run 32, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | missed: WNS -268.1 ps, TNS -51,014 ps on the committed RTL (run 39); -188.9 ps on the RTL before its last change (run 38); the check stage's slot-table read ahead of the kill queue is the worst path | runs 38 and 39 |
-| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.964 | bench, `workload` |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -0.0 ps, TNS -0.0 ps, after a setup repair on the legal placement | run 49 |
+| node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 27 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 (18 of 30 in its first whole run) | `signoff run --only lock,design,bench,coverage,mutants` at each level |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 (18 of 30 in its first whole run) | `signoff run --only lock,design,bench,coverage,mutants` at each level, RTL of b8380da |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.56% (four exclusions, each with its reason) | the top's run |
-| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,303 cells, 7,908.9 um2 routed | runs 14 and 32 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 64,761 cells, 9,010.1 um2 after synthesis (listed); 90,090 cells, 14,172.0 um2 placed | run 39 |
+| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,303 cells, 7,908.9 um2 routed | runs 50 (synthesis) and 32 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 65,255 cells, 9,240.7 um2 after synthesis (listed); 89,431 cells, 14,183.0 um2 placed | run 49 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
-| starting utilization in tiles | 62% | 61.98% | `make check-targets` |
+| starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 14 |
 | die outline | about 3.5:1 | 1,040.5 x 286.7 um (3.63:1), spine 84.5 um, columns 30 and 17 um | runs 36 to 39 |
 | channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 36 |
-| SLVT share | 35% of cells at most | tile 15.9%, top 10.9% (synthesis) | runs 14 and 39 |
+| SLVT share | 35% of cells at most | tile 15.9%, top 10.2% (synthesis) | runs 50 and 49 |
 | hold buffers | under 8% of tile cell area | 4.31% | run 32 |
 | tile clock tree | balanced, own script | 244.1 to 301.2 ps at SS (57.1 ps spread), 120.3 to 158.6 ps at FF, worst clock slew 36.6 ps | run 32, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | 880 to 902 ps at the tiles' flops against 779 to 1,039 ps at the top's flops, at SS, on run 30's placement | run 37 |
@@ -53,27 +53,21 @@ after placement unless a row says otherwise.
 
 ## Open work
 
-- The top misses the core clock after placement: -268.1 ps on the committed
-  RTL (run 39), down from -1,166.1 ps (run 30). The registers of the column
-  logic are now fixed in the columns, and the worst path is the triangle
-  check stage's slot-table read ahead of the kill queue, which wants the
-  table read a cycle ahead. Runs 38 and 39 differ by 80 ps on nearly the same
-  RTL, so the global placer still decides much of the rest.
-- The top has no clock tree, route or GDS on the new floorplan. Its trunk
-  script has run once, on run 30's placement (run 37), and its first global
-  route showed the congestion of that placement (`runs/top_congestion_run37.png`).
-- The tile's hold at FF misses by 2.6 ps on one input-port path in sign-off
-  (five paths in the flow's own extraction). A scripted hold repair on the
-  routed database was tried and stopped: its incremental global route sat in
-  its congestion iterations for over 30 minutes. The miss stands in
-  `signoff/pending`.
-- The node-cache ports now go low four edges into a core reset (D28), and
-  the integration notes require `rst_n` low for five cycles or more, the
-  shortest reset that the bench runs. D20 (slot-bound throughput) stays open
-  at four slots.
-- The tile's V1.S.3 spacings beside the grid's via stacks and its missing
-  `runs/signoff.csv` row are listed in `signoff/pending`.
-- The top is over the size bar of sign-off (64,761 cells), listed in
+- The top has no clock tree, route or GDS on the present floorplan. Its
+  trunk script has run once, on run 30's placement (run 37), and its first
+  global route showed the congestion of that placement
+  (`runs/top_congestion_run37.png`).
+- The tile's hold at FF missed by 2.6 ps on one input-port path in sign-off
+  on run 32. The flow now repairs the input ports' hold with a margin of
+  20 ps and keeps the router's V1 cuts clear of the grid's via stacks
+  (V1.S.3); the tile's back end with both changes (run 50) is not finished.
+  Both misses stand in `signoff/pending` until a whole sign-off run shows
+  them gone.
+- The node-cache ports go low four edges into a core reset (D28), and the
+  integration notes require `rst_n` low for five cycles or more, the
+  shortest reset that the bench runs; resets of one to four cycles fail in
+  copies of its `core_reset` run. D20 (slot-bound throughput) stays open at four slots.
+- The top is over the size bar of sign-off (65,255 cells), listed in
   `signoff/pending`. `make signoff`, flat timing and `runs/signoff.csv` wait
   for the routed top.
 
