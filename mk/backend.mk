@@ -5,7 +5,15 @@ BACKEND_CORNERS := SS FF
 ROUTED_VIEWS := build/rtu_tile/views_routed
 BACKEND_REPORTS := flow/scripts/clock_report.tcl flow/scripts/timing_report.tcl
 
-backend_env = $(call flow_env,$(1)) CORNERS="$(BACKEND_CORNERS)"
+# From the clock tree on, the top times its tiles with the routed tile's views. The placed
+# tile's clock pin is its unbuffered clock net (about 1,680 fF), which put the trunk's tile
+# pins 1.4 ns after the clock port (run 51). The placement keeps the placed views, since with
+# ideal clocks the routed views' outputs would count the tile's own insertion delay.
+BACKEND_VIEWS_rtu_tile :=
+BACKEND_VIEWS_rtu_top := $(ROUTED_VIEWS)
+backend_views = $(if $(BACKEND_VIEWS_$(1)),BLOCK_VIEWS=$(BACKEND_VIEWS_$(1)))
+backend_view_files = $(if $(BACKEND_VIEWS_$(1)),$(addprefix $(BACKEND_VIEWS_$(1))/rtu_tile,.lef _SS.lib _FF.lib))
+backend_env = $(call flow_env,$(1)) CORNERS="$(BACKEND_CORNERS)" $(call backend_views,$(1))
 
 .PRECIOUS: build/%/5_cts.stamp build/%/5_cts.odb build/%/6_global_route.stamp build/%/6_global_route.odb
 .PRECIOUS: build/%/6_route.stamp build/%/6_route.odb build/%/6_final.stamp build/%/6_final.odb
@@ -22,10 +30,11 @@ build/%/lib/.unpacked_TT: build/%/lib/.unpacked
 	@touch $@
 
 # clock tree and timing repair
+build/rtu_top/5_cts.stamp: $(ROUTED_VIEWS)/rtu_tile.lef
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
 	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.stamp $(SESSION_SCRIPTS) \
 	  flow/scripts/cts.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
-	  flow/$*/back_end.tcl $(wildcard flow/$*/clock_*.tcl) $(SDC_$*)
+	  flow/$*/back_end.tcl $(wildcard flow/$*/clock_*.tcl) $(SDC_$*) $(call backend_view_files,$*)
 
 build/%/5_cts.odb: build/%/5_cts.stamp
 	@$(FLOW_STAGE) build/$*/logs/5_cts.log $@ \
@@ -47,7 +56,7 @@ build/%/6_route.stamp: build/%/6_global_route.odb FORCE
 
 build/%/6_route.odb: build/%/6_route.stamp
 	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
-	  env $(call flow_env,$*) STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
+	  env $(call flow_env,$*) $(call backend_views,$*) STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
 
 # fill, netlist, parasitics
 build/%/6_final.stamp: build/%/6_route.odb FORCE
@@ -59,15 +68,14 @@ build/%/6_final.odb: build/%/6_final.stamp
 
 # GDS; the top merges the tile's
 GDS_BLOCKS_rtu_tile :=
-GDS_BLOCKS_rtu_top := $(TILE_VIEWS)/rtu_tile.lef build/rtu_tile/6_final.gds
+GDS_BLOCKS_rtu_top := $(ROUTED_VIEWS)/rtu_tile.lef build/rtu_tile/6_final.gds
 build/rtu_top/6_final.gds: $(GDS_BLOCKS_rtu_top)
 
 build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
 	@$(FLOW_STAGE) build/$*/logs/6_gds.log $@ \
 	  env PYTHON_EXE=$(PYTHON_EXE) flow/scripts/gds.sh build/$* $* $(GDS_BLOCKS_$*)
 
-# The tile's views from the routed tile, one corner a session. The top still reads
-# build/rtu_tile/views, made from the placed tile, until TILE_VIEWS names this folder.
+# The tile's views from the routed tile, one corner a session, read by the top from its clock tree on.
 $(ROUTED_VIEWS)/views.stamp: build/rtu_tile/6_final.odb FORCE
 	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/6_final.stamp \
 	  $(SESSION_SCRIPTS) flow/scripts/views.tcl $(SDC_rtu_tile)

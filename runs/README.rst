@@ -62,6 +62,8 @@ run level   design and settings                          stage reached          
 47  top     view stage copied for the arbiters           place (scratch)                   -131.1  -3,870   -9.4   --       --    14182.4 f24ad7b
 48  top     setup repair before legalization             place (scratch)                   -131.1  -882.9   -9.4   --       --    14182.5 f24ad7b+
 49  top     repair after legalization, clean build       place                             -0.0    -0.0     -9.4   --       --    14183.0 b6fec30
+50  tile    back end of run 42, clean build              global route (detailed route ran) 0.0     0.0      +5.8   0        --    7,944.4 b6fec30
+51  top     run 49, trunk on the placed tile's views     clock tree, stopped in balancing  --      --       --     --       --    --      3efc9d0
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
@@ -71,8 +73,8 @@ Records:
 * ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38, 39 and 43 to 49, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
-* ``tile_route.rst``: runs 26, 27, 31, 32 and 40 to 42, the tile's clock tree and routing.
-* ``top_clock.rst``: run 37, the top's own clock trunk, and a diagnostic global route.
+* ``tile_route.rst``: runs 26, 27, 31, 32, 40 to 42 and 50, the tile's clock tree and routing.
+* ``top_clock.rst``: runs 37 and 51, the top's own clock trunk, and a diagnostic global route.
 
 Pictures: ``rtu_tile_placed.png`` (run 50's placement, with run 14's figures), ``rtu_top_placed.png`` (run 49),
 ``rtu_tile_routed.png`` (run 32) and ``top_congestion_run37.png`` (run 37).

@@ -286,3 +286,13 @@ Run 42's detailed route was cut off in its third iteration, when the
 machine it ran on was restarted: 23,179 violations after the first
 iteration and 5,233 at the last count before the restart. Its database was lost with the build
 folder, and the back end was run again from synthesis as run 50.
+
+Run 50: the same back end from a clean build
+--------------------------------------------
+
+Run 50 is ``make tile-gds tile-views-routed FLOW_THREADS=8`` from an empty
+build folder on commit b6fec30, the flow of run 42. Its synthesis (51,347
+cells), placement (-24.2 ps, -32.2 ps, 7,174.1 um2) and global route
+(58,790 cells, 7,944.4 um2, no overflow, setup 0.0 ps at SS, hold +5.8 ps
+at FF, 4.74% of the cell area in hold buffers) came out the same as in runs
+14 and 42, to the last figure.

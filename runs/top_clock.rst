@@ -206,3 +206,39 @@ Not done
 - The trunk nets carry no non-default rule.
 - The congestion figures come from the second try's database without its
   constraints, not from the stage, which stopped at its time limit.
+
+Run 51: the trunk on the committed views
+----------------------------------------
+
+Run 51 took run 49's placement into ``make top-global-route`` with the views
+of the placed tile, as the makefile then gave them. The trunk was built, and
+the table before balancing put the tiles' flops (each tile pin plus the
+255 ps that the placed view gives) 1,658 to 1,698 ps after the clock port
+at SS, the top's flops at 803 to 1,386 ps and the clock gates' flops up to
+1,464 ps. Each tile pin loads the placed tile's unbuffered clock
+net, as the section above states, so the trunk buffer beside each tile
+drove about 1,680 fF. The stage then stopped:
+
+.. code-block:: text
+
+   west_lower     gates      2052     -inf      inf
+   east_lower     gates      1812     -inf      inf
+   east_upper     gates      1550     -inf      inf
+   spread of the element means at SS: inf ps
+   Error: cts.tcl, 30 integer value too large to represent
+
+Some sinks behind the clock gates of three sites had no clock arrival once
+the clock was propagated, and the mean of their element became infinite.
+With ideal clocks every one of the 423 gates' outputs has an arrival (a
+scratch session on run 49's database), so the sinks were not identified.
+The script now leaves a sink without an arrival out of the mean, lists it
+in ``5_cts_trunk.txt`` and the log, and stops only when an element has no
+sink with an arrival.
+
+From the clock tree on, the top now reads the routed tile's views
+(``views_routed``, ``BACKEND_VIEWS_rtu_top`` in ``mk/backend.mk``), whose
+clock pin is the tile's buffered root. Its placement keeps the placed
+tile's views: with ideal clocks at the top, the routed views' output arcs
+would include the tile's own insertion delay. Both abstracts block M1 to
+M6 over the whole tile. The top's clock tree therefore waits for the
+routed tile.

@@ -337,12 +337,27 @@ clock_tree_synthesis -clk_nets [join [concat $leaf_nets $gated_nets $fabric_net]
 # ungated tap by buffers ahead of its tap or tile pin. Gated elements that are later still
 # stay as they are and show in the report.
 set_propagated_clock [all_clocks]
+# A sink without an arrival (no clock edge reaches it) is left out of the mean and listed once.
+set ::unclocked_sinks {}
 proc mean_arrival {pins property} {
   set sum 0.0
+  set count 0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin $property]}]
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] || [string match -nocase *nan* $value] || abs($value) > 1e6} {
+      set name [get_full_name $pin]
+      if {$name ni $::unclocked_sinks} {
+        lappend ::unclocked_sinks $name
+      }
+      continue
+    }
+    set sum [expr {$sum + $value}]
+    incr count
   }
-  return [expr {$sum / [llength $pins]}]
+  if {$count == 0} {
+    error "clock trunk: no clock arrival at any of [llength $pins] sinks, such as [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {$sum / $count}]
 }
 proc element_arrival {element property corner_name} {
   lassign $element name kind load pins
@@ -380,6 +395,9 @@ proc element_table {} {
 }
 estimate_parasitics -placement
 puts "clock trunk: before balancing\n[element_table]"
+if {[llength $::unclocked_sinks] > 0} {
+  puts "clock trunk: [llength $::unclocked_sinks] sinks without a clock arrival, such as [lrange $::unclocked_sinks 0 9]"
+}
 set pad_delay 25.0
 set padding_buffers 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -420,5 +438,9 @@ set trunk_report [open $build/reports/5_cts_trunk.txt w]
 puts $trunk_report [format "trunk buffers %d, padding buffers %d, tile latency %s ps" \
   $trunk_buffers $padding_buffers [array get tile_latency]]
 puts $trunk_report [element_table]
+puts $trunk_report "sinks without a clock arrival: [llength $::unclocked_sinks]"
+foreach name $::unclocked_sinks {
+  puts $trunk_report "  $name"
+}
 close $trunk_report
 puts [exec cat $build/reports/5_cts_trunk.txt]
