@@ -47,8 +47,8 @@ tile flops                      5,500              7,418                       1
 tile cell area, synthesis       4,700 um2          6,622.7 um2                 11
 tile cell area, routed          --                 7,905.0 um2                 27
 tile outline at 62%             96 x 79 um         120.4 x 99.9 um             11
-top cells after synthesis       12,000             63,269                      16
-top cells after placement       --                 90,063 (14,023.6 um2)       36
+top cells after synthesis       12,000             65,255                      49
+top cells after placement       --                 89,431 (14,183.0 um2)       49
 spine height                    75 um              84.5 um (2,412 wires)       36
 west and east columns           20 um and 12 um    30 um and 17 um             36
 die                             830 x 237 um       1,040.5 x 286.7 um (3.63:1) 36

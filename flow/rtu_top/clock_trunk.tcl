@@ -434,6 +434,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # trunk report
 estimate_parasitics -placement
+file mkdir $build/reports
 set trunk_report [open $build/reports/5_cts_trunk.txt w]
 puts $trunk_report [format "trunk buffers %d, padding buffers %d, tile latency %s ps" \
   $trunk_buffers $padding_buffers [array get tile_latency]]
