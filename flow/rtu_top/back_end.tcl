@@ -13,6 +13,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_script clock_trunk.tcl
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_spacing 125
+# The west column's registers stand in rows by function, close together. With a site of padding
+# on each side of every cell, legalizing the tree left 981 cells unplaced (DPL-0036), nearly all
+# in the column, so the top legalizes its tree without padding.
+set tree_padding 0
 
 # timing repair after the tree, in ps
 set setup_margin 0

@@ -165,6 +165,10 @@ foreach pin $gate_pins {
 foreach pin $flop_pins {
   lappend site_flops([nearest_site $pin]) $pin
 }
+# Gates whose flops lie beyond a column's rows were moved to the rows' end, several onto one
+# point, and the tree builder then left seven of them without a clock (run 52). They are
+# legalized before the trunk is built.
+detailed_placement
 
 # The scan_en tree and the enables were buffered before the gates moved, so they are
 # repaired again, with the case analysis lifted as in the stage's own port repair.
@@ -331,6 +335,17 @@ foreach pin $gate_pins {
 # two hours taking it off one net at a time in its overflow loop.
 clock_tree_synthesis -clk_nets [join [concat $leaf_nets $gated_nets $fabric_net]] \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Every sink is still on a clock net after the tree builder.
+set lost {}
+foreach pin [concat $tile_pins $gate_pins $flop_pins] {
+  if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+    lappend lost [get_full_name $pin]
+  }
+}
+if {[llength $lost] > 0} {
+  error "clock trunk: [llength $lost] sinks lost their clock net in the tree builder: [lrange $lost 0 9]"
+}
 
 # balance
 # Every element is brought to the latest tile flops (tile pin plus the tile's latency) or

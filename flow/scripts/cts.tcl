@@ -28,7 +28,9 @@ if {[info exists clock_trunk_script]} {
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets
 }
-set_placement_padding -global -left 1 -right 1
+# A level may set tree_padding, in sites on each side of every cell while the tree is legalized.
+set tree_padding [expr {[info exists tree_padding] ? $tree_padding : 1}]
+set_placement_padding -global -left $tree_padding -right $tree_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 
