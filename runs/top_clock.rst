@@ -242,3 +242,31 @@ tile's views: with ideal clocks at the top, the routed views' output arcs
 would include the tile's own insertion delay. Both abstracts block M1 to
 M6 over the whole tile. The top's clock tree therefore waits for the
 routed tile.
+
+Run 52: the trunk on views of the tile's clock tree (scratch)
+--------------------------------------------------------------
+
+Run 52 took run 49's placement through the clock-tree stage in a scratch
+folder, with views written from the tile's own ``5_cts.odb`` (the same
+``views.tcl`` with the propagated clock, one corner a session; clock pin
+8.2 fF, clock tree path 202.7 to 255.3 ps at SS). Three tries:
+
+- With a site of padding on each side of every cell, legalizing the tree
+  failed on 981 cells, nearly all registers of the west column
+  (``DPL-0036``). The top now legalizes its tree without padding
+  (``tree_padding 0`` in ``flow/rtu_top/back_end.tcl``).
+- The stage then stopped at ``check_setup`` with 117 unclocked registers,
+  the flops of seven clock gates in the end columns. Probes between the
+  trunk script's steps showed every gate on a clock net up to the tree
+  builder and seven without one after it. The seven had been moved to the
+  middle of their flops, which lay beyond the column's rows, so the move
+  clamped them onto the rows' end, several onto one point. The script now
+  legalizes the gates after moving them, and stops if any sink has lost its
+  clock net after the tree builder.
+- With both changes every sink kept its clock, and the trunk balanced the
+  element means to within 27.1 ps at SS and 43.2 ps at FF (tiles' flops,
+  gated and ungated taps; 86 trunk and 182 padding buffers). Across the
+  16,479 flops of the core clock the late arrival at SS ran from 651.4 to
+  967.4 ps, a spread of 316 ps, which the trees below the taps add. Before
+  repair the stage read -625.7 ps of setup at SS and -167.4 ps of hold at
+  FF, with 697 endpoints below zero. The paths were not read yet.
