@@ -62,7 +62,7 @@ run level   design and settings                          stage reached          
 47  top     view stage copied for the arbiters           place (scratch)                   -131.1  -3,870   -9.4   --       --    14182.4 f24ad7b
 48  top     setup repair before legalization             place (scratch)                   -131.1  -882.9   -9.4   --       --    14182.5 f24ad7b+
 49  top     repair after legalization, clean build       place                             -0.0    -0.0     -9.4   --       --    14183.0 b6fec30
-50  tile    back end of run 42, clean build              global route (detailed route ran) 0.0     0.0      +5.8   0        --    7,944.4 b6fec30
+50  tile    back end of run 42, clean build              GDS, whole sign-off run           +24.4   0.0      -0.2   0        0     7,944.4 b6fec30
 51  top     run 49, trunk on the placed tile's views     clock tree, stopped in balancing  --      --       --     --       --    --      3efc9d0
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
@@ -77,4 +77,4 @@ Records:
 * ``top_clock.rst``: runs 37 and 51, the top's own clock trunk, and a diagnostic global route.
 
 Pictures: ``rtu_tile_placed.png`` (run 50's placement, with run 14's figures), ``rtu_top_placed.png`` (run 49),
-``rtu_tile_routed.png`` (run 32) and ``top_congestion_run37.png`` (run 37).
+``rtu_tile_routed.png`` (run 50) and ``top_congestion_run37.png`` (run 37).

@@ -296,3 +296,44 @@ cells), placement (-24.2 ps, -32.2 ps, 7,174.1 um2) and global route
 (58,790 cells, 7,944.4 um2, no overflow, setup 0.0 ps at SS, hold +5.8 ps
 at FF, 4.74% of the cell area in hold buffers) came out the same as in runs
 14 and 42, to the last figure.
+
+Its detailed route, with the V1 keep-outs, took 3 h 44 min on eight
+threads (21 h 36 min of CPU time), on a machine shared with the top's
+scratch runs and a CI rehearsal. The violations after each iteration were
+23,179, 5,456, 5,233, 665, 330, 240, 86, 61, 23, 14, 6, 6, 1, 1 and 0:
+
+.. code-block:: text
+
+   detailed route: 7986 V1 keep-outs beside the supply via stacks
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:36:29, elapsed time = 03:43:31, memory = 12860.30 (MB), peak = 15261.16 (MB)
+   drc_markers 0
+   antenna_nets 0
+
+After fill and extraction (``6_final``) the flow's own reports read:
+
+================================= ============ ============
+figure                            run 32       run 50
+================================= ============ ============
+setup WNS at SS                   +27.2 ps     +24.4 ps
+hold WNS at FF                    -5.5 ps      -0.2 ps
+hold endpoints below zero at FF   5            1
+hold buffers, share of cell area  4.31%        4.74%
+cell area (um2)                   7,908.9      7,944.4
+clock at the flops, SS            244.1-301.2  246.6-308.8 ps
+clock at the flops, FF            120.3-158.6  122.2-164.0 ps
+worst clock slew at a flop        36.6 ps      37.6 ps
+slew over the limit               none         32 pins of one net
+================================= ============ ============
+
+The input ports' hold, which failed in run 32, now holds: the one miss left
+is a scan path between two registers, ``u_box_test.tag[0][72]_reg/QN`` to
+``u_node_buffer.entry_origin[101]_reg/SI``, through the two hold buffers
+that the repair gave it, and it misses by 0.2 ps. Register paths keep the
+8 ps margin at global route, and this one lost it in routing. The slew
+misses are the 32 loads of ``net5469``, which a ``BUFx2`` from the
+placement's repair (``place5469``) drives with 33 loads. Global route's
+report had no slew violator; after detailed routing and extraction the
+loads see up to 349.7 ps against the 320 ps limit. Neither has a repair on
+the routed database yet; both stand in ``signoff/pending``. The routed
+picture ``rtu_tile_routed.png`` is of this run.
