@@ -337,3 +337,27 @@ report had no slew violator; after detailed routing and extraction the
 loads see up to 349.7 ps against the 320 ps limit. Neither has a repair on
 the routed database yet; both stand in ``signoff/pending``. The routed
 picture ``rtu_tile_routed.png`` is of this run.
+
+``signoff run signoff/rtu_tile.toml --record`` on run 50 (44 min, six
+jobs, beside other runs) passed 23 groups, among them LVS, equivalence,
+gate-level simulation, crossings, routing, IR drop (0.82%, 5.7 mV with
+ideal supplies at the M6 pins), power (12.5 mW) and the tile's mutant draw
+(26 of 30, 16 of 20), and ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+   OPEN  slack        28 of 30 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/V1.S.3: 15 of 'Min. corner-to-corner spacing between two V1 instances ...'
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row rtu_tile:record: remove the row
+   SIGNOFF FAIL rtu_tile (not signed off): 23 passed; failed: electrical, record; open: drc, slack
+
+Sign-off read the same hold miss as the flow (-0.175 ps, one endpoint of
+14,899) and the same 32 slew misses. The V1 keep-outs took V1.S.3 from 50
+to 15; the 15 left lie at the straps' 5.4 um pitch like the others, and
+were not yet looked at one by one. The run wrote ``runs/signoff.csv``, so
+the record's pending row was removed. The slew misses were added to
+``signoff/pending`` while the run was going, after its electrical group had
+read the list, which is why that group failed rather than stood open.

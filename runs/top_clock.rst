@@ -269,4 +269,23 @@ folder, with views written from the tile's own ``5_cts.odb`` (the same
   16,479 flops of the core clock the late arrival at SS ran from 651.4 to
   967.4 ps, a spread of 316 ps, which the trees below the taps add. Before
   repair the stage read -625.7 ps of setup at SS and -167.4 ps of hold at
-  FF, with 697 endpoints below zero. The paths were not read yet.
+  FF, with 697 endpoints below zero.
+
+The stage's repair then left 176 setup endpoints, the worst at the
+``scan_out`` ports that carry the tiles' chains (-604.9 ps at
+``scan_out[26]``), and the hold repair put in 12,319 buffers for 2,814
+endpoints, after which legalization failed on six cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 697 endpoints with setup violations.
+       final |     275 |    2237 |       20 |      4 |    26 |    +0.0% | -604.883 |   -44223.1 |   -17095.4 |    176 | scan_out[26]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 2814 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 12319 hold buffers.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The setup and hold paths have not been read. The spread of 316 ps among
+the flops, below taps whose means agree within 27 ps, points at the trees
+that the tree builder builds below the taps and the gates, which the next
+run has to measure by tap before any repair.

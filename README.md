@@ -49,9 +49,9 @@ after placement unless a row says otherwise.
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | element means within 27.1 ps at SS and 43.2 ps at FF; 651 to 967 ps at the core clock's flops at SS, on run 49's placement with views of the tile's clock tree; setup -625.7 ps and hold -167.4 ps before repair | run 52 (scratch) |
-| static IR drop | 1% tile, 2% top | tile 0.81% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 32 |
+| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 50 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its first whole run, with 22 groups passing and these items failing: hold at FF (-2.6 ps), V1.S.3 (50), tile mutants (18 of 30, since 26 of 30 with `boxes` among the tile's runs), the record (no `runs/signoff.csv`), and a stale allowance in structure (since fixed); hold, V1.S.3 and the record are listed in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run` on run 32 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its whole run on run 50, with 23 groups passing (mutants 26 of 30 and 16 of 20, gate-level simulation, equivalence, LVS, IR drop, power 12.5 mW) and these items failing: hold at FF (-0.2 ps, one scan path), V1.S.3 (15, from 50), slew at SS (32 loads of one net), and the stale pending row of the record, now removed with `runs/signoff.csv` recorded; hold, V1.S.3 and slew stand in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run --record` on run 50 |
 
 ## Open work
 
