@@ -45,7 +45,7 @@ quantity                        plan               built                       r
 tile cells after synthesis      30,000             51,347                      11
 tile flops                      5,500              7,418                       11
 tile cell area, synthesis       4,700 um2          6,622.7 um2                 11
-tile cell area, routed          --                 7,905.0 um2                 27
+tile cell area, routed          --                 7,944.4 um2                 50
 tile outline at 62%             96 x 79 um         120.4 x 99.9 um             11
 top cells after synthesis       12,000             65,255                      49
 top cells after placement       --                 89,431 (14,183.0 um2)       49
