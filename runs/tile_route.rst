@@ -361,3 +361,5 @@ were not yet looked at one by one. The run wrote ``runs/signoff.csv``, so
 the record's pending row was removed. The slew misses were added to
 ``signoff/pending`` while the run was going, after its electrical group had
 read the list, which is why that group failed rather than stood open.
+``signoff run signoff/rtu_tile.toml --only electrical,slack`` with the
+rows in place read both groups OPEN.
