@@ -50,7 +50,7 @@ after placement unless a row says otherwise.
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | element means within 27.1 ps at SS and 43.2 ps at FF; 651 to 967 ps at the core clock's flops at SS, on run 49's placement with views of the tile's clock tree; setup -625.7 ps and hold -167.4 ps before repair | run 52 (scratch) |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 50 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly in `make check-scan-placed`; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets`, `tools/scan_shift/run.sh` |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets` on runs 49 and 50; `make check-scan-placed` and `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its whole run on run 50, with 23 groups passing (mutants 26 of 30 and 16 of 20, gate-level simulation, equivalence, LVS, IR drop, power 12.5 mW) and these items failing: hold at FF (-0.2 ps, one scan path), V1.S.3 (15, from 50), slew at SS (32 loads of one net), and the stale pending row of the record, now removed with `runs/signoff.csv` recorded; hold, V1.S.3 and slew stand in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run --record` on run 50 |
 
 ## Open work
@@ -58,8 +58,9 @@ after placement unless a row says otherwise.
 - The tile misses hold at FF by 0.2 ps on one scan path between registers,
   and 32 loads of one net exceed the slew limit at SS (349.7 ps against
   320 ps) after routing (run 50). Both need a repair on the routed
-  database, which the flow does not have yet; both stand in
-  `signoff/pending`.
+  database, which the flow does not have yet. The router's V1 keep-outs
+  took the V1.S.3 spacings beside the grid's via stacks from 50 to 15. All
+  three stand in `signoff/pending`.
 - The top has no clock tree, route or GDS in the flow. Its clock stage now
   reads the routed tile's views. In a scratch run on views of the tile's
   clock tree (run 52) the trunk balanced, but the core clock's flops spread
