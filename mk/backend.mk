@@ -16,7 +16,8 @@ backend_view_files = $(if $(BACKEND_VIEWS_$(1)),$(addprefix $(BACKEND_VIEWS_$(1)
 backend_env = $(call flow_env,$(1)) CORNERS="$(BACKEND_CORNERS)" $(call backend_views,$(1))
 
 .PRECIOUS: build/%/5_cts.stamp build/%/5_cts.odb build/%/6_global_route.stamp build/%/6_global_route.odb
-.PRECIOUS: build/%/6_route.stamp build/%/6_route.odb build/%/6_final.stamp build/%/6_final.odb
+.PRECIOUS: build/%/6_route.stamp build/%/6_route.odb build/%/6_eco.stamp build/%/6_eco.odb
+.PRECIOUS: build/%/6_final.stamp build/%/6_final.odb
 .PRECIOUS: build/%/6_final.gds build/%/lib/.unpacked_TT
 
 # typical Liberty, for the views only
@@ -52,19 +53,29 @@ build/%/6_global_route.odb: build/%/6_global_route.stamp
 # The tile's first detailed route was stopped at a two-hour limit with 12 markers left
 # (eight shared threads), so the stage gets five hours.
 build/%/6_route.stamp: build/%/6_global_route.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_global_route.stamp flow/scripts/route.tcl
+	@$(FLOW_STAMP) $@ build/$*/6_global_route.stamp flow/scripts/route.tcl flow/scripts/supply_vias.tcl
 
 build/%/6_route.odb: build/%/6_route.stamp
 	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
 	  env $(call flow_env,$*) $(call backend_views,$*) STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
 
+# ECO on the routed database: supply via arrays trimmed beside cells' own V1 cuts, slew and hold
+# repaired by threshold-voltage swaps, on its own extraction
+build/%/6_eco.stamp: build/%/6_route.odb FORCE
+	@$(FLOW_STAMP) $@ build/$*/6_route.stamp flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/supply_vias.tcl \
+	  $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+
+build/%/6_eco.odb: build/%/6_eco.stamp
+	@STAGE_TIMEOUT=7200 $(FLOW_STAGE) build/$*/logs/6_eco.log $@ \
+	  env $(call backend_env,$*) STAGE_INPUT=build/$*/6_route.odb openroad -no_init -exit flow/scripts/eco.tcl
+
 # fill, netlist, parasitics
-build/%/6_final.stamp: build/%/6_route.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_route.stamp flow/scripts/final.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+build/%/6_final.stamp: build/%/6_eco.odb FORCE
+	@$(FLOW_STAMP) $@ build/$*/6_eco.stamp flow/scripts/final.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
 
 build/%/6_final.odb: build/%/6_final.stamp
 	@$(FLOW_STAGE) build/$*/logs/6_final.log $@ \
-	  env $(call backend_env,$*) STAGE_INPUT=build/$*/6_route.odb openroad -no_init -exit flow/scripts/final.tcl
+	  env $(call backend_env,$*) STAGE_INPUT=build/$*/6_eco.odb openroad -no_init -exit flow/scripts/final.tcl
 
 # GDS; the top merges the tile's
 GDS_BLOCKS_rtu_tile :=
@@ -97,11 +108,12 @@ runs/rtu_tile_routed.png: build/rtu_tile/6_final.odb flow/scripts/routed_picture
 	  $(FLOW_HOME)/platforms/asap7
 
 # targets by level and stage
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-gds tile-views-routed tile-routed-picture
-.PHONY: top-cts top-global-route top-route top-final top-gds
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views-routed tile-routed-picture
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds
 tile-cts: build/rtu_tile/5_cts.odb
 tile-global-route: build/rtu_tile/6_global_route.odb
 tile-route: build/rtu_tile/6_route.odb
+tile-eco: build/rtu_tile/6_eco.odb
 tile-final: build/rtu_tile/6_final.odb
 tile-gds: build/rtu_tile/6_final.gds
 tile-views-routed: $(ROUTED_VIEWS)/rtu_tile.lef
@@ -109,5 +121,6 @@ tile-routed-picture: runs/rtu_tile_routed.png
 top-cts: build/rtu_top/5_cts.odb
 top-global-route: build/rtu_top/6_global_route.odb
 top-route: build/rtu_top/6_route.odb
+top-eco: build/rtu_top/6_eco.odb
 top-final: build/rtu_top/6_final.odb
 top-gds: build/rtu_top/6_final.gds

@@ -8,10 +8,10 @@ rtu_tile,core_area_um2,11558.7
 rtu_tile,die_area_um2,12030
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,-0.000175
+rtu_tile,hold_slack_ns,0.006037
 rtu_tile,period_ns,1.111
-rtu_tile,power_mw,12.5419
-rtu_tile,setup_slack_ns,0.024363
+rtu_tile,power_mw,12.5411
+rtu_tile,setup_slack_ns,0.012116
 rtu_tile,synth_cells,51347
 rtu_tile,timed_endpoints,30308
 rtu_tile,wire_length_um,290381

@@ -363,3 +363,78 @@ the record's pending row was removed. The slew misses were added to
 read the list, which is why that group failed rather than stood open.
 ``signoff run signoff/rtu_tile.toml --only electrical,slack`` with the
 rows in place read both groups OPEN.
+
+Run 53: ECO on the routed tile
+------------------------------
+
+Run 53 added ``flow/scripts/eco.tcl`` as a stage between the detailed route
+and the finishing stage (``6_eco.odb``, ``make tile-eco``). It works on
+run 50's routed database and its own extraction, and changes no signal wire.
+Three tries came before that design, all in a scratch folder:
+
+- The recipe of a global route started and ended incrementally around
+  ``repair_design`` and ``repair_timing -hold``, then a detailed route,
+  inserted 2 hold buffers and resized the slew driver. The global router,
+  in a fresh session, knew only the 100 nets that changed ("Routed nets:
+  100", 0.3% of the tracks in use), and the detailed route that followed
+  took up every net again over the old wires. Its first pass stood at
+  740,065 markers at 30%, against 4,612 at the same point of run 50's own
+  first pass, and was stopped.
+- Without the global route, 66 cells were moved off the supply via arrays
+  (see below) and the wires of their 308 nets destroyed. The first pass
+  kept the other wires (625 markers at 30%), but stopped after 25 minutes:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_box_test.g_axis\[2\].s1_lower_order\[39\]_reg/SE does not have access point
+
+  That flop was not moved; its ``SE`` pin shares a ``scan_en`` leaf net with
+  a moved flop.
+- One flop could not be moved at all: the legalizer put it back on its own
+  place in six rounds of shifts of up to 0.32 um.
+
+The stage therefore makes only changes that keep every signal wire:
+
+- **V1.S.3.** The 15 markers of run 50 are the ``SE`` pin's V1 of an
+  ``SDFHx1`` on the M2 track next to a rail, 3 nm beyond the end cut of a
+  supply V1 array and 27 nm above it (27.2 nm corner to corner, against
+  30 nm). The stage finds every such corner in the placement (67; the deck
+  marked 18 of them, with the same geometry) and takes the end cut facing
+  the cell out of the array: the pdngen via of three cuts becomes one of two
+  (``via1_2_120_18_1_3_36_36_2``), moved half a cut pitch, so that the next
+  cut stands 47 nm from the cell's. The rail keeps two V1 cuts there, and
+  the M2-to-M3 stack above it is unchanged.
+- **Slew.** A driver over the limit takes the faster flavour of its cell
+  (L, R and SL share outline and pins). ``place5469`` as ``BUFx2`` SL left
+  its loads at 320.3 ps, so the loads of a net still over the limit take
+  the slower flavour where setup allows, whose inputs are about 4% smaller.
+- **Hold.** Each path under 6 ps at FF takes the slower flavour on its
+  cells, from the launch flop on, while the path gains and no setup path
+  falls below zero. Every path found was a scan path from one flop's ``QN``
+  straight to the next flop's ``SI``, and the launch flop as RVT mended it.
+
+================================= ============ ============
+figure (flow's extraction)        run 50       run 53
+================================= ============ ============
+setup WNS at SS (ps)              +24.4        +12.1
+hold WNS at FF (ps)               -0.2         +6.0
+slew over the limit at SS         32 pins      none
+cell corners too close to a
+supply V1 array                   67           0
+cells changed                     --           20 flops to RVT, 1 buffer
+                                               to SLVT, 11 ``OR2x2`` to RVT
+cells, cell area                  58,790,      58,790,
+                                  7,944.4 um2  7,944.4 um2
+================================= ============ ============
+
+The 20 flops are scan flops, which the placement otherwise keeps LVT.
+
+Before the stage ran by ``make``, the tile's stages up to the detailed
+route were found unchanged by the scripts edited since run 50: the
+placement at 8 threads with the new ``scan_chains.tcl`` and the clock tree
+and global route at 8 threads with the new ``cts.tcl`` gave byte-identical
+``4_place.odb`` and ``6_global_route.odb``. ``route.tcl`` now takes the
+supply V1 arrays for its keep-outs from ``flow/scripts/supply_vias.tcl``,
+in the same order as before, and was not run again. The stamps were then
+set current by hand, so that run 50's detailed route stands; a clean build
+runs those stages again.

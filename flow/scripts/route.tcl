@@ -17,40 +17,15 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # (run 32), 50 signal V1 cuts on the M2 track beside a rail stood 27 nm from such a cut. Each supply
 # V1 array gets a V1 blockage 30 nm wider on every side while the router runs; the blockages are
 # removed before the database is written, so they reach neither the GDS nor the views.
+source $scripts/supply_vias.tcl
 proc supply_v1_keepouts {block grow} {
   set g [expr {round($grow * [$block getDbUnitsPerMicron])}]
   set v1 [[[$block getDb] getTech] findLayer V1]
   set made {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        lassign [$sbox getViaXY] vx vy
-        set box {}
-        foreach shape [$via getBoxes] {
-          set layer [$shape getTechLayer]
-          if {$layer eq "NULL" || [$layer getName] ne "V1"} continue
-          set cut [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
-            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
-          if {$box eq {}} {
-            set box $cut
-          } else {
-            lassign $box x0 y0 x1 y1
-            set box [list [expr {min($x0, [lindex $cut 0])}] [expr {min($y0, [lindex $cut 1])}] \
-              [expr {max($x1, [lindex $cut 2])}] [expr {max($y1, [lindex $cut 3])}]]
-          }
-        }
-        if {$box eq {}} continue
-        lassign $box x0 y0 x1 y1
-        lappend made [odb::dbObstruction_create $block $v1 [expr {$x0 - $g}] [expr {$y0 - $g}] \
-          [expr {$x1 + $g}] [expr {$y1 + $g}]]
-      }
-    }
+  foreach array [supply_v1_arrays $block] {
+    lassign $array sbox x0 y0 x1 y1
+    lappend made [odb::dbObstruction_create $block $v1 [expr {$x0 - $g}] [expr {$y0 - $g}] \
+      [expr {$x1 + $g}] [expr {$y1 + $g}]]
   }
   return $made
 }
