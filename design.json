@@ -30,6 +30,7 @@
     "rtl/top/rtu_ray_control.sv",
     "rtl/top/rtu_result_queue.sv",
     "rtl/top/rtu_round_robin.sv",
+    "rtl/top/rtu_scan_end.sv",
     "rtl/top/rtu_spine_pipe.sv",
     "rtl/top/rtu_tri_arbiter.sv",
     "rtl/top/rtu_top.sv"

@@ -79,7 +79,9 @@ chain inverts its data an odd or even number of times depending on its
 length. The chain lengths and inversions are written by the scan insertion
 into the hand-off files. There are 66 chains: four in each tile (chains
 4t to 4t+3 for tile t) and two in the top level (chain 64 on ``clk`` and
-chain 65 on ``hclk``). Chains are kept within one clock domain. In the
+chain 65 on ``hclk``). Each tile chain leaves its tile and ends in one more
+register at the top level, next to its ``scan_out`` pin, which adds one
+stage to the chain's length. Chains are kept within one clock domain. In the
 ``shift`` mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. In the ``func`` mode ``scan_en`` and ``test_mode`` must be tied low
 (they are constants for timing). ``test_mode`` bypasses the reset

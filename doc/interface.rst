@@ -54,6 +54,13 @@ tile) and chains 64 and 65 to the top level, one for each clock domain. The
 order of the chains is set by the scan insertion and is given in the
 integration notes.
 
+Each tile chain ends in a register of the top level next to its pin
+(``u_scan_end``, clocked by ``clk``): ``scan_out[4t + c]`` is the value that
+chain ``c`` of tile ``t`` gave at its tile's ``scan_out[c]`` one ``clk``
+cycle earlier, in every mode. That register has no reset. In the ``shift``
+mode it is one more stage of the chain, and in the ``func`` mode nothing
+reads the port.
+
 Ray in
 ------
 

@@ -202,6 +202,15 @@ straps and the top's own cells). At the 0.63 V supply of the slow corner,
 through a short path, while the top's grid carries the current of all
 sixteen tiles along the 1,040 um length.
 
+The grid's V1 arrays between the M1 rails and M2 end their M2 2 nm past
+the outer cut, so those cuts count as having no end cap, and V1.S.3 then
+asks 30 nm corner to corner from any other such cut. The ``SE`` pin of an
+``SDFHx1`` has its own V1 on the M2 track next to the rail, and where the
+placement put it just past the end of an array it stood 27.2 nm away. The
+ECO stage (``flow/scripts/eco.tcl``) finds every such corner and takes the
+facing end cut out of that array, leaving two cuts. In the tile this
+trimmed 67 of the 7,987 arrays (run 53).
+
 Clocks
 ------
 
@@ -238,6 +247,12 @@ With the tile's 219.2 ps of insertion the tile flops are clocked at about
 886 ps, against the 600 ps we aimed for, because every tile pin lies about
 1,000 um of trunk from the port. The trunk has not yet run on the column
 floorplan of runs 33 to 36, nor on routed tile views.
+
+Each tile scan chain ends at the top in one more register, placed in the
+west column in the rows next to its ``scan_out`` pin (``u_scan_end``, fixed
+by ``flow/rtu_top/place_anchors.tcl``). Without it the tile's last flop
+drove the port across up to 1,000 um of spine, and the ``scan_out`` ports
+missed their half-period budget by up to 604.9 ps in run 52.
 
 ``hclk`` only reaches the AHB-Lite block in the west column and gets a small
 tree of its own (41 flops, 72 ps of insertion at SS with 1 ps of spread in

@@ -134,6 +134,16 @@ reference model. Note that the RTL leaves ``scan_in`` unread, since the
 chains are stitched after placement, so the drive only matters on a
 netlist with its chains, which no bench run has used yet.
 
+The bench does not check ``scan_out``. In the RTL the tiles tie their
+``scan_out`` low, so the top's chain-end registers (``u_scan_end``) only
+ever carry zeros, and on a scan-inserted netlist the value in the ``func``
+mode is whatever the tile's last chain flop holds. The bench only sees the
+ports, and sign-off does not let it reach inside the design, so a check of
+``scan_out[4t + c]`` against the tile's ``scan_out[c]`` one cycle earlier
+cannot be written there. The scan shift simulation (``make check-scan``)
+covers the registers in the ``shift`` mode instead, and a mutant that
+changes ``u_scan_end`` survives the bench.
+
 The bench checks every transfer against the specification as it happens:
 
 * valid and data are held until ready on every output, and no request,

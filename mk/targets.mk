@@ -38,16 +38,19 @@ check-scan:
 	  tools/scan_shift/run.sh $(level) $(CHECK_BUILD)/scan_$(level) $(SCAN_NETLIST_$(level)) $(SCAN_BLOCKS_$(level)))) \
 	echo "check-scan: $$failed failed, $$listed listed"; [ $$failed -eq 0 ]
 
-# the same on the placed tile, whose chains are stitched in placement
-$(CHECK_BUILD)/rtu_tile_placed.v: FORCE
+# the same on the placed levels, whose chains are stitched in placement
+$(CHECK_BUILD)/%_placed.v: FORCE
 	@mkdir -p $(@D)
-	@test -s build/rtu_tile/4_place.odb || { echo "no placed tile: build/rtu_tile/4_place.odb"; exit 1; }
-	@printf 'read_db build/rtu_tile/4_place.odb\nwrite_verilog %s\n' $@ > $(@D)/rtu_tile_placed.tcl
-	@openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(@D)/rtu_tile_placed.tcl > $(@D)/rtu_tile_placed.log 2>&1 \
-	  && test -s $@ || { tail -n 20 $(@D)/rtu_tile_placed.log; rm -f $@; exit 1; }
+	@test -s build/$*/4_place.odb || { echo "no placed level: build/$*/4_place.odb"; exit 1; }
+	@printf 'read_db build/$*/4_place.odb\nwrite_verilog %s\n' $@ > $(@D)/$*_placed.tcl
+	@openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(@D)/$*_placed.tcl > $(@D)/$*_placed.log 2>&1 \
+	  && test -s $@ || { tail -n 20 $(@D)/$*_placed.log; rm -f $@; exit 1; }
 
-check-scan-placed: $(CHECK_BUILD)/rtu_tile_placed.v
-	@$(MAKE) --no-print-directory check-scan SCAN_LEVELS=rtu_tile SCAN_NETLIST_rtu_tile=$<
+# The top's shift runs through the placed tile's netlist.
+SCAN_PLACED_LEVELS ?= rtu_tile
+check-scan-placed: $(CHECK_BUILD)/rtu_tile_placed.v $(if $(filter rtu_top,$(SCAN_PLACED_LEVELS)),$(CHECK_BUILD)/rtu_top_placed.v)
+	@$(MAKE) --no-print-directory check-scan SCAN_LEVELS="$(SCAN_PLACED_LEVELS)" \
+	  SCAN_NETLIST_rtu_tile=$(CHECK_BUILD)/rtu_tile_placed.v SCAN_NETLIST_rtu_top=$(CHECK_BUILD)/rtu_top_placed.v
 
 # four-state reset of each level's RTL in Icarus
 FOUR_STATE_LEVELS ?= rtu_tile rtu_top

@@ -39,3 +39,19 @@ grid itself and the check asks for it, and for rows in y.
 
 Not run on a bad input yet: ``check_placement`` (the tool's own check) and the
 error scan of ``run_stage.sh``.
+
+Chain-end registers
+-------------------
+
+``flow/scripts/scan_chains.tcl`` counts the registers that end a block's
+chain at the top against the blocks' connected ``scan_out`` pins. Its first
+version followed a register's ``D`` back through at most eight repeaters,
+and the top's placement stopped, since the timing-driven global placement
+had put longer repeater chains on the tiles' ``scan_out`` nets (run 54):
+
+.. code-block:: text
+
+   scan: 44 registers end the 64 chains of the blocks
+   Error: place.tcl, 49 scan: 44 chain-end registers for 64 block chains
+
+It now follows up to 100, and all 64 are found.

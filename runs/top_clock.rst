@@ -289,3 +289,60 @@ The setup and hold paths have not been read. The spread of 316 ps among
 the flops, below taps whose means agree within 27 ps, points at the trees
 that the tree builder builds below the taps and the gates, which the next
 run has to measure by tap before any repair.
+
+Run 55: the clock-tree stage by ``make``
+----------------------------------------
+
+Run 55 is ``make top-cts FLOW_THREADS=6`` on run 54's placement, with the
+views of run 53's routed tile (``views_routed``, clock tree path 228.6 ps at
+SS and 142.4 ps at FF as the trunk script reads it). The stage ran whole,
+repair included, in 30 minutes. The trunk balanced its 55 elements from
+214.1 ps apart to 35.7 ps at SS and 37.0 ps at FF, with no sink left
+without a clock.
+
+Hold is repaired only to -20 ps for now (``hold_margin`` in
+``flow/rtu_top/back_end.tcl``): the full repair of run 52 did not fit into
+the rows. Here it put 7,808 buffers on 1,702 endpoints, and legalization
+passed with 54.5 um of largest move.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 538 endpoints with setup violations.
+       final |     117 |    1471 |       24 |      2 |    28 |    +0.0% | -147.371 |   -43728.7 |    -1602.0 |     27 | scan_out\[62\]_reg/D
+   [INFO RSZ-0046] Found 1702 endpoints with hold violations.
+       final |       0 |    7808 |            0 |    +0.3% | -20.000 | -31703.230 | u_node_arbiter_2.port_data[161]_reg/D
+
+================================= ==================
+figure                            run 55
+================================= ==================
+core clock flops, SS (ps)         649.5 to 929.8 (mean 884.3)
+core clock flops, FF (ps)         401.7 to 566.9
+worst clock slew at a flop (ps)   158.2
+setup WNS, TNS at SS (ps)         -140.2, -4,460.6
+hold WNS, TNS at FF (ps)          -24.0, -27,630.8
+cells, cell area                  103,274, 15,783.2 um2
+hold buffers                      7,808 (3.61% of the area)
+pins over the slew limit at SS    127
+================================= ==================
+
+The chain-end registers took the ``scan_out`` ports out of the worst paths
+(-604.9 ps in run 52). The worst setup paths now end at those registers,
+from tiles in the middle and east of the die:
+
+.. code-block:: text
+
+                20.2    2.5  654.9 ^ u_tile_7/clk (rtu_tile)
+     1    5.0   26.5  372.8 1027.7 v u_tile_7/scan_out[1] (rtu_tile)
+               344.3  113.9 1220.8 v place36025/A (BUFx16f_ASAP7_75t_SL)
+               671.3  222.4 1684.6 v place36020/A (BUFx16f_ASAP7_75t_SL)
+                43.7   10.5 1999.7 v scan_out[29]_reg/D (SDFHx1_ASAP7_75t_L)
+                            -140.2   slack (VIOLATED)
+
+The repeaters that placement put on these 500 to 1,000 um nets stand too far
+apart (671 ps of slew at one input, 222 ps in one wire), and the repair
+after the tree did not mend them. The worst slews of the stage's report
+(5,593 ps) are a different case: a single ``TIELOx1`` from synthesis
+(``hilomap -singleton``) drives the constant bit
+``u_spine_pipe.g_group[0].inst_slot_copy[2]`` to 86 buffers across the
+spine. Neither has been fixed. The hold misses follow the 280 ps spread of
+the flops below the trunk's taps, as in run 52.

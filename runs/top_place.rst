@@ -490,6 +490,47 @@ band pale yellow, the cells blue-grey, and registers coloured by module
 arbiters 0 to 3 orange, purple, teal and ochre, result queue pink), as
 printed by ``flow/scripts/picture.py``.
 
+Run 54: chain-end registers
+---------------------------
+
+The clock-tree stage of run 52 left -604.9 ps at the ``scan_out`` ports,
+whose paths ran from a tile's last chain flop across up to 1,000 um of
+spine to the west edge. Each tile chain now ends in a register of the top
+(``rtl/top/rtu_scan_end.sv``, 64 flops, which synthesis names after their
+ports, such as ``scan_out[5]_reg``). ``place_anchors.tcl`` fixes each in the
+west column in the rows nearest its ``scan_out`` pin, and
+``scan_chains.tcl`` recognizes a register whose ``D`` comes from a block's
+``scan_out`` pin through repeaters, gives its ``SI`` the same net and keeps
+it out of the top's own chains. The first try stopped on that count (see
+``flow_checks.rst``); run 54 is ``make top-place FLOW_THREADS=6`` after the
+fix, on the RTL with the new module and run 50's placed tile.
+
+================================= ============== ==============
+figure                            run 49         run 54
+================================= ============== ==============
+cells after synthesis             65,255         65,126
+setup WNS at SS, placed (ps)      -0.0           +7.0
+TNS (ps)                          -0.0           0.0
+hold, ideal clocks (ps)           -9.4           -9.2
+cells, cell area after placement  89,431,        89,554,
+                                  14,183.0 um2   14,182.1 um2
+chains holding all 16,568 flops   66             66
+================================= ============== ==============
+
+``make check-targets`` (top) passes: every tile chain reaches its
+``scan_out`` port through one chain-end register, and all 66 chains end
+within 20 um of their pins. ``make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile
+rtu_top"`` traced 66 chains holding all 135,256 scan flops and shifted a
+random stream through each; a tile chain is now one flop longer than in
+the tile (chain 0: 1,855 flops, against 1,854 in the tile).
+
+.. code-block:: text
+
+   66 chains from scan_in ports, 135256 of 135256 scan flops on them
+   chain 0: 1855 flops, not inverting
+   chain 64: 16463 flops, inverting
+   SCAN SHIFT PASS (rtu_top): 66 chains
+
 Clock tree, first try
 ---------------------
 

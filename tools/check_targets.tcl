@@ -208,14 +208,24 @@ proc trace_chains {block} {
     set flops {}
     set clocks {}
     lassign [next_on_chain [$bterm getNet]] kind object
-    while {$kind eq "flop" && [llength $flops] < 100000} {
-      lappend flops $object
-      set clock [$object findITerm CLK]
-      set source [clock_source $clock]
-      if {$source ni $clocks} {
-        lappend clocks $source
+    set steps 0
+    while {[incr steps] < 100000} {
+      if {$kind eq "flop"} {
+        lappend flops $object
+        set clock [$object findITerm CLK]
+        set source [clock_source $clock]
+        if {$source ni $clocks} {
+          lappend clocks $source
+        }
+        lassign [next_on_chain [[$object findITerm QN] getNet]] kind object
+      } elseif {$kind eq "block"} {
+        # Through a block: its chain leaves by the scan_out pin of the scan_in pin's index.
+        set output [[$object getInst] findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
+        if {$output eq "NULL"} break
+        lassign [next_on_chain [$output getNet]] kind object
+      } else {
+        break
       }
-      lassign [next_on_chain [[$object findITerm QN] getNet]] kind object
     }
     dict set chains [$bterm getName] [list $flops $clocks $kind $object]
   }
@@ -543,7 +553,8 @@ if {"top" in $levels} {
     set ratio [expr {double([$die dx]) / [$die dy]}]
     result "top outline" [expr {abs($ratio - 3.5) <= 0.35}] [format "%.2f:1, target about 3.5:1" $ratio]
 
-    # tile chains: scan_in[4t + c] and scan_out[4t + c] on chain c of tile t, through buffers at most
+    # tile chains: scan_in[4t + c] to chain c of tile t through buffers at most, and the tile's
+    # scan_out[c] to one chain-end register whose output leads to scan_out[4t + c]
     set unwired {}
     for {set index 0} {$index < 16} {incr index} {
       set inst [$top findInst u_tile_$index]
@@ -560,6 +571,11 @@ if {"top" in $levels} {
           lappend unwired "scan_in\[$port\]"
         }
         lassign [next_on_chain [$output getNet]] kind object
+        if {$kind eq "flop"} {
+          lassign [next_on_chain [[$object findITerm QN] getNet]] kind object
+        } else {
+          set kind "no chain-end register"
+        }
         if {$kind ne "port" || [$object getName] ne "scan_out\[$port\]"} {
           lappend unwired "scan_out\[$port\]"
         }

@@ -19,9 +19,12 @@ set clock_trunk_spacing 125
 set tree_padding 0
 
 # timing repair after the tree, in ps
+# Hold is repaired only up to -20 ps for now. A full repair in run 52 inserted 12,319 buffers for
+# 2,814 endpoints, mostly skew between the trees below the trunk's taps, and legalizing them then
+# failed on six cells. What is left stands in signoff/pending.
 set setup_margin 0
-set hold_margin 0
-set input_hold_margin 0
+set hold_margin -20
+set input_hold_margin -20
 
 # global route: share of each layer's tracks held back
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -200,3 +200,35 @@ for {set arbiter 0} {$arbiter < 4} {incr arbiter} {
 }
 puts [format "column anchors: west %d (%d by the triangle pins), east %d" \
   [expr {[llength $west_lower] + [llength $west_upper]}] [llength $west_lower] $east_count]
+
+# Each tile chain's end register (D on a tile's scan_out pin) in the west column, in the rows
+# nearest its scan_out port
+set chain_end_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set tile_pin ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal] &&
+        [string match scan_out* [[$iterm getMTerm] getName]]} {
+      set tile_pin $iterm
+    }
+  }
+  if {$tile_pin eq ""} continue
+  set tile_name [[$tile_pin getInst] getName]
+  if {![regexp {^u_tile_(\d+)$} $tile_name -> tile] ||
+      ![regexp {^scan_out\[(\d+)\]$} [[$tile_pin getMTerm] getName] -> chain]} {
+    error "column anchors: [$inst getName] takes $tile_name/[[$tile_pin getMTerm] getName], not a tile chain"
+  }
+  set pin [$block findBTerm "scan_out\[[expr {4 * $tile + $chain}]\]"]
+  set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  set name [$inst getName]
+  set left [anchor [list [list 0 $name $inst]] [column_rows $west_low $west_high $pin_y] $west_low $west_high]
+  if {[llength $left] > 0} {
+    error "column anchors: the chain-end register $name does not fit"
+  }
+  incr chain_end_count
+}
+if {$chain_end_count != 64} {
+  error "column anchors: $chain_end_count chain-end registers, not one for each of the 64 tile chains"
+}
+puts "column anchors: $chain_end_count chain-end registers by their scan_out pins"

@@ -68,10 +68,59 @@ proc manhattan {a b} {
 
 set block [ord::get_db_block]
 
+# A register whose D input comes from a block's scan_out pin, through repeaters at most,
+# ends that block's chain at this level. It shifts what D takes, so its SI joins D's net, and it
+# stays out of the level's own chains.
+proc block_chain_pin {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      return [expr {[string match scan_out* [[$driver getMTerm] getName]] ? $driver : "NULL"}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return "NULL"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "NULL"
+}
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[block_chain_pin $inst] eq "NULL"} continue
+  set scan_input [$inst findITerm SI]
+  $scan_input disconnect
+  $scan_input connect [[$inst findITerm D] getNet]
+  lappend chain_ends [$inst getName]
+}
+set block_chains 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr block_chains
+    }
+  }
+}
+puts "scan: [llength $chain_ends] registers end the $block_chains chains of the blocks"
+if {[llength $chain_ends] != $block_chains} {
+  error "scan: [llength $chain_ends] chain-end registers for $block_chains block chains"
+}
+
 # scan flops by clock port
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $chain_ends} continue
   dict lappend domains [clock_port [$inst findITerm CLK]] $inst
 }
 dict for {clock flops} $domains {

@@ -10,16 +10,15 @@ arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
 the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
-**Status: not signed off.** RTL, testbench, constraints and the flow are in
-place for both levels. Both levels place within 5% of the period at SS: the
-tile at -24.2 ps and the top at -0.0 ps (run 49). The tile has been taken
-through clock tree, routing, finishing and GDS from a clean build (run 50),
-with no DRC marker or antenna violation from the router, and through a
-whole sign-off run. The top's clock trunk has been built and balanced in a
-scratch run (run 52); the top has not been routed. RTL freeze is not
-declared.
+**Status: the tile is signed off, the top is not.** RTL, testbench,
+constraints and the flow are in place for both levels. The tile, routed in
+run 50 and mended by the flow's ECO stage on the routed database (run 53),
+passes its whole sign-off run (SIGNOFF PASS). The top places within 5% of
+the period at SS (+7.0 ps, run 54) and has been taken through its clock
+tree by `make` (run 55), which leaves setup and hold misses; it has not been
+routed. RTL freeze is not declared.
 
-![Routed tile, run 50: M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
+![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
 ## Targets and measured results
 
@@ -30,42 +29,37 @@ after placement unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed and extracted +24.4 ps | run 50 (placement as run 14) |
-| hold at FF, tile | met | missed by 0.2 ps on one scan path between registers after routing, in the flow's extraction and in sign-off (listed); the input ports of run 32's miss now hold | run 50, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -0.0 ps, TNS -0.0 ps, after a setup repair on the legal placement | run 49 |
+| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
+| hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +7.0 ps, TNS 0.0 ps; after the clock tree -140.2 ps (TNS -4,460.6 ps) and hold -24.0 ps at FF (TNS -27,630.8 ps) | runs 54 and 55 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 (18 of 30 in its first whole run) | `signoff run --only lock,design,bench,coverage,mutants` at each level, RTL of b8380da |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.56% (four exclusions, each with its reason) | the top's run |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 65,255 cells, 9,240.7 um2 after synthesis (listed); 89,431 cells, 14,183.0 um2 placed | run 49 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 89,554 cells, 14,182.1 um2 placed | run 54 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 50 |
-| die outline | about 3.5:1 | 1,040.5 x 286.7 um (3.63:1), spine 84.5 um, columns 30 and 17 um | run 49 |
-| channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 49 |
-| SLVT share | 35% of cells at most | tile 15.9%, top 10.2% (synthesis) | runs 50 and 49 |
+| die outline | about 3.5:1 | 1,040.5 x 286.7 um (3.63:1), spine 84.5 um, columns 30 and 17 um | run 54 |
+| channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 54 |
+| SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
-| top clock trunk | to the tiles' insertion | element means within 27.1 ps at SS and 43.2 ps at FF; 651 to 967 ps at the core clock's flops at SS, on run 49's placement with views of the tile's clock tree; setup -625.7 ps and hold -167.4 ps before repair | run 52 (scratch) |
-| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 50 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; the top's two chains hold all its flops and end within 20 um of their pins | `make check-targets` on runs 49 and 50; `make check-scan-placed` and `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF FAIL in its whole run on run 50, with 23 groups passing (mutants 26 of 30 and 16 of 20, gate-level simulation, equivalence, LVS, IR drop, power 12.5 mW) and these items failing: hold at FF (-0.2 ps, one scan path), V1.S.3 (15, from 50), slew at SS (32 loads of one net), and the stale pending row of the record, now removed with `runs/signoff.csv` recorded; hold, V1.S.3 and slew stand in `signoff/pending`. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run --record` on run 50 |
+| top clock trunk | to the tiles' insertion | element means within 35.7 ps at SS and 37.0 ps at FF; 649.5 to 929.8 ps at the core clock's flops at SS (280.3 ps spread), worst clock slew 158.2 ps | run 55, `flow/scripts/clock_report.tcl` |
+| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50 and 54; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on run 54; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
 
 ## Open work
 
-- The tile misses hold at FF by 0.2 ps on one scan path between registers,
-  and 32 loads of one net exceed the slew limit at SS (349.7 ps against
-  320 ps) after routing (run 50). Both need a repair on the routed
-  database, which the flow does not have yet. The router's V1 keep-outs
-  took the V1.S.3 spacings beside the grid's via stacks from 50 to 15. All
-  three stand in `signoff/pending`.
-- The top has no clock tree, route or GDS in the flow. Its clock stage now
-  reads the routed tile's views. In a scratch run on views of the tile's
-  clock tree (run 52) the trunk balanced, but the core clock's flops spread
-  over 316 ps at SS and the stage read -625.7 ps of setup and -167.4 ps of
-  hold before its repair, whose paths have not been read.
+- The top's clock tree (run 55) leaves -140.2 ps of setup at SS and
+  -24.0 ps of hold at FF. Its hold repair stops at -20 ps for now, since a
+  full repair did not fit (run 52). The worst setup paths run from a tile's
+  `scan_out` to its chain-end register in the west column, through repeaters
+  with up to 671 ps of slew. The core clock's flops spread over 280 ps
+  below the trunk's taps. The top has no route or GDS yet.
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
   shortest reset that the bench runs; resets of one to four cycles fail in
@@ -90,8 +84,9 @@ A run that fails and stands in `signoff/pending` is printed as a listed miss.
 | `make cases` | regenerates the scenes in `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models of the slot lifecycle and the kill stage (needs `rumur`; several minutes, outside CI) |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level in `build/` |
+| `make tile-gds`, `make tile-views-routed` | clock tree, global and detailed route, the ECO on the routed database (`make tile-eco`), finishing, GDS, and the routed tile's views for the top (hours) |
 | `make check-targets` | holds the placed databases and the flow settings to the floorplan and scan targets |
-| `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist (`make check-scan` does both levels' final netlists) |
+| `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist; with `SCAN_PLACED_LEVELS="rtu_tile rtu_top"` also the placed top's (`make check-scan` does both levels' final netlists) |
 | `make check-four-state` | simulates each level's RTL in Icarus with unknown data inputs and fails on an unknown control output after reset |
 | `make check-flat-timing`, `make check-targets-final` | flat timing of the top with its sixteen tiles, and the Vt, hold-buffer, clock and IR-split targets, on the finished levels |
 | `make test-slots5` | the workload at five ray slots and 128 result entries (outside CI) |
