@@ -33,7 +33,7 @@ build/%/lib/.unpacked_TT: build/%/lib/.unpacked
 # clock tree and timing repair
 build/rtu_top/5_cts.stamp: $(ROUTED_VIEWS)/rtu_tile.lef
 build/%/5_cts.stamp: build/%/4_place.odb FORCE
-	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.stamp $(SESSION_SCRIPTS) \
+	@STAMP_SETTINGS="$(SDC_$*) $(BACKEND_CORNERS)" $(FLOW_STAMP) $@ build/$*/4_place.odb $(SESSION_SCRIPTS) \
 	  flow/scripts/cts.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_timing_setup.tcl flow/scripts/check_supply.tcl \
 	  flow/$*/back_end.tcl $(wildcard flow/$*/clock_*.tcl) $(SDC_$*) $(call backend_view_files,$*)
 
@@ -43,17 +43,19 @@ build/%/5_cts.odb: build/%/5_cts.stamp
 
 # global route
 build/%/6_global_route.stamp: build/%/5_cts.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/5_cts.stamp flow/scripts/global_route.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+	@$(FLOW_STAMP) $@ build/$*/5_cts.odb flow/scripts/global_route.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
 
+# The top's pin access alone took 17 minutes, and its router spent about 4 minutes an overflow
+# iteration (run 56), so the stage gets three hours.
 build/%/6_global_route.odb: build/%/6_global_route.stamp
-	@$(FLOW_STAGE) build/$*/logs/6_global_route.log $@ \
+	@STAGE_TIMEOUT=10800 $(FLOW_STAGE) build/$*/logs/6_global_route.log $@ \
 	  env $(call backend_env,$*) STAGE_INPUT=build/$*/5_cts.odb openroad -no_init -exit flow/scripts/global_route.tcl
 
 # detailed route
 # The tile's first detailed route was stopped at a two-hour limit with 12 markers left
 # (eight shared threads), so the stage gets five hours.
 build/%/6_route.stamp: build/%/6_global_route.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_global_route.stamp flow/scripts/route.tcl flow/scripts/supply_vias.tcl
+	@$(FLOW_STAMP) $@ build/$*/6_global_route.odb flow/scripts/route.tcl flow/scripts/supply_vias.tcl
 
 build/%/6_route.odb: build/%/6_route.stamp
 	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
@@ -62,7 +64,7 @@ build/%/6_route.odb: build/%/6_route.stamp
 # ECO on the routed database: supply via arrays trimmed beside cells' own V1 cuts, slew and hold
 # repaired by threshold-voltage swaps, on its own extraction
 build/%/6_eco.stamp: build/%/6_route.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_route.stamp flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/supply_vias.tcl \
+	@$(FLOW_STAMP) $@ build/$*/6_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/supply_vias.tcl \
 	  $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
 
 build/%/6_eco.odb: build/%/6_eco.stamp
@@ -71,7 +73,7 @@ build/%/6_eco.odb: build/%/6_eco.stamp
 
 # fill, netlist, parasitics
 build/%/6_final.stamp: build/%/6_eco.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_eco.stamp flow/scripts/final.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+	@$(FLOW_STAMP) $@ build/$*/6_eco.odb flow/scripts/final.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
 
 build/%/6_final.odb: build/%/6_final.stamp
 	@$(FLOW_STAGE) build/$*/logs/6_final.log $@ \
@@ -88,7 +90,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/scripts/gds.sh
 
 # The tile's views from the routed tile, one corner a session, read by the top from its clock tree on.
 $(ROUTED_VIEWS)/views.stamp: build/rtu_tile/6_final.odb FORCE
-	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/6_final.stamp \
+	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/6_final.odb \
 	  $(SESSION_SCRIPTS) flow/scripts/views.tcl $(SDC_rtu_tile)
 
 $(ROUTED_VIEWS)/rtu_tile.lef: $(ROUTED_VIEWS)/views.stamp build/rtu_tile/lib/.unpacked_TT
@@ -101,6 +103,19 @@ $(ROUTED_VIEWS)/rtu_tile.lef: $(ROUTED_VIEWS)/views.stamp build/rtu_tile/lib/.un
 	@cp build/rtu_tile/6_final.spef $(ROUTED_VIEWS)/rtu_tile.spef
 	@test -s $@ || { echo "no abstract $@"; exit 1; }
 
+# Congestion map of the top after its clock tree, from a global route that allows congestion
+# (the stage itself stops on any overflow), and its picture
+CONGESTION_ITERATIONS ?= 5
+build/rtu_top/reports/congestion_map.rpt: build/rtu_top/5_cts.odb flow/scripts/congestion_map.tcl
+	@STAGE_TIMEOUT=7200 $(FLOW_STAGE) build/rtu_top/logs/congestion_map.log $@ \
+	  env $(call backend_env,rtu_top) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) STAGE_INPUT=build/rtu_top/5_cts.odb \
+	  openroad -no_init -exit flow/scripts/congestion_map.tcl
+	@grep -E '^(Layer|M[0-9]|Total) ' build/rtu_top/logs/congestion_map.log | tail -n 10
+
+runs/rtu_top_congestion.png: build/rtu_top/reports/congestion_map.rpt tools/congestion_picture.py
+	@$(PYTHON_EXE) tools/congestion_picture.py $< build/rtu_top/reports/congestion_blocks.txt $@ \
+	  $$(cat build/rtu_top/reports/congestion_die.txt)
+
 # picture of the routed tile
 runs/rtu_tile_routed.png: build/rtu_tile/6_final.odb flow/scripts/routed_picture.py
 	@$(FLOW_STAGE) build/rtu_tile/logs/routed_picture.log $@ \
@@ -109,7 +124,7 @@ runs/rtu_tile_routed.png: build/rtu_tile/6_final.odb flow/scripts/routed_picture
 
 # targets by level and stage
 .PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views-routed tile-routed-picture
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-congestion-map
 tile-cts: build/rtu_tile/5_cts.odb
 tile-global-route: build/rtu_tile/6_global_route.odb
 tile-route: build/rtu_tile/6_route.odb
@@ -120,6 +135,7 @@ tile-views-routed: $(ROUTED_VIEWS)/rtu_tile.lef
 tile-routed-picture: runs/rtu_tile_routed.png
 top-cts: build/rtu_top/5_cts.odb
 top-global-route: build/rtu_top/6_global_route.odb
+top-congestion-map: runs/rtu_top_congestion.png
 top-route: build/rtu_top/6_route.odb
 top-eco: build/rtu_top/6_eco.odb
 top-final: build/rtu_top/6_final.odb

@@ -1,5 +1,6 @@
 # Physical flow: Yosys and OpenROAD, one script a stage, for rtu_tile and rtu_top.
-# A stage reruns when the content of its inputs changes (see flow/scripts/stamp.sh).
+# A stage reruns when the content of its inputs changes (see flow/scripts/stamp.sh). Its inputs
+# include the previous stage's output, so an edit that leaves that output as it was stops there.
 
 FLOW_THREADS ?= 6
 # the installed OpenROAD flow scripts and the Python that has the klayout module
@@ -61,7 +62,7 @@ build/%/1_synth.v: build/%/1_synth.stamp build/%/lib/.unpacked
 
 # floorplan
 build/%/2_floorplan.stamp: build/%/1_synth.v FORCE
-	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/1_synth.stamp $(SESSION_SCRIPTS) \
+	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/1_synth.v $(SESSION_SCRIPTS) \
 	  flow/scripts/floorplan.tcl flow/$*/settings.tcl flow/$*/floorplan.tcl flow/$*/pins.tcl $(wildcard flow/$*/check_blocks.tcl) \
 	  $(SDC_$*) $(if $(VIEWS_$*),$(TILE_VIEWS)/views.stamp)
 
@@ -71,7 +72,7 @@ build/%/2_floorplan.odb: build/%/2_floorplan.stamp
 
 # power grid
 build/%/3_pdn.stamp: build/%/2_floorplan.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/2_floorplan.stamp $(SESSION_SCRIPTS) flow/scripts/pdn.tcl \
+	@$(FLOW_STAMP) $@ build/$*/2_floorplan.odb $(SESSION_SCRIPTS) flow/scripts/pdn.tcl \
 	  flow/scripts/check_supply.tcl flow/$*/pdn.tcl
 
 build/%/3_pdn.odb: build/%/3_pdn.stamp
@@ -80,7 +81,7 @@ build/%/3_pdn.odb: build/%/3_pdn.stamp
 
 # placement
 build/%/4_place.stamp: build/%/3_pdn.odb FORCE
-	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/3_pdn.stamp $(SESSION_SCRIPTS) \
+	@STAMP_SETTINGS="$(SDC_$*)" $(FLOW_STAMP) $@ build/$*/3_pdn.odb $(SESSION_SCRIPTS) \
 	  flow/scripts/place.tcl flow/scripts/scan_chains.tcl flow/scripts/check_supply.tcl flow/scripts/check_timing_setup.tcl \
 	  flow/$*/settings.tcl $(wildcard flow/$*/place_*.tcl) $(SDC_$*) $(wildcard flow/$*/check_blocks.tcl)
 
@@ -90,7 +91,7 @@ build/%/4_place.odb: build/%/4_place.stamp
 
 # the tile's abstract and timing views for the top, one corner a session
 $(TILE_VIEWS)/views.stamp: build/rtu_tile/4_place.odb FORCE
-	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/4_place.stamp \
+	@STAMP_SETTINGS="$(SDC_rtu_tile)" $(FLOW_STAMP) $@ build/rtu_tile/4_place.odb \
 	  $(SESSION_SCRIPTS) flow/scripts/views.tcl $(SDC_rtu_tile)
 
 # sign-off reads the typical view too, also in its early runs of the top

@@ -346,3 +346,57 @@ after the tree did not mend them. The worst slews of the stage's report
 ``u_spine_pipe.g_group[0].inst_slot_copy[2]`` to 86 buffers across the
 spine. Neither has been fixed. The hold misses follow the 280 ps spread of
 the flops below the trunk's taps, as in run 52.
+
+Runs 56 and 57: the first global route after the clock tree
+-----------------------------------------------------------
+
+Run 56 started ``make top-global-route FLOW_THREADS=8`` on run 55. Pin
+access alone took 17 minutes, and the router then went into its overflow
+loop at about 4 minutes an iteration. It was stopped by hand in the second
+of 50 extra iterations, since the stage's limit of one hour would have
+stopped it anyway; the limit is now three hours.
+
+Run 57 is ``make top-congestion-map`` on the same database: the stage's
+layers and adjustments (a quarter of M2 to M7 held back), congestion
+allowed, five extra iterations, nothing written back (1,420 s on two
+threads, 23 minutes in the router). ``runs/rtu_top_congestion.png`` draws
+the overflow of its report over the tile outlines.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3513184       1787074           50.87%            11 /  2 / 25739
+   M3             3881904       1758767           45.31%             2 / 13 / 35766
+   M4             2992900       1661488           55.51%             9 /  2 / 12450
+   M5             2907537       1106670           38.06%             1 / 10 / 16326
+   M6             2026653        702754           34.68%             7 /  1 / 5492
+   M7             1815329        330065           18.18%             1 /  8 / 6243
+   Total         17137507       7346818           42.87%            31 / 36 / 102016
+
+The report lists 20,000 gcells, the router's cap, which hold 46,441 of the
+102,016. By region, from that list:
+
+================================= =========== ========== ===========
+region                            direction   overflow   gcells
+================================= =========== ========== ===========
+over a tile (no capacity)         horizontal  11,022     5,948
+west column                       horizontal  10,680     2,576
+over a tile (no capacity)         vertical    10,091     6,768
+east column                       vertical    5,300      1,560
+spine                             vertical    3,587      945
+spine                             horizontal  3,216      1,225
+west column                       vertical    1,992      727
+east column                       horizontal  553        251
+================================= =========== ========== ===========
+
+Unlike run 37, whose overflow sat halfway along the spine under
+``u_tile_4``, the overflow now sits in and next to the two columns: the
+west column's upper half by ``u_tile_0``, and the east column by ``u_tile_7``
+and ``u_tile_15``, where the gcells over those tiles count the router's
+detours around the columns. The spine itself carries a small share. The
+columns (30 um and 17 um) were sized from the placed area of their logic
+before the registers were fixed there, before the 7,808 hold buffers of
+run 55 and before the repair's buffers, and they hold 5,529 and 3,676
+fixed registers. They need to be wider, or the fixed registers spread
+further along the strips, before the top can route; that has not been
+tried.

@@ -48,6 +48,7 @@ after placement unless a row says otherwise.
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | element means within 35.7 ps at SS and 37.0 ps at FF; 649.5 to 929.8 ps at the core clock's flops at SS (280.3 ps spread), worst clock slew 158.2 ps | run 55, `flow/scripts/clock_report.tcl` |
+| top global route | no overflow (spine congestion map, D8) | overflow 102,016 after the clock tree, mostly in and next to the columns; map in `runs/rtu_top_congestion.png` | run 57 (`make top-congestion-map`) |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50 and 54; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on run 54; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
@@ -59,7 +60,13 @@ after placement unless a row says otherwise.
   full repair did not fit (run 52). The worst setup paths run from a tile's
   `scan_out` to its chain-end register in the west column, through repeaters
   with up to 671 ps of slew. The core clock's flops spread over 280 ps
-  below the trunk's taps. The top has no route or GDS yet.
+  below the trunk's taps.
+- The top cannot route yet. The first global route after its clock tree
+  (run 57, congestion allowed) left an overflow of 102,016, in and next to
+  the west and east columns, which hold 5,529 and 3,676 fixed registers and
+  were sized before the repair and hold buffers. The columns need more room
+  before the top has a route or GDS. One tie cell from synthesis drives a
+  constant bit to 86 buffers along the spine (5.6 ns of slew).
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
   shortest reset that the bench runs; resets of one to four cycles fail in
