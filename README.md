@@ -35,8 +35,8 @@ after placement unless a row says otherwise.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 (18 of 30 in its first whole run) | `signoff run --only lock,design,bench,coverage,mutants` at each level, RTL of b8380da |
-| coverage | 90% of lines and branches | lines 99.88%, branches 99.56% (four exclusions, each with its reason) | the top's run |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the top and the tile's whole run, RTL of 58f900d |
+| coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 89,554 cells, 14,182.1 um2 placed | run 54 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
