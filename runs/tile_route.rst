@@ -429,6 +429,26 @@ cells, cell area                  58,790,      58,790,
 
 The 20 flops are scan flops, which the placement otherwise keeps LVT.
 
+The stage's first version extracted in its own session before the swaps and
+wrote the database after them. The sign-off run on that database failed
+routing, DRC and LVS, and was stopped after its DRC group:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 15 items passed
+           fail rules/Corner_Spacing/M3: 6472 in .../routing/violations.txt
+   FAIL  drc          2 of 8 items passed
+           fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+           fail rule/V1.M2.EN.2: 14951 of 'enclosure of V1 by M2 on one side : 5nm'
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+Extraction had dropped the router's patches from the database in memory,
+as the finishing stage already knew. The ECO now extracts in a session of
+its own (``flow/scripts/extract.tcl``) and times on that SPEF, which still
+holds since no wire changes. The sign-off run on the database it then
+wrote passed every group (SIGNOFF PASS, 26 groups), and
+``runs/signoff.csv`` was recorded from it.
+
 Before the stage ran by ``make``, the tile's stages up to the detailed
 route were found unchanged by the scripts edited since run 50: the
 placement at 8 threads with the new ``scan_chains.tcl`` and the clock tree
