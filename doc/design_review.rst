@@ -309,9 +309,11 @@ one is a wrong estimate that the first synthesis or run would have shown.
        node arbiters need 86% of its 2,640 um2. The top's 15,099 flops
        alone exceed the 12,000 cells planned for it.
      - serious
-     - Fixed. The columns are 30 um and 17 um wide, and they keep their
-       rows at the band's height, where the band's wires end, so the west
-       column has about 8,540 um2 of rows and the east column 4,840 um2. The
+     - Fixed. The columns were made 30 um and 17 um wide, and they keep
+       their rows at the band's height, where the band's wires end, so the
+       west column had about 8,540 um2 of rows and the east column
+       4,840 um2. After the global route overflowed in and beside them
+       (runs 57 and 60) they are 48 and 36 um wide. The
        registers of the column logic are fixed in them before global
        placement (``flow/rtu_top/place_anchors.tcl``). The top's size stays
        a listed miss.

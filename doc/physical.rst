@@ -49,9 +49,9 @@ tile cell area, routed          --                 7,944.4 um2                 5
 tile outline at 62%             96 x 79 um         120.4 x 99.9 um             11
 top cells after synthesis       12,000             65,255                      49
 top cells after placement       --                 89,431 (14,183.0 um2)       49
-spine height                    75 um              84.5 um (2,412 wires)       36
-west and east columns           20 um and 12 um    30 um and 17 um             36
-die                             830 x 237 um       1,040.5 x 286.7 um (3.63:1) 36
+spine height                    75 um              97.5 um (2,412 wires)       62
+west and east columns           20 um and 12 um    48 um and 36 um             62
+die                             830 x 237 um       1,077.6 x 299.7 um (3.60:1) 62
 node visits per cycle           2                  1.961                       ``workload``
 kill and reclaim (cycles)       at most 9          6, and 9 in the hit stream  ``workload``,
                                                                                ``double_hit``
@@ -113,28 +113,36 @@ and to their arbiter (1,068), 2,412 wires in all. The band has no cell
 rows, so its horizontal layers M2, M4 and M6 are free of rail via stacks,
 and the supply crosses it on M7 and above only. M2 offers seven tracks in
 each 0.27 um row height, and M4 and M6 have pitches of 48 and 64 nm, so the
-band gives 25.9 + 20.8 + 15.6 = 62.4 tracks per um of height. At 60% use,
-2,412 wires need 2,412 / (62.4 x 0.6) = 64.4 um, which is rounded up to
-whole rows.
+band gives 25.9 + 20.8 + 15.6 = 62.4 tracks per um of height. At 50% use,
+2,412 wires need 2,412 / (62.4 x 0.5) = 77.3 um, which is rounded up to
+whole rows. The global route holds a quarter of each layer back, and it
+also carries wires that the count leaves out, such as the export chain's
+160-bit hops between group registers. At 60% use (64.5 um) the band
+overflowed halfway along the die (run 60).
 
 =============================== =========================================
 item                            size
 =============================== =========================================
-routing band                    64.5 um
+routing band                    77.5 um
 cell strips                     2 x 10 um
-spine height                    84.5 um
-west column, east column        30 um, 17 um
+spine height                    97.5 um
+west column, east column        48 um, 36 um
 channels between tiles          4 um, plain (limit 10 um)
 =============================== =========================================
 
-The columns are sized from the placed area of their logic, about 4,000 um2
-in the west and 2,300 um2 in the east, at about half of their rows. Each
-column keeps its rows over the whole core height, the band's height
+Each column keeps its rows over the whole core height, the band's height
 included, because that is where the band's wires end: the node-cache buses
 at the arbiters and the install, kill and westward links at the dispatcher
-and the triangle arbiter. With rows 284.6 um tall, the west column has about
-8,500 um2 of rows and the east column about 4,800 um2. In run 35 the west
-column's cells took 3,817 um2, 44% of its rows.
+and the triangle arbiter. The wires turn upright there to reach the
+column's registers, so the column's width sets how many upright tracks
+they have where they leave the band. The columns were first sized from the
+placed area of their logic (30 and 17 um, about 4,000 and 2,300 um2 at half
+of their rows). After the clock tree and hold repair they held about 4,400
+and 3,400 um2, the global route overflowed in and beside both (runs 57 and
+60), and they are now 48 and 36 um wide. The global route on the wider
+columns (run 66) left most of its overflow in the west column, where the
+fixed registers stood above one another in upright walls of pins (see
+``runs/top_route.rst``).
 
 Left to the placer, the column logic drifted along the spine towards the
 tiles it serves. In run 30 the dispatcher, kill stage and triangle arbiter
@@ -174,14 +182,13 @@ core reset was the worst path of run 34 (-446 ps).
 Die
 ---
 
-From west to east the core holds the 30 um column, eight tiles of 120.4 um
-with seven 4 um channels and the 17 um column, 30 + 8 x 120.4 + 7 x 4 + 17 =
-1,038.4 um. From south to north it holds two tile rows of 99.9 um and the
-84.5 um spine, 284.3 um, rounded up to 284.6 um of whole rows. With the
-1.08 um margins the die is 1,040.5 x 286.7 um (run 36), a ratio of 3.63:1
-against the 3.5:1 of the plan's 830 x 237 um. The tiles grew by about a
-quarter in each direction but the spine by only 13%, so the height grew a
-little less than the width.
+From west to east the core holds the 48 um column, eight tiles of 120.4 um
+with seven 4 um channels and the 36 um column, 48 + 8 x 120.4 + 7 x 4 + 36 =
+1,075.2 um, rounded up to whole sites. From south to north it holds two
+tile rows of 99.9 um and the 97.5 um spine, 297.3 um, rounded up to
+297.5 um of whole rows. With the 1.08 um margins the die is
+1,077.6 x 299.7 um (run 62), a ratio of 3.60:1 against the 3.5:1 of the
+plan's 830 x 237 um.
 
 Layers and power
 ----------------

@@ -359,7 +359,7 @@ stopped it anyway; the limit is now three hours.
 Run 57 is ``make top-congestion-map`` on the same database: the stage's
 layers and adjustments (a quarter of M2 to M7 held back), congestion
 allowed, five extra iterations, nothing written back (1,420 s on two
-threads, 23 minutes in the router). ``runs/rtu_top_congestion.png`` draws
+threads, 23 minutes in the router). ``runs/rtu_top_congestion_run57.png`` draws
 the overflow of its report over the tile outlines.
 
 .. code-block:: text

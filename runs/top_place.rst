@@ -484,7 +484,7 @@ The second legalization moved cells by 3.6 um at most, and the placed top
 reads -0.0 ps of setup slack at SS (a few hundredths of a ps below zero),
 within the -56 ps that the placement allows. Hold reads -9.4 ps with ideal
 clocks, the 10 ps hold uncertainty, as in every placed run. The picture
-``rtu_top_placed.png`` is of this run: the tiles grey, the spine's routing
+``rtu_top_placed.png`` was of this run until run 58 (``top_route.rst``): the tiles grey, the spine's routing
 band pale yellow, the cells blue-grey, and registers coloured by module
 (triangle arbiter red, ray control green, spine pipeline blue, node
 arbiters 0 to 3 orange, purple, teal and ochre, result queue pink), as

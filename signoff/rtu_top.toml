@@ -15,11 +15,16 @@ sdc = ["constraints/rtu_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/rtu_top/shift.sdc"]
 
+# The routed top is built on the routed tile's views. Runs before the tile is routed, such as the
+# early run on the synthesized netlist, take the placed tile's with -D tile_views=views.
+[vars]
+tile_views = "views_routed"
+
 [[macro]]
 name = "rtu_tile"
-lef = "build/rtu_tile/views/rtu_tile.lef"
+lef = "build/rtu_tile/$tile_views/rtu_tile.lef"
 gds = "build/rtu_tile/6_final.gds"
-lib = { slow = "build/rtu_tile/views/rtu_tile_SS.lib", typical = "build/rtu_tile/views/rtu_tile_TT.lib", fast = "build/rtu_tile/views/rtu_tile_FF.lib" }
+lib = { slow = "build/rtu_tile/$tile_views/rtu_tile_SS.lib", typical = "build/rtu_tile/$tile_views/rtu_tile_TT.lib", fast = "build/rtu_tile/$tile_views/rtu_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

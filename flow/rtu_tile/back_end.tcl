@@ -14,6 +14,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 8
 set input_hold_margin 20
+set repair_design_options {}
+set setup_repair_options {}
+set legalize_options {}
 
 # global route: share of each layer's tracks held back
 # With 0.25 on every layer the global route put 54% of M2's tracks to use and under 11% of M4 to

@@ -26,6 +26,15 @@ set setup_margin 0
 set hold_margin -20
 set input_hold_margin -20
 
+# Setup repair after the tree removed every other repeater that placement had put 100 um apart on
+# the tiles' scan_out nets and sized the rest up to BUFx16f, which left 200 to 300 um between
+# them and 671 ps of slew (run 55). Repair keeps the placement's repeaters and wire length here.
+set repair_design_options [list -max_wire_length $max_wire_length]
+set setup_repair_options {-skip_buffer_removal}
+# Repair buffers on wires across the routing band stand up to half its height (39 um) from the
+# nearest row, beyond the legalizer's default of 27 um (DPL-0036 on one buffer in run 63).
+set legalize_options {-max_displacement {50 50}}
+
 # global route: share of each layer's tracks held back
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 

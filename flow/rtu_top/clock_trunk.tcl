@@ -168,7 +168,7 @@ foreach pin $flop_pins {
 # Gates whose flops lie beyond a column's rows were moved to the rows' end, several onto one
 # point, and the tree builder then left seven of them without a clock (run 52). They are
 # legalized before the trunk is built.
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # The scan_en tree and the enables were buffered before the gates moved, so they are
 # repaired again, with the case analysis lifted as in the stage's own port repair.
@@ -305,6 +305,7 @@ for {set half 0} {$half < 2} {incr half} {
 set clock_buffer [lindex $clock_buffers 0]
 set leaf_nets {}
 set elements {}
+set gate_sinks [dict create]
 foreach name $site_nodes {
   if {[info exists site_tile($name)]} {
     lappend elements [list $name tile $site_tile($name) $site_tile($name)]
@@ -313,7 +314,9 @@ foreach name $site_nodes {
     set gated {}
     foreach pin $site_gates($name) {
       set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-      lappend gated {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      dict set gate_sinks $pin $sinks
+      lappend gated {*}$sinks
     }
     lappend leaf_nets [[sta::sta_to_db_net [drive $site_net($name) $site_gates($name) $tap_site($name) $clock_trunk_buffer]] getName]
     lappend elements [list $name gates $last_input $gated]
@@ -447,12 +450,34 @@ for {set round 1} {$round <= 3} {incr round} {
   set pad_delay [expr {max(10.0, ($before - $after) / $added)}]
 }
 
+# single gates
+# A gated element's mean hides its gates: in run 59 the gates' own means lay 797 to 969 ps apart
+# at SS, the small ones earliest. A gate that is still early gets buffers ahead of its clock pin.
+set gate_padding 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set added 0
+  dict for {pin sinks} $gate_sinks {
+    if {[catch {mean_arrival $sinks arrival_max_rise} arrival]} continue
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    if {$count <= 0} continue
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+      drive [get_nets -of_objects $pin] [list $pin] $location $clock_buffer
+    }
+    incr added $count
+  }
+  incr gate_padding $added
+  puts [format "clock trunk: gate round %d, target %.1f ps, %d buffers" $round $target $added]
+  if {$added == 0} break
+}
+
 # trunk report
 estimate_parasitics -placement
 file mkdir $build/reports
 set trunk_report [open $build/reports/5_cts_trunk.txt w]
-puts $trunk_report [format "trunk buffers %d, padding buffers %d, tile latency %s ps" \
-  $trunk_buffers $padding_buffers [array get tile_latency]]
+puts $trunk_report [format "trunk buffers %d, padding buffers %d, gate padding buffers %d, tile latency %s ps" \
+  $trunk_buffers $padding_buffers $gate_padding [array get tile_latency]]
 puts $trunk_report [element_table]
 puts $trunk_report "sinks without a clock arrival: [llength $::unclocked_sinks]"
 foreach name $::unclocked_sinks {

@@ -110,3 +110,17 @@ foreach row [$block getRows] {
 }
 odb::dbBlockage_create $block $west_end [expr {round($band_low * $dbu)}] $east_start [expr {round($band_high * $dbu)}]
 puts [format "routing band: y %.2f to %.2f um" $band_low $band_high]
+
+# one tie cell for each constant input
+# Synthesis leaves a single TIELOx1 for the whole top, and its net reached 86 buffers across the
+# spine with 5.6 ns of slew after the clock tree (run 55).
+foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+# The new ties stand at their loads, some on tile pins, until global placement moves them.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $tie_low_cell $tie_high_cell]} {
+    $inst setPlacementStatus NONE
+  }
+}

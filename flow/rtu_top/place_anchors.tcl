@@ -6,8 +6,8 @@
 # beside their tiles, 800 um from their ports on the east edge. The registers of this logic are
 # therefore fixed in the columns before global placement. Their spine-side registers (tile queues,
 # group registers, spine stages, the slot-table views) stay free, so only the pipelined links
-# cross the die. The registers take every other flop-sized slot of the rows nearest their pins,
-# which leaves room for their logic beside them.
+# cross the die. The registers take one flop-sized slot in anchor_pitch of the rows nearest their
+# pins, which leaves room for their logic beside them.
 
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -109,22 +109,34 @@ proc column_rows {low high target {side both}} {
 # Place flops on alternate slots of the rows, in order; return those left over.
 proc anchor {flops rows low high} {
   set index 0
+  set row_number 0
   foreach entry $rows {
     set row [lindex $entry 1]
     set y [[$row getBBox] yMin]
+    # Each row starts one register later than the row before, in turn, so that the registers
+    # do not line up into upright walls of pins. Lined up, they left the global route 4,500 of
+    # horizontal overflow in the west column (run 66).
+    set stagger [expr {$row_number % $::anchor_pitch}]
+    incr row_number
     foreach stretch [row_stretches $row $low $high] {
       lassign $stretch x end
+      if {$index < [llength $flops]} {
+        set x [expr {$x + $stagger * [[[lindex $flops $index 2] getMaster] getWidth]}]
+        set stagger 0
+      }
       set x [expr {(($x + $::site_width - 1) / $::site_width) * $::site_width}]
       while {$index < [llength $flops]} {
         set inst [lindex $flops $index 2]
         set width [[$inst getMaster] getWidth]
-        if {$x + $width > $end} break
+        # Room for one more width, since repair may size a fixed register up (SDFHx4 ran into
+        # the row's end cap with none).
+        if {$x + 2 * $width > $end} break
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         dict lappend ::fixed_cells $y [list $x [expr {$x + $width}]]
         incr index
-        set x [expr {$x + 2 * $width}]
+        set x [expr {$x + $::anchor_pitch * $width}]
       }
     }
     if {$index >= [llength $flops]} break

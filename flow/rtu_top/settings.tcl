@@ -6,13 +6,17 @@ set hard_blocks {rtu_tile}
 
 # floorplan
 set channel 4.0
-# Column widths from the placed cell area of each column's logic (west: dispatcher, kill stage,
-# triangle arbiter, result queue, AHB-Lite; east: node arbiters), at about half of their rows.
-set west_column 30.0
-set east_column 17.0
+# Column widths (west: dispatcher, kill stage, triangle arbiter, result queue, AHB-Lite; east:
+# node arbiters). Each column takes the band's wires where they end and turns them upright to
+# its registers, so its width sets the upright tracks at the band's edges. At 30 and 17 um
+# (run 57) and at 36 and 28 um (run 60) the global route overflowed where the band meets them.
+set west_column 48.0
+set east_column 36.0
 set cell_strip 10.0
 set margin 1.08
-set band_track_use 0.6
+# At 60% the band overflowed halfway along, where the export chain's 160-bit hops between
+# groups leave the upper strip for the band (run 60).
+set band_track_use 0.5
 set pin_layers {M4 M6}
 
 # routing layers
@@ -36,6 +40,10 @@ set max_wire_length 150
 set place_repair_setup 1
 # the dispatcher's, kill stage's and triangle arbiter's registers fixed in the west column
 set place_setup_script place_anchors.tcl
+# A fixed register takes one slot in anchor_pitch along its row. At every other slot the registers
+# filled the middle 140 um of the west column, and its cells there came to 90% of the rows after
+# the clock tree, while the rows above and below stayed nearly empty (run 55).
+set anchor_pitch 3
 # detailed placement window (um): repair buffers on wires across the routing band sit up to 32 um
 # from the nearest row
 set detail_displacement {40 40}

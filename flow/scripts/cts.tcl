@@ -17,7 +17,7 @@ foreach name $static_nets {
 }
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 load_constraints $::env(SDC_FILE)
 
 # clock tree
@@ -31,7 +31,7 @@ if {[info exists clock_trunk_script]} {
 # A level may set tree_padding, in sites on each side of every cell while the tree is legalized.
 set tree_padding [expr {[info exists tree_padding] ? $tree_padding : 1}]
 set_placement_padding -global -left $tree_padding -right $tree_padding
-detailed_placement
+detailed_placement {*}$legalize_options
 set_placement_padding -global -left 0 -right 0
 
 # Port delays now count from the registers' mean clock arrival, so the constraints are read again.
@@ -47,11 +47,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # timing repair
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design {*}$repair_design_options
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_repair_options
 source $scripts/repair_hold.tcl
 repair_hold
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -37,10 +37,10 @@ if {$overflow > 0} {
 source $scripts/repair_hold.tcl
 proc repair_round {round} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 {*}$::setup_repair_options
   repair_hold
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$::legalize_options
   set text [captured [list global_route -end_incremental -verbose \
     -congestion_report_file $::reports/6_global_route_repair_$round.rpt]]
   set overflow [total_overflow $text]
@@ -51,7 +51,7 @@ proc repair_round {round} {
   return $overflow
 }
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_options
 repair_round 1
 set repair_overflow [repair_round 2]
 check_placement -verbose

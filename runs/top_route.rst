@@ -1,0 +1,283 @@
+Top columns and global route
+============================
+
+Run 57 left the top's global route after the clock tree with an overflow of
+102,016, in and next to the two columns (``top_clock.rst``). The runs below
+take the floorplan, the column registers and the repair after the tree
+through placement, the tree and a global route again, by ``make`` and with
+the thread counts of the earlier top runs (6 for placement and the tree, 8
+for the global route).
+
+Run 58: wider columns, spread registers, one tie a load
+--------------------------------------------------------
+
+After run 55's tree the west column's rows were full at its middle and
+empty at its ends. By 40 um bands of height, the cells in the column came
+to:
+
+============ ======================= =======================
+band (um)    run 54, placed           run 58, placed
+============ ======================= =======================
+0 to 40      4%                       3%
+40 to 80     30%                      37%
+80 to 120    80%                      70%
+120 to 160   82%                      73%
+160 to 200   83%                      75%
+200 to 240   49%                      58%
+240 to 286   3%                       2%
+============ ======================= =======================
+
+The column's registers are fixed nearest the middle first, in every other
+slot, so they filled the middle 140 um and their logic settled beside them.
+Three changes went into run 58:
+
+- The columns are 36 um and 28 um wide (30 and 17 before), and a fixed
+  register takes one slot in three (``anchor_pitch`` in
+  ``flow/rtu_top/settings.tcl``). With three, the first try stopped in
+  placement's final check, because repair had sized 35 registers at the
+  end of a row up to ``SDFHx4``, which then overlapped the row's end cap
+  (``DPL-0005``). A register now needs room for another width after it.
+- Each constant input gets a tie cell of its own (``repair_tie_fanout`` in
+  ``flow/rtu_top/floorplan.tcl``, 87 ``TIELOx1``). The ties are left
+  unplaced for global placement, since at their loads some stood on tile
+  pins, where the power grid's check found them without a rail
+  (``PSM-0069``).
+- Setup repair after the tree keeps the repeaters of placement
+  (``-skip_buffer_removal``), and ``repair_design`` keeps placement's
+  150 um wire length there and after the global route. In run 55 the
+  repair had taken out every other repeater on the tiles' ``scan_out`` nets
+  and sized the rest up to ``BUFx16f``, leaving 200 to 300 um between them.
+  The tile's settings leave both as they were, and its clock tree and global
+  route, run again on the edited scripts, came out byte for byte as before.
+
+Placement (run 58) ended at +5.9 ps of setup at SS, no TNS, 88,575 cells and
+13,979.8 um2 (run 54: +7.0 ps, 89,554 cells, 14,182.1 um2). The scan shift
+simulation on the placed netlists (``make check-scan-placed``) traced 66
+chains holding all 135,256 flops, and every chain shifted correctly.
+
+Run 59: the clock-tree stage
+----------------------------
+
+================================= ================== ==================
+figure                            run 55             run 59
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -140.2, -4,460.6   -124.4, -1,770.2
+hold WNS, TNS at FF (ps)          -24.0, -27,630.8   -24.6, -33,062.1
+hold buffers                      7,808              11,547 (5.27%)
+cells, cell area                  103,274, 15,783.2  106,641, 15,977.3
+core clock flops, SS (ps)         649.5 to 929.8     663.9 to 1,002.9
+trunk element means, SS (ps)      35.7 apart         50.3 apart
+pins over the slew limit at SS    127                7
+stage time                        30 min             16 min
+================================= ================== ==================
+
+The tie net and the ``scan_out`` repeaters left the reports. The worst slew
+is now the ``SE`` pin of ``u_node_arbiter_2.u_spine_gate`` (629.3 ps), a
+gate that the trunk script moves after the ``scan_en`` tree was built.
+The worst setup paths run from ``ray_in_data`` into
+``u_ray_control.ray_data``, through about 20 hold buffers that the repair at
+FF put in:
+
+.. code-block:: text
+
+                      555.0 1455.6 ^ input external delay
+     1    3.6   26.4   11.8 1467.4 ^ ray_in_data[75] (in)
+     1    3.6   32.6   41.5 1508.9 ^ hold61857/Y (BUFx2_ASAP7_75t_R)
+   ...
+     1    3.0   27.8   41.2 2038.3 ^ hold55834/Y (BUFx2_ASAP7_75t_R)
+                            -124.4   slack (VIOLATED)
+
+Those registers sit behind ``u_ray_gate``, and their clock lies about
+35 ps before the mean at SS, from which the port delay counts, and later
+than it at FF. The hold misses and these setup misses both come from the
+spread of the flops below the trunk's taps, which grew from 280 to 339 ps.
+
+Run 60: congestion map
+----------------------
+
+``make top-congestion-map`` on run 59 (five extra iterations, congestion
+allowed) gave an overflow of 20,069, against 102,016 in run 57:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3665448       1658991           45.26%             7 /  1 / 6443
+   M3             4036628       1615218           40.01%             1 / 12 / 4586
+   M4             3123382       1576506           50.47%            10 /  1 / 4120
+   M5             3024983        975298           32.24%             1 /  6 / 2631
+   M6             2115631        703679           33.26%             4 /  1 / 1440
+   M7             1891644        213645           11.29%             1 /  5 / 849
+   Total         17857716       6743337           37.76%            24 / 26 / 20069
+
+By region, from the congestion report:
+
+================================= =========== ==========
+region                            direction   overflow
+================================= =========== ==========
+west column                       horizontal  4,118
+west column                       vertical    3,045
+over the tiles (no capacity)      horizontal  3,723
+band and strips                   horizontal  3,709
+east column                       vertical    2,295
+over the tiles (no capacity)      vertical    1,812
+band and strips                   vertical    792
+east column                       horizontal  351
+================================= =========== ==========
+
+``runs/rtu_top_congestion.png`` draws it (run 57's map is kept as
+``rtu_top_congestion_run57.png``). Three places are left. Where the band meets
+each column, the band's wires turn upright to the column's registers, so
+the column's width sets the upright tracks they have. Halfway along the
+band, between x = 540 and 660 um, the gcells at y = 138 to 145 um carry
+26 to 33 wires against a capacity of 25 or 26. The nets there are the
+export chain's 160-bit hops between the group registers
+(``u_ray_control.chain_data``, for instance from x = 680 um to 325 um),
+which leave the 10 um upper strip for the band. The band's height counts
+the wires beside the easternmost tiles, and the chain is not among them.
+
+Run 61: the global-route stage on run 59
+----------------------------------------
+
+``make top-global-route`` started on run 59 with the stage's 50 extra
+iterations. Pin access took 17 minutes again and an extra iteration about
+6.5 minutes, and the stage's limit stopped it in the 25th:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 25/50
+   stopped after 10800 s
+
+The router prints no overflow between iterations, so the run says nothing
+of how far the overflow had come down. At this pace the top's global route
+has to start with little overflow to end within the stage.
+
+Run 62: columns of 48 and 36 um, a taller band
+----------------------------------------------
+
+Run 62 widened the columns to 48 and 36 um and sized the band at 50% of its
+tracks rather than 60% (77.5 um rather than 64.5 um, ``band_track_use``).
+The outline is 1,077.6 x 299.7 um (3.60:1). Placement (run 62) ended at
++1.4 ps of setup at SS, no TNS, 90,083 cells and 14,289.6 um2. The west
+column's cells still gather at its middle:
+
+============ ========= =========
+band (um)    run 58    run 62
+============ ========= =========
+0 to 40      3%        2%
+40 to 80     37%       1%
+80 to 120    70%       64%
+120 to 160   73%       69%
+160 to 200   75%       73%
+200 to 240   58%       45%
+240 to 300   2%        1%
+============ ========= =========
+
+With the wider column the fixed registers need fewer rows, so they and
+their logic end up closer to the middle.
+
+Runs 63 and 65: the clock tree on run 62
+----------------------------------------
+
+The first try stopped while the trunk script legalized the gates:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire53846
+   [ERROR DPL-0036] Detailed placement failed.
+
+``repair_design`` with the 150 um wire length had put a buffer on a wire
+across the band, half the band's height (39 um) from the nearest row, and
+the legalizer's default window reaches 27 um. The top's stages after
+placement now legalize with a window of 50 um (``legalize_options`` in
+``flow/rtu_top/back_end.tcl``; the tile keeps the default). Editing the
+shared scripts reran the tile's clock tree, and this time it differed from
+the committed one by one mirrored cell (``DPL-0020``: 26,017 against 26,016),
+although the thread count was the same. The tile's later stages were
+marked current by hand in that build folder, so the top's runs 63 to 65 read
+the views of run 53's tile.
+
+================================= ================== ==================
+figure                            run 59             run 63
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -124.4, -1,770.2   +1.2, 0.0
+hold WNS, TNS at FF (ps)          -24.6, -33,062.1   -64.0, -52,123.1
+hold buffers                      11,547 (5.27%)     8,816 (3.99%)
+cells, cell area                  106,641, 15,977.3  105,522, 16,106.6
+core clock flops, SS (ps)         663.9 to 1,002.9   674.3 to 1,062.5
+worst clock slew at a flop (ps)   255.4              620.2
+================================= ================== ==================
+
+Setup is met, but hold repair stopped at -96.5 ps at its own estimate
+(``RSZ-0064``), and the clock slew rose. The flops with 620 ps of clock
+slew are 52 of node arbiter 2's spine registers (``group_nrsp_data``),
+which hang unbuffered on a copy of its spine clock gate,
+``clone_1_u_node_arbiter_2.u_spine_gate``, fed through a copy of a trunk
+buffer. Their hold paths are the worst ones. Run 59 holds two such copies as
+well, and run 55 none. Run 65 took the same placement through the stage
+with ``repair_timing -skip_gate_cloning`` and gave the same figures and the
+same copies, so the setup repair did not make them. Which command made
+them was not found, and the option is not kept.
+
+Runs 64 and 66: global route with the wider columns
+---------------------------------------------------
+
+``make top-global-route`` (run 64) on run 63 went into the extra
+iterations as well. ``make top-congestion-map`` (run 66, five iterations)
+on the same placement gave an overflow of 5,767, against 20,069 in run 60:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4303371       1695918           39.41%             6 /  1 / 3083
+   M3             4712468       1651084           35.04%             1 /  5 / 253
+   M4             3661844       1576771           43.06%             5 /  1 / 1370
+   M5             3527762       1056173           29.94%             1 /  6 / 184
+   M6             2482578        711379           28.65%             4 /  1 / 786
+   M7             2206745        197959            8.97%             1 /  3 / 91
+   Total         20894768       6889284           32.97%            18 / 17 / 5767
+
+The band and the east column are nearly clear. Of the 5,545 in the report,
+4,512 are horizontal overflow in the west column between y = 80 and 200 um,
+in upright stripes that follow the columns of fixed registers. Every row
+starts its registers at the column's edge and steps by three widths, so
+the registers stand above one another in walls of pins that the wires
+from the west ports and between the registers' logic have to cross.
+
+Run 67: single gates balanced
+-----------------------------
+
+The gates' own means in run 59 lay 797 to 969 ps apart at SS, while the
+element means agreed within 50 ps: a small gate (50 flops, about 80 ps from
+its clock pin to its flops) sits early, and the ray gate (320 flops, 155 ps)
+late. The trunk script now brings each gate that is still early after the
+element rounds to the target with buffers ahead of its clock pin
+(``single gates`` in ``flow/rtu_top/clock_trunk.tcl``). On run 62's
+placement it added 203 buffers:
+
+================================= ================== ==================
+figure                            run 65             run 67
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         +1.2, 0.0          -23.9, -47.4
+hold WNS, TNS at FF (ps)          -64.0, -52,125.7   -24.1, -30,119.2
+hold buffers                      8,816 (3.99%)      9,644 (4.34%)
+cells, cell area                  105,521, 16,106.8  106,550, 16,214.0
+core clock flops, SS (ps)         674.3 to 1,062.5   674.3 to 1,062.5
+================================= ================== ==================
+
+Hold repair now reaches its margin of -20 ps. The extremes of the flops'
+arrivals are not behind gates and did not move.
+
+Run 68: staggered registers
+---------------------------
+
+Each row now starts its fixed registers one slot later than the row
+before, in turn (``flow/rtu_top/place_anchors.tcl``), so that no two
+neighbouring rows have registers above one another. Placement by ``make``
+with the flow of this commit (run 68) ended at -0.1 ps of setup at SS
+(TNS -0.1 ps), 89,832 cells and 14,245.9 um2. The west column's cells by
+band are within two points of run 62's, and ``runs/rtu_top_placed.png`` is
+of this run. ``make check-targets`` passes its 32 checks on it (outline
+3.60:1, band 77.7 um with no rows, cells or supply below M7, 66 chains
+holding all 16,568 of the top's flops and each ending within 20 um of its
+``scan_out`` pin).
