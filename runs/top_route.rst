@@ -124,8 +124,8 @@ band and strips                   vertical    792
 east column                       horizontal  351
 ================================= =========== ==========
 
-``runs/rtu_top_congestion.png`` draws it (run 57's map is kept as
-``rtu_top_congestion_run57.png``). Three places are left. Where the band meets
+Its picture was replaced by run 70's in ``runs/rtu_top_congestion.png``
+(run 57's map is kept as ``rtu_top_congestion_run57.png``). Three places are left. Where the band meets
 each column, the band's wires turn upright to the column's registers, so
 the column's width sets the upright tracks they have. Halfway along the
 band, between x = 540 and 660 um, the gcells at y = 138 to 145 um carry
@@ -194,8 +194,10 @@ placement now legalize with a window of 50 um (``legalize_options`` in
 shared scripts reran the tile's clock tree, and this time it differed from
 the committed one by one mirrored cell (``DPL-0020``: 26,017 against 26,016),
 although the thread count was the same. The tile's later stages were
-marked current by hand in that build folder, so the top's runs 63 to 65 read
-the views of run 53's tile.
+marked current by hand in that build folder, so the top's runs 63 to 70 read
+the views of run 53's tile. The main build folder's tile stages were marked
+current the same way, without running them, after the scripts' last edit;
+a clean build runs them.
 
 ================================= ================== ==================
 figure                            run 59             run 63
@@ -280,4 +282,73 @@ band are within two points of run 62's, and ``runs/rtu_top_placed.png`` is
 of this run. ``make check-targets`` passes its 32 checks on it (outline
 3.60:1, band 77.7 um with no rows, cells or supply below M7, 66 chains
 holding all 16,568 of the top's flops and each ending within 20 um of its
-``scan_out`` pin).
+``scan_out`` pin). ``make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile
+rtu_top"`` on it traced the 66 chains through all 135,256 flops of the top
+and its tiles, and every chain shifted correctly.
+
+Run 69: the clock tree on run 68
+--------------------------------
+
+``make top-cts`` with the flow of this commit on run 68:
+
+================================= ==================
+figure                            run 69
+================================= ==================
+setup WNS, TNS at SS (ps)         -27.5, -102.6
+hold WNS, TNS at FF (ps)          -21.1, -29,854.3
+hold buffers                      10,207 (4.59%)
+cells, cell area                  106,918, 16,217.1
+core clock flops, SS (ps)         668.7 to 1,082.5
+trunk element means, SS and FF    55.8 and 39.4 ps apart
+gate padding buffers              196
+worst clock slew at a flop (ps)   737.2
+================================= ==================
+
+The worst clock slew is again at spine registers of a node arbiter
+(``group_nrsp_data[765]_reg`` and its neighbours) behind a copy of a clock
+gate, as in runs 63 to 67.
+
+In run 63 the 52 flops behind the copy were spread over both strips, and
+the copy drove them without a buffer. The OpenROAD binary holds a clock-gate
+cloning step in its tree builder, next to its sink-count messages, which
+logs nothing at the default level. It is the likely source of the copies,
+but that has not been confirmed.
+
+Run 70: congestion map of run 69
+--------------------------------
+
+``make top-congestion-map`` on run 69 (five extra iterations, congestion
+allowed):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4303257       1740946           40.46%             6 /  1 / 1306
+   M3             4712468       1673752           35.52%             1 /  4 / 252
+   M4             3661844       1565597           42.75%             5 /  0 / 914
+   M5             3527762       1066799           30.24%             1 /  4 / 172
+   M6             2482578        698196           28.12%             5 /  0 / 647
+   M7             2206745        213488            9.67%             1 /  4 / 171
+   Total         20894654       6958778           33.30%            19 / 13 / 3462
+
+The staggered registers took the overflow from 5,767 (run 66) to 3,462. Of
+the 3,319 in the report, 2,519 are still horizontal overflow in the west
+column between y = 80 and 200 um, now in one upright stripe at
+x = 24 to 32 um. There the column's cells after the clock tree fill 83 to
+87% of the rows from x = 16 to 40 um (run 69), against 57% and 52% in the
+8 um at its edges.
+The band, the strips and the east column hold under 300 between them.
+``runs/rtu_top_congestion.png`` is of this run. The next step is to spread
+the column's logic across its full height (the rows below y = 80 um and
+above y = 200 um hold under 3% of cells), for instance by giving the
+column's cells padding or a density limit in placement, before the
+global-route stage runs again.
+
+Not run
+-------
+
+- The global-route stage to its end. Run 64 (the stage on run 63) was
+  stopped by hand in its 27th extra iteration, 2.5 hours in, and run 71
+  (the stage on run 69, by ``make``) in its 6th, so that the session's runs
+  ended between stages. Neither wrote a database or an overflow figure.
+- Detailed route, finishing, GDS and sign-off of the top, and flat timing.

@@ -31,7 +31,7 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
 | hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -0.1 ps, TNS -0.1 ps (run 68); after the clock tree -23.9 ps (TNS -47.4 ps) and hold -24.1 ps at FF (TNS -30,119.2 ps), with hold repaired to -20 ps (run 67) | runs 67 and 68 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -0.1 ps, TNS -0.1 ps (run 68); after the clock tree -27.5 ps (TNS -102.6 ps) and hold -21.1 ps at FF (TNS -29,854.3 ps), with hold repaired to -20 ps (run 69) | runs 68 and 69 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
@@ -47,28 +47,28 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
-| top clock trunk | to the tiles' insertion | element means within 47.4 ps at SS and 38.0 ps at FF, and every clock gate brought up to the target; 674.3 to 1,062.5 ps at the core clock's flops at SS (388.2 ps spread), worst clock slew 620.2 ps, at 52 flops on a copy of a clock gate | run 67, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 5,767 after five iterations with the wider columns, 4,512 of it in the west column (map in `runs/rtu_top_congestion.png`); 102,016 (run 57) and 20,069 (run 60) before; the stage has not yet ended without overflow | runs 57, 60 and 66 (`make top-congestion-map`) |
+| top clock trunk | to the tiles' insertion | element means within 55.8 ps at SS and 39.4 ps at FF, and every clock gate brought up to the target; 668.7 to 1,082.5 ps at the core clock's flops at SS (413.8 ps spread), worst clock slew 737.2 ps, at flops on a copy of a clock gate | run 69, `flow/scripts/clock_report.tcl` |
+| top global route | no overflow (spine congestion map, D8) | overflow 3,462 after five iterations, 2,519 of it in the middle of the west column (map in `runs/rtu_top_congestion.png`); 102,016 (run 57), 20,069 (run 60) and 5,767 (run 66) before; the stage has not yet ended without overflow | runs 57, 60, 66 and 70 (`make top-congestion-map`) |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50 and 68; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54 and 58; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50 and 68; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58 and 68; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
 
 ## Open work
 
 - The top has no detailed route yet. Its global route after the clock tree
-  overflows by 5,767 after five iterations (run 66), down from 102,016
-  (run 57), with the columns at 48 and 36 um and the band at half of its
-  tracks. Most of what is left lies in the west column, where the fixed
-  registers stood above one another in walls of pins; the registers now
-  start one slot later in each row (run 68 onward, see
-  `runs/top_route.rst`). The global-route stage itself (50 extra
-  iterations) has not ended within its three hours on any of these
-  placements.
-- After the clock tree the top reads -23.9 ps of setup at SS and -24.1 ps of
-  hold at FF (run 67). Hold is repaired only to -20 ps for now. The core
-  clock's flops spread over 388 ps at SS below taps whose means agree
-  within 50 ps, and 52 spine registers of node arbiter 2 hang unbuffered on
-  a copy of their clock gate (620 ps of clock slew). Which command makes
+  overflows by 3,462 after five iterations (run 70), down from 102,016
+  (run 57), with the columns at 48 and 36 um, the band at half of its
+  tracks and the fixed registers staggered by row. Most of what is left is
+  horizontal overflow in the middle of the west column, whose logic sits in
+  its middle 120 um (`runs/top_route.rst`). The global-route stage itself
+  (50 extra iterations at up to 6.5 minutes each) has not yet ended: run 61
+  stopped at its three-hour limit in the 25th iteration, and runs 64 and 71
+  were stopped by hand.
+- After the clock tree the top reads -27.5 ps of setup at SS and -21.1 ps of
+  hold at FF (run 69). Hold is repaired only to -20 ps for now. The core
+  clock's flops spread over 414 ps at SS below taps whose means agree
+  within 56 ps, and spine registers of a node arbiter hang unbuffered on
+  a copy of their clock gate (737 ps of clock slew). Which command makes
   that copy has not been found.
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
