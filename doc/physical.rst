@@ -49,9 +49,9 @@ tile cell area, routed          --                 7,944.4 um2                 5
 tile outline at 62%             96 x 79 um         120.4 x 99.9 um             11
 top cells after synthesis       12,000             65,255                      49
 top cells after placement       --                 89,431 (14,183.0 um2)       49
-spine height                    75 um              97.5 um (2,412 wires)       62
-west and east columns           20 um and 12 um    48 um and 36 um             62
-die                             830 x 237 um       1,077.6 x 299.7 um (3.60:1) 62
+spine height                    75 um              105.5 um (2,412 wires)      76
+west and east columns           20 um and 12 um    48 um and 36 um             76
+die                             830 x 237 um       1,077.6 x 307.5 um (3.50:1) 76
 node visits per cycle           2                  1.961                       ``workload``
 kill and reclaim (cycles)       at most 9          6, and 9 in the hit stream  ``workload``,
                                                                                ``double_hit``
@@ -124,8 +124,8 @@ overflowed halfway along the die (run 60).
 item                            size
 =============================== =========================================
 routing band                    77.5 um
-cell strips                     2 x 10 um
-spine height                    97.5 um
+cell strips                     2 x 14 um
+spine height                    105.5 um
 west column, east column        48 um, 36 um
 channels between tiles          4 um, plain (limit 10 um)
 =============================== =========================================
@@ -185,10 +185,16 @@ Die
 From west to east the core holds the 48 um column, eight tiles of 120.4 um
 with seven 4 um channels and the 36 um column, 48 + 8 x 120.4 + 7 x 4 + 36 =
 1,075.2 um, rounded up to whole sites. From south to north it holds two
-tile rows of 99.9 um and the 97.5 um spine, 297.3 um, rounded up to
-297.5 um of whole rows. With the 1.08 um margins the die is
-1,077.6 x 299.7 um (run 62), a ratio of 3.60:1 against the 3.5:1 of the
-plan's 830 x 237 um.
+tile rows of 99.9 um and the 105.5 um spine, 305.3 um, rounded up to
+305.4 um of whole rows. With the 1.08 um margins the die is
+1,077.6 x 307.5 um (run 76), a ratio of 3.50:1, as in the plan, although
+the plan's die was 830 x 237 um.
+
+The strips were 10 um high up to run 75, as in the plan. There the upper
+strip's group registers, export chain and repeaters filled up to 77% of its
+rows halfway along the die, and their wires spilled into the band and over
+tile 4, where the top has no horizontal tracks (``runs/top_route.rst``).
+At 14 um the strips hold their cells at up to about 55% (run 76).
 
 Layers and power
 ----------------

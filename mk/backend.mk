@@ -54,12 +54,16 @@ build/%/6_global_route.odb: build/%/6_global_route.stamp
 # detailed route
 # The tile's first detailed route was stopped at a two-hour limit with 12 markers left
 # (eight shared threads), so the stage gets five hours.
+# ROUTE_END_ITERATION=N ends the router after its Nth optimization iteration (empty: its own end).
+ROUTE_END_ITERATION ?=
 build/%/6_route.stamp: build/%/6_global_route.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/6_global_route.odb flow/scripts/route.tcl flow/scripts/supply_vias.tcl
+	@STAMP_SETTINGS="$(ROUTE_END_ITERATION)" $(FLOW_STAMP) $@ build/$*/6_global_route.odb flow/scripts/route.tcl flow/scripts/supply_vias.tcl \
+	  flow/$*/back_end.tcl
 
 build/%/6_route.odb: build/%/6_route.stamp
 	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
-	  env $(call flow_env,$*) $(call backend_views,$*) STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
+	  env $(call flow_env,$*) $(call backend_views,$*) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
 
 # ECO on the routed database: supply via arrays trimmed beside cells' own V1 cuts, slew and hold
 # repaired by threshold-voltage swaps, on its own extraction

@@ -124,7 +124,7 @@ band and strips                   vertical    792
 east column                       horizontal  351
 ================================= =========== ==========
 
-Its picture was replaced by run 70's in ``runs/rtu_top_congestion.png``
+Its picture was replaced by later runs' in ``runs/rtu_top_congestion.png``
 (run 57's map is kept as ``rtu_top_congestion_run57.png``). Three places are left. Where the band meets
 each column, the band's wires turn upright to the column's registers, so
 the column's width sets the upright tracks they have. Halfway along the
@@ -337,18 +337,175 @@ column between y = 80 and 200 um, now in one upright stripe at
 x = 24 to 32 um. There the column's cells after the clock tree fill 83 to
 87% of the rows from x = 16 to 40 um (run 69), against 57% and 52% in the
 8 um at its edges.
-The band, the strips and the east column hold under 300 between them.
-``runs/rtu_top_congestion.png`` is of this run. The next step is to spread
+The band, the strips and the east column hold under 300 between them. The next step is to spread
 the column's logic across its full height (the rows below y = 80 um and
 above y = 200 um hold under 3% of cells), for instance by giving the
 column's cells padding or a density limit in placement, before the
 global-route stage runs again.
 
+Run 72: the west column's registers spread over its height
+-----------------------------------------------------------
+
+Each half of the west column now spreads its fixed registers over 90% of
+its rows' free length (``west_anchor_share`` in
+``flow/rtu_top/place_anchors.tcl``), rather than taking one slot in three
+from the middle outwards. The log gives the step:
+
+.. code-block:: text
+
+   column anchors: west pitch 6.47 widths below the middle, 5.88 above
+   column anchors: west 5529 (2634 by the triangle pins), east 3676
+
+The first try stopped in placement's final check. Repair had sized a fixed
+register up to ``SDFHx2``, and a chain-end register placed later in the
+gap after it then overlapped it:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_tri_arbiter.tret_west\[20\]_reg (SDFHx2_ASAP7_75t_L) overlaps scan_out\[19\]_reg (SDFHx1_ASAP7_75t_L)
+
+A fixed register's room to grow now counts as taken. The second try ended
+at +6.2 ps of setup at SS (run 68: -0.1 ps), 91,513 cells and 14,678.2 um2.
+The column's cells now reach from the bottom to the top of the column:
+
+============ ========= =========
+band (um)    run 68    run 72
+============ ========= =========
+0 to 40      2%        21%
+40 to 80     1%        33%
+80 to 120    65%       33%
+120 to 160   68%       42%
+160 to 200   72%       63%
+200 to 240   46%       43%
+240 to 280   1%        32%
+280 to 300   1%        2%
+============ ========= =========
+
+Runs 73 to 75: clock tree and congestion map on run 72
+------------------------------------------------------
+
+``make top-cts`` (run 73) gave -0.8 ps of setup at SS (TNS -1.7 ps) and
+-23.0 ps of hold at FF, with 10,020 hold buffers (4.40%), 108,345 cells and
+16,615.3 um2. The core clock's flops lie 668.2 to 1,022.5 ps after the clock
+port at SS (354.3 ps apart, against 413.8 in run 69), and the worst clock
+slew at a flop is 128.3 ps (run 69: 737.2 ps). The tree holds no copied
+clock gate this time.
+
+``make top-congestion-map`` (run 75) then gave an overflow of 20,374,
+against 3,462 in run 70:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4303228       1864580           43.33%             8 /  1 / 7040
+   M3             4712468       1835954           38.96%             1 /  8 / 2333
+   M4             3661844       1577717           43.09%             9 /  1 / 6015
+   M5             3527762       1139574           32.30%             1 /  7 / 1237
+   M6             2482578        605733           24.40%             4 /  0 / 3126
+   M7             2206745        303447           13.75%             1 /  4 / 623
+   Total         20894625       7327005           35.07%            24 / 21 / 20374
+
+================================= =========== ==========
+region                            direction   overflow
+================================= =========== ==========
+band                              horizontal  8,114
+over the tiles (no capacity)      horizontal  6,303
+east column                       vertical    1,817
+west column                       horizontal  1,148
+over the tiles (no capacity)      vertical    943
+strips                            vertical    561
+west column                       vertical    481
+band                              vertical    382
+strips                            horizontal  298
+east column                       horizontal  205
+================================= =========== ==========
+
+The west column's horizontal overflow fell from 2,519 to 1,148, but nearly
+all the rest lies between x = 520 and 700 um, in the band and over tile 4.
+The nets there all have their pins in the upper strip: the group registers'
+install copies (``u_spine_pipe.g_group[2]`` and ``[3]``), the export chain
+(``u_ray_control.chain_data``) and the repeaters that repair put on long
+nets. The upper strip's cells filled 52 to 77% of its rows there, against
+28 to 45% in run 68, and their wires left the 10 um strip for the band and
+for the tile, where there are no horizontal tracks. The global-route stage
+on run 73 (run 74) was stopped by hand in its fourth extra iteration.
+
+Run 76: strips of 14 um, density 0.6
+------------------------------------
+
+The strips are 14 um high rather than 10 (``cell_strip``), which makes the
+outline 1,077.6 x 307.5 um (3.50:1), and placement aims at a density of 0.6
+rather than 0.7. The lower target was set at 0.7 in run 35, before the
+column's registers were fixed, when the column logic spilled into the
+strips at 0.6. Placement (run 76) ended at +3.8 ps of setup at SS, 89,104
+cells and 14,019.1 um2. The upper strip's densest 40 um now holds 54% of
+its rows, and the west column's densest 40 um band 56%.
+
+Runs 77 to 79: clock tree, congestion map and global route on run 76
+---------------------------------------------------------------------
+
+================================= ================== ==================
+figure                            run 73             run 77
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -0.8, -1.7         -1.6, -1.6
+hold WNS, TNS at FF (ps)          -23.0, -31,771.9   -23.6, -32,276.9
+hold buffers                      10,020 (4.40%)     9,489 (4.33%)
+cells, cell area                  108,345, 16,615.3  105,560, 15,972.9
+core clock flops, SS (ps)         668.2 to 1,022.5   666.8 to 983.1
+worst clock slew at a flop (ps)   128.3              156.5
+================================= ================== ==================
+
+``make top-congestion-map`` on run 77 (run 79, five iterations) gave an
+overflow of 14,239:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4577988       1851118           40.44%             5 /  1 / 5742
+   M3             5015053       1781249           35.52%             1 /  4 / 1475
+   M4             3892621       1568082           40.28%             5 /  1 / 3916
+   M5             3745945       1060812           28.32%             0 /  4 / 395
+   M6             2637557        600340           22.76%             4 /  1 / 2422
+   M7             2353612        231265            9.83%             0 /  4 / 289
+   Total         22222776       7092866           31.92%            15 / 15 / 14239
+
+================================= =========== ==========
+region                            direction   overflow
+================================= =========== ==========
+over the tiles (no capacity)      horizontal  7,734
+band                              horizontal  3,872
+strips                            vertical    1,058
+over the tiles (no capacity)      vertical    712
+east column                       vertical    358
+strips                            horizontal  222
+west column                       horizontal  126
+east column                       horizontal  74
+west column                       vertical    17
+band                              vertical    11
+================================= =========== ==========
+
+Both columns are nearly clear (143 and 432, against 1,629 and 2,022 in
+run 75). What is left lies between x = 555 and 700 um: one row of gcells
+across tile 4, where the top has no horizontal tracks, with upright drops
+to the upper strip, and the band's middle below it. The nets are those of
+run 75, the install bus copies of groups 2 and 3 and the export chain in
+the upper strip. Why the router takes them across tile 4 in one row, rather
+than along the band, was not found. ``runs/rtu_top_congestion.png`` is of
+this run. The global-route stage on run 77 (run 78) was stopped by hand in
+its 19th extra iteration, so that the session's runs ended between stages.
+It wrote no overflow figure.
+
+``make check-targets`` passes its 32 checks on run 76 (outline 3.50:1,
+band 77.6 um with no rows, cells or supply below M7, 66 chains holding all
+16,568 of the top's flops, each ending within 20 um of its pin). The scan
+shift simulation was not run on run 76.
+
 Not run
 -------
 
 - The global-route stage to its end. Run 64 (the stage on run 63) was
-  stopped by hand in its 27th extra iteration, 2.5 hours in, and run 71
-  (the stage on run 69, by ``make``) in its 6th, so that the session's runs
-  ended between stages. Neither wrote a database or an overflow figure.
+  stopped by hand in its 27th extra iteration, 2.5 hours in, run 71 (on
+  run 69) in its 6th, run 74 (on run 73) in its 4th and run 78 (on run 77)
+  in its 19th. None wrote a database or an overflow figure.
 - Detailed route, finishing, GDS and sign-off of the top, and flat timing.

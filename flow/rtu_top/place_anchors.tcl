@@ -9,6 +9,10 @@
 # cross the die. The registers take one flop-sized slot in anchor_pitch of the rows nearest their
 # pins, which leaves room for their logic beside them.
 
+# The west column's registers spread over this share of their half's free row length, so that
+# each steps by more than anchor_pitch widths (the log gives the pitch).
+set west_anchor_share 0.9
+
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_height [expr {[$core yMax] - [$core yMin]}]
@@ -106,22 +110,26 @@ proc column_rows {low high target {side both}} {
   return [lsort -integer -index 0 $rows]
 }
 
-# Place flops on alternate slots of the rows, in order; return those left over.
-proc anchor {flops rows low high} {
+# Place flops along the rows, in order, one in each step of pitch widths; return those left over.
+proc anchor {flops rows low high {pitch ""}} {
+  if {$pitch eq ""} {
+    set pitch $::anchor_pitch
+  }
   set index 0
   set row_number 0
   foreach entry $rows {
     set row [lindex $entry 1]
     set y [[$row getBBox] yMin]
-    # Each row starts one register later than the row before, in turn, so that the registers
+    # Each row starts a third of a step later than the row before, in turn, so that the registers
     # do not line up into upright walls of pins. Lined up, they left the global route 4,500 of
     # horizontal overflow in the west column (run 66).
-    set stagger [expr {$row_number % $::anchor_pitch}]
+    set stagger [expr {$row_number % 3}]
     incr row_number
     foreach stretch [row_stretches $row $low $high] {
       lassign $stretch x end
       if {$index < [llength $flops]} {
-        set x [expr {$x + $stagger * [[[lindex $flops $index 2] getMaster] getWidth]}]
+        set width [[[lindex $flops $index 2] getMaster] getWidth]
+        set x [expr {$x + round($stagger * $pitch * $width / 3.0)}]
         set stagger 0
       }
       set x [expr {(($x + $::site_width - 1) / $::site_width) * $::site_width}]
@@ -134,14 +142,38 @@ proc anchor {flops rows low high} {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        dict lappend ::fixed_cells $y [list $x [expr {$x + $width}]]
+        # The register's room to grow counts as taken, so that a register placed later in the gap
+        # after it (a chain end) is not overlapped once repair sizes it up (DPL-0005 on an
+        # SDFHx2 in the first try of run 72).
+        dict lappend ::fixed_cells $y [list $x [expr {$x + 2 * $width}]]
         incr index
-        set x [expr {$x + $::anchor_pitch * $width}]
+        set step [expr {round($pitch * $width)}]
+        set x [expr {(($x + $step + $::site_width - 1) / $::site_width) * $::site_width}]
       }
     }
     if {$index >= [llength $flops]} break
   }
   return [lrange $flops $index end]
+}
+
+# Pitch at which flops spread over a share of the rows' free length, and never closer than
+# anchor_pitch
+proc spread_pitch {flops rows low high share} {
+  set length 0
+  foreach entry $rows {
+    foreach stretch [row_stretches [lindex $entry 1] $low $high] {
+      lassign $stretch start end
+      incr length [expr {$end - $start}]
+    }
+  }
+  set widths 0
+  foreach entry $flops {
+    incr widths [[[lindex $entry 2] getMaster] getWidth]
+  }
+  if {$widths == 0} {
+    return $::anchor_pitch
+  }
+  return [expr {max($::anchor_pitch, $share * $length / double($widths))}]
 }
 
 # Order of the column's registers away from the middle, group by group
@@ -190,8 +222,17 @@ set west_high [expr {round(($margin + $west_column) * $dbu)}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set west_lower [in_order $west_lower $lower_order]
 set west_upper [in_order $west_upper $upper_order]
-set left [anchor $west_lower [column_rows $west_low $west_high $middle lower] $west_low $west_high]
-set left [concat $left [anchor $west_upper [column_rows $west_low $west_high $middle upper] $west_low $west_high]]
+# Each half's registers spread over west_anchor_share of its rows' free length. At one slot in three
+# they took only the middle 140 um of the 298 um column, their logic filled 83 to 87% of those
+# rows after the clock tree while the rows above and below held under 3%, and the global route
+# overflowed by 2,519 horizontally there (runs 69 and 70).
+set lower_rows [column_rows $west_low $west_high $middle lower]
+set upper_rows [column_rows $west_low $west_high $middle upper]
+set lower_pitch [spread_pitch $west_lower $lower_rows $west_low $west_high $west_anchor_share]
+set upper_pitch [spread_pitch $west_upper $upper_rows $west_low $west_high $west_anchor_share]
+puts [format "column anchors: west pitch %.2f widths below the middle, %.2f above" $lower_pitch $upper_pitch]
+set left [anchor $west_lower $lower_rows $west_low $west_high $lower_pitch]
+set left [concat $left [anchor $west_upper $upper_rows $west_low $west_high $upper_pitch]]
 set left [anchor $left [column_rows $west_low $west_high $middle] $west_low $west_high]
 if {[llength $left] > 0} {
   error "column anchors: [llength $left] west registers do not fit"

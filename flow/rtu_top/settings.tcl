@@ -12,7 +12,10 @@ set channel 4.0
 # (run 57) and at 36 and 28 um (run 60) the global route overflowed where the band meets them.
 set west_column 48.0
 set east_column 36.0
-set cell_strip 10.0
+# The strips hold the spine's group registers, the export chain and the repeaters of the long
+# nets. At 10 um the upper strip's cells filled 60 to 77% of its rows from x = 520 to 700 um, and
+# their wires spilled into the band and over tile 4 (run 75).
+set cell_strip 14.0
 set margin 1.08
 # At 60% the band overflowed halfway along, where the export chain's 160-bit hops between
 # groups leave the upper strip for the band (run 60).
@@ -29,9 +32,10 @@ set scan_chains {64 clk 65 hclk}
 
 # Held by case analysis in every mode; their buffer trees are built in the clock-tree stage.
 set static_nets {scan_en test_mode}
-# The column logic spilled into the first 300 um of the strips at 0.6 while the west column stood
-# at 44% (run 35), so the target is raised.
-set place_density 0.70
+# At 0.6 the column logic spilled into the first 300 um of the strips while the west column stood at
+# 44% (run 35), before its registers were fixed there. With them fixed and spread over the column,
+# 0.7 let the strips and the column's middle fill to 63 to 77% (run 72).
+set place_density 0.60
 # Global placement stops at an overflow of 0.35: below 0.3 the placer diverged (0.24 back up
 # to 0.87) in every setting tried.
 set placement_overflow 0.35

@@ -37,7 +37,14 @@ if {[llength $keepouts] == 0} {
 }
 puts "detailed route: [llength $keepouts] V1 keep-outs beside the supply via stacks"
 
-detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# ROUTE_END_ITERATION, when given, ends the router after that optimization iteration, so that a
+# route that would outlast its stage ends with its markers reported. Left empty, the router runs
+# to its own end.
+set route_options {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  lappend route_options -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_options
 
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
