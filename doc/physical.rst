@@ -196,6 +196,20 @@ rows halfway along the die, and their wires spilled into the band and over
 tile 4, where the top has no horizontal tracks (``runs/top_route.rst``).
 At 14 um the strips hold their cells at up to about 55% (run 76).
 
+The strips' group registers are fixed beside their groups before global
+placement, like the column registers. These are the response beat of each
+node arbiter, the install and kill copies and the export chain's data
+registers, 2,384 in all. Each bit stands between its group's two tile
+columns at the x of the tile pin that it serves, so its four tile pins take
+the same wire wherever it stands in that span, and the bits alternate
+between the two strips. Left free, the response registers of groups 0 and 1
+(512 flops) gathered in 170 um of the upper strip east of their tiles, and
+the wires that met there overflowed the strip, the band and the tile above
+them (runs 79 and 82). With the registers fixed, the overflow after
+placement fell from 10,651 to 236 (runs 82 and 85). Group 0's responses
+then cross about 850 um of the spine in one cycle, as the installs already
+did.
+
 Layers and power
 ----------------
 

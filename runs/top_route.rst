@@ -491,7 +491,7 @@ across tile 4, where the top has no horizontal tracks, with upright drops
 to the upper strip, and the band's middle below it. The nets are those of
 run 75, the install bus copies of groups 2 and 3 and the export chain in
 the upper strip. Why the router takes them across tile 4 in one row, rather
-than along the band, was not found. ``runs/rtu_top_congestion.png`` is of
+than along the band, was not found. ``runs/rtu_top_congestion_run79.png`` is of
 this run. The global-route stage on run 77 (run 78) was stopped by hand in
 its 19th extra iteration, so that the session's runs ended between stages.
 It wrote no overflow figure.
@@ -500,6 +500,154 @@ It wrote no overflow figure.
 band 77.6 um with no rows, cells or supply below M7, 66 chains holding all
 16,568 of the top's flops, each ending within 20 um of its pin). The scan
 shift simulation was not run on run 76.
+
+Runs 80 to 83: a clean build, and the nets over tile 4
+------------------------------------------------------
+
+The build folder was lost with the machine before run 80, so the tile's
+back end was started again from an empty folder (run 80, ``make tile-gds
+tile-views-routed FLOW_THREADS=8`` on commit 2880795). Its placement and
+global route came out as in run 50 to the last figure (58,790 cells,
+7,944.4 um2, 0.0 ps of setup at SS and +5.8 ps of hold at FF). ``make
+top-place`` (run 81) gave run 76's placement to the last figure as well
+(+3.8 ps, 89,104 cells, 14,019.1 um2).
+
+The top's back end times the tiles with the routed tile's views, which run
+80 had not yet written. The diagnostic runs 82, 83 and 85 to 88 therefore
+read views written from run 80's global-route database, with the propagated
+clock (204.5 ps of insertion at SS, where the routed views of run 50 read
+246.6 to 308.8 ps). Their hold figures are not those of the flow.
+
+A congestion map of run 81's placement, before any clock tree (run 82),
+already showed both of run 79's hot spots, with an overflow of 10,651 after
+five iterations. The nets in the row of gcells over tile 4 are two-pin
+nets along the upper strip, each from a repeater at x = 658 to 674 um to
+an inverter at x = 516 to 562 um, for example:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   	srcs: net:net32160 net:net32220 net:net33406
+   	comment: capacity:0 usage:3 overflow:3
+   	bbox = (548.9100, 239.4000) - (549.4800, 239.9700) on Layer -
+
+Traced through their buffers, they run from the node arbiters' response
+registers (``u_node_arbiter_0.port_data`` and ``_1``, in the east column)
+to ``group_nrsp_data``, the response beat registers of groups 0 and 1.
+Left free, the placer had put all 512 of them in the upper strip between
+x = 394 and 565 um, east of group 0's tiles (48 to 297 um) and at the east
+end of group 1's, where the 512 wires from the east and the 512 on to the
+tiles met in 170 um of a 14 um strip. The install copies of groups 2 and 3
+sat together at x = 583 to 694 um, group 3's 100 to 350 um west of its
+tiles, and the export chain's group registers had drifted likewise. The
+router took what did not fit in the strip and the band there across the
+tile, where the top has no horizontal tracks.
+
+Run 84: the group registers fixed beside their groups
+-----------------------------------------------------
+
+``flow/rtu_top/place_anchors.tcl`` now fixes 2,384 group registers in the
+strips before global placement: the response beat, slot, epoch and beat
+registers of each node arbiter, the install and kill copies, and the
+export chain's data registers. Each bit stands between its group's two tile
+columns, at the x of the tile pin it serves, so its four tile pins take the
+same wire wherever it stands in that span. Bits alternate between the
+upper and lower strip and spread over the span by four fractions, nearer
+the end that faces their source (the east column for responses, the west
+column for installs). Each register starts its search for a free site one
+row further on than the one before, so that the strips' rows fill evenly
+(about 24 anchored registers a row).
+
+The cells in each strip by 40 um of x, from x = 40 um, came to:
+
+.. code-block:: text
+
+   run 81, upper   11 55 31 19 12 14 16 30 44 41 47 25 54 31 45 42 20 14 18 31 31 16 29 11  5
+   run 84, upper    7 50 30 15 15 19 11 42 28 22 29 22 13 18 44 22 21 21 12 13 39 24 29 26 13
+   run 81, lower    8 21 19  4  8  6  5 26 12  4 17  9  6 15 23 16 26 22 34 18 28  8 25 10 25
+   run 84, lower    8 27 27 14 15 17  8 29 22 13 26 19  5 19 38 16 26 31  8 12 53 30 18 20 17
+
+================================= ================== ==================
+figure                            run 81             run 84
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         +3.8, 0.0          -100.7, -283.8
+hold WNS at SS, ideal clock (ps)  -9.7               -9.6
+cells, cell area                  89,104, 14,019.1   90,080, 14,059.0
+overflow at placement (5 iter.)   10,651 (run 82)    236 (run 85)
+================================= ================== ==================
+
+The congestion map of run 84's placement (run 85) has no overflow left in
+the band, the strips or over the tiles: 236 in all, in the west column and
+where the strips meet the east column.
+
+Placement now misses by 100.7 ps. Every failing endpoint is reset by
+``u_node_arbiter_0.spine_rst_n_reg``, group 0's reset register, which
+resets registers from group 0 to the east column in one cycle. Its buffer
+tree zig-zags between x = 83 and 564 um on the worst path, with two
+unbuffered stretches of 203 and 275 ps. The repair after the clock tree
+mends it (run 86, below). The miss at placement is listed against the
+specification's placed figure of -56 ps.
+
+Runs 86 to 88: the clock tree and global route on run 84
+--------------------------------------------------------
+
+The clock tree on run 84 (run 86, with the views of run 80's global route)
+gave -4.3 ps of setup at SS (TNS -8.8 ps) and -25.3 ps of hold at FF with
+hold repaired to -20 ps, 9,897 hold buffers (4.51%), 106,939 cells and
+16,005.6 um2. The same tree on run 81 (run 83, the same views) had given
+-3.4 ps and -53.3 ps.
+
+The congestion map after that tree (run 87, five iterations) gave an
+overflow of 2,325, against 14,239 in run 79:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4577649       1825831           39.89%             7 /  1 / 568
+   M3             5015053       1727143           34.44%             1 /  5 / 596
+   M4             3892621       1583440           40.68%             6 /  0 / 343
+   M5             3745945        991446           26.47%             1 /  5 / 380
+   M6             2637557        718678           27.25%             3 /  1 / 224
+   M7             2353612        148992            6.33%             1 /  4 / 214
+   Total         22222437       6995530           31.48%            19 / 16 / 2325
+
+Nothing is left over the tiles or in the band. 878 lies where the upper
+strip meets the east column, 758 where the lower strip does, and 557 in the
+west column (143 in run 79). The hot nets at the east column are the
+arbiters' own reset and logic nets among their fixed registers at the
+strips' height. The global-route stage on run 86 (run 88) was stopped by
+hand in its third extra iteration, for run 89.
+
+Runs 89 and 90: each family in the strip on its source's side
+-------------------------------------------------------------
+
+With the bits alternating, half of each arbiter's responses stand in the
+strip across the band from the arbiter, and half of the install copies in
+the strip below the west column's install register. Run 89 put the
+responses of groups 0 and 1 (arbiters in the column's upper half) and all
+install, kill and export registers in the upper strip, and the responses
+of groups 2 and 3 in the lower one. Placement met timing (+3.7 ps, TNS 0,
+89,292 cells, 13,921.5 um2), but the congestion map at placement (run 90)
+gave 9,205, against 236 for run 84, with the row over tile 4 back:
+
+.. code-block:: text
+
+   NET net34937
+     _060499_     INVx4_ASAP7_75t_R    543.5  204.4
+     place34938   BUFx3_ASAP7_75t_L    671.1  205.7 OUT
+   == _060499_ (543,204)
+     from: u_node_arbiter_0.port_data[229]_reg/QN (1047,283)
+     to:   group_nrsp_data[229]_reg/D (241,205)
+
+The band has no rows, so every repeater of a long wire stands in a strip.
+With both ends of all 512 response wires of groups 0 and 1 in the upper
+strip, their repeaters and inverters lined the upper strip too, beside the
+install copies and the export chain's 160-bit hops, while the lower strip
+carried almost nothing. The wires must then climb in and out of the band at
+every repeater. Alternating bits split that load between the strips, so
+run 84's placement stands, and the clock tree on run 89 (run 91) was
+stopped. The
+overflow where the strips meet the east column (run 87) is left for later.
 
 Not run
 -------

@@ -254,6 +254,127 @@ for {set arbiter 0} {$arbiter < 4} {incr arbiter} {
 puts [format "column anchors: west %d (%d by the triangle pins), east %d" \
   [expr {[llength $west_lower] + [llength $west_upper]}] [llength $west_lower] $east_count]
 
+# Group registers in the strips beside their group
+# Left free, the node response registers of groups 0 and 1 (512 flops) settled together in the
+# upper strip at x = 394 to 565 um, between the arbiters and their tiles, and the install and
+# export copies of groups 2 and 3 at x = 420 to 816 um. Their wires crowded into the strip there
+# and the global route overflowed in the band's middle and over tile 4 (runs 75 and 79). Each bit
+# now stands between the two tile columns of its group, at the x of the tile pin it serves, so
+# its four tile pins cost the same wire wherever it stands in that span. The bits spread over the
+# span by the fractions below, nearer the end that faces their source (the arbiters for responses,
+# the west column for installs), and alternate between the strips. With each family in the strip
+# on its source's side, the upper strip took the long wires of both groups' responses and all the
+# installs and export hops, and the overflow over tile 4 came back (run 90).
+set strip_families {
+  {^group_nrsp_data\[(\d+)\]_reg$}                               256 nrsp_data   {0.5 0.625 0.75 0.875}
+  {^group_nrsp_slot\[(\d+)\]_reg$}                               3   nrsp_slot   {0.5 0.625 0.75 0.875}
+  {^group_nrsp_epoch\[(\d+)\]_reg$}                              2   nrsp_epoch  {0.5 0.625 0.75 0.875}
+  {^u_node_arbiter_(\d)\.nrsp_beat_reg$}                         0   nrsp_beat   {0.5 0.625 0.75 0.875}
+  {^u_spine_pipe\.g_group\[(\d)\]\.inst_data_copy\[(\d+)\]_reg$}  -   inst_data   {0.125 0.25 0.375 0.5}
+  {^u_spine_pipe\.g_group\[(\d)\]\.inst_slot_copy\[(\d+)\]_reg$}  -   inst_slot   {0.125 0.25 0.375 0.5}
+  {^u_spine_pipe\.g_group\[(\d)\]\.inst_epoch_copy\[(\d+)\]_reg$} -   inst_epoch  {0.125 0.25 0.375 0.5}
+  {^u_spine_pipe\.g_group\[(\d)\]\.inst_beat_copy_reg$}          -   inst_beat   {0.125 0.25 0.375 0.5}
+  {^u_spine_pipe\.g_group\[(\d)\]\.kill_ray_id_copy\[(\d+)\]_reg$} - kill_ray_id {0.125 0.25 0.375 0.5}
+  {^u_spine_pipe\.g_group\[(\d)\]\.kill_valid_copy_reg$}         -   kill_valid  {0.125 0.25 0.375 0.5}
+  {^u_ray_control\.chain_data\[(\d+)\]_reg$}                     160 msg_data    {0.125 0.375 0.625 0.875}
+}
+
+set strip_rows {upper {} lower {}}
+set lower_top [[[$block findInst u_tile_8] getBBox] yMax]
+set upper_bottom [[[$block findInst u_tile_0] getBBox] yMin]
+foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+  set box [$row getBBox]
+  if {[$box yMin] < $lower_top || [$box yMax] > $upper_bottom} continue
+  # the columns' rows at the band's height
+  if {[$box dx] < [$core dx] / 2} continue
+  dict lappend strip_rows [expr {[$box yMin] > $middle ? "upper" : "lower"}] $row
+}
+
+# nearest free x to a target in a row, with room for three widths; "" if none within reach
+proc strip_slot {row target width reach} {
+  set room [expr {3 * $width}]
+  set best ""
+  foreach stretch [row_stretches $row [expr {$target - $reach}] [expr {$target + $reach + $room}]] {
+    lassign $stretch low high
+    if {$high - $low < $room} continue
+    set x [expr {min(max($target, $low), $high - $room)}]
+    set x [expr {(($x + $::site_width - 1) / $::site_width) * $::site_width}]
+    if {$x + $room > $high} continue
+    if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+      set best $x
+    }
+  }
+  return $best
+}
+
+set strip_count 0
+set strip_turn {upper 0 lower 0}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {pattern width pin fractions} $strip_families {
+    if {![regexp $pattern $name -> first second]} continue
+    if {$width eq "-"} {
+      set group $first
+      set bit [expr {$second eq "" ? 0 : $second}]
+    } elseif {$width == 0} {
+      set group $first
+      set bit 0
+    } else {
+      set group [expr {$first / $width}]
+      set bit [expr {$first % $width}]
+    }
+    set tile_pin [expr {[string match *_beat $pin] || [string match *_valid $pin] ? $pin : "$pin\[$bit\]"}]
+    set xs {}
+    foreach tile [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+      set iterm [[$block findInst u_tile_$tile] findITerm $tile_pin]
+      if {$iterm eq "NULL"} {
+        error "strip anchors: $name serves u_tile_$tile/$tile_pin, which does not exist"
+      }
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    lassign $xs west east
+    set target [expr {round($west + ($east - $west) * [lindex $fractions [expr {$bit % 4}]])}]
+    set side [expr {($bit / 4) % 2 ? "lower" : "upper"}]
+    set rows [dict get $strip_rows $side]
+    set count [llength $rows]
+    set master_width [[$inst getMaster] getWidth]
+    set reach [expr {round(20 * $dbu)}]
+    set chosen ""
+    # Each register starts its search one row further on than the one before in its strip, so
+    # that registers with nearby targets do not stack in the rows by the tiles.
+    set start [dict get [dict incr strip_turn $side] $side]
+    for {set step 0} {$step < $count && $chosen eq ""} {incr step} {
+      set row [lindex $rows [expr {($start + $step) % $count}]]
+      set x [strip_slot $row $target $master_width $reach]
+      if {$x ne "" && abs($x - $target) < 2 * $dbu} {
+        set chosen [list $row $x]
+      }
+    }
+    if {$chosen eq ""} {
+      foreach row $rows {
+        set x [strip_slot $row $target $master_width $reach]
+        if {$x ne "" && ($chosen eq "" || abs($x - $target) < abs([lindex $chosen 1] - $target))} {
+          set chosen [list $row $x]
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      error "strip anchors: no room for $name within 20 um of x = [expr {$target / double($dbu)}] um"
+    }
+    lassign $chosen row x
+    set y [[$row getBBox] yMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend fixed_cells $y [list $x [expr {$x + 3 * $master_width}]]
+    incr strip_count
+    break
+  }
+}
+puts "strip anchors: $strip_count group registers beside their groups"
+
 # Each tile chain's end register (D on a tile's scan_out pin) in the west column, in the rows
 # nearest its scan_out port
 set chain_end_count 0

@@ -13,10 +13,10 @@ the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 **Status: the tile is signed off, the top is not.** RTL, testbench,
 constraints and the flow are in place for both levels. The tile, routed in
 run 50 and mended by the flow's ECO stage on the routed database (run 53),
-passes its whole sign-off run (SIGNOFF PASS). The top places within 5% of
-the period at SS (+7.0 ps, run 54) and has been taken through its clock
-tree by `make` (run 55), which leaves setup and hold misses; it has not been
-routed. RTL freeze is not declared.
+passes its whole sign-off run (SIGNOFF PASS). The top has been placed and
+taken through its clock tree, where its setup nearly meets and its hold is
+repaired only to -20 ps, and its congestion map after the tree is clear in
+the spine. It has not been routed. RTL freeze is not declared.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -31,14 +31,14 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
 | hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +3.8 ps, no TNS (run 76); after the clock tree -1.6 ps (TNS -1.6 ps) and hold -23.6 ps at FF (TNS -32,276.9 ps), with hold repaired to -20 ps (run 77) | runs 76 and 77 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -100.7 ps, TNS -283.8 ps, all on group 0's reset net (run 84, missed; +3.8 ps in run 76 before the group registers were fixed); after the clock tree -4.3 ps (TNS -8.8 ps) and hold -25.3 ps at FF with hold repaired to -20 ps, on tile views from the tile's global route (run 86, a scratch run); -1.6 ps and -23.6 ps on run 76 with the routed tile views (run 77) | runs 76, 77, 84 and 86 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the top and the tile's whole run, RTL of 58f900d |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 89,104 cells, 14,019.1 um2 placed | runs 54 and 76 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 90,080 cells, 14,059.0 um2 placed | runs 54 and 84 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 50 |
@@ -48,23 +48,25 @@ after placement unless a row says otherwise.
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | element means within 48.3 ps at SS and 35.3 ps at FF, and every clock gate brought up to the target; 666.8 to 983.1 ps at the core clock's flops at SS (316.3 ps spread), worst clock slew at a flop 156.5 ps | run 77, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 14,239 after five iterations (run 79), nearly all between x = 555 and 700 um, over tile 4 and in the band's middle (map in `runs/rtu_top_congestion.png`); the columns are nearly clear; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70) and 20,374 (run 75) before; the stage has not yet ended without overflow | runs 57 to 79 (`make top-congestion-map`) |
+| top global route | no overflow (spine congestion map, D8) | overflow 2,325 after five iterations with the group registers fixed beside their groups (run 87, a scratch run on tile views from the tile's global route), nearly all where the strips meet the columns (map in `runs/rtu_top_congestion.png`); 14,239 in run 79, over tile 4 and in the band's middle; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70) and 20,374 (run 75) before; the stage has not yet ended without overflow | runs 57 to 87 (`make top-congestion-map`) |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68 and 76; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58 and 68; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58 and 68; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
 
 ## Open work
 
-- The top has no detailed route yet. With the west column's registers
-  spread over its height, strips of 14 um and a placement density of 0.6,
-  its global route after the clock tree overflows by 14,239 after five
-  iterations (run 79). The columns are nearly clear, and the rest lies
-  between x = 555 and 700 um, across tile 4 and in the band's middle, on
-  nets of the upper strip's install copies and export chain
-  (`runs/top_route.rst`). The global-route stage has not yet ended: runs
-  61, 64, 71, 74 and 78 stopped at its limit or by hand.
+- The top has no detailed route yet. With the group registers fixed in the
+  strips beside their groups, the overflow after the tree fell from 14,239
+  (run 79) to 2,325 (run 87), and what is left lies where the strips meet
+  the columns (`runs/top_route.rst`). Those runs read tile views written
+  from the tile's global route, since the rebuilt tile had not yet written
+  its routed views, so `make top-cts` and the congestion map have to be run
+  again on the routed views. GR_STAGE_LINE
+- Placement misses the placed figure of -56 ps by 44.7 ps (run 84), on
+  group 0's reset register, which resets registers from group 0 to the east
+  column in one cycle; the repair after the tree closes it (-4.3 ps, run 86).
 - After the clock tree the top reads -1.6 ps of setup at SS and -23.6 ps of
-  hold at FF (run 77). Hold is repaired only to -20 ps for now. The core
+  hold at FF (run 77, before the group registers were fixed). Hold is repaired only to -20 ps for now. The core
   clock's flops spread over 316 ps at SS below taps whose means agree
   within 48 ps. Runs 59 to 69 had copies of a node arbiter's spine clock
   gate (up to 737 ps of clock slew); the source of those copies was not
