@@ -206,7 +206,9 @@ between the two strips. Left free, the response registers of groups 0 and 1
 (512 flops) gathered in 170 um of the upper strip east of their tiles, and
 the wires that met there overflowed the strip, the band and the tile above
 them (runs 79 and 82). With the registers fixed, the overflow after
-placement fell from 10,651 to 236 (runs 82 and 85). Group 0's responses
+placement fell from 10,651 to 236 (runs 82 and 85), and after the clock
+tree from 14,239 to 2,326 (runs 79 and 94), all of it in the columns and
+where the strips meet them. Group 0's responses
 then cross about 850 um of the spine in one cycle, as the installs already
 did.
 

@@ -458,3 +458,24 @@ supply V1 arrays for its keep-outs from ``flow/scripts/supply_vias.tcl``,
 in the same order as before, and was not run again. The stamps were then
 set current by hand, so that run 50's detailed route stands; a clean build
 runs those stages again.
+
+Run 80: the back end again from an empty build folder
+-----------------------------------------------------
+
+The build folder was lost with the machine, and run 80 is ``make tile-gds
+tile-views-routed FLOW_THREADS=8`` from an empty folder on commit 2880795,
+with the top's placement and diagnostic runs beside it. Placement, global
+route, the ECO and finishing came out as in runs 50 and 53 to the last
+figure: +12.1 ps of setup at SS, +6.0 ps of hold at FF, 58,790 cells,
+7,944.4 um2 and 4.74% of the area in hold buffers. The detailed route went
+through the same counts of violations as run 50 and ended clean in 2 h 32
+min on a less loaded machine:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 14:47:49, elapsed time = 02:31:32, memory = 12705.80 (MB), peak = 15102.45 (MB)
+   drc_markers 0
+   antenna_nets 0
+
+The stages from the detailed route on took 2 h 45 min. Sign-off was not
+run again on it.

@@ -506,7 +506,7 @@ Runs 80 to 83: a clean build, and the nets over tile 4
 
 The build folder was lost with the machine before run 80, so the tile's
 back end was started again from an empty folder (run 80, ``make tile-gds
-tile-views-routed FLOW_THREADS=8`` on commit 2880795). Its placement and
+tile-views-routed FLOW_THREADS=8`` on commit 2880795, ``tile_route.rst``). Its placement and
 global route came out as in run 50 to the last figure (58,790 cells,
 7,944.4 um2, 0.0 ps of setup at SS and +5.8 ps of hold at FF). ``make
 top-place`` (run 81) gave run 76's placement to the last figure as well
@@ -576,6 +576,10 @@ cells, cell area                  89,104, 14,019.1   90,080, 14,059.0
 overflow at placement (5 iter.)   10,651 (run 82)    236 (run 85)
 ================================= ================== ==================
 
+``make check-targets`` passes its 32 checks on run 84, and ``make
+check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"`` shifts a random
+stream through all 66 of the top's chains and the tile's four (19 min).
+
 The congestion map of run 84's placement (run 85) has no overflow left in
 the band, the strips or over the tiles: 236 in all, in the west column and
 where the strips meet the east column.
@@ -586,7 +590,7 @@ resets registers from group 0 to the east column in one cycle. Its buffer
 tree zig-zags between x = 83 and 564 um on the worst path, with two
 unbuffered stretches of 203 and 275 ps. The repair after the clock tree
 mends it (run 86, below). The miss at placement is listed against the
-specification's placed figure of -56 ps.
+placed figure of -56 ps in the README's targets.
 
 Runs 86 to 88: the clock tree and global route on run 84
 --------------------------------------------------------
@@ -649,11 +653,58 @@ run 84's placement stands, and the clock tree on run 89 (run 91) was
 stopped. The
 overflow where the strips meet the east column (run 87) is left for later.
 
+Runs 93 and 94: the clock tree and congestion map by ``make``
+-------------------------------------------------------------
+
+Once run 80 had written the routed tile views, ``make top-cts
+FLOW_THREADS=6`` ran on run 84's placement (run 93), and ``make
+top-congestion-map`` after it (run 94).
+
+================================= ================== ==================
+figure                            run 77             run 93
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -1.6, -1.6         -6.5, -33.5
+hold WNS, TNS at FF (ps)          -23.6, -32,276.9   -24.8, -32,635.1
+hold buffers                      9,489 (4.33%)      10,528 (4.79%)
+cells, cell area                  105,560, 15,972.9  107,505, 16,029.2
+core clock flops, SS (ps)         666.8 to 983.1     670.1 to 995.5
+element means apart, SS and FF    48.3, 35.3         46.3, 38.4
+worst clock slew at a flop (ps)   156.5              226.9
+overflow after the tree (5 it.)   14,239 (run 79)    2,326 (run 94)
+================================= ================== ==================
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4577644       1832507           40.03%             6 /  1 / 529
+   M3             5015053       1732486           34.55%             0 /  5 / 540
+   M4             3892621       1582486           40.65%             5 /  0 / 345
+   M5             3745945        990722           26.45%             0 /  5 / 408
+   M6             2637557        713081           27.04%             6 /  1 / 251
+   M7             2353612        145560            6.18%             0 /  4 / 253
+   Total         22222432       6996842           31.49%            17 / 16 / 2326
+
+The map agrees with the scratch run 87 on the global-route views. By
+region, 879 lies where the upper strip meets the east column, 747 where
+the lower strip does and 566 in the west column, and none between x = 60
+and 1,025 um. ``runs/rtu_top_congestion.png`` is of run 94. The worst clock
+slew at a flop rose to 226.9 ps; which flop it is was not looked up.
+
+The global-route stage on run 86 (run 92, a scratch copy with the views of
+run 80's global route, six threads) finished pin access and was stopped
+by hand in its 25th extra iteration, 1 h 52 min in, so that the session's
+runs ended between stages. The router prints no overflow before its extra
+iterations end, so it left no figure. Extra iterations took about three
+minutes each on a machine shared with run 93, the scan check and a CI
+rehearsal.
+
 Not run
 -------
 
 - The global-route stage to its end. Run 64 (the stage on run 63) was
   stopped by hand in its 27th extra iteration, 2.5 hours in, run 71 (on
-  run 69) in its 6th, run 74 (on run 73) in its 4th and run 78 (on run 77)
-  in its 19th. None wrote a database or an overflow figure.
+  run 69) in its 6th, run 74 (on run 73) in its 4th, run 78 (on run 77)
+  in its 19th, run 88 (on run 86) in its 3rd and run 92 (on run 86) in its
+  25th. None wrote a database or an overflow figure. The stage has not
+  been run on run 93.
 - Detailed route, finishing, GDS and sign-off of the top, and flat timing.

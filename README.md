@@ -31,7 +31,7 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
 | hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -100.7 ps, TNS -283.8 ps, all on group 0's reset net (run 84, missed; +3.8 ps in run 76 before the group registers were fixed); after the clock tree -4.3 ps (TNS -8.8 ps) and hold -25.3 ps at FF with hold repaired to -20 ps, on tile views from the tile's global route (run 86, a scratch run); -1.6 ps and -23.6 ps on run 76 with the routed tile views (run 77) | runs 76, 77, 84 and 86 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -100.7 ps, TNS -283.8 ps, all on group 0's reset net (run 84, missed; +3.8 ps in run 76 before the group registers were fixed); after the clock tree -6.5 ps (TNS -33.5 ps) and hold -24.8 ps at FF (TNS -32,635.1 ps), with hold repaired to -20 ps (run 93) | runs 76, 84 and 93 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
@@ -47,30 +47,29 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
-| top clock trunk | to the tiles' insertion | element means within 48.3 ps at SS and 35.3 ps at FF, and every clock gate brought up to the target; 666.8 to 983.1 ps at the core clock's flops at SS (316.3 ps spread), worst clock slew at a flop 156.5 ps | run 77, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 2,325 after five iterations with the group registers fixed beside their groups (run 87, a scratch run on tile views from the tile's global route), nearly all where the strips meet the columns (map in `runs/rtu_top_congestion.png`); 14,239 in run 79, over tile 4 and in the band's middle; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70) and 20,374 (run 75) before; the stage has not yet ended without overflow | runs 57 to 87 (`make top-congestion-map`) |
+| top clock trunk | to the tiles' insertion | element means within 46.3 ps at SS and 38.4 ps at FF; 670.1 to 995.5 ps at the core clock's flops at SS (325.4 ps spread), worst clock slew at a flop 226.9 ps | run 93, `flow/scripts/clock_report.tcl` |
+| top global route | no overflow (spine congestion map, D8) | overflow 2,326 after five iterations with the group registers fixed beside their groups (run 94), all in the columns and where the strips meet them, none in the spine (map in `runs/rtu_top_congestion.png`); 14,239 in run 79, over tile 4 and in the band's middle; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70) and 20,374 (run 75) before; the stage has not yet ended without overflow | runs 57 to 94 (`make top-congestion-map`) |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58 and 68; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
 
 ## Open work
 
 - The top has no detailed route yet. With the group registers fixed in the
   strips beside their groups, the overflow after the tree fell from 14,239
-  (run 79) to 2,325 (run 87), and what is left lies where the strips meet
-  the columns (`runs/top_route.rst`). Those runs read tile views written
-  from the tile's global route, since the rebuilt tile had not yet written
-  its routed views, so `make top-cts` and the congestion map have to be run
-  again on the routed views. GR_STAGE_LINE
+  (run 79) to 2,326 (run 94), and what is left lies in the columns and
+  where the strips meet them (`runs/top_route.rst`). The global-route stage
+  has not yet ended: runs 61, 64, 71, 74, 78, 88 and 92 stopped at its
+  limit or by hand, the last one in its 25th extra iteration.
 - Placement misses the placed figure of -56 ps by 44.7 ps (run 84), on
   group 0's reset register, which resets registers from group 0 to the east
-  column in one cycle; the repair after the tree closes it (-4.3 ps, run 86).
-- After the clock tree the top reads -1.6 ps of setup at SS and -23.6 ps of
-  hold at FF (run 77, before the group registers were fixed). Hold is repaired only to -20 ps for now. The core
-  clock's flops spread over 316 ps at SS below taps whose means agree
-  within 48 ps. Runs 59 to 69 had copies of a node arbiter's spine clock
-  gate (up to 737 ps of clock slew); the source of those copies was not
-  found.
+  column in one cycle. The repair after the tree closes that path (run 93).
+- After the clock tree the top reads -6.5 ps of setup at SS and -24.8 ps of
+  hold at FF (run 93). Hold is repaired only to -20 ps for now. The core
+  clock's flops spread over 325 ps at SS below taps whose means agree
+  within 46 ps, and the worst clock slew at a flop is 226.9 ps. Runs 59
+  to 69 had copies of a node arbiter's spine clock gate (up to 737 ps of
+  clock slew); the source of those copies was not found.
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
   shortest reset that the bench runs; resets of one to four cycles fail in
