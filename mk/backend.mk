@@ -43,7 +43,8 @@ build/%/5_cts.odb: build/%/5_cts.stamp
 
 # global route
 build/%/6_global_route.stamp: build/%/5_cts.odb FORCE
-	@$(FLOW_STAMP) $@ build/$*/5_cts.odb flow/scripts/global_route.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl
+	@$(FLOW_STAMP) $@ build/$*/5_cts.odb flow/scripts/global_route.tcl flow/scripts/repair_hold.tcl $(BACKEND_REPORTS) flow/scripts/check_supply.tcl \
+	  flow/$*/back_end.tcl flow/$*/routing.tcl
 
 # The top's pin access alone took 17 minutes, and its router spent about 4 minutes an overflow
 # iteration (run 56), so the stage gets three hours.
@@ -110,7 +111,7 @@ $(ROUTED_VIEWS)/rtu_tile.lef: $(ROUTED_VIEWS)/views.stamp build/rtu_tile/lib/.un
 # Congestion map of the top after its clock tree, from a global route that allows congestion
 # (the stage itself stops on any overflow), and its picture
 CONGESTION_ITERATIONS ?= 5
-build/rtu_top/reports/congestion_map.rpt: build/rtu_top/5_cts.odb flow/scripts/congestion_map.tcl
+build/rtu_top/reports/congestion_map.rpt: build/rtu_top/5_cts.odb flow/scripts/congestion_map.tcl flow/rtu_top/routing.tcl
 	@STAGE_TIMEOUT=7200 $(FLOW_STAGE) build/rtu_top/logs/congestion_map.log $@ \
 	  env $(call backend_env,rtu_top) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) STAGE_INPUT=build/rtu_top/5_cts.odb \
 	  openroad -no_init -exit flow/scripts/congestion_map.tcl

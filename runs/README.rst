@@ -107,6 +107,13 @@ run level   design and settings                          stage reached          
 92  top     run 86, global-route stage (scratch)         global route, stopped by hand     --      --       --     --       --    --      b75ba29
 93  top     run 84, ``make top-cts``, routed tile views  clock tree                        -6.5    -33.5    -24.8  --       --    16029.2 b75ba29
 94  top     run 93, ``make top-congestion-map``          global route (diagnostic)         --      --       --     2326     --    --      b75ba29
+95  top     node arbiters spread over their quarters     place                             +1.7    0.0      -9.4   --       --    14263.5 d73218b+
+96  top     run 93, GR stage, M4 to M7 held back less    global route, stopped by hand     --      --       --     --       --    --      d73218b+
+97  tile    global route rebuilt by ``make``             global route                      0.0     0.0      +5.8   0        --    7,944.4 d73218b+
+98  top     run 95, clock tree, routed tile views        clock tree                        -2.5    -17.5    -22.7  --       --    16284.5 d73218b+
+99  top     run 98, congestion map, old shares           global route (diagnostic)         --      --       --     2795     --    --      d73218b+
+100 top     run 98, ``make top-global-route``            global route, running             --      --       --     --       --    --      d73218b+
+101 top     run 98, ``make top-congestion-map``          global route (diagnostic)         --      --       --     309      --    --      d73218b+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:

@@ -698,6 +698,100 @@ iterations end, so it left no figure. Extra iterations took about three
 minutes each on a machine shared with run 93, the scan check and a CI
 rehearsal.
 
+Run 95: each node arbiter spread over its quarter of the east column
+--------------------------------------------------------------------
+
+Run 94's overflow in the east column lay where the strips meet it, and
+the cell area there told why. By 10 um of height, the column's cells after
+the tree (run 93) stood in four bands of about 30 um, one for each node
+arbiter, at 60 to 88% of the rows, with rows at 2 to 5% between them:
+
+.. code-block:: text
+
+   y (um)   0  10  20  30  40  50  60  70  80  90 100 110 120 130 140 150
+   run 93   3   5  46  81  69  37   5   3   4  11  63  88  62   9   2   2
+   run 98  16  22  30  61  45  35  26  12  23  31  45  63  32  28  20  15
+   y (um) 160 170 180 190 200 210 220 230 240 250 260 270 280 290 300
+   run 93   4  24  74  86  43   6   2   5  14  49  75  80  26   3   1
+   run 98  24  25  42  65  37  25  17  25  32  31  54  56  31  27   7
+
+The arbiters' 3,676 registers took one slot in three of the rows nearest
+their port's middle, and arbiters 1 and 2 had their middles at the strips'
+height, so their read muxes stood in the same gcells as the wires that
+turn from the strips into the column. ``place_anchors.tcl`` now spreads each
+arbiter's 919 registers over 90% of the free row length in its quarter of
+the column, as the west column's are, at a pitch of 6.9 to 7.2 register
+widths. The placed picture shows the four arbiters evenly spread.
+
+Run 95 is ``make top-place`` with that change. Group 0's reset miss of
+run 84 went with it, and the worst path is now inside node arbiter 0
+(``queue_valid[2]`` to ``g_queue[2].addr_0[11]``).
+
+Runs 96 to 101: global-route settings and the tree on run 95
+------------------------------------------------------------
+
+With 0.25 of every layer held back, 1,257 of run 94's 2,326 lay on M4 to
+M7, which hold back less in the tile (0.15 on M4 and 0.1 on M5 and M6),
+whose detailed route ended clean below far denser cells (run 80). The top
+now holds back the tile's shares on M4 to M6 and 0.1 on M7, and keeps 0.25
+on M2 and M3. The shares moved from ``back_end.tcl`` to a file of their own,
+``flow/LEVEL/routing.tcl``, read only by the global route and the
+congestion map, so that a change to them no longer reruns the clock tree.
+The global-route stage also writes the router's congestion report every
+fifth extra iteration, since it prints no overflow until they end.
+
+Run 96 was the global-route stage on run 93 with these shares (scratch
+copy, six threads), stopped by hand in its 19th extra iteration once run
+95 was placed. Run 97 rebuilt the tile's global route by ``make``: a change
+to ``global_route.tcl`` while the tile's stage was being rerun had broken
+that run, and the stage removed its database. Its figures equal run 80's,
+and the later tile stages were kept. Run 98 is the clock tree on run 95,
+run 99 the congestion map of run 98 with the old shares (scratch copy),
+run 101 the congestion map by ``make`` with the new ones, and run 100 the
+global-route stage by ``make`` with them.
+
+================================= ================== ==================
+figure                            run 93             run 98
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -6.5, -33.5        -2.5, -17.5
+hold WNS, TNS at FF (ps)          -24.8, -32,635.1   -22.7, -31,836.7
+hold buffers                      10,528 (4.79%)     10,330 (4.62%)
+cells, cell area                  107,505, 16,029.2  108,678, 16,284.5
+core clock flops, SS (ps)         670.1 to 995.5     688.2 to 1,001.8
+================================= ================== ==================
+
+================================= ======== ======== ======== ========
+congestion map, 5 iterations      run 94   run 99   run 101
+================================= ======== ======== ======== ========
+placement                         run 84   run 95   run 95
+M4 to M7 held back                0.25     0.25     0.15 to 0.1
+east column                       1,688    825      90
+west column                       566      1,879    200
+between the columns               0        2        0
+total (router's table)            2,326    2,795    309
+================================= ======== ======== ======== ========
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4577770       1657573           36.21%             3 /  1 / 108
+   M3             5015053       1606067           32.02%             0 /  2 / 20
+   M4             4333341       1583564           36.54%             4 /  0 / 65
+   M5             4175699        982966           23.54%             0 /  2 / 20
+   M6             3450624        889583           25.78%             2 /  0 / 79
+   M7             3058747        170691            5.58%             0 /  1 / 17
+   Total         24611234       6890444           28.00%             9 /  6 / 309
+
+With the old shares, run 99 moved the east column's overflow down by half
+and the west column's up by a factor of three, though the west column's
+cells by height are within 2 points of run 93's. Five iterations leave the
+map noisy where it is near capacity, so the two shares are compared on the
+same placement. The west column's hot nets in run 99 are the select and
+data nets of the ray control's ray ID table (``u_ray_control.g_ray_id``)
+at y = 185 to 198 um, where the column meets the upper strip.
+``runs/rtu_top_congestion.png`` is of run 101; run 94's picture is kept as
+``runs/rtu_top_congestion_run94.png``.
+
 Not run
 -------
 

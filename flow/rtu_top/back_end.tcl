@@ -35,9 +35,6 @@ set setup_repair_options {-skip_buffer_removal}
 # nearest row, beyond the legalizer's default of 27 um (DPL-0036 on one buffer in run 63).
 set legalize_options {-max_displacement {50 50}}
 
-# global route: share of each layer's tracks held back
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-
 # finishing
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -239,13 +239,26 @@ if {[llength $left] > 0} {
 }
 
 # east column: each node arbiter by its port's pins, nc0 at the north end to nc3 at the south
+# Each arbiter's registers spread over its quarter of the column. At one slot in three they took
+# 30 um of it, with their logic at 86 to 88% of the rows after the clock tree, and arbiters 1 and 2
+# stood where the strips meet the column; the congestion map overflowed by 1,688 there (run 94).
+set east_anchor_share 0.9
 set east_high [expr {[$core xMax]}]
 set east_low [expr {$east_high - round($east_column * $dbu)}]
 set east_count 0
 for {set arbiter 0} {$arbiter < 4} {incr arbiter} {
   set flops [lsort -dictionary -index 1 [lsearch -all -inline -index 0 $east_flops $arbiter]]
   set target [expr {[$core yMax] - round(($arbiter + 0.5) * $core_height / 4.0)}]
-  set left [anchor $flops [column_rows $east_low $east_high $target] $east_low $east_high]
+  set rows {}
+  foreach entry [column_rows $east_low $east_high $target] {
+    if {[lindex $entry 0] <= $core_height / 8} {
+      lappend rows $entry
+    }
+  }
+  set pitch [spread_pitch $flops $rows $east_low $east_high $east_anchor_share]
+  puts [format "column anchors: node arbiter %d, %d registers at a pitch of %.1f widths" \
+    $arbiter [llength $flops] $pitch]
+  set left [anchor $flops $rows $east_low $east_high $pitch]
   if {[llength $left] > 0} {
     error "column anchors: [llength $left] registers of node arbiter $arbiter do not fit"
   }

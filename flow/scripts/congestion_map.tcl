@@ -8,6 +8,7 @@ set reports $build/reports
 file mkdir $reports
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+source $::env(LEVEL_DIR)/routing.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -10,13 +10,16 @@ set reports $build/reports
 file mkdir $reports
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+source $::env(LEVEL_DIR)/routing.tcl
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Routing stops with an error if any overflow is left after its congestion iterations.
+# Routing stops with an error if any overflow is left after its congestion iterations. The
+# router prints no overflow until they end, so it writes its congestion report every fifth one.
 pin_access
-set route_log [captured {global_route -verbose -congestion_report_file $reports/6_global_route_congestion.rpt}]
+set route_log [captured {global_route -verbose -congestion_report_file $reports/6_global_route_congestion.rpt \
+  -congestion_report_iter_step 5}]
 
 # The overflow, read from the router's own table
 proc total_overflow {text} {
