@@ -112,8 +112,10 @@ run level   design and settings                          stage reached          
 97  tile    global route rebuilt by ``make``             global route                      0.0     0.0      +5.8   0        --    7,944.4 d73218b+
 98  top     run 95, clock tree, routed tile views        clock tree                        -2.5    -17.5    -22.7  --       --    16284.5 d73218b+
 99  top     run 98, congestion map, old shares           global route (diagnostic)         --      --       --     2795     --    --      d73218b+
-100 top     run 98, ``make top-global-route``            global route, running             --      --       --     --       --    --      d73218b+
+100 top     run 98, ``make top-global-route``            global route 0, stopped at 3 h    --      --       --     0        --    --      d73218b+
 101 top     run 98, ``make top-congestion-map``          global route (diagnostic)         --      --       --     309      --    --      d73218b+
+102 top     run 95, clock tree, hold repaired to +5 ps   clock tree (scratch)              -167.2  -6697.3  -27.1  --       --    16979.0 d88d3b5+
+103 top     run 95, clock tree, gates in trunk target    clock tree (scratch)              -3.5    -12.9    -29.5  --       --    16331.9 d88d3b5+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:

@@ -477,5 +477,20 @@ min on a less loaded machine:
    drc_markers 0
    antenna_nets 0
 
-The stages from the detailed route on took 2 h 45 min. Sign-off was not
-run again on it.
+The stages from the detailed route on took 2 h 45 min.
+
+Run 97 rebuilt the tile's global route by ``make`` after its database had
+been removed by a broken rerun of the stage (see the top's record). Its
+figures equal run 80's, and the later stages were kept. The whole sign-off
+run on this build, ``signoff run signoff/rtu_tile.toml -j 6`` on the
+working tree that became commit d88d3b5, passed in 40 min 42 s, and its record group matched the figures
+that run 53 wrote into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 878 s
+   PASS  drc          3 of 3 items passed, 2103 s
+           note: the deck ran on 36 of the die's 130 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2428 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

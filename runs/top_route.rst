@@ -792,13 +792,100 @@ at y = 185 to 198 um, where the column meets the upper strip.
 ``runs/rtu_top_congestion.png`` is of run 101; run 94's picture is kept as
 ``runs/rtu_top_congestion_run94.png``.
 
+Run 100: the global-route stage on run 98
+-----------------------------------------
+
+``make top-global-route FLOW_THREADS=6`` on run 98 is the first run of the
+stage whose router ended without overflow. Pin access took about 12
+minutes, and the router reached zero in its 23rd extra iteration. Its
+congestion reports every fifth iteration counted 530, 202, 80 and 10:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             4577770       1687225           36.86%             0 /  0 /  0
+   M3             5015053       1608101           32.07%             0 /  0 /  0
+   M4             4333341       1564343           36.10%             0 /  0 /  0
+   M5             4175699        969171           23.21%             0 /  0 /  0
+   M6             3450624        889579           25.78%             0 /  0 /  0
+   M7             3058747        175461            5.74%             0 /  0 /  0
+   Total         24611234       6893880           28.01%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 4228864 um
+   [INFO GRT-0303] Global routing runtime = 01:02:32
+   global route overflow: 0
+
+The stage then failed all the same. Its first repair round changed little
+(``repair_design`` repaired no net, and the two legalizations saw 97,029
+and 97,038 cells, so nine were added), but the incremental route after it
+(``global_route -end_incremental``) ran from about 00:30 until the stage's
+3-hour limit stopped it (``stopped after 10800 s``) and wrote nothing.
+The router prints nothing while it runs, so whether it was back in
+congestion iterations is not known. Before the next run the stage needs
+either a longer limit or a repair that does not reroute the whole top, for
+example a single round, or the repair done ahead of one full route.
+
+Run 102: full hold repair after the tree
+----------------------------------------
+
+Run 98 repairs hold only to -20 ps, and its worst hold paths at FF are
+scan hops between registers whose clocks stand far apart, such as
+``u_tri_arbiter.g_queue[11].entry_data[37]`` to ``group_nrsp_data[453]``
+(-22.7 ps). Run 102 is the clock tree on run 95 with ``hold_margin`` 5 and
+``input_hold_margin`` 20 (scratch copy, six threads). Legalizing passed,
+but the repair cost setup far more than it gained:
+
+================================= ================== ==================
+figure                            run 98             run 102
+================================= ================== ==================
+hold margin, ports' margin (ps)   -20, -20           5, 20
+setup WNS, TNS at SS (ps)         -2.5, -17.5        -167.2, -6,697.3
+hold WNS, TNS at FF (ps)          -22.7, -31,836.7   -27.1, -191.3
+hold buffers                      10,330 (4.62%)     19,857 (8.53%)
+cells, cell area                  108,678, 16,284.5  118,205, 16,979.0
+================================= ================== ==================
+
+The committed margin stays at -20 ps. A dump of every core clock sink's
+arrival at SS on run 98 (placement estimates, scratch script) shows why so
+many paths need buffers. The flops on each leaf net of the tree arrive
+within 1 to 20 ps of each other, but the leaf nets' means lie 228 ps
+apart, and whole gated branches stand together at either end: the triangle
+arbiter's queue entry clocks (``u_tri_arbiter.g_queue[10..11].g_entry*``)
+arrive earliest, and the ray control's ray data clock (320 flops) and group
+3's ``group_clk`` branches latest. The trunk's gate rounds pad an early gate
+ahead of its clock pin, but leave a late one as it is, so the spread is set
+by the latest gated branches. Bringing those forward, or padding every
+other branch up to them, is the next change to the trunk.
+
+Run 103: gated elements in the trunk's target
+---------------------------------------------
+
+The trunk pads every element up to the latest tile or ungated element, and
+leaves later gated elements as they are. Run 103 (scratch copy of the
+clock tree on run 95) counts the gated elements in that target as well.
+The target rose from 910.4 to 957.3 ps and the padding grew from 371 to
+568 buffers (elements and single gates),
+but the spread at the sinks stayed where it was, and hold got worse:
+
+================================= ================== ==================
+figure                            run 98             run 103
+================================= ================== ==================
+core clock sinks at SS (ps)       668.3 to 1,001.8   716.7 to 1,049.1
+element means apart, SS and FF    53.2, 38.5         50.4, 38.9
+setup WNS, TNS at SS (ps)         -2.5, -17.5        -3.5, -12.9
+hold WNS, TNS at FF (ps)          -22.7, -31,836.7   -29.5, -38,164.4
+hold buffers                      10,330 (4.62%)     10,315 (4.60%)
+================================= ================== ==================
+
+The spread lies inside the elements, between single gated branches, and
+not between the elements' means, so the change was dropped. The latest
+single gates have to be brought forward (or split) rather than the rest
+padded.
+
 Not run
 -------
 
-- The global-route stage to its end. Run 64 (the stage on run 63) was
-  stopped by hand in its 27th extra iteration, 2.5 hours in, run 71 (on
-  run 69) in its 6th, run 74 (on run 73) in its 4th, run 78 (on run 77)
-  in its 19th, run 88 (on run 86) in its 3rd and run 92 (on run 86) in its
-  25th. None wrote a database or an overflow figure. The stage has not
-  been run on run 93.
+- The global-route stage to its end. Runs 64, 71, 74, 78, 88, 92 and 96
+  were stopped by hand in their extra iterations, and run 100 reached no
+  overflow but was stopped at the stage's limit in the incremental route
+  of its first repair round. None wrote a database.
 - Detailed route, finishing, GDS and sign-off of the top, and flat timing.

@@ -13,10 +13,13 @@ the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 **Status: the tile is signed off, the top is not.** RTL, testbench,
 constraints and the flow are in place for both levels. The tile, routed in
 run 50 and mended by the flow's ECO stage on the routed database (run 53),
-passes its whole sign-off run (SIGNOFF PASS). The top has been placed and
-taken through its clock tree, where its setup nearly meets and its hold is
-repaired only to -20 ps, and its congestion map after the tree is clear in
-the spine. It has not been routed. RTL freeze is not declared.
+passes its whole sign-off run (SIGNOFF PASS), and passed it again when
+rebuilt from an empty build folder (run 80). The top has been placed, taken
+through its clock tree, where its setup nearly meets and its hold is
+repaired only to -20 ps. Its global router reached no overflow for the
+first time (run 100), but the stage's timing repair after it did not end
+within the stage's limit, so no routed database exists yet. RTL freeze is
+not declared.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -31,14 +34,14 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
 | hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS -100.7 ps, TNS -283.8 ps, all on group 0's reset net (run 84, missed; +3.8 ps in run 76 before the group registers were fixed); after the clock tree -6.5 ps (TNS -33.5 ps) and hold -24.8 ps at FF (TNS -32,635.1 ps), with hold repaired to -20 ps (run 93) | runs 76, 84 and 93 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +1.7 ps, TNS 0.0 (run 95); after the clock tree -2.5 ps (TNS -17.5 ps) and hold -22.7 ps at FF (TNS -31,836.7 ps), with hold repaired to -20 ps (run 98) | runs 95 and 98 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the top and the tile's whole run, RTL of 58f900d |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 90,080 cells, 14,059.0 um2 placed | runs 54 and 84 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
 | tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 50 |
@@ -47,29 +50,32 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
-| top clock trunk | to the tiles' insertion | element means within 46.3 ps at SS and 38.4 ps at FF; 670.1 to 995.5 ps at the core clock's flops at SS (325.4 ps spread), worst clock slew at a flop 226.9 ps | run 93, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 2,326 after five iterations with the group registers fixed beside their groups (run 94), all in the columns and where the strips meet them, none in the spine (map in `runs/rtu_top_congestion.png`); 14,239 in run 79, over tile 4 and in the band's middle; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70) and 20,374 (run 75) before; the stage has not yet ended without overflow | runs 57 to 94 (`make top-congestion-map`) |
+| top clock trunk | to the tiles' insertion | element means within 53.2 ps at SS and 38.5 ps at FF; 668.3 to 1,001.8 ps at the core clock's flops and tile pins at SS (333.5 ps spread), worst clock slew at a flop 226.3 ps | run 98, `flow/scripts/clock_report.tcl` |
+| top global route | no overflow (spine congestion map, D8) | overflow 0 after 23 extra iterations (run 100, the global-route stage by `make`, which then stopped at its 3-hour limit in the incremental route of its repair); congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`), 2,326 in run 94 before the node arbiters were spread and M4 to M7 held back less; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70), 20,374 (run 75) and 14,239 (run 79) before | runs 57 to 101 |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups, among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on run 80 |
 
 ## Open work
 
-- The top has no detailed route yet. With the group registers fixed in the
-  strips beside their groups, the overflow after the tree fell from 14,239
-  (run 79) to 2,326 (run 94), and what is left lies in the columns and
-  where the strips meet them (`runs/top_route.rst`). The global-route stage
-  has not yet ended: runs 61, 64, 71, 74, 78, 88 and 92 stopped at its
-  limit or by hand, the last one in its 25th extra iteration.
-- Placement misses the placed figure of -56 ps by 44.7 ps (run 84), on
-  group 0's reset register, which resets registers from group 0 to the east
-  column in one cycle. The repair after the tree closes that path (run 93).
-- After the clock tree the top reads -6.5 ps of setup at SS and -24.8 ps of
-  hold at FF (run 93). Hold is repaired only to -20 ps for now. The core
-  clock's flops spread over 325 ps at SS below taps whose means agree
-  within 46 ps, and the worst clock slew at a flop is 226.9 ps. Runs 59
-  to 69 had copies of a node arbiter's spine clock gate (up to 737 ps of
-  clock slew); the source of those copies was not found.
+- The top has no detailed route yet. Its global router ended without
+  overflow for the first time in run 100, once each node arbiter's
+  registers were spread over its quarter of the east column and M4 to M7
+  held back the tile's shares (`runs/top_route.rst`). The incremental route
+  after the stage's first repair round, whose legalizer counted nine more
+  cells than before it, then ran
+  until the stage's 3-hour limit, so the stage wrote no database. The
+  repair has to be made cheaper at the top before detailed route,
+  finishing, GDS and a whole sign-off run.
+- Hold at the top is repaired only to -20 ps. A full repair to +5 ps on run
+  95 (run 102) took 19,857 hold buffers and left setup at -167.2 ps, so the
+  cause is to be mended in the tree instead: the core clock's sinks (flops
+  and tile pins) spread over 333.5 ps at SS (run 98), and whole gated
+  branches stand apart, the triangle arbiter's queue entries earliest and
+  the ray control's ray data and group 3's group registers latest. The
+  worst clock slew at a flop is 226.3 ps. Padding every element up to the latest
+  gated one moved the whole tree 47 ps later and left the spread as it was
+  (run 103).
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
   shortest reset that the bench runs; resets of one to four cycles fail in
