@@ -61,21 +61,20 @@ after placement unless a row says otherwise.
 - The top has no detailed route yet. Its global router ended without
   overflow for the first time in run 100, once each node arbiter's
   registers were spread over its quarter of the east column and M4 to M7
-  held back the tile's shares (`runs/top_route.rst`). The incremental route
-  after the stage's first repair round, whose legalizer counted nine more
-  cells than before it, then ran
-  until the stage's 3-hour limit, so the stage wrote no database. The
-  repair has to be made cheaper at the top before detailed route,
-  finishing, GDS and a whole sign-off run.
+  held back the tile's shares (`runs/top_route.rst`). The incremental
+  route after the stage's first repair round, whose legalizer counted nine
+  more cells than before it, then ran until the stage's 3-hour limit, so
+  the stage wrote no database. The repair has to be made cheaper at the top
+  before detailed route, finishing, GDS and a whole sign-off run.
 - Hold at the top is repaired only to -20 ps. A full repair to +5 ps on run
   95 (run 102) took 19,857 hold buffers and left setup at -167.2 ps, so the
   cause is to be mended in the tree instead: the core clock's sinks (flops
   and tile pins) spread over 333.5 ps at SS (run 98), and whole gated
   branches stand apart, the triangle arbiter's queue entries earliest and
   the ray control's ray data and group 3's group registers latest. The
-  worst clock slew at a flop is 226.3 ps. Padding every element up to the latest
-  gated one moved the whole tree 47 ps later and left the spread as it was
-  (run 103).
+  worst clock slew at a flop is 226.3 ps. Padding every element up to the
+  latest gated one moved the whole tree 47 ps later and left the spread as
+  it was (run 103).
 - The node-cache ports go low four edges into a core reset (D28), and the
   integration notes require `rst_n` low for five cycles or more, the
   shortest reset that the bench runs; resets of one to four cycles fail in
