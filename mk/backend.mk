@@ -55,15 +55,17 @@ build/%/6_global_route.odb: build/%/6_global_route.stamp
 # detailed route
 # The tile's first detailed route was stopped at a two-hour limit with 12 markers left
 # (eight shared threads), so the stage gets five hours.
-# ROUTE_END_ITERATION=N ends the router after its Nth optimization iteration (empty: its own end).
-ROUTE_END_ITERATION ?=
+# ROUTE_END_ITERATION_<level>=N ends that level's router after its Nth optimization iteration
+# (empty: its own end). It is set per level, so that a top run leaves the tile's route current.
+ROUTE_END_ITERATION_rtu_tile ?=
+ROUTE_END_ITERATION_rtu_top ?=
 build/%/6_route.stamp: build/%/6_global_route.odb FORCE
-	@STAMP_SETTINGS="$(ROUTE_END_ITERATION)" $(FLOW_STAMP) $@ build/$*/6_global_route.odb flow/scripts/route.tcl flow/scripts/supply_vias.tcl \
+	@STAMP_SETTINGS="$(ROUTE_END_ITERATION_$*)" $(FLOW_STAMP) $@ build/$*/6_global_route.odb flow/scripts/route.tcl flow/scripts/supply_vias.tcl \
 	  flow/$*/back_end.tcl
 
 build/%/6_route.odb: build/%/6_route.stamp
 	@STAGE_TIMEOUT=18000 $(FLOW_STAGE) build/$*/logs/6_route.log $@ \
-	  env $(call flow_env,$*) $(call backend_views,$*) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	  env $(call flow_env,$*) $(call backend_views,$*) ROUTE_END_ITERATION=$(ROUTE_END_ITERATION_$*) \
 	  STAGE_INPUT=build/$*/6_global_route.odb openroad -no_init -exit flow/scripts/route.tcl
 
 # ECO on the routed database: supply via arrays trimmed beside cells' own V1 cuts, slew and hold
@@ -127,9 +129,15 @@ runs/rtu_tile_routed.png: build/rtu_tile/6_final.odb flow/scripts/routed_picture
 	  env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/routed_picture.py build/rtu_tile/6_final.def $@ \
 	  $(FLOW_HOME)/platforms/asap7
 
+# picture of the routed top, its tiles drawn as outlines
+runs/rtu_top_routed.png: build/rtu_top/6_final.odb flow/scripts/routed_picture.py $(ROUTED_VIEWS)/rtu_tile.lef
+	@$(FLOW_STAGE) build/rtu_top/logs/routed_picture.log $@ \
+	  env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/scripts/routed_picture.py build/rtu_top/6_final.def $@ \
+	  $(FLOW_HOME)/platforms/asap7 $(ROUTED_VIEWS)/rtu_tile.lef
+
 # targets by level and stage
 .PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-views-routed tile-routed-picture
-.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-congestion-map
+.PHONY: top-cts top-global-route top-route top-eco top-final top-gds top-congestion-map top-routed-picture
 tile-cts: build/rtu_tile/5_cts.odb
 tile-global-route: build/rtu_tile/6_global_route.odb
 tile-route: build/rtu_tile/6_route.odb
@@ -145,3 +153,4 @@ top-route: build/rtu_top/6_route.odb
 top-eco: build/rtu_top/6_eco.odb
 top-final: build/rtu_top/6_final.odb
 top-gds: build/rtu_top/6_final.gds
+top-routed-picture: runs/rtu_top_routed.png

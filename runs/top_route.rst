@@ -881,6 +881,57 @@ not between the elements' means, so the change was dropped. The latest
 single gates have to be brought forward (or split) rather than the rest
 padded.
 
+Run 104: the global-route stage without repair
+----------------------------------------------
+
+Run 100's log, read again, shows where its time went. ``repair_design``
+printed its first row (``0 | +0.0% | 0 | 0 | 0 | 114329``) and then six
+legalizations of its own (97,029 to 97,114 cells), and it had printed no
+further row when the limit stopped the stage. The stage was still in
+``repair_design``, ahead of its first repair round, and not in the
+incremental route as the entry above says.
+
+The level's ``routing.tcl`` now sets the number of repair rounds after the
+global route. The tile keeps two. The top has none, so that its stage ends
+with a database, and its timing is left to the clock tree's repair and the
+routed ECO. ``make top-global-route FLOW_THREADS=8`` on run 98 took 81
+minutes, of which pin access took 8 and the router 68 (the same 23 extra
+iterations and 4,228,864 um as run 100). Overflow is 0.
+
+Timing on the global route's parasitics is far from the clock tree's
+placement estimate:
+
+================================= ================== ==================
+figure                            run 98 (tree)      run 104 (route)
+================================= ================== ==================
+setup WNS, TNS at SS (ps)         -2.5, -17.5        -625.7, -81,304.3
+hold WNS, TNS at FF (ps)          -22.7, -31,836.7   -102.2, -111,499.2
+core clock sinks at SS (ps)       668.3 to 1,001.8   736.6 to 1,137.8
+worst clock slew at a flop (ps)   226.3              288.3
+================================= ================== ==================
+
+The worst path runs from node arbiter 0 to the group registers, where one
+BUFx3 drives 62.5 fF through 364 ps of wire:
+
+.. code-block:: text
+
+     1   62.5   69.1   43.1 1211.3 v place36296/Y (BUFx3_ASAP7_75t_L)
+               1092.9  364.4 1575.8 v wire57265/A (BUFx16f_ASAP7_75t_SL)
+                            -625.7   slack (VIOLATED)
+
+On these parasitics 1,518 pins are over the 320 ps slew limit (scratch
+session on run 104). ``report_wire_length -global_route`` on the worst of
+their nets shows two kinds. Flops with an SDFHx1 output drive loads 80 to
+120 um away over 90 to 120 um of M2 and 30 to 50 um of M3 (for example
+``u_ray_control.g_queue[3].slot_0[0]_reg/QN``), since the router takes M2,
+the cheapest horizontal layer, for long runs. Nets beside the west column
+detour over M4 to M7 for 150 to 200 um to reach loads 25 um away. The
+placement estimate sees neither.
+
+A repair on these parasitics in a fresh session on run 104 (scratch) had
+inserted 1,546 buffers by its 37,000th net, when its own legalization
+failed on 10 cells (DPL-0036) and stopped it.
+
 Not run
 -------
 

@@ -2,6 +2,9 @@
 include = "signoff/rtu_top.limits.toml"
 design = "design.json"
 
+# sixteen tiles flattened into the top's GDS and netlists, so every tool gets four times its time
+patience = 4
+
 [files]
 synth = "build/rtu_top/1_synth.v"
 odb = "build/rtu_top/6_final.odb"

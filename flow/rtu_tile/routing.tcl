@@ -9,3 +9,7 @@
 # five gcells beside the nrsp_data pins (M2, M5, M6), so M4 to M6, which carry 27%, 13% and 5%, give
 # up less.
 set layer_adjustments {M2 0.4 M3 0.3 M4 0.15 M5 0.1 M6 0.1}
+
+# rounds of timing repair on the global route's parasitics, each followed by legalization and an
+# incremental route
+set repair_rounds 2

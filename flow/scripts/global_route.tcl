@@ -34,9 +34,9 @@ if {$overflow > 0} {
   error "global route: overflow $overflow"
 }
 
-# timing repair on the global route
+# timing repair on the global route, in as many rounds as the level's routing.tcl sets
 # Legalizing the new cells and rerouting their nets took setup from 0 to -11.5 ps and hold from
-# +8 to -7.3 ps in a first run, so repair runs twice.
+# +8 to -7.3 ps in a first run of the tile, so the tile repairs twice.
 source $scripts/repair_hold.tcl
 proc repair_round {round} {
   estimate_parasitics -global_routing
@@ -53,10 +53,19 @@ proc repair_round {round} {
   }
   return $overflow
 }
-estimate_parasitics -global_routing
-repair_design {*}$repair_design_options
-repair_round 1
-set repair_overflow [repair_round 2]
+if {![info exists repair_rounds] || ![string is integer -strict $repair_rounds] || $repair_rounds < 0} {
+  error "global route: the level's routing.tcl sets no repair_rounds"
+}
+set repair_overflow $overflow
+if {$repair_rounds > 0} {
+  estimate_parasitics -global_routing
+  repair_design {*}$repair_design_options
+  for {set round 1} {$round <= $repair_rounds} {incr round} {
+    set repair_overflow [repair_round $round]
+  }
+} else {
+  puts "global route: no timing repair at this level (repair_rounds 0)"
+}
 check_placement -verbose
 global_connect
 source $scripts/check_supply.tcl

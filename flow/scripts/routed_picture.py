@@ -1,4 +1,4 @@
-"""Picture of a routed level: signal wires on M2 to M6 over the cell rows, from the DEF and the LEFs."""
+"""Picture of a routed level: signal wires on M2 to M7 over the cell rows, from the DEF and the LEFs."""
 import glob
 import sys
 
@@ -6,11 +6,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file, platform = sys.argv[1:4]
+block_lefs = sys.argv[4:]
 
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + \
-    sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    sorted(glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + block_lefs
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE : 1/0"
@@ -38,6 +39,7 @@ styles = [
     ("M4", 0xd9a030),
     ("M5", 0xc04040),
     ("M6", 0x8050b0),
+    ("M7", 0x30a0a0),
     ("M3.PIN", 0x202020),
     ("M5.PIN", 0x202020),
 ]
