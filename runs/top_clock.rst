@@ -400,3 +400,69 @@ run 55 and before the repair's buffers, and they hold 5,529 and 3,676
 fixed registers. They need to be wider, or the fixed registers spread
 further along the strips, before the top can route; that has not been
 tried.
+
+Runs 107 to 112: the gated branches brought together
+----------------------------------------------------
+
+Run 98's core clock flops arrive over 213 ps at SS, and that spread lies
+between whole gated branches. The trunk's handling of the gates has three
+faults, each found on run 98's database with the stage's own wire settings
+(scratch sessions):
+
+- The tree builder moves each gate that it builds below to the middle of its
+  flops. The 18 gates with flops in both strips (triangle queues 3 and 8 to
+  11, the four ``spine_gate`` and the four ``group_gate`` cells) land in the
+  routing band, where the trunk measures and pads them, and the stage's
+  legalization then moves them back up to 39.6 um. Their branches arrive 48
+  to 86 ps earlier than balanced (``g_queue[11]`` 908.0 to 824.2 ps, group 0
+  981.3 to 906.4 ps). This is also why run 103 changed nothing.
+- All gates at a site share one tap, whose own tree is three levels deep
+  for the west column. Below a small gate the builder puts two levels, but
+  below the ray control's ``ray_clk`` (343 sinks) and the port gates (286)
+  it puts three, and balancing can only add delay. These late gates capture
+  the input paths that hold about 62% of run 98's negative hold slack.
+- For the same 18 gates, leaf clusters mix flops of both strips.
+  ``g_group[3].group_clk`` reports ``Leaf buffers 0, Average sink wire length
+  146.28 um``, and its leaf drives ``inst_data_copy[34]`` across the band at
+  210 ps of slew. That flop is run 98's latest (1,001.8 ps).
+
+Each try adds to the one before: run 107 legalizes the tree before it is
+balanced, run 108 gives every gate with more than 100 flops a tap of its own
+(17 gates), run 109 splits each gate with flops in both strips into one
+buffer a strip, and run 111 adds a buffer beside such a gate to drive the
+two. Runs 110 and 112 are runs 109 and 111 with run 102's full hold repair
+(5 ps, ports 20 ps). All are scratch copies of the clock-tree stage on run
+95 at six threads. Flop arrivals leave out the tiles' clock pins.
+
+================================= ================== ================== ================== ================== ==================
+figure                            run 98             run 107            run 108            run 109            run 111
+================================= ================== ================== ================== ================== ==================
+flop arrivals at SS (ps)          788.4 to 1,001.8   836.0 to 1,025.3   836.1 to 972.4     871.2 to 970.3     871.4 to 933.5
+spread of leaf-net means (ps)     213.0              188.9              135.9              99.1               60.9
+hold WNS, TNS at FF (ps)          -22.7, -31,836.7   -23.7, -35,031.3   -43.1, -36,218.4   -22.0, -30,645.9   -24.0, -35,113.8
+hold buffers                      10,330 (4.62%)     10,751 (4.80%)     7,154 (3.25%)      7,077 (3.22%)      6,931 (3.15%)
+setup WNS, TNS at SS (ps)         -2.5, -17.5        +0.7, 0.0          +2.5, 0.0          -0.7, -1.2         +2.2, 0.0
+worst clock slew at a flop (ps)   226.3              226.3              226.3              75.0               75.0
+================================= ================== ================== ================== ================== ==================
+
+Run 108's -43.1 ps is one cross-band leaf that the repair gave up on
+(RSZ-0064), which run 109 removes. Hold TNS with the -20 ps margin is mostly
+input endpoints left near -20 ps (``ray_in_data`` to ``ray_data``, and the
+tiles' responses to ``port_data``), so the buffer count is the better
+measure. With the full repair the new tree comes close but still misses:
+
+================================= ================== ================== ==================
+figure                            run 102            run 110            run 112
+================================= ================== ================== ==================
+hold WNS, TNS at FF (ps)          -27.1, -191.3      -10.9, -134.7      -3.1, -4.1
+hold buffers                      19,857 (8.53%)     16,201 (7.07%)     16,195 (7.06%)
+setup WNS, TNS at SS (ps)         -167.2, -6,697.3   -41.6, -75.9       -19.1, -62.4
+================================= ================== ================== ==================
+
+Run 112 misses setup on ``ray_in_data[151]`` to ``ray_data[151]`` and its
+neighbours, whose worst path carries 11 hold buffers, between the 555 ps
+input budget and a minimum input delay of 0. The margins stay as they are.
+Run 111's trunk goes into ``clock_trunk.tcl``. It adds clock buffers only
+(17 taps and 54 ``BUFx16f`` for the 18 split gates). Runs 104 and 105 were
+built on run 98's tree, before this change. Neither a global route nor
+extraction has been run on the new tree.

@@ -302,6 +302,10 @@ for {set half 0} {$half < 2} {incr half} {
 # delayed apart from the others. The tree builder then builds below every tap and
 # below every clock gate. It skips a net whose driver is one of its own buffers
 # (CTS-0105), so the taps are trunk buffers.
+# A gate with more than large_gate_flops flops has a tap of its own. The tree builder puts one or
+# two more levels below such a gate than below the small ones, so behind the shared tap's tree it
+# arrived 40 to 70 ps after the target (run 98), and balancing can only add delay.
+set large_gate_flops 100
 set clock_buffer [lindex $clock_buffers 0]
 set leaf_nets {}
 set elements {}
@@ -310,15 +314,22 @@ foreach name $site_nodes {
   if {[info exists site_tile($name)]} {
     lappend elements [list $name tile $site_tile($name) $site_tile($name)]
   }
-  if {[llength $site_gates($name)] > 0} {
-    set gated {}
-    foreach pin $site_gates($name) {
-      set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-      set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-      dict set gate_sinks $pin $sinks
+  set small_gates {}
+  set gated {}
+  foreach pin $site_gates($name) {
+    set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    set sinks [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    dict set gate_sinks $pin $sinks
+    if {[llength $sinks] > $large_gate_flops} {
+      drive $site_net($name) [list $pin] $tap_site($name) $clock_trunk_buffer
+      lappend elements [list $name gate $last_input $sinks]
+    } else {
+      lappend small_gates $pin
       lappend gated {*}$sinks
     }
-    lappend leaf_nets [[sta::sta_to_db_net [drive $site_net($name) $site_gates($name) $tap_site($name) $clock_trunk_buffer]] getName]
+  }
+  if {[llength $small_gates] > 0} {
+    lappend leaf_nets [[sta::sta_to_db_net [drive $site_net($name) $small_gates $tap_site($name) $clock_trunk_buffer]] getName]
     lappend elements [list $name gates $last_input $gated]
   }
   if {[llength $site_flops($name)] > 0} {
@@ -327,10 +338,42 @@ foreach name $site_nodes {
   }
 }
 set trunk_buffers $buffer_index
+
+# gates across the band
+# Some gates have flops in both strips, and the tree builder mixed the two strips in its leaf
+# clusters, which left flops on wires across the band with up to 226 ps of slew (run 98). Such a
+# gate drives one buffer in each strip, and the tree builder builds below those. The gate reaches
+# them through a buffer beside it, since driving the band itself took the gate 126 ps.
 set gated_nets {}
 foreach pin $gate_pins {
   set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-  lappend gated_nets [[sta::sta_to_db_net [get_nets -of_objects $output]] getName]
+  set net [get_nets -of_objects $output]
+  set halves [dict create lower {} upper {}]
+  set in_spine 1
+  foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] x y
+    if {$x < $tile_left || $x > $tile_right} {
+      set in_spine 0
+    }
+    dict lappend halves [expr {$y < $middle_y ? "lower" : "upper"}] $sink
+  }
+  if {!$in_spine || [llength [dict get $halves lower]] == 0 || [llength [dict get $halves upper]] == 0} {
+    lappend gated_nets [[sta::sta_to_db_net $net] getName]
+    continue
+  }
+  dict for {half sinks} $halves {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set point [row_point [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+    lappend gated_nets [[sta::sta_to_db_net [drive $net $sinks $point $clock_trunk_buffer]] getName]
+  }
+  set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  drive $net [get_pins -of_objects $net -filter "direction == input"] $location $clock_trunk_buffer
 }
 
 # leaves
@@ -349,6 +392,12 @@ foreach pin [concat $tile_pins $gate_pins $flop_pins] {
 if {[llength $lost] > 0} {
   error "clock trunk: [llength $lost] sinks lost their clock net in the tree builder: [lrange $lost 0 9]"
 }
+
+# The tree is legalized before it is balanced, because the tree builder moves each gate that it
+# builds below to the middle of its flops, off the rows. In run 98 the gates that it had put in
+# the routing band went back to a strip only in the stage's legalization, and their branches then
+# arrived 48 to 86 ps earlier than balanced.
+detailed_placement {*}$legalize_options
 
 # balance
 # Every element is brought to the latest tile flops (tile pin plus the tile's latency) or
@@ -422,7 +471,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set target 0.0
   foreach element $elements {
-    if {[lindex $element 1] ne "gates"} {
+    if {[lindex $element 1] ni {gates gate}} {
       set target [expr {max($target, [element_arrival $element arrival_max_rise $slow_corner])}]
     }
   }
