@@ -117,12 +117,14 @@ run level   design and settings                          stage reached          
 102 top     run 95, clock tree, hold repaired to +5 ps   clock tree (scratch)              -167.2  -6697.3  -27.1  --       --    16979.0 d88d3b5+
 103 top     run 95, clock tree, gates in trunk target    clock tree (scratch)              -3.5    -12.9    -29.5  --       --    16331.9 d88d3b5+
 104 top     run 98, ``make top-global-route``, no repair global route                      -625.7  -81,304  -102.2 0        --    16284.5 c55ca9f+
+105 top     run 104, ``make top-gds``, 3 route passes    GDS (route ended early)           -552.9  -111,352 -53.8  0        56354 16284.5 1e605e0
 107 top     run 95, tree legalized before balancing      clock tree (scratch)              +0.7    0.0      -23.7  --       --    16312.3 c55ca9f+
 108 top     run 107, own taps for gates over 100 flops   clock tree (scratch)              +2.5    0.0      -43.1  --       --    16041.1 c55ca9f+
 109 top     run 108, gates across the band split         clock tree (scratch)              -0.7    -1.2     -22.0  --       --    16039.4 c55ca9f+
 110 top     run 109, hold repaired to +5 ps              clock tree (scratch)              -41.6   -75.9    -10.9  --       --    16704.5 c55ca9f+
 111 top     run 109, split gates driven by a buffer      clock tree (scratch)              +2.2    0.0      -24.0  --       --    16041.4 c55ca9f+
 112 top     run 111, hold repaired to +5 ps              clock tree (scratch)              -19.1   -62.4    -3.1   --       --    16716.7 c55ca9f+
+113 top     run 95, committed trunk, nets named apart    clock tree (scratch)              +2.2    0.0      -24.0  --       --    16041.4 5a98de8+
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:

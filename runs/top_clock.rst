@@ -466,3 +466,10 @@ Run 111's trunk goes into ``clock_trunk.tcl``. It adds clock buffers only
 (17 taps and 54 ``BUFx16f`` for the 18 split gates). Runs 104 and 105 were
 built on run 98's tree, before this change. Neither a global route nor
 extraction has been run on the new tree.
+
+Run 113 is the clock-tree stage with the committed ``clock_trunk.tcl``,
+whose nets now take the prefix ``clock_trunk_net_`` (scratch copy, four
+threads). Its figures equal run 111's (setup +2.2 ps, hold -24.0 ps at FF,
+6,931 hold buffers), and in the Verilog written from its database none of
+the 454 trunk nets shares its name with an instance, against 449 in run
+105's final netlist.

@@ -228,12 +228,14 @@ proc group_sites {group} {
 # buffers
 set buffer_index 0
 # Put a buffer on net at point (dbu), driving the given sinks; returns its output net.
+# Nets and buffers take different prefixes, because the names share one counter and a net may not
+# share its name with an instance in the Verilog netlist (449 did in run 105).
 proc drive {net pins point cell} {
   lassign $point x y
   set net_option [expr {[llength $pins] > 1 ? [list -net [get_full_name $net]] : {}}]
   set buffer [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins \
     -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-    -buffer_name clock_trunk_ -net_name clock_trunk_]
+    -buffer_name clock_trunk_ -net_name clock_trunk_net_]
   incr ::buffer_index
   set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   [sta::sta_to_db_net $output] setSigType CLOCK
