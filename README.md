@@ -55,9 +55,9 @@ after placement unless a row says otherwise.
 | top clock trunk | to the tiles' insertion | element means within 53.2 ps at SS and 38.5 ps at FF; 668.3 to 1,001.8 ps at the core clock's flops and tile pins at SS (333.5 ps spread), worst clock slew at a flop 226.3 ps (run 98); the committed trunk (run 111, scratch, after runs 104 and 105): leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew 75.0 ps | runs 98 and 111, `flow/scripts/clock_report.tcl` |
 | top global route | no overflow (spine congestion map, D8) | overflow 0 after 23 extra iterations (run 104, the global-route stage by `make` in 81 minutes, with no timing repair after it; run 100 stopped at the stage's 3-hour limit in that repair); congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`), 2,326 in run 94 before the node arbiters were spread and M4 to M7 held back less; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70), 20,374 (run 75) and 14,239 (run 79) before | runs 57 to 104 |
 | top detailed route | no DRC marker | 56,354 markers in the router's report after three passes, 68% in the west column and 25% in the east | run 105 |
-| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured | sign-off on run 53 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top: lock, design, bench, coverage and mutants pass, and it has had no whole run | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on run 80 |
+| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured (sign-off's power could not read run 105's netlist) | sign-off on run 53 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists (run 105) the tile's chains shift correctly, and Verilator could not build the top's (trunk names) | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, first whole run on run 105: lock, design, bench, coverage, mutants, grid, placement and corners pass; size open (listed); macros, parasitics, electrical, slack and LVS (1,057 shorts) fail; rtl, structure, crossings, equiv, power, IR drop and the final netlist's gate-level runs could not read the netlist, in which 449 clock-trunk nets share their names with buffers (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on run 105 |
 
 ## Open work
 
