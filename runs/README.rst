@@ -118,6 +118,7 @@ run level   design and settings                          stage reached          
 103 top     run 95, clock tree, gates in trunk target    clock tree (scratch)              -3.5    -12.9    -29.5  --       --    16331.9 d88d3b5+
 104 top     run 98, ``make top-global-route``, no repair global route                      -625.7  -81,304  -102.2 0        --    16284.5 c55ca9f+
 105 top     run 104, ``make top-gds``, 3 route passes    GDS (route ended early)           -552.9  -111,352 -53.8  0        56354 16284.5 1e605e0
+106 top     run 98, global route, ``-resistance_aware``  global route (scratch), stopped   --      --       --     0        --    16284.5 c55ca9f+
 107 top     run 95, tree legalized before balancing      clock tree (scratch)              +0.7    0.0      -23.7  --       --    16312.3 c55ca9f+
 108 top     run 107, own taps for gates over 100 flops   clock tree (scratch)              +2.5    0.0      -43.1  --       --    16041.1 c55ca9f+
 109 top     run 108, gates across the band split         clock tree (scratch)              -0.7    -1.2     -22.0  --       --    16039.4 c55ca9f+

@@ -18,8 +18,9 @@ build rebuilt from an empty folder (run 80). The top has been taken to GDS
 once, however dirty (runs 104 and 105): its global route has no overflow but
 no timing repair after it, and its detailed route was ended after three
 passes with 56,354 markers in the report, 93% of them in the two register
-columns. Its first whole sign-off run ran on that database. RTL freeze is
-not declared.
+columns. Its first whole sign-off run on that database gave SIGNOFF FAIL,
+with 13 groups passed and every miss listed in `signoff/pending`. RTL
+freeze is not declared.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -57,7 +58,7 @@ after placement unless a row says otherwise.
 | top detailed route | no DRC marker | 56,354 markers in the router's report after three passes, 68% in the west column and 25% in the east | run 105 |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured (sign-off's power could not read run 105's netlist) | sign-off on run 53 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists (run 105) the tile's chains shift correctly, and Verilator could not build the top's (trunk names) | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, first whole run on run 105: lock, design, bench, coverage, mutants, grid, placement and corners pass; size open (listed); macros, parasitics, electrical, slack and LVS (1,057 shorts) fail; rtl, structure, crossings, equiv, power, IR drop and the final netlist's gate-level runs could not read the netlist, in which 449 clock-trunk nets share their names with buffers (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on run 105 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, first whole run on run 105: SIGNOFF FAIL, 13 groups pass (among them lock, bench, coverage, mutants, grid, placement, corners, sdc, constrained, exceptions and levels); size open (listed); macros, parasitics, electrical, slack, clocks, routing (76,610 violations), DRC (16,216 markers in 22 rules on 670 sampled windows) and LVS (1,057 shorts) fail, and the record has no top row; rtl, structure, crossings, equiv, power, IR drop and the final netlist's gate-level runs could not read the netlist, in which 449 clock-trunk nets share their names with buffers (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on run 105 |
 
 ## Open work
 
