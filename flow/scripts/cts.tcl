@@ -3,6 +3,32 @@
 source [file join [file dirname [info script]] load.tcl]
 load_design $::env(STAGE_INPUT)
 set block [ord::get_db_block]
+
+# Hard blocks take the abstract of the views that the back end reads (the routed tile's at the
+# top). read_db replaces the libraries that load.tcl read, so the blocks kept the abstract read at
+# the floorplan (run 105: the placed tile's obstructions, 1 um short of the routed tile's shapes).
+# The abstract is read again under a library of its own, and every instance is swapped to it.
+foreach block_name $hard_blocks {
+  set lib_name ${block_name}_[file tail $::env(BLOCK_VIEWS)]
+  if {[[ord::get_db] findLib $lib_name] eq "NULL"} {
+    ord::read_lef_cmd $::env(BLOCK_VIEWS)/$block_name.lef $lib_name "" 0 1
+  }
+  set view_lib [[ord::get_db] findLib $lib_name]
+  if {$view_lib eq "NULL" || [set view_master [$view_lib findMaster $block_name]] eq "NULL"} {
+    error "abstract: no $block_name in $::env(BLOCK_VIEWS)/$block_name.lef"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $block_name && $master ne $view_master} {
+      if {![$inst swapMaster $view_master]} {
+        error "abstract: [$inst getName] can't take $lib_name"
+      }
+      incr swapped
+    }
+  }
+  puts "abstract: $swapped $block_name instances take $::env(BLOCK_VIEWS)/$block_name.lef"
+}
 load_constraints $::env(SDC_FILE)
 set_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
