@@ -1,5 +1,7 @@
-# make signoff: every level rebuilt from a clean state to GDS, sign-off of the tile and
-# then the top, the project's own checks, and one summary. It takes hours and runs outside CI.
+# make signoff: every level built to GDS, sign-off of the tile and then the top, the project's
+# own checks, and one summary. Stages are redone only where their inputs' content changed, so
+# from a clean checkout (or after make signoff-clean) it rebuilds every level, which takes hours
+# and runs outside CI, and on a current build it only judges.
 #
 # The record check of sign-off compares each run's main figures with runs/signoff.csv
 # (columns name, figure, value: one row a level and figure), which sign-off writes itself.
@@ -19,7 +21,6 @@ SIGNOFF_RESULTS := $(SIGNOFF_LOGS)/results.txt
 .PHONY: signoff signoff-clean signoff-build signoff-judge
 
 signoff:
-	@$(MAKE) --no-print-directory signoff-clean
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-judge
 
