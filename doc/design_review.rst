@@ -375,15 +375,22 @@ one is a wrong estimate that the first synthesis or run would have shown.
      - serious
      - Fixed for resets of five cycles or more. The node-cache ports have a
        reset register of their own in the east column, fed with the
-       synchronized core reset and the last group register, so they go low
-       at the fourth edge after ``rst_n`` falls. After a reset of four
-       cycles or less the register is free again for up to four edges
-       before the east column's reset arrives, and the node arbiters can
-       grant in them, so the integration notes now require ``rst_n`` low
-       for at least five core cycles instead of ten.
+       synchronized core reset, the stretch point of the release delay and
+       the last group register, so they go low at the fourth edge after
+       ``rst_n`` falls and stay low to the release after a reset of any
+       length. Shorter resets are open, and no change to the reset chain
+       can close them. A synchronous reset acts two edges after the pin at
+       the earliest, so after a pulse of one cycle a port still offers its
+       last request when the node cache has already left reset. The fabric
+       side's synchronizer of ``rst_n`` also misses a pulse shorter than an
+       ``hclk`` period, and CTRL is then not sent again. The integration
+       notes require ``rst_n`` low for at least five core cycles.
      - ``core_reset``, with resets of 5 and 6 cycles in mid-traffic, each
        followed by rays checked against the reference model, and the
        node-cache ports held low from the fourth edge. It fails on a copy
        of the RTL with the port register tied to the east column's reset.
-       In copies of the run (RTL of commit 55fa8bf), resets of 1 to 4
-       cycles fail and resets of 5 to 10 cycles pass.
+       In copies of the run on the RTL of commit 0137c07 (three seeds
+       each), resets of 1 and 2 cycles leave the core disabled and stop at
+       the watchdog, a reset of 3 cycles fails on ``nc<k>_req_valid``
+       falling after ``rst_n`` has risen, and resets of 4 and 5 cycles
+       pass.

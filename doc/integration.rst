@@ -34,14 +34,24 @@ synchronized inside the RTU, so the pins need no synchronizer. ``hresetn``
 must be held low for at least three fabric cycles and ``rst_n`` for at least
 five core cycles, that is across five rising edges of ``clk``.
 
-The core's minimum comes from the node-cache ports. They go low at the fourth
-edge after ``rst_n`` falls, and stay low to the release only when ``rst_n``
-is held long enough for the east column's own reset to take over at the
-ninth edge. After a shorter pulse the node cache, which shares ``rst_n``,
-leaves reset while a port still offers a request from before it, or after
-the port has been freed and granted a new one. In a copy of the testbench's
-``core_reset`` run, resets of one to four cycles all failed this way (see
-the verification plan), and resets of five to ten cycles passed.
+The core's minimum comes from its synchronizers rather than from the reset
+chain along the spine, which holds every port low to the release after a
+reset of any length. The node-cache ports go low at the fourth edge after
+``rst_n`` falls, or the fifth when the synchronizer takes the fall one edge
+late, and the node cache, which shares ``rst_n``, must still be in reset at
+that edge. After a shorter pulse the cache leaves reset while a port still
+offers a request from before it, takes the request, and later returns a
+response that the core no longer expects. The fabric side sees a core reset
+through its own synchronizer on ``hclk``. A pulse shorter than one fabric
+period (2.5 ns) can pass between two ``hclk`` edges unseen, and then CTRL is
+not sent to the core again, so the core stays disabled until software writes
+CTRL. Five core cycles cover both.
+
+In copies of the testbench's ``core_reset`` run, a reset of one or two cycles
+left the core disabled, with no result after it, and a reset of three cycles
+let the node caches see requests offered after they had left reset. Resets
+of four and five cycles passed. Four cycles has no margin for the late
+synchronizer, which simulation does not show.
 
 ``rst_n`` must be shared with the node cache and the intersection
 partition. A core reset drops every transfer outstanding on both sides of

@@ -593,14 +593,20 @@ The node cache shares ``rst_n``, so the node-cache ports must go low early in
 a core reset, well before the reset has travelled along the spine. Their
 valid and ready registers (``nc<k>_req_valid``, ``nc<k>_rsp_ready``) take a
 reset register of their own in the east column. It is fed with the
-synchronized core reset and the last group register together, so it falls
-one edge after the synchronizer and rises with the east column's register.
-Note that the port registers are only held from edge 4 to the release when
-the synchronized reset lasts until the group chain has reached the east
-column. After a core reset of one cycle they take their reset values at edge
-4, are free again at edges 5 to 8, while the node arbiters are not yet in
-reset and can still grant, and are held from edge 9. This is why ``rst_n``
-has a minimum low time (see the integration notes).
+synchronized core reset, the stretch point of the release delay and the last
+group register, so it falls one edge after the synchronizer, stays low
+through the stretch and rises with the east column's register. The port
+registers therefore hold their reset values from edge 4 to the release after
+a core reset of any length, one cycle included.
+
+Edge 4 is as early as the ports can follow the pin, because the synchronizer
+takes two edges and the reset then needs one register to cross the die. A
+node cache that leaves reset with ``rst_n`` before edge 4 still sees the
+ports offer requests from before the reset, and it takes them. The fabric
+side learns of a core reset through its own synchronizer on ``hclk``, which
+can miss a pulse shorter than one fabric period, and then CTRL is not sent
+to the core again. These two limits set the minimum low time of ``rst_n``
+(see the integration notes).
 
 The table gives, for each region, the core clock edge at which its registers
 first take their reset values, counted from the fall of ``rst_n``, and the
