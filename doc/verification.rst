@@ -298,24 +298,23 @@ ports allowed up to edge 9 as before D28, the 5-cycle reset fails on its
 results alone: rays sent after it return no candidates, or not occluded
 where the reference is occluded.
 
-Copies of the run with three resets of one length, on the RTL of commit
-55fa8bf, show why the minimum is five cycles. After a reset of N cycles
-below five, the node-cache port registers are free again at edges N+4 to 8,
-before the east column's reset arrives, and the node arbiters grant
-requests that the node caches, already out of reset, take. The in-reset
-check fails at those edges in every such copy.
+Copies of the run with resets of one length below five cycles (RTL of
+commit 0137c07, three seeds each) show why the minimum is five. The port
+reset register now holds the node-cache ports low from edge 4 to the release
+after a reset of any length, but a synchronous reset can't act before edge
+2, and the node caches leave reset with ``rst_n``. The fabric side's own
+synchronizer on ``hclk`` can also miss a pulse of one or two core cycles,
+and CTRL is then not sent again.
 
 ======== =====================================================================
 cycles   outcome
 ======== =====================================================================
-1, 2     The caches then offer responses that the unit does not take, and
-         the unit accepts no further ray until the run's watchdog stops it.
-3        A request offered before the reset is withdrawn at edge 4, after the
-         caches have left reset (``nc0_req_valid fell before the
-         transfer``). Rays sent after the reset return wrong results (no
-         candidates, or not occluded where the reference is occluded).
-4        Wrong results as for 3.
-5 to 10  Pass.
+1, 2     The core stays disabled (CTRL not sent again), and the run's
+         watchdog stops it.
+3        A request offered before the reset is withdrawn after ``rst_n`` has
+         risen (``nc<k>_req_valid`` falls before the transfer).
+4, 5     Pass. Four cycles has no margin for a synchronizer that takes the
+         fall one edge late, which simulation does not show.
 ======== =====================================================================
 
 Hit stream
