@@ -70,7 +70,7 @@ define flat_session
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_RESULT=$(CHECK_BUILD)/flat/$(1)_$(2).txt \
   timeout 7200 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit tools/flat_timing.tcl \
   > $(CHECK_BUILD)/flat/$(1)_$(2).log 2>&1; \
-  status=$$?; grep -E '^(flat |FLAT TIMING|Error)' $(CHECK_BUILD)/flat/$(1)_$(2).log; \
+  status=$$?; grep -E '^(flat |parasitics |FLAT TIMING|Error)' $(CHECK_BUILD)/flat/$(1)_$(2).log; \
   [ $$status -eq 0 ] && grep -q '^flat ' $(CHECK_BUILD)/flat/$(1)_$(2).log
 endef
 

@@ -53,28 +53,138 @@ if {[llength $tiles] != 16} {
 }
 
 # parasitics: the top's nets, then each tile's own under its instance
-read_spef $top_spef
+# Each file is read once, the top's first. OpenSTA joins a tile's networks to the
+# top's at the tile pins as the tile is read, and a later read of the top's file replaces the
+# joined networks, so every net across a tile edge would keep only the top's half.
+set spef_messages {}
+proc read_parasitics {args} {
+  global mode corner
+  set status [with_output_to_variable messages [list read_spef {*}$args]]
+  if {$status ne "1"} {
+    fail "$mode $corner: read_spef $args: $status"
+  }
+  foreach line [split $messages "\n"] {
+    if {$line ne ""} {
+      lappend ::spef_messages $line
+    }
+  }
+}
+read_parasitics $top_spef
 foreach tile $tiles {
-  read_spef -path $tile $tile_spef
+  read_parasitics -path $tile $tile_spef
+}
+
+# A SPEF name that the netlists do not hold leaves its net short of parasitics.
+set failures {}
+set listing [file rootname $result_path]_unannotated.txt
+set messages_path [file rootname $result_path]_spef_messages.txt
+file delete -force $listing $messages_path
+if {[llength $spef_messages] > 0} {
+  set messages_file [open $messages_path w]
+  puts $messages_file [join $spef_messages "\n"]
+  close $messages_file
+  lappend failures "[llength $spef_messages] SPEF lines whose names are not in the netlists\
+    (first: [lindex $spef_messages 0]; all in $messages_path)"
+}
+
+# annotation report
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set expected {}
+set unannotated {}
+set partial {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set section unannotated
+    dict set expected unannotated $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set section partial
+    dict set expected partial $count
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend unannotated $name
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    set driver $name
+    dict set partial $driver {}
+  } elseif {$section eq "partial" && [info exists driver] && [regexp {^  (\S+)$} $line -> name]} {
+    dict lappend partial $driver $name
+  } elseif {$line ne ""} {
+    fail "$mode $corner: unparsed line in report_parasitic_annotation: $line"
+  }
+}
+if {![dict exists $expected unannotated] || ![dict exists $expected partial]} {
+  fail "$mode $corner: report_parasitic_annotation gave no counts:\n$annotation"
+}
+if {[llength $unannotated] != [dict get $expected unannotated]
+    || [dict size $partial] != [dict get $expected partial]} {
+  fail "$mode $corner: report_parasitic_annotation lists [llength $unannotated] and\
+    [dict size $partial] drivers against its counts of [dict get $expected unannotated] and\
+    [dict get $expected partial]"
+}
+
+# A driver whose net reaches no load pin anywhere in the hierarchy (an unused input port, or
+# an open output such as a dummy clock load's) has no wire to extract and starts no timed path,
+# so it is not counted. Every other driver without parasitics is.
+proc load_count {pin} {
+  set loads 0
+  set iterator [$pin connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+set loaded {}
+set open {}
+foreach name $unannotated {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    fail "$mode $corner: report_parasitic_annotation names $name, which is not in the netlists"
+  }
+  if {[load_count $pin] > 0} {
+    lappend loaded $name
+  } else {
+    lappend open $name
+  }
+}
+
+set listing_file [open $listing w]
+puts $listing_file "[llength $loaded] drivers with loads and no parasitics"
+foreach name $loaded {
+  puts $listing_file " $name"
+}
+puts $listing_file "[dict size $partial] drivers whose parasitics miss some of their loads"
+dict for {name loads} $partial {
+  puts $listing_file " $name"
+  foreach load $loads {
+    puts $listing_file "  $load"
+  }
+}
+puts $listing_file "[llength $open] drivers without parasitics and without a load, not counted"
+foreach name $open {
+  puts $listing_file " $name"
+}
+close $listing_file
+puts "parasitics $mode $corner: [llength $loaded] drivers with loads and none,\
+  [dict size $partial] that miss loads, [llength $open] drivers of no load not counted"
+
+if {[llength $loaded] > 0} {
+  lappend failures "[llength $loaded] drivers with loads and no parasitics (first: [lindex $loaded 0])"
+}
+if {[dict size $partial] > 0} {
+  lappend failures "[dict size $partial] drivers whose parasitics miss some of their loads\
+    (first: [lindex [dict keys $partial] 0])"
+}
+if {[llength $failures] > 0} {
+  fail "$mode $corner: [join $failures {; }] (listed in $listing)"
 }
 
 # The constraints measure the mean clock arrival for the port budgets, so they are read on
-# the extracted layout. A port load set after the SPEF is timed wrongly until the SPEF is
-# read again, and only the top's nets reach ports.
+# the extracted layout. Their port loads come before that first timing query, so the SPEF
+# need not be read again for them.
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $top_spef
-
-# every driven net must carry parasitics
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  fail "$mode $corner: report_parasitic_annotation gave no count:\n$annotation"
-}
-if {$unannotated > 0} {
-  set listing [file rootname $result_path]_unannotated.txt
-  report_parasitic_annotation -report_unannotated > $listing
-  fail "$mode $corner: $unannotated drivers without parasitics (listed in $listing)"
-}
 
 # setup at the slow corner, hold at the fast one
 set check [expr {$corner eq "FF" ? "hold" : "setup"}]
