@@ -28,6 +28,25 @@ foreach block_name $hard_blocks {
     }
   }
   puts "abstract: $swapped $block_name instances take $::env(BLOCK_VIEWS)/$block_name.lef"
+
+  # The old library goes once no instance uses it, since a lookup by name finds the first
+  # master of that name (sign-off's macros check found the placed abstract in run 114).
+  foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster $block_name]
+    if {$lib ne $view_lib && $master ne "NULL" && [llength [$lib getMasters]] == 1} {
+      set used 0
+      foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $master} {
+          set used 1
+          break
+        }
+      }
+      if {!$used} {
+        puts "abstract: library [$lib getName] removed"
+        odb::dbLib_destroy $lib
+      }
+    }
+  }
 }
 load_constraints $::env(SDC_FILE)
 set_wire_parasitics
