@@ -276,6 +276,57 @@ def raw_cases(rng, count):
         yield unpack_vector(word)
 
 
+def sticky_cases(rng, count):
+    """Exits through an upper face whose distance rests on the sticky bit of its sum.
+
+    The ray starts on the negative side of zero and leaves through a face on the positive side, so the
+    distance to the face is a sum of two magnitudes. The origin lies 4 to 16 binades below the face, with
+    its three guard bits clear and some bits below them set, so that only the sticky bit makes the sum
+    inexact and rounds it up. t_min sits on the exit, where the sum without those bits would miss. The
+    ray is nearly parallel to the other two axes.
+    """
+    produced = 0
+    while produced < count:
+        axis = rng.randrange(3)
+        box = random_box(rng, exponent_range=(118, 126), origin_range=16.0)
+        upper = fp24.expand_plane(fp24.ru32(box["node_origin"][axis]), box["planes"][axis + 3],
+                                  box["exponents"][axis], True)
+        m_upper, e_upper = fp24.decode(upper)
+        if m_upper <= 0:
+            continue
+        gap = rng.randint(4, 16)
+        low_mask = (1 << (gap - 3)) - 1
+        high_bits = rng.getrandbits(16 - gap) << gap if gap < 16 else 0
+        m_origin = 1 << 15 | high_bits | rng.randint(1, low_mask)
+
+        lo, hi = box_bounds(box)
+        origin = [f32((lo[other] + hi[other]) / 2) for other in range(3)]
+        reciprocal = [f32(rng.choice([1.0, -1.0]) * 2.0 ** 20) for _ in range(3)]
+        origin[axis] = f32(-m_origin * 2.0 ** (e_upper - gap))
+        reciprocal[axis] = f32(rng.uniform(0.5, 2.0))
+        case = {**box, "origin": origin, "reciprocal": reciprocal, "t_min": 0, "t_max": POSITIVE_INFINITY,
+                "valid": 1}
+        if not evaluate(case):
+            continue
+
+        low, high = 0, POSITIVE_INFINITY
+        while high - low > 1:
+            middle = (low + high) // 2
+            if evaluate({**case, "t_min": middle}):
+                low = middle
+            else:
+                high = middle
+        case["t_min"] = low
+
+        # without the dropped bits the sum is exact, and the exit falls before t_min
+        truncated = fp24._round((m_upper << gap) + (m_origin & ~low_mask), e_upper - gap, True)
+        exit_time = fp24.mul(truncated, fp24.ru32(reciprocal[axis]), True)
+        if fp24.order_key(exit_time) >= fp24.order_key(fp24.rd32(low)):
+            continue
+        produced += 1
+        yield case
+
+
 GROUPS = [
     (random_cases, 5000),
     (grazing_cases, 3000),
@@ -285,6 +336,7 @@ GROUPS = [
     (touching_cases, 2500),
     (invalid_cases, 500),
     (raw_cases, 1000),
+    (sticky_cases, 300),
 ]
 
 
