@@ -1530,11 +1530,166 @@ module rtu_tb;
     $display("longest ray latency %0d cycles", longest_latency);
     ahb_wait_status(2, 1);
 
-    // Every export request has been answered, so no slot stays reserved once DONATE is cleared.
+    stale_export_case();
+
+    // Every export request has been answered, so no slot stays reserved once DONATE is cleared. The comb of
+    // 14 levels overflows the stack by five entries and restarts at depth 6, so its restart walks the trail
+    // down through depth 5, which the tile traversal of the reference model counts as 34 node visits.
     ahb_write(CTRL, 32'h1);
     repeat (8) @(posedge hclk);
     ahb_wait_status(1, 0);
-    slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
+    round_trip_case();
+    slot_burst(add_ray(new_comb(14, new_triangles()), 28, 15, 0), SLOTS, 34);
+  endtask
+
+  // An export whose ray is killed after its beat 0 has made the reserved slot live is dropped at the install
+  // bus, which it never uses. From two cycles after the kill stage has freed the ray's slots, ray_in_ready may
+  // then be low for the one cycle in which the dropped export is found, and no longer. Each round starts from
+  // an empty unit with one donor ray, whose root has an opaque leaf as child 0 and three chains, so that it
+  // can export as soon as its root has been tested. Its hit is held and let go one cycle later in each round,
+  // so that the kill falls on each step of the export from its beat 0 to its install.
+  localparam int STALE_EXPORT_FIRST_DELAY = 43;
+  localparam int STALE_EXPORT_ROUNDS = 5;
+  localparam int READY_AFTER_HIT = 5;
+  localparam int READY_WATCH_CYCLES = 30;
+
+  int ready_low_cycles = 0;
+  longint ready_watch_from = -1;
+
+  always @(posedge clk)
+    if (ready_watch_from >= 0 && cycle >= ready_watch_from && cycle < ready_watch_from + READY_WATCH_CYCLES
+        && !ray_in_ready)
+      ready_low_cycles++;
+
+  task automatic stale_export_case();
+    logic [31:0] root = new_group();
+    logic [31:0] group = new_group();
+    logic [31:0] triangles = new_triangles();
+    int donor_ray;
+    int dropped = 0;
+
+    put_node(root, group, triangles, {INNER, INNER, INNER, leaf(1)});
+    for (int child = 1; child < 4; child++)
+      put_chain(group + 32'(64 * child), 8, NO_CHILD, NO_CHILD, '0);
+    donor_ray = add_ray(root, 25, 1, 1, triangles);
+
+    for (int round = 0; round < STALE_EXPORT_ROUNDS; round++) begin
+      wait (in_flight == 0);
+      repeat (20) @(posedge clk);
+      tri_hit_hold = 1;
+      watch_id = -1;
+      watch_hit_cycle = -1;
+      send_list.push_back(donor_ray);
+      source_on = 1;
+      wait (next_ray >= send_list.size());
+      watch_id = last_taken_id;
+      repeat (STALE_EXPORT_FIRST_DELAY + round) @(posedge clk);
+      tri_hit_hold = 0;
+      wait (watch_hit_cycle >= 0);
+      ready_low_cycles = 0;
+      ready_watch_from = watch_hit_cycle + READY_AFTER_HIT;
+      wait (cycle >= ready_watch_from + READY_WATCH_CYCLES);
+      ready_watch_from = -1;
+      if (ready_low_cycles > 1)
+        fail($sformatf("stale export case: ray_in_ready low in %0d cycles after the kill of the only ray in flight (hit %0d cycles after the ray)",
+                       ready_low_cycles, watch_hit_cycle - last_accept_cycle));
+      dropped += int'(ready_low_cycles == 1);
+    end
+    watch_id = -1;
+    drain();
+    $display("stale export case: %0d of %0d rounds with an export dropped after the kill", dropped, STALE_EXPORT_ROUNDS);
+    if (dropped == 0)
+      fail("stale export case not reached: no kill fell between an export's beat 0 and its install");
+  endtask
+
+  // With no other traffic on its port, a node visit whose first hit internal child is child 0 takes 27 cycles
+  // from one request at the port to the next (the physical plan's node-visit round trip), and one cycle more
+  // in any tile costs the throughput of D20. The workload's average hides one slow tile, so each tile gets a
+  // chain ray of its own here. The dispatcher fills the lowest tile of each group first, so the tiles below
+  // hold rays whose triangle results are held, which keeps them live and off the node-cache ports, and the
+  // four chain rays of round m go to member m of the four groups, one on each port. The dispatcher picks the
+  // group from free-slot counts two cycles old, so these rays are sent one at a time, with a gap after each.
+  localparam int ROUND_TRIP_CYCLES = 27;
+  localparam int CHAIN_LEVELS = 4;
+  localparam int DECLINE_WINDOW = 320;
+
+  bit round_trip_watch = 0;
+  longint round_trip_last [4] = '{default: -1};
+  int round_trip_visits = 0;
+  int round_trip_longest = 0;
+
+  always @(posedge clk) begin
+    int trip;
+    if (round_trip_watch)
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] && nc_req_ready[k]) begin
+          if (round_trip_last[k] >= 0) begin
+            trip = int'(cycle - round_trip_last[k]);
+            round_trip_visits++;
+            if (trip > round_trip_longest)
+              round_trip_longest = trip;
+            if (trip > ROUND_TRIP_CYCLES)
+              fail($sformatf("nc%0d: a node request of the lone chain ray %0d cycles after the one before, more than the round trip of %0d",
+                             k, trip, ROUND_TRIP_CYCLES));
+          end
+          round_trip_last[k] = cycle;
+        end
+  end
+
+  localparam int DISPATCH_SPACING = 4;
+
+  task automatic send_spaced(input int ray, input int count);
+    repeat (count) begin
+      send_list.push_back(ray);
+      wait (next_ray >= send_list.size());
+      repeat (DISPATCH_SPACING) @(posedge clk);
+    end
+  endtask
+
+  task automatic round_trip_case();
+    logic [31:0] root = new_group();
+    int held_ray;
+    int chain_ray;
+    int first_send;
+    int held = 0;
+
+    put_node(root, '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    held_ray = add_ray(root, 1, 1, 0);
+    chain_ray = add_ray(new_chain(CHAIN_LEVELS), CHAIN_LEVELS, 0, 0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+    tri_hit_hold = 1;
+    source_on = 1;
+    for (int member = 0; member < TILES_PER_GROUP; member++) begin
+      round_trip_last = '{default: -1};
+      round_trip_watch = 1;
+      send_spaced(chain_ray, GROUPS);
+      wait (in_flight == held);
+      round_trip_watch = 0;
+
+      // Member m's tiles take held rays, all of them but in the last round, where one ray in each tile of
+      // member 3 leaves slots free for the donation unit.
+      first_send = sends;
+      send_spaced(held_ray, member < TILES_PER_GROUP - 1 ? GROUPS * RAY_SLOTS : GROUPS);
+      held = in_flight;
+      while (candidates_since(first_send) != sends - first_send || outstanding_total() != 0)
+        @(posedge clk);
+    end
+    $display("round trip case: %0d node visits of lone chain rays, the longest %0d cycles", round_trip_visits, round_trip_longest);
+    if (round_trip_visits != TILES * (CHAIN_LEVELS - 1))
+      fail($sformatf("round trip case: %0d node visits measured, expected %0d", round_trip_visits, TILES * (CHAIN_LEVELS - 1)));
+
+    // Every tile now holds a live slot with no stack entry, so every export request that the donation unit
+    // sends in turn is declined, and the burst after this case finds no slot reserved.
+    ahb_write(CTRL, 32'h3);
+    repeat (DECLINE_WINDOW) @(posedge clk);
+    ahb_write(CTRL, 32'h1);
+    repeat (8) @(posedge hclk);
+    ahb_wait_status(1, 0);
+    tri_hit_hold = 0;
+    drain();
+    latency_check = 1;
   endtask
 
   task automatic run_slow_cache();
