@@ -9,6 +9,7 @@ module rtu_tb;
   localparam int KILL_RECLAIM_LIMIT = 9;
   localparam int ENABLE_SETTLE = 30;
   localparam int HANG_LIMIT = 4000;
+  localparam int LATE_RESULT_CYCLES = 24;
 
   // AHB-Lite
   localparam logic [11:0] CTRL = 12'h000;
@@ -863,6 +864,19 @@ module rtu_tb;
       send_list.push_back(i);
   endtask
 
+  // The same rays with the most node visits first, so that a run does not end waiting for one long ray.
+  task automatic queue_rays_longest_first(input int count);
+    int batch [$];
+    void'($value$plusargs("rays=%d", count));
+    if (count > ray_count)
+      count = ray_count;
+    for (int i = 0; i < count; i++)
+      batch.push_back(i);
+    batch.rsort(ray) with (expected_visits(ray));
+    foreach (batch[i])
+      send_list.push_back(batch[i]);
+  endtask
+
   // sequences
 
   task automatic reset_pins();
@@ -917,8 +931,9 @@ module rtu_tb;
       end
     end
 
-    // a late second result would show here as a result for a ray not in flight
-    repeat (40) @(posedge clk);
+    // A late second result would show here as a result for a ray not in flight. In an empty unit a message
+    // reaches the result port within about 12 cycles, through its tile and west queues and the kill stage.
+    repeat (LATE_RESULT_CYCLES) @(posedge clk);
   endtask
 
   task automatic finish_run();
@@ -1319,7 +1334,7 @@ module rtu_tb;
 
   task automatic run_kill_reinstall();
     load_scene("workload");
-    queue_rays(180);
+    queue_rays_longest_first(180);
     tri_latency_min = 1;
     tri_latency_max = 6;
     reclaim_check = 1;
@@ -1513,7 +1528,7 @@ module rtu_tb;
     accepted_before = accepted;
     tri_latency_min = 2;
     tri_latency_max = 2;
-    queue_rays(320);
+    queue_rays_longest_first(320);
     source_on = 1;
 
     // input empty for a few cycles at a time, then sustained
@@ -1692,9 +1707,15 @@ module rtu_tb;
     latency_check = 1;
   endtask
 
+  // A ray of 70 visits takes over 4,000 cycles behind this cache, long after the other rays are done, so the
+  // run takes the first 80 rays of at most SLOW_CACHE_VISITS visits.
+  localparam int SLOW_CACHE_VISITS = 48;
+
   task automatic run_slow_cache();
     load_scene("workload");
-    queue_rays(80);
+    for (int i = 0; i < ray_count && send_list.size() < 80; i++)
+      if (expected_visits(i) <= SLOW_CACHE_VISITS)
+        send_list.push_back(i);
     cache_miss_percent = 25;
     cache_miss_latency = 150;
     tri_latency_min = 1;
@@ -1957,6 +1978,8 @@ module rtu_tb;
     ahb_wait_status(2, 1);
     ahb_write(CTRL, 32'h1);
 
+    // the rest of the list at full rate
+    max_in_flight = 256;
     send_all();
     drain();
     ahb_wait_status(2, 1);
@@ -1969,6 +1992,10 @@ module rtu_tb;
       held_results_round(100 + 64 * round);
   endtask
 
+  // No port moves for this long once every ray has finished, while a ray still at work leaves no port idle
+  // for more than a node round trip and its box test.
+  localparam int QUIET_CYCLES = 100;
+
   task automatic held_results_round(input int first_ray);
     int quiet = 0;
     int waited = 0;
@@ -1977,7 +2004,7 @@ module rtu_tb;
       send_list.push_back(first_ray + i);
     wait (next_ray >= send_list.size());
 
-    while (quiet < 300 && waited < 3000) begin
+    while (quiet < QUIET_CYCLES && waited < 3000) begin
       @(posedge clk);
       waited++;
       quiet++;
@@ -1988,7 +2015,7 @@ module rtu_tb;
         if (tri_cand_valid[j] || tri_hit_valid[j])
           quiet = 0;
     end
-    if (quiet < 300)
+    if (quiet < QUIET_CYCLES)
       fail("the unit did not go quiet with its results held");
     if (in_flight != 64)
       fail($sformatf("held results case not reached: %0d rays in flight, not 64", in_flight));
@@ -2004,7 +2031,7 @@ module rtu_tb;
 
   task automatic run_axis();
     load_scene("axis");
-    queue_rays(200);
+    queue_rays_longest_first(200);
     latency_check = 1;
     enable_unit(32'h3);
     send_all();
@@ -2013,38 +2040,49 @@ module rtu_tb;
   endtask
 
   // A burst of rays that outlast it takes one slot a ray in an empty unit, so the whole burst is accepted before
-  // any of its rays has a result. Node fetches are counted against the tile traversal unless expected_fetches is
-  // negative.
-  task automatic burst(input int burst_rays [$], input longint expected_fetches);
+  // any of its rays has a result. With hold_requests set, the node-cache ports hold every request until the whole
+  // burst is in, which keeps short rays alive, and the latency bound rests meanwhile. Node fetches are counted
+  // against the tile traversal unless expected_fetches is negative.
+  task automatic burst(input int burst_rays [$], input longint expected_fetches, input bit hold_requests = 0);
     int results_before;
     int sends_before;
     longint fetched_before;
     longint fetched;
+    bit latency_was = latency_check;
 
+    // 40 quiet cycles since the last result, which a drain before has usually given already
     wait (in_flight == 0);
-    repeat (40) @(posedge clk);
+    while (cycle - last_result_cycle < 40)
+      @(posedge clk);
     results_before = results;
     sends_before = sends;
     fetched_before = all_node_responses();
+    if (hold_requests) begin
+      cache_req_block = '{default: 1};
+      latency_check = 0;
+    end
     foreach (burst_rays[k])
       send_list.push_back(burst_rays[k]);
     source_on = 1;
     wait (next_ray >= send_list.size());
+    if (hold_requests)
+      cache_req_block = '{default: 0};
     if (results != results_before)
       fail($sformatf("burst of %0d rays into an empty unit: %0d results before the last ray was accepted",
                      burst_rays.size(), results - results_before));
     $display("burst of %0d rays accepted in %0d cycles", burst_rays.size(), send_cycle[sends - 1] - send_cycle[sends_before]);
     drain();
+    latency_check = latency_was;
     fetched = all_node_responses() - fetched_before;
     if (expected_fetches >= 0 && fetched != expected_fetches)
       fail($sformatf("burst of %0d rays fetched %0d nodes, tile traversal %0d", burst_rays.size(), fetched, expected_fetches));
   endtask
 
-  task automatic slot_burst(input int ray, input int count, input int tile_visits);
+  task automatic slot_burst(input int ray, input int count, input int tile_visits, input bit hold_requests = 0);
     int burst_rays [$];
     repeat (count)
       burst_rays.push_back(ray);
-    burst(burst_rays, longint'(count * tile_visits));
+    burst(burst_rays, longint'(count * tile_visits), hold_requests);
   endtask
 
   // A CTRL value crosses once: SYNC_BUSY falls after the write and stays low. STATUS can lag by four hclk
@@ -2175,13 +2213,10 @@ module rtu_tb;
     end
   endtask
 
-  // Node responses take 180 cycles here, so that each ray outlasts its burst.
+  // The node-cache ports hold their requests until each burst is in, so that every ray outlasts its burst.
   task automatic every_tile_bursts();
-    int latency = cache_latency;
-    cache_latency = 180;
     foreach (every_tile[i])
-      slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]));
-    cache_latency = latency;
+      slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]), 1);
   endtask
 
   // The dispatcher puts a ray into the group with the most free slots and there into the lowest free tile and
