@@ -3,7 +3,7 @@
 BENCH_BUILD ?= build/bench
 BENCH_PROGRAM := $(BENCH_BUILD)/obj/rtu_tb
 BENCH_PERIOD_NS := 1.111
-BENCH_RUNS := workload backpressure double_hit kill_reinstall overflow donation slow_cache core_reset fabric_reset registers axis boxes
+BENCH_RUNS := workload backpressure double_hit kill_reinstall overflow_axis donation slow_cache core_reset core_reset_short fabric_reset registers boxes
 
 BENCH_RTL := rtl/rtu_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_TB := tb/rtu_tb_pkg.sv tb/rtu_tb_node_cache.sv tb/rtu_tb_intersect.sv tb/rtu_tb_hold_check.sv tb/rtu_tb.sv

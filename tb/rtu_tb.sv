@@ -997,9 +997,11 @@ module rtu_tb;
       "donation": run_donation();
       "slow_cache": run_slow_cache();
       "core_reset": run_core_reset();
+      "core_reset_short": run_core_reset_short();
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
       "axis": run_axis();
+      "overflow_axis": run_overflow_axis();
       "boxes": run_boxes();
       default: begin
         fail($sformatf("unknown test %s", test));
@@ -1815,6 +1817,68 @@ module rtu_tb;
     ahb_wait_status(2, 1);
   endtask
 
+  // Core resets of one to four cycles, shorter than the minimum in the integration notes (D28). Each falls
+  // in mid-traffic as in core_reset, a ray is offered and CTRL is read in the first cycle after it ends, and
+  // the rays sent after it are checked against the reference. The ports are held to the reset table, as
+  // after every core reset, since no port may take a transfer while the logic behind it is in reset. The
+  // longest goes first, so that each length is judged before a shorter one has failed.
+  localparam int BRIEF_RESET_CYCLES [4] = '{4, 3, 2, 1};
+  localparam int RAYS_PER_BRIEF_RESET = 40;
+  localparam int BRIEF_RESET_LIMIT = 1500;
+
+  task automatic brief_core_reset(input int low_cycles);
+    int lost_before = lost_rays;
+    int results_before;
+    longint start;
+
+    for (int i = 0; i < RAYS_PER_BRIEF_RESET; i++)
+      send_list.push_back(send_list.size() % ray_count);
+
+    do @(negedge clk);
+    while (!mid_traffic());
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    drop_rays_in_flight();
+    if (!ray_in_valid)
+      fail($sformatf("core reset of %0d cycles: no ray offered in the first cycle after it", low_cycles));
+    ahb_expect(CTRL, 32'h3, '1, 1);
+    $display("core reset of %0d cycles, ending in cycle %0d: %0d rays lost", low_cycles, cycle, lost_rays - lost_before);
+
+    results_before = results;
+    start = cycle;
+    while (results < results_before + RESULTS_AFTER_RESET && cycle - start < BRIEF_RESET_LIMIT)
+      @(posedge clk);
+    if (results < results_before + RESULTS_AFTER_RESET) begin
+      fail($sformatf("core reset of %0d cycles: %0d results in the %0d cycles after it", low_cycles,
+                     results - results_before, BRIEF_RESET_LIMIT));
+      finish_run();
+    end
+  endtask
+
+  task automatic run_core_reset_short();
+    int only_cycles;
+    load_scene("small");
+    queue_rays(40);
+    enable_unit(32'h3);
+    source_on = 1;
+    wait (results >= 20 && in_flight >= 8);
+
+    // +brief_reset=N gives the reset of N cycles alone
+    if ($value$plusargs("brief_reset=%d", only_cycles))
+      brief_core_reset(only_cycles);
+    else
+      for (int i = 0; i < $size(BRIEF_RESET_CYCLES); i++)
+        brief_core_reset(BRIEF_RESET_CYCLES[i]);
+    send_all();
+    drain();
+    ahb_wait_status(0, 0);
+    ahb_wait_status(2, 1);
+  endtask
+
   task automatic run_fabric_reset();
     int accepted_before;
     load_scene("small");
@@ -2027,6 +2091,14 @@ module rtu_tb;
     res_stall_percent = 0;
     drain();
     ahb_wait_status(2, 1);
+  endtask
+
+  // The top's runs take overflow and axis as one, to stay within sign-off's twelve runs, and the tile's runs
+  // take them apart. The unit is empty between the two scenes.
+  task automatic run_overflow_axis();
+    run_overflow();
+    exact_candidates = 0;
+    run_axis();
   endtask
 
   task automatic run_axis();
