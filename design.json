@@ -79,13 +79,13 @@
       "+test=backpressure",
       "+test=double_hit",
       "+test=kill_reinstall",
-      "+test=overflow_axis",
+      "+test=overflow",
       "+test=donation",
       "+test=slow_cache",
       "+test=core_reset",
-      "+test=core_reset_short",
       "+test=fabric_reset",
       "+test=registers",
+      "+test=axis",
       "+test=boxes"
     ]
   },

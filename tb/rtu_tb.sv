@@ -1001,7 +1001,6 @@ module rtu_tb;
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
       "axis": run_axis();
-      "overflow_axis": run_overflow_axis();
       "boxes": run_boxes();
       default: begin
         fail($sformatf("unknown test %s", test));
@@ -1549,13 +1548,14 @@ module rtu_tb;
 
     stale_export_case();
 
-    // Every export request has been answered, so no slot stays reserved once DONATE is cleared. The comb of
-    // 14 levels overflows the stack by five entries and restarts at depth 6, so its restart walks the trail
-    // down through depth 5, which the tile traversal of the reference model counts as 34 node visits.
     ahb_write(CTRL, 32'h1);
     repeat (8) @(posedge hclk);
     ahb_wait_status(1, 0);
     round_trip_case();
+
+    // Every export request has been answered, so no slot stays reserved once DONATE is cleared. The comb of
+    // 14 levels overflows the stack by five entries and restarts at depth 6, so its restart walks the trail
+    // down through depth 5, which the tile traversal of the reference model counts as 34 node visits.
     slot_burst(add_ray(new_comb(14, new_triangles()), 28, 15, 0), SLOTS, 34);
   endtask
 
@@ -2091,14 +2091,6 @@ module rtu_tb;
     res_stall_percent = 0;
     drain();
     ahb_wait_status(2, 1);
-  endtask
-
-  // The top's runs take overflow and axis as one, to stay within sign-off's twelve runs, and the tile's runs
-  // take them apart. The unit is empty between the two scenes.
-  task automatic run_overflow_axis();
-    run_overflow();
-    exact_candidates = 0;
-    run_axis();
   endtask
 
   task automatic run_axis();
