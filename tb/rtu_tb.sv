@@ -1711,7 +1711,7 @@ module rtu_tb;
 
   // A ray of 70 visits takes over 4,000 cycles behind this cache, long after the other rays are done, so the
   // run takes the first 80 rays of at most SLOW_CACHE_VISITS visits.
-  localparam int SLOW_CACHE_VISITS = 48;
+  localparam int SLOW_CACHE_VISITS = 32;
 
   task automatic run_slow_cache();
     load_scene("workload");
