@@ -195,17 +195,27 @@ overflow         rays that overflow the stack; the nodes fetched must exceed
                  the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
                  start under load; every result within the stated latency
-                 bound (D6, D13); then ``DONATE`` cleared and a burst of 64
-                 long rays, which must all be accepted before the first
-                 result, so that no export request leaves a slot reserved
+                 bound (D6, D13); then exports dropped after their ray's kill
+                 (see Stale exports); the node-visit round trip of a lone
+                 chain ray in every tile (see Round trip in every tile), and
+                 every tile declining export requests; then ``DONATE``
+                 cleared and a burst of 64 combs of 14 levels, which must
+                 all be accepted before the first result, so that no export
+                 request leaves a slot reserved, and which fetch exactly 34
+                 nodes each
 slow_cache       a quarter of the node requests miss with 150 cycles of
                  latency, every slot outstanding, kills and reinstalls (D7,
-                 D16)
+                 D16), with the first 80 rays of at most 48 visits
 core_reset       ``rst_n`` alone in mid-traffic, then a ray and an AHB-Lite
                  read in the first cycle after the reset ends; then resets
                  of 5 and 6 cycles in mid-traffic, each followed by rays
                  checked against the reference; every port held to the
                  edges of the reset table (D4, D5, D22, D28)
+core_reset_short resets of 4, 3, 2 and 1 cycles, below the minimum of the
+                 integration notes, each in mid-traffic and followed by a
+                 ray and a read of CTRL in the first cycle after it and by
+                 rays checked against the reference; every port held to the
+                 edges of the reset table (D28, fails, see Short core resets)
 fabric_reset     ``hresetn`` alone in mid-traffic and in the data phase of a
                  CTRL write, and a register access in the first cycle after
                  each (D5, D17); then ``hresetn`` on an idle, enabled unit,
@@ -227,13 +237,25 @@ boxes            the boxes scene, each ray's candidates checked against its
                  stalled in 60% of cycles; a burst of fan rays, whose roots
                  push three children, so that every slot inserts below two
                  entries of its stack; one burst for each ray of
-                 ``every_tile.hex``; last, the rays of ``tile_zero.hex`` in
+                 ``every_tile.hex``, with the node-cache ports holding every
+                 request until the burst is in; last, the rays of
+                 ``tile_zero.hex`` in
                  tile 0 alone (see Tile 0 phase); ``STATUS.SYNC_BUSY`` must
                  stay low after each CTRL write has crossed
 ================ ==============================================================
 
 Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
 within 40 reads, so a slot that never completes shows there.
+
+``make bench`` runs the twelve runs of ``design.json`` and then
+``core_reset_short``, which sign-off does not run. That run fails on this
+RTL (D28), and sign-off's coverage and mutants stop on a run that fails,
+while a row ``rtu_top:bench:run/test=core_reset_short`` for a run that
+sign-off does not take fails its bench check as stale. The miss therefore
+stands in ``signoff/pending`` under the project's own key
+``bench/core_reset_short``, which ``make bench`` reads as a listed miss.
+Once D28 is fixed and the run passes, it can take the place of a run in
+``design.json``, where twelve runs is the limit.
 
 The requirements' figures are taken from the workload run: two node visits
 per cycle (sign-off goal 1.95 or more) and the kill and reclaim bound of
@@ -318,6 +340,36 @@ cycles   outcome
 5 to 10  Pass.
 ======== =====================================================================
 
+``core_reset_short`` makes these resets a run of its own, which fails until
+D28 is fixed and stands in ``signoff/pending`` meanwhile. From 20 results
+into ``small`` it gives resets of 4, 3, 2 and 1 cycles, the longest first so
+that each length is judged before a shorter one has failed, each falling as
+in ``core_reset``. A ray is offered and CTRL is read in the first cycle
+after each reset ends, and 16 results of rays sent after it must come
+within 1,500 cycles, checked against the reference. The ports are held to
+the reset table as after every core reset, and the checks that valid and
+data hold until the transfer apply whenever ``rst_n`` is high. The run judges
+what the specification states, so any fix that keeps every port off while
+the logic behind it is in reset, and holds the table, passes it.
+``+brief_reset=N`` gives the reset of N cycles alone. On the RTL of this
+change (``make bench``, seed 1):
+
+======== =====================================================================
+cycles   outcome
+======== =====================================================================
+4        Passes, in the run and alone.
+3        Fails in the run: ``nc1`` and ``nc3`` withdraw an offered request
+         once ``rst_n`` is high again (``nc1_req_valid fell before the
+         transfer``). Alone, from the first reset's traffic, it passes.
+2        Fails in the run and alone: ``tri0`` and ``tri1`` withdraw an
+         offered candidate the same way. In the run, rays sent after the
+         reset then return no candidates or a wrong occluded flag, and the
+         run stops at its limit of 20 errors.
+1        Alone, the 16 results come, but one ray of the later traffic never
+         gets its result (``1 rays in flight and no result for 4000
+         cycles``).
+======== =====================================================================
+
 Hit stream
 ~~~~~~~~~~
 
@@ -371,6 +423,62 @@ The 288 results came 5 cycles after their hits for 78 rays, 6 for 39, 7 for
 this measure, where the workload shows 6. The same run gave 1.965 node
 visits a cycle and ``kill_reclaim_cycles_max`` of 6 in ``workload``, and
 23.7 s of simulation for the twelve runs together.
+
+Stale exports
+~~~~~~~~~~~~~
+
+An export whose ray is killed after its beat 0 has made the reserved slot
+live is dropped at the install bus: its slot is no longer live when the
+donation unit's install state looks at it. The export never takes the
+bus, so once the kill stage has freed the ray's slots, ``ray_in_ready``
+has no reason to stay low beyond the one cycle in which the donation unit
+finds the slot freed. The case in ``donation`` runs five rounds from an
+empty unit, each with one donor ray whose root has an opaque leaf as child
+0 and three chains of eight nodes, so that it can export as soon as its
+root has been tested. Its hit is held and let go one cycle later in each
+round, 44 to 48 cycles after the ray was accepted. From the fifth cycle
+after the hit to the thirtieth, ``ray_in_ready`` may be low in one cycle at
+most, and at least one round must show that one cycle, which only a
+dropped export gives in an empty unit. On the RTL of this change the rounds
+with the hit 45 and 46 cycles after the ray drop their export, the others
+kill the ray before its beat 0 or let the export through.
+
+Round trip in every tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no other traffic on its port, a node visit whose first hit internal
+child is child 0 takes 27 cycles from one request at the port to the next
+(the physical plan's node-visit round trip), and D20 leaves no cycle to
+spare at four slots. A slower visit in one tile hides in the workload's
+average, so ``donation`` gives every tile a chain ray of four levels alone
+on its port. The dispatcher fills the lowest tile of a group first, so in
+round m the tiles of members 0 to m-1 hold rays whose only candidate waits
+on a held triangle result, which keeps them live and off the node-cache
+ports, and the four chain rays of the round go to member m of the four
+groups. The dispatcher chooses the group from free-slot counts two cycles
+old, so these rays are sent one at a time with four cycles between them.
+Each of the 48 intervals between requests of a chain ray must be 27 cycles
+or less, and all 48 must be seen.
+
+Before its final burst the run sets ``DONATE`` for 320 cycles while every
+tile holds such a ray, so that the donation unit asks every tile in turn
+for an export and every tile must decline. A tile that does not answer
+keeps its reservation, and the burst then fails.
+
+We put four faults into a copy of the RTL, each switched on by plusarg in
+the one instance where sign-off's mutant sits, and ``donation`` fails on
+each: the node buffer of tile 1 that never marks an entry half full (round
+trips of 28 cycles at ``nc0``), the restart trail of tile 13 with bit 1 of
+the write depth stuck at 0 in the compare for depth 4 (combs with 14 of
+their 15 candidates and 2,172 fetches for 2,176), the donation unit
+keeping ``ray_in_ready`` low in the cycle of a dropped export (two low
+cycles after the kill in the rounds that drop), and tile 9 never declining
+(the stale export case is not reached, a late export from tile 9 adds a
+visit to the round-trip case, and the final burst fetches 2,177 nodes for
+2,176). The
+same copy with the result queue's load while ``res_ready`` is low never
+taken passes ``registers``, ``donation`` and ``workload``, as the argument
+under Mutants and coverage expects.
 
 Tile 0 phase
 ~~~~~~~~~~~~
@@ -434,6 +542,65 @@ direction already fail in the first half of the run, where tile 0 takes a
 share of the scene's own rays. In the box-test unit bench, with each fault
 moved to every axis in turn, each of the eight changes a hit bit in 1 to 18
 of the 504 rays for every axis.
+
+Run time
+~~~~~~~~
+
+Sign-off asks for all runs together to stay under 40 seconds, because gate
+and mutant runs repeat them many times (``signoff help function``, and
+``seconds`` in ``design.json``). A simulated core cycle costs about half a
+millisecond on this machine whatever the traffic, since every clock edge
+evaluates the triggers of the design's several hundred clock gates, so the
+run time follows the cycles simulated. A build with ``OPT_FAST=-O2`` ran no
+faster than the default ``-Os``, ``--threads 4`` took a fifth off the wall
+time for four times the processor time, Verilator's own ``-O3`` had not
+compiled after 15 minutes, and a fabric clock ten times slower saved 8%,
+so the build options stay as they were. The bench now avoids waiting where
+nothing is checked:
+
+* bursts of one-visit rays hold the node-cache ports until the burst is in,
+  in place of a 180-cycle cache;
+* a burst waits only for the 40 quiet cycles that the drain before it has
+  not already given, and a drain ends after 24 quiet cycles (a message
+  reaches the result port within about 12 in an empty unit);
+* the held-results rounds of ``registers`` wait for 100 quiet cycles, and
+  the run sends the rest of its list at full rate once the ID reuse part
+  is done;
+* ``kill_reinstall``, the sustained part of ``donation`` and ``axis`` send
+  their longest rays first, so that no run ends waiting for one ray;
+* ``slow_cache`` takes rays of at most 32 visits, because a ray of 71
+  visits behind its misses took 3,000 cycles after all the others.
+
+============== ============ ===========
+run            cycles       cycles
+               before       after
+============== ============ ===========
+workload       4,301        4,285
+backpressure   3,429        3,370
+double_hit     5,812        5,747
+kill_reinstall 6,295        5,052
+overflow       4,699        4,683
+donation       7,841        9,731
+slow_cache     5,014        3,624
+core_reset     1,486        1,471
+fabric_reset   1,241        1,210
+registers      6,084        3,953
+axis           1,563        1,262
+boxes          20,594       20,551
+all twelve     68,359       64,939
+============== ============ ===========
+
+``donation`` grew by its stale export and round-trip cases and the longer
+combs of its final burst, and ``boxes`` by one ``every_tile.hex`` burst.
+``core_reset_short`` adds about 950 cycles to ``make bench`` while it stops
+at its limit of 20 errors, and an estimated 2,000 once it passes. Run one
+after the other, each run of the old bench beside the same run of the new,
+with the machine at a load average near 15, the twelve runs took 43.3 s
+before and 39.6 s after, and ``core_reset_short`` 0.5 s more. Sign-off's
+own measure of the twelve was 33.8 s in its mutant run (see Mutants and
+coverage) and 23.7 s in a later run of ``lock,design,bench,coverage`` on
+the final bench, both at a load near 14. The cycles fell by 5% while the new checks were added, which is
+not yet the wide margin under the limit that the gate and mutant runs want.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -574,18 +741,25 @@ Sign-off runs the testbench against mutants of the RTL, so every run must
 fail on some mutant that changes its part of the design, and surviving
 mutants call for new bench checks. The figures below come from
 ``signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants``
-on the RTL and bench of commit b8380da, with the short core resets of
-``core_reset`` and the tile 0 phase of ``boxes``.
+on the RTL of commit 0137c07 with the bench of the change that added the
+cases of survivors 7, 9, 90, 98 and 99 (with ``slow_cache`` still at 48
+visits). The run took the twelve runs of ``design.json``, without
+``core_reset_short``.
 
 ============================== ===================== =====================
 measure                        required              measured
 ============================== ===================== =====================
-lines, all runs together       90%                   99.88% (1,597 of 1,599)
-branches, all runs together    90%                   99.56% (680 of 683)
-mutants over all modules       26 of 30 (85%)        28 of 30
-mutants in control logic       14 of 20 (70%)        16 of 20
-simulation time of all runs    under 40 s            32.2 s
+lines, all runs together       90%                   99.88% (1,646 of 1,648)
+branches, all runs together    90%                   99.57% (692 of 695)
+mutants over all modules       26 of 30 (85%)        30 of 30
+mutants in control logic       14 of 20 (70%)        19 of 20
+simulation time of all runs    under 40 s            33.8 s
 ============================== ===================== =====================
+
+The simulation time was taken with the machine at a load average near 15
+on 15 cores, against 32.2 s for the bench of commit b8380da at an unknown
+load, so the two do not compare (see Run time). Coverage was the same in a
+later run on the final bench, with ``slow_cache`` at 32 visits.
 
 The uncovered lines and branches are the ``test_mode`` bypass of the reset
 synchronizers, which no run selects, and the result queue's load of its
@@ -608,22 +782,37 @@ times ``ray_in_ready`` against the synchronizer, and the held results of
 ``registers`` write every entry of the result queue. The last was added for
 a mutant that never writes entry 29, which the earlier runs did not reach,
 because a result is stored in the queue only while the output register is
-full. The surviving mutants are:
+full. The one surviving mutant is the result queue's load while
+``res_ready`` is low stuck at 0 (control), which is the unreachable case
+above: ``res_valid`` or an empty count holds in every state reached from
+reset, since a result is stored only while ``res_valid`` is set and
+``res_valid`` falls only with the count at zero, so ``load_idle`` is always
+0 and the mutant changes nothing.
 
-* the sticky bit of one distance sum in tile 6 with a shift bit stuck, which
-  changes a result only when an exact sum lands on a rounding edge, and no
-  case found so far does that;
-* a depth compare of the restart trail of one slot in tile 13 with a bit
-  stuck, which shows only when the stale entry differs from the one a
-  restart needs, so a run from all ones misses it with the combs of
-  ``boxes``;
-* in control logic, the result queue's load while ``res_ready`` is low
-  never taken, which is the unreachable case above;
-* in control logic, a dropped export that keeps ``ray_in_ready`` low for
-  one more cycle. The interface states when ``ray_in_ready`` may be high,
-  not that it must be, so the bench has no rule that this breaks;
-* in control logic, a node-buffer entry state in tile 1 and a decline in
-  tile 9.
+The draw before this change left five more, each now caught:
+
+* the sticky bit of tile 6's x exit distance with bit 1 of its shift
+  amount stuck, which leaves the two highest of the dropped bits out of the
+  sticky bit when the exponents differ by 5, 6, 9, 10, 13 or 14. It changes
+  a hit only when the sticky bit alone rounds an exit distance up onto the
+  ray's ``t_min``. The box-test vectors now end with 300 such exits
+  (``sticky_cases`` in ``model/box_vectors.py``), nine of which the fault
+  changes in the box-test unit bench, and vector 20005, whose sticky bit
+  only the middle one of its three dropped bits sets, goes to every tile
+  in ``boxes`` (ray 2506);
+* the restart trail of tile 13 with bit 1 of the write depth stuck in the
+  compare for depth 4, so that a write at depth 6 also writes depth 4. A
+  restart reads that entry only from trail depth 6 on, which the combs of
+  12 levels in ``boxes`` never reach. The final burst of ``donation`` now
+  takes combs of 14 levels, which restart at depth 6;
+* the node buffer of tile 1 that never marks entry 0 half full, so a node
+  landing there moves to the front one cycle late. Only timing changes,
+  which the round trip of every tile now bounds;
+* the donation unit holding ``ray_in_ready`` low in the cycle of a dropped
+  export, now bounded by the stale export case;
+* tile 9 never declining an export request, which kept its reservation
+  until a later donor came. Every tile now declines requests before a
+  burst that needs all 64 slots.
 
 The tile's own draw takes its 50 mutants from the tile's RTL and puts each
 into ``u_tile_0`` of the same bench (``instance`` in
@@ -683,8 +872,9 @@ Not yet verified
   with the sign-off runs. The bench has only been run on the RTL, from zero,
   all-ones and random initial state.
 * Core resets shorter than the five cycles of the integration notes are in
-  no run of the bench. Their failures in copies of ``core_reset`` are
-  listed above.
+  ``core_reset_short``, which fails on this RTL (D28) and is not among
+  sign-off's runs. The 1-cycle reset inside that run is not reached, since
+  the run stops at the 2-cycle one.
 * The scan shift simulation through every chain, and the four-state
   simulation in which no control output is unknown after reset, are the
   project's own scripts and run with ``make signoff``.

@@ -324,8 +324,8 @@ def tight_range(rng, hit, case, crossing=None):
 # Cases whose hit bits turn on seldom used steps inside the box test: a carry in the far-path adder of a
 # distance (box-test vectors 16181 and 3082), the leading-zero count of a plane sum that cancels four to seven
 # leading bits (scene ray 766), the sticky bit of an exit product that is exact (scene ray 674), and the
-# sticky bit of an x exit distance whose dropped bits lie two to three places below its guard bits (box-test
-# vector 20005). They were picked by simulating the box-test pipeline on the scene's cases and on the box-test
+# sticky bit of an x exit distance that only the middle one of its three dropped bits sets (box-test vector
+# 20005). They were picked by simulating the box-test pipeline on the scene's cases and on the box-test
 # vectors with each of these steps altered, which changes the hit bits of every listed ray. Every tile has its
 # own box test, so the testbench sends each of these rays to every tile (every_tile.hex). The vectors of
 # LATE_BOX_VECTOR_CASES come after the tile 0 rays, so that those stay as they were.
