@@ -9,6 +9,7 @@ module rtu_tb;
   localparam int KILL_RECLAIM_LIMIT = 9;
   localparam int ENABLE_SETTLE = 30;
   localparam int HANG_LIMIT = 4000;
+  localparam int LATE_RESULT_CYCLES = 24;
 
   // AHB-Lite
   localparam logic [11:0] CTRL = 12'h000;
@@ -863,6 +864,19 @@ module rtu_tb;
       send_list.push_back(i);
   endtask
 
+  // The same rays with the most node visits first, so that a run does not end waiting for one long ray.
+  task automatic queue_rays_longest_first(input int count);
+    int batch [$];
+    void'($value$plusargs("rays=%d", count));
+    if (count > ray_count)
+      count = ray_count;
+    for (int i = 0; i < count; i++)
+      batch.push_back(i);
+    batch.rsort(ray) with (expected_visits(ray));
+    foreach (batch[i])
+      send_list.push_back(batch[i]);
+  endtask
+
   // sequences
 
   task automatic reset_pins();
@@ -917,8 +931,9 @@ module rtu_tb;
       end
     end
 
-    // a late second result would show here as a result for a ray not in flight
-    repeat (40) @(posedge clk);
+    // A late second result would show here as a result for a ray not in flight. In an empty unit a message
+    // reaches the result port within about 12 cycles, through its tile and west queues and the kill stage.
+    repeat (LATE_RESULT_CYCLES) @(posedge clk);
   endtask
 
   task automatic finish_run();
@@ -982,6 +997,7 @@ module rtu_tb;
       "donation": run_donation();
       "slow_cache": run_slow_cache();
       "core_reset": run_core_reset();
+      "core_reset_short": run_core_reset_short();
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
       "axis": run_axis();
@@ -1319,7 +1335,7 @@ module rtu_tb;
 
   task automatic run_kill_reinstall();
     load_scene("workload");
-    queue_rays(180);
+    queue_rays_longest_first(180);
     tri_latency_min = 1;
     tri_latency_max = 6;
     reclaim_check = 1;
@@ -1513,7 +1529,7 @@ module rtu_tb;
     accepted_before = accepted;
     tri_latency_min = 2;
     tri_latency_max = 2;
-    queue_rays(320);
+    queue_rays_longest_first(320);
     source_on = 1;
 
     // input empty for a few cycles at a time, then sustained
@@ -1530,16 +1546,178 @@ module rtu_tb;
     $display("longest ray latency %0d cycles", longest_latency);
     ahb_wait_status(2, 1);
 
-    // Every export request has been answered, so no slot stays reserved once DONATE is cleared.
+    stale_export_case();
+
     ahb_write(CTRL, 32'h1);
     repeat (8) @(posedge hclk);
     ahb_wait_status(1, 0);
-    slot_burst(add_ray(new_comb(8, new_triangles()), 16, 9, 0), SLOTS, 16);
+    round_trip_case();
+
+    // Every export request has been answered, so no slot stays reserved once DONATE is cleared. The comb of
+    // 14 levels overflows the stack by five entries and restarts at depth 6, so its restart walks the trail
+    // down through depth 5, which the tile traversal of the reference model counts as 34 node visits.
+    slot_burst(add_ray(new_comb(14, new_triangles()), 28, 15, 0), SLOTS, 34);
   endtask
+
+  // An export whose ray is killed after its beat 0 has made the reserved slot live is dropped at the install
+  // bus, which it never uses. From two cycles after the kill stage has freed the ray's slots, ray_in_ready may
+  // then be low for the one cycle in which the dropped export is found, and no longer. Each round starts from
+  // an empty unit with one donor ray, whose root has an opaque leaf as child 0 and three chains, so that it
+  // can export as soon as its root has been tested. Its hit is held and let go one cycle later in each round,
+  // so that the kill falls on each step of the export from its beat 0 to its install.
+  localparam int STALE_EXPORT_FIRST_DELAY = 43;
+  localparam int STALE_EXPORT_ROUNDS = 5;
+  localparam int READY_AFTER_HIT = 5;
+  localparam int READY_WATCH_CYCLES = 30;
+
+  int ready_low_cycles = 0;
+  longint ready_watch_from = -1;
+
+  always @(posedge clk)
+    if (ready_watch_from >= 0 && cycle >= ready_watch_from && cycle < ready_watch_from + READY_WATCH_CYCLES
+        && !ray_in_ready)
+      ready_low_cycles++;
+
+  task automatic stale_export_case();
+    logic [31:0] root = new_group();
+    logic [31:0] group = new_group();
+    logic [31:0] triangles = new_triangles();
+    int donor_ray;
+    int dropped = 0;
+
+    put_node(root, group, triangles, {INNER, INNER, INNER, leaf(1)});
+    for (int child = 1; child < 4; child++)
+      put_chain(group + 32'(64 * child), 8, NO_CHILD, NO_CHILD, '0);
+    donor_ray = add_ray(root, 25, 1, 1, triangles);
+
+    for (int round = 0; round < STALE_EXPORT_ROUNDS; round++) begin
+      wait (in_flight == 0);
+      repeat (20) @(posedge clk);
+      tri_hit_hold = 1;
+      watch_id = -1;
+      watch_hit_cycle = -1;
+      send_list.push_back(donor_ray);
+      source_on = 1;
+      wait (next_ray >= send_list.size());
+      watch_id = last_taken_id;
+      repeat (STALE_EXPORT_FIRST_DELAY + round) @(posedge clk);
+      tri_hit_hold = 0;
+      wait (watch_hit_cycle >= 0);
+      ready_low_cycles = 0;
+      ready_watch_from = watch_hit_cycle + READY_AFTER_HIT;
+      wait (cycle >= ready_watch_from + READY_WATCH_CYCLES);
+      ready_watch_from = -1;
+      if (ready_low_cycles > 1)
+        fail($sformatf("stale export case: ray_in_ready low in %0d cycles after the kill of the only ray in flight (hit %0d cycles after the ray)",
+                       ready_low_cycles, watch_hit_cycle - last_accept_cycle));
+      dropped += int'(ready_low_cycles == 1);
+    end
+    watch_id = -1;
+    drain();
+    $display("stale export case: %0d of %0d rounds with an export dropped after the kill", dropped, STALE_EXPORT_ROUNDS);
+    if (dropped == 0)
+      fail("stale export case not reached: no kill fell between an export's beat 0 and its install");
+  endtask
+
+  // With no other traffic on its port, a node visit whose first hit internal child is child 0 takes 27 cycles
+  // from one request at the port to the next (the physical plan's node-visit round trip), and one cycle more
+  // in any tile costs the throughput of D20. The workload's average hides one slow tile, so each tile gets a
+  // chain ray of its own here. The dispatcher fills the lowest tile of each group first, so the tiles below
+  // hold rays whose triangle results are held, which keeps them live and off the node-cache ports, and the
+  // four chain rays of round m go to member m of the four groups, one on each port. The dispatcher picks the
+  // group from free-slot counts two cycles old, so these rays are sent one at a time, with a gap after each.
+  localparam int ROUND_TRIP_CYCLES = 27;
+  localparam int CHAIN_LEVELS = 4;
+  localparam int DECLINE_WINDOW = 320;
+
+  bit round_trip_watch = 0;
+  longint round_trip_last [4] = '{default: -1};
+  int round_trip_visits = 0;
+  int round_trip_longest = 0;
+
+  always @(posedge clk) begin
+    int trip;
+    if (round_trip_watch)
+      for (int k = 0; k < 4; k++)
+        if (nc_req_valid[k] && nc_req_ready[k]) begin
+          if (round_trip_last[k] >= 0) begin
+            trip = int'(cycle - round_trip_last[k]);
+            round_trip_visits++;
+            if (trip > round_trip_longest)
+              round_trip_longest = trip;
+            if (trip > ROUND_TRIP_CYCLES)
+              fail($sformatf("nc%0d: a node request of the lone chain ray %0d cycles after the one before, more than the round trip of %0d",
+                             k, trip, ROUND_TRIP_CYCLES));
+          end
+          round_trip_last[k] = cycle;
+        end
+  end
+
+  localparam int DISPATCH_SPACING = 4;
+
+  task automatic send_spaced(input int ray, input int count);
+    repeat (count) begin
+      send_list.push_back(ray);
+      wait (next_ray >= send_list.size());
+      repeat (DISPATCH_SPACING) @(posedge clk);
+    end
+  endtask
+
+  task automatic round_trip_case();
+    logic [31:0] root = new_group();
+    int held_ray;
+    int chain_ray;
+    int first_send;
+    int held = 0;
+
+    put_node(root, '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    held_ray = add_ray(root, 1, 1, 0);
+    chain_ray = add_ray(new_chain(CHAIN_LEVELS), CHAIN_LEVELS, 0, 0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+    tri_hit_hold = 1;
+    source_on = 1;
+    for (int member = 0; member < TILES_PER_GROUP; member++) begin
+      round_trip_last = '{default: -1};
+      round_trip_watch = 1;
+      send_spaced(chain_ray, GROUPS);
+      wait (in_flight == held);
+      round_trip_watch = 0;
+
+      // Member m's tiles take held rays, all of them but in the last round, where one ray in each tile of
+      // member 3 leaves slots free for the donation unit.
+      first_send = sends;
+      send_spaced(held_ray, member < TILES_PER_GROUP - 1 ? GROUPS * RAY_SLOTS : GROUPS);
+      held = in_flight;
+      while (candidates_since(first_send) != sends - first_send || outstanding_total() != 0)
+        @(posedge clk);
+    end
+    $display("round trip case: %0d node visits of lone chain rays, the longest %0d cycles", round_trip_visits, round_trip_longest);
+    if (round_trip_visits != TILES * (CHAIN_LEVELS - 1))
+      fail($sformatf("round trip case: %0d node visits measured, expected %0d", round_trip_visits, TILES * (CHAIN_LEVELS - 1)));
+
+    // Every tile now holds a live slot with no stack entry, so every export request that the donation unit
+    // sends in turn is declined, and the burst after this case finds no slot reserved.
+    ahb_write(CTRL, 32'h3);
+    repeat (DECLINE_WINDOW) @(posedge clk);
+    ahb_write(CTRL, 32'h1);
+    repeat (8) @(posedge hclk);
+    ahb_wait_status(1, 0);
+    tri_hit_hold = 0;
+    drain();
+    latency_check = 1;
+  endtask
+
+  // A ray of 70 visits takes over 4,000 cycles behind this cache, long after the other rays are done, so the
+  // run takes the first 80 rays of at most SLOW_CACHE_VISITS visits.
+  localparam int SLOW_CACHE_VISITS = 32;
 
   task automatic run_slow_cache();
     load_scene("workload");
-    queue_rays(80);
+    for (int i = 0; i < ray_count && send_list.size() < 80; i++)
+      if (expected_visits(i) <= SLOW_CACHE_VISITS)
+        send_list.push_back(i);
     cache_miss_percent = 25;
     cache_miss_latency = 150;
     tri_latency_min = 1;
@@ -1636,6 +1814,68 @@ module rtu_tb;
     $display("rays lost at the core resets: %0d", lost_rays);
     if (lost_rays == 0)
       fail("no ray was in flight at the core reset");
+    ahb_wait_status(2, 1);
+  endtask
+
+  // Core resets of one to four cycles, shorter than the minimum in the integration notes (D28). Each falls
+  // in mid-traffic as in core_reset, a ray is offered and CTRL is read in the first cycle after it ends, and
+  // the rays sent after it are checked against the reference. The ports are held to the reset table, as
+  // after every core reset, since no port may take a transfer while the logic behind it is in reset. The
+  // longest goes first, so that each length is judged before a shorter one has failed.
+  localparam int BRIEF_RESET_CYCLES [4] = '{4, 3, 2, 1};
+  localparam int RAYS_PER_BRIEF_RESET = 40;
+  localparam int BRIEF_RESET_LIMIT = 1500;
+
+  task automatic brief_core_reset(input int low_cycles);
+    int lost_before = lost_rays;
+    int results_before;
+    longint start;
+
+    for (int i = 0; i < RAYS_PER_BRIEF_RESET; i++)
+      send_list.push_back(send_list.size() % ray_count);
+
+    do @(negedge clk);
+    while (!mid_traffic());
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1;
+    drop_rays_in_flight();
+    if (!ray_in_valid)
+      fail($sformatf("core reset of %0d cycles: no ray offered in the first cycle after it", low_cycles));
+    ahb_expect(CTRL, 32'h3, '1, 1);
+    $display("core reset of %0d cycles, ending in cycle %0d: %0d rays lost", low_cycles, cycle, lost_rays - lost_before);
+
+    results_before = results;
+    start = cycle;
+    while (results < results_before + RESULTS_AFTER_RESET && cycle - start < BRIEF_RESET_LIMIT)
+      @(posedge clk);
+    if (results < results_before + RESULTS_AFTER_RESET) begin
+      fail($sformatf("core reset of %0d cycles: %0d results in the %0d cycles after it", low_cycles,
+                     results - results_before, BRIEF_RESET_LIMIT));
+      finish_run();
+    end
+  endtask
+
+  task automatic run_core_reset_short();
+    int only_cycles;
+    load_scene("small");
+    queue_rays(40);
+    enable_unit(32'h3);
+    source_on = 1;
+    wait (results >= 20 && in_flight >= 8);
+
+    // +brief_reset=N gives the reset of N cycles alone
+    if ($value$plusargs("brief_reset=%d", only_cycles))
+      brief_core_reset(only_cycles);
+    else
+      for (int i = 0; i < $size(BRIEF_RESET_CYCLES); i++)
+        brief_core_reset(BRIEF_RESET_CYCLES[i]);
+    send_all();
+    drain();
+    ahb_wait_status(0, 0);
     ahb_wait_status(2, 1);
   endtask
 
@@ -1802,6 +2042,8 @@ module rtu_tb;
     ahb_wait_status(2, 1);
     ahb_write(CTRL, 32'h1);
 
+    // the rest of the list at full rate
+    max_in_flight = 256;
     send_all();
     drain();
     ahb_wait_status(2, 1);
@@ -1814,6 +2056,10 @@ module rtu_tb;
       held_results_round(100 + 64 * round);
   endtask
 
+  // No port moves for this long once every ray has finished, while a ray still at work leaves no port idle
+  // for more than a node round trip and its box test.
+  localparam int QUIET_CYCLES = 100;
+
   task automatic held_results_round(input int first_ray);
     int quiet = 0;
     int waited = 0;
@@ -1822,7 +2068,7 @@ module rtu_tb;
       send_list.push_back(first_ray + i);
     wait (next_ray >= send_list.size());
 
-    while (quiet < 300 && waited < 3000) begin
+    while (quiet < QUIET_CYCLES && waited < 3000) begin
       @(posedge clk);
       waited++;
       quiet++;
@@ -1833,7 +2079,7 @@ module rtu_tb;
         if (tri_cand_valid[j] || tri_hit_valid[j])
           quiet = 0;
     end
-    if (quiet < 300)
+    if (quiet < QUIET_CYCLES)
       fail("the unit did not go quiet with its results held");
     if (in_flight != 64)
       fail($sformatf("held results case not reached: %0d rays in flight, not 64", in_flight));
@@ -1849,7 +2095,7 @@ module rtu_tb;
 
   task automatic run_axis();
     load_scene("axis");
-    queue_rays(200);
+    queue_rays_longest_first(200);
     latency_check = 1;
     enable_unit(32'h3);
     send_all();
@@ -1858,38 +2104,49 @@ module rtu_tb;
   endtask
 
   // A burst of rays that outlast it takes one slot a ray in an empty unit, so the whole burst is accepted before
-  // any of its rays has a result. Node fetches are counted against the tile traversal unless expected_fetches is
-  // negative.
-  task automatic burst(input int burst_rays [$], input longint expected_fetches);
+  // any of its rays has a result. With hold_requests set, the node-cache ports hold every request until the whole
+  // burst is in, which keeps short rays alive, and the latency bound rests meanwhile. Node fetches are counted
+  // against the tile traversal unless expected_fetches is negative.
+  task automatic burst(input int burst_rays [$], input longint expected_fetches, input bit hold_requests = 0);
     int results_before;
     int sends_before;
     longint fetched_before;
     longint fetched;
+    bit latency_was = latency_check;
 
+    // 40 quiet cycles since the last result, which a drain before has usually given already
     wait (in_flight == 0);
-    repeat (40) @(posedge clk);
+    while (cycle - last_result_cycle < 40)
+      @(posedge clk);
     results_before = results;
     sends_before = sends;
     fetched_before = all_node_responses();
+    if (hold_requests) begin
+      cache_req_block = '{default: 1};
+      latency_check = 0;
+    end
     foreach (burst_rays[k])
       send_list.push_back(burst_rays[k]);
     source_on = 1;
     wait (next_ray >= send_list.size());
+    if (hold_requests)
+      cache_req_block = '{default: 0};
     if (results != results_before)
       fail($sformatf("burst of %0d rays into an empty unit: %0d results before the last ray was accepted",
                      burst_rays.size(), results - results_before));
     $display("burst of %0d rays accepted in %0d cycles", burst_rays.size(), send_cycle[sends - 1] - send_cycle[sends_before]);
     drain();
+    latency_check = latency_was;
     fetched = all_node_responses() - fetched_before;
     if (expected_fetches >= 0 && fetched != expected_fetches)
       fail($sformatf("burst of %0d rays fetched %0d nodes, tile traversal %0d", burst_rays.size(), fetched, expected_fetches));
   endtask
 
-  task automatic slot_burst(input int ray, input int count, input int tile_visits);
+  task automatic slot_burst(input int ray, input int count, input int tile_visits, input bit hold_requests = 0);
     int burst_rays [$];
     repeat (count)
       burst_rays.push_back(ray);
-    burst(burst_rays, longint'(count * tile_visits));
+    burst(burst_rays, longint'(count * tile_visits), hold_requests);
   endtask
 
   // A CTRL value crosses once: SYNC_BUSY falls after the write and stays low. STATUS can lag by four hclk
@@ -2020,13 +2277,10 @@ module rtu_tb;
     end
   endtask
 
-  // Node responses take 180 cycles here, so that each ray outlasts its burst.
+  // The node-cache ports hold their requests until each burst is in, so that every ray outlasts its burst.
   task automatic every_tile_bursts();
-    int latency = cache_latency;
-    cache_latency = 180;
     foreach (every_tile[i])
-      slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]));
-    cache_latency = latency;
+      slot_burst(every_tile[i], SLOTS, expected_visits(every_tile[i]), 1);
   endtask
 
   // The dispatcher puts a ray into the group with the most free slots and there into the lowest free tile and
