@@ -49,6 +49,20 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and are synchronized into the core and the fabric domain by two flops each"
 
+# tile pins that the tiles' timing views leave unclocked
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.msg_slot[2]"]
+modes = ["func"]
+reason = "a tile has four ray slots, so bit 2 of its slot number is tied low inside the tile, and its timing view has no clock arc for a constant output"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "the tiles' scan inputs reach only the first scan flop's SI, which scan_en (held low by case analysis in func mode) deselects, and the scan path is timed in shift mode"
+
 # CTRL and STATUS
 [[crossing]]
 scheme = "synchroniser"
@@ -117,6 +131,11 @@ names = [
   "hrdata[7]", "hrdata[6]", "hrdata[5]", "hrdata[4]", "hrdata[3]",
 ]
 reason = "CTRL and STATUS are three bits wide at most, and the other read data bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["tri0_cand_data[2]", "tri0_cand_data[1]", "tri0_cand_data[0]", "tri1_cand_data[2]", "tri1_cand_data[1]", "tri1_cand_data[0]"]
+reason = "triangle addresses are 8-byte aligned, so the candidate's address bits 2:0 are driven as zero and not stored"
 
 # coverage
 [[coverage.exclude]]

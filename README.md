@@ -15,11 +15,14 @@ constraints and the flow are in place for both levels. The tile, routed in
 run 50 and mended by the flow's ECO stage on the routed database (run 53),
 passes its whole sign-off run (SIGNOFF PASS), and passed it again on the
 build rebuilt from an empty folder (run 80). The top has been taken to GDS
-once, however dirty (runs 104 and 105): its global route has no overflow but
-no timing repair after it, and its detailed route was ended after three
-passes with 56,354 markers in the report, 93% of them in the two register
-columns. Its first whole sign-off run on that database gave SIGNOFF FAIL,
-with 13 groups passed and every miss listed in `signoff/pending`. RTL
+twice, however dirty. Run 114, on the committed clock trunk and the routed
+tile's abstract, has a global route without overflow but no timing repair
+after it, and a detailed route ended after one pass with 200,815 markers,
+most in the two register columns. In its whole sign-off run every check ran
+on the real netlist. Equivalence, gate-level simulation, power, parasitics
+and the top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks
+and the abstract check fail, and every miss is listed in `signoff/pending`.
+RTL
 freeze is not declared.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
@@ -37,11 +40,11 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
 | hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +1.7 ps, TNS 0.0 (run 95); after the clock tree -2.5 ps (TNS -17.5 ps) and hold -22.7 ps at FF (TNS -31,836.7 ps), with hold repaired to -20 ps (run 98); routed with three route passes and no repair after the global route, -552.9 ps (TNS -111,351.6 ps) and hold -53.8 ps at FF after the ECO's 376 hold swaps (run 105) | runs 95, 98 and 105 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +1.7 ps, TNS 0.0 (run 95), -17.4 ps with the columns padded (run 115); after the clock tree +2.2 ps and hold -24.0 ps at FF, repaired to -20 ps (run 114); routed with one route pass and no repair after the global route, -678.2 ps (TNS -173,590 ps) and hold -57.6 ps at FF after the ECO (run 114) | runs 95, 114 and 115 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
-| testbench | every run passes | 12 of 12 | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 28 of 30, 16 of 20; tile's own draw 26 of 30, 16 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the top and the tile's whole run, RTL of 58f900d |
+| testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 26 of 30, 16 of 20 | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, and the tile's whole run |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
@@ -53,48 +56,51 @@ after placement unless a row says otherwise.
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
-| top clock trunk | to the tiles' insertion | element means within 53.2 ps at SS and 38.5 ps at FF; 668.3 to 1,001.8 ps at the core clock's flops and tile pins at SS (333.5 ps spread), worst clock slew at a flop 226.3 ps (run 98); the committed trunk (run 111, scratch, after runs 104 and 105): leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew 75.0 ps | runs 98 and 111, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 0 after 23 extra iterations (run 104, the global-route stage by `make` in 81 minutes, with no timing repair after it; run 100 stopped at the stage's 3-hour limit in that repair); congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`), 2,326 in run 94 before the node arbiters were spread and M4 to M7 held back less; 102,016 (run 57), 20,069 (run 60), 5,767 (run 66), 3,462 (run 70), 20,374 (run 75) and 14,239 (run 79) before | runs 57 to 104 |
-| top detailed route | no DRC marker | 56,354 markers in the router's report after three passes, 68% in the west column and 25% in the east | run 105 |
-| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins; top not measured (sign-off's power could not read run 105's netlist) | sign-off on run 53 |
-| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists (run 105) the tile's chains shift correctly, and Verilator could not build the top's (trunk names) | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan SCAN_LEVELS=rtu_tile` on run 50 |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, first whole run on run 105: SIGNOFF FAIL, 13 groups pass (among them lock, bench, coverage, mutants, grid, placement, corners, sdc, constrained, exceptions and levels); size open (listed); macros, parasitics, electrical, slack, clocks, routing (76,610 violations), DRC (16,216 markers in 22 rules on 670 sampled windows) and LVS (1,057 shorts) fail, and the record has no top row; rtl, structure, crossings, equiv, power, IR drop and the final netlist's gate-level runs could not read the netlist, in which 449 clock-trunk nets share their names with buffers (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on run 105 |
+| top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
+| top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 114 |
+| top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
+| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed | sign-off `ir` on runs 53 and 114 |
+| scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
 
 ## Open work
 
-- The top's routed database (run 105) is a first pass, and four faults
-  stand between it and a clean route (`runs/top_route.rst`):
+- The top's routed database (run 114) is a first pass
+  (`runs/top_route.rst`). Before the next full run:
+  - The register columns need room. Their cells came out of placement
+    packed to 93% of their rows in 6 x 20 um bins, and most route markers lie
+    there. The placement now pads the columns' cells by three sites a side
+    (run 115: worst bin 71%, setup -17.4 ps with ideal clocks), not yet taken
+    through the tree or the route.
   - No timing repair runs after the top's global route. On its parasitics
-    setup misses by 625.7 ps, since the router takes M2 for long runs from
-    weak flop outputs and detours beside the west column. `repair_design`
-    on those parasitics legalized as it went and had not finished after
-    1.5 hours (run 100), and in a fresh session it stopped on DPL-0036.
-  - The two register columns hold 93% of the detailed route's markers. The
-    global route saw no overflow there, but the abutting registers (the
-    tree legalizes without padding) leave the router too little room.
-  - The top's database keeps the tile's placed abstract, which it read at
-    its floorplan (obstructions to 119.34 x 98.94 um). The routed tile's
-    abstract, read from the clock tree on, adds a second master that no
-    instance uses, while its shapes reach 120.32 x 98.95 um.
-  - 449 clock-trunk nets shared their names with the trunk's buffers, so
-    the final Verilog netlist could not be read by sign-off's netlist checks.
-    The trunk now names its nets apart, which takes effect with the next
-    clock tree.
-- The committed trunk (run 111) brings the gated branches within 60.9 ps and
-  cuts the hold buffers from 10,330 to 6,931, but the routed top was built on
-  run 98's tree, and no global route has run on the new one. A full hold
-  repair on it (run 112) still misses setup by 19.1 ps on `ray_in_data`
-  paths, held between the 555 ps input budget and a minimum input delay of
-  0, so hold stays repaired to -20 ps.
-- The node-cache ports go low four edges into a core reset (D28), and the
-  integration notes require `rst_n` low for five cycles or more, the
-  shortest reset that the bench runs; resets of one to four cycles fail in
-  copies of its `core_reset` run. D20 (slot-bound throughput) stays open at
-  four slots.
-- The top is over the size bar of sign-off (65,255 cells), listed in
-  `signoff/pending`. `make signoff` has not run as one command. Its steps
-  ran one by one on this build (runs 104 and 105), and the top's row of
-  `runs/signoff.csv` waits for a top that passes.
+    setup misses by 649.3 ps, from long M2 runs from weak flop outputs and
+    detours beside the west column. `repair_design` on those parasitics
+    legalized as it went and did not end within the stage's 3 hours (run
+    100), and in a fresh session it stopped on DPL-0036.
+  - The top's rows are fed only through via stacks from M1 to the M7 straps
+    every 10.8 um. The IR drop is 3.78% against the top's 2%, worst in the
+    east column, and the same stacks stand beside many routing violations
+    there.
+  - The clock-tree stage now removes the placed abstract's library, which
+    sign-off's macros check found first (run 114). Not yet run.
+- D28: a core reset of 1 to 4 cycles lets ports go before the logic behind
+  them has been reset, and the integration notes require `rst_n` low for 5
+  cycles or more. A synchronous design can't act before the second edge
+  after the pin, and the fabric side's synchronizer can miss a pulse shorter
+  than an `hclk` period, so no change to the reset chain closes it
+  (`doc/design_review.rst`). `core_reset_short` stays in `make bench` as a
+  listed miss.
+- RTL freeze is not declared.
+- The top is over the size bar of sign-off (63,223 cells), listed in
+  `signoff/pending`. The top's row of `runs/signoff.csv` waits for a top
+  that passes. `make signoff` now builds by content stamps, so on a current
+  build it runs only the sign-off and the own checks; it has not yet run as
+  one command.
+- Flat timing has run on run 105's netlists with the trunk nets renamed
+  (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS.
+- The tile's whole sign-off run predates the testbench changes of a0843f6
+  (new box-test vectors and donation cases), which the tile's sign-off
+  bench shares; the tile's run has not been repeated since.
 
 ## Building and testing
 
