@@ -27,7 +27,7 @@ freeze is not declared.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
-![Routed top, run 105 (route ended after three passes): the sixteen tiles as grey outlines above and below the spine, M5 and M6 (red, purple) along it, M7 (teal) over the two register columns at the ends](runs/rtu_top_routed.png)
+![Routed top, run 114 (route ended after one pass): the sixteen tiles as grey outlines above and below the spine, M5 and M6 (red, purple) along it, M7 (teal) over the two register columns at the ends](runs/rtu_top_routed.png)
 
 ## Targets and measured results
 
