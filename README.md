@@ -97,7 +97,8 @@ after placement unless a row says otherwise.
   build it runs only the sign-off and the own checks; it has not yet run as
   one command.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
-  (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS.
+  (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
+  loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
 - The tile's whole sign-off run predates the testbench changes of a0843f6
   (new box-test vectors and donation cases), which the tile's sign-off
   bench shares; the tile's run has not been repeated since.
