@@ -1,4 +1,4 @@
-# make signoff: every level built to GDS, sign-off of the tile and then the top, the project's
+# make signoff: every level built to GDS, sign-off of the tile and the top, the project's
 # own checks, and one summary. Stages are redone only where their inputs' content changed, so
 # from a clean checkout (or after make signoff-clean) it rebuilds every level, which takes hours
 # and runs outside CI, and on a current build it only judges.
@@ -8,15 +8,17 @@
 # After a change that moves the figures, run make signoff-judge SIGNOFF_RECORD=1 on the built
 # levels and commit the file. Until a row exists for a level, its record check fails.
 
-SIGNOFF_CORES ?= 6
+# cores of each level's sign-off run; the two run at once, and the top's takes about two hours
+SIGNOFF_CORES_rtu_tile ?= 4
+SIGNOFF_CORES_rtu_top ?= 10
 SIGNOFF_RECORD ?=
 SIGNOFF_OUT ?= build/signoff
 # extra options of each sign-off run while working, such as --only timing
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := rtu_tile rtu_top
 SIGNOFF_CHECKS := check-scan check-four-state check-flat-timing check-targets-final
-SIGNOFF_LOGS := $(CHECK_BUILD)/signoff
-SIGNOFF_RESULTS := $(SIGNOFF_LOGS)/results.txt
+SIGNOFF_LOGS = $(CHECK_BUILD)/signoff
+SIGNOFF_RESULTS = $(SIGNOFF_LOGS)/results.txt
 
 .PHONY: signoff signoff-clean signoff-build signoff-judge
 
@@ -32,14 +34,16 @@ signoff-build:
 	$(MAKE) tile-gds tile-views-routed
 	$(MAKE) top-gds
 
-# Sign-off at each level, then every own check, on what is built. A level whose only
-# failures stand in signoff/pending is OPEN, and an own check's listed misses do not fail
+# Sign-off of both levels side by side, then every own check, on what is built. A level whose
+# only failures stand in signoff/pending is OPEN, and an own check's listed misses do not fail
 # it, so both count as listed; anything else that fails, fails the target.
 signoff-judge:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_RESULTS)
+	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) \
+	  --out $(SIGNOFF_OUT)/$(level) $(if $(SIGNOFF_RECORD),--record) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/$(level).log 2>&1 &) wait
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
-	    $(if $(SIGNOFF_RECORD),--record) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$level.log; \
+	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_LOGS)/$$level.log | tail -n 1 | cut -d' ' -f2); \
 	  case "$$verdict" in PASS) result=PASS;; OPEN) result=LISTED;; *) result=FAIL;; esac; \
 	  echo "signoff_$$level $$result SIGNOFF $${verdict:-none}" >> $(SIGNOFF_RESULTS); \

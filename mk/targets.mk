@@ -66,17 +66,27 @@ check-four-state:
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 
-define flat_session
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_RESULT=$(CHECK_BUILD)/flat/$(1)_$(2).txt \
-  timeout 7200 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit tools/flat_timing.tcl \
-  > $(CHECK_BUILD)/flat/$(1)_$(2).log 2>&1; \
-  status=$$?; grep -E '^(flat |parasitics |FLAT TIMING|Error)' $(CHECK_BUILD)/flat/$(1)_$(2).log; \
-  [ $$status -eq 0 ] && grep -q '^flat ' $(CHECK_BUILD)/flat/$(1)_$(2).log
-endef
+# Each session takes about 17 minutes and 17.5 GB, so two run side by side. A session's
+# status is 0 when it passes, 1 when it timed the design and found a miss, and 2 when it did
+# not time the design, which fails even where the session stands in signoff/pending.
+FLAT_JOBS ?= 2
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+$(CHECK_BUILD)/flat/%.status: build/rtu_top/lib/.unpacked
+	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_RESULT=$(CHECK_BUILD)/flat/$*.txt \
+	  timeout 7200 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit tools/flat_timing.tcl \
+	  > $(CHECK_BUILD)/flat/$*.log 2>&1; \
+	  status=$$?; \
+	  if ! grep -q '^flat ' $(CHECK_BUILD)/flat/$*.log; then status=2; elif [ $$status -ne 0 ]; then status=1; fi; \
+	  echo $$status > $@
 
 .PHONY: check-flat-timing
 check-flat-timing: build/rtu_top/lib/.unpacked
-	@rm -rf $(CHECK_BUILD)/flat; mkdir -p $(CHECK_BUILD)/flat; failed=0; listed=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  $(call own_check,flat_timing/$(mode)_$(corner),( $(call flat_session,$(mode),$(corner)) )))) \
+	@rm -rf $(CHECK_BUILD)/flat; mkdir -p $(CHECK_BUILD)/flat
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(foreach session,$(FLAT_SESSIONS),$(CHECK_BUILD)/flat/$(session).status)
+	@failed=0; listed=0; \
+	$(foreach session,$(FLAT_SESSIONS),grep -E '^(flat |parasitics |FLAT TIMING|Error)' $(CHECK_BUILD)/flat/$(session).log; \
+	  status=$$(cat $(CHECK_BUILD)/flat/$(session).status 2>/dev/null); \
+	  if [ "$$status" != 0 ] && [ "$$status" != 1 ]; then echo "FAIL   flat_timing/$(session) (not timed)"; failed=$$((failed + 1)); \
+	  else $(call own_check,flat_timing/$(session),[ "$$status" = 0 ]) fi;) \
 	echo "check-flat-timing: $$failed failed, $$listed listed"; [ $$failed -eq 0 ]
