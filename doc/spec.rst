@@ -655,3 +655,27 @@ them, sit in the spine beside their tiles but still take the west column's
 reset. STATUS.CORE_RESET follows ``rst_n`` through its own synchronizer into
 the fabric domain, so it can clear up to ten core cycles before the west and
 east columns leave reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 58f900d, its last change. The sign-off runs on
+the routed tile (runs 50 and 53) and on the routed top (run 114) call for no
+further change to it:
+
+- equivalence, gate-level simulation of the final netlists, the scan shift
+  of every chain and the four-state check after reset pass at both levels
+  (at the top, 5 of 57,488 compare points of equivalence rest on random
+  simulation rather than a proof);
+- the top's setup misses come from wires after the global route (placed
+  with ideal clocks at +1.7 ps, and -649.3 ps on the global route's
+  parasitics from the same netlist), not from logic depth;
+- resets shorter than the integration notes' minimum of five cycles fail
+  (D28), and no change to the synchronous reset chain can close that, so
+  the minimum stands as an integration constraint.
+
+The top stays over the cell-count bar of sign-off (about 12,000 cells
+specified; 65,126 after synthesis), listed in ``signoff/pending``.
+
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and its commit message names it.

@@ -22,8 +22,9 @@ most in the two register columns. In its whole sign-off run every check ran
 on the real netlist. Equivalence, gate-level simulation, power, parasitics
 and the top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks
 and the abstract check fail, and every miss is listed in `signoff/pending`.
-RTL
-freeze is not declared.
+The RTL is frozen at 58f900d (specification, section RTL freeze), so a
+change to `rtl/` now needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -90,7 +91,6 @@ after placement unless a row says otherwise.
   than an `hclk` period, so no change to the reset chain closes it
   (`doc/design_review.rst`). `core_reset_short` stays in `make bench` as a
   listed miss.
-- RTL freeze is not declared.
 - The top is over the size bar of sign-off (63,223 cells), listed in
   `signoff/pending`. The top's row of `runs/signoff.csv` waits for a top
   that passes. `make signoff` now builds by content stamps, so on a current
