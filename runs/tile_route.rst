@@ -494,3 +494,34 @@ that run 53 wrote into ``runs/signoff.csv``:
    PASS  mutants      2 of 2 items passed, 2428 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The bench of a0843f6 added box-test vectors and donation cases, which the
+tile's sign-off bench shares, so the whole run was repeated on the same
+build (``signoff run signoff/rtu_tile.toml -j 4`` on commit a124f70, beside
+the top's placement, 61 min). It passed again, and the record group matched
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 1708 s
+   PASS  coverage     3 of 3 items passed, 2688 s
+   PASS  gatesim      24 of 24 items passed, 3398 s
+   PASS  mutants      2 of 2 items passed, 3670 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its draw caught 27 of 30 mutants and 16 of 20 in control logic (26 and 16
+before). Seven survived, each within the limits but each calling for a new
+check or a reason:
+
+===================================== ============================================================
+survivor                              fault
+===================================== ============================================================
+4 (all)                               ``u_leaf_expander.cand_slot[2]`` stuck at 1 when ``send``
+16 (all)                              ``u_regfile.ray_id[4]`` inverted on ``ray_id_read``
+27 (all)                              ``!kills_pending`` stuck at 1 in ``u_kill_reclaim.start``
+90 (control)                          ``u_kill_reclaim.kills_pending`` stuck at 0
+97 (control)                          epoch compare stuck at 1 in ``u_node_buffer.back_fresh``
+105 (control)                         ``nreq_depth != 0`` stuck at 1 in ``u_regfile.trail_write``
+107 (control)                         ``trail_row_write[0]`` inverted in ``u_regfile.trail_next``
+===================================== ============================================================

@@ -45,7 +45,7 @@ after placement unless a row says otherwise.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 26 of 30, 16 of 20 | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, and the tile's whole run |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 27 of 30, 16 of 20 on the bench of a0843f6 (26 of 30 before) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, and the tile's whole run |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
@@ -62,7 +62,7 @@ after placement unless a row says otherwise.
 | top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed | sign-off `ir` on runs 53 and 114 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (26 of 30, 16 of 20); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
+| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included, and again on run 53's build with the bench of a0843f6), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (27 of 30, 16 of 20 on the bench of a0843f6); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
 
 ## Open work
 
@@ -99,9 +99,10 @@ after placement unless a row says otherwise.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
-- The tile's whole sign-off run predates the testbench changes of a0843f6
-  (new box-test vectors and donation cases), which the tile's sign-off
-  bench shares; the tile's run has not been repeated since.
+- The tile's whole sign-off run, repeated on the bench of a0843f6, passes
+  again (SIGNOFF PASS, 27 groups, `runs/tile_route.rst`). Its mutant draw
+  caught 27 of 30 and 16 of 20, and the seven survivors still need a new
+  check each or a reason why they change nothing reachable.
 
 ## Building and testing
 
