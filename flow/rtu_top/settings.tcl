@@ -48,12 +48,6 @@ set place_setup_script place_anchors.tcl
 # filled the middle 140 um of the west column, and its cells there came to 90% of the rows after
 # the clock tree, while the rows above and below stayed nearly empty (run 55).
 set anchor_pitch 3
-# Global placement stops at an overflow of 0.35, and the column logic comes out packed around
-# its fixed registers: 6 x 20 um bins of the west column filled 93% of their rows on run 95's
-# placement and 97% after the clock tree, where the detailed route left 68% of its markers (run
-# 105). The columns' cells are legalized with three sites of padding on each side (worst bin 71%,
-# run 115).
-set column_padding [list [expr {$margin + $west_column + 2}] [expr {$margin + $east_column + 2}] 3]
 # detailed placement window (um): repair buffers on wires across the routing band sit up to 32 um
 # from the nearest row
 set detail_displacement {40 40}

@@ -60,27 +60,6 @@ foreach {inst pin net} $held_pins {
 }
 source $scripts/check_timing_setup.tcl
 
-# A level may pad the cells near its west and east edges while they are legalized
-# (column_padding: um from the west edge, um from the east edge, sites on each side).
-if {[info exists column_padding]} {
-  lassign $column_padding west_um east_um padding_sites
-  set dbu [$block getDbUnitsPerMicron]
-  set west_limit [expr {[[$block getDieArea] xMin] + round($west_um * $dbu)}]
-  set east_limit [expr {[[$block getDieArea] xMax] - round($east_um * $dbu)}]
-  set column_cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || ![string match CORE* [[$inst getMaster] getType]]} {
-      continue
-    }
-    set x [[$inst getBBox] xMin]
-    if {$x < $west_limit || $x > $east_limit} {
-      lappend column_cells [sta::find_instance [$inst getName]]
-    }
-  }
-  set_placement_padding -instances $column_cells -left $padding_sites -right $padding_sites
-  puts "column padding: [llength $column_cells] cells, $padding_sites sites a side"
-}
-
 detailed_placement -max_displacement $detail_displacement
 
 # Setup repair on the legal placement, for a level that asks for it, and legalization again
