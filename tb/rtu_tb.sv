@@ -816,6 +816,42 @@ module rtu_tb;
     return root;
   endfunction
 
+  // A deep restart tree has a spine of ten levels through child 0, and levels 0 to 8 also push child 1, so the
+  // ninth push drops the oldest entry. Child 1 of level 1 heads a chain down to depth 14, where inner children 0
+  // and 2 lie at depth 15 beside a leaf. The stack then empties at depth 15, and the restart walks trail[0] to
+  // trail[14], the last of which must read 2. The reference traversal visits 33 nodes and gives 12 candidates,
+  // and the tile traversal of the reference model visits 48 with one restart.
+  function automatic logic [31:0] new_deep_restart(input logic [31:0] triangle_base);
+    logic [31:0] root = new_group();
+    logic [31:0] address = root;
+    logic [31:0] chain = '0;
+    logic [31:0] group;
+
+    // spine and its side nodes
+    for (int level = 0; level < 9; level++) begin
+      group = new_group();
+      put_node(address, group, triangle_base, {NO_CHILD, NO_CHILD, INNER, INNER});
+      if (level == 1)
+        chain = group + 64;
+      else
+        put_node(group + 64, '0, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+      address = group;
+    end
+    put_node(address, '0, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+
+    // chain from depth 2 to depth 14
+    for (int depth = 2; depth < 14; depth++) begin
+      group = new_group();
+      put_node(chain, group, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, INNER});
+      chain = group;
+    end
+    group = new_group();
+    put_node(chain, group, triangle_base, {NO_CHILD, INNER, leaf(1), INNER});
+    put_node(group, '0, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    put_node(group + 128, '0, triangle_base, {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    return root;
+  endfunction
+
   // Visits and candidates are the reference traversal's, and opaque_base names the triangles that are opaque for the ray.
   function automatic int add_ray(input logic [31:0] root, input int visits, input int candidates, input bit occluded,
                                  input logic [31:0] opaque_base = '0);
@@ -1409,6 +1445,11 @@ module rtu_tb;
       fail($sformatf("%0d nodes fetched, fewer than the reference traversal's %0d", fetched, reference_visits));
     if (fetched == reference_visits)
       fail("no node was fetched again, so no stack overflow led to a restart");
+
+    // One deep restart ray in the empty unit takes the dispatcher's first slot, slot 0 of tile 0, and restarts
+    // from depth 15. A node cache answering after one cycle keeps its 48 visits short.
+    cache_latency = 1;
+    slot_burst(add_ray(new_deep_restart(new_triangles()), 33, 12, 0), 1, 48);
     ahb_wait_status(2, 1);
   endtask
 

@@ -130,3 +130,35 @@ def test_donated_subtrees_cover_the_ray():
             donations += len(donated)
         assert set(emitted) == set(candidates)
     assert donations > 20
+
+
+def deep_restart_tree():
+    """The bench's deep restart tree: a spine of ten levels pushing child 1 at levels 0 to 8, and a chain from
+    child 1 of level 1 down to depth 14, whose inner children 0 and 2 lie at depth 15 beside a leaf."""
+    def leaf():
+        return Leaf([0.0] * 3, [1.0] * 3, [None])
+
+    chain = Node([Node([leaf()]), leaf(), Node([leaf()])])
+    for _ in range(2, 14):
+        chain = Node([chain])
+    spine = Node([leaf()])
+    for level in reversed(range(9)):
+        spine = Node([spine, chain if level == 1 else Node([leaf()])])
+    return spine
+
+
+def test_deep_restart_tree():
+    # The restart walks the fifteen nodes of depths 0 to 14 again, so that it reads every trail entry up to 14.
+    image = Image(0x100000)
+    root = deep_restart_tree()
+    address = image.add_tree(root)
+    one = bvh.f32_bits(1.0)
+    ray = bvh.Ray([bvh.f32_bits(0.5)] * 3, [one] * 3, 0, bvh.f32_bits(100.0), address)
+    traverser = Traverser(image)
+    cache = {}
+    candidates, visits = traverser.reference(ray, cache)
+    tile_candidates, tile_visits, restarts = traverser.tile(ray, cache, 64 * visits)
+    assert bvh.depth_of(root) == 15
+    assert (len(candidates), visits) == (12, 33)
+    assert tile_candidates == candidates
+    assert (tile_visits, restarts) == (visits + 15, 1)
