@@ -192,7 +192,9 @@ kill_reinstall   kills while a node is in the box test, with every slot busy
                  slot in turn beside chain rays, so that each kill lands on a
                  slot at its limit of 63 candidates out with leaves queued
 overflow         rays that overflow the stack; the nodes fetched must exceed
-                 the reference traversal, and the results must still match
+                 the reference traversal, and the results must still match;
+                 then one deep restart ray alone in the empty unit (see
+                 Mutants and coverage), with 48 fetches and 12 candidates
 donation         input briefly empty and then sustained, so that donations
                  start under load; every result within the stated latency
                  bound (D6, D13); then exports dropped after their ray's kill
@@ -601,6 +603,16 @@ coverage) and 23.7 s in a later run of ``lock,design,bench,coverage`` on
 the final bench, both at a load near 14. The cycles fell by 5% while the new checks were added, which is
 not yet the wide margin under the limit that the gate and mutant runs want.
 
+The deep restart ray at the end of ``overflow`` (see Mutants and coverage)
+adds 857 cycles, with the node cache answering after one cycle, and brings
+the twelve runs from 64,939 to 65,796 cycles. Run one after the other, each
+run of the bench before it beside the same run of the new one, with the
+machine at a load average near 3, the twelve runs took 43.9 s before and
+46.8 s after, of which ``overflow`` went from 2.8 s to 3.7 s. The rest of
+the difference is the machine's noise, since the other runs simulate the
+same cycles. Sign-off's own measure has not been taken on the new bench. At
+its earlier rate the added cycles cost about 0.4 s of its 33.8 s.
+
 Five-slot build
 ~~~~~~~~~~~~~~~
 
@@ -836,28 +848,114 @@ catches each of them: the infinity test of the lower plane of the z axis
 and of the exit distance of the x axis, the overflow value of the x axis's
 upper distance, the rounding of the y node origin, the operand order and a
 reciprocal direction bit of the x axis, the exponent of a z plane offset
-and the normalization of a cancelling z plane sum. The surviving mutants
-of the tile's draw are, by our reading of the RTL:
+and the normalization of a cancelling z plane sum.
 
-* bit 2 of the candidate's slot and bit 4 of its ray ID register, each
-  changed only in cycles without a candidate. The spine's tile queues take
-  slot and data only with ``cand_valid``, so no port shows them;
-* the message credit input register reset to 1. It is cleared by
-  ``rst_n``, but the credit counter resets from the tile's local copy of the
-  reset, which lasts one cycle longer, so the wrong value is never counted;
-* a slot started although a kill of its own ray ID arrives with the second
-  install beat, which only an export of a ray killed in that cycle can
-  meet, and the same case with ``kills_pending`` stuck at 0 (control). The
-  slot then runs for a ray that the top has freed, its node request is
-  cancelled as it enters the spine's queue, and the next install starts the
-  slot afresh, so no port shows it;
-* in control logic, the node buffer's epoch compare stuck true, which needs
-  a node response for a reinstalled slot, and the top cancels those before
-  they reach the tile;
-* in control logic, the restart trail written on a request at depth 0,
-  which writes trail entry 15, and a write enable of slot 0's trail
-  inverted in one entry. No node lies deeper than 15, so entry 15 is never
-  read, and the bench does not show the other.
+The tile's whole run was repeated on the bench of commit a0843f6, with
+the same draw (``runs/tile_route.rst``). It caught 27 of 30 mutants and 16
+of 20 in control logic, and seven survived. The message credit register
+reset to 1, a survivor of the earlier draw, was caught by ``axis``. We put
+each of the seven into a copy of the RTL outside the repository, switched
+on by a plusarg in ``u_tile_0`` alone, and ran the twelve runs of this
+bench on it (seed 1, as ``make bench``):
+
+======== ================================== ===================================
+survivor fault                              outcome
+======== ================================== ===================================
+4        bit 2 of the candidate's slot      no port shows it
+         register set while ``send`` is low
+16       bit 4 of the candidate's ray ID    no port shows it
+         register inverted while
+         ``ray_id_read`` is low
+27       ``!kills_pending`` stuck at 1 in   open, only timing or a narrow case
+         ``start``                          shows it
+90       ``kills_pending`` stuck at 0       as 27
+         (control)
+97       epoch compare stuck at 1 in        open, only timing shows it
+         ``back_fresh`` (control)
+105      the trail written on a request at  no port shows it
+         depth 0 (control)
+107      slot 0's write of trail entry 14   caught by ``overflow`` from a zero
+         inverted (control)                 start, open from sign-off's
+                                            all-ones start
+======== ================================== ===================================
+
+Survivors 4 and 16 change the candidate register only in cycles without a
+candidate, since both registers load on every send and ``cand_valid``
+follows ``send`` a cycle later. The tile's ports do show the changed bits,
+but the triangle arbiter's tile queues load slot, epoch and data only with
+``cand_valid``, so no output of the unit depends on them. The bench cannot
+reach the tile's ports.
+
+Survivor 105 writes trail entry 15 on every request for a restart root.
+That entry is read only as the trail of a node at depth 15 visited in
+restart mode. Restart mode ends at the node above the trail depth, and the
+trail depth is the depth of a node, at most 15 by the specification, so it
+never visits depth 15 and entry 15 is never used.
+
+Survivor 107 never writes trail entry 14 of slot 0, which then keeps its
+initial value. The entry is read only by a restart whose trail depth is
+15, at the node of depth 14, where it selects the children pushed again.
+No ray of the scenes restarts from depth 15, so ``overflow`` now ends with
+one deep restart ray, sent alone into the empty unit, which takes the
+dispatcher's first slot, slot 0 of tile 0. Its spine of ten levels pushes
+one side node a level, so the ninth push drops the oldest entry, and the
+side node of level 1 heads a chain down to a node of depth 14 whose inner
+children 0 and 2 lie at depth 15. The stack empties at the second of them,
+and the restart walks the trail down to depth 14, where ``trail[14]`` is 2.
+The model's tile traversal gives 48 visits and 12 candidates
+(``test_deep_restart_tree``). With the fault switched on, the entry reads 0,
+child 2 is fetched again and ``overflow`` fails with ``ray 400 (ID 98): 13
+candidates, reference 12`` and ``burst of 1 rays fetched 49 nodes, tile
+traversal 48``. The same copy with no fault, and the RTL itself, pass.
+
+This does not yet settle survivor 107, because sign-off's mutant runs start
+from all ones (``+verilator+rand+reset+1`` in the command file of each
+mutant run), and then the entry holds 3. A restart from depth 15 never
+pushes a child at that node, since its children after ``trail[14]`` were
+all visited before the restart, so a stale 3 pushes nothing either and no
+ray can show the fault through the stored entry. From all ones the faulty
+copy passes ``overflow``, and from random state it fails with seed 3 and
+passes with seed 1 (``+verilator+rand+reset+2``). One path remains. The
+trail read sees a write of the same cycle, and with the fault that bypass
+is on for slot 0 whenever slot 0 is not writing and the tile's request
+register holds a request at depth 15, whatever its slot. The read then
+returns that request's child index. A check would hold the deep restart
+ray's last node of depth 14 in restart mode until another slot of tile 0
+has sent a request for child 0 or 1 at depth 15, with no request between
+that one and the node's start. That needs two rays in tile 0 and node
+responses held in step with requests, which the bench does not have yet,
+so survivor 107 stays open for sign-off.
+
+Survivors 27 and 90 let a slot start although a kill of its ray ID arrives
+with the second install beat. Only an export can meet this, when its donor
+is killed in the cycle after the top has sent beat 0, since the top starts
+no export beside a kill. The slot then runs for a ray that the top has
+freed. Its request for the exported node is cancelled on arrival at the
+node arbiter, because the slot table no longer holds the slot, and the slot
+waits until its next install starts it afresh. Two effects reach the unit's
+outputs. The cancelled request takes the tile's request register and a
+credit for a cycle, which can delay another slot's request by a cycle. And
+if that request is still waiting for a credit when the slot is installed
+again, it can be granted in the cycle of the new install's second beat,
+when the slot already carries the new epoch, and the top then fetches the
+exported node for the new ray, which would give it extra candidates. That
+case needs a donor in another tile, tile 0 as the recipient, the donor's
+hit in exactly that cycle, and tile 0's request credits returned in exactly
+the cycle of the reinstall's second beat. We have not built it, so both
+stay open.
+
+Survivor 97 lets a node of a killed slot leave the back entries of the node
+buffer as if it were fresh, once the slot is live again with a new epoch.
+The front buffer compares the epoch too, so the node is dropped there one
+cycle later instead of at once, and its box-test results carry the old
+epoch, which the traversal and the leaf queue ignore. Only the timing of
+the tile's next node changes, by a cycle, and only if such a node is still
+queued behind another when the reinstall's second beat has arrived. No
+cycle-exact check of the bench covers a tile with several slots busy, so it
+stays open.
+
+The ``fault`` copies of survivors 4, 16, 27, 90, 97 and 105 pass all twelve
+runs, as these readings expect.
 
 The bench was also run from all-ones and random initial state
 (``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``
@@ -891,3 +989,9 @@ Not yet verified
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.
+* Survivors 27, 90 and 97 of the tile's draw have no check (see Mutants
+  and coverage). The first two need an export into tile 0 whose donor is
+  killed in the cycle after beat 0, and the third changes only timing.
+* Survivor 107 is caught only from a start in which slot 0's trail entry
+  14 of tile 0 holds 0 or 1, not from the all-ones start of sign-off's
+  mutant runs. The tile's mutant draw has not been repeated on this bench.
