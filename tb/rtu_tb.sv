@@ -852,6 +852,10 @@ module rtu_tb;
     return root;
   endfunction
 
+  function automatic logic [31:0] child_of(input logic [31:0] address, input int child);
+    return nodes[(address - node_base) / 32][151:120] + 32'(64 * child);
+  endfunction
+
   // Visits and candidates are the reference traversal's, and opaque_base names the triangles that are opaque for the ray.
   function automatic int add_ray(input logic [31:0] root, input int visits, input int candidates, input bit occluded,
                                  input logic [31:0] opaque_base = '0);
@@ -1445,11 +1449,6 @@ module rtu_tb;
       fail($sformatf("%0d nodes fetched, fewer than the reference traversal's %0d", fetched, reference_visits));
     if (fetched == reference_visits)
       fail("no node was fetched again, so no stack overflow led to a restart");
-
-    // One deep restart ray in the empty unit takes the dispatcher's first slot, slot 0 of tile 0, and restarts
-    // from depth 15. A node cache answering after one cycle keeps its 48 visits short.
-    cache_latency = 1;
-    slot_burst(add_ray(new_deep_restart(new_triangles()), 33, 12, 0), 1, 48);
     ahb_wait_status(2, 1);
   endtask
 
@@ -2380,6 +2379,8 @@ module rtu_tb;
       fail($sformatf("tile 0 phase: %0d rays in flight after the list and %0d parked rays finished, expected %0d and %0d",
                      in_flight, parked_results(first_send, parked_ray), PARKED, GROUP_SLOTS));
 
+    deep_restart_case();
+
     for (int k = 1; k < 4; k++)
       cache_req_block[k] = 0;
     max_in_flight = 256;
@@ -2388,6 +2389,71 @@ module rtu_tb;
     tri_latency_max = triangle_latency_max;
     drain();
     latency_check = 1;
+  endtask
+
+  // The trail read sees a write of the same cycle. The deep restart ray takes slot 0 of tile 0 and restarts
+  // from depth 15, so its restart reads trail[14] (2) at its node of depth 14. A chain ray of 16 levels in slot 1
+  // requests its node of depth 15, child 0, after that node's request and before it starts, and no request
+  // follows in between, so a read that took the request register's child would give 0, and the node would push
+  // its child 2 again. The node cache holds responses to set this order. The deep ray's last node before its
+  // restart waits until the chain ray's root is requested, and its restart root until the chain ray's first
+  // child is requested, so that the chain ray walks about half a round trip ahead. Its node of depth 14 then
+  // waits on its second fetch until the chain ray's request for depth 15.
+  task automatic accepted_at_port_0(input logic [31:0] address);
+    do
+      @(posedge clk);
+    while (!(nc_req_valid[0] && nc_req_ready[0] && nc_req_addr[0] == address));
+  endtask
+
+  task automatic deep_restart_case();
+    logic [31:0] root = new_deep_restart(new_triangles());
+    logic [31:0] chain = new_chain(16);
+    logic [31:0] depth_14 = child_of(child_of(root, 0), 1);
+    logic [31:0] last_visit;
+    logic [31:0] chain_end = chain;
+    longint restart_request = -1;
+    longint chain_request = -1;
+    longint start;
+    int deep_ray;
+    int chain_ray;
+
+    for (int depth = 2; depth < 14; depth++)
+      depth_14 = child_of(depth_14, 0);
+    last_visit = child_of(depth_14, 2);
+    for (int depth = 0; depth < 15; depth++)
+      chain_end = child_of(chain_end, 0);
+    deep_ray = add_ray(root, 33, 12, 0);
+    chain_ray = add_ray(chain, 16, 0, 0);
+
+    // chain ray started after the deep ray's first pass and ahead of its restart
+    cache_rsp_hold_address[0] = last_visit;
+    send_list.push_back(deep_ray);
+    accepted_at_port_0(last_visit);
+    send_list.push_back(chain_ray);
+    accepted_at_port_0(chain);
+    cache_rsp_hold_address[0] = root;
+    accepted_at_port_0(child_of(chain, 0));
+
+    // depth 14 again, then the chain's depth 15
+    cache_rsp_hold_address[0] = depth_14;
+    start = cycle;
+    while (chain_request < 0 && cycle - start < 1000) begin
+      @(posedge clk);
+      if (nc_req_valid[0] && nc_req_ready[0]) begin
+        if (nc_req_addr[0] == depth_14)
+          restart_request = cycle;
+        if (nc_req_addr[0] == chain_end)
+          chain_request = cycle;
+      end
+    end
+    cache_rsp_hold_address[0] = '0;
+    if (restart_request < 0 || chain_request < restart_request)
+      fail($sformatf("deep restart case not reached: depth 14 requested again at cycle %0d, the chain's depth 15 at %0d",
+                     restart_request, chain_request));
+    else
+      $display("deep restart case: depth 14 requested again at cycle %0d, the chain's depth 15 at %0d", restart_request, chain_request);
+    while (in_flight > SLOTS - GROUP_SLOTS && cycle - start < HANG_LIMIT)
+      @(posedge clk);
   endtask
 
   function automatic int parked_results(input int first_send, input int parked_ray);

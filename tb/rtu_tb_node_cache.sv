@@ -66,7 +66,8 @@ module rtu_tb_node_cache
 
       // Once offered, a beat stays until it is taken.
       if (!(rsp_valid && !rsp_ready)) begin
-        if (pending.size() > 0 && pending[0].due <= cycle + 1 && $urandom_range(99) >= cache_rsp_gap_percent) begin
+        if (pending.size() > 0 && pending[0].due <= cycle + 1 && $urandom_range(99) >= cache_rsp_gap_percent
+            && !(pending[0].address == cache_rsp_hold_address[port] && !second_beat)) begin
           rsp_valid <= 1;
           rsp_data <= node_beat(pending[0].address, second_beat);
         end

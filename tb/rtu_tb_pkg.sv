@@ -25,6 +25,7 @@ package rtu_tb_pkg;
   int cache_miss_latency = 120;
   int cache_req_stall_percent = 0;
   bit cache_req_block [4] = '{default: 0};
+  logic [31:0] cache_rsp_hold_address [4] = '{default: '0};
   int cache_rsp_gap_percent = 0;
   int tri_latency_min = 2;
   int tri_latency_max = 2;
