@@ -192,9 +192,7 @@ kill_reinstall   kills while a node is in the box test, with every slot busy
                  slot in turn beside chain rays, so that each kill lands on a
                  slot at its limit of 63 candidates out with leaves queued
 overflow         rays that overflow the stack; the nodes fetched must exceed
-                 the reference traversal, and the results must still match;
-                 then one deep restart ray alone in the empty unit (see
-                 Mutants and coverage), with 48 fetches and 12 candidates
+                 the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
                  start under load; every result within the stated latency
                  bound (D6, D13); then exports dropped after their ray's kill
@@ -242,8 +240,10 @@ boxes            the boxes scene, each ray's candidates checked against its
                  ``every_tile.hex``, with the node-cache ports holding every
                  request until the burst is in; last, the rays of
                  ``tile_zero.hex`` in
-                 tile 0 alone (see Tile 0 phase); ``STATUS.SYNC_BUSY`` must
-                 stay low after each CTRL write has crossed
+                 tile 0 alone (see Tile 0 phase), and a deep restart ray
+                 beside a chain ray in tile 0 (see Mutants and coverage);
+                 ``STATUS.SYNC_BUSY`` must stay low after each CTRL write
+                 has crossed
 ================ ==============================================================
 
 Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
@@ -493,8 +493,9 @@ has no valid child, fill the slots of the empty unit. Port 0 then lets the
 root. The list follows with at most four of its rays in flight, so group 0
 is the only group with free slots and tile 0 always has one of them. The
 node cache and the intersection partition answer after one cycle in this
-phase, to keep each round trip short. Once the list is done, ports 1 to 3
-let the parked rays finish.
+phase, to keep each round trip short. Once the list is done, the deep
+restart case runs in tile 0 (see Mutants and coverage), and then ports 1
+to 3 let the parked rays finish.
 
 The ports do not show which tile holds a ray, so the phase checks its
 setting through the parked rays: all 64 in flight while the ports hold,
@@ -603,15 +604,14 @@ coverage) and 23.7 s in a later run of ``lock,design,bench,coverage`` on
 the final bench, both at a load near 14. The cycles fell by 5% while the new checks were added, which is
 not yet the wide margin under the limit that the gate and mutant runs want.
 
-The deep restart ray at the end of ``overflow`` (see Mutants and coverage)
-adds 857 cycles, with the node cache answering after one cycle, and brings
-the twelve runs from 64,939 to 65,796 cycles. Run one after the other, each
-run of the bench before it beside the same run of the new one, with the
-machine at a load average near 3, the twelve runs took 43.9 s before and
-46.8 s after, of which ``overflow`` went from 2.8 s to 3.7 s. The rest of
-the difference is the machine's noise, since the other runs simulate the
-same cycles. Sign-off's own measure has not been taken on the new bench. At
-its earlier rate the added cycles cost about 0.4 s of its 33.8 s.
+The deep restart case at the end of ``boxes`` (see Mutants and coverage)
+adds 832 cycles with the node cache answering after one cycle, and brings
+the twelve runs from 64,939 to 65,771 cycles (``boxes`` from 20,551 to
+21,383). Its wall time could not be told apart from the machine's noise.
+At a load average between 7 and 11, the same ``boxes`` program took 21.0 s
+and 25.3 s in two runs a minute apart, and the bench before the change
+20.8 s and 25.7 s. Sign-off's own measure has not been taken on the new
+bench. At its earlier rate the added cycles cost about 0.4 s of its 33.8 s.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -874,9 +874,8 @@ survivor fault                              outcome
          ``back_fresh`` (control)
 105      the trail written on a request at  no port shows it
          depth 0 (control)
-107      slot 0's write of trail entry 14   caught by ``overflow`` from a zero
-         inverted (control)                 start, open from sign-off's
-                                            all-ones start
+107      slot 0's write of trail entry 14   caught by ``boxes``
+         inverted (control)
 ======== ================================== ===================================
 
 Survivors 4 and 16 change the candidate register only in cycles without a
@@ -895,36 +894,43 @@ never visits depth 15 and entry 15 is never used.
 Survivor 107 never writes trail entry 14 of slot 0, which then keeps its
 initial value. The entry is read only by a restart whose trail depth is
 15, at the node of depth 14, where it selects the children pushed again.
-No ray of the scenes restarts from depth 15, so ``overflow`` now ends with
-one deep restart ray, sent alone into the empty unit, which takes the
-dispatcher's first slot, slot 0 of tile 0. Its spine of ten levels pushes
-one side node a level, so the ninth push drops the oldest entry, and the
-side node of level 1 heads a chain down to a node of depth 14 whose inner
-children 0 and 2 lie at depth 15. The stack empties at the second of them,
-and the restart walks the trail down to depth 14, where ``trail[14]`` is 2.
-The model's tile traversal gives 48 visits and 12 candidates
-(``test_deep_restart_tree``). With the fault switched on, the entry reads 0,
-child 2 is fetched again and ``overflow`` fails with ``ray 400 (ID 98): 13
-candidates, reference 12`` and ``burst of 1 rays fetched 49 nodes, tile
-traversal 48``. The same copy with no fault, and the RTL itself, pass.
-
-This does not yet settle survivor 107, because sign-off's mutant runs start
-from all ones (``+verilator+rand+reset+1`` in the command file of each
-mutant run), and then the entry holds 3. A restart from depth 15 never
-pushes a child at that node, since its children after ``trail[14]`` were
-all visited before the restart, so a stale 3 pushes nothing either and no
-ray can show the fault through the stored entry. From all ones the faulty
-copy passes ``overflow``, and from random state it fails with seed 3 and
-passes with seed 1 (``+verilator+rand+reset+2``). One path remains. The
-trail read sees a write of the same cycle, and with the fault that bypass
-is on for slot 0 whenever slot 0 is not writing and the tile's request
+That node's children after ``trail[14]`` were all visited before the
+restart, so the correct read pushes none of them. Sign-off's mutant runs
+start from all ones (``+verilator+rand+reset+1`` in the command file of
+each mutant run), so the stale entry holds 3 and pushes none either, and
+no ray can show the fault through the stored entry. The trail read also
+sees a write of the same cycle, though, and with the fault that bypass is
+on for slot 0 whenever slot 0 is not writing and the tile's request
 register holds a request at depth 15, whatever its slot. The read then
-returns that request's child index. A check would hold the deep restart
-ray's last node of depth 14 in restart mode until another slot of tile 0
-has sent a request for child 0 or 1 at depth 15, with no request between
-that one and the node's start. That needs two rays in tile 0 and node
-responses held in step with requests, which the bench does not have yet,
-so survivor 107 stays open for sign-off.
+returns that request's child index.
+
+The check comes at the end of the tile 0 phase of ``boxes``, while groups
+1 to 3 still hold their parked rays, so that two rays sent one after the
+other take slots 0 and 1 of tile 0. The first is a deep restart ray. Its
+spine of ten levels pushes one side node a level, so the ninth push drops
+the oldest entry, and the side node of level 1 heads a chain down to a
+node of depth 14 whose inner children 0 and 2 lie at depth 15. The stack
+empties at the second of them, and the restart walks the trail down to
+depth 14, where ``trail[14]`` is 2. The model's tile traversal gives 48
+visits and 12 candidates (``test_deep_restart_tree``). The second is a
+chain ray of 16 levels, which ends with a request for child 0 at depth 15.
+The node cache holds three responses, so that this request comes after
+the deep ray's second request for its node of depth 14 and before that
+node starts, with no request between. The deep ray's last node before its
+restart waits until the chain ray's root is requested, its restart root
+waits until the chain ray's first child is requested, and its node of
+depth 14 waits on its second fetch until the chain ray's request for depth
+15. The run fails if the chain ray's request does not come after the deep
+ray's, and prints both cycles
+(``deep restart case: depth 14 requested again at cycle 21163, the chain's
+depth 15 at 21165``).
+
+With the fault switched on, ``boxes`` fails with ``ray 2512 (ID 186): 13
+candidates, reference 12``, from all ones as sign-off starts and from
+zeros. The RTL passes from zeros, from all ones and from random state
+(``+verilator+rand+reset+2``, seed 7), and so does the copy with no fault.
+An earlier form of the case, the deep restart ray alone in ``overflow``,
+caught the fault from zeros only, since it relied on the stored entry.
 
 Survivors 27 and 90 let a slot start although a kill of its ray ID arrives
 with the second install beat. Only an export can meet this, when its donor
@@ -955,7 +961,11 @@ cycle-exact check of the bench covers a tile with several slots busy, so it
 stays open.
 
 The ``fault`` copies of survivors 4, 16, 27, 90, 97 and 105 pass all twelve
-runs, as these readings expect.
+runs of the final bench, as these readings expect. We also saw the case's
+order check fail once, in a copy of the bench that sends the chain ray
+together with the deep ray, where the chain ray finishes first (``deep
+restart case not reached: depth 14 requested again at cycle -1, the chain's
+depth 15 at 20650``).
 
 The bench was also run from all-ones and random initial state
 (``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``
@@ -992,6 +1002,5 @@ Not yet verified
 * Survivors 27, 90 and 97 of the tile's draw have no check (see Mutants
   and coverage). The first two need an export into tile 0 whose donor is
   killed in the cycle after beat 0, and the third changes only timing.
-* Survivor 107 is caught only from a start in which slot 0's trail entry
-  14 of tile 0 holds 0 or 1, not from the all-ones start of sign-off's
-  mutant runs. The tile's mutant draw has not been repeated on this bench.
+* The tile's mutant draw has not been repeated on this bench, so the gain
+  of survivor 107 rests on the copy with the fault switched on.

@@ -101,11 +101,11 @@ after placement unless a row says otherwise.
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
 - The tile's whole sign-off run, repeated on the bench of a0843f6, passes
   again (SIGNOFF PASS, 27 groups, `runs/tile_route.rst`). Its mutant draw
-  caught 27 of 30 and 16 of 20. Of the seven survivors, 4, 16 and 105
-  change nothing that the unit's outputs show. A deep restart ray in
-  `overflow` catches 107 from a zero start but not from the all-ones start
-  of sign-off's mutant runs, and 27, 90 and 97 are open
-  (`doc/verification.rst`, Mutants and coverage).
+  caught 27 of 30 and 16 of 20. Of the seven survivors, `boxes` now
+  catches 107 (a deep restart ray beside a chain ray in tile 0), and 4, 16
+  and 105 change nothing that the unit's outputs show. 27, 90 and 97 are
+  open (`doc/verification.rst`, Mutants and coverage). The draw has not
+  been repeated on the new bench.
 
 ## Building and testing
 
