@@ -240,8 +240,10 @@ boxes            the boxes scene, each ray's candidates checked against its
                  ``every_tile.hex``, with the node-cache ports holding every
                  request until the burst is in; last, the rays of
                  ``tile_zero.hex`` in
-                 tile 0 alone (see Tile 0 phase); ``STATUS.SYNC_BUSY`` must
-                 stay low after each CTRL write has crossed
+                 tile 0 alone (see Tile 0 phase), and a deep restart ray
+                 beside a chain ray in tile 0 (see Mutants and coverage);
+                 ``STATUS.SYNC_BUSY`` must stay low after each CTRL write
+                 has crossed
 ================ ==============================================================
 
 Every run that ends with the unit empty also reads ``STATUS.IDLE`` back to 1
@@ -491,8 +493,9 @@ has no valid child, fill the slots of the empty unit. Port 0 then lets the
 root. The list follows with at most four of its rays in flight, so group 0
 is the only group with free slots and tile 0 always has one of them. The
 node cache and the intersection partition answer after one cycle in this
-phase, to keep each round trip short. Once the list is done, ports 1 to 3
-let the parked rays finish.
+phase, to keep each round trip short. Once the list is done, the deep
+restart case runs in tile 0 (see Mutants and coverage), and then ports 1
+to 3 let the parked rays finish.
 
 The ports do not show which tile holds a ray, so the phase checks its
 setting through the parked rays: all 64 in flight while the ports hold,
@@ -600,6 +603,15 @@ own measure of the twelve was 33.8 s in its mutant run (see Mutants and
 coverage) and 23.7 s in a later run of ``lock,design,bench,coverage`` on
 the final bench, both at a load near 14. The cycles fell by 5% while the new checks were added, which is
 not yet the wide margin under the limit that the gate and mutant runs want.
+
+The deep restart case at the end of ``boxes`` (see Mutants and coverage)
+adds 832 cycles with the node cache answering after one cycle, and brings
+the twelve runs from 64,939 to 65,771 cycles (``boxes`` from 20,551 to
+21,383). Its wall time could not be told apart from the machine's noise.
+At a load average between 7 and 11, the same ``boxes`` program took 21.0 s
+and 25.3 s in two runs a minute apart, and the bench before the change
+20.8 s and 25.7 s. Sign-off's own measure has not been taken on the new
+bench. At its earlier rate the added cycles cost about 0.4 s of its 33.8 s.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -836,28 +848,124 @@ catches each of them: the infinity test of the lower plane of the z axis
 and of the exit distance of the x axis, the overflow value of the x axis's
 upper distance, the rounding of the y node origin, the operand order and a
 reciprocal direction bit of the x axis, the exponent of a z plane offset
-and the normalization of a cancelling z plane sum. The surviving mutants
-of the tile's draw are, by our reading of the RTL:
+and the normalization of a cancelling z plane sum.
 
-* bit 2 of the candidate's slot and bit 4 of its ray ID register, each
-  changed only in cycles without a candidate. The spine's tile queues take
-  slot and data only with ``cand_valid``, so no port shows them;
-* the message credit input register reset to 1. It is cleared by
-  ``rst_n``, but the credit counter resets from the tile's local copy of the
-  reset, which lasts one cycle longer, so the wrong value is never counted;
-* a slot started although a kill of its own ray ID arrives with the second
-  install beat, which only an export of a ray killed in that cycle can
-  meet, and the same case with ``kills_pending`` stuck at 0 (control). The
-  slot then runs for a ray that the top has freed, its node request is
-  cancelled as it enters the spine's queue, and the next install starts the
-  slot afresh, so no port shows it;
-* in control logic, the node buffer's epoch compare stuck true, which needs
-  a node response for a reinstalled slot, and the top cancels those before
-  they reach the tile;
-* in control logic, the restart trail written on a request at depth 0,
-  which writes trail entry 15, and a write enable of slot 0's trail
-  inverted in one entry. No node lies deeper than 15, so entry 15 is never
-  read, and the bench does not show the other.
+The tile's whole run was repeated on the bench of commit a0843f6, with
+the same draw (``runs/tile_route.rst``). It caught 27 of 30 mutants and 16
+of 20 in control logic, and seven survived. The message credit register
+reset to 1, a survivor of the earlier draw, was caught by ``axis``. We put
+each of the seven into a copy of the RTL outside the repository, switched
+on by a plusarg in ``u_tile_0`` alone, and ran the twelve runs of this
+bench on it (seed 1, as ``make bench``):
+
+======== ================================== ===================================
+survivor fault                              outcome
+======== ================================== ===================================
+4        bit 2 of the candidate's slot      no port shows it
+         register set while ``send`` is low
+16       bit 4 of the candidate's ray ID    no port shows it
+         register inverted while
+         ``ray_id_read`` is low
+27       ``!kills_pending`` stuck at 1 in   open, only timing or a narrow case
+         ``start``                          shows it
+90       ``kills_pending`` stuck at 0       as 27
+         (control)
+97       epoch compare stuck at 1 in        open, only timing shows it
+         ``back_fresh`` (control)
+105      the trail written on a request at  no port shows it
+         depth 0 (control)
+107      slot 0's write of trail entry 14   caught by ``boxes``
+         inverted (control)
+======== ================================== ===================================
+
+Survivors 4 and 16 change the candidate register only in cycles without a
+candidate, since both registers load on every send and ``cand_valid``
+follows ``send`` a cycle later. The tile's ports do show the changed bits,
+but the triangle arbiter's tile queues load slot, epoch and data only with
+``cand_valid``, so no output of the unit depends on them. The bench cannot
+reach the tile's ports.
+
+Survivor 105 writes trail entry 15 on every request for a restart root.
+That entry is read only as the trail of a node at depth 15 visited in
+restart mode. Restart mode ends at the node above the trail depth, and the
+trail depth is the depth of a node, at most 15 by the specification, so it
+never visits depth 15 and entry 15 is never used.
+
+Survivor 107 never writes trail entry 14 of slot 0, which then keeps its
+initial value. The entry is read only by a restart whose trail depth is
+15, at the node of depth 14, where it selects the children pushed again.
+That node's children after ``trail[14]`` were all visited before the
+restart, so the correct read pushes none of them. Sign-off's mutant runs
+start from all ones (``+verilator+rand+reset+1`` in the command file of
+each mutant run), so the stale entry holds 3 and pushes none either, and
+no ray can show the fault through the stored entry. The trail read also
+sees a write of the same cycle, though, and with the fault that bypass is
+on for slot 0 whenever slot 0 is not writing and the tile's request
+register holds a request at depth 15, whatever its slot. The read then
+returns that request's child index.
+
+The check comes at the end of the tile 0 phase of ``boxes``, while groups
+1 to 3 still hold their parked rays, so that two rays sent one after the
+other take slots 0 and 1 of tile 0. The first is a deep restart ray. Its
+spine of ten levels pushes one side node a level, so the ninth push drops
+the oldest entry, and the side node of level 1 heads a chain down to a
+node of depth 14 whose inner children 0 and 2 lie at depth 15. The stack
+empties at the second of them, and the restart walks the trail down to
+depth 14, where ``trail[14]`` is 2. The model's tile traversal gives 48
+visits and 12 candidates (``test_deep_restart_tree``). The second is a
+chain ray of 16 levels, which ends with a request for child 0 at depth 15.
+The node cache holds three responses, so that this request comes after
+the deep ray's second request for its node of depth 14 and before that
+node starts, with no request between. The deep ray's last node before its
+restart waits until the chain ray's root is requested, its restart root
+waits until the chain ray's first child is requested, and its node of
+depth 14 waits on its second fetch until the chain ray's request for depth
+15. The run fails if the chain ray's request does not come after the deep
+ray's, and prints both cycles
+(``deep restart case: depth 14 requested again at cycle 21163, the chain's
+depth 15 at 21165``).
+
+With the fault switched on, ``boxes`` fails with ``ray 2512 (ID 186): 13
+candidates, reference 12``, from all ones as sign-off starts and from
+zeros. The RTL passes from zeros, from all ones and from random state
+(``+verilator+rand+reset+2``, seed 7), and so does the copy with no fault.
+An earlier form of the case, the deep restart ray alone in ``overflow``,
+caught the fault from zeros only, since it relied on the stored entry.
+
+Survivors 27 and 90 let a slot start although a kill of its ray ID arrives
+with the second install beat. Only an export can meet this, when its donor
+is killed in the cycle after the top has sent beat 0, since the top starts
+no export beside a kill. The slot then runs for a ray that the top has
+freed. Its request for the exported node is cancelled on arrival at the
+node arbiter, because the slot table no longer holds the slot, and the slot
+waits until its next install starts it afresh. Two effects reach the unit's
+outputs. The cancelled request takes the tile's request register and a
+credit for a cycle, which can delay another slot's request by a cycle. And
+if that request is still waiting for a credit when the slot is installed
+again, it can be granted in the cycle of the new install's second beat,
+when the slot already carries the new epoch, and the top then fetches the
+exported node for the new ray, which would give it extra candidates. That
+case needs a donor in another tile, tile 0 as the recipient, the donor's
+hit in exactly that cycle, and tile 0's request credits returned in exactly
+the cycle of the reinstall's second beat. We have not built it, so both
+stay open.
+
+Survivor 97 lets a node of a killed slot leave the back entries of the node
+buffer as if it were fresh, once the slot is live again with a new epoch.
+The front buffer compares the epoch too, so the node is dropped there one
+cycle later instead of at once, and its box-test results carry the old
+epoch, which the traversal and the leaf queue ignore. Only the timing of
+the tile's next node changes, by a cycle, and only if such a node is still
+queued behind another when the reinstall's second beat has arrived. No
+cycle-exact check of the bench covers a tile with several slots busy, so it
+stays open.
+
+The ``fault`` copies of survivors 4, 16, 27, 90, 97 and 105 pass all twelve
+runs of the final bench, as these readings expect. We also saw the case's
+order check fail once, in a copy of the bench that sends the chain ray
+together with the deep ray, where the chain ray finishes first (``deep
+restart case not reached: depth 14 requested again at cycle -1, the chain's
+depth 15 at 20650``).
 
 The bench was also run from all-ones and random initial state
 (``+verilator+rand+reset+1`` with seed 3, and ``+verilator+rand+reset+2``
@@ -891,3 +999,8 @@ Not yet verified
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.
+* Survivors 27, 90 and 97 of the tile's draw have no check (see Mutants
+  and coverage). The first two need an export into tile 0 whose donor is
+  killed in the cycle after beat 0, and the third changes only timing.
+* The tile's mutant draw has not been repeated on this bench, so the gain
+  of survivor 107 rests on the copy with the fault switched on.
