@@ -525,3 +525,9 @@ survivor                              fault
 105 (control)                         ``nreq_depth != 0`` stuck at 1 in ``u_regfile.trail_write``
 107 (control)                         ``trail_row_write[0]`` inverted in ``u_regfile.trail_next``
 ===================================== ============================================================
+
+The verification plan (Mutants and coverage) gives each survivor's outcome
+from a copy of the RTL with the fault switched on in one tile. ``boxes``
+now catches 107, 4, 16 and 105 change nothing that the unit's outputs
+show, and 27, 90 and 97 are open. The draw has not been repeated on that
+bench.

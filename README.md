@@ -14,14 +14,19 @@ the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 constraints and the flow are in place for both levels. The tile, routed in
 run 50 and mended by the flow's ECO stage on the routed database (run 53),
 passes its whole sign-off run (SIGNOFF PASS), and passed it again on the
-build rebuilt from an empty folder (run 80). The top has been taken to GDS
-twice, however dirty. Run 114, on the committed clock trunk and the routed
-tile's abstract, has a global route without overflow but no timing repair
-after it, and a detailed route ended after one pass with 200,815 markers,
-most in the two register columns. In its whole sign-off run every check ran
-on the real netlist. Equivalence, gate-level simulation, power, parasitics
-and the top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks
-and the abstract check fail, and every miss is listed in `signoff/pending`.
+build rebuilt from an empty folder (run 80) and on the testbench of
+a0843f6 (the later case for survivor 107 has not been through it).
+The top has been taken to GDS twice, however dirty. Run 114, on the
+committed clock trunk and the routed tile's abstract, has a global route
+without overflow but no timing repair after it, and a detailed route ended
+after one pass with 200,815 markers, most in the two register columns. In
+its whole sign-off run every check ran on the real netlist. Equivalence,
+gate-level simulation, power, parasitics and the top's scan shift pass.
+Routing, DRC, LVS, timing, IR drop, clocks and the abstract check fail, and
+every miss is listed in `signoff/pending`. The top's rebuild on the committed
+flow (run 117) is current up to its global route, which repeats run 114's
+(no overflow, setup -649.3 ps on its parasitics), and `make signoff` has
+not yet run as one command.
 The RTL is frozen at 58f900d (specification, section RTL freeze), so a
 change to `rtl/` now needs a reason from a report, a review finding or a
 failing test, named in its commit.
@@ -58,32 +63,34 @@ after placement unless a row says otherwise.
 | hold buffers | under 8% of tile cell area | 4.74% | run 50 |
 | tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
-| top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 114 |
+| top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics, -531.0 ps after `repair_timing` in a fresh session, run 119); run 116 with the columns padded did not converge (10,982 tracks over after 20 extra iterations); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 119 |
 | top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
-| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed | sign-off `ir` on runs 53 and 114 |
+| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 53 and 114 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
 | sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included, and again on run 53's build with the bench of a0843f6), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (27 of 30, 16 of 20 on the bench of a0843f6); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
 
 ## Open work
 
 - The top's routed database (run 114) is a first pass
-  (`runs/top_route.rst`). Before the next full run:
-  - The register columns need room. Their cells came out of placement
-    packed to 93% of their rows in 6 x 20 um bins, and most route markers lie
-    there. The placement now pads the columns' cells by three sites a side
-    (run 115: worst bin 71%, setup -17.4 ps with ideal clocks), not yet taken
-    through the tree or the route.
+  (`runs/top_route.rst`). Run 117 rebuilds it on the committed flow, which
+  now removes the placed abstract's library at the clock tree. Its tree and
+  global route repeat run 114's figures, and its detailed route, ECO and
+  GDS are still to run. Before the next full run:
+  - The register columns' rows stay packed (up to 95% of a 6 x 20 um bin
+    after the tree). Padding their cells at placement (run 116) made the
+    global route diverge in the west column, so it was taken out again.
   - No timing repair runs after the top's global route. On its parasitics
-    setup misses by 649.3 ps, from long M2 runs from weak flop outputs and
-    detours beside the west column. `repair_design` on those parasitics
-    legalized as it went and did not end within the stage's 3 hours (run
-    100), and in a fresh session it stopped on DPL-0036.
-  - The top's rows are fed only through via stacks from M1 to the M7 straps
-    every 10.8 um. The IR drop is 3.78% against the top's 2%, worst in the
-    east column, and the same stacks stand beside many routing violations
-    there.
-  - The clock-tree stage now removes the placed abstract's library, which
-    sign-off's macros check found first (run 114). Not yet run.
+    setup misses by 649.3 ps. Run 119 (scratch) traced most of it to
+    routes beside the columns that run about twice the pin distance (up to
+    four times), mostly on M2 and M3. `repair_timing` without `repair_design` brings it to about
+    -530 ps in 8 minutes, but has not run inside the stage, where the
+    overflow after it would show.
+  - The top's IR drop is 3.78% against its 2% share, mostly on the 18 nm M1
+    rails of the east column's rows, which run 9.7 um to their first VDD
+    tap. M7 straps every 5.4 um, placed to tap both columns' row ends, with
+    three-cut stacks, estimate at about 1.1% on VDD and 1.3% on VSS (run
+    118, scratch). The grid is not in the flow yet, since taking it in
+    rebuilds the top from the grid stage.
 - D28: a core reset of 1 to 4 cycles lets ports go before the logic behind
   them has been reset, and the integration notes require `rst_n` low for 5
   cycles or more. A synchronous design can't act before the second edge
@@ -93,9 +100,10 @@ after placement unless a row says otherwise.
   listed miss.
 - The top is over the size bar of sign-off (63,223 cells), listed in
   `signoff/pending`. The top's row of `runs/signoff.csv` waits for a top
-  that passes. `make signoff` now builds by content stamps, so on a current
-  build it runs only the sign-off and the own checks; it has not yet run as
-  one command.
+  that passes.
+- `make signoff` builds by content stamps, so on a current build it only
+  judges, now with both levels' sign-off side by side. It has not yet run
+  as one command.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
