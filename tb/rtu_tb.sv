@@ -1587,6 +1587,7 @@ module rtu_tb;
     ahb_wait_status(2, 1);
 
     stale_export_case();
+    recipient_case();
 
     ahb_write(CTRL, 32'h1);
     repeat (8) @(posedge hclk);
@@ -1746,6 +1747,151 @@ module rtu_tb;
     ahb_wait_status(1, 0);
     tri_hit_hold = 0;
     drain();
+    latency_check = 1;
+  endtask
+
+  // A kill that reaches a tile beside the second install beat of its ray leaves the slot free. Only an export
+  // meets this, when its donor is killed in the cycle after the top has sent beat 0. The recipient slot in tile 0
+  // then must not issue its request for the exported node, which tile 0 holds back for want of a request credit
+  // until the slot is installed again. The credit returns in the cycle of the new ray's second beat, when the
+  // slot already has its new epoch, so such a request would fetch the exported node for a ray with no candidate.
+  //
+  // Every group but 0 holds four parked rays, so that group 0 has the most free slots, and the two lowest free
+  // slots of tile 0 take both the reservation and the new ray. A donor in tile 1 holds the port register of nc0
+  // and two chain rays in tile 0 fill its request queue, while nc0 accepts nothing.
+  localparam int RECIPIENT_HIT_DELAY = 24;
+  localparam int RECIPIENT_ATTEMPTS = 6;
+  localparam int RECIPIENT_OPEN_DELAY = 2;
+  localparam int RECIPIENT_CHAIN_LEVELS = 6;
+
+  bit ready_watch = 0;
+  longint ready_low [$];
+
+  always @(posedge clk)
+    if (ready_watch && !ray_in_ready)
+      ready_low.push_back(cycle);
+
+  task automatic set_donate(input bit donate);
+    ahb_write(CTRL, donate ? 32'h3 : 32'h1);
+    repeat (8) @(posedge hclk);
+    ahb_wait_status(1, 0);
+  endtask
+
+  task automatic recipient_case();
+    logic [31:0] parked_root = new_group();
+    logic [31:0] chain_root = new_chain(RECIPIENT_CHAIN_LEVELS);
+    int parked_ray;
+    int chain_ray;
+    int new_ray;
+    int delay = RECIPIENT_HIT_DELAY;
+    int attempts = 0;
+    bit reached = 0;
+    int latency = cache_latency;
+    int triangle_latency_min = tri_latency_min;
+    int triangle_latency_max = tri_latency_max;
+
+    put_node(parked_root, '0, '0, '0);
+    parked_ray = add_ray(parked_root, 1, 0, 0);
+    chain_ray = add_ray(chain_root, RECIPIENT_CHAIN_LEVELS, 0, 0);
+    new_ray = add_ray(new_group(), 1, 0, 0);
+    put_node(rays[new_ray][295:264], '0, '0, '0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+    set_donate(0);
+    cache_latency = 1;
+    tri_latency_min = 1;
+    tri_latency_max = 1;
+
+    while (!reached && attempts < RECIPIENT_ATTEMPTS) begin
+      logic [31:0] donor_root = new_group();
+      logic [31:0] donor_group = new_group();
+      logic [31:0] donor_triangles = new_triangles();
+      int donor_ray;
+      int first_result;
+      longint window_end = -1;
+      longint accept_cycle;
+
+      put_node(donor_root, donor_group, donor_triangles, {INNER, INNER, INNER, leaf(1)});
+      put_chain(donor_group + 64, 8, NO_CHILD, NO_CHILD, '0);
+      put_node(donor_group + 128, '0, '0, '0);
+      put_node(donor_group + 192, '0, new_triangles(), {leaf(1), leaf(1), leaf(1), leaf(1)});
+      donor_ray = add_ray(donor_root, 12, 1, 1, donor_triangles);
+      attempts++;
+
+      wait (in_flight == 0);
+      repeat (4) @(posedge clk);
+      tri_hit_hold = 1;
+      for (int k = 1; k < 4; k++)
+        cache_req_block[k] = 1;
+      cache_rsp_hold_address[0] = child_of(chain_root, 0);
+      source_on = 1;
+
+      // With tile 0 the only live tile, every export request goes there, so the next one goes to tile 1.
+      send_spaced(chain_ray, 1);
+      set_donate(1);
+      repeat (30) @(posedge clk);
+      set_donate(0);
+
+      // parked rays in groups 1 to 3, the second chain ray and two parked rays in tile 0, the donor in tile 1
+      for (int i = 1; i <= 16; i++)
+        send_spaced(i == 4 ? chain_ray : i == 16 ? donor_ray : parked_ray, 1);
+      watch_id = last_taken_id;
+      watch_hit_cycle = -1;
+
+      // Responses wait behind the donor's child 1, so that once nc0 stops accepting, the donor's next request
+      // holds the port register and the chain rays' requests fill tile 0's queue.
+      first_result = results;
+      cache_rsp_hold_address[0] = donor_group + 64;
+      wait (results >= first_result + 2);
+      while (!fetch_cycle.exists(donor_group + 64))
+        @(posedge clk);
+      repeat (30) @(posedge clk);
+      cache_req_block[0] = 1;
+      cache_rsp_hold_address[0] = '0;
+      repeat (30) @(posedge clk);
+
+      // The kill stage takes a hit three cycles after the port, and ray_in_ready is low in the cycle in which the
+      // export starts on the install bus and in the next. The kill must fall on the second of them.
+      ready_low.delete();
+      ready_watch = 1;
+      ahb_write(CTRL, 32'h3);
+      repeat (delay) @(posedge clk);
+      tri_hit_hold = 0;
+      wait (watch_hit_cycle >= 0);
+      repeat (4) @(posedge clk);
+      ready_watch = 0;
+      for (int i = 1; i < ready_low.size(); i++)
+        if (ready_low[i] == ready_low[i - 1] + 1 && ready_low[i] <= watch_hit_cycle + 4)
+          window_end = ready_low[i];
+      reached = window_end == watch_hit_cycle + 3;
+      $display("recipient case, attempt %0d: donor's hit let go %0d cycles after the CTRL write and taken at cycle %0d, the export's ready-low cycles ending at %0d",
+               attempts, delay, watch_hit_cycle, window_end);
+      delay = window_end < 0 ? delay + 1 : delay - int'(watch_hit_cycle + 3 - window_end);
+      if (delay < 0)
+        delay = 0;
+      watch_id = -1;
+      set_donate(0);
+
+      // new ray into the recipient slot, with nc0 opened so that tile 0's first credit returns beside its beat 1
+      if (reached) begin
+        send_list.push_back(new_ray);
+        wait (next_ray >= send_list.size());
+        accept_cycle = last_accept_cycle;
+        while (cycle < accept_cycle + RECIPIENT_OPEN_DELAY)
+          @(posedge clk);
+      end
+      for (int k = 0; k < 4; k++)
+        cache_req_block[k] = 0;
+      drain();
+    end
+
+    if (!reached)
+      fail($sformatf("recipient case not reached: no donor's hit in the cycle after its export's beat 0 in %0d attempts", attempts));
+
+    cache_latency = latency;
+    tri_latency_min = triangle_latency_min;
+    tri_latency_max = triangle_latency_max;
     latency_check = 1;
   endtask
 
