@@ -196,7 +196,9 @@ overflow         rays that overflow the stack; the nodes fetched must exceed
 donation         input briefly empty and then sustained, so that donations
                  start under load; every result within the stated latency
                  bound (D6, D13); then exports dropped after their ray's kill
-                 (see Stale exports); the node-visit round trip of a lone
+                 (see Stale exports) and an export into tile 0 whose donor is
+                 killed beside its second beat (see Kill beside the second
+                 beat); the node-visit round trip of a lone
                  chain ray in every tile (see Round trip in every tile), and
                  every tile declining export requests; then ``DONATE``
                  cleared and a burst of 64 combs of 14 levels, which must
@@ -444,6 +446,63 @@ dropped export gives in an empty unit. On the RTL of this change the rounds
 with the hit 45 and 46 cycles after the ray drop their export, the others
 kill the ray before its beat 0 or let the export through.
 
+Kill beside the second beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile interface lets an install complete but leave its slot free when the
+kill of its ray ID arrives with beat 1. Only an export meets this, when its
+donor is killed in the cycle after the top has sent beat 0, because the top
+starts no export in the cycle of a kill. A slot that started anyway would
+request the exported node, and the node arbiter drops that request, since
+the slot table no longer holds the slot. The request only reaches the
+outputs if it waits in the tile for a request credit until the slot is
+installed again and is granted in the cycle of the new install's beat 1,
+when the slot already carries its new epoch. The top then fetches the
+exported node for the new ray.
+
+The case in ``donation`` builds exactly that, in tile 0. Each attempt starts
+from an empty unit with the node cache answering after one cycle:
+
+================ ==========================================================
+slots            rays
+================ ==========================================================
+groups 1 to 3    four parked rays each, whose ports accept no request
+tile 0, slot 0/1 chain rays of six levels
+tile 0, slot 2/3 parked rays, which finish once the setup is done
+tile 1, slot 0   the donor: child 0 an opaque leaf, child 1 a chain, and
+                 children 2 and 3 on its stack, child 3 holding four leaves
+================ ==========================================================
+
+Group 0 then has the most free slots, so the reservation for the export and
+the new ray both take slot 2 of tile 0, its lowest free slot. Responses on
+``nc0`` wait behind the donor's child 1 until ``nc0`` stops accepting
+requests, so that the donor's next request holds the port register and the
+two chain rays' requests fill tile 0's two-entry request queue. Tile 0 then
+has no request credit. Before the other rays are sent, ``DONATE`` is set
+and cleared again while a chain ray in tile 0 is the only ray in flight, so
+that the donation unit's next request goes to tile 1.
+
+``DONATE`` is then set again, and the donor's held hit is let go. The kill stage
+takes a hit three cycles after the port (Kill and reclaim in the
+specification), and ``ray_in_ready`` is low in the cycle in which the export
+starts on the install bus and in the next. The attempt has reached the case
+when the kill stage falls on the second of these two cycles, which the bench
+checks from the cycle of the hit and the cycles of ``ray_in_ready`` alone.
+The crossing of CTRL adds a cycle of jitter, so an attempt that misses moves
+the hit by its error and the case tries again, six times at most, and the
+run fails if no attempt reaches it. After a reached attempt a ray whose root
+has no valid child is sent, and ``nc0`` opens two cycles after it is
+accepted, so that tile 0's first credit returns in the cycle of its beat 1.
+The ray's traversal has no candidate, so the intersection model fails the
+run on any candidate of it.
+
+Note that the ports show the kill's cycle, but not the credit's. The offset
+of two cycles rests on the fixed latencies of the install and of the
+credit's return. On the copy of the RTL with the fault (see Mutants and
+coverage), one cycle less lets the request out in the cycle of beat 0, with
+the old epoch, and the arbiter drops it, so a change to either latency would
+leave the case reached but the fault unseen.
+
 Round trip in every tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -610,8 +669,17 @@ the twelve runs from 64,939 to 65,771 cycles (``boxes`` from 20,551 to
 21,383). Its wall time could not be told apart from the machine's noise.
 At a load average between 7 and 11, the same ``boxes`` program took 21.0 s
 and 25.3 s in two runs a minute apart, and the bench before the change
-20.8 s and 25.7 s. Sign-off's own measure has not been taken on the new
-bench. At its earlier rate the added cycles cost about 0.4 s of its 33.8 s.
+20.8 s and 25.7 s. Sign-off's tile run on commit 910513b, which has the
+deep restart case, measured the twelve runs at 34.3 s.
+
+The case of a kill beside the second beat in ``donation`` adds 880 cycles
+(``donation`` from 9,731 to 10,611, with two attempts of about 420 cycles
+each), and brings the twelve runs to 66,651 cycles. At sign-off's rate on
+commit 910513b (34.3 s for 65,771 cycles) that is about 0.5 s, or 34.8 s in
+all, which has not been measured by sign-off itself. Each further attempt
+costs about 420 cycles, so the six that the case allows at most would add
+about 1,700 cycles, or 0.9 s, beyond these two. ``make bench`` took 44.2 s
+at a load average near 2.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -866,9 +934,9 @@ survivor fault                              outcome
 16       bit 4 of the candidate's ray ID    no port shows it
          register inverted while
          ``ray_id_read`` is low
-27       ``!kills_pending`` stuck at 1 in   open, only timing or a narrow case
-         ``start``                          shows it
-90       ``kills_pending`` stuck at 0       as 27
+27       ``!kills_pending`` stuck at 1 in   caught by ``donation``
+         ``start``
+90       ``kills_pending`` stuck at 0       caught by ``donation``
          (control)
 97       epoch compare stuck at 1 in        open, only timing shows it
          ``back_fresh`` (control)
@@ -934,34 +1002,67 @@ caught the fault from zeros only, since it relied on the stored entry.
 
 Survivors 27 and 90 let a slot start although a kill of its ray ID arrives
 with the second install beat. Only an export can meet this, when its donor
-is killed in the cycle after the top has sent beat 0, since the top starts
-no export beside a kill. The slot then runs for a ray that the top has
-freed. Its request for the exported node is cancelled on arrival at the
-node arbiter, because the slot table no longer holds the slot, and the slot
-waits until its next install starts it afresh. Two effects reach the unit's
-outputs. The cancelled request takes the tile's request register and a
-credit for a cycle, which can delay another slot's request by a cycle. And
-if that request is still waiting for a credit when the slot is installed
-again, it can be granted in the cycle of the new install's second beat,
-when the slot already carries the new epoch, and the top then fetches the
-exported node for the new ray, which would give it extra candidates. That
-case needs a donor in another tile, tile 0 as the recipient, the donor's
-hit in exactly that cycle, and tile 0's request credits returned in exactly
-the cycle of the reinstall's second beat. We have not built it, so both
-stay open.
+is killed in the cycle after the top has sent beat 0. The slot then runs
+for a ray that the top has freed, and its request for the exported node is
+dropped at the node arbiter, so it shows only when the request waits for a
+credit until the slot's next install and leaves in the cycle of that
+install's beat 1, with the new epoch. The case of ``donation`` described
+under Kill beside the second beat builds this in tile 0. With either fault
+switched on in ``u_tile_0``, ``donation`` fails from all ones, as sign-off
+starts, and from zeros, with four candidates of the exported node for the
+new ray (``tri0 candidate 0600f0000a00 offered for ray ID 6 (ray 3009), whose
+traversal has no candidate``, and three more). The other eleven runs pass
+on the copy with survivor 27 from all ones. The RTL passes ``donation``
+and the other runs from zeros, from all ones and from random state
+(``+verilator+rand+reset+2`` with seeds 7 and 11), and so does the copy
+with no fault. The case took two attempts from zeros and from all ones and
+one with each random seed. In a copy of the bench whose attempts never set
+``DONATE``, so that no export is made, ``donation`` fails with ``recipient
+case not reached: no donor's hit in the cycle after its export's beat 0 in
+6 attempts``.
 
 Survivor 97 lets a node of a killed slot leave the back entries of the node
 buffer as if it were fresh, once the slot is live again with a new epoch.
-The front buffer compares the epoch too, so the node is dropped there one
-cycle later instead of at once, and its box-test results carry the old
-epoch, which the traversal and the leaf queue ignore. Only the timing of
-the tile's next node changes, by a cycle, and only if such a node is still
-queued behind another when the reinstall's second beat has arrived. No
-cycle-exact check of the bench covers a tile with several slots busy, so it
-stays open.
+The front buffer compares the epoch too, so the node is dropped there
+instead, and its box-test results carry the old epoch, which the traversal
+and the leaf queue ignore. A leaf entry that it reserves is returned with
+its result, and its buffer is credited as it leaves, so only timing
+changes. The node must reach the tile before the delayed kill pulse cancels
+its return FIFO entry, and it must still be queued behind another node in
+the back entries when the reinstall's beat 1 has made the slot live, since
+the head of the back entries is dropped at once while the slot is free. The
+RTL then drops it as it reaches the head. With the fault it waits there
+until the front buffer is free, so the nodes behind it start late and its
+credit returns late. The delay is one cycle when the front buffer is free
+as the node reaches the head, and lasts as long as the front stays busy
+otherwise, for example while the front node's leaf child waits for a
+leaf-queue entry with the triangle ports held. An earlier reading of this survivor
+gave one cycle only.
 
-The ``fault`` copies of survivors 4, 16, 27, 90, 97 and 105 pass all twelve
-runs of the final bench, as these readings expect. We also saw the case's
+The specification gives no cycle for this. Its tile interface clears a
+killed slot's buffered node within one cycle, which the RTL does not do for
+a node behind another in the back entries: that node is dropped and
+credited only when it reaches the head. A bound taken from that sentence
+would fail on the RTL. What the specification does give is that such a node
+is dropped whatever the slot's state, so a reinstall of the slot cannot
+change when the nodes behind it start. A check can therefore run one
+sequence twice in tile 0, once with the killed slot installed again before
+its node reaches the head and once without, and require the same cycle at
+``nc0`` for the next request of the slot whose node waits behind it. The
+new ray's root request must leave before that node reaches the front, so
+that its own traffic does not compete. It needs a front node held by a
+leaf child while the triangle ports hold their candidates, a node of
+another slot and the killed slot's node behind it in the back entries, and
+the kill and the reinstall while the front stays held. We have not built
+it, so survivor 97 stays open.
+
+The ``fault`` copies of survivors 4, 16, 97 and 105 passed all twelve runs
+of the bench before the case of survivors 27 and 90, as these readings
+expect, and the copy of survivor 97 passes all twelve runs of this bench
+from all ones. Sign-off's tile run of ``lock,design,bench,coverage,mutants``
+on commit 910513b, the bench before this case, caught 27 of 30 mutants and
+17 of 20 in control logic, with 107 caught by ``boxes`` and 4, 16, 27, 90,
+97 and 105 surviving. We also saw the case's
 order check fail once, in a copy of the bench that sends the chain ray
 together with the deep ray, where the chain ray finishes first (``deep
 restart case not reached: depth 14 requested again at cycle -1, the chain's
@@ -999,8 +1100,14 @@ Not yet verified
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.
-* Survivors 27, 90 and 97 of the tile's draw have no check (see Mutants
-  and coverage). The first two need an export into tile 0 whose donor is
-  killed in the cycle after beat 0, and the third changes only timing.
-* The tile's mutant draw has not been repeated on this bench, so the gain
-  of survivor 107 rests on the copy with the fault switched on.
+* Survivor 97 of the tile's draw has no check (see Mutants and coverage).
+  It changes only when a killed node's buffer is freed, for which the
+  specification gives no cycle, and the paired sequence that would show it
+  has not been built. The tile interface's "within one cycle" for a killed
+  slot's buffered node is not met by the RTL for a node queued behind
+  another, which is dropped when it reaches the head of the back entries.
+* The catch of survivors 27 and 90 rests on copies of the RTL with each
+  fault switched on, and the tile's draw has not been run on this bench.
+  The case in ``donation`` reaches the kill beside beat 1 by a check at the
+  ports, but the return of tile 0's credit in the cycle of the new ray's
+  beat 1 is not seen there.
