@@ -1016,7 +1016,8 @@ on the copy with survivor 27 from all ones. The RTL passes ``donation``
 and the other runs from zeros, from all ones and from random state
 (``+verilator+rand+reset+2`` with seeds 7 and 11), and so does the copy
 with no fault. The case took two attempts from zeros and from all ones and
-one with each random seed. In a copy of the bench whose attempts never set
+one with each random seed. The copies with a fault also fail ``donation``
+with seeds 3 and 5 from all ones and 7 and 11 from random state. In a copy of the bench whose attempts never set
 ``DONATE``, so that no export is made, ``donation`` fails with ``recipient
 case not reached: no donor's hit in the cycle after its export's beat 0 in
 6 attempts``.
