@@ -1063,7 +1063,10 @@ expect, and the copy of survivor 97 passes all twelve runs of this bench
 from all ones. Sign-off's tile run of ``lock,design,bench,coverage,mutants``
 on commit 910513b, the bench before this case, caught 27 of 30 mutants and
 17 of 20 in control logic, with 107 caught by ``boxes`` and 4, 16, 27, 90,
-97 and 105 surviving. We also saw the case's
+97 and 105 surviving. The same run on commit 73e54c8, which adds this
+case, caught 28 of 30 and 18 of 20, so sign-off's own draw confirms 27 and
+90 as caught, and 4, 16, 97 and 105 survive (``runs/tile_route.rst``, run
+120). We also saw the deep restart case's
 order check fail once, in a copy of the bench that sends the chain ray
 together with the deep ray, where the chain ray finishes first (``deep
 restart case not reached: depth 14 requested again at cycle -1, the chain's
@@ -1107,8 +1110,8 @@ Not yet verified
   has not been built. The tile interface's "within one cycle" for a killed
   slot's buffered node is not met by the RTL for a node queued behind
   another, which is dropped when it reaches the head of the back entries.
-* The catch of survivors 27 and 90 rests on copies of the RTL with each
-  fault switched on, and the tile's draw has not been run on this bench.
-  The case in ``donation`` reaches the kill beside beat 1 by a check at the
-  ports, but the return of tile 0's credit in the cycle of the new ray's
-  beat 1 is not seen there.
+* The case in ``donation`` that catches survivors 27 and 90 reaches the
+  kill beside beat 1 by a check at the ports, but the return of tile 0's
+  credit in the cycle of the new ray's beat 1 is not seen there, so a
+  change of the install or credit latency could leave the case reached
+  without the catch.

@@ -132,6 +132,7 @@ run level   design and settings                          stage reached          
 117 top     run 95, ``make top-gds``, library removed    global route, route stopped       -649.3  -103,905 -86.9  0        --    16041.4 bdb172b
 118 top     run 114, grids compared for IR drop          grid (scratch estimate)           --      --       --     --       --    --      bdb172b+
 119 top     run 114, repair on the global route          global route (scratch), repaired  -531.0  -4,663   -39.7  --       --    --      bdb172b+
+120 tile    empty folder, ``make tile-gds``              GDS and routed views              +12.1   0.0      +6.0   0        0     7,944.4 910513b 
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
@@ -141,7 +142,7 @@ Records:
 * ``top_place.rst``: runs 2, 6, 9, 10, 15, 18 to 25, 28 to 30, 33 to 36, 38, 39, 43 to 49 and 54, the top's placement, the registers fixed in its columns, its first clock tree and global route, and its scan shift.
 * ``scan_chains.rst``: runs 12 to 14, the scan chains stitched after global placement.
 * ``flow_checks.rst``: the stage checks, each seen failing on a bad input.
-* ``tile_route.rst``: runs 26, 27, 31, 32, 40 to 42, 50, 53 and 80, the tile's clock tree, routing and ECO.
+* ``tile_route.rst``: runs 26, 27, 31, 32, 40 to 42, 50, 53, 80 and 120, the tile's clock tree, routing and ECO, and the tile's mutant draw on the final bench.
 * ``top_clock.rst``: runs 37, 51, 52, 55 to 57 and 107 to 112, the top's own clock trunk, two diagnostic global routes, and the gated branches brought together.
 * ``top_route.rst``: runs 58 to 105 and 114 to 119, the columns widened, the single clock gates balanced, the group registers fixed beside their groups, the top's global route and its first detailed route.
 * ``top_flat_timing.rst``: the flat timing check on run 105, its drivers without parasitics traced and the SPEF read once.

@@ -531,3 +531,54 @@ from a copy of the RTL with the fault switched on in one tile. ``boxes``
 now catches 107, 4, 16 and 105 change nothing that the unit's outputs
 show, and 27, 90 and 97 are open. The draw has not been repeated on that
 bench.
+
+Run 120: the tile from an empty folder again
+--------------------------------------------
+
+The build folder was lost with the machine once more. Run 120 is ``make
+tile-gds tile-views-routed FLOW_THREADS=8`` from an empty folder on commit
+910513b, beside the top's synthesis and placement (6 threads) and the
+testbench work. Every stage came out as in runs 50, 53 and 80: placement at
+-24.2 ps and -32.2 ps, the same violation counts in the detailed route down
+to 0, and after the ECO +12.1 ps of setup at SS, +6.0 ps of hold at FF,
+7,944.4 um2 of cells and 4.74% of it in hold buffers.
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 15:35:29, elapsed time = 02:40:33, memory = 12069.86 (MB), peak = 15241.02 (MB)
+   drc_markers 0
+   antenna_nets 0
+
+================================= ========
+stage                             time (s)
+================================= ========
+synthesis                         166
+floorplan and power grid          48
+placement                         682
+clock tree                        504
+global route                      1,197
+detailed route                    9,780
+ECO                               206
+fill, extraction and GDS          157
+routed views, three corners       165
+================================= ========
+
+The tile's draw was run twice on this machine with ``signoff run
+signoff/rtu_tile.toml --only lock,design,bench,coverage,mutants -j 4``. On
+commit 910513b, whose bench catches survivor 107 in ``boxes``, it caught 27
+of 30 and 17 of 20, with survivors 4, 16, 27, 90, 97 and 105. On commit
+73e54c8, whose ``donation`` adds the case of a kill beside the second
+install beat, it caught 28 of 30 and 18 of 20, so sign-off's own draw now
+confirms 27 and 90 as caught. Survivors 4, 16, 97 and 105 remain (see the
+verification plan, Mutants and coverage):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 286 s
+   PASS  coverage     3 of 3 items passed, 300 s
+   PASS  mutants      2 of 2 items passed, 537 s
+   figures: bench_node_visits_per_cycle=1.961 bench_kill_reclaim_cycles_max=6 bench_cycles=4285 bench_kill_reclaim_cycles_max_hit_stream=9
+
+The tile's bench figure of 4,285 cycles lies 0.4% under the 4,301 that
+``runs/signoff.csv`` holds, inside the record check's 2%. The whole tile
+sign-off on run 120 comes with ``make signoff``.

@@ -50,7 +50,7 @@ after placement unless a row says otherwise.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 27 of 30, 16 of 20 on the bench of a0843f6 (26 of 30 before), 27 of 30, 17 of 20 on commit 910513b | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, and the tile's whole run |
+| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 28 of 30, 18 of 20 on commit 73e54c8 (27 of 30, 17 of 20 on 910513b, 27 of 30, 16 of 20 on a0843f6) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, the tile's whole run, and the tile's `--only lock,design,bench,coverage,mutants` (run 120) |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
@@ -109,15 +109,16 @@ after placement unless a row says otherwise.
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
 - The tile's whole sign-off run, repeated on the bench of a0843f6, passes
   again (SIGNOFF PASS, 27 groups, `runs/tile_route.rst`). Its mutant draw
-  caught 27 of 30 and 16 of 20. Of the seven survivors, `boxes` now
-  catches 107 (a deep restart ray beside a chain ray in tile 0), and 4, 16
-  and 105 change nothing that the unit's outputs show. Sign-off's tile run
-  of the draw on commit 910513b caught 27 of 30 and 17 of 20. `donation`
-  now catches 27 and 90 on copies of the RTL with each fault (an export
-  into tile 0 whose donor is killed beside its beat 1), and 97 is open,
-  since it changes only when a killed node's buffer is freed
-  (`doc/verification.rst`, Mutants and coverage). The draw has not been
-  run on the bench with the case for 27 and 90.
+  then caught 27 of 30 and 16 of 20. `boxes` now catches survivor 107 (a
+  deep restart ray beside a chain ray in tile 0) and `donation` catches 27
+  and 90 (an export into tile 0 whose donor is killed beside its beat 1):
+  sign-off's tile draw on commit 73e54c8 caught 28 of 30 and 18 of 20 (run
+  120). Of the four survivors, 4, 16 and 105 change nothing that the
+  unit's outputs show, and 97 is open, since it changes only when a killed
+  node's buffer is freed. The specification's kill clears a slot's buffered
+  node "within one cycle", while the RTL drops a killed node queued behind
+  another only at the head of the back entries (`doc/verification.rst`,
+  Mutants and coverage).
 
 ## Building and testing
 
