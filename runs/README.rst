@@ -132,7 +132,7 @@ run level   design and settings                          stage reached          
 117 top     run 95, ``make top-gds``, library removed    global route, route stopped       -649.3  -103,905 -86.9  0        --    16041.4 bdb172b
 118 top     run 114, grids compared for IR drop          grid (scratch estimate)           --      --       --     --       --    --      bdb172b+
 119 top     run 114, repair on the global route          global route (scratch), repaired  -531.0  -4,663   -39.7  --       --    --      bdb172b+
-120 tile    empty folder, ``make tile-gds``              GDS and routed views              +12.1   0.0      +6.0   0        0     7,944.4 910513b 
+120 tile    empty folder, ``make tile-gds``              GDS and routed views              +12.1   0.0      +6.0   0        0     7,944.4 910513b
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:
