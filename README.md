@@ -15,7 +15,9 @@ constraints and the flow are in place for both levels. The tile, routed in
 run 50 and mended by the flow's ECO stage on the routed database (run 53),
 passes its whole sign-off run (SIGNOFF PASS), and passed it again on the
 build rebuilt from an empty folder (run 80) and on the testbench of
-a0843f6 (the later case for survivor 107 has not been through it).
+a0843f6. Run 120 rebuilt it once more from an empty folder with the same
+figures, and sign-off's bench, coverage and mutant groups pass on the final
+testbench (28 of 30 and 18 of 20 mutants caught).
 The top has been taken to GDS twice, however dirty. Run 114, on the
 committed clock trunk and the routed tile's abstract, has a global route
 without overflow but no timing repair after it, and a detailed route ended
@@ -24,9 +26,9 @@ its whole sign-off run every check ran on the real netlist. Equivalence,
 gate-level simulation, power, parasitics and the top's scan shift pass.
 Routing, DRC, LVS, timing, IR drop, clocks and the abstract check fail, and
 every miss is listed in `signoff/pending`. The top's rebuild on the committed
-flow (run 117) is current up to its global route, which repeats run 114's
-(no overflow, setup -649.3 ps on its parasitics), and `make signoff` has
-not yet run as one command.
+flow from an empty folder (run 121) repeats runs 95, 114 and 117 through its
+clock tree and is current up to it; its global route was stopped in its
+extra iterations. `make signoff` has not yet run as one command.
 The RTL is frozen at 58f900d (specification, section RTL freeze), so a
 change to `rtl/` now needs a reason from a report, a review finding or a
 failing test, named in its commit.
@@ -72,10 +74,11 @@ after placement unless a row says otherwise.
 ## Open work
 
 - The top's routed database (run 114) is a first pass
-  (`runs/top_route.rst`). Run 117 rebuilds it on the committed flow, which
-  now removes the placed abstract's library at the clock tree. Its tree and
-  global route repeat run 114's figures, and its detailed route, ECO and
-  GDS are still to run. Before the next full run:
+  (`runs/top_route.rst`). Runs 117 and 121 rebuilt it on the committed
+  flow, which now removes the placed abstract's library at the clock tree.
+  Their trees repeat run 114's figures, and run 117's global route does too.
+  The detailed route, ECO and GDS on the committed flow are still to run.
+  Before the next full run:
   - The register columns' rows stay packed (up to 95% of a 6 x 20 um bin
     after the tree). Padding their cells at placement (run 116) made the
     global route diverge in the west column, so it was taken out again.
@@ -103,7 +106,10 @@ after placement unless a row says otherwise.
   that passes.
 - `make signoff` builds by content stamps, so on a current build it only
   judges, now with both levels' sign-off side by side. It has not yet run
-  as one command.
+  as one command. From an empty folder the chain takes about ten hours on
+  this machine (tile 4 h, the top's tree and routes 4 h, sign-off and the
+  own checks 3 h), so it runs over more than one working session and relies
+  on the build folder being kept between them.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
