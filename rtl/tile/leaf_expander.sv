@@ -87,6 +87,22 @@ module leaf_expander
     assign entry_last[e] = last_q;
   end
 
+  // An entry dies in the first cycle in which its slot is not live at its
+  // epoch. A slot can be killed and installed again at the same epoch while
+  // the entry waits behind the head, and the entry must not pass for the new
+  // ray's work then.
+  logic [ENTRIES-1:0] entry_dead;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst || (push && tail == INDEX_BITS'(e))) begin
+        entry_dead[e] <= 1'b0;
+      end else if (!active[slot_index(entry_slot[e])] || epoch[slot_index(entry_slot[e])] != entry_epoch[e]) begin
+        entry_dead[e] <= 1'b1;
+      end
+    end
+  end
+
   // head entry
   logic       head_valid;
   logic [2:0] head_slot;
@@ -101,7 +117,7 @@ module leaf_expander
 
   assign head_valid = entry_valid[head];
   assign head_slot = entry_slot[head];
-  assign head_fresh = active[slot_index(head_slot)] && epoch[slot_index(head_slot)] == entry_epoch[head];
+  assign head_fresh = !entry_dead[head] && active[slot_index(head_slot)] && epoch[slot_index(head_slot)] == entry_epoch[head];
   assign head_last = triangle == entry_last[head];
   assign slot_room = outstanding[slot_index(head_slot)] != '1;
   assign send = head_valid && head_fresh && slot_room && send_allowed;
@@ -207,7 +223,7 @@ module leaf_expander
     always_comb begin
       queued = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (entry_valid[e] && entry_slot[e] == 3'(s) && entry_epoch[e] == epoch[s]) queued = 1'b1;
+        if (entry_valid[e] && !entry_dead[e] && entry_slot[e] == 3'(s) && entry_epoch[e] == epoch[s]) queued = 1'b1;
       end
     end
 

@@ -132,6 +132,21 @@ module node_buffer
     assign entry_planes[e] = planes_q;
   end
 
+  // A back entry dies in the first cycle in which its slot is not live at
+  // its epoch, so that a node of a killed slot queued behind another cannot
+  // pass for the node of the slot's next ray at the same epoch.
+  logic [BACK_ENTRIES-1:0] entry_dead;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BACK_ENTRIES; e++) begin
+      if (rst || (first_beat && fill == POINTER_BITS'(e))) begin
+        entry_dead[e] <= 1'b0;
+      end else if (!active[slot_index(entry_slot[e])] || epoch[slot_index(entry_slot[e])] != entry_epoch[e]) begin
+        entry_dead[e] <= 1'b1;
+      end
+    end
+  end
+
   // oldest entry
   logic [1:0]   back_state;
   logic [2:0]   back_slot;
@@ -187,7 +202,7 @@ module node_buffer
 
   // The second beat of a node only enables a move that registered state has
   // already allowed, to keep the port within a few gates of a flip-flop.
-  assign back_fresh = active[slot_index(back_slot)] && epoch[slot_index(back_slot)] == back_epoch;
+  assign back_fresh = !entry_dead[oldest] && active[slot_index(back_slot)] && epoch[slot_index(back_slot)] == back_epoch;
   assign back_drop = back_state == BACK_FULL && !back_fresh;
   assign move = front_free && back_state == BACK_FULL && back_fresh;
   assign direct_ready = front_free && back_state == BACK_HALF && back_fresh;

@@ -31,8 +31,13 @@ module short_stack
 
   assign full = count == 4'(STACK_ENTRIES);
 
-  // position of the new entry, never below the last valid one
-  assign position = (4'(insert_below) < count) ? 4'(insert_below) : count;
+  // Position of the new entry, never below the last valid one. When the
+  // export takes the oldest entry in the same cycle, that entry's place is
+  // the lowest one left, so the new entry is not written past the count.
+  logic [3:0] kept;
+
+  assign kept = count - 4'(remove_oldest);
+  assign position = (4'(insert_below) < kept) ? 4'(insert_below) : kept;
 
   assign overflow = insert && full && !remove_oldest;
 

@@ -117,7 +117,13 @@ module rtu_ahb_slave (
 
   logic [31:0] status_word;
 
-  assign status_word = {29'd0, status_idle, status_sync_busy, status_core_reset};
+  // The crossing marks a write as pending only once ctrl_written has been
+  // registered, so the write's data phase and the cycle after it count as busy
+  // too, and a read right behind the write already sees SYNC_BUSY.
+  logic sync_busy;
+
+  assign sync_busy = status_sync_busy || commit_write || ctrl_written;
+  assign status_word = {29'd0, status_idle, sync_busy, status_core_reset};
 
   always_comb begin
     read_data = '0;
