@@ -16,7 +16,9 @@ set hold_margin 8
 set input_hold_margin 20
 set repair_design_options {}
 set setup_repair_options {}
-set legalize_options {}
+# The hold repair fills the rows beside the nrsp_data pins, and the legalizer's default window of
+# 27 um left 2 to 6 of its cells without a site (run 122, scratch: 34.6 um was needed).
+set legalize_options {-max_displacement {50 50}}
 
 # finishing
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
