@@ -227,7 +227,10 @@ registers        reset values, ERROR responses, reserved bits, write then
                  read, ENABLE cleared with rays in flight, and ray ID reuse;
                  then twice 64 rays with ``res_ready`` held low until they
                  have all finished, so that the result queue fills, with
-                 ``STATUS.IDLE`` read as 0 while the results wait
+                 ``STATUS.IDLE`` read as 0 while the results wait; every
+                 CTRL write is followed by STATUS reads back to back, last
+                 in seven streams with idle cycles and ERROR wait states
+                 around the writes (see SYNC_BUSY after a write)
 axis             the axis scene, with every expected result (D12)
 boxes            the boxes scene, each ray's candidates checked against its
                  list, first in bursts from an empty unit with ``DONATE`` set
@@ -372,6 +375,48 @@ cycles   outcome
          gets its result (``1 rays in flight and no result for 4000
          cycles``).
 ======== =====================================================================
+
+SYNC_BUSY after a write
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``registers``, every CTRL write is followed by STATUS reads back to back,
+and a monitor of the AHB-Lite port judges every OKAY transfer of the run.
+The CTRL value reaches the core through two synchronizer flops, and the
+acknowledge comes back through two more in the fabric domain. A STATUS read
+whose address phase comes within three ``hclk`` edges of the write's
+address phase therefore cannot follow the acknowledge, and must read
+SYNC_BUSY set. Once SYNC_BUSY reads clear, it must stay clear until the
+next CTRL write. From that read on the core must hold the written ENABLE:
+``ray_in_ready`` stays low while ENABLE is clear, and rises within 8 core
+cycles while it is set, since the run never fills the unit at a CTRL
+write. DONATE cannot be seen at the ports in this way and is not checked.
+
+The run's four writes in its first part each begin a stream, and seven
+more streams follow at its end. Edge N is the address phase of the stream's
+last write.
+
+=============================================== ============ =============
+stream                                          values       first STATUS
+                                                             read
+=============================================== ============ =============
+write, then STATUS reads                        0x3          N+1
+two IDLE cycles, write, one IDLE cycle          0x0          N+2
+ERROR response, write held through its wait     0x1          N+1
+write, then an ERROR response                   0x2          N+3
+two writes back to back                         0x0, 0x1     N+1
+write, three STATUS reads, write                0x3, 0x2     N+1
+write, then STATUS reads                        0x1          N+1
+=============================================== ============ =============
+
+Each stream ends with 24 STATUS reads and a read of CTRL, which must return
+the value written last. The run fails when SYNC_BUSY is still set after the
+24 reads, and when the case is not reached: a STATUS read planned in the
+transfer after a write that the monitor did not see, or a stream with no
+read of SYNC_BUSY clear or no judgement of ENABLE. It prints a line with
+these counts. On RTL that shows SYNC_BUSY only from the cycle after the
+write's data phase has ended, reads in the first two transfers after every
+write return SYNC_BUSY clear, and the run fails 12 times, twice with
+``ray_in_ready`` high behind a write of ENABLE clear.
 
 Hit stream
 ~~~~~~~~~~
@@ -1096,8 +1141,9 @@ Not yet verified
   really sent in its ray's kill cycle; the phases check the outcome and that
   the case was reached. The node-request form of D19 has no directed phase.
 * The triangle staging rules (one candidate a row a cycle, a lone row taking
-  ``tri0`` first) and the resend of the newest CTRL value after a write
-  during SYNC_BUSY are not checked by the bench.
+  ``tri0`` first) are not checked by the bench. Of the newest CTRL value,
+  sent after a write during SYNC_BUSY, only ENABLE is checked, at
+  ``ray_in_ready``.
 * The hit stream phase sees the kill stage only through the results and
   the reinstall of waiting rays. It does not show when the slot table frees
   each slot.

@@ -614,25 +614,6 @@ module rtu_tb;
       fail($sformatf("read %03x returned %08x, expected %08x under mask %08x", address, data, expected_value, mask));
   endtask
 
-  // read in the data phase of a write
-  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
-    bit aborted;
-    logic [31:0] unused;
-    ahb_address_phase(1, address, 3'd2, 0);
-    hsel = 1;
-    haddr = address;
-    htrans = NONSEQ;
-    hwrite = 0;
-    hsize = 3'd2;
-    ahb_data_phase("write before a read", 1, data, 0, unused, aborted);
-    if (address == CTRL)
-      ahb_note_ctrl(data);
-    @(negedge hclk);
-    hsel = 0;
-    htrans = IDLE;
-    ahb_data_phase("read after a write", 0, '0, 0, read_data, aborted);
-  endtask
-
   // STATUS lags the core, so a bit is polled for a bounded time.
   task automatic ahb_wait_status(input int bit_index, input bit value, input int limit = 40);
     logic [31:0] data;
@@ -2155,8 +2136,267 @@ module rtu_tb;
     hresetn = 1;
   endtask
 
+  // STATUS.SYNC_BUSY after CTRL writes
+  //
+  // A STATUS read taken within SYNC_BUSY_SURE_EDGES hclk edges of a CTRL write cannot follow the acknowledge,
+  // since the request crosses two core flops and the acknowledge two fabric flops. The check that ray_in_ready
+  // rises once a set ENABLE has crossed holds only because this run never fills the unit at a CTRL write.
+  localparam int SYNC_BUSY_SURE_EDGES = 3;
+  localparam int SYNC_BUSY_READS = 24;
+  localparam int ENABLE_SEEN_CYCLES = 8;
+
+  typedef struct packed {
+    logic        idle;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic        error;
+  } ahb_step_t;
+
+  function automatic ahb_step_t ahb_step(input bit write, input logic [11:0] address, input logic [31:0] data = '0,
+                                         input bit error = 0);
+    return '{idle: 1'b0, write: write, address: address, data: data, error: error};
+  endfunction
+
+  function automatic ahb_step_t ahb_idle_step();
+    return '{idle: 1'b1, write: 1'b0, address: '0, data: '0, error: 1'b0};
+  endfunction
+
+  // transfer monitor
+  bit sync_busy_check = 0;
+  longint hclk_edge = 0;
+  bit watch_active = 0;
+  bit watch_write = 0;
+  logic [11:0] watch_address = '0;
+  logic [2:0] watch_size = '0;
+  longint watch_edge = 0;
+
+  bit ctrl_write_seen = 0;
+  logic [31:0] ctrl_write_value = '0;
+  longint ctrl_write_edge = 0;
+  bit sync_busy_cleared = 0;
+  bit sync_busy_failed = 0;
+  int sync_busy_writes = 0;
+  int sync_busy_next_reads = 0;
+  int sync_busy_clears = 0;
+
+  bit enable_judged = 0;
+  bit enable_expected = 0;
+  bit enable_waiting = 0;
+  longint enable_due = 0;
+  int enable_set_seen = 0;
+  int enable_clear_judged = 0;
+
+  function automatic void sync_busy_fail(input string message);
+    fail(message);
+    sync_busy_failed = 1;
+  endfunction
+
+  task automatic sync_busy_transfer();
+    longint gap;
+    if (watch_write && watch_address == CTRL) begin
+      ctrl_write_seen = 1;
+      ctrl_write_value = hwdata;
+      ctrl_write_edge = watch_edge;
+      sync_busy_cleared = 0;
+      sync_busy_failed = 0;
+      sync_busy_writes++;
+      return;
+    end
+    if (watch_write || watch_address != STATUS || !ctrl_write_seen)
+      return;
+
+    gap = watch_edge - ctrl_write_edge;
+    if (gap == 1)
+      sync_busy_next_reads++;
+    if (trace_ahb)
+      $display("STATUS read, address phase at hclk edge %0d (CTRL write of %08x + %0d): %08x",
+               watch_edge, ctrl_write_value, gap, hrdata);
+
+    // one failure for each write
+    if (sync_busy_failed)
+      return;
+
+    if (hrdata[1]) begin
+      if (sync_busy_cleared)
+        sync_busy_fail($sformatf("STATUS read with its address phase at hclk edge %0d returned %08x: SYNC_BUSY set again after it read clear, with no CTRL write since edge %0d",
+                       watch_edge, hrdata, ctrl_write_edge));
+      return;
+    end
+    if (sync_busy_cleared)
+      return;
+
+    if (gap <= SYNC_BUSY_SURE_EDGES)
+      sync_busy_fail($sformatf("STATUS read with its address phase at hclk edge %0d, %0d after the CTRL write of %08x at edge %0d, returned %08x: SYNC_BUSY clear before the core can have acknowledged",
+                     watch_edge, gap, ctrl_write_value, ctrl_write_edge, hrdata));
+    sync_busy_cleared = 1;
+    sync_busy_clears++;
+    enable_judged = 1;
+    enable_expected = ctrl_write_value[0];
+    enable_waiting = ctrl_write_value[0];
+    enable_due = cycle + ENABLE_SEEN_CYCLES;
+    if (!ctrl_write_value[0])
+      enable_clear_judged++;
+  endtask
+
+  always @(posedge hclk) begin
+    hclk_edge++;
+    if (!hresetn) begin
+      watch_active = 0;
+    end
+    else if (hready) begin
+      if (sync_busy_check && watch_active && !hresp && watch_size == 3'd2)
+        sync_busy_transfer();
+      watch_active = hsel && htrans[1];
+      watch_write = hwrite;
+      watch_address = haddr;
+      watch_size = hsize;
+      watch_edge = hclk_edge;
+
+      // the core's ENABLE is judged until the next CTRL write
+      if (watch_active && hwrite && haddr == CTRL) begin
+        if (enable_waiting)
+          fail($sformatf("ray_in_ready not seen high after SYNC_BUSY read clear behind the CTRL write of %08x", ctrl_write_value));
+        enable_judged = 0;
+        enable_waiting = 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sync_busy_check && enable_judged) begin
+      if (!enable_expected && ray_in_ready) begin
+        fail($sformatf("ray_in_ready high after SYNC_BUSY read clear behind the CTRL write of %08x", ctrl_write_value));
+        enable_judged = 0;
+      end
+      if (enable_waiting && ray_in_ready) begin
+        enable_waiting = 0;
+        enable_set_seen++;
+      end
+      else if (enable_waiting && cycle >= enable_due) begin
+        fail($sformatf("ray_in_ready still low %0d cycles after SYNC_BUSY read clear behind the CTRL write of %08x",
+                       ENABLE_SEEN_CYCLES, ctrl_write_value));
+        enable_waiting = 0;
+      end
+    end
+  end
+
+  // Runs the steps as one pipelined stream, each address phase in the data phase of the one before, and returns
+  // the read data in order.
+  task automatic ahb_stream(input ahb_step_t steps [$], output logic [31:0] read_data [$]);
+    ahb_step_t address_step = ahb_idle_step();
+    ahb_step_t data_step = ahb_idle_step();
+    bit advance = 1;
+    int waits = 0;
+    bit error_seen = 0;
+    read_data = {};
+    while (steps.size() > 0 || !address_step.idle || !data_step.idle) begin
+      @(negedge hclk);
+      if (advance) begin
+        data_step = address_step;
+        address_step = steps.size() > 0 ? steps.pop_front() : ahb_idle_step();
+        hsel = !address_step.idle;
+        htrans = address_step.idle ? IDLE : NONSEQ;
+        haddr = address_step.address;
+        hwrite = address_step.write;
+        hsize = 3'd2;
+        if (!data_step.idle && data_step.write)
+          hwdata = data_step.data;
+        waits = 0;
+        error_seen = 0;
+      end
+
+      advance = hreadyout;
+      if (!hreadyout) begin
+        waits++;
+        error_seen |= hresp;
+        if (waits > 8) begin
+          fail("stream: no response after 8 wait states");
+          break;
+        end
+        continue;
+      end
+      if (data_step.idle)
+        continue;
+
+      if (hresp != data_step.error || (data_step.error && (waits != 1 || !error_seen)) || (!data_step.error && waits > 0))
+        fail($sformatf("stream: %s %03x got hresp %0d after %0d wait states", data_step.write ? "write" : "read",
+                       data_step.address, hresp, waits));
+      if (!data_step.write)
+        read_data.push_back(hrdata);
+      else if (data_step.address == CTRL && !data_step.error)
+        ahb_note_ctrl(data_step.data);
+    end
+    hsel = 0;
+    htrans = IDLE;
+    hwrite = 0;
+  endtask
+
+  // Steps, then STATUS reads back to back and a read of CTRL, which must return expected_ctrl.
+  int sync_busy_streams = 0;
+  int sync_busy_planned_next_reads = 0;
+
+  task automatic sync_busy_stream(input ahb_step_t steps [$], input logic [31:0] expected_ctrl, output logic [31:0] read_data [$]);
+    for (int i = 0; i < SYNC_BUSY_READS; i++)
+      steps.push_back(ahb_step(0, STATUS));
+    steps.push_back(ahb_step(0, CTRL));
+    for (int i = 0; i + 1 < steps.size(); i++)
+      if (steps[i].write && steps[i].address == CTRL && !steps[i + 1].write && steps[i + 1].address == STATUS
+          && !steps[i + 1].idle)
+        sync_busy_planned_next_reads++;
+    sync_busy_streams++;
+
+    ahb_stream(steps, read_data);
+    if (!sync_busy_cleared)
+      fail($sformatf("SYNC_BUSY still set %0d reads after the CTRL write of %08x", SYNC_BUSY_READS, ctrl_write_value));
+    if (read_data.size() == 0)
+      fail("stream returned no read data");
+    else if (read_data[$] != expected_ctrl)
+      fail($sformatf("CTRL read %08x at the end of the stream, expected %08x", read_data[$], expected_ctrl));
+  endtask
+
+  task automatic sync_busy_write(input logic [31:0] value);
+    logic [31:0] read_data [$];
+    sync_busy_stream('{ahb_step(1, CTRL, value)}, value & 32'h3, read_data);
+  endtask
+
+  // Writes with idle cycles, ERROR wait states and a second write around them. ENABLE alternates, so that each
+  // value's arrival shows at ray_in_ready.
+  task automatic sync_busy_patterns();
+    logic [31:0] read_data [$];
+    ahb_step_t steps [$];
+
+    // reads from the next transfer, as in the write at edge N and reads at N+1 onwards
+    sync_busy_stream('{ahb_step(1, CTRL, 32'h3)}, 32'h3, read_data);
+
+    // idle cycles before and after the write
+    steps = '{ahb_idle_step(), ahb_idle_step(), ahb_step(1, CTRL, 32'h0), ahb_idle_step()};
+    sync_busy_stream(steps, 32'h0, read_data);
+
+    // The write's address phase waits through an ERROR response.
+    steps = '{ahb_step(0, 12'h008, '0, 1), ahb_step(1, CTRL, 32'h1)};
+    sync_busy_stream(steps, 32'h1, read_data);
+
+    // an ERROR response in the write's data phase
+    steps = '{ahb_step(1, CTRL, 32'h2), ahb_step(0, 12'h008, '0, 1)};
+    sync_busy_stream(steps, 32'h2, read_data);
+
+    // two writes back to back
+    steps = '{ahb_step(1, CTRL, 32'h0), ahb_step(1, CTRL, 32'h1)};
+    sync_busy_stream(steps, 32'h1, read_data);
+
+    // a second write while SYNC_BUSY is set, whose value the core must hold in the end
+    steps = '{ahb_step(1, CTRL, 32'h3), ahb_step(0, STATUS), ahb_step(0, STATUS), ahb_step(0, STATUS),
+              ahb_step(1, CTRL, 32'h2)};
+    sync_busy_stream(steps, 32'h2, read_data);
+
+    sync_busy_write(32'h1);
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
+    logic [31:0] read_data [$];
+    sync_busy_check = 1;
     load_scene("small");
     queue_rays(40);
 
@@ -2207,14 +2447,12 @@ module rtu_tb;
     ahb_expect(CTRL, 32'h2);
     hburst = 3'b000;
     hprot = 4'b0011;
-    ahb_write(CTRL, 32'hfffffffc);
-    ahb_expect(CTRL, 32'h0);
+    sync_busy_write(32'hfffffffc);
 
     // a write takes effect at the end of its data phase
-    ahb_write_then_read(CTRL, 32'h1, data);
-    if (data != 32'h1)
-      fail($sformatf("read right after a write of CTRL returned %08x, expected 00000001", data));
-    ahb_wait_status(1, 0);
+    sync_busy_stream('{ahb_step(1, CTRL, 32'h1), ahb_step(0, CTRL)}, 32'h1, read_data);
+    if (read_data[0] != 32'h1)
+      fail($sformatf("read right after a write of CTRL returned %08x, expected 00000001", read_data[0]));
 
     // ray IDs reused right after their results
     reuse_freed = 1;
@@ -2222,11 +2460,11 @@ module rtu_tb;
     wait (results >= 20);
 
     // ENABLE cleared with rays in flight and waiting
-    ahb_write(CTRL, 32'h0);
+    sync_busy_write(32'h0);
     repeat (ENABLE_SETTLE) @(posedge clk);
     drain();
     ahb_wait_status(2, 1);
-    ahb_write(CTRL, 32'h1);
+    sync_busy_write(32'h1);
 
     // the rest of the list at full rate
     max_in_flight = 256;
@@ -2240,6 +2478,18 @@ module rtu_tb;
     max_in_flight = 256;
     for (int round = 0; round < 2; round++)
       held_results_round(100 + 64 * round);
+
+    // SYNC_BUSY read back to back after writes with idle cycles and wait states around them
+    sync_busy_patterns();
+    $display("SYNC_BUSY: %0d CTRL writes in %0d streams, %0d with a STATUS read in the next transfer, %0d read clear, ENABLE seen set %0d times and held clear %0d times",
+             sync_busy_writes, sync_busy_streams, sync_busy_next_reads, sync_busy_clears, enable_set_seen,
+             enable_clear_judged);
+    if (sync_busy_next_reads < sync_busy_planned_next_reads || sync_busy_planned_next_reads == 0)
+      fail($sformatf("SYNC_BUSY case not reached: %0d of %0d planned STATUS reads in the transfer after a CTRL write",
+                     sync_busy_next_reads, sync_busy_planned_next_reads));
+    if (sync_busy_clears < sync_busy_streams || enable_set_seen + enable_clear_judged < sync_busy_streams)
+      fail("SYNC_BUSY case not reached: a stream without SYNC_BUSY read clear or without its ENABLE judged");
+    sync_busy_check = 0;
   endtask
 
   // No port moves for this long once every ray has finished, while a ray still at work leaves no port idle
