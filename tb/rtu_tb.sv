@@ -698,6 +698,7 @@ module rtu_tb;
       finish_run();
     end
     $readmemh({scene_dir, "/nodes.hex"}, nodes, 0, node_words - 1);
+    forget_trees();
     $readmemh({scene_dir, "/rays.hex"}, rays, 0, ray_count - 1);
     $readmemh({scene_dir, "/hits.hex"}, hits, 0, ray_count - 1);
     $readmemh({scene_dir, "/expected.hex"}, expected, 0, ray_count - 1);
@@ -782,6 +783,7 @@ module rtu_tb;
     nodes[word + 1] = beat1;
     if (word + 2 > node_words)
       node_words = word + 2;
+    forget_trees();
   endfunction
 
   // A chain descends through child 0 and can carry a one-triangle leaf as child 1 at every level.
@@ -884,6 +886,25 @@ module rtu_tb;
     for (int k = 0; k < 4; k++)
       if (nc_req_valid[k] && nc_req_ready[k] && !fetch_cycle.exists(nc_req_addr[k]))
         fetch_cycle[nc_req_addr[k]] = cycle;
+
+  // every node fetch of a case that clears them first, with the cycle of each first fetch
+  int fetch_count [logic [31:0]];
+  longint fetch_first [logic [31:0]];
+
+  always @(posedge clk)
+    for (int k = 0; k < 4; k++)
+      if (nc_req_valid[k] && nc_req_ready[k]) begin
+        if (!fetch_count.exists(nc_req_addr[k])) begin
+          fetch_count[nc_req_addr[k]] = 0;
+          fetch_first[nc_req_addr[k]] = cycle;
+        end
+        fetch_count[nc_req_addr[k]]++;
+      end
+
+  function automatic void clear_fetches();
+    fetch_count.delete();
+    fetch_first.delete();
+  endfunction
 
   // first opaque hit of a watched ray ID
   int watch_id = -1;
@@ -1387,7 +1408,133 @@ module rtu_tb;
     if (reclaim_checks == 0)
       fail("no opaque hit arrived while a ray waited for a slot");
     leaf_flood_case();
+    stale_leaf_case();
     ahb_wait_status(2, 1);
+  endtask
+
+  // A kill also drops the killed slot's leaves that wait behind another slot's leaf at the head of the tile's
+  // leaf queue, and the slot's later rays never see them. Groups 1 to 3 hold parked rays behind their held
+  // node-cache ports, so every ray goes to tile 0, into its lowest free slot. Ray A takes slot 0. Its root has an
+  // opaque one-triangle leaf, whose hit is held, and an inner child with two leaves of eight triangles. Ray P
+  // takes slot 1, and the four leaves of eight triangles of its root reach the leaf queue ahead of A's inner
+  // child. Both triangle ports stop taking candidates once A's first candidate is taken, so P's leaves hold the
+  // head of the queue with A's two leaves behind them. A's hit is then let go. With the ports still held, slot 0
+  // takes three rays whose root has no child, one after the other, and then a chain ray B without leaves, which
+  // gets A's epoch back, since the epoch moves on at each install. When the ports reopen, A's leaves must not
+  // be sent, least of all under B's ID.
+  localparam int STALE_LEAF_WAIT_LIMIT = 1000;
+
+  task automatic stale_leaf_case();
+    logic [31:0] empty_root = new_group();
+    logic [31:0] a_root = new_group();
+    logic [31:0] a_group = new_group();
+    logic [31:0] a_opaque = new_triangles();
+    logic [31:0] p_root = new_group();
+    logic [31:0] b_root = new_chain(8);
+    int empty_ray;
+    int a_ray;
+    int p_ray;
+    int b_ray;
+    int a_send;
+    int p_send;
+    int b_send;
+    int a_id;
+    int p_id;
+    int b_id;
+    int a_candidates;
+    int p_candidates;
+    int results_at_kill;
+    int results_before;
+    longint kill_result_cycle;
+    longint start;
+    bit reached;
+
+    put_node(empty_root, '0, '0, '0);
+    empty_ray = add_ray(empty_root, 1, 0, 0);
+    put_node(a_root, a_group, a_opaque, {NO_CHILD, NO_CHILD, INNER, leaf(1)});
+    put_node(a_group + 64, '0, new_triangles(), {NO_CHILD, NO_CHILD, leaf(8), leaf(8)});
+    a_ray = add_ray(a_root, 2, 17, 1, a_opaque);
+    put_node(p_root, '0, new_triangles(), {leaf(8), leaf(8), leaf(8), leaf(8)});
+    p_ray = add_ray(p_root, 1, 32, 0);
+    b_ray = add_ray(b_root, 8, 0, 0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+    max_in_flight = 256;
+
+    // parked rays in every slot, then group 0 emptied through port 0
+    cache_req_block = '{default: 1};
+    repeat (SLOTS)
+      send_list.push_back(empty_ray);
+    source_on = 1;
+    wait (next_ray >= send_list.size());
+    repeat (20) @(posedge clk);
+    cache_req_block[0] = 0;
+    start = cycle;
+    while (in_flight > SLOTS - GROUP_SLOTS && cycle - start < HANG_LIMIT)
+      @(posedge clk);
+    if (in_flight != SLOTS - GROUP_SLOTS)
+      fail($sformatf("stale leaf case: %0d rays in flight with ports 1 to 3 held, expected %0d", in_flight, SLOTS - GROUP_SLOTS));
+
+    // A and P in tile 0, and the ports held once A's first candidate is taken
+    tri_hit_hold = 1;
+    send_spaced(a_ray, 1);
+    a_send = sends - 1;
+    a_id = last_taken_id;
+    send_spaced(p_ray, 1);
+    p_send = sends - 1;
+    p_id = last_taken_id;
+    start = cycle;
+    while (cand_count[a_send] == 0 && cycle - start < STALE_LEAF_WAIT_LIMIT)
+      @(posedge clk);
+    tri0_cand_block = 1;
+    tri1_cand_block = 1;
+
+    // A's inner child tested, then its kill
+    start = cycle;
+    while (!fetch_count.exists(a_group + 64) && cycle - start < STALE_LEAF_WAIT_LIMIT)
+      @(posedge clk);
+    repeat (cache_latency + 40) @(posedge clk);
+    a_candidates = cand_count[a_send];
+    tri_hit_hold = 0;
+    start = cycle;
+    while (!result_seen[a_send] && cycle - start < STALE_LEAF_WAIT_LIMIT)
+      @(posedge clk);
+    kill_result_cycle = cycle;
+    results_at_kill = results;
+
+    // three empty rays through slot 0, then B
+    repeat (3) begin
+      results_before = results;
+      send_spaced(empty_ray, 1);
+      start = cycle;
+      while (results == results_before && cycle - start < STALE_LEAF_WAIT_LIMIT)
+        @(posedge clk);
+    end
+    send_spaced(b_ray, 1);
+    b_send = sends - 1;
+    b_id = last_taken_id;
+    start = cycle;
+    while (!fetch_count.exists(b_root) && cycle - start < STALE_LEAF_WAIT_LIMIT)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    // ports reopened with B live
+    p_candidates = cand_count[p_send];
+    reached = result_seen[a_send] && result_occluded[a_send] && a_candidates == 1 && cand_count[a_send] == 1
+              && p_candidates < 32 && results == results_at_kill + 3 && !result_seen[b_send];
+    $display("stale leaf case: ray A (ID %0d) killed with %0d candidate taken, result in cycle %0d; P (ID %0d) %0d of 32 candidates taken; B (ID %0d) in flight %0d at reopening in cycle %0d",
+             a_id, a_candidates, kill_result_cycle, p_id, p_candidates, b_id, !result_seen[b_send], cycle);
+    tri0_cand_block = 0;
+    tri1_cand_block = 0;
+    if (!reached)
+      fail($sformatf("stale leaf case not reached: A occluded %0d with %0d candidates taken before its kill, P %0d of 32 candidates taken, %0d results after the kill, B in flight %0d",
+                     result_occluded[a_send], a_candidates, p_candidates, results - results_at_kill, !result_seen[b_send]));
+
+    for (int k = 1; k < 4; k++)
+      cache_req_block[k] = 0;
+    drain();
+    latency_check = 1;
   endtask
 
   // A kill also clears the slot's count of candidates out and drops its queued leaves. Two bursts fill the unit
@@ -1586,6 +1733,7 @@ module rtu_tb;
     $display("longest ray latency %0d cycles", longest_latency);
     ahb_wait_status(2, 1);
 
+    export_insert_case();
     stale_export_case();
     recipient_case();
 
@@ -1598,6 +1746,62 @@ module rtu_tb;
     // 14 levels overflows the stack by five entries and restarts at depth 6, so its restart walks the trail
     // down through depth 5, which the tile traversal of the reference model counts as 34 node visits.
     slot_burst(add_ray(new_comb(14, new_triangles()), 28, 15, 0), SLOTS, 34);
+  endtask
+
+  // An export in the cycle in which a node pushes an internal child onto the bottom of its slot's stack must
+  // still leave every entry either sent or kept, once. The ray's root has four inner children: child 0 heads a
+  // chain of 12 nodes, and children 1 to 3 each hold two one-triangle leaves, opaque only under child 3. The slot
+  // descends into child 0 and pushes children 1, 2 and 3 in turn, so its stack holds two entries from the cycle
+  // in which child 3 is pushed, and child 3 is the oldest entry from the cycle after. An export sends child 2
+  // first only when it falls in that cycle. Each round sends the ray alone into an idle unit with DONATE set,
+  // the root answered from the cache's own latency on, one cycle later than in the round before, which moves the
+  // pushes against the donation unit's requests, until a round has child 2 fetched before child 3. In every round no node may be fetched
+  // twice, and child 3 must be fetched, since its leaves hold the ray's only opaque triangles.
+  localparam int EXPORT_INSERT_LATENCY_MAX = 40;
+
+  task automatic export_insert_case();
+    logic [31:0] root = new_group();
+    logic [31:0] group = new_group();
+    logic [31:0] opaque_triangles = new_triangles();
+    logic [31:0] child_2 = group + 128;
+    logic [31:0] child_3 = group + 192;
+    int ray;
+    int latency = cache_latency - 1;
+    bit reached = 0;
+
+    put_node(root, group, '0, {INNER, INNER, INNER, INNER});
+    put_chain(group, 12, NO_CHILD, NO_CHILD, '0);
+    put_node(group + 64, '0, new_triangles(), {NO_CHILD, NO_CHILD, leaf(1), leaf(1)});
+    put_node(child_2, '0, new_triangles(), {NO_CHILD, NO_CHILD, leaf(1), leaf(1)});
+    put_node(child_3, '0, opaque_triangles, {NO_CHILD, NO_CHILD, leaf(1), leaf(1)});
+    ray = add_ray(root, 16, 6, 1, opaque_triangles);
+
+    wait (in_flight == 0);
+    max_in_flight = 256;
+    source_on = 1;
+    cache_timed_address = root;
+    while (!reached && latency < EXPORT_INSERT_LATENCY_MAX) begin
+      latency++;
+      cache_timed_latency = latency;
+      clear_fetches();
+      send_list.push_back(ray);
+      wait (next_ray >= send_list.size());
+      drain();
+
+      foreach (fetch_count[address])
+        if (fetch_count[address] > 1)
+          fail($sformatf("export insert case, root latency %0d: node %08x fetched %0d times", latency, address, fetch_count[address]));
+      if (!fetch_count.exists(child_3))
+        fail($sformatf("export insert case, root latency %0d: child 3 (%08x) never fetched", latency, child_3));
+      reached = fetch_count.exists(child_2) && (!fetch_count.exists(child_3) || fetch_first[child_2] < fetch_first[child_3]);
+      $display("export insert case, root latency %0d: root fetched in cycle %0d, child 2 in cycle %0d, child 3 in cycle %0d",
+               latency, fetch_first.exists(root) ? fetch_first[root] : -1, fetch_first.exists(child_2) ? fetch_first[child_2] : -1,
+               fetch_first.exists(child_3) ? fetch_first[child_3] : -1);
+    end
+    cache_timed_address = '0;
+    if (!reached)
+      fail($sformatf("export insert case not reached: child 3 fetched before child 2 at every root latency from %0d to %0d",
+                     cache_latency, latency));
   endtask
 
   // An export whose ray is killed after its beat 0 has made the reserved slot live is dropped at the install

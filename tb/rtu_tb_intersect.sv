@@ -91,6 +91,10 @@ module rtu_tb_intersect
       if (offer_send[j] >= 0 && expected_candidates(send_ray[offer_send[j]]) == 0)
         fail($sformatf("tri%0d candidate %012x offered for ray ID %0d (ray %0d), whose traversal has no candidate",
                        j, cand_data[j], id, send_ray[offer_send[j]]));
+      // A candidate carries its own ray's ID, so its triangle lies in a leaf of that ray's tree.
+      if (offer_send[j] >= 0 && !triangle_in_tree(send_ray[offer_send[j]], triangle))
+        fail($sformatf("tri%0d candidate %012x offered for ray ID %0d (ray %0d, root %08x), whose tree has no such triangle",
+                       j, cand_data[j], id, send_ray[offer_send[j]], rays[send_ray[offer_send[j]]][295:264]));
       if (triangle[2:0] != 0)
         fail($sformatf("tri%0d candidate %012x has an unaligned triangle address", j, cand_data[j]));
     end

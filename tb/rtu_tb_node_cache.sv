@@ -46,6 +46,8 @@ module rtu_tb_node_cache
           fail($sformatf("nc%0d_req_addr %08x is not a node of the scene", port, req_addr));
         if ($urandom_range(99) < cache_miss_percent)
           latency = cache_miss_latency;
+        if (cache_timed_address != 0 && req_addr == cache_timed_address)
+          latency = cache_timed_latency;
         request.address = req_addr;
         request.due = cycle + latency;
         pending.push_back(request);

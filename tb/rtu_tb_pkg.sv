@@ -27,6 +27,9 @@ package rtu_tb_pkg;
   bit cache_req_block [4] = '{default: 0};
   logic [31:0] cache_rsp_hold_address [4] = '{default: '0};
   int cache_rsp_gap_percent = 0;
+  // one node answered with a latency of its own, zero address for none
+  logic [31:0] cache_timed_address = '0;
+  int cache_timed_latency = 0;
   int tri_latency_min = 2;
   int tri_latency_max = 2;
   int tri_cand_stall_percent = 0;
@@ -113,6 +116,50 @@ package rtu_tb_pkg;
       if (listed[ray][40 * s +: 40] == triangle && triangle != 0)
         return s;
     return -1;
+  endfunction
+
+  // Triangles of every leaf below a root, whatever the box tests, walked once for each root. Keys are
+  // {root, triangle address}. Writing a node forgets every walk.
+  bit tree_triangle [logic [71:0]];
+  bit tree_walked [logic [31:0]];
+
+  function automatic void forget_trees();
+    tree_triangle.delete();
+    tree_walked.delete();
+  endfunction
+
+  function automatic void walk_tree(logic [31:0] root);
+    logic [31:0] pending [$];
+    bit seen [logic [31:0]];
+    pending.push_back(root);
+    while (pending.size() > 0) begin
+      logic [31:0] address = pending.pop_back();
+      logic [255:0] beat;
+      if (seen.exists(address) || !node_in_region(address))
+        continue;
+      seen[address] = 1;
+      beat = node_beat(address, 0);
+      for (int k = 0; k < 4; k++) begin
+        logic [7:0] child = beat[184 + 8 * k +: 8];
+        if (!child[7])
+          continue;
+        if (child[6]) begin
+          for (int i = 0; i <= int'(child[2:0]); i++)
+            tree_triangle[{root, beat[183:152], 2'(k), 3'(i), 3'b000}] = 1;
+        end
+        else begin
+          pending.push_back({beat[151:128], 2'(k), 6'b0});
+        end
+      end
+    end
+    tree_walked[root] = 1;
+  endfunction
+
+  function automatic bit triangle_in_tree(int ray, logic [39:0] triangle);
+    logic [31:0] root = rays[ray][295:264];
+    if (!tree_walked.exists(root))
+      walk_tree(root);
+    return tree_triangle.exists({root, triangle});
   endfunction
 
   function automatic logic [7:0] listed_mask(int ray);
