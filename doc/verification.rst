@@ -154,6 +154,9 @@ The bench checks every transfer against the specification as it happens:
   ID that is not in flight;
 * the candidates of each ray are counted against the reference traversal,
   and a result never leaves with a candidate unanswered;
+* each candidate's triangle lies in a leaf of the tree below the root of
+  the ray that holds its ID when the offer begins, whatever the box tests,
+  so that a killed ray's work sent under another ray's ID fails at once;
 * each result arrives within a latency bound derived from the round trip
   and the sharing of the ports;
 * for each opaque hit, the cycles from the hit result entering the block
@@ -190,7 +193,9 @@ kill_reinstall   kills while a node is in the box test, with every slot busy
                  (D2); then two bursts that put a flood ray (80 candidates,
                  the first opaque, 160-cycle triangle latency) into every
                  slot in turn beside chain rays, so that each kill lands on a
-                 slot at its limit of 63 candidates out with leaves queued
+                 slot at its limit of 63 candidates out with leaves queued;
+                 last, a killed slot's leaves queued behind another slot's
+                 (see Killed leaves behind the head)
 overflow         rays that overflow the stack; the nodes fetched must exceed
                  the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
@@ -198,7 +203,9 @@ donation         input briefly empty and then sustained, so that donations
                  bound (D6, D13); then exports dropped after their ray's kill
                  (see Stale exports) and an export into tile 0 whose donor is
                  killed beside its second beat (see Kill beside the second
-                 beat); the node-visit round trip of a lone
+                 beat), and before these an export in the cycle of a push
+                 onto the bottom of the stack (see Export beside a bottom
+                 push); the node-visit round trip of a lone
                  chain ray in every tile (see Round trip in every tile), and
                  every tile declining export requests; then ``DONATE``
                  cleared and a burst of 64 combs of 14 levels, which must
@@ -503,6 +510,98 @@ coverage), one cycle less lets the request out in the cycle of beat 0, with
 the old epoch, and the arbiter drops it, so a change to either latency would
 leave the case reached but the fault unseen.
 
+Export beside a bottom push
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An export removes its slot's oldest stack entry, so every entry must be
+either sent or kept, exactly once, also when the export falls in a cycle in
+which the slot pushes a child. The case in ``donation`` sends one ray at a
+time into an idle unit with ``DONATE`` set. Its root has four inner
+children. Child 0 heads a chain of 12 nodes, and children 1 to 3 each hold
+two one-triangle leaves, which are opaque only under child 3. The slot
+descends into child 0 and pushes children 1, 2 and 3, one a cycle, so its
+stack holds two entries from the cycle in which child 3 is pushed, and
+child 3 is its oldest entry from the next cycle on. The first export can
+therefore carry child 2 only when it falls in the cycle of that push. The
+donation unit asks the donor's tile again after each decline, so each
+round moves the push by one cycle against the requests, by answering the
+root one cycle later than in the round before, from the cache's 12 cycles
+up to 40. The
+rounds stop at the first one in which child 2 is fetched before child 3,
+and the run fails if none does.
+
+In every round each node may be fetched once at most, and child 3 must be
+fetched, since its leaves hold the ray's only opaque triangles. The result
+must be occluded, as everywhere. On the RTL before commit c3e181a, which
+mends the stack, the 13-cycle round, the second, fails all three:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 6886: ray 3006 (ID 248): occluded 0, expected 1
+   BENCH FAIL cycle 6911: export insert case, root latency 13: node 0012ef80 fetched 2 times
+   BENCH FAIL cycle 6911: export insert case, root latency 13: child 3 (0012efc0) never fetched
+   export insert case, root latency 13: root fetched in cycle 6481, child 2 in cycle 6530, child 3 in cycle -1
+
+In the 12-cycle round before it, child 3 is fetched at cycle 6406 and child
+2 at 6439, once each, the oldest entry first as the specification orders
+the exports. On commit c3e181a the 13-cycle round fetches child 2 at
+cycle 6530 and child 3 at 6563, once each, and its ray is occluded.
+
+Killed leaves behind the head
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A kill clears a slot's queued candidates with the slot, and work of a
+killed ray never reaches the slot's next ray. A tile that checks its leaf
+queue only at the head keeps a killed slot's leaves that wait behind
+another slot's leaf, and the 2-bit epoch comes back to theirs after four
+installs. The case at the end of ``kill_reinstall`` builds that in tile 0.
+Parked rays first fill every slot with all node-cache ports held, and port
+0 then lets the sixteen of group 0 finish, as in the tile 0 phase, so every
+later ray goes to tile 0's lowest free slot.
+
+======== ===================================================================
+ray      role
+======== ===================================================================
+A        slot 0: root with an opaque one-triangle leaf, whose hit is held,
+         and an inner child with two leaves of eight triangles
+P        slot 1: root with four leaves of eight triangles, which reach the
+         leaf queue ahead of A's inner child
+empty    three in turn through slot 0 after A's kill, each with a root
+         without a valid child
+B        slot 0 after them, back at A's epoch: a chain of eight levels
+         without a leaf
+======== ===================================================================
+
+Both triangle ports stop taking candidates once A's first candidate has
+been taken, so P's leaves hold the head of the queue with A's two leaves
+behind them. Forty cycles after the answer to A's inner child is due, A's
+hit is let go. The three empty rays and B then go through slot 0 with the
+ports still held, and the ports reopen 20 cycles after B's root is
+fetched. The
+case is reached when A was occluded with only its first candidate taken, P
+still had candidates to send at the reopening, the three empty rays
+finished in between, and B was still in flight. B's traversal has no
+candidate, and its tree holds none of A's triangles, so the intersection
+model fails the run on any of A's leaves sent under B's ID. On the RTL
+before commit c3e181a, which mends the leaf queue:
+
+.. code-block:: text
+
+   stale leaf case: ray A (ID 51) killed with 1 candidate taken, result in cycle 5429; P (ID 25) 0 of 32 candidates taken; B (ID 130) in flight 1 at reopening in cycle 5609
+   BENCH FAIL cycle 5670: tri0 candidate 8200f0000500 offered for ray ID 130 (ray 3005), whose traversal has no candidate
+   BENCH FAIL cycle 5670: tri0 candidate 8200f0000500 offered for ray ID 130 (ray 3005, root 0012c000), whose tree has no such triangle
+
+On commit c3e181a the case is reached with the same figures, and no
+candidate of A follows its kill.
+
+The node buffers can hold a killed slot's node behind another slot's node
+in the same way, but only while the front node cannot move on, and then
+the three installs in between cannot fetch their roots in that tile. The
+epoch also moves on at every donation reservation, which the tile does not
+see, so such a node could meet a new ray at its own epoch without three
+installs. The ports do not show how many reservations a slot has had, so
+that form has no case (see Not yet verified).
+
 Round trip in every tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -680,6 +779,14 @@ all, which has not been measured by sign-off itself. Each further attempt
 costs about 420 cycles, so the six that the case allows at most would add
 about 1,700 cycles, or 0.9 s, beyond these two. ``make bench`` took 44.2 s
 at a load average near 2.
+
+The export insert case adds two rounds, 283 cycles, to ``donation`` and the
+stale leaf case 789 cycles to ``kill_reinstall``. With 22 cycles more in
+``double_hit`` from the RTL of commit c3e181a, the twelve runs go from
+66,651 to 67,745 cycles on that RTL (``donation`` 10,894, its recipient case
+again in two attempts, and ``kill_reinstall`` 5,841). ``make bench`` took
+36.0 s before the cases on the RTL before that commit, at a load average
+near 4, and 34.4 s with them on that commit, at a load average near 2.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -1110,6 +1217,12 @@ Not yet verified
   has not been built. The tile interface's "within one cycle" for a killed
   slot's buffered node is not met by the RTL for a node queued behind
   another, which is dropped when it reaches the head of the back entries.
+* A killed slot's node that waits behind another node in the tile's node
+  buffers has no case, and it shows at the ports only as a candidate of
+  the wrong tree, which the bench checks in every run.
+* The tree check of candidates is strong only for the bench's own rays.
+  The rays of a scene file share one or a few roots, so a candidate of one
+  of them sent under another's ID passes it.
 * The case in ``donation`` that catches survivors 27 and 90 reaches the
   kill beside beat 1 by a check at the ports, but the return of tile 0's
   credit in the cycle of the new ray's beat 1 is not seen there, so a
