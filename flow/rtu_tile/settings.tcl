@@ -21,6 +21,7 @@ set scan_chains {0 clk 1 clk 2 clk 3 clk}
 # Held by case analysis in every mode; their buffer trees are built in the clock-tree stage.
 set static_nets {scan_en test_mode}
 set place_density 0.70
+set place_setup_script place_corner.tcl
 set placement_overflow 0.1
 set timing_driven 1
 set max_wire_length 0

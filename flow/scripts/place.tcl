@@ -46,6 +46,14 @@ if {$timing_driven} {
 }
 global_placement {*}$placement_options -pad_left 1 -pad_right 1
 
+# Partial blockages only steer global placement. The legalizer takes every blockage as hard, so
+# they are removed here.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 source $scripts/scan_chains.tcl
 
 estimate_parasitics -placement
