@@ -1,4 +1,4 @@
-# make signoff: every level built to GDS, sign-off of the tile and the top, the project's
+# make signoff: every level built to GDS and its hand-off set, sign-off of the tile and the top, the project's
 # own checks, and one summary. Stages are redone only where their inputs' content changed, so
 # from a clean checkout (or after make signoff-clean) it rebuilds every level, which takes hours
 # and runs outside CI, and on a current build it only judges.
@@ -29,10 +29,11 @@ signoff:
 signoff-clean:
 	rm -rf $(addprefix build/,$(SIGNOFF_LEVELS)) $(addprefix $(SIGNOFF_OUT)/,$(SIGNOFF_LEVELS)) $(CHECK_BUILD)
 
-# the tile to GDS and its views, then the top
+# the tile to GDS and its views, then the top, then both levels' hand-off sets
 signoff-build:
 	$(MAKE) tile-gds tile-views-routed
 	$(MAKE) top-gds
+	$(MAKE) handoff
 
 # Sign-off of both levels side by side, then every own check, on what is built. A level whose
 # only failures stand in signoff/pending is OPEN, and an own check's listed misses do not fail
