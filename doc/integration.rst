@@ -19,7 +19,10 @@ interface document (node cache 445 ps, triangle 500 ps, ray and result 555
 ps, each counted from the mean clock arrival at the RTU's registers). The
 RTU's clock tree is balanced to its own pin, so the chip's tree must bring
 ``clk`` to the RTU with the latency that the chip assumes for its
-neighbours. The hand-off timing model gives the insertion delay.
+neighbours. The top's Liberty models give the insertion delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
+``hclk``: the earliest and latest arrival at any register of the RTU, the
+tiles' registers included.
 
 ``hclk`` is the fabric clock at 400 MHz and is asynchronous to ``clk``. It
 reaches only the AHB-Lite block in the west column. Every crossing is made
@@ -86,8 +89,9 @@ Scan
 
 Full scan uses ``SDFHx*`` flops, whose only output is inverted, so each
 chain inverts its data an odd or even number of times depending on its
-length. The chain lengths and inversions are written by the scan insertion
-into the hand-off files. There are 66 chains: four in each tile (chains
+length. The length and inversions of each chain are in ``scan_chains.txt``
+of each level's hand-off set, traced from its final netlist (the top's
+through the tiles' netlists). There are 66 chains: four in each tile (chains
 4t to 4t+3 for tile t) and two in the top level (chain 64 on ``clk`` and
 chain 65 on ``hclk``). Each tile chain leaves its tile and ends in one more
 register at the top level, next to its ``scan_out`` pin, which adds one
@@ -131,19 +135,36 @@ chip's own drop down to the block's M9 straps comes on top of that.
 Hand-off views
 --------------
 
-The Makefile builds these views for the tile and the top level from one
-clean build.
+``make handoff`` collects each level's views from one clean build into
+``build/rtu_tile/handoff/`` and ``build/rtu_top/handoff/``, and ``make
+signoff`` builds them after the top's GDS. The tile's abstract and models
+are the ones that the top is built and timed with. The top's are written
+from its final database and SPEF, one corner a session.
 
-============== ==================================================
-view           contents
-============== ==================================================
-GDS            layout, with the tile as a cell of the top
-LEF            abstract with pins, blockages and power straps
-Liberty        timing model at the slow and fast corners
-netlist        Verilog, with scan inserted
-SPEF           extracted parasitics
-SDC            constraints by mode (``func``, ``shift``)
-============== ==================================================
+=================================== ==========================================
+file                                contents
+=================================== ==========================================
+``<level>.gds``                     layout, with the tile as a cell of the top
+``<level>.lef``                     abstract: pins, each used layer as one
+                                    obstruction, and at the top the M9 straps
+                                    as the shapes of the ``VDD`` and ``VSS``
+                                    pins
+``<level>_SS.lib``, ``_FF.lib``     timing model of the ``func`` mode on the
+                                    extracted parasitics, with the clock
+                                    insertion delay
+``<level>.v``                       netlist, with the scan chains stitched
+``<level>.spef``                    extracted parasitics
+``func.sdc``, ``shift.sdc``         constraints by mode
+``scan_chains.txt``                 flops and inversions of each chain
+=================================== ==========================================
+
+The constraints source ``sdc.tcl`` of the sign-off installation for the port
+budgets, which count from the mean clock arrival at the registers.
+
+No run has yet built either set from final databases. The scripts were
+tried on placed and clock-tree databases (``runs/flow_checks.rst``), where
+the top's abstract held all 50 M9 straps of each supply and the top's
+chains were traced through the placed tile.
 
 The run record under ``runs/`` says which checks passed on the handed-off
 build, and the README says whether the block is signed off.

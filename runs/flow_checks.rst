@@ -55,3 +55,53 @@ had put longer repeater chains on the tiles' ``scan_out`` nets (run 54):
    Error: place.tcl, 49 scan: 44 chain-end registers for 64 block chains
 
 It now follows up to 100, and all 64 are found.
+
+Hand-off checks
+---------------
+
+``make handoff`` fails when a level's scan chains cannot be traced, when a
+clock port of the top's models has no clock tree path, and when the
+abstract's supply pins miss a strap. No final database of the new RTL
+existed yet, so each check ran in scratch sessions on copies of the placed
+and clock-tree databases of the rebuild started on c3e181a (tile ``4_place.odb`` and
+``5_cts.odb``, top ``3_pdn.odb`` and ``4_place.odb``), with the bad inputs
+made from those copies.
+
+=================================================== ================================================ =======
+input                                               result                                           verdict
+=================================================== ================================================ =======
+tile netlist as placed                              4 chains of 1,857 flops, inverting               passes
+the same, one flop's ``SI`` tied to ``1'b0``        ``scan_in[3] leads to 0 ways after 724 flops``   stops
+the same, ``scan_in`` declared ``[2:0]``            ``5571 of 7428 scan flops are on the chains``    stops
+tile netlist, 5 chains asked for                    ``Error: 4 chains traced, 5 expected``           stops
+top netlist with the tile's, as placed              66 chains, 135,416 flops                         passes
+tile clock-tree database                            paths of ``clk`` written, 19 M6 straps a supply  passes
+the same with a clock on ``test_mode``              ``no min_clock_tree_path ... on pin test_mode``  stops
+tile database, one M6 box of the VDD pin removed    ``VDD has 18 M6 shapes ... for 19 straps``       stops
+top placed database                                 50 M9 straps a supply in the abstract            passes
+=================================================== ================================================ =======
+
+The top's clock tree paths needed a fix. ``write_timing_model`` picks the
+register that a clock reaches last with a tile's own insertion counted, but
+writes only the delay to that register's pin. We gave the top a copy of the
+tile model whose ``max_clock_tree_path`` was raised to 5,000 ps, and the
+top's model then said 0.0 ps, where it had said 820.6 ps with the real tile
+model. ``report_clock_latency -include_internal_latency`` named the same
+pin:
+
+.. code-block:: text
+
+   0.00         network latency complete_index[0]_reg/CLK
+           0.00 network latency u_tile_0/clk
+   0.00 5000.00 internal clock latency
+
+``flow/scripts/handoff_views.tcl`` now sets both paths again from the
+arrivals at every register, adding a tile model's own paths at its clock
+pin, and the top's model then said 5,000.0 ps at ``u_tile_0/clk``. On the
+tile's clock-tree database, which holds no block, it repeats the writer's
+figures: 187.5 and 256.9 ps at SS, 116.1 and 169.7 ps at FF. The top's
+placed database has no clock tree, so its figures there (820.6 ps at
+``u_node_arbiter_0.port_beat_reg`` on estimated parasitics) say nothing
+about the routed top. The models were also read back by ``sta`` and the
+abstract by OpenROAD without error. Not run yet: the whole of ``make
+handoff`` on final databases of both levels.

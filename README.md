@@ -143,7 +143,8 @@ A run that fails and stands in `signoff/pending` is printed as a listed miss.
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level in `build/` |
 | `make tile-gds`, `make tile-views-routed` | clock tree, global and detailed route, the ECO on the routed database (`make tile-eco`), finishing, GDS, and the routed tile's views for the top (hours) |
 | `make top-gds`, `make top-routed-picture` | the top's clock tree, global and detailed route, ECO, finishing and GDS on the routed tile's views, and its picture; `ROUTE_END_ITERATION_rtu_top=N` ends its detailed route after pass N + 1 and has to be given to every later `make` of the top (hours) |
-| `make signoff` | builds every level to GDS where its inputs changed (`make signoff-build`), then runs `signoff` on the tile and the top side by side and every own check (`make signoff-judge`), and prints one summary; give it the same `ROUTE_END_ITERATION_rtu_top` as the build (hours, outside CI) |
+| `make handoff` | gathers each level's hand-off set (GDS, abstract, Liberty at SS and FF, netlist, SPEF, constraints, scan chain table) into `build/<level>/handoff/`, writing the top's abstract and models from its final database (`doc/integration.rst`, Hand-off views); not yet run on final databases |
+| `make signoff` | builds every level to GDS and its hand-off set where its inputs changed (`make signoff-build`), then runs `signoff` on the tile and the top side by side and every own check (`make signoff-judge`), and prints one summary; give it the same `ROUTE_END_ITERATION_rtu_top` as the build (hours, outside CI) |
 | `make check-targets` | holds the placed databases and the flow settings to the floorplan and scan targets |
 | `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist; with `SCAN_PLACED_LEVELS="rtu_tile rtu_top"` also the placed top's (`make check-scan` does both levels' final netlists) |
 | `make check-four-state` | simulates each level's RTL in Icarus with unknown data inputs and fails on an unknown control output after reset |
