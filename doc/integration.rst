@@ -77,9 +77,10 @@ The ray ID is 8 bits and names a ray while it is in flight. The core's ray
 dispatch must not offer a ray ID again until it has taken that ID's result
 from ``res_data``. The termination mask, the kill and the slot table all
 work by ray ID, so two rays with one ID in flight at once would kill each
-other's work. Up to 64 rays can be in flight, one for each result-queue
-entry, so a dispatch that keeps more than 64 of the 256 IDs in rotation
-never waits for an ID.
+other's work. Up to ``RESULT_ENTRIES`` rays can be in flight, one for each
+result-queue entry (see the specification, Results), so a dispatch that
+keeps more than that many of the 256 IDs in rotation never waits for an
+ID.
 
 Scan
 ----

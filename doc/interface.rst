@@ -76,8 +76,11 @@ port                    dir   width meaning                             budget
 ``ray_in_ready`` is high only when all of these hold: ``CTRL.ENABLE`` is set
 as seen by the core, the core is out of reset, a ray slot is free, a
 result-queue entry is free, and the install bus is idle. It can be low for
-long stretches under load. The sender must not offer a ray ID whose result
-it has not yet taken from the result port.
+long stretches under load. After a ray is accepted in cycle a,
+``ray_in_ready`` is low in cycles a+1 and a+2, so the next ray can be
+accepted in cycle a+3 at the earliest, or a+4 when the install waits for a
+slot (see the specification, Dispatch). The sender must not offer a ray ID
+whose result it has not yet taken from the result port.
 
 Result
 ------
@@ -94,8 +97,9 @@ Every accepted ray gives exactly one result. The result is occluded (1) when
 an opaque hit of the ray was accepted before its last slot completed, and
 not occluded (0) otherwise. Results leave in the order in which they were
 decided, which is not the order in which rays arrived. The result queue has
-an entry reserved for every ray in flight, so ``res_ready`` low never stops
-traversal. It does stop new rays once every entry is taken.
+an entry reserved for every ray in flight (``RESULT_ENTRIES``, given in the
+specification under Results), so ``res_ready`` low never stops traversal.
+It does stop new rays once every entry is taken.
 
 Node-cache ports
 ----------------
@@ -120,7 +124,11 @@ responses return in request order. The two beats of one node need not be in
 consecutive cycles. The RTU can hold ``nc<k>_rsp_ready`` low, for example
 while a tile has no free node buffer. A request stays on the port unchanged
 until it is accepted, even after the ray that made it has been killed. Its
-response is then taken and dropped, so the cache sees no difference. The RTU
+response is then taken and dropped, so the cache sees no difference. A new
+request of a killed ray is first offered in cycle n+7 at the latest, where n
+is the cycle in which a triangle port accepted the opaque hit that killed
+it. Each opaque hit that the kill stage takes ahead of that one adds a
+cycle, up to n+11 (see the specification, Kill and reclaim). The RTU
 never has more than ``2 x 4 x RAY_SLOTS`` requests outstanding on one port
 (32 at four slots per tile).
 
@@ -146,8 +154,9 @@ hit results return in candidate order on each port. A non-opaque hit is
 returned as a miss (bit 0 clear). The ray ID in a hit result must be the one
 of its candidate. As on the node-cache ports, a candidate stays on the port
 until it is accepted even after its ray was killed, and its hit result is
-then taken and ignored. ``tri<j>_hit_ready`` can be low, for example while
-the kill stage is taking the other port's hit.
+then taken and ignored. The two ports' ``tri<j>_hit_ready`` are always
+equal. Outside a core reset they are low for at most two cycles in a row,
+while opaque hits wait for the kill stage, which takes one a cycle.
 
 Any tile's candidate can be given to either port, and once offered it waits
 on that port. Both ports must therefore accept every candidate in bounded
@@ -203,10 +212,17 @@ from the cycle after the write until the core has acknowledged it. Software
 that needs the core to have seen a change polls STATUS until SYNC_BUSY is
 clear. A CTRL write while SYNC_BUSY is set is accepted without a wait state,
 and the newest value is sent once the transfer in progress is acknowledged.
-STATUS bits are synchronized from the core and can lag it by up to four
-``hclk`` cycles. A ray is in flight from its acceptance at ``ray_in`` until
-its result has been taken at ``res``, so IDLE is set only when the result
-queue is empty as well.
+A read of STATUS returns the bits as they stand at the ``hclk`` edge that
+ends its address phase. CORE_RESET and IDLE come from the core through
+two-flop synchronizers. Counting ``hclk`` edges from the event, edge 1 being
+the first after it, a read whose address phase ends at edge 3 or later
+returns the new value when the event is a change of ``rst_n`` or a transfer
+at ``ray_in`` that clears IDLE. After a transfer at ``res`` that sets IDLE
+it is edge 4, because IDLE changes one ``clk`` cycle after the transfer.
+Each figure is one edge more when a synchronizer takes the change late. A
+ray is in flight from its acceptance at ``ray_in`` until its result has
+been taken at ``res``, so IDLE is set only when the result queue is empty
+as well.
 
 Clearing ENABLE stops new rays only. Rays in flight finish and their results
 are delivered. Clearing DONATE stops new export requests, and a donation in
@@ -300,11 +316,13 @@ either order.
      - An address phase in the two ``hclk`` cycles after ``hresetn`` rises
        is captured, and its data phase is held with ``hreadyout`` low until
        the synchronized reset has ended. It is then served with the reset
-       values (a read of CTRL returns 0x2).
+       values (a read of CTRL returns 0x2), and STATUS reads SYNC_BUSY = 1
+       until the core has acknowledged 0x2 (see Resets).
    * - Ray offered during or after a fabric reset alone
-     - The core's copy of CTRL is cleared, so ``ray_in_ready`` is low until
-       ENABLE is written again and has reached the core. Rays in flight
-       finish and their results are delivered.
+     - The core's copy of CTRL is cleared and then set to 0x2 (see Resets),
+       so ``ray_in_ready`` is low until ENABLE is written again and has
+       reached the core. Rays in flight finish and their results are
+       delivered.
 
 Resets
 ------
@@ -336,12 +354,19 @@ ports                                         low from edge    can rise at
 ============================================= ================ ==============
 
 So the RTU takes no ray, node-cache response or hit result before the 14th
-edge after ``rst_n`` rises, and ``ray_in_ready`` rises later still, once CTRL
-has been sent to the core again. A port can still take a transfer at any
-edge up to the one in the first column, and the reset then drops it. The
-node cache and the intersection partition share ``rst_n`` and drop their
-side of it too.
+edge after ``rst_n`` rises. With CTRL.ENABLE set and nothing else holding it
+low, ``ray_in_ready`` rises at edge 13 too, because CTRL has reached the core
+again by edge 10. Two other synchronizers lie on CTRL's way back, ``rst_n``
+into the fabric domain and the request into the core, and when both take
+their inputs one edge late, ``ray_in_ready`` can rise as late as edge 15. A
+port can still take a transfer at any edge up to the one in the first
+column, and the reset then drops it. The node cache and the intersection
+partition share ``rst_n`` and drop their side of it too.
 
 A fabric reset (``hresetn`` low) alone sets CTRL to 0x2 and clears the
 core's copy of CTRL. Traversal goes on, and no core port changes except
-``ray_in_ready``, which goes low.
+``ray_in_ready``, which is low from the fourth ``clk`` edge after
+``hresetn`` falls, or the fifth when the synchronizer takes the fall late.
+When the reset ends, the fabric side sends 0x2 to the core, so
+STATUS.SYNC_BUSY reads 1 until the core has acknowledged it, and the core
+is left with DONATE set and ENABLE clear.

@@ -149,7 +149,7 @@ the child's quantized planes ``lo_a`` and ``hi_a``:
 2. Plane expansion. A lower plane is ``RD(RD32(n_a) + lo_a * 2^(e_a-127))``,
    and an upper plane is ``RU(RU32(n_a) + hi_a * 2^(e_a-127))``. The product
    ``q * 2^(e-127)`` is exact, even outside the FP24 range (from 2^-127 up
-   to 255 x 2^127), and only the sum is rounded.
+   to 255 x 2^128), and only the sum is rounded.
 3. Distance to the plane. If ``r_a`` has sign 0, the near distance is
    ``dn = RD(near - RU32(o_a))`` and the far distance
    ``df = RU(far - RD32(o_a))``. If ``r_a`` has sign 1, the near distance is
@@ -373,13 +373,23 @@ register bit as seen by the core), the core is out of reset, a slot is free,
 a result-queue entry is free to reserve, and the install bus is idle. A ray
 accepted at the port reserves a result entry, clears its ray ID's bit in the
 termination mask, and is installed into a free slot of the group with the
-most free slots (the lowest group number on a tie, then the lowest tile and
-slot). The slot's epoch is incremented at each install. The install bus
-carries one beat per cycle to every tile, with the tile number alongside, and
-each install takes two consecutive beats. It reaches the tiles through two
-registers, one in the west column and then a copy for each group in the cell
-strip beside the group's four tiles, so that no register drives the bus
-along the whole spine.
+most free slots, as counted three cycles before the install starts (the
+lowest group number on a tie, then the lowest tile and slot). The slot's
+epoch is incremented at each install. The install bus carries one beat per
+cycle to every tile, with the tile number alongside, and each install takes
+two consecutive beats. It reaches the tiles through two registers, one in
+the west column and then a copy for each group in the cell strip beside the
+group's four tiles, so that no register drives the bus along the whole
+spine.
+
+A ray accepted in cycle a starts its install in cycle a+1, and its two
+beats reach the tile in cycles a+4 and a+5. The slot is picked in cycle a.
+When the chosen group has no free slot left by then, for example because
+the install before took its last one, the install waits one cycle, and its
+beats and the next acceptance (see the interface, Ray in) come one cycle
+later. A donation can delay it further. An export that waits for the bus
+goes first (see Donation), and a slot reserved for a donation in cycle a
+holds up the pick.
 
 Node-cache arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -441,10 +451,11 @@ cycle.
 
 The tile queues check arrivals and kills against the spine's view of the
 slot table (see Node-cache arbitration). A candidate is checked again
-against the slot table itself when it enters its west queue, and the kill
-stage cancels queued candidates there by slot, so a candidate of a killed
-slot reaches a port only when its grant falls in the kill cycle. Its return
-FIFO entry is then pushed already cancelled. The other rules of node
+against the slot table itself when it enters its west queue, and the slot
+pulses of the kill register, one cycle after the kill stage, cancel queued
+candidates there by slot. A candidate of a killed slot therefore reaches a
+port only when its grant falls in the kill cycle or the cycle after it. Its
+return FIFO entry is then pushed already cancelled. The other rules of node
 requests apply: a return FIFO for each port with entries reserved at the
 port grant, and stability once ``tri<j>_cand_valid`` is high. Each return
 FIFO has 32 entries, which carry the candidate's tile, slot, epoch and ray
@@ -477,10 +488,11 @@ in the next cycle, so a stream of ``tri0`` hits cannot starve ``tri1``.
 They wait in a kill queue between the check and kill stages. With opaque
 hits on both ports in every cycle the queue holds up to four of them, so the
 kill stage takes the last one at cycle n+7, when its slots count as free, and
-its result reaches ``res_valid`` and a waiting ray is taken at n+9. The
-bench measures at those ports, so its hit stream gives nine, the bound. The
-port readies hold the hits off before the queue can grow past four.
-Hits go ahead of messages.
+its result reaches ``res_valid`` and a waiting ray is taken at n+9. Rays
+waiting for the slots of several kills in a row are taken at the dispatch
+rate, three or four cycles apart (see Dispatch). The bench measures at those
+ports, so its hit stream gives nine, the bound. The port readies hold the
+hits off before the queue can grow past four. Hits go ahead of messages.
 
 Messages cross the spine like candidates: a two-entry queue per tile beside
 the tile, a group pick into a group register, two pipeline registers and a
@@ -521,9 +533,12 @@ reservation.
 Results
 ~~~~~~~
 
-Each accepted ray has one reserved entry in the 64-entry result queue, and
-its result is pushed exactly once. Results leave in the order they are
-pushed.
+Each accepted ray has one reserved entry in the result queue, and its
+result is pushed exactly once. Results leave in the order they are pushed.
+The queue has ``RESULT_ENTRIES`` entries, which the package sets by hand
+beside ``RAY_SLOTS``. Its pointers wrap at a power of two, so it is the
+smallest power of two that holds one ray for each of the ``16 x RAY_SLOTS``
+slots, which is 64 at three or four slots a tile and 128 at five or six.
 
 AHB-Lite registers
 ~~~~~~~~~~~~~~~~~~
@@ -565,9 +580,11 @@ synchronizers are bypassed, so the resets follow their pins.
   ``*_rsp_ready`` and ``*_hit_ready`` low, and clears the core's copy of
   CTRL. The fabric side sees STATUS.CORE_RESET. When the core reset ends, the
   fabric side sends CTRL to the core again.
-* A fabric reset alone sets CTRL to its reset value and clears the core's
-  copy of CTRL, so the core stops accepting rays until ENABLE is written
-  again. Rays in flight finish normally.
+* A fabric reset alone sets CTRL to its reset value (0x2) and clears the
+  core's copy of CTRL. When the reset ends, the fabric side sends 0x2 to the
+  core, so SYNC_BUSY reads 1 until the core has acknowledged it, and the
+  core is left with DONATE set and ENABLE clear. The core accepts no ray
+  until ENABLE is written again. Rays in flight finish normally.
 * A crossing transfer holds its request and data until acknowledged, and the
   receiving side ignores a request while the sending domain is in reset.
 * An AHB-Lite address phase that arrives while the fabric side's synchronized
