@@ -65,9 +65,9 @@ holds for the triangle ports. Rays in flight at a core reset get no result,
 and the core's ray dispatch must treat their IDs as free again once the
 reset ends.
 
-``hresetn`` may be asserted without ``rst_n``. A fabric reset alone clears
-the AHB-Lite registers and the core's copy of them, so the RTU stops
-accepting rays until software writes CTRL.ENABLE again. Rays in flight
+``hresetn`` may be asserted without ``rst_n``. A fabric reset alone sets
+CTRL to its reset value (0x2) and sends that value to the core, so the RTU
+stops accepting rays until software writes CTRL.ENABLE again. Rays in flight
 finish normally.
 
 Software must write CTRL.ENABLE after every fabric reset. After a core reset

@@ -208,7 +208,8 @@ offset  name     type reset bits
 A write to CTRL takes effect in the register at the end of its data phase,
 so a read in the next transfer returns the new value. The value then crosses
 to the core with a request and acknowledge handshake, and SYNC_BUSY is high
-from the cycle after the write until the core has acknowledged it. Software
+from the cycle after the write until the core has acknowledged it and the
+handshake has returned to idle. Software
 that needs the core to have seen a change polls STATUS until SYNC_BUSY is
 clear. A CTRL write while SYNC_BUSY is set is accepted without a wait state,
 and the newest value is sent once the transfer in progress is acknowledged.
