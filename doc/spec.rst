@@ -676,9 +676,13 @@ east columns leave reset.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 58f900d, its last change. The sign-off runs on
-the routed tile (runs 50 and 53) and on the routed top (run 114) call for no
-further change to it:
+The RTL was frozen at commit 58f900d. Its one change since, commit c3e181a,
+mends three defects that failing tests showed: an export in the cycle of an
+insert at the bottom of the short stack lost a subtree, queued leaf work and
+buffered nodes of a killed slot could pass for the work of the slot's next
+ray, and STATUS.SYNC_BUSY read clear in the two transfers right behind a
+CTRL write. The sign-off runs on the routed tile (runs 50 and 53) and on the
+routed top (run 114), made on the RTL before it, call for no further change:
 
 - equivalence, gate-level simulation of the final netlists, the scan shift
   of every chain and the four-state check after reset pass at both levels

@@ -1174,40 +1174,14 @@ with seeds 3 and 5 from all ones and 7 and 11 from random state. In a copy of th
 case not reached: no donor's hit in the cycle after its export's beat 0 in
 6 attempts``.
 
-Survivor 97 lets a node of a killed slot leave the back entries of the node
-buffer as if it were fresh, once the slot is live again with a new epoch.
-The front buffer compares the epoch too, so the node is dropped there
-instead, and its box-test results carry the old epoch, which the traversal
-and the leaf queue ignore. A leaf entry that it reserves is returned with
-its result, and its buffer is credited as it leaves, so only timing
-changes. The node must reach the tile before the delayed kill pulse cancels
-its return FIFO entry, and it must still be queued behind another node in
-the back entries when the reinstall's beat 1 has made the slot live, since
-the head of the back entries is dropped at once while the slot is free. The
-RTL then drops it as it reaches the head. With the fault it waits there
-until the front buffer is free, so the nodes behind it start late and its
-credit returns late. The delay is one cycle when the front buffer is free
-as the node reaches the head, and lasts as long as the front stays busy
-otherwise, for example while the front node's leaf child waits for a
-leaf-queue entry with the triangle ports held. An earlier reading of this survivor
-gave one cycle only.
-
-The specification gives no cycle for this. Its tile interface clears a
-killed slot's buffered node within one cycle, which the RTL does not do for
-a node behind another in the back entries: that node is dropped and
-credited only when it reaches the head. A bound taken from that sentence
-would fail on the RTL. What the specification does give is that such a node
-is dropped whatever the slot's state, so a reinstall of the slot cannot
-change when the nodes behind it start. A check can therefore run one
-sequence twice in tile 0, once with the killed slot installed again before
-its node reaches the head and once without, and require the same cycle at
-``nc0`` for the next request of the slot whose node waits behind it. The
-new ray's root request must leave before that node reaches the front, so
-that its own traffic does not compete. It needs a front node held by a
-leaf child while the triangle ports hold their candidates, a node of
-another slot and the killed slot's node behind it in the back entries, and
-the kill and the reinstall while the front stays held. We have not built
-it, so survivor 97 stays open.
+Survivor 97 let a node of a killed slot leave the back entries of the node
+buffer as if it were fresh, once the slot was live again with a new epoch.
+On that RTL only the head of the back entries was compared, so the fault
+changed only when the node's buffer was freed. Since commit c3e181a every
+back entry and every leaf-queue entry dies in the first cycle in which its
+slot is not live at its epoch, as the tile interface's one-cycle clear of a
+killed slot's buffered node requires, and the head's compare no longer
+carries the check alone.
 
 The ``fault`` copies of survivors 4, 16, 97 and 105 passed all twelve runs
 of the bench before the case of survivors 27 and 90, as these readings
@@ -1218,7 +1192,15 @@ on commit 910513b, the bench before this case, caught 27 of 30 mutants and
 97 and 105 surviving. The same run on commit 73e54c8, which adds this
 case, caught 28 of 30 and 18 of 20, so sign-off's own draw confirms 27 and
 90 as caught, and 4, 16, 97 and 105 survive (``runs/tile_route.rst``, run
-120). We also saw the deep restart case's
+120).
+
+The RTL of c3e181a gives a new draw. The same tile run on the bench of
+commit 1d69162 caught 28 of 30 and 19 of 20. Its survivors are 4 and 16,
+the candidate register faults above, and 104, the trail written on a
+request at depth 0, which is survivor 105 of the earlier draw. The top's run
+of ``lock,design,bench,coverage,mutants`` on the same commit caught 30 of
+30 and 19 of 20, with the result queue's ``load_idle`` surviving as
+before, and coverage of 99.88% of lines and 99.57% of branches. We also saw the deep restart case's
 order check fail once, in a copy of the bench that sends the chain ray
 together with the deep ray, where the chain ray finishes first (``deep
 restart case not reached: depth 14 requested again at cycle -1, the chain's
@@ -1257,12 +1239,6 @@ Not yet verified
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.
-* Survivor 97 of the tile's draw has no check (see Mutants and coverage).
-  It changes only when a killed node's buffer is freed, for which the
-  specification gives no cycle, and the paired sequence that would show it
-  has not been built. The tile interface's "within one cycle" for a killed
-  slot's buffered node is not met by the RTL for a node queued behind
-  another, which is dropped when it reaches the head of the back entries.
 * A killed slot's node that waits behind another node in the tile's node
   buffers has no case, and it shows at the ports only as a candidate of
   the wrong tree, which the bench checks in every run.

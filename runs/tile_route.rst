@@ -582,3 +582,57 @@ verification plan, Mutants and coverage):
 The tile's bench figure of 4,285 cycles lies 0.4% under the 4,301 that
 ``runs/signoff.csv`` holds, inside the record check's 2%. The whole tile
 sign-off on run 120 comes with ``make signoff``.
+
+Runs 122 and 123: the tile on the RTL of c3e181a
+------------------------------------------------
+
+Commit c3e181a changes the short stack, the leaf queue and the node buffer
+(a dead flag on each queued entry), so the tile was built again with ``make
+tile-gds tile-views-routed FLOW_THREADS=10`` beside the top's synthesis and
+placement (4 threads) and the testbench work. Synthesis gave 6,668.7 um2
+and placement -12.7 ps.
+
+Run 122 stopped twice. First the legalization after the clock tree's hold
+repair, which put in 4,286 and then 462 buffers, left six cells without a
+site, all in the south-east corner where the ``nrsp_data`` pins end:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 6 instances:
+   [INFO DPL-0035]  u_box_test.tag\[0\]\[14\]_reg
+   [INFO DPL-0035]  hold10899
+   [ERROR DPL-0036] Detailed placement failed.
+
+A scratch legalization of the same database, saved before it, placed every
+cell with at most 34.6 um of displacement, so the tile's legalization window
+went from the default 27 um to 50 um, as at the top (6bedae3). The clock
+tree stage then passed at +2.2 ps setup at SS and +3.3 ps hold at FF. The
+global route then kept an overflow in the same corner through its 50 extra
+iterations, 100 gcell edges after 5 and 87 after 50, all at x 101 to 119 um
+and y 0 to 14 um:
+
+.. code-block:: text
+
+   Total          1613907        497224           30.81%             6 /  4 / 96
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Global placement filled that corner like the rest of the tile (0.53 of its
+area), and the port buffers and hold buffers then took it to 0.80. Run 123
+adds a partial blockage over x 98 um to the core's east edge and y up to
+16 um with a maximum density of 70% (``flow/rtu_tile/place_corner.tcl``,
+f2d5597). A scratch global placement with 50% there gave 0.27 in the
+corner, so the placer honours it, while a scratch legalization with the
+blockage in place emptied the corner, so ``place.tcl`` removes partial
+blockages once global placement is done.
+
+============================== ============ ============
+figure                         run 122      run 123
+============================== ============ ============
+placement, setup at SS         -12.7 ps     -12.6 ps
+clock tree, setup at SS        +2.2 ps      +1.1 ps
+clock tree, hold at FF         +3.3 ps      +6.1 ps
+global route overflow          96           0
+global route, setup at SS      --           0.0 ps
+global route, hold at FF       --           +8.0 ps
+hold buffers, share of area    --           4.38%
+============================== ============ ============

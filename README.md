@@ -10,28 +10,33 @@ arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
 the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
-**Status: the tile is signed off, the top is not.** RTL, testbench,
-constraints and the flow are in place for both levels. The tile, routed in
-run 50 and mended by the flow's ECO stage on the routed database (run 53),
-passes its whole sign-off run (SIGNOFF PASS), and passed it again on the
-build rebuilt from an empty folder (run 80) and on the testbench of
-a0843f6. Run 120 rebuilt it once more from an empty folder with the same
-figures, and sign-off's bench, coverage and mutant groups pass on the final
-testbench (28 of 30 and 18 of 20 mutants caught).
-The top has been taken to GDS twice, however dirty. Run 114, on the
-committed clock trunk and the routed tile's abstract, has a global route
-without overflow but no timing repair after it, and a detailed route ended
-after one pass with 200,815 markers, most in the two register columns. In
-its whole sign-off run every check ran on the real netlist. Equivalence,
-gate-level simulation, power, parasitics and the top's scan shift pass.
-Routing, DRC, LVS, timing, IR drop, clocks and the abstract check fail, and
-every miss is listed in `signoff/pending`. The top's rebuild on the committed
-flow from an empty folder (run 121) repeats runs 95, 114 and 117 through its
-clock tree and is current up to it; its global route was stopped in its
-extra iterations. `make signoff` has not yet run as one command.
-The RTL is frozen at 58f900d (specification, section RTL freeze), so a
-change to `rtl/` now needs a reason from a report, a review finding or a
-failing test, named in its commit.
+**Status: neither level is signed off on the current RTL.** RTL, testbench,
+constraints and the flow are in place for both levels. Commit c3e181a
+changed the frozen RTL for three defects that failing tests showed (see
+the specification, section RTL freeze), so both levels need a new layout
+and a new sign-off run. On that RTL the testbench passes, and sign-off's
+bench, coverage and mutant groups pass at both levels (tile 28 of 30 and
+19 of 20 mutants caught, top 30 of 30 and 19 of 20).
+The tile on the RTL before it, routed in run 50 and mended by the flow's
+ECO stage on the routed database (run 53), passed its whole sign-off run
+(SIGNOFF PASS), and again on the build rebuilt from an empty folder (runs
+80 and 120). The tile's new layout is run 123, whose global route is clean
+(overflow 0, setup 0.0 ps at SS, hold +8.0 ps at FF), and its detailed route was under way as this was written.
+The top has been taken to GDS twice on the earlier RTL, however dirty. Run
+114, on the committed clock trunk and the routed tile's abstract, has a
+global route without overflow but no timing repair after it, and a
+detailed route ended after one pass with 200,815 markers, most in the two
+register columns. In its whole sign-off run every check ran on the real
+netlist. Equivalence, gate-level simulation, power, parasitics and the
+top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks and the
+abstract check fail, and every miss is listed in `signoff/pending`. On the
+current RTL the top is placed (run 124, +4.1 ps with ideal clocks), and its
+clock tree waits for the routed tile's views. `make signoff` has not yet
+run as one command, and `make handoff`, which writes both levels' hand-off
+sets, has run only on stand-in databases.
+The RTL was frozen at 58f900d and last changed at c3e181a, so a change to
+`rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
@@ -52,8 +57,8 @@ after placement unless a row says otherwise.
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control logic | top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable) on the bench of a0843f6; 28 of 30, 16 of 20 in run 114's sign-off on the bench before it; tile's own draw 28 of 30, 18 of 20 on commit 73e54c8 (27 of 30, 17 of 20 on 910513b, 27 of 30, 16 of 20 on a0843f6) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants`, the tile's whole run, and the tile's `--only lock,design,bench,coverage,mutants` (run 120) |
-| coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of 58f900d |
+| mutants | 85% of 30, 70% of 20 in control logic | on the RTL of c3e181a and the bench of 1d69162: top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable); tile's draw 28 of 30, 19 of 20 (survivors 4 and 16 change the candidate register only in cycles without a candidate, 104 writes trail entry 15 on a restart root request, which no reachable restart reads) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants` and the same for `signoff/rtu_tile.toml` |
+| coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of c3e181a, bench of 1d69162 |
 | tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
@@ -113,18 +118,15 @@ after placement unless a row says otherwise.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
-- The tile's whole sign-off run, repeated on the bench of a0843f6, passes
-  again (SIGNOFF PASS, 27 groups, `runs/tile_route.rst`). Its mutant draw
-  then caught 27 of 30 and 16 of 20. `boxes` now catches survivor 107 (a
-  deep restart ray beside a chain ray in tile 0) and `donation` catches 27
-  and 90 (an export into tile 0 whose donor is killed beside its beat 1):
-  sign-off's tile draw on commit 73e54c8 caught 28 of 30 and 18 of 20 (run
-  120). Of the four survivors, 4, 16 and 105 change nothing that the
-  unit's outputs show, and 97 is open, since it changes only when a killed
-  node's buffer is freed. The specification's kill clears a slot's buffered
-  node "within one cycle", while the RTL drops a killed node queued behind
-  another only at the head of the back entries (`doc/verification.rst`,
-  Mutants and coverage).
+- Both levels need a new layout and a whole sign-off run on the RTL of
+  c3e181a. The tile's run 123 is routing; the top goes on from its
+  placement (run 124) once the routed tile's views exist. Then `make
+  handoff` writes the top's LEF and SS and FF Liberty from its final
+  database for the first time.
+- The bench has no case for a killed slot's node that waits behind another
+  node in the tile's node buffer (the leaf-queue form has one). Its check
+  that every candidate's triangle lies in its own ray's tree would catch
+  it, but is strong only for the bench's own rays (`doc/verification.rst`).
 
 ## Building and testing
 
