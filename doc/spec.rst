@@ -500,7 +500,8 @@ four-entry queue for each group in the west column, from which the kill
 stage takes one message at a time, round robin over the groups. A tile's
 messages stay in order on this path. The kill cancels completions and
 exports of the killed slots wherever they wait, in the tile queues through
-the delayed kill pulse and in the west queues at once. A message is checked
+the delayed kill pulse and in the west queues by the kill register's slot
+pulses, one cycle after the kill stage. A message is checked
 against the spine's view when it enters its tile queue and against the slot
 table itself when it enters its west queue, so one sent in or after the
 kill cycle is cancelled too. A cancelled export frees its reservation like
@@ -520,7 +521,8 @@ donated slot is live before the donor's slot is freed. A stale completion is dro
 Donation
 ~~~~~~~~
 
-While no ray is waiting at ``ray_in`` and ``CTRL.DONATE`` is set, the
+While no ray was offered at ``ray_in`` in the cycle before and
+``CTRL.DONATE`` is set, the
 donation unit reserves a free slot and sends an export request to the next
 tile in round-robin order that holds a live slot, one request at a time. A
 decline frees the reservation. An export whose donor slot and epoch are
@@ -562,8 +564,8 @@ offset  name     type reset   bits
 
 CTRL is sent to the core over a request and acknowledge handshake that holds
 the value until it is acknowledged. The core's copy of CTRL only changes
-through it. STATUS bits are synchronized into the fabric domain and may lag
-the core by up to four ``hclk`` cycles.
+through it. STATUS bits are synchronized into the fabric domain, and the
+interface gives how many ``hclk`` edges a read lags the core by.
 
 Resets
 ~~~~~~
