@@ -1242,6 +1242,11 @@ Not yet verified
 * A killed slot's node that waits behind another node in the tile's node
   buffers has no case, and it shows at the ports only as a candidate of
   the wrong tree, which the bench checks in every run.
+* A second opaque hit of a ray that waits in the kill queue is dropped by
+  the ray's termination bit. By reading the RTL, the earliest reuse of the
+  ray's ID clears that bit in the cycle after the last hit that can wait
+  behind the first has reached the kill stage, so the margin is one cycle. No case holds
+  the kill queue full behind a ray whose ID is offered again at once.
 * The tree check of candidates is strong only for the bench's own rays.
   The rays of a scene file share one or a few roots, so a candidate of one
   of them sent under another's ID passes it.
