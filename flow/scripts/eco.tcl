@@ -1,5 +1,5 @@
-# ECO on the routed database: supply via arrays trimmed beside the cells' own V1 cuts, and slew
-# and hold repaired by threshold-voltage swaps, so that no signal wire changes
+# ECO on the routed database: supply via arrays trimmed beside the cells' own V1 cuts, and slew,
+# hold and setup repaired by threshold-voltage swaps, so that no signal wire changes
 #
 # A swap between the L, R and SL flavours keeps a cell's outline and pins. New or moved cells would
 # need new wires, and the detailed route of such a change went wrong twice here (run 53): after a
@@ -317,7 +317,59 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {!$changed} break
 }
-puts "eco: $slew_swaps slew and $hold_swaps hold swaps"
+
+# setup: cells on a path below zero take the faster flavour, launch flop included, where the path's
+# slack rises and no hold path falls below the margin or below where it stood
+# sta::worst_slack -min reads one corner only, so the worst hold path is found over all of them.
+proc worst_hold {} {
+  return [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set targets {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [escaped [get_full_name [get_property $path endpoint]]]
+    set end_cell [escaped [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [escaped [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {$cell ne $end_cell && $cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+    lappend targets [list $endpoint $cells]
+  }
+  if {[llength $targets] == 0} break
+  set changed 0
+  foreach target $targets {
+    lassign $target endpoint cells
+    foreach name $cells {
+      set slack [get_property [get_pins $endpoint] slack_max]
+      if {$slack >= 0.0} break
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name in the database"
+      }
+      if {[drives_clock $inst]} continue
+      set faster [flavour [[$inst getMaster] getName] 1]
+      if {$faster eq ""} continue
+      set hold [worst_hold]
+      set old [swap_master $name $faster]
+      set new_slack [get_property [get_pins $endpoint] slack_max]
+      set new_hold [worst_hold]
+      if {$new_slack > $slack && $new_hold >= min($eco_hold_margin, $hold)} {
+        incr setup_swaps
+        set changed 1
+        puts [format "eco: setup %s, %s now %s, %.1f to %.1f ps" $endpoint $name $faster $slack $new_slack]
+      } else {
+        swap_master $name $old
+      }
+    }
+  }
+  if {!$changed} break
+}
+puts "eco: $slew_swaps slew, $hold_swaps hold and $setup_swaps setup swaps"
 
 # timing after the ECO
 set stage_name 6_eco
@@ -328,6 +380,7 @@ puts $summary "v1_conflicts_after $v1_conflicts_after"
 puts $summary "trimmed_v1_arrays $trimmed_arrays"
 puts $summary "slew_swaps $slew_swaps"
 puts $summary "hold_swaps $hold_swaps"
+puts $summary "setup_swaps $setup_swaps"
 close $summary
 puts [exec cat $reports/6_eco_summary.txt]
 
