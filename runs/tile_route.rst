@@ -636,3 +636,46 @@ global route, setup at SS      --           0.0 ps
 global route, hold at FF       --           +8.0 ps
 hold buffers, share of area    --           4.38%
 ============================== ============ ============
+
+Run 123's detailed route ended clean after its fifth optimization pass,
+in 1 h 29 min on ten threads. The violations after each pass were 19,958,
+4,400, 3,836, 135, 8 and 0:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 13:05:50, elapsed time = 01:26:32, memory = 12583.46 (MB), peak = 14994.40 (MB)
+   drc_markers 0
+   antenna_nets 0
+
+It left setup at -4.8 ps at SS on two endpoints, the path from
+``kill_reclaim``'s live flag of slot 3 through the donor pick to
+``msg_data[129]``, and a box-test plane sum. The ECO stage only swapped
+flavours for slew and hold, so it now also swaps cells of a failing setup
+path to the faster flavour where the path gains and the worst hold path
+over both corners stays above the 6 ps margin (0416f7a). The first version
+read hold with ``sta::worst_slack -min``, which sees one corner, took a
+scan flop to SLVT and left 2.7 ps of hold at FF. The committed one swaps a
+BUFx2 and an INVx1:
+
+.. code-block:: text
+
+   eco: setup msg_data\[129\]_reg/D, place4905 now BUFx2_ASAP7_75t_SL, -4.8 to 5.8 ps
+   eco: setup u_box_test.g_axis\[0\].s2_lower_sum\[1\]_reg/D, _61212_ now INVx1_ASAP7_75t_L, -2.5 to 4.8 ps
+   eco: 0 slew, 15 hold and 2 setup swaps
+
+============================== ============ ============
+after the ECO                  run 120      run 123
+============================== ============ ============
+setup at SS                    +12.1 ps     +4.8 ps
+hold at FF                     +6.0 ps      +6.1 ps
+DRC markers, antenna nets      0, 0         0, 0
+cells                          58,790       59,040
+cell area                      7,944.4 um2  7,971.0 um2
+hold buffers, share of area    4.74%        4.38%
+detailed route                 2 h 41 min   1 h 29 min
+============================== ============ ============
+
+Stage times of run 123 (s): synthesis 233, floorplan 23, placement 474,
+clock tree 363, global route 836, detailed route 5,349, ECO 166, fill,
+extraction and GDS 153, routed views 167. The picture
+``rtu_tile_routed.png`` is run 123's.

@@ -20,8 +20,9 @@ bench, coverage and mutant groups pass at both levels (tile 28 of 30 and
 The tile on the RTL before it, routed in run 50 and mended by the flow's
 ECO stage on the routed database (run 53), passed its whole sign-off run
 (SIGNOFF PASS), and again on the build rebuilt from an empty folder (runs
-80 and 120). The tile's new layout is run 123, whose global route is clean
-(overflow 0, setup 0.0 ps at SS, hold +8.0 ps at FF), and its detailed route was under way as this was written.
+80 and 120). The tile's new layout, run 123, is routed clean (no DRC marker, no
+antenna net) and after its ECO holds +4.8 ps of setup at SS and +6.1 ps of
+hold at FF, with 4.38% of its cell area in hold buffers.
 The top has been taken to GDS twice on the earlier RTL, however dirty. Run
 114, on the committed clock trunk and the routed tile's abstract, has a
 global route without overflow but no timing repair after it, and a
@@ -38,7 +39,7 @@ The RTL was frozen at 58f900d and last changed at c3e181a, so a change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
-![Routed tile, run 50 (the ECO of run 53 changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
+![Routed tile, run 123 on the RTL of c3e181a (its ECO changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
 ![Routed top, run 114 (route ended after one pass): the sixteen tiles as grey outlines above and below the spine, M5 and M6 (red, purple) along it, M7 (teal) over the two register columns at the ends](runs/rtu_top_routed.png)
 
@@ -51,15 +52,15 @@ after placement unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | placed WNS -24.2 ps, TNS -32.2 ps; routed +24.4 ps (run 50), +12.1 ps after the ECO, the same in sign-off | runs 50 and 53, sign-off `slack` |
-| hold at FF, tile | met | +6.0 ps after the ECO, which took 20 scan flops to RVT (-0.2 ps on one scan path after routing) | run 53, sign-off `slack` |
+| core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | on the RTL of c3e181a: placed WNS -12.6 ps, TNS -36.3 ps; routed -4.8 ps, +4.8 ps after the ECO (run 123). On the RTL before it: +12.1 ps after the ECO, the same in sign-off (runs 50 and 53) | runs 53 and 123, sign-off `slack` on run 53 |
+| hold at FF, tile | met | +6.1 ps after the ECO (run 123); +6.0 ps on the RTL before it (run 53) | runs 53 and 123 |
 | core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +1.7 ps, TNS 0.0 (run 95), -17.4 ps with the columns padded (run 115); after the clock tree +2.2 ps and hold -24.0 ps at FF, repaired to -20 ps (run 114); routed with one route pass and no repair after the global route, -678.2 ps (TNS -173,590 ps) and hold -57.6 ps at FF after the ECO (run 114) | runs 95, 114 and 115 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | on the RTL of c3e181a and the bench of 1d69162: top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable); tile's draw 28 of 30, 19 of 20 (survivors 4 and 16 change the candidate register only in cycles without a candidate, 104 writes trail entry 15 on a restart root request, which no reachable restart reads) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants` and the same for `signoff/rtu_tile.toml` |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of c3e181a, bench of 1d69162 |
-| tile size | about 30,000 cells | 51,347 cells, 6,622.7 um2 after synthesis; 58,790 cells, 7,944.4 um2 routed | run 50 |
+| tile size | about 30,000 cells | 51,887 cells, 6,668.7 um2 after synthesis; 59,040 cells, 7,971.0 um2 routed | run 123 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
@@ -67,8 +68,8 @@ after placement unless a row says otherwise.
 | die outline | about 3.5:1 | 1,077.6 x 307.5 um (3.50:1), spine 105.5 um, columns 48 and 36 um | run 76 |
 | channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 68 |
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
-| hold buffers | under 8% of tile cell area | 4.74% | run 50 |
-| tile clock tree | balanced, own script | 246.6 to 308.8 ps at SS (62.2 ps spread), 122.2 to 164.0 ps at FF, worst clock slew 37.6 ps | run 50, `flow/scripts/clock_report.tcl` |
+| hold buffers | under 8% of tile cell area | 4.38% | run 123 |
+| tile clock tree | balanced, own script | 229.9 to 275.0 ps at SS (45.1 ps spread), 112.8 to 139.3 ps at FF, worst clock slew 40.9 ps | run 123, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
 | top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics, -531.0 ps after `repair_timing` in a fresh session, run 119); run 116 with the columns padded did not converge (10,982 tracks over after 20 extra iterations); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 119 |
 | top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
