@@ -119,11 +119,11 @@ after placement unless a row says otherwise.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
-- Both levels need a new layout and a whole sign-off run on the RTL of
-  c3e181a. The tile's run 123 is routing; the top goes on from its
-  placement (run 124) once the routed tile's views exist. Then `make
-  handoff` writes the top's LEF and SS and FF Liberty from its final
-  database for the first time.
+- The top needs its new layout on the RTL of c3e181a: from its placement
+  (run 124) through the clock tree on the routed views of the tile's run
+  123, the routes, ECO and GDS. Then `make handoff` writes the top's LEF
+  and SS and FF Liberty from its final database for the first time, and
+  `make signoff` judges both levels.
 - The bench has no case for a killed slot's node that waits behind another
   node in the tile's node buffer (the leaf-queue form has one). Its check
   that every candidate's triangle lies in its own ray's tree would catch
