@@ -136,7 +136,7 @@ run level   design and settings                          stage reached          
 121 top     empty folder, ``make top-gds``               clock tree, global route stopped  +2.2    0.0      -24.0  --       --    16041.4 910513b
 122 tile    RTL of c3e181a, 10 threads                   global route, overflow 96 left    +2.2    0.0      +3.3   96       --    --      c3e181a+
 123 tile    as 122, corner at 70% in global placement    GDS and routed views              +4.8    0.0      +6.1   0        0     7,971.0 1d69162+
-124 top     RTL of c3e181a, placed views of run 123      place                             +4.1    0.0      -9.5   --       --    14276.1 d598635
+124 top     RTL of c3e181a, views of run 123             clock tree, global route stopped  -25.9   -227.5   -23.9  --       --    16064.4 d598635
 === ======= ============================================ ================================= ======= ======== ====== ======== ===== ======= =========
 
 Records:

@@ -31,8 +31,9 @@ register columns. In its whole sign-off run every check ran on the real
 netlist. Equivalence, gate-level simulation, power, parasitics and the
 top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks and the
 abstract check fail, and every miss is listed in `signoff/pending`. On the
-current RTL the top is placed (run 124, +4.1 ps with ideal clocks), and its
-clock tree waits for the routed tile's views. `make signoff` has not yet
+current RTL the top is placed (run 124, +4.1 ps with ideal clocks) and has
+its clock tree on the routed tile's views (-25.9 ps setup at SS, from the
+`res_ready` input, and -23.9 ps hold at FF). `make signoff` has not yet
 run as one command, and `make handoff`, which writes both levels' hand-off
 sets, has run only on stand-in databases.
 The RTL was frozen at 58f900d and last changed at c3e181a, so a change to
@@ -119,9 +120,8 @@ after placement unless a row says otherwise.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
-- The top needs its new layout on the RTL of c3e181a: from its placement
-  (run 124) through the clock tree on the routed views of the tile's run
-  123, the routes, ECO and GDS. Then `make handoff` writes the top's LEF
+- The top needs the rest of its new layout on the RTL of c3e181a: from
+  run 124's clock tree the routes, ECO and GDS. Then `make handoff` writes the top's LEF
   and SS and FF Liberty from its final database for the first time, and
   `make signoff` judges both levels.
 - The bench has no case for a killed slot's node that waits behind another
