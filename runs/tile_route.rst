@@ -679,3 +679,27 @@ Stage times of run 123 (s): synthesis 233, floorplan 23, placement 474,
 clock tree 363, global route 836, detailed route 5,349, ECO 166, fill,
 extraction and GDS 153, routed views 167. The picture
 ``rtu_tile_routed.png`` is run 123's.
+
+Sign-off of run 123
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rtu_tile.toml -j 4`` on run 123, beside the top's
+clock tree on ten threads, took 48 minutes. Every group that applies
+passes except the record: slack (+4.8 ps setup at SS, +6.1 ps hold at FF),
+routing, DRC, LVS, equivalence (7,428 of 7,428 registers proved), gate-level
+simulation, electrical, IR drop (0.68% on VDD, 0.80% on VSS), power
+(12.46 mW in the workload at TT), crossings and the mutants (28 of 30 and
+19 of 20). The record compares the run with ``runs/signoff.csv``, written
+from run 53 on the RTL before c3e181a, and the wire length has moved by
+more than its 2%:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail wire_length_um: 2.7472e+05, recorded as 2.9038e+05 (within 5.81e+03)
+   SIGNOFF FAIL rtu_tile (not signed off): 26 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The row stands in ``signoff/pending`` until a whole run with ``--record``
+on this build writes the file again. The tile's scan shift through its four
+chains on the final netlist (``make check-scan SCAN_LEVELS=rtu_tile``) and
+the four-state check of both levels' RTL (``make check-four-state``) pass.

@@ -22,7 +22,10 @@ ECO stage on the routed database (run 53), passed its whole sign-off run
 (SIGNOFF PASS), and again on the build rebuilt from an empty folder (runs
 80 and 120). The tile's new layout, run 123, is routed clean (no DRC marker, no
 antenna net) and after its ECO holds +4.8 ps of setup at SS and +6.1 ps of
-hold at FF, with 4.38% of its cell area in hold buffers.
+hold at FF, with 4.38% of its cell area in hold buffers. Its whole
+sign-off run passes every group but the record, whose wire length has
+moved 5.4% from the one recorded on the earlier RTL (listed in
+`signoff/pending` until the record is written again).
 The top has been taken to GDS twice on the earlier RTL, however dirty. Run
 114, on the committed clock trunk and the routed tile's abstract, has a
 global route without overflow but no timing repair after it, and a
@@ -76,7 +79,7 @@ after placement unless a row says otherwise.
 | top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
 | static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 53 and 114 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
-| sign-off | SIGNOFF PASS at tile and top | tile: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included, and again on run 53's build with the bench of a0843f6), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (27 of 30, 16 of 20 on the bench of a0843f6); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
+| sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF FAIL with 26 groups passing, IR drop 0.68% and 0.80%, power 12.46 mW, and only the record failing on the wire length (274,720 um against 290,380 um recorded, listed). tile on the RTL before it: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included, and again on run 53's build with the bench of a0843f6), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (27 of 30, 16 of 20 on the bench of a0843f6); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml` on run 123; `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
 
 ## Open work
 
