@@ -684,7 +684,7 @@ Sign-off of run 123
 ~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rtu_tile.toml -j 4`` on run 123, beside the top's
-clock tree on ten threads, took 48 minutes. Every group that applies
+clock tree on ten threads, took 56 minutes. Every group that applies
 passes except the record: slack (+4.8 ps setup at SS, +6.1 ps hold at FF),
 routing, DRC, LVS, equivalence (7,428 of 7,428 registers proved), gate-level
 simulation, electrical, IR drop (0.68% on VDD, 0.80% on VSS), power
