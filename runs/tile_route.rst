@@ -703,3 +703,27 @@ The row stands in ``signoff/pending`` until a whole run with ``--record``
 on this build writes the file again. The tile's scan shift through its four
 chains on the final netlist (``make check-scan SCAN_LEVELS=rtu_tile``) and
 the four-state check of both levels' RTL (``make check-four-state``) pass.
+
+``signoff run signoff/rtu_tile.toml --record -j 4`` on the same build
+then wrote the tile's figures into ``runs/signoff.csv`` (61 minutes, beside
+the top's global route). That run still failed its record, since the
+pending row named a miss that was gone:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rtu_tile:record: remove the row
+
+With the row removed (commit ae5e83c), a whole run without ``--record``
+passes every group that applies, the record included, in 53 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3204 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures are those recorded: wire length 274,717 um, cell area
+7,971.0 um2, setup +4.8 ps at SS, hold +6.1 ps at FF, 30,348 timed
+endpoints and 12.46 mW. The mutant survivors are 4, 16 and 104, as in the
+run on the bench of 1d69162.

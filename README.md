@@ -10,22 +10,18 @@ arbitration, the kill and reclaim path, donation of subtrees to idle tiles and
 the AHB-Lite registers. It is built in ASAP7 for 900 MHz (1,111 ps at SS,
 0.63 V, 100 C).
 
-**Status: neither level is signed off on the current RTL.** RTL, testbench,
-constraints and the flow are in place for both levels. Commit c3e181a
-changed the frozen RTL for three defects that failing tests showed (see
-the specification, section RTL freeze), so both levels need a new layout
-and a new sign-off run. On that RTL the testbench passes, and sign-off's
-bench, coverage and mutant groups pass at both levels (tile 28 of 30 and
-19 of 20 mutants caught, top 30 of 30 and 19 of 20).
-The tile on the RTL before it, routed in run 50 and mended by the flow's
-ECO stage on the routed database (run 53), passed its whole sign-off run
-(SIGNOFF PASS), and again on the build rebuilt from an empty folder (runs
-80 and 120). The tile's new layout, run 123, is routed clean (no DRC marker, no
-antenna net) and after its ECO holds +4.8 ps of setup at SS and +6.1 ps of
-hold at FF, with 4.38% of its cell area in hold buffers. Its whole
-sign-off run passes every group but the record, whose wire length has
-moved 5.4% from the one recorded on the earlier RTL (listed in
-`signoff/pending` until the record is written again).
+**Status: the tile is signed off on the current RTL, the top is not.** RTL,
+testbench, constraints and the flow are in place for both levels. Commit
+c3e181a changed the frozen RTL for three defects that failing tests showed
+(see the specification, section RTL freeze), so both levels were laid out
+again. On that RTL the testbench passes, and sign-off's bench, coverage and
+mutant groups pass at both levels (tile 28 of 30 and 19 of 20 mutants
+caught, top 30 of 30 and 19 of 20). The tile's new layout, run 123, is
+routed clean (no DRC marker, no antenna net) and after its ECO holds +4.8 ps
+of setup at SS and +6.1 ps of hold at FF, with 4.38% of its cell area in
+hold buffers. Its whole sign-off run passes every group, the record
+included (SIGNOFF PASS, 27 groups), after `runs/signoff.csv` was written
+again from it.
 The top has been taken to GDS twice on the earlier RTL, however dirty. Run
 114, on the committed clock trunk and the routed tile's abstract, has a
 global route without overflow but no timing repair after it, and a
@@ -67,8 +63,8 @@ after placement unless a row says otherwise.
 | tile size | about 30,000 cells | 51,887 cells, 6,668.7 um2 after synthesis; 59,040 cells, 7,971.0 um2 routed | run 123 |
 | top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
-| starting utilization in tiles | 62% | 61.97% | `make check-targets` on run 50's floorplan |
-| tile outline | from the cell area at 62% | 120.4 x 99.9 um | run 50 |
+| starting utilization in tiles | 62% | 61.98% | `make check-targets-tile` on run 123 |
+| tile outline | from the cell area at 62% | 120.5 x 100.4 um | run 123 |
 | die outline | about 3.5:1 | 1,077.6 x 307.5 um (3.50:1), spine 105.5 um, columns 48 and 36 um | run 76 |
 | channels between tiles | 10 um at most | 4.00 um | `make check-targets` on run 68 |
 | SLVT share | 35% of cells at most | tile 15.9%, top 10.5% (synthesis) | runs 50 and 54 |
@@ -77,9 +73,9 @@ after placement unless a row says otherwise.
 | top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
 | top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics, -531.0 ps after `repair_timing` in a fresh session, run 119); run 116 with the columns padded did not converge (10,982 tracks over after 20 extra iterations); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 119 |
 | top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
-| static IR drop | 1% tile, 2% top | tile 0.82% (5.7 mV), supplies ideal at its M6 pins (run 53); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 53 and 114 |
+| static IR drop | 1% tile, 2% top | tile 0.68% on VDD and 0.80% on VSS, supplies ideal at its M6 pins (run 123); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 123 and 114 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
-| sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF FAIL with 26 groups passing, IR drop 0.68% and 0.80%, power 12.46 mW, and only the record failing on the wire length (274,720 um against 290,380 um recorded, listed). tile on the RTL before it: SIGNOFF PASS, 26 groups (27 on run 80's rebuild, record included, and again on run 53's build with the bench of a0843f6), among them slack (+12.1 ps setup at SS, +6.0 ps hold at FF), DRC (no marker beyond the stock cells' own), LVS, equivalence, gate-level simulation, electrical, IR drop (0.82%), power (12.5 mW) and mutants (27 of 30, 16 of 20 on the bench of a0843f6); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml` on run 123; `signoff run signoff/rtu_tile.toml --record` on run 53; `signoff run signoff/rtu_tile.toml` on runs 80 and 97; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
+| sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF PASS, 27 groups, record included, among them slack (+4.8 ps setup at SS, +6.1 ps hold at FF), DRC, LVS, equivalence, gate-level simulation, IR drop (0.68% and 0.80%), power (12.46 mW) and mutants (28 of 30, 19 of 20); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record`, then without it, on run 123; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
 
 ## Open work
 
