@@ -195,7 +195,9 @@ kill_reinstall   kills while a node is in the box test, with every slot busy
                  slot in turn beside chain rays, so that each kill lands on a
                  slot at its limit of 63 candidates out with leaves queued;
                  last, a killed slot's leaves queued behind another slot's
-                 (see Killed leaves behind the head)
+                 (see Killed leaves behind the head), and its node queued
+                 behind another slot's node (see Killed node behind the
+                 front)
 overflow         rays that overflow the stack; the nodes fetched must exceed
                  the reference traversal, and the results must still match
 donation         input briefly empty and then sustained, so that donations
@@ -599,7 +601,7 @@ A kill clears a slot's queued candidates with the slot, and work of a
 killed ray never reaches the slot's next ray. A tile that checks its leaf
 queue only at the head keeps a killed slot's leaves that wait behind
 another slot's leaf, and the 2-bit epoch comes back to theirs after four
-installs. The case at the end of ``kill_reinstall`` builds that in tile 0.
+installs. A case near the end of ``kill_reinstall`` builds that in tile 0.
 Parked rays first fill every slot with all node-cache ports held, and port
 0 then lets the sixteen of group 0 finish, as in the tile 0 phase, so every
 later ray goes to tile 0's lowest free slot.
@@ -639,13 +641,77 @@ before commit c3e181a, which mends the leaf queue:
 On commit c3e181a the case is reached with the same figures, and no
 candidate of A follows its kill.
 
-The node buffers can hold a killed slot's node behind another slot's node
-in the same way, but only while the front node cannot move on, and then
-the three installs in between cannot fetch their roots in that tile. The
-epoch also moves on at every donation reservation, which the tile does not
-see, so such a node could meet a new ray at its own epoch without three
-installs. The ports do not show how many reservations a slot has had, so
-that form has no case (see Not yet verified).
+Killed node behind the front
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile has a front node buffer, which feeds the box test, and two back
+entries that take arriving nodes in order. A tile that checks only the
+oldest back entry keeps a killed slot's node that waits behind another
+slot's node. Such a node only waits there while the front node cannot move
+on, and then no ray in that tile can fetch its root, so installs cannot
+bring the epoch back as in the leaf case. The top also moves a slot's epoch
+on at every donation reservation, declined ones included, which the tile
+does not see. The last case of ``kill_reinstall`` uses these reservations.
+It keeps every slot of the unit live except the killed one, so that each
+reservation takes that slot and holds ``ray_in_ready`` low until its
+decline, which the bench counts. Groups 1 to 3 hold parked rays and tile 0
+fills first, as in the leaf case.
+
+========= ==================================================================
+ray       role
+========= ==================================================================
+A         slot 0: root with an opaque one-triangle leaf, whose hit is held,
+          and an inner child that the cache answers after 40 cycles; below
+          it, the stale node, with one leaf of two triangles
+filler    slot 1: root with three leaves of eight triangles and an inner
+          child with four more
+front     slot 2: root with four leaves of eight triangles, sent once A's
+          inner child and the filler's child have been fetched
+queued    slot 3: root with a one-triangle leaf, sent after the front ray
+held      tiles 1, 8 and 9: twelve rays, each with one candidate that
+          waits at the held ports
+B         slot 0 after A's kill: root without a valid child
+========= ==================================================================
+
+Both triangle ports stop taking candidates once A's candidate has been
+taken, so the filler's leaves and the first leaves of the front root fill
+the leaf queue. The front root then stays in the front buffer with the
+queued root behind it, and the stale node, which A fetches only when its
+inner child comes back, arrives last. A's hit is then let go, and ``DONATE`` is
+set once A's result has left. Every tile declines the export requests,
+and B is offered after the third reservation, so that its install brings
+back A's epoch. B's root waits at ``nc0`` for a node buffer of tile 0, and
+the ports reopen 20 cycles after it is fetched.
+
+The case is reached when A was occluded with only its own candidate taken
+up to the reopening, the stale node was taken at ``nc0`` after the front
+and queued roots, exactly three falls of ``ray_in_ready`` with no ray
+offered and no other result came between A's result and B's acceptance,
+and B's root was the one request outstanding at ``nc0``. Tile 0 then has no
+free node buffer, so it holds the front root, the queued root and the stale
+node, the last in the second back entry. B's traversal has no candidate and
+its tree holds none of A's triangles. On a copy of the RTL with
+``rtl/tile/node_buffer.sv`` as it was before commit c3e181a (seed 1, as
+``make bench``):
+
+.. code-block:: text
+
+   stale node case: ray A (ID 79) killed with 1 candidate taken, result in cycle 6240; stale node taken at nc0 in cycle 6226, after the front root (6201) and the queued root (6204); 3 reservations before B (ID 215) was accepted in cycle 6309; at reopening in cycle 6362, 1 request at nc0 and B's root taken 0
+   BENCH FAIL cycle 6556: tri0 candidate d70000000000 offered for ray ID 215 (ray 3012), whose traversal has no candidate
+   BENCH FAIL cycle 6556: tri0 candidate d70000000000 offered for ray ID 215 (ray 3012, root 0012d200), whose tree has no such triangle
+   BENCH FAIL cycle 6559: tri0 candidate d70000000008 offered for ray ID 215 (ray 3012), whose traversal has no candidate
+   BENCH FAIL cycle 6559: tri0 candidate d70000000008 offered for ray ID 215 (ray 3012, root 0012d200), whose tree has no such triangle
+
+The two candidates are the stale node's two triangles. Their triangle base
+reads zero, which is B's root's: by reading the RTL, B's root enters the
+box test in the cycle after the stale node's only child and rewrites the
+slot's node record before that child's result returns. The copy prints the
+same lines from all-ones initial state (``+verilator+rand+reset+1``). On
+commit c3e181a the case is reached with the same figures from zeros and
+from all ones, and the run passes. In a copy of the bench that writes
+``CTRL`` with ``DONATE`` clear in place of the case's write, B is offered
+after the wait limit of 1,000 cycles and the run fails with ``stale node
+case not reached: ... 0 reservations, 0 results since the kill, ...``.
 
 Round trip in every tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,6 +898,15 @@ stale leaf case 789 cycles to ``kill_reinstall``. With 22 cycles more in
 again in two attempts, and ``kill_reinstall`` 5,841). ``make bench`` took
 36.0 s before the cases on the RTL before that commit, at a load average
 near 4, and 34.4 s with them on that commit, at a load average near 2.
+
+The stale node case adds 765 cycles to ``kill_reinstall`` (5,841 to
+6,606), and brings the twelve runs from 67,068 to 67,833 cycles in ``make
+bench`` on the RTL of c3e181a, with the bench of commit 7f249fa and of
+this change (``registers`` now takes 3,276 cycles, where the sum above
+counts 3,953). At sign-off's rate on commit 910513b that is about 0.4 s.
+Four runs of ``make bench`` with each bench, taken in turn at a load
+average near 10, gave 25.3 s to 40.5 s before and 24.7 s to 38.2 s after,
+so the machine's noise hides the change.
 
 Five-slot build
 ~~~~~~~~~~~~~~~
@@ -1239,9 +1314,12 @@ Not yet verified
 * The models do not cover two slots in one tile, a second ray ID in the
   donation configuration, or the same-cycle cases of node requests, which
   follow the rules checked for candidates.
-* A killed slot's node that waits behind another node in the tile's node
-  buffers has no case, and it shows at the ports only as a candidate of
-  the wrong tree, which the bench checks in every run.
+* The stale node case sees tile 0's node buffers only through the order of
+  the answers at ``nc0`` and the held answer to B's root, and it brings the
+  slot's epoch back by reservations alone. By reading the RTL, four
+  installs cannot do it, since the front node that holds the stale node
+  also keeps every later ray of that tile from fetching its root, so none
+  of them can finish and free the slot.
 * A second opaque hit of a ray that waits in the kill queue is dropped by
   the ray's termination bit. By reading the RTL, the earliest reuse of the
   ray's ID clears that bit in the cycle after the last hit that can wait

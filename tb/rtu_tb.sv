@@ -1390,6 +1390,7 @@ module rtu_tb;
       fail("no opaque hit arrived while a ray waited for a slot");
     leaf_flood_case();
     stale_leaf_case();
+    stale_node_case();
     ahb_wait_status(2, 1);
   endtask
 
@@ -1511,6 +1512,197 @@ module rtu_tb;
     if (!reached)
       fail($sformatf("stale leaf case not reached: A occluded %0d with %0d candidates taken before its kill, P %0d of 32 candidates taken, %0d results after the kill, B in flight %0d",
                      result_occluded[a_send], a_candidates, p_candidates, results - results_at_kill, !result_seen[b_send]));
+
+    for (int k = 1; k < 4; k++)
+      cache_req_block[k] = 0;
+    drain();
+    latency_check = 1;
+  endtask
+
+  // A kill also drops the killed slot's node that waits in the back entries of the node buffers behind another
+  // slot's node. Such a node can only wait there while the front node is stuck, here on a full leaf queue with
+  // both triangle ports held, and then no ray can fetch a root in that tile. The slot's epoch is brought back
+  // by donation reservations instead, which move it on although the tile never sees them. The unit is full
+  // apart from the killed slot, so that every reservation takes that slot and shows at ray_in_ready.
+  //
+  // Groups 1 to 3 hold parked rays and tile 0 fills first. Ray A's root has an opaque one-triangle leaf, whose
+  // hit is held, and an inner child that the cache answers late. Below that child lies the stale node, a leaf of
+  // two triangles. The filler ray's seven leaves of eight triangles and the front ray's root of four such leaves
+  // fill the leaf queue once the ports are held after A's candidate, so the front ray's root stays in the front
+  // buffer. The queued ray's root waits behind it, and the stale node comes back last. Tiles 1, 8 and 9 take
+  // rays whose one candidate waits at the held ports. After A's kill, DONATE is set, every export request is
+  // declined, and ray B is offered after the third reservation, so it takes the slot at A's epoch. B's root has
+  // no child, and its fetch waits at nc0 for a node buffer of tile 0. When the ports reopen, the stale node
+  // must be dropped rather than tested for B.
+  localparam int STALE_NODE_WAIT_LIMIT = 1000;
+  localparam int STALE_NODE_INNER_LATENCY = 40;
+  localparam int STALE_NODE_RESERVATIONS = 3;
+
+  // reservations of the one free slot, seen as falls of ray_in_ready while no ray is offered
+  bit reserve_watch = 0;
+  int reserve_falls = 0;
+  bit ready_before = 0;
+  bit offered_before = 0;
+
+  always @(posedge clk) begin
+    if (reserve_watch && ready_before && !ray_in_ready && !offered_before)
+      reserve_falls++;
+    ready_before = ray_in_ready;
+    offered_before = ray_in_valid;
+  end
+
+  task automatic stale_node_case();
+    logic [31:0] parked_root = new_group();
+    logic [31:0] a_root = new_group();
+    logic [31:0] a_group = new_group();
+    logic [31:0] stale_node = new_group();
+    logic [31:0] a_opaque = new_triangles();
+    logic [31:0] fill_root = new_group();
+    logic [31:0] fill_group = new_group();
+    logic [31:0] front_root = new_group();
+    logic [31:0] queued_root = new_group();
+    logic [31:0] held_root = new_group();
+    logic [31:0] b_root = new_group();
+    logic [31:0] a_inner = a_group + 64;
+    logic [31:0] fill_child = fill_group + 192;
+    int parked_ray;
+    int a_ray;
+    int fill_ray;
+    int front_ray;
+    int queued_ray;
+    int held_ray;
+    int b_ray;
+    int first_send;
+    int a_send;
+    int b_send;
+    int a_id;
+    int b_id;
+    int candidates_at_kill;
+    int results_at_kill;
+    int reservations;
+    longint kill_result_cycle;
+    longint b_accept_cycle;
+    longint start;
+    bit order_reached;
+    bit reached;
+
+    put_node(parked_root, '0, '0, '0);
+    parked_ray = add_ray(parked_root, 1, 0, 0);
+    put_node(a_root, a_group, a_opaque, {NO_CHILD, NO_CHILD, INNER, leaf(1)});
+    put_node(a_inner, stale_node, '0, {NO_CHILD, NO_CHILD, NO_CHILD, INNER});
+    put_node(stale_node, '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(2)});
+    a_ray = add_ray(a_root, 3, 3, 1, a_opaque);
+    put_node(fill_root, fill_group, new_triangles(), {INNER, leaf(8), leaf(8), leaf(8)});
+    put_node(fill_child, '0, new_triangles(), {leaf(8), leaf(8), leaf(8), leaf(8)});
+    fill_ray = add_ray(fill_root, 2, 56, 0);
+    put_node(front_root, '0, new_triangles(), {leaf(8), leaf(8), leaf(8), leaf(8)});
+    front_ray = add_ray(front_root, 1, 32, 0);
+    put_node(queued_root, '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    queued_ray = add_ray(queued_root, 1, 1, 0);
+    put_node(held_root, '0, new_triangles(), {NO_CHILD, NO_CHILD, NO_CHILD, leaf(1)});
+    held_ray = add_ray(held_root, 1, 1, 0);
+    put_node(b_root, '0, '0, '0);
+    b_ray = add_ray(b_root, 1, 0, 0);
+
+    wait (in_flight == 0);
+    latency_check = 0;
+
+    // parked rays in every slot, then group 0 emptied through port 0
+    cache_req_block = '{default: 1};
+    repeat (SLOTS)
+      send_list.push_back(parked_ray);
+    source_on = 1;
+    wait (next_ray >= send_list.size());
+    repeat (20) @(posedge clk);
+    cache_req_block[0] = 0;
+    start = cycle;
+    while (in_flight > SLOTS - GROUP_SLOTS && cycle - start < HANG_LIMIT)
+      @(posedge clk);
+    if (in_flight != SLOTS - GROUP_SLOTS)
+      fail($sformatf("stale node case: %0d rays in flight with ports 1 to 3 held, expected %0d", in_flight, SLOTS - GROUP_SLOTS));
+
+    // A and the filler, with the ports held once A's candidate is taken
+    first_send = sends;
+    tri_hit_hold = 1;
+    cache_timed_address = a_inner;
+    cache_timed_latency = STALE_NODE_INNER_LATENCY;
+    send_spaced(a_ray, 1);
+    a_send = sends - 1;
+    a_id = last_taken_id;
+    send_spaced(fill_ray, 1);
+    start = cycle;
+    while (cand_count[a_send] == 0 && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    tri0_cand_block = 1;
+    tri1_cand_block = 1;
+
+    // The front and queued rays' roots are fetched behind A's inner child, which is answered late, and so
+    // come back ahead of the stale node.
+    start = cycle;
+    while (!(fetch_count.exists(a_inner) && fetch_count.exists(fill_child)) && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    send_spaced(front_ray, 1);
+    send_spaced(queued_ray, 1);
+
+    // held rays in tiles 1, 8 and 9
+    repeat (GROUP_SLOTS - RAY_SLOTS)
+      send_list.push_back(held_ray);
+    wait (next_ray >= send_list.size());
+    start = cycle;
+    while (!(in_flight == SLOTS && cache_outstanding[0] == 0 && node_taken_cycle.exists(stale_node))
+           && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    cache_timed_address = '0;
+
+    // A's kill, then reservations until B is offered
+    tri_hit_hold = 0;
+    start = cycle;
+    while (!result_seen[a_send] && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    kill_result_cycle = cycle;
+    results_at_kill = results;
+    candidates_at_kill = candidates_since(first_send);
+
+    // DONATE waits until A's result entry is freed, since ray_in_ready stays low until then and would hide the
+    // first reservation.
+    repeat (8) @(posedge clk);
+    reserve_falls = 0;
+    reserve_watch = 1;
+    ahb_write(CTRL, 32'h3);
+    start = cycle;
+    while (reserve_falls < STALE_NODE_RESERVATIONS && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    send_list.push_back(b_ray);
+    wait (next_ray >= send_list.size());
+    reserve_watch = 0;
+    reservations = reserve_falls;
+    b_send = sends - 1;
+    b_id = last_taken_id;
+    b_accept_cycle = last_accept_cycle;
+    set_donate(0);
+
+    // B's root waits at nc0, the only request outstanding there
+    start = cycle;
+    while (!fetch_count.exists(b_root) && cycle - start < STALE_NODE_WAIT_LIMIT)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+
+    // ports reopened with B live
+    order_reached = node_taken_cycle.exists(stale_node) && node_taken_cycle.exists(front_root) && node_taken_cycle.exists(queued_root)
+                    && node_taken_cycle[stale_node] > node_taken_cycle[front_root] && node_taken_cycle[stale_node] > node_taken_cycle[queued_root];
+    reached = result_occluded[a_send] && candidates_at_kill == 1 && candidates_since(first_send) == 1 && order_reached
+              && reservations == STALE_NODE_RESERVATIONS && results == results_at_kill && in_flight == SLOTS
+              && fetch_count.exists(b_root) && !node_taken_cycle.exists(b_root) && cache_outstanding[0] == 1;
+    $display("stale node case: ray A (ID %0d) killed with %0d candidate taken, result in cycle %0d; stale node taken at nc0 in cycle %0d, after the front root (%0d) and the queued root (%0d); %0d reservations before B (ID %0d) was accepted in cycle %0d; at reopening in cycle %0d, %0d request at nc0 and B's root taken %0d",
+             a_id, candidates_at_kill, kill_result_cycle, node_taken_cycle.exists(stale_node) ? node_taken_cycle[stale_node] : -1,
+             node_taken_cycle.exists(front_root) ? node_taken_cycle[front_root] : -1, node_taken_cycle.exists(queued_root) ? node_taken_cycle[queued_root] : -1,
+             reservations, b_id, b_accept_cycle, cycle, cache_outstanding[0], node_taken_cycle.exists(b_root));
+    tri0_cand_block = 0;
+    tri1_cand_block = 0;
+    if (!reached)
+      fail($sformatf("stale node case not reached: A occluded %0d, %0d candidates taken before the kill and %0d by reopening, stale node after both roots %0d, %0d reservations, %0d results since the kill, %0d rays in flight, B's root fetched %0d and taken %0d, %0d requests outstanding at nc0",
+                     result_occluded[a_send], candidates_at_kill, candidates_since(first_send), order_reached, reservations, results - results_at_kill,
+                     in_flight, fetch_count.exists(b_root), node_taken_cycle.exists(b_root), cache_outstanding[0]));
 
     for (int k = 1; k < 4; k++)
       cache_req_block[k] = 0;

@@ -60,6 +60,7 @@ module rtu_tb_node_cache
         rsp_stall_cycles[port]++;
       if (rsp_valid && rsp_ready) begin
         if (second_beat) begin
+          node_taken_cycle[pending[0].address] = cycle;
           void'(pending.pop_front());
           node_responses[port]++;
         end

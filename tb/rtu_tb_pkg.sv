@@ -71,6 +71,8 @@ package rtu_tb_pkg;
   longint node_responses [4] = '{default: 0};
   int cache_outstanding [4] = '{default: 0};
   longint rsp_stall_cycles [4] = '{default: 0};
+  // cycle in which each node's second beat was last taken at its port
+  longint node_taken_cycle [logic [31:0]];
   int pairs_same_cycle = 0;
   int pairs_adjacent = 0;
   int pairs_same_leaf = 0;

@@ -127,10 +127,6 @@ after placement unless a row says otherwise.
   run 124's clock tree the routes, ECO and GDS. Then `make handoff` writes the top's LEF
   and SS and FF Liberty from its final database for the first time, and
   `make signoff` judges both levels.
-- The bench has no case for a killed slot's node that waits behind another
-  node in the tile's node buffer (the leaf-queue form has one). Its check
-  that every candidate's triangle lies in its own ray's tree would catch
-  it, but is strong only for the bench's own rays (`doc/verification.rst`).
 
 ## Building and testing
 
