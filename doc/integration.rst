@@ -162,10 +162,11 @@ file                                contents
 The constraints source ``sdc.tcl`` of the sign-off installation for the port
 budgets, which count from the mean clock arrival at the registers.
 
-No run has yet built either set from final databases. The scripts were
-tried on placed and clock-tree databases (``runs/flow_checks.rst``), where
-the top's abstract held all 50 M9 straps of each supply and the top's
-chains were traced through the placed tile.
+Both sets were first built from final databases in run 125 (the tile of
+run 123 and the top of run 125). The top's abstract holds all 50 M9 straps
+of each supply. Its model gives ``clk`` an insertion delay of 938.0 to
+1,104.4 ps at SS and 660.1 to 809.2 ps at FF, counting the tiles' own trees,
+and ``hclk`` 48.5 to 52.5 ps at SS.
 
 The run record under ``runs/`` says which checks passed on the handed-off
 build, and the README says whether the block is signed off.

@@ -79,17 +79,16 @@ after placement unless a row says otherwise.
 
 ## Open work
 
-- The top's routed database (run 114) is a first pass
-  (`runs/top_route.rst`). Runs 117 and 121 rebuilt it on the committed
-  flow, which now removes the placed abstract's library at the clock tree.
-  Their trees repeat run 114's figures, and run 117's global route does too.
-  The detailed route, ECO and GDS on the committed flow are still to run.
+- The top's routed database (run 125, on the current RTL) is a first pass
+  (`runs/top_route.rst`): its detailed route was ended after one pass with
+  198,170 markers, most in the two register columns, and setup misses by
+  445.3 ps at SS and hold by 134.7 ps at FF after the ECO.
   Before the next full run:
   - The register columns' rows stay packed (up to 95% of a 6 x 20 um bin
     after the tree). Padding their cells at placement (run 116) made the
     global route diverge in the west column, so it was taken out again.
   - No timing repair runs after the top's global route. On its parasitics
-    setup misses by 649.3 ps. Run 119 (scratch) traced most of it to
+    setup misses by 618.2 ps (run 125). Run 119 (scratch) traced most of it to
     routes beside the columns that run about twice the pin distance (up to
     four times), mostly on M2 and M3. `repair_timing` without `repair_design` brings it to about
     -530 ps in 8 minutes, but has not run inside the stage, where the
@@ -107,7 +106,7 @@ after placement unless a row says otherwise.
   than an `hclk` period, so no change to the reset chain closes it
   (`doc/design_review.rst`). `core_reset_short` stays in `make bench` as a
   listed miss.
-- The top is over the size bar of sign-off (63,223 cells), listed in
+- The top is over the size bar of sign-off (63,394 cells in run 125), listed in
   `signoff/pending`. The top's row of `runs/signoff.csv` waits for a top
   that passes.
 - `make signoff` builds by content stamps, so on a current build it only
@@ -119,10 +118,6 @@ after placement unless a row says otherwise.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
   loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
-- The top needs the rest of its new layout on the RTL of c3e181a: from
-  run 124's clock tree the routes, ECO and GDS. Then `make handoff` writes the top's LEF
-  and SS and FF Liberty from its final database for the first time, and
-  `make signoff` judges both levels.
 
 ## Building and testing
 
@@ -141,7 +136,7 @@ A run that fails and stands in `signoff/pending` is printed as a listed miss.
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid and placement of each level in `build/` |
 | `make tile-gds`, `make tile-views-routed` | clock tree, global and detailed route, the ECO on the routed database (`make tile-eco`), finishing, GDS, and the routed tile's views for the top (hours) |
 | `make top-gds`, `make top-routed-picture` | the top's clock tree, global and detailed route, ECO, finishing and GDS on the routed tile's views, and its picture; `ROUTE_END_ITERATION_rtu_top=N` ends its detailed route after pass N + 1 and has to be given to every later `make` of the top (hours) |
-| `make handoff` | gathers each level's hand-off set (GDS, abstract, Liberty at SS and FF, netlist, SPEF, constraints, scan chain table) into `build/<level>/handoff/`, writing the top's abstract and models from its final database (`doc/integration.rst`, Hand-off views); not yet run on final databases |
+| `make handoff` | gathers each level's hand-off set (GDS, abstract, Liberty at SS and FF, netlist, SPEF, constraints, scan chain table) into `build/<level>/handoff/`, writing the top's abstract and models from its final database (`doc/integration.rst`, Hand-off views); give it the same `ROUTE_END_ITERATION_rtu_top` as the build |
 | `make signoff` | builds every level to GDS and its hand-off set where its inputs changed (`make signoff-build`), then runs `signoff` on the tile and the top side by side and every own check (`make signoff-judge`), and prints one summary; give it the same `ROUTE_END_ITERATION_rtu_top` as the build (hours, outside CI) |
 | `make check-targets` | holds the placed databases and the flow settings to the floorplan and scan targets |
 | `make check-scan-placed` | shifts a random stream through every scan chain of the placed tile's netlist; with `SCAN_PLACED_LEVELS="rtu_tile rtu_top"` also the placed top's (`make check-scan` does both levels' final netlists) |
