@@ -22,26 +22,25 @@ of setup at SS and +6.1 ps of hold at FF, with 4.38% of its cell area in
 hold buffers. Its whole sign-off run passes every group, the record
 included (SIGNOFF PASS, 27 groups), after `runs/signoff.csv` was written
 again from it.
-The top has been taken to GDS twice on the earlier RTL, however dirty. Run
-114, on the committed clock trunk and the routed tile's abstract, has a
-global route without overflow but no timing repair after it, and a
-detailed route ended after one pass with 200,815 markers, most in the two
-register columns. In its whole sign-off run every check ran on the real
-netlist. Equivalence, gate-level simulation, power, parasitics and the
-top's scan shift pass. Routing, DRC, LVS, timing, IR drop, clocks and the
-abstract check fail, and every miss is listed in `signoff/pending`. On the
-current RTL the top is placed (run 124, +4.1 ps with ideal clocks) and has
-its clock tree on the routed tile's views (-25.9 ps setup at SS, from the
-`res_ready` input, and -23.9 ps hold at FF). `make signoff` has not yet
-run as one command, and `make handoff`, which writes both levels' hand-off
-sets, has run only on stand-in databases.
+The top on the current RTL has been taken to GDS, however dirty (runs 124
+and 125). Its global route ends without overflow, but no timing repair
+runs after it, and its detailed route was ended after one pass with
+198,170 markers, most in the two register columns. After the ECO, setup
+misses by 445.3 ps at SS and hold by 134.7 ps at FF. `make handoff` has
+written both levels' hand-off sets from their final databases. The top's
+sign-off run on run 125 was stopped by the machine running out of memory
+after twelve groups: bench, coverage, equivalence, gate-level simulation,
+structure, crossings, grid and placement pass, the tiles' abstract now
+matches, and size stays over its bar (listed). The rest ran again on their
+own, as `runs/top_route.rst` records. `make signoff` has not yet run as
+one command.
 The RTL was frozen at 58f900d and last changed at c3e181a, so a change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
 ![Routed tile, run 123 on the RTL of c3e181a (its ECO changes no signal wire): M2, M3 and M4 (blue, green, orange) over the whole tile, M5 and M6 (red, purple) toward the pins on the spine edge at the bottom](runs/rtu_tile_routed.png)
 
-![Routed top, run 114 (route ended after one pass): the sixteen tiles as grey outlines above and below the spine, M5 and M6 (red, purple) along it, M7 (teal) over the two register columns at the ends](runs/rtu_top_routed.png)
+![Routed top, run 125 (route ended after one pass): the sixteen tiles as grey outlines above and below the spine, M5 and M6 (red, purple) along it, M7 (teal) over the two register columns at the ends](runs/rtu_top_routed.png)
 
 ## Targets and measured results
 
@@ -54,14 +53,14 @@ after placement unless a row says otherwise.
 |---|---|---|---|
 | core clock at SS, tile | 1,111 ps, placed WNS of -56 ps or better | on the RTL of c3e181a: placed WNS -12.6 ps, TNS -36.3 ps; routed -4.8 ps, +4.8 ps after the ECO (run 123). On the RTL before it: +12.1 ps after the ECO, the same in sign-off (runs 50 and 53) | runs 53 and 123, sign-off `slack` on run 53 |
 | hold at FF, tile | met | +6.1 ps after the ECO (run 123); +6.0 ps on the RTL before it (run 53) | runs 53 and 123 |
-| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | placed WNS +1.7 ps, TNS 0.0 (run 95), -17.4 ps with the columns padded (run 115); after the clock tree +2.2 ps and hold -24.0 ps at FF, repaired to -20 ps (run 114); routed with one route pass and no repair after the global route, -678.2 ps (TNS -173,590 ps) and hold -57.6 ps at FF after the ECO (run 114) | runs 95, 114 and 115 |
+| core clock at SS, top | 1,111 ps, placed WNS of -56 ps or better | on the RTL of c3e181a: placed WNS +4.1 ps, TNS 0.0 (run 124); after the clock tree -25.9 ps and hold -23.9 ps at FF (run 124); routed with one route pass and no repair after the global route, -445.3 ps (TNS -61,242 ps) and hold -134.7 ps at FF after the ECO's setup swaps (run 125) | runs 124 and 125 |
 | node visits per cycle | 1.95 or more (two, the ports' limit) | 1.961 | bench, `workload` |
 | kill and reclaim | 9 cycles or fewer | 6 in the workload; 9 with hits on both triangle ports every cycle | bench, `workload` and `double_hit` |
 | testbench | every run passes | 12 of 12 sign-off runs; `core_reset_short` (resets of 1 to 4 cycles, below the integration notes' minimum of 5) fails and is listed (D28) | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control logic | on the RTL of c3e181a and the bench of 1d69162: top's draw 30 of 30, 19 of 20 (the survivor, the result queue's `load_idle`, changes nothing reachable); tile's draw 28 of 30, 19 of 20 (survivors 4 and 16 change the candidate register only in cycles without a candidate, 104 writes trail entry 15 on a restart root request, which no reachable restart reads) | `signoff run signoff/rtu_top.toml --only lock,design,bench,coverage,mutants` and the same for `signoff/rtu_tile.toml` |
 | coverage | 90% of lines and branches | lines 99.88%, branches 99.57% (four exclusions, each with its reason) | the top's run, RTL of c3e181a, bench of 1d69162 |
 | tile size | about 30,000 cells | 51,887 cells, 6,668.7 um2 after synthesis; 59,040 cells, 7,971.0 um2 routed | run 123 |
-| top size | about 12,000 cells (sign-off bar 36,000) | 65,126 cells, 9,253.7 um2 after synthesis (listed); 91,249 cells, 14,263.5 um2 placed | runs 54 and 95 |
+| top size | about 12,000 cells (sign-off bar 36,000) | 65,246 cells, 9,253.7 um2 after synthesis; 63,394 cells in sign-off's count, buffers and ties aside (listed); 91,547 cells, 14,276.1 um2 placed | runs 124 and 125 |
 | ray slots per tile | 3 to 6, nearest 30,000 cells | 4; a five-slot build gives 1.999 node visits a cycle (`make test-slots5`) | `runs/tile_slots.rst` |
 | starting utilization in tiles | 62% | 61.98% | `make check-targets-tile` on run 123 |
 | tile outline | from the cell area at 62% | 120.5 x 100.4 um | run 123 |
@@ -72,7 +71,7 @@ after placement unless a row says otherwise.
 | tile clock tree | balanced, own script | 229.9 to 275.0 ps at SS (45.1 ps spread), 112.8 to 139.3 ps at FF, worst clock slew 40.9 ps | run 123, `flow/scripts/clock_report.tcl` |
 | top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
 | top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics, -531.0 ps after `repair_timing` in a fresh session, run 119); run 116 with the columns padded did not converge (10,982 tracks over after 20 extra iterations); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 119 |
-| top detailed route | no DRC marker | 200,815 markers after one pass (67,357 in the report, 58% in the west column, 24% in the east, run 114); 56,354 in the report after three passes (run 105) | runs 105 and 114 |
+| top detailed route | no DRC marker | 198,170 markers after one pass (67,180 in the report, 59% in the west column, 20% in the east, run 125); 56,354 in the report after three passes on the earlier RTL (run 105) | runs 105 and 125 |
 | static IR drop | 1% tile, 2% top | tile 0.68% on VDD and 0.80% on VSS, supplies ideal at its M6 pins (run 123); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 123 and 114 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 53) and the top's 66 chains (run 114) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 50 (tile) and 114 (top) |
 | sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF PASS, 27 groups, record included, among them slack (+4.8 ps setup at SS, +6.1 ps hold at FF), DRC, LVS, equivalence, gate-level simulation, IR drop (0.68% and 0.80%), power (12.46 mW) and mutants (28 of 30, 19 of 20); `runs/signoff.csv` recorded from it. top, whole run on run 114: SIGNOFF FAIL, 13 groups pass, and the failures of rtl, equivalence, gate-level simulation, power, parasitics and structure were all stale pending rows, since removed; open and listed: size, macros (the placed abstract found by name), crossings and structure (since listed with reasons), electrical, slack (setup -678.2 ps, hold -55.4 ps), clocks (slew 245.0 ps at TT), IR drop (3.78%), routing (98,270 violations), DRC (22,008 markers in 27 rules on 670 sampled windows), LVS (2,608 shorts) and the record; power 252.4 mW, 200.7 mW of it in the tiles (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record`, then without it, on run 123; `signoff run signoff/rtu_top.toml` on runs 105 and 114 |
