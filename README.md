@@ -116,7 +116,9 @@ after placement unless a row says otherwise.
   on the build folder being kept between them.
 - Flat timing has run on run 105's netlists with the trunk nets renamed
   (`runs/top_flat_timing.rst`), and on run 114 only in func mode at SS: every
-  loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps).
+  loaded net annotated, setup -678.2 ps (TNS -174,942.6 ps). Its run on
+  run 125 was stopped when the machine ran out of memory, so it has no
+  result on the current RTL, and neither has `make check-targets-final`.
 
 ## Building and testing
 
