@@ -32,8 +32,8 @@ sign-off run on run 125 was stopped by the machine running out of memory
 after twelve groups: bench, coverage, equivalence, gate-level simulation,
 structure, crossings, grid and placement pass, the tiles' abstract now
 matches, and size stays over its bar (listed). Of the groups run again on
-their own, slack, electrical and rtl fail (listed), and clocks, routing,
-LVS, IR drop and DRC did not finish (`runs/top_route.rst`). `make signoff` has not yet run as
+their own, slack, electrical, rtl, LVS and IR drop fail (listed), and
+clocks, routing and DRC did not finish (`runs/top_route.rst`). `make signoff` has not yet run as
 one command.
 The RTL was frozen at 58f900d and last changed at c3e181a, so a change to
 `rtl/` needs a reason from a report, a review finding or a failing test,
@@ -73,9 +73,9 @@ after placement unless a row says otherwise.
 | top clock trunk | to the tiles' insertion | leaf-net means within 60.9 ps, flops 871.4 to 933.5 ps at SS, worst clock slew at a flop 75.0 ps after the tree (runs 111 and 114); 245.0 ps at TT at 38 clock pins after the one-pass route (run 114, sign-off `clocks`), where port skew passes | runs 111 and 114, `flow/scripts/clock_report.tcl` |
 | top global route | no overflow (spine congestion map, D8) | overflow 0 (run 114, the global-route stage by `make` in 88 minutes, with no timing repair after it: setup -649.3 ps on its parasitics, -531.0 ps after `repair_timing` in a fresh session, run 119); run 116 with the columns padded did not converge (10,982 tracks over after 20 extra iterations); run 104 the same on run 98's tree; congestion map after the tree 309 after five iterations (run 101, picture in `runs/rtu_top_congestion.png`); 102,016 (run 57) to 3,462 (run 70) before the columns were widened | runs 57 to 119 |
 | top detailed route | no DRC marker | 198,170 markers after one pass (67,180 in the report, 59% in the west column, 20% in the east, run 125); 56,354 in the report after three passes on the earlier RTL (run 105) | runs 105 and 125 |
-| static IR drop | 1% tile, 2% top | tile 0.68% on VDD and 0.80% on VSS, supplies ideal at its M6 pins (run 123); top 3.78% on VDD (26.5 mV) and 3.51% on VSS, worst in the east column (run 114), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 123 and 114 |
+| static IR drop | 1% tile, 2% top | tile 0.68% on VDD and 0.80% on VSS, supplies ideal at its M6 pins (run 123); top 3.05% on VDD (21.4 mV) and 2.79% on VSS, worst in the east column (run 125), listed; a grid with M7 every 5.4 um estimates at about 1.1% and 1.3% (run 118, scratch, not in the flow) | sign-off `ir` on runs 123 and 125 |
 | scan | full scan, chains by location | every flop is an SDFH scan flop; the tile's four chains end within 20 um of their pins and shift correctly on the placed and on the routed netlist; at the top each tile chain ends in a register next to its pin, all 66 chains end within 20 um of their pins, hold all 135,256 flops and shift correctly on the placed netlists; on the final netlists the tile's chains (run 123) and the top's 66 chains (run 125) shift correctly | `make check-targets` on runs 50, 68, 76 and 84; `make check-scan-placed SCAN_PLACED_LEVELS="rtu_tile rtu_top"` on runs 54, 58, 68 and 84; `make check-scan` on runs 123 (tile) and 125 (top) |
-| sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF PASS, 27 groups, record included, among them slack (+4.8 ps setup at SS, +6.1 ps hold at FF), DRC, LVS, equivalence, gate-level simulation, IR drop (0.68% and 0.80%), power (12.46 mW) and mutants (28 of 30, 19 of 20); `runs/signoff.csv` recorded from it. top on the RTL of c3e181a (run 125): no verdict, since the whole run was stopped by the machine running out of memory after twelve groups and the groups left were run again with `--only` and stopped at the session's end; pass: bench, coverage, mutants (30 of 30, 19 of 20), equivalence, gate-level simulation, structure, crossings, grid, placement, macros, parasitics, corners and power; open and listed: size, electrical (3,315 slew pins), slack (setup -445.3 ps at SS, hold -92.2 ps at FF) and rtl (37 registers of the west group 3 differ through 11 that synthesis removed, cause not yet traced); no result on the current RTL for clocks, sdc, exceptions, constrained, routing, LVS, IR drop and DRC, which on run 114 found clock slew 245.0 ps at TT, 98,270 routing violations, 22,008 DRC markers on 670 sampled windows, 2,608 LVS shorts and 3.78% IR drop, all listed (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record`, then without it, on run 123; `signoff run signoff/rtu_top.toml` on runs 114 and 125 |
+| sign-off | SIGNOFF PASS at tile and top | tile on the RTL of c3e181a (run 123): SIGNOFF PASS, 27 groups, record included, among them slack (+4.8 ps setup at SS, +6.1 ps hold at FF), DRC, LVS, equivalence, gate-level simulation, IR drop (0.68% and 0.80%), power (12.46 mW) and mutants (28 of 30, 19 of 20); `runs/signoff.csv` recorded from it. top on the RTL of c3e181a (run 125): no verdict, since the whole run was stopped by the machine running out of memory after twelve groups and the groups left were run again with `--only` and stopped at the session's end; pass: bench, coverage, mutants (30 of 30, 19 of 20), equivalence, gate-level simulation, structure, crossings, grid, placement, macros, parasitics, corners and power; open and listed: size, electrical (3,315 slew pins), slack (setup -445.3 ps at SS, hold -92.2 ps at FF) rtl (37 registers of the west group 3 differ through 11 that synthesis removed, cause not yet traced), LVS (2,775 shorts) and IR drop (3.05% on VDD, 2.79% on VSS); no result on the current RTL for clocks, sdc, exceptions, constrained, routing and DRC, which on run 114 found clock slew 245.0 ps at TT, 98,270 routing violations and 22,008 DRC markers on 670 sampled windows, all listed (`runs/top_route.rst`) | `signoff run signoff/rtu_tile.toml --record`, then without it, on run 123; `signoff run signoff/rtu_top.toml` on runs 114 and 125 |
 
 ## Open work
 
@@ -93,7 +93,7 @@ after placement unless a row says otherwise.
     four times), mostly on M2 and M3. `repair_timing` without `repair_design` brings it to about
     -530 ps in 8 minutes, but has not run inside the stage, where the
     overflow after it would show.
-  - The top's IR drop is 3.78% against its 2% share, mostly on the 18 nm M1
+  - The top's IR drop is 3.05% against its 2% share (run 125), mostly on the 18 nm M1
     rails of the east column's rows, which run 9.7 um to their first VDD
     tap. M7 straps every 5.4 um, placed to tap both columns' row ends, with
     three-cut stacks, estimate at about 1.1% on VDD and 1.3% on VSS (run
