@@ -35,6 +35,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops become scan flops at the floorplan and its two chains are stitched after placement, so scan_in[65:64] and scan_out[65:64] only connect in the layout"
 
+# RTL registers that synthesis replaced with constants; what they feed rests on sign-off's random runs
+[[retimed]]
+registers = ["u_ray_control.flight_tile[14]", "u_ray_control.flight_tile[30]", "u_ray_control.arrival_tile[14]",
+             "u_ray_control.g_west[3].entry_tile[2]", "u_ray_control.g_west[3].entry_tile[6]",
+             "u_ray_control.g_west[3].entry_tile[10]", "u_ray_control.g_west[3].entry_tile[14]",
+             "u_ray_control.g_west[0].late_slot[2]", "u_ray_control.g_west[1].late_slot[2]",
+             "u_ray_control.g_west[2].late_slot[2]", "u_ray_control.g_west[3].late_slot[2]"]
+reason = "synthesis replaces these registers with constants: bit 2 of the tile number that group 3's spine stages, arrival register and queue entries carry is 1 for each of the group's tiles (6, 7, 14 and 15), and bit 2 of a message's slot number is tied low inside the tile. Each has no reset and is loaded only with its constant, so only its power-up value differs, and what it feeds before the first load is not used: a queue entry and its ray ID are written only when a message of the group arrives"
+
 # resets
 [[crossing]]
 scheme = "other"
