@@ -8,9 +8,11 @@
 # After a change that moves the figures, run make signoff-judge SIGNOFF_RECORD=1 on the built
 # levels and commit the file. Until a row exists for a level, its record check fails.
 
-# cores of each level's sign-off run; the two run at once, and the top's takes about two hours
-SIGNOFF_CORES_rtu_tile ?= 4
-SIGNOFF_CORES_rtu_top ?= 10
+# cores of each level's sign-off run. The levels run one after the other, the tile first: the
+# top's levels check needs the tile's finished run on the same GDS, and a top run started beside
+# the tile's failed it ('no run of its own has judged this GDS'). The top's takes about two hours.
+SIGNOFF_CORES_rtu_tile ?= 12
+SIGNOFF_CORES_rtu_top ?= 12
 SIGNOFF_RECORD ?=
 SIGNOFF_OUT ?= build/signoff
 # extra options of each sign-off run while working, such as --only timing
@@ -35,14 +37,14 @@ signoff-build:
 	$(MAKE) top-gds
 	$(MAKE) handoff
 
-# Sign-off of both levels side by side, then every own check, on what is built. A level whose
+# Sign-off of each level in turn, then every own check, on what is built. A level whose
 # only failures stand in signoff/pending is OPEN, and an own check's listed misses do not fail
 # it, so both count as listed; anything else that fails, fails the target.
 signoff-judge:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_RESULTS)
 	@$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) \
 	  --out $(SIGNOFF_OUT)/$(level) $(if $(SIGNOFF_RECORD),--record) $(SIGNOFF_ARGS) \
-	  > $(SIGNOFF_LOGS)/$(level).log 2>&1 &) wait
+	  > $(SIGNOFF_LOGS)/$(level).log 2>&1;) true
 	@for level in $(SIGNOFF_LEVELS); do \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_LOGS)/$$level.log | tail -n 1 | cut -d' ' -f2); \
