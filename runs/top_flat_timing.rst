@@ -155,12 +155,36 @@ design, tile flops included. Sign-off on the top alone gave -53.8 ps.
 The four timed sessions ran before the check moved its annotation ahead of
 the constraints. The timing part of the script did not change.
 
+Run 125
+-------
+
+``make check-flat-timing FLAT_JOBS=1`` ran on commit 2642ea5 on run 123's
+tile and run 125's top, one session at a time beside the top's sign-off
+run, in the check's committed order (annotation checked before the
+constraints). Every session timed the design, and every loaded net was
+annotated in each (11,389 drivers of no load not counted):
+
+========== ========================== ============ ============ ==========
+session    worst path                 WNS (ps)     TNS (ps)     result
+========== ========================== ============ ============ ==========
+func_SS    ``u_node_arbiter_0``       -445.3       -72,061.8    listed
+           ``port_data[53]`` to
+           ``group_nrsp_data[53]``
+func_FF    ``nc3_req_ready`` to       -93.2        -98,713.7    listed
+           ``u_node_arbiter_3``
+           ``.push_q_reg``
+shift_SS   setup                      +3,632.2     0.0          pass
+shift_FF   the same as func_FF        -91.3        -5,169.6     listed
+========== ========================== ============ ============ ==========
+
+The worst paths are the top's own, as sign-off on the top alone finds them
+(setup -445.3 ps at SS, hold -92.2 ps at FF), so the tiles' views hide no
+worse path across their edges. The check ended ``check-flat-timing: 0
+failed, 3 listed``, and the row of ``shift_SS``, which passes, was removed
+from ``signoff/pending``.
+
 Not run
 -------
 
-- A timed session of the check in its committed order. It would peak near
-  17.5 GB.
-- A flat session on a top built with the renamed trunk. No such top has
-  been routed.
 - Slew, capacitance and fanout in the flat design. The check times setup
   and hold only.
